@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_32x46.v : 32x46 two-port register file model
+// ============================================================================
+
+module fakeregfile_32x46 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [4:0]  raddr_in,
+  output reg  [45:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [4:0]  waddr_in,
+  input  wire [45:0] wdata_in,
+  input  wire [45:0] wmask_in
+);
+
+  reg [45:0] mem [0:31];
+
+  // ---- read port -------------------------------------------------------------
+  // Nonblocking updates on both ports give old data on a same-word read and write.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // ---- write port, mask bit 1 writes -----------------------------------------
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule

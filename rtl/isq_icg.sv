@@ -1,0 +1,19 @@
+// ============================================================================
+// isq_icg.sv : clock gate on the ICGx1_ASAP7_75t_L kit cell
+// ============================================================================
+
+module isq_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,59 @@
+// ============================================================================
+// isq_pkg.sv : shared sizes, op fields and register map
+// ============================================================================
+
+package isq_pkg;
+
+  // ---- sizes -----------------------------------------------------------------
+  localparam int NUM_SLOTS   = 4;
+  localparam int NUM_PORTS   = 4;
+  localparam int NUM_LANES   = 2;
+  localparam int NUM_BANKS   = 4;
+  localparam int NUM_COPIES  = 4;
+  localparam int NUM_PREGS   = 256;
+  localparam int PREG_W      = 8;
+  localparam int TIME_W      = 20;
+  localparam int REL_W       = 7;
+  localparam int KILL_WINDOW = 5;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int MISS_SLOTS  = 16;
+  localparam int DISP_OP_W   = 68;
+  localparam int OP_W        = 64;
+  localparam int LAT_W       = 4;
+  localparam int FLIT_W      = 50;
+
+  // Wheel rows kept out of the search: the row in select and the row being read.
+  localparam int WHEEL_GUARD     = 2;
+  localparam int WHEEL_FREE_MIN  = 8;
+
+  // ---- op fields, LSB first --------------------------------------------------
+  localparam int F_ROB_LO     = 0;    // [9:0]   ROB tag
+  localparam int F_DST_LO     = 10;   // [17:10] destination register
+  localparam int F_DST_V      = 18;
+  localparam int F_SRC1_LO    = 19;   // [26:19] source 1
+  localparam int F_SRC1_V     = 27;
+  localparam int F_SRC2_LO    = 28;   // [35:28] source 2
+  localparam int F_SRC2_V     = 36;
+  localparam int F_LAT_LO     = 37;   // [39:37] latency class
+  localparam int F_PAYLOAD_LO = 40;   // [63:40] micro-op payload
+  localparam int F_HINT1      = 64;   // dispatch only
+  localparam int F_HINT2      = 65;
+  localparam int F_PORT_LO    = 66;   // [67:66] dispatch only
+
+  // ---- ring flit, LSB first --------------------------------------------------
+  localparam int FL_DATA_LO   = 0;    // [31:0]
+  localparam int FL_ADDR_LO   = 32;   // [39:32]
+  localparam int FL_ERROR     = 40;
+  localparam int FL_ANSWER    = 41;
+  localparam int FL_WRITE     = 42;
+  localparam int FL_HOP_LO    = 43;   // [49:43]
+
+  // ---- register map ----------------------------------------------------------
+  localparam logic [7:0] REG_LATENCY0   = 8'h00;   // 0x00 to 0x07, one a class
+  localparam logic [7:0] REG_RETRY      = 8'h08;
+  localparam logic [7:0] REG_HIGH_WATER = 8'h09;
+  localparam logic [7:0] REG_COUNT_EN   = 8'h0A;
+  localparam logic [7:0] REG_COUNTER0   = 8'h10;   // 0x10 to 0x20, debug counters
+  localparam int         NUM_COUNTERS   = 17;
+
+endpackage

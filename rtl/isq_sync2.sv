@@ -1,0 +1,21 @@
+// ============================================================================
+// isq_sync2.sv : two-flop synchroniser without reset
+// ============================================================================
+
+module isq_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
