@@ -1,6 +1,6 @@
-==========================================
+============================================
 isq Countdown Issue Scheduler: Specification
-==========================================
+============================================
 
 1 Design
 ========
@@ -16,7 +16,7 @@ ready time. Configuration and debug counters are reached over a register ring.
 The block is one flat level, ``isq``, built in ASAP7 at 850 MHz with about 50,000
 placed cells and 24 SRAM macros (16 fakeregfile_32x46 for the ready-time table and
 8 fakeregfile_64x64 for the wheels). The ports, fields and registers are listed in
-the interface specification (doc/interface.rst). This document gives the function
+the isq Interface Specification. This document gives the function
 cycle by cycle, to the level that the reference model and the testbench need.
 
 1.1 Sizes
@@ -24,20 +24,20 @@ cycle by cycle, to the level that the reference model and the testbench need.
 
 The main sizes are given in the following table. ``D`` is the wheel depth.
 
-================================  =========================  =====================
-Quantity                          Value                      Symbol
-================================  =========================  =====================
+================================  ============================  ==========
+Quantity                          Value                         Symbol
+================================  ============================  ==========
 Dispatch slots, issue ports       4, 4
 Physical registers                256 (8-bit number)
-Time                              20-bit cycle number        ``now``
-Wheel depth                       ``WHEEL_DEPTH``, 48 to 128  ``D``
-Kill window                       5 issue cycles             ``K``
-Largest wheel delay               ``D - K - 3`` (56 at 64)    ``MAXD``
+Time                              20-bit cycle number           ``now``
+Wheel depth                       ``WHEEL_DEPTH``, 48 to 128    ``D``
+Kill window                       5 issue cycles                ``K``
+Largest wheel delay               ``D - K - 3`` (56 at D = 64)  ``MAXD``
 Relative time width               7 bits, saturating at 127
 Replay queue                      8 ops per port
 Pending miss times                16 registers
-Latency classes                   8, each 1 to 15 cycles     ``L``
-================================  =========================  =====================
+Latency classes                   8, each 1 to 15 cycles        ``L``
+================================  ============================  ==========
 
 1.2 Notation
 ------------
@@ -106,8 +106,10 @@ ring_rst_n    ring node and core side of the handshake          4 cycles of ring
                                                                 and of clk
 ============  ================================================  ===================
 
-While the core is in reset, ``disp_ready`` is 0, no issue or kill output is valid,
-and miss inputs are ignored. ``disp_ready`` rises in the cycle after the first
+From the second cycle of reset on, ``disp_ready`` is 0 and no issue or kill output
+is valid, because these outputs are registers loaded in the first. Miss inputs are
+ignored in every reset cycle. A group transferred in the first reset cycle is
+dropped with the rest of the state. ``disp_ready`` rises in the cycle after the first
 cycle out of reset. The load unit must not present a miss before ``disp_ready``
 has risen once after a reset. While the ring node is in reset, ``ring_in_valid``
 is ignored and ``ring_out_valid`` is 0.
@@ -204,7 +206,9 @@ time is ``T = S + L``, where L is the latency of the op's class and S is:
 When bank b's S5 slot writes nothing, the pending miss time of lowest index whose
 register is in bank b and that is not yet written is written into bank b instead,
 with time equal to its due cycle, and is then marked written. This is the only
-write of a miss time to the table.
+write of a miss time to the table. No pending miss time is written in a cycle in
+which a group spends the first of two S1 cycles, because that group's first reads
+would miss it while its S1 compare already sees it as written.
 
 5.3 Pending miss times
 ----------------------
@@ -223,7 +227,8 @@ stays not ready until it is dispatched again as a destination.
 6.1 Source times
 ----------------
 
-Each valid source of an op in S2 gets a relative time r, the cycles from the op's
+Each valid source of an op gets a relative time r in S2 (in S3 for the in-flight
+bypass), the cycles from the op's
 earliest select cycle E to the cycle in which the source is ready, from the first
 of these that applies:
 
@@ -250,11 +255,13 @@ i's delay and ``L_i`` its latency.
 --------------------
 
 A source compared in S1 against the valid destinations of the groups then in S2,
-S3, S4 and S5 takes the nearest match. Let k be the producer group's distance
-ahead (1 for S2, up to 4 for S5), so that ``E_consumer = E_producer + k``. The
+S3, S4, S5 and S6 takes the nearest match. The S6 group's write is already in the
+table unless the consumer was held for a bank conflict, whose first-cycle reads
+miss it, and the bypass gives the same time as the table. Let k be the producer
+group's distance ahead (1 for S2, up to 5 for S6), so that ``E_consumer = E_producer + k``. The
 producer's time relative to its own E is ``d + L`` for a group that was in S2 (its
 predicted delay, because its row is being searched in the consumer's S3), and
-``a + L`` for groups that were in S3, S4 or S5, where a is the offset of the
+``a + L`` for groups that were in S3 to S6, where a is the offset of the
 producer's actual select cycle S (section 5.2) from its E. The consumer's term is
 that value minus k, and at least 0.
 
@@ -410,7 +417,7 @@ cycle in which a dependent may be selected, and values below 3 read as 3. The du
 cycle is ``m + T``, so a dependent can be on the issue pins in cycle m+T+1.
 
 In the match cycle, a miss or cancel for a register whose producer-killed flag is 1
-is ignored altogether. Otherwise it clears the register's ready bit (also for the
+at the start of the cycle is ignored altogether. Otherwise it clears the register's ready bit (also for the
 issue check of that cycle), voids its pending sets and its pending miss time, and a
 miss then enters a new pending miss time. When both lanes name one register in one
 cycle, lane 1 is the newer event.
@@ -440,6 +447,9 @@ number, on any port). Each killed entry:
   cancels were acted on.
 
 Kills leave on the pins two cycles after the miss input, within the limit of four.
+When a kill and a miss name one register in one cycle, the kill is the newer event:
+the register ends not ready, with no pending miss time and its producer-killed flag
+set.
 
 10 Dispatch Ready
 =================
@@ -472,10 +482,12 @@ laid out in the interface specification. In each ``ring_clk`` cycle with
 - takes any other flit whose hop count is 0, and holds it;
 - passes any other flit on in the next cycle with its hop count less one.
 
-Only one flit circulates at a time. The node raises a request to the core side and
+Only one flit circulates at a time, and a flit that arrives while the node holds
+one is passed on unchanged. The node raises a request to the core side and
 holds the taken flit until the core side acknowledges. It then sends the flit on
-with the answer bit set, the read data in the data field for a read (a write
-returns its own data), and the error bit when the core side reported one. It drops
+with the answer bit set, the hop count unchanged, the read data in the data field
+for a read (a write returns its own data), and the error bit when the core side
+reported one. It drops
 the request, and takes no new flit until the acknowledge has fallen.
 
 11.2 Handshake
@@ -487,7 +499,10 @@ open. On a rising synchronised request the core side performs the access, loads 
 answer register and raises the acknowledge. It drops the acknowledge when the
 synchronised request falls. While the core is in reset, or for an address that is
 not mapped, it answers with the error bit set, reads return 0, and writes change
-nothing.
+nothing. A read returns the stored value of a register, with unused upper bits 0.
+A write to a counter in a cycle in which it counts takes the written value.
+Configuration is changed only while no op is in flight, because the latencies are
+used in several stages.
 
 11.3 Configuration registers
 ----------------------------

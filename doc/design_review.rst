@@ -1,0 +1,218 @@
+=========================
+isq Design Review Record
+=========================
+
+1 Reviews
+=========
+
+The plan for the isq block was reviewed before design work started. The reviewers
+had only the requirements and the plan, and each finding is a case in which the
+planned design failed or could not be built. A second review of the plan followed,
+and its cases are numbered R2-1 to R2-5. Every fix is now part of the specification
+or of the floorplan document (isq Floorplan, Clocking and Budgets).
+
+2 Findings
+==========
+
+The findings are listed in the following table with the fix and the run that covers
+each. Section numbers in the fix column refer to the specification unless a document
+is named. The status of a row changes when its runs have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 29 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - A kill left the killed op's destination ready. A latency-1 chain under a miss
+       kept issuing, and the kill of its fourth link left five cycles after the miss.
+     - serious
+     - A kill clears the killed destination's ready bit in the match cycle, ahead of
+       that cycle's issue check, and the match covers the ops in the issue registers.
+       Kills leave two cycles after the miss (8.1, 9.3).
+     - bench run ``miss`` (miss under a latency-1 chain, later consumer of a killed
+       destination), kill latency figure
+     - open
+   * - DR-2
+     - A miss or cancel left an earlier pending set in place. A cancel could be undone
+       by a set scheduled before it, a second miss time was ignored, and a miss on the
+       destination of a killed load wrote a false early time.
+     - serious
+     - Each ready bit follows its newest event only. A miss or cancel for a register
+       whose producer is killed is ignored (5.3, 9.1, 9.2).
+     - bench run ``miss``
+     - open
+   * - DR-3
+     - With the replay queue and the replay wheel of a port both full, no op could
+       move and the port deadlocked.
+     - serious
+     - The queue head swaps places with a replay row op that was not selected (8.4).
+     - bench run ``full`` with a forward-progress watchdog
+     - open
+   * - DR-4
+     - Killed ops stayed in the history and took the places of new issues.
+     - serious
+     - An issued op keeps its row only until it leaves the kill window. A killed op
+       enters the replay queue when there is room and otherwise stays in its row for
+       a lap. The history holds only the window (8.3, 8.5, 9.3).
+     - bench run ``miss`` (four kills on a port with a full queue, then a second miss)
+     - open
+   * - DR-5
+     - A core reset during a ring access returned cleared data without the error bit.
+     - serious
+     - The core side of the handshake is reset by ``ring_rst_n`` through a
+       synchroniser in ``clk``, and it answers with the error bit while the core is in
+       reset (2.2, 11.2).
+     - bench run ``reset_ring`` (core reset in each cycle of a ring transfer)
+     - open
+   * - DR-6
+     - A ready op whose earliest row was already taken was placed in a later row and
+       issued late.
+     - serious
+     - An op with delay 0 takes the ready lane and issues in its earliest select cycle
+       when its check passes (6.4, 8.2).
+     - bench run ``ports``, issue latency figure
+     - open
+   * - DR-7
+     - A retry delay of one cycle could not be met, and the priority of the replay row
+       op made every third op wait 10 cycles.
+     - serious
+     - A re-entered op lands at least three rows later, the retry delay is used as 3
+       when set lower, and ready ops take the lane ahead of the rows (6.4, 8.2, 8.4,
+       11.3).
+     - as DR-6
+     - open
+   * - DR-8
+     - The ready bit was set one cycle after the predicted cycle, so a dependent placed
+       at that cycle failed its check.
+     - serious
+     - A dependent at its producer's predicted cycle passes. For latency class 1 the
+       check also matches the destinations in the issue registers (8.1, 9.1).
+     - bench run ``chains`` with no replay counted
+     - open
+   * - DR-9
+     - Forbidding a table read and write of one word in one cycle held back 11.8% of
+       groups.
+     - serious
+     - Both are allowed. The read returns the stored word, and the register being
+       written is taken from the bypass (5.2, 6.3).
+     - table RAM wrapper test (tests/ram), throughput figure
+     - open
+   * - DR-10
+     - S3 held too much logic to meet the cycle.
+     - serious
+     - Relative times are formed in S2 and latency sums in S1. S3 takes a flat maximum
+       of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
+       6.4).
+     - flow run, placed timing at SS through ``isq_delay``
+     - open
+   * - DR-11
+     - The in-flight bypass needed the row that a producer one group ahead took in the
+       same cycle.
+     - serious
+     - A consumer one group behind takes its producer's predicted time. A consumer of
+       a producer that moved to a later row fails its check and replays (6.3).
+     - flow run of placed timing, and bench runs ``chains`` and ``ports``
+     - open
+   * - DR-12
+     - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
+       updates.
+     - serious
+     - The bank count is taken from the pins in D0. Miss times are held in the pending
+       list and compared in S1, and no stage is added (3, 4.2, 5.3, 6.1).
+     - bench runs ``bank`` and ``miss``, issue latency figure
+     - open
+   * - DR-13
+     - S4 failed setup through the free-slot search.
+     - serious
+     - The target row is predecoded in S3, and S4 applies it with one gate level of
+       mask (6.4, 7.2).
+     - flow run, placed timing at SS on the free-slot loop paths
+     - open
+   * - DR-14
+     - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
+     - minor
+     - The flit is 50 bits with answer and error flags, and a node passes answers on
+       unchanged (11.1).
+     - bench run ``ring`` (two nodes emulated by loop-back)
+     - open
+   * - DR-15
+     - The free-slot search could wrap round into the rows of the read pipeline.
+     - minor
+     - The search skips the row in select and the row being read (7.2).
+     - bench run ``ports`` with a full wheel
+     - open
+   * - DR-16
+     - The per-stage allowance left out clock-to-output and setup.
+     - minor
+     - The allowance is restated per path type with both included (isq Floorplan,
+       Clocking and Budgets, section 8.1).
+     - none needed
+     - open
+   * - DR-17
+     - An outline sized from the Liberty macro areas missed 354 um² of LEF area.
+     - minor
+     - The outline uses the LEF sizes (isq Floorplan, Clocking and Budgets, section
+       2).
+     - flow run, floorplan check
+     - open
+   * - DR-18
+     - M6 and M8 were both horizontal, with nothing on M7 to join them.
+     - minor
+     - Sparse M7 straps join M6 to M8 (isq Floorplan, Clocking and Budgets, section
+       5).
+     - CI supply connection check, sign-off grid check
+     - open
+   * - DR-19
+     - Dependents in the same or the next group used their producer's time from before
+       its search, and a miss update could collide with the S5 table write.
+     - minor
+     - A same-group dependent uses the predicted time and replays when its producer
+       moved. A miss time is written only in a free S5 slot (5.2, 6.2, 6.3).
+     - as DR-11 and DR-12
+     - open
+   * - R2-1
+     - An op could issue on the result of a producer that was killed in the same
+       cycle, through the latency-1 issue-register term.
+     - serious
+     - The issue-register term counts only for an op that is not killed in that cycle
+       (8.1).
+     - bench run ``review`` case 1
+     - open
+   * - R2-2
+     - The load unit could not know the block's cycle count, which an absolute miss
+       time needs.
+     - serious
+     - The miss time is relative to the transfer cycle, and the block adds its own
+       count (9.2).
+     - bench run ``review`` case 2, and bench run ``miss``
+     - open
+   * - R2-3
+     - A long delay could find only held rows, and groups already accepted then stalled
+       in S4.
+     - serious
+     - The delay is capped at D - K - 3, the search falls back to the earliest rows,
+       and ``disp_ready`` falls while fewer than eight rows are free, so S4 never
+       stalls (6.4, 7.2, 10).
+     - bench run ``review`` case 3, and bench run ``ports``
+     - open
+   * - R2-4
+     - The two-entry miss update buffer overflowed under full dispatch.
+     - serious
+     - Pending miss times are held in a 16-entry list that S1 compares. The table
+       write waits for a free S5 slot and is dropped once the time matures, so the
+       dispatch load cannot overflow the list (5.3).
+     - bench run ``review`` case 4, and bench run ``miss``
+     - open
+   * - R2-5
+     - A register written long ago read as far in the future once 2^19 cycles had
+       passed.
+     - serious
+     - A source whose ready bit is set reads as in the past (6.1).
+     - bench run ``review`` case 5. A short run does not reach the 2^19 wrap itself.
+     - open

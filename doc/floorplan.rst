@@ -1,0 +1,452 @@
+=====================================
+isq Floorplan, Clocking and Budgets
+=====================================
+
+1 Design
+========
+
+The isq block is placed as one flat level with about 50,000 cells and 24 macros in
+an outline of aspect 3:2, wider than it is tall. The rename, execution and load
+unit pins are on the south edge, the ring and scan pins on the west edge, and
+``clk`` and ``rst_n`` at the middle of the north edge. The regions follow the
+dataflow. Dispatch enters in the south-west, the ready-time table lines the north
+edge west of the middle, the delay logic and crossbar fill the centre, and the four
+port columns hold the wheels and the issue logic in the east, above their own issue
+pins.
+
+2 Area and Outline
+==================
+
+2.1 Macros
+----------
+
+The macros are given in the following table. The outline uses the LEF sizes,
+because the Liberty areas are 354 um² smaller in total.
+
+=================  =============================  ============  ========  =========  =====  ==========
+Macro              Use                            LEF size      LEF area  Lib area   Count  LEF total
+=================  =============================  ============  ========  =========  =====  ==========
+fakeregfile_32x46  ready-time table, 4 banks of   6.08 x 16.80  102.1     82.4       16     1,634.3
+                   4 copies
+fakeregfile_64x64  wheels, primary and replay     8.36 x 28.00  234.1     229.3      8      1,872.6
+                   for 4 ports
+Total                                                                     3,153.2    24     3,506.9
+=================  =============================  ============  ========  =========  =====  ==========
+
+Sizes are in um and areas in um². Both macros have all their signal pins on one
+long edge in M4, and both block M1 to M4 over their whole area. Their supply pins
+are VDD and VSS stripes in M4 across the whole width of the macro.
+
+2.2 Outline
+-----------
+
+The core outline is set from the synthesised cell area A and the macro area
+M = 3,507 um² at a starting utilisation of 48%. With the width W and the height H
+in the ratio 3:2, the core area C and the sides are::
+
+    C = (A + M) / 0.48
+    W = sqrt(1.5 C)
+    H = W / 1.5
+
+The values are given in the following table. The plan's estimate of about
+170 x 113 um corresponds to A of about 5,700 um², or 0.114 um² a cell for 50,000
+cells.
+
+==================  ===================  ==========================================
+Quantity            Plan estimate        First synthesis
+==================  ===================  ==========================================
+A                   about 5,700 um²      to be filled from the first synthesis
+A + M               about 9,200 um²      to be filled from the first synthesis
+C                   about 19,200 um²     to be filled from the first synthesis
+W x H               about 170 x 113 um   to be filled from the first synthesis
+==================  ===================  ==========================================
+
+The 52% left free at the start takes the scan flops, which are larger than the
+plain flops that synthesis maps, the repeaters of the long buses, the hold buffers
+and the clock tree.
+
+3 Regions
+=========
+
+The regions are given in the following table, with their extents at the plan's
+estimate of 170 x 113 um. Coordinates are in um from the south-west corner of the
+core, and the extents scale with the outline.
+
+=================  ===================  =================================================
+Region             Extent (x, y)        Contents
+=================  ===================  =================================================
+Ring               0-20, 46-113         ring node, core side of the handshake,
+                                        configuration registers, debug counters
+Ready-time table   20-81, 46-113        16 table macros, half select, table write
+                                        fan-out
+Dispatch band      0-77, 0-16           D0 input registers, bank count, ``disp_ready``
+Miss and kill      77-100, 0-16         miss input registers, pending miss list, ready
+                                        vector, history match, kill registers
+Centre             20-100, 16-46, and   S1 copy assignment, table addresses and
+                   81-100 up to 113     compares, S2 relative times, S3 bypass,
+                                        maximum, clamp, lane decision and row
+                                        predecode, S4 crossbar, lane stages
+Port columns       100-170, 0-113       wheel macros in the north, issue logic below
+=================  ===================  =================================================
+
+The table is four bank columns of four copies, each column 6.08 x 67.2 um and flush
+with the north edge. The first column starts at 12% of the width, which leaves the
+north-west corner to the ring. The columns form two mirrored pairs whose pin edges
+face an 18 um channel, one channel for banks 0 and 1 and one for banks 2 and 3. The
+channels carry the read addresses, the read data and the write buses, and soft
+blockages keep the placer's logic out of them so that they are left to wiring and
+repeaters.
+
+Each port has a column with its primary wheel macro above its replay wheel macro,
+56 um together, flush with the north edge. Port 3 is flush with the east edge, and
+the ports run from 0 in the west to 3 in the east. Ports 0 and 1, and ports 2 and 3,
+are mirrored pairs around an 18 um channel in the same way as the table. Below the
+wheels each port has its issue logic, which holds the row states, the occupancy map,
+the free-slot search, the issue check, select, the issue register, the history, the
+replay queue and the lane. The issue logic lies above the port's own issue pins.
+
+4 Pins
+======
+
+The pin counts are given in the following table. The south edge carries 617 pins
+on W, which is 617 / W pins a micrometre on average. The floorplan step places the
+pins of each edge a whole number of tracks apart, the largest number that fits,
+and centres the group in its span.
+
+=====  =====  ====  ======================  =============  ======================
+Edge   Layer  Pins  Span at 170 x 113 um    Pitch          Average over the edge
+=====  =====  ====  ======================  =============  ======================
+south  M5     617   whole core width        5 tracks,      3.63 pins/um
+                                            0.24 um
+west   M4     122   upper two thirds        12 tracks,     1.08 pins/um
+                                            0.576 um
+north  M5     2     4 um at the middle
+=====  =====  ====  ======================  =============  ======================
+
+The order of the pins is fixed by the pin-order file (isq Interface Specification,
+section 2.3). At W = 170 um the south pins run from x = 11.1 um to x = 158.9 um,
+and the groups fall at the positions in the following table.
+
+============================  ==========  ================
+Pin group                     Positions   x at W = 170
+============================  ==========  ================
+dispatch and ``disp_ready``   0 to 276    11.1 to 77.3
+miss                          277 to 336  77.6 to 91.7
+kill                          337 to 356  92.0 to 96.5
+issue port 0                  357 to 421  96.8 to 112.1
+issue port 1                  422 to 486  112.4 to 127.7
+issue port 2                  487 to 551  128.0 to 143.3
+issue port 3                  552 to 616  143.6 to 158.9
+============================  ==========  ================
+
+The west pins run from y = 40.7 um to y = 110.4 um, beside the ring region, with
+the ring pins in the lower 60 um of that span and the scan pins above them.
+
+5 Power Grid
+============
+
+The power grid uses the layers in the following table.
+
+=====  ==========  ===========================================================
+Layer  Direction   Use
+=====  ==========  ===========================================================
+M1     horizontal  cell rails along the rows, with M2
+M2     horizontal  cell rails along the rows, with M1
+M5     vertical    straps over the cells, and straps over each macro to its M4
+                   supply pins
+M6     horizontal  straps
+M7     vertical    sparse straps that join M6 to M8
+M8     horizontal  straps
+M9     vertical    straps that carry the VDD and VSS pins of the block
+=====  ==========  ===========================================================
+
+M6 and M8 are both horizontal, so they would meet nowhere without the M7 straps.
+The M7 straps are kept sparse because M7 is also the top signal layer. The macros
+block M1 to M4, so the cell rails stop at the macro halos and each macro takes its
+supply from the M5 straps above it. The strap widths and pitches are checked
+against the static drop limit of 3% a rail at the first power analysis. The macro
+powers for that analysis are 1.5 mW for each wheel macro and 0.8 mW for each table
+macro, 24.8 mW in total.
+
+6 Signal Layers
+===============
+
+Signals may use M1 to M7, as given in the following table, and M8 and M9 carry only
+power. The router is given M2 to M7, with M1 left to the cell pins, and the clock
+tree is routed on M4 to M7.
+
+=====  ==========  ========  =====================================================
+Layer  Direction   Pitch     Use
+=====  ==========  ========  =====================================================
+M1     vertical    0.036 um  cell pins
+M2     horizontal  0.036 um  local routing
+M3     vertical    0.036 um  local routing
+M4     horizontal  0.048 um  west pins, macro pins, buses along the south edge
+M5     vertical    0.048 um  south and north pins, short north-south runs
+M6     horizontal  0.064 um  east-west runs, crossbar to the port columns
+M7     vertical    0.064 um  north-south runs to the macros, between the sparse
+                             power straps
+=====  ==========  ========  =====================================================
+
+7 Clocking
+==========
+
+7.1 Clocks and modes
+--------------------
+
+The block has two clocks, given in the following table with their modes.
+
+==========  ============  ===========  ===========  ==================  =========================
+Clock       Pin           func         shift        Uncertainty         Drives
+==========  ============  ===========  ===========  ==================  =========================
+clk         north middle  1.176 ns     10 ns        35 ps setup, 8 ps   scheduler, table, wheels,
+                                                    hold                counters, configuration
+ring_clk    west          10 ns        10 ns        35 ps setup, 8 ps   ring node, one scan chain
+                                                    hold
+==========  ============  ===========  ===========  ==================  =========================
+
+In the ``func`` mode ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both
+are 1 and both clocks run at 10 ns. The macros take ``clk`` on both their read and
+write clock pins.
+
+7.2 Clock gates
+---------------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_L`` cell instantiated through ``isq_icg``,
+with its test enable tied to ``scan_en`` so that every gated flop shifts in the
+``shift`` mode. Synthesis inserts no clock gates of its own.
+
+7.3 Synchronisers and handshake
+-------------------------------
+
+Every signal that enters a clock domain asynchronously passes a two-flop
+synchroniser (``isq_sync2``) in the receiving domain, as given in the following
+table.
+
+==========================  ============  ============  ====================================
+Signal                      From          Into          Use
+==========================  ============  ============  ====================================
+``rst_n``                   pin           clk           core reset
+``ring_rst_n``              pin           ring_clk      ring node reset
+``ring_rst_n``              pin           clk           reset of the core side of the
+                                                        handshake
+request                     ring_clk      clk           ring node asks for an access
+acknowledge                 clk           ring_clk      core side has loaded the answer
+==========================  ============  ============  ====================================
+
+The ring node and the core side exchange each access in four phases, with the
+request and the acknowledge as levels:
+
+1. The node takes a flit and raises the request.
+2. The core side sees the request rise, performs the access, loads the answer
+   register and raises the acknowledge.
+3. The node sees the acknowledge rise, sends the answer flit and drops the request.
+4. The core side sees the request fall and drops the acknowledge. The node takes no
+   new flit until it has seen the acknowledge fall.
+
+The flit and the answer cross without a synchroniser, because each is held stable
+from before its request or acknowledge is raised until the other side has answered.
+The constraints bound every path between the two clocks, and from each reset pin, to
+one core period with the clock latency ignored. Hold is not checked on these paths.
+
+7.4 Scan
+--------
+
+Every flop is on one of eight scan chains, seven on ``clk`` and one on ``ring_clk``.
+The flow swaps the flops for SDFH scan flops after the floorplan and stitches the
+chains by location. No chain ends on the first stage of a synchroniser.
+
+8 Timing Budgets
+================
+
+8.1 Per-stage allowance
+-----------------------
+
+A stage has the 1,176 ps period less 35 ps of setup uncertainty, which is 1,141 ps
+between the launching and the capturing clock edge. The launch delay and the
+capture setup are taken from this, and the rest is the allowance for logic and
+wire. It is divided by 1.05, because the slow corner carries a 5% late derate on
+cell and net delays. The launch and capture values are the following, all at the
+slow corner:
+
+- flop clock-to-output 84 ps (SDFH, LVT, with the derate),
+- flop setup 20 ps,
+- macro read 240 ps (218 ps in the typical-only view, plus its 10% derate),
+- macro setup 55 ps (50 ps plus the same derate).
+
+The allowance for each path type is given in the following table.
+
+===================  ======  =======  ================  =====================
+Path                 Launch  Capture  1141 - launch -   Logic and wire
+                                      capture           (divided by 1.05)
+===================  ======  =======  ================  =====================
+flop to flop         84      20       1,037             988 ps
+flop to macro        84      55       1,002             954 ps
+macro to flop        240     20       881               839 ps
+===================  ======  =======  ================  =====================
+
+8.2 Port budgets
+----------------
+
+A port's budget belongs to the neighbour, and the rest of the period is left inside
+the block. The part inside is 1,141 ps less the budget, as given in the following
+table, and the first or last register must sit close to its pins.
+
+==============  ======  ======  =========  ==========  ==========================
+Port            Budget  Inside  Less flop  Logic and   Inside the block
+                                           wire
+==============  ======  ======  =========  ==========  ==========================
+``disp_*`` in   470     671     651        620         D0 input registers, bank
+                                                       count to ``disp_ready``
+``disp_ready``  470     671     587        559         ``disp_ready`` register
+``miss_*`` in   640     501     481        458         miss input registers
+``kill_p*``     530     611     527        502         kill registers
+``iss_p*``      590     551     467        445         issue registers
+``ring_*`` in   4,000   5,965   5,945      5,662       ring node registers
+``ring_*`` out  4,000   5,965   5,881      5,601       ring node registers
+==============  ======  ======  =========  ==========  ==========================
+
+All values are in ps. The column "less flop" takes off the 20 ps setup for an input
+and the 84 ps clock-to-output for an output. Only the dispatch inputs have logic
+after the pins in the same cycle. It is the bank count, which gathers the source
+fields from the whole 76 um of the dispatch pins.
+
+8.3 Long wires and repeaters
+----------------------------
+
+The long wires within one stage are the table addresses and read data, up to about
+80 um between the centre and the top copies, and the crossbar, up to about 90 um
+from the centre to the issue logic of port 3. Longer runs are the S5 path that takes
+the row found by the search from a port column back to the table write, up to about
+150 um, and the wheel write data from the crossbar to the pins of a primary wheel
+macro, up to about 140 um. With repeaters a wire costs about 90 ps per 100 um on M4
+and M5, and less on M6 and M7, as derived in the following table. The estimate uses
+an Elmore model with a ``BUFx4_ASAP7_75t_L`` repeater at the slow corner (25 ps
+intrinsic delay, 1.28 kOhm drive, 0.53 fF input) and the kit's layer resistance and
+capacitance.
+
+=====  ==========  =========  =======  =============  ===========  =============
+Layer  r (Ohm/um)  c (fF/um)  Spacing  Segment delay  Per 100 um   Edge estimate
+=====  ==========  =========  =======  =============  ===========  =============
+M4     20.3        0.189      50 um    43 ps          91 ps        40 ps
+M5     19.3        0.172      50 um    41 ps          87 ps        36 ps
+M6     11.9        0.176      80 um    51 ps          67 ps        57 ps
+M7     12.5        0.147      80 um    47 ps          62 ps        49 ps
+=====  ==========  =========  =======  =============  ===========  =============
+
+The delay per 100 um includes the 5% derate. The edge estimate is 2.2 times the RC
+part of a segment's delay.
+
+The spacing is shorter than the delay optimum (about 115 um on M4 and 155 um on M6)
+to keep the edges near 50 ps. The cost of each long wire at 90 ps per 100 um is
+given in the following table.
+
+=====================  ======  ==========  ======  =========  =================
+Wire                   Stage   Length      Cost    Allowance  Share of the stage
+=====================  ======  ==========  ======  =========  =================
+table address          S1      80 um       72 ps   954 ps     8%
+table read data        S2      80 um       72 ps   839 ps     9%
+crossbar to search     S4      90 um       81 ps   954 ps     8%
+wheel write data       S4      140 um      126 ps  954 ps     13%
+row back to the table  S5      150 um      135 ps  954 ps     14%
+wheel row data         S6      90 um       81 ps   839 ps     10%
+=====================  ======  ==========  ======  =========  =================
+
+Every long wire leaves more than 700 ps of its stage for logic. Most of these runs
+are on M6 and M7, where they cost about a third less.
+
+9 Bus Plan
+==========
+
+The wide buses are given in the following table. A station is the register or macro
+that bounds the bus at each end. The last two columns are filled from the routed
+block and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 24 9 9 8 15 15
+
+   * - Bus
+     - Width
+     - Stations
+     - Length
+     - Layers
+     - Repeater spacing
+     - Routed worst slack
+     - Measured latency (cycles)
+   * - Dispatch
+     - 276 in, 1 out
+     - pins to the D0 input registers, and through the bank count to the
+       ``disp_ready`` register
+     - up to 70 um
+     - M4/M5
+     - 50 um
+     - not yet measured
+     - not yet measured
+   * - Table read address
+     - 16 x 6
+     - D0 input registers through the S1 copy assignment to the table macros at the
+       end of S1
+     - up to 80 um
+     - M6/M7
+     - 80 um
+     - not yet measured
+     - not yet measured
+   * - Table read return
+     - 16 x 46, 16 x 20 after the half select
+     - table macros to the S2 registers in the centre
+     - up to 80 um
+     - M6/M7
+     - 80 um
+     - not yet measured
+     - not yet measured
+   * - Table write
+     - 4 x 27, and 4 x 7 row offsets
+     - search result registers in the port columns (end of S4) to the four copies of
+       each bank at the end of S5
+     - up to 150 um
+     - M6/M7
+     - 80 um
+     - not yet measured
+     - not yet measured
+   * - Wheel write
+     - 4 x 129
+     - S3 registers through the crossbar and the free-slot search to the wheel macros
+       at the end of S4
+     - up to 90 um to the search, 140 um to the macro pins
+     - M6/M7
+     - 80 um
+     - not yet measured
+     - not yet measured
+   * - Ready vector
+     - 256
+     - ready-vector flops to the issue check of each port within S6
+     - up to 80 um
+     - M6/M7
+     - 80 um
+     - not yet measured
+     - not yet measured
+   * - Issue
+     - 4 x 65
+     - wheel macros to the issue registers (S6), issue registers to the pins
+     - up to 90 um to the issue logic, 30 um to the pins
+     - M6/M7 from the macros, M4/M5 to the pins
+     - 80 um, 50 um
+     - not yet measured
+     - not yet measured
+   * - Miss
+     - 2 x 30 in, 4 x 5 out
+     - pins to the miss input registers, miss registers to the history match of each
+       port, kill registers to the pins
+     - up to 100 um to port 3
+     - M4/M5 at the pins, M6/M7 to the ports
+     - 50 um, 80 um
+     - not yet measured
+     - not yet measured
+
+The table read address carries five address bits and an enable for each of the 16
+copies. A table write carries the word address, the 20-bit time, the half and an
+enable for one bank. The data and mask are formed from these next to the column
+and fanned out to its four copies. A wheel write
+carries the 64-bit op, the 64-bit predecoded target row and the lane flag to each
+port column.
