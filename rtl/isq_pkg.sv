@@ -56,4 +56,43 @@ package isq_pkg;
   localparam logic [7:0] REG_COUNTER0   = 8'h10;   // 0x10 to 0x20, debug counters
   localparam int         NUM_COUNTERS   = 17;
 
+  // ---- front end -------------------------------------------------------------
+  // Source 2i+s is slot i's source s+1, which is also the order of the bank count.
+  localparam int NUM_SOURCES  = 2 * NUM_SLOTS;
+  localparam int FLIGHT_DEPTH = 4;                              // groups in S2 to S5
+  localparam int NUM_PAIRS    = NUM_SLOTS * (NUM_SLOTS - 1) / 2; // producer before consumer
+  localparam int SUM_W        = 6;                              // in-group latency sum, up to 45
+  localparam int TERM_W       = 8;                              // delay term before the clamp
+
+  // Producer k of consumer j, k < j, packed in consumer order.
+  function automatic int pair_index(input int consumer, input int producer);
+    return consumer * (consumer - 1) / 2 + producer;
+  endfunction
+
+  // ---- back end --------------------------------------------------------------
+  // History slice holding the register fields, op bits [36:10].
+  localparam int NUM_HIST      = NUM_PORTS * KILL_WINDOW;
+  localparam int HIST_REGS_W   = F_SRC2_V - F_DST_LO + 1;
+  localparam int HR_DST_LO     = F_DST_LO - F_DST_LO;
+  localparam int HR_DST_V      = F_DST_V - F_DST_LO;
+  localparam int HR_SRC1_LO    = F_SRC1_LO - F_DST_LO;
+  localparam int HR_SRC1_V     = F_SRC1_V - F_DST_LO;
+  localparam int HR_SRC2_LO    = F_SRC2_LO - F_DST_LO;
+  localparam int HR_SRC2_V     = F_SRC2_V - F_DST_LO;
+  localparam int CLASS_W       = F_PAYLOAD_LO - F_LAT_LO;
+
+  // Issue candidates in select order.
+  localparam int NUM_CAND      = 3;
+  localparam int CAND_LANE     = 0;
+  localparam int CAND_REPLAY   = 1;
+  localparam int CAND_PRIMARY  = 2;
+
+  localparam int QUEUE_PTR_W   = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_COUNT_W = QUEUE_PTR_W + 1;
+  localparam int COUNT_W       = LAT_W;
+  localparam int RETRY_W       = 6;
+  localparam int MISS_TIME_MIN = 3;
+  localparam int RETRY_MIN     = 3;
+  localparam int PASS_DELAY    = 3;
+
 endpackage

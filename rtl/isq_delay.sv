@@ -1,0 +1,382 @@
+// ============================================================================
+// isq_delay.sv : source times, flat maximum, delay and target row
+// ============================================================================
+
+module isq_delay
+  import isq_pkg::*;
+#(
+  parameter int WHEEL_DEPTH = 64
+) (
+  input  logic                                                 clk,
+  input  logic                                                 core_reset,
+  input  logic                                                 scan_en,
+  input  logic [TIME_W-1:0]                                    now,
+
+  input  logic [NUM_SLOTS-1:0]                                 s2_valid,
+  input  logic [NUM_SOURCES-1:0][TIME_W-1:0]                   table_time,
+  input  logic [NUM_SOURCES-1:0]                               s2_src_timed,
+  input  logic [NUM_SOURCES-1:0]                               s2_src_pend,
+  input  logic [NUM_SOURCES-1:0][TIME_W-1:0]                   s2_src_due,
+  input  logic [NUM_SOURCES-1:0][FLIGHT_DEPTH-1:0]             s2_src_flight,
+  input  logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]                s2_src_slot,
+  input  logic [NUM_SOURCES-1:0][LAT_W-1:0]                    s2_src_latency,
+  input  logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]                s2_src_port,
+  input  logic [NUM_PAIRS-1:0]                                 s2_path_valid,
+  input  logic [NUM_PAIRS-1:0][SUM_W-1:0]                      s2_path_sum,
+
+  input  logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s5_bypass_term,
+  input  logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s6_bypass_term,
+  input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_row,
+  input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset,
+
+  output logic [NUM_SLOTS-1:0]                                 s3_lane,
+  output logic [NUM_SLOTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s3_target,
+  output logic [NUM_SLOTS-1:0][(WHEEL_DEPTH+7)/8-1:0]          s3_mask_group,
+  output logic [NUM_SLOTS-1:0][7:0]                            s3_mask_column,
+  output logic [NUM_SLOTS-1:0]                                 s5_lane,
+  output logic [$clog2(WHEEL_DEPTH)-1:0]                       s5_e_row
+);
+
+  localparam int ROW_W      = $clog2(WHEEL_DEPTH);
+  localparam int GROUPS     = (WHEEL_DEPTH + 7) / 8;
+  localparam int MAXD       = WHEEL_DEPTH - KILL_WINDOW - 3;
+  localparam int NUM_LEAVES = NUM_SLOTS * (NUM_SLOTS + 1);
+  localparam int VALUE_W    = TERM_W + 1;
+  localparam int SUM_OUT_W  = TERM_W + 2;
+  localparam int HIGH_W     = TIME_W - REL_W;
+
+  // Slot j's delay is the maximum over the sources of slots 0 to j, each plus the
+  // latency sum of its path to j. Leaf j*(j+1)+q is source q seen from slot j.
+  function automatic int leaf_index(input int consumer, input int source);
+    return consumer * (consumer + 1) + source;
+  endfunction
+
+  function automatic logic [ROW_W-1:0] row_mod(input logic [ROW_W+1:0] value);
+    if (value >= (ROW_W + 2)'(3 * WHEEL_DEPTH)) begin
+      return ROW_W'(value - (ROW_W + 2)'(3 * WHEEL_DEPTH));
+    end else if (value >= (ROW_W + 2)'(2 * WHEEL_DEPTH)) begin
+      return ROW_W'(value - (ROW_W + 2)'(2 * WHEEL_DEPTH));
+    end else if (value >= (ROW_W + 2)'(WHEEL_DEPTH)) begin
+      return ROW_W'(value - (ROW_W + 2)'(WHEEL_DEPTH));
+    end else begin
+      return ROW_W'(value);
+    end
+  endfunction
+
+  // ---- row of the earliest select cycle ----------------------------------------
+  // The counter holds the row of now+3, which is E of the group in S3.
+  logic [ROW_W-1:0] e_row_s3;
+  logic [ROW_W-1:0] e_row_s4;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      e_row_s3 <= ROW_W'(3);
+    end else if (e_row_s3 == ROW_W'(WHEEL_DEPTH - 1)) begin
+      e_row_s3 <= '0;
+    end else begin
+      e_row_s3 <= e_row_s3 + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_row_s4 <= e_row_s3;
+    s5_e_row <= e_row_s4;
+  end
+
+  // ---- S2: earliest select cycle -----------------------------------------------
+  // The upper bits of E+128 are kept as well, for the range check below.
+  logic [TIME_W-1:0] e_time_s2;
+  logic [HIGH_W-1:0] e_high_next_s2;
+  logic [HIGH_W-1:0] e_high_next;
+
+  assign e_high_next = HIGH_W'((now + TIME_W'(5 + 128)) >> REL_W);
+
+  always_ff @(posedge clk) begin
+    e_time_s2      <= now + TIME_W'(5);
+    e_high_next_s2 <= e_high_next;
+  end
+
+  // ---- S2: source times ----------------------------------------------------------
+  // t-E lies in 0 to 127 when the upper bits of t equal those of E, or of E+128
+  // after a borrow from the low bits, which is quicker than the full subtract.
+  // Past is bit 19 of t-E. Above 127 the term saturates, and every saturated term
+  // clamps to MAXD, so the all-ones value serves.
+  logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
+  logic [NUM_SOURCES-1:0]               in_range;
+  logic [NUM_SOURCES-1:0]               past;
+  logic [NUM_SOURCES-1:0][TERM_W-1:0]   diff_low;
+
+  always_comb begin
+    logic borrow;
+    logic borrow_high;
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      source_time[q] = table_time[q] | (s2_src_due[q] & {TIME_W{s2_src_pend[q]}});
+      borrow         = source_time[q][REL_W-1:0] < e_time_s2[REL_W-1:0];
+      borrow_high    = source_time[q][TIME_W-2:0] < e_time_s2[TIME_W-2:0];
+      if (borrow) begin
+        in_range[q] = source_time[q][TIME_W-1:REL_W] == e_high_next_s2;
+      end else begin
+        in_range[q] = source_time[q][TIME_W-1:REL_W] == e_time_s2[TIME_W-1:REL_W];
+      end
+      past[q]     = source_time[q][TIME_W-1] ^ e_time_s2[TIME_W-1] ^ borrow_high;
+      diff_low[q] = source_time[q][TERM_W-1:0] - e_time_s2[TERM_W-1:0];
+    end
+  end
+
+  // ---- S2: bypass bases -------------------------------------------------------
+  logic [NUM_SLOTS-1:0]                 lane_s4;
+  logic [NUM_SOURCES-1:0][TERM_W-1:0]   base;
+  logic [NUM_SOURCES-1:0]               late_s1;
+  logic [NUM_SOURCES-1:0]               late_s2;
+
+  always_comb begin
+    logic              producer_lane;
+    logic [TERM_W-1:0] s5_term;
+    logic [TERM_W-1:0] s6_term;
+    logic [TERM_W-1:0] lane_term;
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      producer_lane = |(s2_src_slot[q] & lane_s4);
+      s5_term       = '0;
+      s6_term       = '0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        s5_term = s5_term | (s2_src_slot[q][i] ? s5_bypass_term[i] : '0);
+        s6_term = s6_term | (s2_src_slot[q][i] ? s6_bypass_term[i] : '0);
+      end
+      lane_term = (s2_src_latency[q] > LAT_W'(2)) ? TERM_W'(s2_src_latency[q] - LAT_W'(2)) : '0;
+
+      if (s2_src_flight[q][1]) begin
+        base[q] = lane_term;
+      end else if (s2_src_flight[q][2]) begin
+        base[q] = s5_term;
+      end else if (s2_src_flight[q][3]) begin
+        base[q] = s6_term;
+      end else begin
+        base[q] = '0;
+      end
+
+      // Producer in S2 at the compare: its delay is known only in this S3.
+      // Producer in S3 off the lane: its row is known only in this S3.
+      late_s1[q] = s2_src_flight[q][0];
+      late_s2[q] = s2_src_flight[q][1] & ~producer_lane;
+
+    end
+  end
+
+  // ---- S2: leaf terms ----------------------------------------------------------
+  // An early leaf holds its term. A late leaf holds L+P, added in S3 to the
+  // producer's target row, and the constant added to its delay (L-1+P for a
+  // producer in S4) or its row offset from E (L-2+P for a producer in S5). The
+  // in-range sum t-E+P comes from the low byte alone.
+  logic [NUM_LEAVES-1:0]                     leaf_late;
+  logic [NUM_LEAVES-1:0][VALUE_W-1:0]        leaf_value;
+  logic [NUM_LEAVES-1:0][SUM_W-1:0]          leaf_reach;
+
+  always_comb begin
+    logic [TERM_W-1:0] sum;
+    logic              enable;
+    logic [TERM_W-1:0] addend;
+    logic [TERM_W-1:0] augend;
+    logic [TERM_W-1:0] low;
+    logic [TERM_W-1:0] early;
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      for (int q = 0; q < 2 * (j + 1); q++) begin
+        if (q / 2 == j) begin
+          sum    = '0;
+          enable = 1'b1;
+          low    = s2_src_timed[q] ? diff_low[q] : base[q];
+        end else begin
+          sum    = TERM_W'(s2_path_sum[pair_index(j, q / 2)]);
+          enable = s2_path_valid[pair_index(j, q / 2)];
+          augend = s2_src_timed[q] ? source_time[q][TERM_W-1:0] : base[q];
+          addend = s2_src_timed[q] ? sum - e_time_s2[TERM_W-1:0] : sum;
+          low    = augend + addend;
+        end
+
+        if (!s2_src_timed[q] || in_range[q]) begin
+          early = low;
+        end else if (past[q]) begin
+          early = sum;
+        end else begin
+          early = '1;
+        end
+
+        leaf_late[leaf_index(j, q)]  = enable & (late_s1[q] | late_s2[q]);
+        leaf_reach[leaf_index(j, q)] = SUM_W'(s2_src_latency[q]) + SUM_W'(sum);
+        if (!enable) begin
+          leaf_value[leaf_index(j, q)] = '0;
+        end else if (late_s1[q]) begin
+          leaf_value[leaf_index(j, q)] = VALUE_W'(leaf_reach[leaf_index(j, q)]) - VALUE_W'(1);
+        end else if (late_s2[q]) begin
+          leaf_value[leaf_index(j, q)] = VALUE_W'(leaf_reach[leaf_index(j, q)]) - VALUE_W'(2);
+        end else begin
+          leaf_value[leaf_index(j, q)] = VALUE_W'(early);
+        end
+      end
+    end
+  end
+
+  // ---- S2 to S3 registers ------------------------------------------------------
+  logic                                        s3_clk;
+  logic [NUM_LEAVES-1:0]                       s3_leaf_late;
+  logic [NUM_LEAVES-1:0][VALUE_W-1:0]          s3_leaf_value;
+  logic [NUM_LEAVES-1:0][SUM_W-1:0]            s3_leaf_reach;
+  logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]       s3_delay_sel;
+  logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_sel;
+
+  isq_icg u_s3_icg (
+    .clk         (clk),
+    .enable      (|s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_leaf_late  <= leaf_late;
+    s3_leaf_value <= leaf_value;
+    s3_leaf_reach <= leaf_reach;
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      s3_delay_sel[q] <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
+      s3_row_sel[q]   <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
+    end
+  end
+
+  // ---- S3: late producers ------------------------------------------------------
+  // A producer in S4 gives its delay and target row, one in S5 its row and that
+  // row's offset from its E.
+  logic [NUM_SLOTS-1:0][REL_W-1:0]    delay_s4;
+  logic [NUM_SLOTS-1:0][ROW_W-1:0]    target_s4;
+  logic [NUM_SOURCES-1:0][REL_W-1:0]  producer;
+  logic [NUM_SOURCES-1:0][ROW_W-1:0]  producer_row;
+
+  always_comb begin
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      producer[q]     = '0;
+      producer_row[q] = '0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        producer[q]     = producer[q] | (s3_delay_sel[q][i] ? delay_s4[i] : '0);
+        producer_row[q] = producer_row[q] | (s3_delay_sel[q][i] ? target_s4[i] : '0);
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        producer[q]     = producer[q] | (s3_row_sel[q][p] ? REL_W'(s5_offset[p]) : '0);
+        producer_row[q] = producer_row[q] | (s3_row_sel[q][p] ? s5_row[p] : '0);
+      end
+    end
+  end
+
+  // ---- S3: leaf terms and target rows ------------------------------------------
+  // Each leaf forms its clamped term and target row beside the compares. A late
+  // leaf's row is the producer's row plus L+P, so it needs no add of its term.
+  logic [ROW_W-1:0]                   max_row;
+  logic [NUM_LEAVES-1:0][TERM_W-1:0]  term;
+  logic [NUM_LEAVES-1:0][REL_W-1:0]   clamped;
+  logic [NUM_LEAVES-1:0][ROW_W-1:0]   leaf_target;
+  logic [NUM_LEAVES-1:0][GROUPS-1:0]  leaf_group;
+  logic [NUM_LEAVES-1:0][7:0]         leaf_column;
+
+  assign max_row = row_mod((ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(MAXD));
+
+  always_comb begin
+    logic [SUM_OUT_W-1:0] late_sum;
+    logic                 below_zero;
+    logic                 above_max;
+    logic [ROW_W+1:0]     row_sum;
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      for (int q = 0; q < 2 * (j + 1); q++) begin
+        late_sum   = SUM_OUT_W'(producer[q]) + SUM_OUT_W'($signed(s3_leaf_value[leaf_index(j, q)]));
+        below_zero = s3_leaf_late[leaf_index(j, q)] & late_sum[SUM_OUT_W-1];
+        if (!s3_leaf_late[leaf_index(j, q)]) begin
+          term[leaf_index(j, q)] = s3_leaf_value[leaf_index(j, q)][TERM_W-1:0];
+        end else if (below_zero) begin
+          term[leaf_index(j, q)] = '0;
+        end else begin
+          term[leaf_index(j, q)] = late_sum[TERM_W-1:0];
+        end
+
+        above_max = term[leaf_index(j, q)] > TERM_W'(MAXD);
+        if (above_max) begin
+          clamped[leaf_index(j, q)] = REL_W'(MAXD);
+        end else begin
+          clamped[leaf_index(j, q)] = term[leaf_index(j, q)][REL_W-1:0];
+        end
+
+        if (s3_leaf_late[leaf_index(j, q)]) begin
+          row_sum = (ROW_W + 2)'(producer_row[q]) + (ROW_W + 2)'(s3_leaf_reach[leaf_index(j, q)]);
+        end else begin
+          row_sum = (ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(clamped[leaf_index(j, q)]);
+        end
+        if (below_zero) begin
+          leaf_target[leaf_index(j, q)] = e_row_s3;
+        end else if (above_max) begin
+          leaf_target[leaf_index(j, q)] = max_row;
+        end else begin
+          leaf_target[leaf_index(j, q)] = row_mod(row_sum);
+        end
+
+        // Thermometer predecode: row r is at or after the target when its group
+        // r/8 is past the target's, or equal with column r%8 at or past it.
+        for (int g = 0; g < GROUPS; g++) begin
+          leaf_group[leaf_index(j, q)][g] = (leaf_target[leaf_index(j, q)] >> 3) <= ROW_W'(g);
+        end
+        for (int c = 0; c < 8; c++) begin
+          leaf_column[leaf_index(j, q)][c] = leaf_target[leaf_index(j, q)][2:0] <= 3'(c);
+        end
+      end
+    end
+  end
+
+  // ---- S3: flat maximum ------------------------------------------------------
+  // Every pair of terms is compared at once, and the first maximum wins.
+  logic [NUM_SLOTS-1:0][REL_W-1:0] delay;
+
+  for (genvar j = 0; j < NUM_SLOTS; j++) begin : g_slot
+    localparam int FIRST = j * (j + 1);
+    localparam int COUNT = 2 * (j + 1);
+
+    logic [COUNT-1:0]            first_max;
+    logic [COUNT-1:0][COUNT-1:0] beats;       // [t][u], u < t: term t above term u
+
+    always_comb begin
+      beats = '0;
+      for (int t = 1; t < COUNT; t++) begin
+        for (int u = 0; u < t; u++) begin
+          beats[t][u] = term[FIRST + t] > term[FIRST + u];
+        end
+      end
+      for (int t = 0; t < COUNT; t++) begin
+        first_max[t] = 1'b1;
+        for (int u = 0; u < COUNT; u++) begin
+          if (u < t && !beats[t][u]) begin
+            first_max[t] = 1'b0;
+          end
+          if (u > t && beats[u][t]) begin
+            first_max[t] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      delay[j]          = '0;
+      s3_target[j]      = '0;
+      s3_mask_group[j]  = '0;
+      s3_mask_column[j] = '0;
+      for (int t = 0; t < COUNT; t++) begin
+        delay[j]          = delay[j] | (first_max[t] ? clamped[FIRST + t] : '0);
+        s3_target[j]      = s3_target[j] | (first_max[t] ? leaf_target[FIRST + t] : '0);
+        s3_mask_group[j]  = s3_mask_group[j] | (first_max[t] ? leaf_group[FIRST + t] : '0);
+        s3_mask_column[j] = s3_mask_column[j] | (first_max[t] ? leaf_column[FIRST + t] : '0);
+      end
+    end
+
+    assign s3_lane[j] = ~|term[FIRST +: COUNT];
+  end
+
+  // ---- S3 to S5 registers ------------------------------------------------------
+  always_ff @(posedge clk) begin
+    delay_s4  <= delay;
+    target_s4 <= s3_target;
+    lane_s4   <= s3_lane;
+    s5_lane   <= lane_s4;
+  end
+
+endmodule

@@ -1,0 +1,677 @@
+// ============================================================================
+// isq_port.sv : issue port with lane, wheels, select and replay queue
+// ============================================================================
+
+module isq_port
+  import isq_pkg::*;
+#(
+  parameter int WHEEL_DEPTH = 64
+) (
+  input  logic                                    clk,
+  input  logic                                    core_reset,
+  input  logic                                    scan_en,
+
+  // ---- configuration -------------------------------------------------------------
+  input  logic [7:0][LAT_W-1:0]                   cfg_latency,
+  input  logic [3:0]                              cfg_high_water,
+
+  // ---- insert from dispatch, S4 ----------------------------------------------------
+  input  logic                                    ins_valid,
+  input  logic [OP_W-1:0]                         ins_op,
+  input  logic [WHEEL_DEPTH-1:0]                  ins_target_mask,
+  input  logic                                    ins_lane,
+  output logic [$clog2(WHEEL_DEPTH)-1:0]          ins_row,
+
+  // ---- ready state and clears of this cycle --------------------------------------------
+  input  logic [NUM_PREGS-1:0]                    ready_vec,
+  input  logic [NUM_LANES-1:0]                    miss_clear_valid,
+  input  logic [NUM_LANES-1:0][PREG_W-1:0]        miss_clear_preg,
+  input  logic [NUM_HIST-1:0][PREG_W-1:0]         history_dst,
+  input  logic [NUM_HIST-1:0]                     kill_dst_valid,
+  input  logic [NUM_PORTS-1:0]                    bypass_valid,
+  input  logic [KILL_WINDOW-1:0]                  kill_now,
+
+  // ---- ready cycles of replay queue entries ------------------------------------------
+  input  logic [TIME_W-1:0]                       pass_ready,
+  input  logic [TIME_W-1:0]                       retry_ready,
+  input  logic [TIME_W-1:0]                       kill_ready,
+  input  logic [$clog2(WHEEL_DEPTH)-1:0]          retry_delay,
+  input  logic [$clog2(WHEEL_DEPTH)-1:0]          kill_delay,
+
+  // ---- issue -------------------------------------------------------------------------
+  output logic                                    iss_valid,
+  output logic [OP_W-1:0]                         iss_op,
+
+  // ---- completion start of the selected op ---------------------------------------------
+  output logic                                    start_valid,
+  output logic [PREG_W-1:0]                       start_dst,
+  output logic [COUNT_W-1:0]                      start_count,
+
+  // ---- history to the match ----------------------------------------------------------
+  output logic [KILL_WINDOW-1:0]                  history_valid,
+  output logic [KILL_WINDOW-1:0]                  history_killed,
+  output logic [KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs,
+  output logic                                    issue_lat1,
+
+  // ---- status ------------------------------------------------------------------------
+  output logic                                    queue_over_hwm,
+  output logic                                    wheel_short,
+  output logic [1:0]                              evt_replay_count
+);
+
+  localparam int ROW_W     = $clog2(WHEEL_DEPTH);
+  localparam int MAX_DELAY = WHEEL_DEPTH - KILL_WINDOW - 3;
+  localparam int FREE_W    = $clog2(WHEEL_DEPTH + 1);
+  localparam int LAST      = KILL_WINDOW - 1;
+
+  // ---- helpers -----------------------------------------------------------------------
+  function automatic logic [ROW_W-1:0] row_step(input logic [ROW_W-1:0] row);
+    return (row == ROW_W'(WHEEL_DEPTH - 1)) ? '0 : row + 1'b1;
+  endfunction
+
+  // Row (base + delay) mod D, with base < D and delay <= MAX_DELAY.
+  function automatic logic [ROW_W-1:0] row_add(input logic [ROW_W-1:0] base,
+                                               input logic [ROW_W-1:0] delay);
+    logic [ROW_W:0] sum;
+    sum = {1'b0, base} + {1'b0, delay};
+    if (sum >= (ROW_W+1)'(WHEEL_DEPTH)) begin
+      sum = sum - (ROW_W+1)'(WHEEL_DEPTH);
+    end
+    return sum[ROW_W-1:0];
+  endfunction
+
+  // Cycles from base to ready, 0 when past, clamped to MAX_DELAY.
+  function automatic logic [ROW_W-1:0] wait_delay(input logic [TIME_W-1:0] ready,
+                                                  input logic [TIME_W-1:0] base);
+    logic [TIME_W-1:0] difference;
+    difference = ready - base;
+    if (difference[TIME_W-1]) begin
+      return '0;
+    end
+    if (difference > TIME_W'(MAX_DELAY)) begin
+      return ROW_W'(MAX_DELAY);
+    end
+    return difference[ROW_W-1:0];
+  endfunction
+
+  function automatic logic [LAT_W-1:0] class_latency(input logic [CLASS_W-1:0] class_id,
+                                                     input logic [7:0][LAT_W-1:0] latency);
+    return (latency[class_id] == '0) ? LAT_W'(1) : latency[class_id];
+  endfunction
+
+  // ---- row counters --------------------------------------------------------------------
+  // Rows of cycles x, x+1 and x+3.
+  logic [ROW_W-1:0] row_now;
+  logic [ROW_W-1:0] row_next;
+  logic [ROW_W-1:0] row_ahead;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      row_now   <= '0;
+      row_next  <= ROW_W'(1);
+      row_ahead <= ROW_W'(PASS_DELAY);
+    end else begin
+      row_now   <= row_step(row_now);
+      row_next  <= row_step(row_next);
+      row_ahead <= row_step(row_ahead);
+    end
+  end
+
+  logic [WHEEL_DEPTH-1:0] row_now_onehot;
+  logic [WHEEL_DEPTH-1:0] row_next_onehot;
+  logic [WHEEL_DEPTH-1:0] search_exclude;
+
+  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row_now
+    assign row_now_onehot[r] = row_now == ROW_W'(r);
+  end
+
+  assign row_next_onehot = {row_now_onehot[WHEEL_DEPTH-2:0], row_now_onehot[WHEEL_DEPTH-1]};
+  assign search_exclude  = row_now_onehot | row_next_onehot;
+
+  // ---- wheels ----------------------------------------------------------------------------
+  logic [OP_W-1:0]        primary_op;
+  logic                   primary_waiting;
+  logic                   primary_found;
+  logic [WHEEL_DEPTH-1:0] primary_hold;
+  logic [WHEEL_DEPTH-1:0] primary_unhold;
+  logic [WHEEL_DEPTH-1:0] primary_free;
+
+  logic [OP_W-1:0]        replay_op;
+  logic                   replay_waiting;
+  logic                   replay_found;
+  // Only the primary insert row leaves the port.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ROW_W-1:0]       replay_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WHEEL_DEPTH-1:0] replay_mask;
+  logic [WHEEL_DEPTH-1:0] replay_hold;
+  logic [WHEEL_DEPTH-1:0] replay_unhold;
+  logic [WHEEL_DEPTH-1:0] replay_free;
+
+  logic                   head_valid;
+  logic [OP_W-1:0]        head_op;
+  logic                   swap;
+
+  isq_wheel #(
+    .WHEEL_DEPTH (WHEEL_DEPTH)
+  ) u_primary (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .read_row        (row_next),
+    .read_op         (primary_op),
+    .select_row      (row_now_onehot),
+    .select_waiting  (primary_waiting),
+    .insert_valid    (ins_valid),
+    .insert_mask     (ins_target_mask),
+    .insert_exclude  (search_exclude),
+    .insert_op       (ins_op),
+    .insert_found    (primary_found),
+    .insert_row      (ins_row),
+    .overwrite_valid (1'b0),
+    .overwrite_row   (row_now),
+    .hold_rows       (primary_hold),
+    .unhold_rows     (primary_unhold),
+    .free_rows       (primary_free)
+  );
+
+  isq_wheel #(
+    .WHEEL_DEPTH (WHEEL_DEPTH)
+  ) u_replay (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .read_row        (row_next),
+    .read_op         (replay_op),
+    .select_row      (row_now_onehot),
+    .select_waiting  (replay_waiting),
+    .insert_valid    (head_valid),
+    .insert_mask     (replay_mask),
+    .insert_exclude  (search_exclude),
+    .insert_op       (head_op),
+    .insert_found    (replay_found),
+    .insert_row      (replay_row),
+    .overwrite_valid (swap),
+    .overwrite_row   (row_now),
+    .hold_rows       (replay_hold),
+    .unhold_rows     (replay_unhold),
+    .free_rows       (replay_free)
+  );
+
+  // ---- lane ------------------------------------------------------------------------------
+  // Stage 1 holds the op in S5, stage 2 in its select cycle E.
+  logic                   lane_load;
+  logic                   lane1_valid;
+  logic [OP_W-1:0]        lane1_op;
+  logic [ROW_W-1:0]       lane1_row;
+  logic                   lane2_valid;
+  logic [OP_W-1:0]        lane2_op;
+  logic [ROW_W-1:0]       lane2_row;
+  logic                   lane2_same;
+  logic                   lane1_clk;
+  logic                   lane2_clk;
+  logic [WHEEL_DEPTH-1:0] lane_row_onehot;
+
+  assign lane_load = ins_valid & ins_lane;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane1_valid <= 1'b0;
+      lane2_valid <= 1'b0;
+    end else begin
+      lane1_valid <= lane_load;
+      lane2_valid <= lane1_valid;
+    end
+  end
+
+  isq_icg u_lane1_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gated_clk   (lane1_clk)
+  );
+
+  always_ff @(posedge lane1_clk) begin
+    lane1_op  <= ins_op;
+    lane1_row <= ins_row;
+  end
+
+  isq_icg u_lane2_gate (
+    .clk         (clk),
+    .enable      (lane1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane2_clk)
+  );
+
+  // The wheel copy is the primary row op of E when its row is that of E.
+  always_ff @(posedge lane2_clk) begin
+    lane2_op   <= lane1_op;
+    lane2_row  <= lane1_row;
+    lane2_same <= lane1_row == row_next;
+  end
+
+  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_lane_row
+    assign lane_row_onehot[r] = lane2_row == ROW_W'(r);
+  end
+
+  // ---- issue check -------------------------------------------------------------------------
+  logic [NUM_CAND-1:0]              cand_valid;
+  logic [NUM_CAND-1:0][OP_W-1:0]    cand_op;
+  logic [NUM_CAND-1:0]              cand_pass;
+  logic [NUM_CAND-1:0][COUNT_W-1:0] cand_count;
+
+  assign cand_valid[CAND_LANE]    = lane2_valid & ~core_reset;
+  assign cand_valid[CAND_REPLAY]  = replay_waiting & ~core_reset;
+  assign cand_valid[CAND_PRIMARY] = primary_waiting & ~core_reset;
+
+  assign cand_op[CAND_LANE]    = lane2_op;
+  assign cand_op[CAND_REPLAY]  = replay_op;
+  assign cand_op[CAND_PRIMARY] = primary_op;
+
+  for (genvar c = 0; c < NUM_CAND; c++) begin : g_check
+    logic [1:0]       source_ready;
+    logic [LAT_W-1:0] latency;
+
+    for (genvar s = 0; s < 2; s++) begin : g_source
+      localparam int PREG_LO = (s == 0) ? F_SRC1_LO : F_SRC2_LO;
+      localparam int VALID   = (s == 0) ? F_SRC1_V : F_SRC2_V;
+
+      logic [PREG_W-1:0]    preg;
+      logic [NUM_HIST-1:0]  dst_match;
+      logic [NUM_LANES-1:0] miss_match;
+      logic [NUM_PORTS-1:0] bypass_match;
+      logic                 cleared;
+
+      assign preg = cand_op[c][PREG_LO +: PREG_W];
+
+      for (genvar j = 0; j < NUM_HIST; j++) begin : g_dst
+        assign dst_match[j] = history_dst[j] == preg;
+      end
+
+      for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss
+        assign miss_match[l] = miss_clear_valid[l] & (miss_clear_preg[l] == preg);
+      end
+
+      for (genvar q = 0; q < NUM_PORTS; q++) begin : g_bypass
+        assign bypass_match[q] = bypass_valid[q] & dst_match[q * KILL_WINDOW];
+      end
+
+      assign cleared         = (|miss_match) | (|(kill_dst_valid & dst_match));
+      assign source_ready[s] = ~cand_op[c][VALID] | (ready_vec[preg] & ~cleared) | (|bypass_match);
+    end
+
+    assign cand_pass[c]  = &source_ready;
+    assign latency       = class_latency(cand_op[c][F_LAT_LO +: CLASS_W], cfg_latency);
+    assign cand_count[c] = (latency <= LAT_W'(2)) ? COUNT_W'(1) : latency - 1'b1;
+  end
+
+  // ---- select ------------------------------------------------------------------------------
+  logic [NUM_CAND-1:0] select;
+  logic                replay_left;
+  logic                primary_left;
+
+  assign select[CAND_LANE]    = cand_valid[CAND_LANE] & cand_pass[CAND_LANE];
+  assign select[CAND_REPLAY]  = ~select[CAND_LANE] & cand_valid[CAND_REPLAY] & cand_pass[CAND_REPLAY];
+  assign select[CAND_PRIMARY] = ~select[CAND_LANE] & ~select[CAND_REPLAY]
+                              & cand_valid[CAND_PRIMARY] & cand_pass[CAND_PRIMARY];
+
+  // A lane op that issues takes its own wheel copy with it.
+  assign replay_left  = cand_valid[CAND_REPLAY] & ~select[CAND_REPLAY];
+  assign primary_left = cand_valid[CAND_PRIMARY] & ~select[CAND_PRIMARY]
+                      & ~(select[CAND_LANE] & lane2_same);
+
+  // ---- issue register ------------------------------------------------------------------------
+  logic [OP_W-1:0]    issue_next;
+  logic [COUNT_W-1:0] count_next;
+  logic               issue_wheel;
+  logic [ROW_W-1:0]   issue_row;
+  logic               issue_load;
+  logic               issue_clk;
+
+  always_comb begin
+    issue_next = '0;
+    count_next = '0;
+    for (int c = 0; c < NUM_CAND; c++) begin
+      issue_next = issue_next | (select[c] ? cand_op[c] : '0);
+      count_next = count_next | (select[c] ? cand_count[c] : '0);
+    end
+  end
+
+  assign start_valid = issue_next[F_DST_V];
+  assign start_dst   = issue_next[F_DST_LO +: PREG_W];
+  assign start_count = count_next;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      iss_valid <= 1'b0;
+    end else begin
+      iss_valid <= |select;
+    end
+  end
+
+  assign issue_load = core_reset | iss_valid | (|cand_valid);
+
+  isq_icg u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  // Cleared when nothing is selected, so iss_op is 0 while iss_valid is 0.
+  always_ff @(posedge issue_clk) begin
+    iss_op      <= issue_next;
+    issue_wheel <= select[CAND_REPLAY];
+    issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
+  end
+
+  assign issue_lat1 = class_latency(iss_op[F_LAT_LO +: CLASS_W], cfg_latency) == LAT_W'(1);
+
+  // ---- history -----------------------------------------------------------------------------
+  // Entry 0 is the issue register.
+  logic [LAST:1]                   older_valid;
+  logic [LAST:1]                   older_killed;
+  logic [LAST:1][OP_W-1:0]         older_op;
+  logic [LAST:1]                   older_wheel;
+  logic [LAST:1][ROW_W-1:0]        older_row;
+  logic [LAST:1]                   older_clk;
+
+  logic [LAST:0][OP_W-1:0]         entry_op;
+  logic [LAST:0]                   entry_wheel;
+  logic [LAST:0][ROW_W-1:0]        entry_row;
+  logic [LAST:0][WHEEL_DEPTH-1:0]  entry_row_onehot;
+
+  assign history_valid  = {older_valid, iss_valid};
+  assign history_killed = {older_killed, 1'b0};
+  assign entry_op       = {older_op, iss_op};
+  assign entry_wheel    = {older_wheel, issue_wheel};
+  assign entry_row      = {older_row, issue_row};
+
+  for (genvar e = 0; e < KILL_WINDOW; e++) begin : g_entry
+    assign history_regs[e] = entry_op[e][F_SRC2_V:F_DST_LO];
+
+    for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
+      assign entry_row_onehot[e][r] = entry_row[e] == ROW_W'(r);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      older_valid <= '0;
+    end else begin
+      older_valid <= history_valid[LAST-1:0];
+    end
+    older_killed <= history_killed[LAST-1:0] | kill_now[LAST-1:0];
+  end
+
+  for (genvar e = 1; e < KILL_WINDOW; e++) begin : g_older
+    isq_icg u_gate (
+      .clk         (clk),
+      .enable      (history_valid[e-1]),
+      .test_enable (scan_en),
+      .gated_clk   (older_clk[e])
+    );
+
+    logic [OP_W-1:0]  op;
+    logic             wheel;
+    logic [ROW_W-1:0] row;
+
+    always_ff @(posedge older_clk[e]) begin
+      op    <= entry_op[e-1];
+      wheel <= entry_wheel[e-1];
+      row   <= entry_row[e-1];
+    end
+
+    assign older_op[e]    = op;
+    assign older_wheel[e] = wheel;
+    assign older_row[e]   = row;
+  end
+
+  // ---- replay queue offers -----------------------------------------------------------------
+  // Up to two enter, in the order replay row op, primary row op, killed ops oldest first.
+  logic [QUEUE_COUNT_W-1:0] queue_count;
+  logic [1:0]               room;
+  logic [LAST:0]            kill_first;
+  logic [LAST:0]            kill_second;
+  logic                     enter_replay;
+  logic                     enter_primary;
+  logic                     enter_kill_first;
+  logic                     enter_kill_second;
+  logic [LAST:0]            kill_enter;
+  logic [LAST:0]            release_row;
+  logic [1:0]               enter_count;
+
+  assign room = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH))     ? 2'd0 :
+                (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd2;
+
+  always_comb begin : b_kill_order
+    logic older_one;
+    logic older_two;
+    older_one   = 1'b0;
+    older_two   = 1'b0;
+    kill_first  = '0;
+    kill_second = '0;
+    for (int e = LAST; e >= 0; e--) begin
+      kill_first[e]  = kill_now[e] & ~older_one;
+      kill_second[e] = kill_now[e] & older_one & ~older_two;
+      older_two      = older_two | (kill_now[e] & older_one);
+      older_one      = older_one | kill_now[e];
+    end
+  end
+
+  assign enter_replay      = replay_left & (room != 2'd0);
+  assign enter_primary     = primary_left & (replay_left ? room == 2'd2 : room != 2'd0);
+  assign enter_kill_first  = (|kill_first) & (room > {1'b0, replay_left} + {1'b0, primary_left});
+  assign enter_kill_second = (|kill_second) & ~replay_left & ~primary_left & (room == 2'd2);
+
+  assign kill_enter  = (kill_first & {KILL_WINDOW{enter_kill_first}})
+                     | (kill_second & {KILL_WINDOW{enter_kill_second}});
+  assign release_row = {history_valid[LAST] & ~history_killed[LAST] & ~kill_now[LAST],
+                        {LAST{1'b0}}};
+
+  assign enter_count = 2'(swap) + 2'(enter_replay) + 2'(enter_primary)
+                     + 2'(enter_kill_first) + 2'(enter_kill_second);
+  assign evt_replay_count = enter_count;
+
+  // ---- row state events --------------------------------------------------------------------
+  logic [WHEEL_DEPTH-1:0] primary_history_unhold;
+  logic [WHEEL_DEPTH-1:0] primary_history_free;
+  logic [WHEEL_DEPTH-1:0] replay_history_unhold;
+  logic [WHEEL_DEPTH-1:0] replay_history_free;
+
+  always_comb begin
+    primary_history_unhold = '0;
+    primary_history_free   = '0;
+    replay_history_unhold  = '0;
+    replay_history_free    = '0;
+    for (int e = 0; e < KILL_WINDOW; e++) begin
+      if (entry_wheel[e]) begin
+        replay_history_unhold = replay_history_unhold
+                              | ((kill_now[e] | release_row[e]) ? entry_row_onehot[e] : '0);
+        replay_history_free   = replay_history_free
+                              | ((kill_enter[e] | release_row[e]) ? entry_row_onehot[e] : '0);
+      end else begin
+        primary_history_unhold = primary_history_unhold
+                               | ((kill_now[e] | release_row[e]) ? entry_row_onehot[e] : '0);
+        primary_history_free   = primary_history_free
+                               | ((kill_enter[e] | release_row[e]) ? entry_row_onehot[e] : '0);
+      end
+    end
+  end
+
+  assign primary_hold   = (select[CAND_PRIMARY] ? row_now_onehot : '0)
+                        | (select[CAND_LANE] ? lane_row_onehot : '0);
+  assign primary_unhold = primary_history_unhold;
+  assign primary_free   = (enter_primary ? row_now_onehot : '0) | primary_history_free;
+
+  assign replay_hold    = select[CAND_REPLAY] ? row_now_onehot : '0;
+  assign replay_unhold  = replay_history_unhold;
+  assign replay_free    = (enter_replay ? row_now_onehot : '0) | replay_history_free;
+
+  // ---- primary free rows -------------------------------------------------------------------
+  logic [FREE_W-1:0] free_rows;
+  logic [LAST:0]     primary_entry_free;
+  logic [2:0]        freed;
+
+  assign primary_entry_free = (kill_enter | release_row) & ~entry_wheel;
+
+  always_comb begin
+    freed = 3'(enter_primary);
+    for (int e = 0; e < KILL_WINDOW; e++) begin
+      freed = freed + 3'(primary_entry_free[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      free_rows <= FREE_W'(WHEEL_DEPTH);
+    end else begin
+      free_rows <= free_rows + FREE_W'(freed) - FREE_W'(ins_valid & primary_found);
+    end
+  end
+
+  assign wheel_short = free_rows < FREE_W'(WHEEL_FREE_MIN);
+
+  // ---- replay queue ------------------------------------------------------------------------
+  logic [QUEUE_PTR_W-1:0]                   queue_head;
+  logic [QUEUE_DEPTH-1:0][OP_W-1:0]         queue_op;
+  logic [QUEUE_DEPTH-1:0][TIME_W-1:0]       queue_ready;
+  logic [QUEUE_DEPTH-1:0]                   queue_clk;
+  logic [ROW_W-1:0]                         head_target;
+  logic                                     head_leave;
+  logic [QUEUE_PTR_W-1:0]                   tail_first;
+  logic [QUEUE_PTR_W-1:0]                   tail_second;
+  logic [OP_W-1:0]                          first_op;
+  logic [TIME_W-1:0]                        first_ready;
+  logic [OP_W-1:0]                          second_op;
+  logic [TIME_W-1:0]                        second_ready;
+  logic [OP_W-1:0]                          kill_first_op;
+  logic [OP_W-1:0]                          kill_second_op;
+  logic [TIME_W-1:0]                        replay_ready;
+  logic [TIME_W-1:0]                        primary_ready;
+
+  assign head_valid = queue_count != '0;
+  assign head_op    = queue_op[queue_head];
+
+  // An all-ones row number lies at or past every target.
+  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_replay_mask
+    if (r == (1 << ROW_W) - 1) begin : g_always
+      assign replay_mask[r] = 1'b1;
+    end else begin : g_compare
+      assign replay_mask[r] = ROW_W'(r) >= head_target;
+    end
+  end
+
+  // A full queue whose head finds no row trades places with the replay row op.
+  assign swap       = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)) & ~replay_found & replay_left;
+  assign head_leave = replay_found | swap;
+
+  always_comb begin
+    kill_first_op  = '0;
+    kill_second_op = '0;
+    for (int e = 0; e < KILL_WINDOW; e++) begin
+      kill_first_op  = kill_first_op | (kill_first[e] ? entry_op[e] : '0);
+      kill_second_op = kill_second_op | (kill_second[e] ? entry_op[e] : '0);
+    end
+  end
+
+  assign replay_ready  = cand_pass[CAND_REPLAY] ? pass_ready : retry_ready;
+  assign primary_ready = cand_pass[CAND_PRIMARY] ? pass_ready : retry_ready;
+
+  always_comb begin
+    if (replay_left) begin
+      first_op    = replay_op;
+      first_ready = replay_ready;
+    end else if (primary_left) begin
+      first_op    = primary_op;
+      first_ready = primary_ready;
+    end else begin
+      first_op    = kill_first_op;
+      first_ready = kill_ready;
+    end
+
+    if (replay_left & primary_left) begin
+      second_op    = primary_op;
+      second_ready = primary_ready;
+    end else if (replay_left | primary_left) begin
+      second_op    = kill_first_op;
+      second_ready = kill_ready;
+    end else begin
+      second_op    = kill_second_op;
+      second_ready = kill_ready;
+    end
+  end
+
+  assign tail_first  = queue_head + queue_count[QUEUE_PTR_W-1:0];
+  assign tail_second = tail_first + 1'b1;
+
+  for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_slot
+    logic write_first;
+    logic write_second;
+
+    assign write_first  = (enter_count != 2'd0) & (tail_first == QUEUE_PTR_W'(s));
+    assign write_second = (enter_count == 2'd2) & (tail_second == QUEUE_PTR_W'(s));
+
+    isq_icg u_gate (
+      .clk         (clk),
+      .enable      (write_first | write_second),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[s])
+    );
+
+    logic [OP_W-1:0]   op;
+    logic [TIME_W-1:0] ready;
+
+    always_ff @(posedge queue_clk[s]) begin
+      op    <= write_first ? first_op : second_op;
+      ready <= write_first ? first_ready : second_ready;
+    end
+
+    assign queue_op[s]    = op;
+    assign queue_ready[s] = ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_count <= '0;
+      queue_head  <= '0;
+    end else begin
+      queue_count <= queue_count + QUEUE_COUNT_W'(enter_count) - QUEUE_COUNT_W'(head_leave);
+      queue_head  <= queue_head + QUEUE_PTR_W'(head_leave);
+    end
+  end
+
+  assign queue_over_hwm = queue_count > QUEUE_COUNT_W'(cfg_high_water);
+
+  // ---- head target for the next cycle ------------------------------------------------------
+  // Worked out a cycle ahead for each possible next head, so the search starts from a register.
+  logic [ROW_W-1:0] stay_target;
+  logic [ROW_W-1:0] second_target;
+  logic [ROW_W-1:0] retry_target;
+  logic [ROW_W-1:0] kill_target;
+  logic [ROW_W-1:0] first_target;
+
+  assign stay_target   = row_add(row_ahead, wait_delay(queue_ready[queue_head], pass_ready));
+  assign second_target = row_add(row_ahead, wait_delay(queue_ready[queue_head + 1'b1], pass_ready));
+  assign retry_target  = row_add(row_ahead, retry_delay);
+  assign kill_target   = row_add(row_ahead, kill_delay);
+
+  always_comb begin
+    if (replay_left) begin
+      first_target = cand_pass[CAND_REPLAY] ? row_ahead : retry_target;
+    end else if (primary_left) begin
+      first_target = cand_pass[CAND_PRIMARY] ? row_ahead : retry_target;
+    end else begin
+      first_target = kill_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid & ~head_leave) begin
+      head_target <= stay_target;
+    end else if (head_leave & (queue_count > QUEUE_COUNT_W'(1))) begin
+      head_target <= second_target;
+    end else begin
+      head_target <= first_target;
+    end
+  end
+
+endmodule

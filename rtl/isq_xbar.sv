@@ -1,0 +1,233 @@
+// ============================================================================
+// isq_xbar.sv : slot to port crossbar and destination times
+// ============================================================================
+
+module isq_xbar
+  import isq_pkg::*;
+#(
+  parameter int WHEEL_DEPTH = 64
+) (
+  input  logic                                                 clk,
+  input  logic                                                 core_reset,
+  input  logic                                                 scan_en,
+  input  logic [TIME_W-1:0]                                    now,
+
+  input  logic [NUM_SLOTS-1:0]                                 s1_leave,
+  input  logic [NUM_SLOTS-1:0][OP_W-1:0]                       s1_op,
+  input  logic [NUM_SLOTS-1:0][1:0]                            s1_port,
+  input  logic [NUM_SLOTS-1:0]                                 s2_valid,
+  input  logic [NUM_SLOTS-1:0][1:0]                            s2_port,
+  input  logic [NUM_SLOTS-1:0]                                 s3_valid,
+  input  logic [NUM_SLOTS-1:0][1:0]                            s3_port,
+  input  logic [NUM_SLOTS-1:0]                                 s3_lane,
+  input  logic [NUM_SLOTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s3_target,
+  input  logic [NUM_SLOTS-1:0][(WHEEL_DEPTH+7)/8-1:0]          s3_mask_group,
+  input  logic [NUM_SLOTS-1:0][7:0]                            s3_mask_column,
+
+  output logic [NUM_PORTS-1:0]                                 ins_valid,
+  output logic [NUM_PORTS-1:0][OP_W-1:0]                       ins_op,
+  output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        ins_target,
+  output logic [NUM_PORTS-1:0][WHEEL_DEPTH-1:0]                ins_target_mask,
+  output logic [NUM_PORTS-1:0]                                 ins_lane,
+  input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        ins_row,
+
+  input  logic [NUM_SLOTS-1:0]                                 s4_valid,
+  input  logic [NUM_SLOTS-1:0][LAT_W-1:0]                      s4_latency,
+  input  logic [NUM_SLOTS-1:0][1:0]                            s5_port,
+  input  logic [NUM_SLOTS-1:0][LAT_W-1:0]                      s5_latency,
+  input  logic [NUM_SLOTS-1:0]                                 s5_lane,
+  input  logic [$clog2(WHEEL_DEPTH)-1:0]                       s5_e_row,
+
+  output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_row,
+  output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset,
+  output logic [NUM_SLOTS-1:0][TIME_W-1:0]                     s5_time,
+  output logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s5_bypass_term,
+  output logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s6_bypass_term
+);
+
+  localparam int ROW_W  = $clog2(WHEEL_DEPTH);
+  localparam int GROUPS = (WHEEL_DEPTH + 7) / 8;
+
+  // ---- slot to port maps -------------------------------------------------------
+  logic [NUM_PORTS-1:0][NUM_SLOTS-1:0] s1_to_port;
+  logic [NUM_PORTS-1:0][NUM_SLOTS-1:0] s3_to_port;
+  logic [NUM_PORTS-1:0]                s2_port_valid;
+  logic [NUM_PORTS-1:0]                s3_port_valid;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      s2_port_valid[p] = 1'b0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        s1_to_port[p][i] = s1_leave[i] & (s1_port[i] == 2'(p));
+        s3_to_port[p][i] = s3_valid[i] & (s3_port[i] == 2'(p));
+        s2_port_valid[p] = s2_port_valid[p] | (s2_valid[i] & (s2_port[i] == 2'(p)));
+      end
+      s3_port_valid[p] = |s3_to_port[p];
+    end
+  end
+
+  // ---- op pipeline by port -----------------------------------------------------
+  // Ops cross to their ports on leaving S1. Target, mask and lane cross at the
+  // end of S3, so every ins_* output is a register in S4.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic            s2_clk;
+    logic            s3_clk;
+    logic            s4_clk;
+    logic [OP_W-1:0] s2_op;
+    logic [OP_W-1:0] s3_op;
+    logic [OP_W-1:0] s4_op;
+    logic [OP_W-1:0] s1_selected;
+
+    always_comb begin
+      s1_selected = '0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        s1_selected = s1_selected | (s1_to_port[p][i] ? s1_op[i] : '0);
+      end
+    end
+
+    isq_icg u_s2_icg (
+      .clk         (clk),
+      .enable      (|s1_to_port[p]),
+      .test_enable (scan_en),
+      .gated_clk   (s2_clk)
+    );
+
+    isq_icg u_s3_icg (
+      .clk         (clk),
+      .enable      (s2_port_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (s3_clk)
+    );
+
+    isq_icg u_s4_icg (
+      .clk         (clk),
+      .enable      (s3_port_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (s4_clk)
+    );
+
+    always_ff @(posedge s2_clk) begin
+      s2_op <= s1_selected;
+    end
+
+    always_ff @(posedge s3_clk) begin
+      s3_op <= s2_op;
+    end
+
+    always_ff @(posedge s4_clk) begin
+      s4_op <= s3_op;
+    end
+
+    logic [ROW_W-1:0]       s3_port_target;
+    logic [GROUPS-1:0]      s3_port_group;
+    logic [7:0]             s3_port_column;
+    logic [WHEEL_DEPTH-1:0] s3_port_mask;
+    logic                   s3_port_lane;
+
+    always_comb begin
+      s3_port_target = '0;
+      s3_port_group  = '0;
+      s3_port_column = '0;
+      s3_port_lane   = 1'b0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        s3_port_target = s3_port_target | (s3_to_port[p][i] ? s3_target[i] : '0);
+        s3_port_group  = s3_port_group | (s3_to_port[p][i] ? s3_mask_group[i] : '0);
+        s3_port_column = s3_port_column | (s3_to_port[p][i] ? s3_mask_column[i] : '0);
+        s3_port_lane   = s3_port_lane | (s3_to_port[p][i] & s3_lane[i]);
+      end
+    end
+
+    // Thermometer of the target row from its predecoded group and column.
+    for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
+      if (r < 8) begin : g_first
+        assign s3_port_mask[r] = s3_port_group[0] & s3_port_column[r];
+      end else begin : g_rest
+        assign s3_port_mask[r] = s3_port_group[r / 8 - 1] | (s3_port_group[r / 8] & s3_port_column[r % 8]);
+      end
+    end
+
+    logic [ROW_W-1:0]       s4_target;
+    logic [WHEEL_DEPTH-1:0] s4_mask;
+    logic                   s4_lane;
+
+    always_ff @(posedge s4_clk) begin
+      s4_target <= s3_port_target;
+      s4_mask   <= s3_port_mask;
+      s4_lane   <= s3_port_lane;
+    end
+
+    assign ins_op[p]          = s4_op;
+    assign ins_target[p]      = s4_target;
+    assign ins_target_mask[p] = s4_mask;
+    assign ins_lane[p]        = s4_lane;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ins_valid <= '0;
+    end else begin
+      ins_valid <= s3_port_valid;
+    end
+  end
+
+  // ---- S4: row taken and E + L -------------------------------------------------
+  logic                                s5_clk;
+  logic [NUM_SLOTS-1:0][TIME_W-1:0]    s5_e_latency;
+
+  isq_icg u_s5_icg (
+    .clk         (clk),
+    .enable      (|s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    s5_row <= ins_row;
+  end
+
+  always_ff @(posedge s5_clk) begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      s5_e_latency[i] <= now + TIME_W'(2) + TIME_W'(s4_latency[i]);
+    end
+  end
+
+  // ---- S5: destination times ---------------------------------------------------
+  // A lane op is selected in E. Any other op is selected in the cycle of its
+  // row, which lies 0 to D-3 cycles after E.
+  logic [NUM_SLOTS-1:0][TERM_W-1:0] reach;
+
+  always_comb begin
+    logic [ROW_W:0] ahead;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ahead = {1'b0, s5_row[p]} - {1'b0, s5_e_row};
+      if (ahead[ROW_W]) begin
+        s5_offset[p] = ROW_W'(ahead + (ROW_W + 1)'(WHEEL_DEPTH));
+      end else begin
+        s5_offset[p] = ahead[ROW_W-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [ROW_W-1:0] offset;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      offset = '0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        offset = offset | ((s5_port[i] == 2'(p)) ? s5_offset[p] : '0);
+      end
+      if (s5_lane[i]) begin
+        offset = '0;
+      end
+      s5_time[i]        = s5_e_latency[i] + TIME_W'(offset);
+      reach[i]          = TERM_W'(offset) + TERM_W'(s5_latency[i]);
+      s5_bypass_term[i] = (reach[i] > TERM_W'(3)) ? reach[i] - TERM_W'(3) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      s6_bypass_term[i] <= (reach[i] > TERM_W'(4)) ? reach[i] - TERM_W'(4) : '0;
+    end
+  end
+
+endmodule
