@@ -46,7 +46,10 @@ A cycle is one period of ``clk``. "In cycle x" means while the registers hold th
 values of cycle x; what is computed in cycle x is stored at the rising edge that
 ends it and seen in cycle x+1. ``now`` is a 20-bit count that is 0 in the first
 cycle after the core leaves reset and counts up by one a cycle, wrapping. Rows of
-a wheel are numbered 0 to D-1, and the row of cycle x is ``x mod D``. Sums and
+a wheel are numbered 0 to D-1. The row of a cycle is the count of cycles since the
+core left reset, modulo D, kept by its own counter. It equals ``now mod D`` while
+``now`` has not wrapped, and always when D divides 2^20 (64 and 128), and the
+text below writes it as ``x mod D``. Sums and
 differences of times are taken modulo 2^20.
 
 The **select cycle** of an op is the cycle in which it is chosen in stage S6. A
