@@ -328,8 +328,8 @@ module isq
   logic [$clog2(WHEEL_DEPTH)-1:0]                        retry_delay;
   logic [$clog2(WHEEL_DEPTH)-1:0]                        kill_delay;
 
-  logic [NUM_PORTS-1:0]                                  start_valid;
-  logic [NUM_PORTS-1:0][PREG_W-1:0]                      start_dst;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]                     start_high;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]                     start_low;
   logic [NUM_PORTS-1:0][COUNT_W-1:0]                     start_count;
 
   logic [NUM_PORTS-1:0]                                  port_iss_valid;
@@ -364,8 +364,8 @@ module isq
       .kill_delay       (kill_delay),
       .iss_valid        (port_iss_valid[p]),
       .iss_op           (port_iss_op[p]),
-      .start_valid      (start_valid[p]),
-      .start_dst        (start_dst[p]),
+      .start_high       (start_high[p]),
+      .start_low        (start_low[p]),
       .start_count      (start_count[p]),
       .history_valid    (history_valid[p]),
       .history_killed   (history_killed[p]),
@@ -401,8 +401,8 @@ module isq
     .miss_due         (miss_due),
     .history_dst      (history_dst),
     .kill_dst_valid   (kill_dst_valid),
-    .start_valid      (start_valid),
-    .start_dst        (start_dst),
+    .start_high       (start_high),
+    .start_low        (start_low),
     .start_count      (start_count),
     .ready_vec        (ready_vec),
     .producer_killed  (producer_killed),

@@ -124,6 +124,20 @@ module isq_delay
   end
 
   // ---- S2: bypass bases -------------------------------------------------------
+  // A producer that was in S6 at the compare is in S7 now. Its term is one less
+  // than the one it had in S6, at least 0.
+  logic [NUM_SLOTS-1:0][TERM_W-1:0]     s7_bypass_term;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (s6_bypass_term[i] == '0) begin
+        s7_bypass_term[i] <= '0;
+      end else begin
+        s7_bypass_term[i] <= s6_bypass_term[i] - 1'b1;
+      end
+    end
+  end
+
   logic [NUM_SLOTS-1:0]                 lane_s4;
   logic [NUM_SOURCES-1:0][TERM_W-1:0]   base;
   logic [NUM_SOURCES-1:0]               late_s1;
@@ -133,14 +147,17 @@ module isq_delay
     logic              producer_lane;
     logic [TERM_W-1:0] s5_term;
     logic [TERM_W-1:0] s6_term;
+    logic [TERM_W-1:0] s7_term;
     logic [TERM_W-1:0] lane_term;
     for (int q = 0; q < NUM_SOURCES; q++) begin
       producer_lane = |(s2_src_slot[q] & lane_s4);
       s5_term       = '0;
       s6_term       = '0;
+      s7_term       = '0;
       for (int i = 0; i < NUM_SLOTS; i++) begin
         s5_term = s5_term | (s2_src_slot[q][i] ? s5_bypass_term[i] : '0);
         s6_term = s6_term | (s2_src_slot[q][i] ? s6_bypass_term[i] : '0);
+        s7_term = s7_term | (s2_src_slot[q][i] ? s7_bypass_term[i] : '0);
       end
       lane_term = (s2_src_latency[q] > LAT_W'(2)) ? TERM_W'(s2_src_latency[q] - LAT_W'(2)) : '0;
 
@@ -150,6 +167,8 @@ module isq_delay
         base[q] = s5_term;
       end else if (s2_src_flight[q][3]) begin
         base[q] = s6_term;
+      end else if (s2_src_flight[q][4]) begin
+        base[q] = s7_term;
       end else begin
         base[q] = '0;
       end

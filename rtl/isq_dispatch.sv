@@ -254,8 +254,10 @@ module isq_dispatch
   // ---- S1: capture of first-cycle reads ----------------------------------------
   // In the second cycle of a hold, the conflicting bank's copies still show the
   // first-cycle words, which the table captures before the second reads land.
+  // capture_bank marks both cycles of a hold, so the table can also hold back
+  // pending miss writes in the first.
   assign capture_en   = s1_second & (|s1_valid);
-  assign capture_bank = s1_bank_over;
+  assign capture_bank = s1_bank_over & {NUM_BANKS{|s1_valid}};
 
   // ---- S1: in-group producers --------------------------------------------------
   logic [NUM_SOURCES-1:0]                in_group;
@@ -345,7 +347,7 @@ module isq_dispatch
 
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
-      ready_bit[q]   = ready_vec[src[q]];
+      ready_bit[q]   = register_bit(ready_vec, src[q]);
       pending[q]     = 1'b0;
       pending_due[q] = '0;
       for (int e = 0; e < MISS_SLOTS; e++) begin

@@ -92,7 +92,7 @@ module isq_miss
   logic [NUM_LANES-1:0][TIME_W-1:0] lane_wait;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    assign acted[l]            = lane_valid[l] & ~producer_killed[lane_preg[l]];
+    assign acted[l]            = lane_valid[l] & ~register_bit(producer_killed, lane_preg[l]);
     assign miss_clear_valid[l] = acted[l];
     assign miss_clear_preg[l]  = lane_preg[l];
     assign miss_time_valid[l]  = acted[l] & ~lane_cancel[l];

@@ -59,7 +59,7 @@ package isq_pkg;
   // ---- front end -------------------------------------------------------------
   // Source 2i+s is slot i's source s+1, which is also the order of the bank count.
   localparam int NUM_SOURCES  = 2 * NUM_SLOTS;
-  localparam int FLIGHT_DEPTH = 4;                              // groups in S2 to S5
+  localparam int FLIGHT_DEPTH = 5;                              // groups in S2 to S6
   localparam int NUM_PAIRS    = NUM_SLOTS * (NUM_SLOTS - 1) / 2; // producer before consumer
   localparam int SUM_W        = 6;                              // in-group latency sum, up to 45
   localparam int TERM_W       = 8;                              // delay term before the clamp
@@ -94,5 +94,29 @@ package isq_pkg;
   localparam int MISS_TIME_MIN = 3;
   localparam int RETRY_MIN     = 3;
   localparam int PASS_DELAY    = 3;
+
+  // ---- back end: register numbers by nibble ------------------------------------
+  localparam int NIBBLES       = 16;
+
+  function automatic logic [NIBBLES-1:0] nibble_onehot(input logic [3:0] value);
+    logic [NIBBLES-1:0] onehot;
+    for (int i = 0; i < NIBBLES; i++) begin
+      onehot[i] = value == 4'(i);
+    end
+    return onehot;
+  endfunction
+
+  // Bit preg of a register vector, low nibble within each group of 16 first, then the
+  // group. This form maps to about half the cells of a plain index.
+  function automatic logic register_bit(input logic [NUM_PREGS-1:0] vector,
+                                        input logic [PREG_W-1:0]    preg);
+    logic [NIBBLES-1:0] low_select;
+    logic [NIBBLES-1:0] group_bit;
+    low_select = nibble_onehot(preg[3:0]);
+    for (int h = 0; h < NIBBLES; h++) begin
+      group_bit[h] = |(vector[h*NIBBLES +: NIBBLES] & low_select);
+    end
+    return group_bit[preg[7:4]];
+  endfunction
 
 endpackage

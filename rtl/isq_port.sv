@@ -42,9 +42,9 @@ module isq_port
   output logic                                    iss_valid,
   output logic [OP_W-1:0]                         iss_op,
 
-  // ---- completion start of the selected op ---------------------------------------------
-  output logic                                    start_valid,
-  output logic [PREG_W-1:0]                       start_dst,
+  // ---- completion start of the selected op, destination by nibble -----------------------
+  output logic [NIBBLES-1:0]                      start_high,
+  output logic [NIBBLES-1:0]                      start_low,
   output logic [COUNT_W-1:0]                      start_count,
 
   // ---- history to the match ----------------------------------------------------------
@@ -266,6 +266,9 @@ module isq_port
   assign cand_op[CAND_REPLAY]  = replay_op;
   assign cand_op[CAND_PRIMARY] = primary_op;
 
+  logic [NUM_CAND-1:0][NIBBLES-1:0] cand_high;
+  logic [NUM_CAND-1:0][NIBBLES-1:0] cand_low;
+
   for (genvar c = 0; c < NUM_CAND; c++) begin : g_check
     logic [1:0]       source_ready;
     logic [LAT_W-1:0] latency;
@@ -295,12 +298,16 @@ module isq_port
       end
 
       assign cleared         = (|miss_match) | (|(kill_dst_valid & dst_match));
-      assign source_ready[s] = ~cand_op[c][VALID] | (ready_vec[preg] & ~cleared) | (|bypass_match);
+      assign source_ready[s] = ~cand_op[c][VALID] | (register_bit(ready_vec, preg) & ~cleared) | (|bypass_match);
     end
 
     assign cand_pass[c]  = &source_ready;
     assign latency       = class_latency(cand_op[c][F_LAT_LO +: CLASS_W], cfg_latency);
     assign cand_count[c] = (latency <= LAT_W'(2)) ? COUNT_W'(1) : latency - 1'b1;
+
+    // Destination decoded before the select, to keep the completion start short.
+    assign cand_high[c] = cand_op[c][F_DST_V] ? nibble_onehot(cand_op[c][F_DST_LO+4 +: 4]) : '0;
+    assign cand_low[c]  = nibble_onehot(cand_op[c][F_DST_LO +: 4]);
   end
 
   // ---- select ------------------------------------------------------------------------------
@@ -320,24 +327,23 @@ module isq_port
 
   // ---- issue register ------------------------------------------------------------------------
   logic [OP_W-1:0]    issue_next;
-  logic [COUNT_W-1:0] count_next;
   logic               issue_wheel;
   logic [ROW_W-1:0]   issue_row;
   logic               issue_load;
   logic               issue_clk;
 
   always_comb begin
-    issue_next = '0;
-    count_next = '0;
+    issue_next  = '0;
+    start_high  = '0;
+    start_low   = '0;
+    start_count = '0;
     for (int c = 0; c < NUM_CAND; c++) begin
-      issue_next = issue_next | (select[c] ? cand_op[c] : '0);
-      count_next = count_next | (select[c] ? cand_count[c] : '0);
+      issue_next  = issue_next | (select[c] ? cand_op[c] : '0);
+      start_high  = start_high | (select[c] ? cand_high[c] : '0);
+      start_low   = start_low | (select[c] ? cand_low[c] : '0);
+      start_count = start_count | (select[c] ? cand_count[c] : '0);
     end
   end
-
-  assign start_valid = issue_next[F_DST_V];
-  assign start_dst   = issue_next[F_DST_LO +: PREG_W];
-  assign start_count = count_next;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -507,24 +513,32 @@ module isq_port
   assign replay_free    = (enter_replay ? row_now_onehot : '0) | replay_history_free;
 
   // ---- primary free rows -------------------------------------------------------------------
+  // Rows freed by queue entries are known late in the cycle, and at most two enter, so the
+  // three possible sums are formed early and one is picked.
   logic [FREE_W-1:0] free_rows;
-  logic [LAST:0]     primary_entry_free;
-  logic [2:0]        freed;
+  logic [FREE_W-1:0] free_base;
+  logic              release_primary;
+  logic              kill_first_primary;
+  logic              kill_second_primary;
+  logic [1:0]        entered_rows;
 
-  assign primary_entry_free = (kill_enter | release_row) & ~entry_wheel;
-
-  always_comb begin
-    freed = 3'(enter_primary);
-    for (int e = 0; e < KILL_WINDOW; e++) begin
-      freed = freed + 3'(primary_entry_free[e]);
-    end
-  end
+  assign release_primary     = release_row[LAST] & ~entry_wheel[LAST];
+  assign free_base           = free_rows + FREE_W'(release_primary) - FREE_W'(ins_valid & primary_found);
+  assign kill_first_primary  = |(kill_first & ~entry_wheel);
+  assign kill_second_primary = |(kill_second & ~entry_wheel);
+  assign entered_rows        = 2'(enter_primary)
+                             + 2'(enter_kill_first & kill_first_primary)
+                             + 2'(enter_kill_second & kill_second_primary);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       free_rows <= FREE_W'(WHEEL_DEPTH);
     end else begin
-      free_rows <= free_rows + FREE_W'(freed) - FREE_W'(ins_valid & primary_found);
+      case (entered_rows)
+        2'd0:    free_rows <= free_base;
+        2'd1:    free_rows <= free_base + 1'b1;
+        default: free_rows <= free_base + FREE_W'(2);
+      endcase
     end
   end
 
@@ -603,6 +617,15 @@ module isq_port
   assign tail_first  = queue_head + queue_count[QUEUE_PTR_W-1:0];
   assign tail_second = tail_first + 1'b1;
 
+  // The two ops of a cycle go to adjacent slots, so slots of one parity share an input.
+  logic [1:0][OP_W-1:0]   parity_op;
+  logic [1:0][TIME_W-1:0] parity_ready;
+
+  assign parity_op[0]    = tail_first[0] ? second_op : first_op;
+  assign parity_op[1]    = tail_first[0] ? first_op : second_op;
+  assign parity_ready[0] = tail_first[0] ? second_ready : first_ready;
+  assign parity_ready[1] = tail_first[0] ? first_ready : second_ready;
+
   for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_slot
     logic write_first;
     logic write_second;
@@ -621,8 +644,8 @@ module isq_port
     logic [TIME_W-1:0] ready;
 
     always_ff @(posedge queue_clk[s]) begin
-      op    <= write_first ? first_op : second_op;
-      ready <= write_first ? first_ready : second_ready;
+      op    <= parity_op[s % 2];
+      ready <= parity_ready[s % 2];
     end
 
     assign queue_op[s]    = op;

@@ -24,9 +24,9 @@ module isq_ready
   input  logic [NUM_HIST-1:0][PREG_W-1:0]        history_dst,
   input  logic [NUM_HIST-1:0]                    kill_dst_valid,
 
-  // ---- completion starts -----------------------------------------------------------------
-  input  logic [NUM_PORTS-1:0]                   start_valid,
-  input  logic [NUM_PORTS-1:0][PREG_W-1:0]       start_dst,
+  // ---- completion starts, destination by nibble ---------------------------------------------
+  input  logic [NUM_PORTS-1:0][NIBBLES-1:0]      start_high,
+  input  logic [NUM_PORTS-1:0][NIBBLES-1:0]      start_low,
   input  logic [NUM_PORTS-1:0][COUNT_W-1:0]      start_count,
 
   // ---- state ---------------------------------------------------------------------------
@@ -41,16 +41,7 @@ module isq_ready
   output logic [MISS_SLOTS-1:0]                  pend_written
 );
 
-  localparam int NIBBLES    = 16;
   localparam int NUM_CLEARS = NUM_SLOTS + NUM_LANES;
-
-  function automatic logic [NIBBLES-1:0] nibble_onehot(input logic [3:0] value);
-    logic [NIBBLES-1:0] onehot;
-    for (int i = 0; i < NIBBLES; i++) begin
-      onehot[i] = value == 4'(i);
-    end
-    return onehot;
-  endfunction
 
   // ---- pending miss times: match, removal and maturity -----------------------------------
   logic [TIME_W-1:0]                     now_next;
@@ -146,8 +137,6 @@ module isq_ready
   logic [NUM_HIST-1:0][NIBBLES-1:0]   kill_low;
   logic [NUM_CLEARS-1:0][NIBBLES-1:0] clear_high;
   logic [NUM_CLEARS-1:0][NIBBLES-1:0] clear_low;
-  logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_high;
-  logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_low;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_high;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_low;
 
@@ -166,11 +155,6 @@ module isq_ready
     assign clear_high[NUM_SLOTS+l] = miss_clear_valid[l] ? nibble_onehot(miss_clear_preg[l][7:4])
                                                          : '0;
     assign clear_low[NUM_SLOTS+l]  = nibble_onehot(miss_clear_preg[l][3:0]);
-  end
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_decode
-    assign start_high[p] = start_valid[p] ? nibble_onehot(start_dst[p][7:4]) : '0;
-    assign start_low[p]  = nibble_onehot(start_dst[p][3:0]);
   end
 
   for (genvar i = 0; i < MISS_SLOTS; i++) begin : g_mature_decode

@@ -18,7 +18,7 @@ module isq_ring
   input  logic                                  core_reset,
   input  logic                                  scan_en,
 
-  // ---- events --------------------------------------------------------------
+  // ---- events ----------------------------------------------------------------
   input  logic [NUM_PORTS-1:0]                  iss_valid,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0] kill,
   input  logic                                  evt_stall_bank,
@@ -28,7 +28,7 @@ module isq_ring
   input  logic [1:0]                            evt_miss_count,
   input  logic [1:0]                            evt_cancel_count,
 
-  // ---- configuration -------------------------------------------------------
+  // ---- configuration ---------------------------------------------------------
   output logic [7:0][LAT_W-1:0]                 cfg_latency,
   output logic [5:0]                            cfg_retry,
   output logic [3:0]                            cfg_high_water
@@ -43,7 +43,7 @@ module isq_ring
   localparam int INCREMENT_W = 3;
 
   // Reset values
-  localparam logic [NUM_CLASSES-1:0][LAT_W-1:0] LATENCY_RESET =
+  localparam logic [NUM_CLASSES*LAT_W-1:0] LATENCY_RESET =
     {4'd12, 4'd8, 4'd6, 4'd5, 4'd4, 4'd3, 4'd2, 4'd1};
   localparam logic [5:0]          RETRY_RESET      = 6'd4;
   localparam logic [3:0]          HIGH_WATER_RESET = 4'd6;
@@ -66,9 +66,9 @@ module isq_ring
   localparam int ENABLE_STALL  = 3;
   localparam int ENABLE_MISS   = 4;
 
-  // ==========================================================================
+  // ============================================================================
   // Ring node (ring_clk)
-  // ==========================================================================
+  // ============================================================================
 
   logic ring_rst_synced;
   logic node_reset;
@@ -81,7 +81,7 @@ module isq_ring
 
   assign node_reset = ~ring_rst_synced;
 
-  // ---- handshake signals ---------------------------------------------------
+  // ---- handshake signals -----------------------------------------------------
   logic              request;
   logic              acknowledge;
   logic              acknowledge_synced;
@@ -94,7 +94,7 @@ module isq_ring
     .q   (acknowledge_synced)
   );
 
-  // ---- flit decisions ------------------------------------------------------
+  // ---- flit decisions --------------------------------------------------------
   logic             in_answer;
   logic [HOP_W-1:0] in_hop;
   logic             node_idle;
@@ -104,6 +104,8 @@ module isq_ring
   assign in_answer = ring_in_data[FL_ANSWER];
   assign in_hop    = ring_in_data[FL_HOP_LO +: HOP_W];
   assign node_idle = ~request & ~acknowledge_synced;
+  // A hop 0 flit that meets a busy node is not taken, so it goes on with its
+  // hop count wrapped to 127.
   assign take      = ring_in_valid & ~in_answer & (in_hop == '0) & node_idle;
 
   // A flit passing through owns the output, so a ready answer waits a cycle.
@@ -122,7 +124,7 @@ module isq_ring
     end
   end
 
-  // ---- outgoing flit -------------------------------------------------------
+  // ---- outgoing flit ---------------------------------------------------------
   logic [FLIT_W-1:0] passed_flit;
   logic [FLIT_W-1:0] answer_flit;
 
@@ -161,9 +163,9 @@ module isq_ring
     end
   end
 
-  // ==========================================================================
+  // ============================================================================
   // Core side of the handshake (clk)
-  // ==========================================================================
+  // ============================================================================
 
   logic ring_rst_core_synced;
   logic handshake_reset;
@@ -186,12 +188,11 @@ module isq_ring
 
   // The acknowledge trails the synchronised request by one cycle, so it also
   // serves as the edge detector.
-  assign access = request_synced & ~acknowledge;
+  assign access = request_synced & ~acknowledge & ~handshake_reset;
 
   // ---- register selects ------------------------------------------------------
   // The held flit is stable while the request is open, and every use below is
   // qualified by access or by the answer load on access.
-  logic                    decode_enable;
   logic [ADDR_W-1:0]       latency_offset;
   logic [ADDR_W-1:0]       counter_offset;
   logic                    latency_hit;
@@ -204,11 +205,10 @@ module isq_ring
   logic                    read_hit;
   logic                    write_access;
 
-  assign decode_enable  = ~core_reset;
   assign latency_offset = held_addr - REG_LATENCY0;
   assign counter_offset = held_addr - REG_COUNTER0;
-  assign latency_hit    = decode_enable & (latency_offset < ADDR_W'(NUM_CLASSES));
-  assign counter_hit    = decode_enable & (counter_offset < ADDR_W'(NUM_COUNTERS));
+  assign latency_hit    = latency_offset < ADDR_W'(NUM_CLASSES);
+  assign counter_hit    = counter_offset < ADDR_W'(NUM_COUNTERS);
 
   always_comb begin
     for (int n = 0; n < NUM_CLASSES; n++) begin
@@ -219,11 +219,14 @@ module isq_ring
     end
   end
 
-  assign retry_select      = decode_enable & (held_addr == REG_RETRY);
-  assign high_water_select = decode_enable & (held_addr == REG_HIGH_WATER);
-  assign enable_select     = decode_enable & (held_addr == REG_COUNT_EN);
+  assign retry_select      = held_addr == REG_RETRY;
+  assign high_water_select = held_addr == REG_HIGH_WATER;
+  assign enable_select     = held_addr == REG_COUNT_EN;
 
-  assign read_hit     = latency_hit | retry_select | high_water_select | enable_select | counter_hit;
+  assign read_hit = latency_hit | retry_select | high_water_select | enable_select | counter_hit;
+
+  // A write while the core is in reset needs no block, because every target
+  // register loads its reset value ahead of the write data then.
   assign write_access = access & held_write;
 
   // ---- read multiplexer ------------------------------------------------------
@@ -247,26 +250,29 @@ module isq_ring
     end
   end
 
-  // ---- acknowledge and answer --------------------------------------------------
-  // The answer resets to an error, so an answer sent while a ring reset is
-  // still on its way to the node reports failure instead of stale data.
+  // ---- acknowledge and answer ------------------------------------------------
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
-      acknowledge  <= 1'b0;
-      answer_error <= 1'b1;
-      answer_data  <= '0;
+      acknowledge <= 1'b0;
     end else begin
-      acknowledge  <= request_synced;
-      if (access) begin
-        answer_error <= ~read_hit;
-        answer_data  <= read_data;
-      end
+      acknowledge <= request_synced;
     end
   end
 
-  // ==========================================================================
+  // The answer register is left out of the ring reset on purpose. The core
+  // side enters reset a few clk cycles after the pin falls, but the node only
+  // a few ring_clk cycles after, so an acknowledge already on its way would
+  // carry a cleared answer out as a wrong one.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      answer_error <= core_reset | ~read_hit;
+      answer_data  <= core_reset ? '0 : read_data;
+    end
+  end
+
+  // ============================================================================
   // Configuration registers (clk, one clock gate each)
-  // ==========================================================================
+  // ============================================================================
 
   logic [NUM_CLASSES-1:0] latency_clk;
   logic                   retry_clk;
@@ -285,7 +291,7 @@ module isq_ring
 
     always_ff @(posedge latency_clk[n]) begin
       if (core_reset) begin
-        latency <= LATENCY_RESET[n];
+        latency <= LATENCY_RESET[n*LAT_W +: LAT_W];
       end else begin
         latency <= held_data[LAT_W-1:0];
       end
@@ -339,35 +345,36 @@ module isq_ring
     end
   end
 
-  // ==========================================================================
+  // ============================================================================
   // Debug counters (clk, one clock gate for the bank)
-  // ==========================================================================
+  // ============================================================================
 
-  // ---- event registers -------------------------------------------------------
-  // These events come late from the select and match logic, so they are
-  // registered before the adders and counted one cycle later.
-  logic                      stall_bank;
-  logic                      stall_queue;
-  logic                      stall_wheel;
-  logic [NUM_PORTS-1:0][1:0] replay_count;
-  logic [1:0]                miss_count;
-  logic [1:0]                cancel_count;
+  // ---- event counts ----------------------------------------------------------
+  // Some events come late from the select and match logic, so every event
+  // count is registered and added one cycle later, straight from a flop.
+  logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] event_count;
+  logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] event_count_q;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      event_count[COUNT_ISSUE + p]  = INCREMENT_W'(iss_valid[p]);
+      event_count[COUNT_REPLAY + p] = INCREMENT_W'(evt_replay_count[p]);
+      event_count[COUNT_KILL + p]   = INCREMENT_W'(kill[p][0]) + INCREMENT_W'(kill[p][1])
+                                    + INCREMENT_W'(kill[p][2]) + INCREMENT_W'(kill[p][3])
+                                    + INCREMENT_W'(kill[p][4]);
+    end
+    event_count[COUNT_STALL_BANK]  = INCREMENT_W'(evt_stall_bank);
+    event_count[COUNT_STALL_QUEUE] = INCREMENT_W'(evt_stall_queue);
+    event_count[COUNT_STALL_WHEEL] = INCREMENT_W'(evt_stall_wheel);
+    event_count[COUNT_MISS]        = INCREMENT_W'(evt_miss_count);
+    event_count[COUNT_CANCEL]      = INCREMENT_W'(evt_cancel_count);
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      stall_bank   <= 1'b0;
-      stall_queue  <= 1'b0;
-      stall_wheel  <= 1'b0;
-      replay_count <= '0;
-      miss_count   <= '0;
-      cancel_count <= '0;
+      event_count_q <= '0;
     end else begin
-      stall_bank   <= evt_stall_bank;
-      stall_queue  <= evt_stall_queue;
-      stall_wheel  <= evt_stall_wheel;
-      replay_count <= evt_replay_count;
-      miss_count   <= evt_miss_count;
-      cancel_count <= evt_cancel_count;
+      event_count_q <= event_count;
     end
   end
 
@@ -375,29 +382,16 @@ module isq_ring
   logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] increment;
 
   always_comb begin
-    increment = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (count_enable[ENABLE_ISSUE]) begin
-        increment[COUNT_ISSUE + p] = INCREMENT_W'(iss_valid[p]);
-      end
-      if (count_enable[ENABLE_REPLAY]) begin
-        increment[COUNT_REPLAY + p] = INCREMENT_W'(replay_count[p]);
-      end
-      if (count_enable[ENABLE_KILL]) begin
-        increment[COUNT_KILL + p] = INCREMENT_W'(kill[p][0]) + INCREMENT_W'(kill[p][1])
-                                  + INCREMENT_W'(kill[p][2]) + INCREMENT_W'(kill[p][3])
-                                  + INCREMENT_W'(kill[p][4]);
-      end
+      increment[COUNT_ISSUE + p]  = count_enable[ENABLE_ISSUE] ? event_count_q[COUNT_ISSUE + p] : '0;
+      increment[COUNT_REPLAY + p] = count_enable[ENABLE_REPLAY] ? event_count_q[COUNT_REPLAY + p] : '0;
+      increment[COUNT_KILL + p]   = count_enable[ENABLE_KILL] ? event_count_q[COUNT_KILL + p] : '0;
     end
-    if (count_enable[ENABLE_STALL]) begin
-      increment[COUNT_STALL_BANK]  = INCREMENT_W'(stall_bank);
-      increment[COUNT_STALL_QUEUE] = INCREMENT_W'(stall_queue);
-      increment[COUNT_STALL_WHEEL] = INCREMENT_W'(stall_wheel);
+    for (int n = COUNT_STALL_BANK; n <= COUNT_STALL_WHEEL; n++) begin
+      increment[n] = count_enable[ENABLE_STALL] ? event_count_q[n] : '0;
     end
-    if (count_enable[ENABLE_MISS]) begin
-      increment[COUNT_MISS]   = INCREMENT_W'(miss_count);
-      increment[COUNT_CANCEL] = INCREMENT_W'(cancel_count);
-    end
+    increment[COUNT_MISS]   = count_enable[ENABLE_MISS] ? event_count_q[COUNT_MISS] : '0;
+    increment[COUNT_CANCEL] = count_enable[ENABLE_MISS] ? event_count_q[COUNT_CANCEL] : '0;
   end
 
   // ---- counter bank ----------------------------------------------------------

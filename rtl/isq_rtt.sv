@@ -36,14 +36,18 @@ module isq_rtt
 
   // ---- write selection per bank ------------------------------------------------
   // Slot b's destination goes to bank b. A bank whose S5 slot writes nothing
-  // takes its lowest unwritten pending miss time instead.
+  // takes its lowest unwritten pending miss time instead, except in the first
+  // cycle of a hold, whose first reads would miss the write that its S1 compare
+  // already counts as done.
+  logic                                hold_first;
   logic [NUM_SLOTS-1:0]                s5_write;
   logic [NUM_BANKS-1:0]                write_en;
   logic [NUM_BANKS-1:0][4:0]           write_addr;
   logic [NUM_BANKS-1:0][WORD_W-1:0]    write_data;
   logic [NUM_BANKS-1:0][WORD_W-1:0]    write_mask;
 
-  assign s5_write = s5_valid & s5_dst_valid;
+  assign hold_first = (|capture_bank) & ~capture_en;
+  assign s5_write   = s5_valid & s5_dst_valid;
 
   always_comb begin
     logic              found;
@@ -57,7 +61,8 @@ module isq_rtt
       half       = s5_dst[b][2];
       time_value = s5_time[b];
       for (int e = 0; e < MISS_SLOTS; e++) begin
-        if (!s5_write[b] && !found && pend_valid[e] && !pend_written[e] && pend_preg[e][1:0] == 2'(b)) begin
+        if (!hold_first && !s5_write[b] && !found && pend_valid[e] && !pend_written[e]
+            && pend_preg[e][1:0] == 2'(b)) begin
           found         = 1'b1;
           pend_write[e] = 1'b1;
           word          = pend_preg[e][7:3];
