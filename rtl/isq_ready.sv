@@ -122,13 +122,28 @@ module isq_ready
     end
   end
 
+  // A kill of the missed register's producer in the same cycle is the newer
+  // event, so the new time is dropped. The entry is still chosen as if it
+  // were kept, which decides where the other lane's time goes.
+  logic [NUM_LANES-1:0] lane_killed;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_killed
+    logic [NUM_HIST-1:0] same_kill;
+
+    for (genvar k = 0; k < NUM_HIST; k++) begin : g_hist
+      assign same_kill[k] = kill_dst_valid[k] & (history_dst[k] == miss_clear_preg[l]);
+    end
+
+    assign lane_killed[l] = |same_kill;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pend_valid <= '0;
     end else begin
       pend_valid <= (pend_valid & ~remove)
-                  | (write_first ? slot_first : '0)
-                  | (write_second ? slot_second : '0);
+                  | ((write_first & ~lane_killed[0]) ? slot_first : '0)
+                  | ((write_second & ~lane_killed[1]) ? slot_second : '0);
     end
   end
 
