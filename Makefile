@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 THREADS   ?= 4
 RTL_FILES ?= $(shell python3 $(ROOT)/scripts/rtl_files.py)
+RTL_PATHS := $(abspath $(RTL_FILES))
 
 OUT       := $(abspath $(BUILD))
 LOGS      := $(OUT)/logs
@@ -17,28 +18,30 @@ ORFS_WORK := $(OUT)/orfs
 ORFS_RES  := $(ORFS_WORK)/results/asap7/isq/base
 FLOW      := $(ROOT)/flow
 
-# The platform overwrites DONT_USE_CELLS, so the full list goes on the command
-# line. DFFHQx4 has no scan twin, and ICG* keeps synthesis from adding gates of
-# its own; the RTL instantiates its ICGx1 cells directly.
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on the
+# command line. DFFHQx4 has no scan twin. ICG* only stops the mapper from
+# choosing gates; the ICGx1 cells that the RTL instantiates stay.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
 
-.PHONY: all synth floorplan scan global-place place report image ci-flow \
-        check-constraints check-layout check-targets checks demo-bad-checks \
+.PHONY: all synth floorplan scan global-place resize place report image ci-flow \
+        check-constraints check-layout check-targets check-place checks demo-bad-checks \
         cts route final clean-flow
 
-all: place report
+all: place report image check-place
 
 # ---- synthesis (ORFS) ------------------------------------------------------
-$(OUT)/1_synth.v: $(RTL_FILES) $(FLOW)/config.mk $(FLOW)/isq_func.sdc
+# ORFS's own targets resynthesise whenever the SDC changes. The do- targets
+# run unconditionally, and this rule decides from the RTL and config.mk.
+$(OUT)/1_synth.v: $(RTL_PATHS) $(FLOW)/config.mk
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(ORFS_WORK) \
-	  ISQ_ROOT=$(ROOT) ISQ_RTL_FILES="$(RTL_FILES)" \
+	  ISQ_ROOT=$(ROOT) ISQ_RTL_FILES="$(RTL_PATHS)" \
 	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) TMPDIR=/tmp \
-	  synth 2>&1 | tee $(LOGS)/1_synth.log
+	  do-yosys-canonicalize do-yosys 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(ORFS_RES)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/isq/base/synth_stat.txt $(OUT)/1_synth_stat.txt
 
@@ -48,44 +51,61 @@ synth: $(OUT)/1_synth.v
 # stage(script, log) runs one openroad stage with the shared settings
 define stage
 	mkdir -p $(LOGS)
-	$(STAGE_ENV) $(OPENROAD) -log $(LOGS)/$(2).log $(FLOW)/$(1) > /dev/null
+	$(STAGE_ENV) $(OPENROAD) $(FLOW)/$(1) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
 $(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/settings.tcl \
-                       $(FLOW)/pdn.tcl $(FLOW)/pin_order.txt $(FLOW)/isq_func.sdc
+                       $(FLOW)/pdn.tcl $(FLOW)/pin_order.txt
 	$(call stage,floorplan.tcl,2_floorplan)
 
-$(OUT)/2_scan.odb: $(OUT)/2_floorplan.odb $(FLOW)/scan_swap.tcl
+$(OUT)/2_scan.odb: $(OUT)/2_floorplan.odb $(FLOW)/scan_swap.tcl $(FLOW)/settings.tcl
 	$(call stage,scan_swap.tcl,2_scan)
 
-$(OUT)/3_1_global_place.odb: $(OUT)/2_scan.odb $(FLOW)/global_place.tcl
+$(OUT)/3_1_global_place.odb: $(OUT)/2_scan.odb $(FLOW)/global_place.tcl $(FLOW)/isq_func.sdc
 	$(call stage,global_place.tcl,3_1_global_place)
 
-$(OUT)/3_2_place.odb: $(OUT)/3_1_global_place.odb $(FLOW)/place.tcl
-	$(call stage,place.tcl,3_2_place)
+$(OUT)/3_2_resize.odb: $(OUT)/3_1_global_place.odb $(FLOW)/resize.tcl $(FLOW)/isq_func.sdc
+	$(call stage,resize.tcl,3_2_resize)
+
+$(OUT)/3_3_place.odb: $(OUT)/3_2_resize.odb $(FLOW)/place.tcl $(FLOW)/isq_func.sdc
+	$(call stage,place.tcl,3_3_place)
 
 floorplan:    $(OUT)/2_floorplan.odb
 scan:         $(OUT)/2_scan.odb
 global-place: $(OUT)/3_1_global_place.odb
-place:        $(OUT)/3_2_place.odb
+resize:       $(OUT)/3_2_resize.odb
+place:        $(OUT)/3_3_place.odb
 
 # ---- reports ---------------------------------------------------------------
-$(OUT)/reports/place_func.rpt $(OUT)/reports/place_shift.rpt &: $(OUT)/3_2_place.odb \
-                              $(FLOW)/report.tcl $(FLOW)/isq_func.sdc $(FLOW)/isq_shift.sdc
-	$(call stage,report.tcl,4_report)
+REPORTS := $(OUT)/reports
 
-$(OUT)/reports/place.png: $(OUT)/3_2_place.odb $(FLOW)/image.tcl
-	mkdir -p $(LOGS) $(OUT)/reports
-	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) openroad -no_init -no_splash -gui \
-	  -log $(LOGS)/4_image.log $(FLOW)/image.tcl > /dev/null
+$(REPORTS)/3_3_place_%.rpt: $(OUT)/3_3_place.odb $(FLOW)/report.tcl $(FLOW)/isq_%.sdc
+	mkdir -p $(LOGS)
+	ISQ_MODE=$* ISQ_STAGE=3_3_place $(STAGE_ENV) $(OPENROAD) $(FLOW)/report.tcl 2>&1 | tee $(LOGS)/4_report_$*.log
 
-report: $(OUT)/reports/place_func.rpt
-image:  $(OUT)/reports/place.png
+$(REPORTS)/%.png: $(OUT)/%.odb $(FLOW)/image.tcl $(FLOW)/image.py
+	mkdir -p $(LOGS)
+	ISQ_STAGE=$* $(STAGE_ENV) $(OPENROAD) $(FLOW)/image.tcl > $(LOGS)/4_image_$*.log 2>&1
+	python3 $(FLOW)/image.py $(REPORTS)/$*_boxes.txt $@
+
+report: $(REPORTS)/3_3_place_func.rpt $(REPORTS)/3_3_place_shift.rpt
+image:  $(REPORTS)/2_floorplan.png $(REPORTS)/3_3_place.png
 
 # ---- later stages ----------------------------------------------------------
-cts route final:
-	@echo "make $@: stage not in the flow yet; the flow ends at 3_2_place.odb" >&2
-	@exit 1
+# Each later stage is one more script in flow/ that reads the database before
+# it; until the script exists, make stops for want of it.
+$(OUT)/4_cts.odb: $(OUT)/3_3_place.odb $(FLOW)/cts.tcl
+	$(call stage,cts.tcl,4_cts)
+
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb $(FLOW)/route.tcl
+	$(call stage,route.tcl,5_route)
+
+$(OUT)/6_final.odb: $(OUT)/5_route.odb $(FLOW)/final.tcl
+	$(call stage,final.tcl,6_final)
+
+cts:   $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.odb
 
 # ---- checks ----------------------------------------------------------------
 CHECK := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/run_check.sh
@@ -95,17 +115,21 @@ check-constraints: $(OUT)/3_1_global_place.odb
 	$(CHECK) constraints $(OUT)/3_1_global_place.odb shift $(FLOW)/isq_shift.sdc
 
 check-layout: $(OUT)/3_1_global_place.odb
-	$(CHECK) layout $(OUT)/2_floorplan.odb
-	$(CHECK) layout $(OUT)/3_1_global_place.odb
+	$(CHECK) layout $(OUT)/2_floorplan.odb fixed
+	$(CHECK) layout $(OUT)/3_1_global_place.odb fixed
 
 check-targets: $(OUT)/3_1_global_place.odb
 	$(CHECK) targets $(OUT)/2_floorplan.odb $(OUT)/3_1_global_place.odb
+
+check-place: $(OUT)/3_3_place.odb
+	$(CHECK) layout $(OUT)/3_3_place.odb all
+	$(CHECK) targets $(OUT)/2_floorplan.odb $(OUT)/3_3_place.odb
 
 checks: check-constraints check-layout check-targets
 
 # Each check is fed one broken input and must fail on it.
 demo-bad-checks: $(OUT)/3_1_global_place.odb
-	$(ROOT)/scripts/demo_bad_checks.sh $(OUT)
+	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_checks.sh $(OUT)
 
 ci-flow: global-place checks demo-bad-checks
 

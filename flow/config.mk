@@ -12,7 +12,8 @@ export DESIGN_NICKNAME  = isq
 # ---- sources ---------------------------------------------------------------
 export VERILOG_FILES    = $(ISQ_RTL_FILES)
 export SDC_FILE         = $(ISQ_ROOT)/flow/isq_func.sdc
-export SYNTH_HDL_FRONTEND ?= $(ISQ_HDL_FRONTEND)
+# slang reads the package functions that Yosys's own reader rejects.
+export SYNTH_HDL_FRONTEND = slang
 
 # ---- macros ----------------------------------------------------------------
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \

@@ -5,18 +5,21 @@ set_cmd_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # ---- clocks ------------------------------------------------------------------
-set core_period 1176
-set ring_period 10000
+set core_period    1176
+set ring_period    10000
+set crossing_bound $core_period
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ---- mode --------------------------------------------------------------------
-# Functional mode: the scan multiplexers pass D and the clock gates follow their enables.
+# Functional mode: test_mode is low, so the scan outputs stay quiet.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: no shift, so the scan enable is held low.
+# Functional mode: scan_en is low, so the scan multiplexers pass D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the chain inputs are held and feed only scan multiplexers that pass D.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ---- drivers and loads -------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -52,13 +55,6 @@ set issue_out [get_ports {iss_p*_valid iss_p*_op[*]}]
 set_output_delay {*}$core_edge -max 590 $issue_out
 set_output_delay {*}$core_edge -min 0   $issue_out
 
-# ---- scan ports (clk) --------------------------------------------------------
-set scan_in_ports [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_edge -max 470 $scan_in_ports
-set_input_delay  {*}$core_edge -min 0   $scan_in_ports
-set_output_delay {*}$core_edge -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0   [get_ports {scan_out[*]}]
-
 # ---- ring interface (ring_clk) -----------------------------------------------
 set ring_edge [at_mean_arrival ring_clk]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
@@ -69,21 +65,25 @@ set_output_delay {*}$ring_edge -max 4000 $ring_out
 set_output_delay {*}$ring_edge -min 0    $ring_out
 
 # ---- asynchronous resets -----------------------------------------------------
-# rst_n is asynchronous at the pin and meets only its two-flop synchroniser: bound the wire, drop hold.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Each reset meets only its two-flop synchroniser. The zero input delay makes
+# the pin a startpoint, and the bound below replaces the clock check.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+# rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchroniser makes hold on rst_n meaningless.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous at the pin and meets only its two-flop synchroniser: bound the wire, drop hold.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchroniser makes hold on ring_rst_n meaningless.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- ring handshake (ring_clk <-> clk) ---------------------------------------
-# Request and acknowledge toggles enter the other domain through isq_sync2: keep the wire to the first stage within one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# As above, for the acknowledge and the held reply flit from clk to ring_clk.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# The clocks are unrelated: hold between them has no meaning.
+# ring_clk to clk: the request enters through isq_sync2 and the held flit waits for it, so one core period bounds both.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# clk to ring_clk: the acknowledge enters through isq_sync2 and the answer waits for it, so one core period bounds both.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The clocks are unrelated, so hold across the handshake has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# The clocks are unrelated: hold between them has no meaning.
+# The clocks are unrelated, so hold across the handshake has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,35 @@
+# ============================================================================
+# pdn.tcl : VDD and VSS grid from M1 rails to M9 supply pins
+# ============================================================================
+
+# ---- connections -----------------------------------------------------------
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- core grid -------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays break V6 and V8 spacing in the kit's deck.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---- macro grid ------------------------------------------------------------
+# The register files bring VDD and VSS as horizontal M4 bars: M5 straps
+# across each macro pick them up and meet the core's M6.
+define_pdn_grid -name macros -macro -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
+  -cells {fakeregfile_32x46 fakeregfile_64x64}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
