@@ -1,0 +1,36 @@
+===========
+isq Runs
+===========
+
+1 Run Table
+===========
+
+Each run that decided something is listed in the following table, newest last.
+Slacks are at the SS corner with 5% derate and 35 ps of setup uncertainty, in ps.
+A dash marks a figure that the stage does not give.
+
+==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
+Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
+==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
+place-0536      442d950   placement    -1241.1    -5,953,229    +486.3          -          -         -            17,560 (51.4% of core)
+==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
+
+2 Function Runs
+===============
+
+The sign-off command's function checks on the RTL are given in the following
+table.
+
+==========================  ========  ================================================
+Check                       Commit    Result
+==========================  ========  ================================================
+lock, design                16feba9   pass
+bench (16 items)            a04a214   pass; gops 3.401, issue latency 7, kill latency 2
+coverage                    a04a214   pass (3 of 3 items, 75 s)
+mutants                     a04a214   pass (2 of 2 items, 276 s), 10 survivors
+early (placed, place-0536)  442d950   partial: lock, placement, constrained,
+                                      exceptions and sdc pass
+==========================  ========  ================================================
+
+The surviving mutants are listed in the record of the mutant run
+(mutants-a04a214.rst) and still need better tests.

@@ -1,0 +1,102 @@
+# isq: countdown issue scheduler
+
+isq is the issue scheduler of one out-of-order server core. It takes four renamed
+ops a cycle, predicts when each op's operands are ready from a banked ready-time
+table, parks the op in a timing wheel at that cycle, and issues up to one op a
+cycle on each of four issue ports. Ops that lose a port conflict or find an
+operand not ready go round through a replay wheel, and dependents of a missed
+load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
+with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
+
+![placed layout](runs/img/place-0536.png)
+
+Placed layout of run `place-0536` (RTL of 05:36, commit 442d950). The 16 table
+macros stand in four bank columns in the north-west and the 8 wheel macros in four
+port columns in the north-east (dark), with pin channels between the columns kept
+free of cells (hatched). Light blue cells are logic, orange registers, red clock
+gates.
+
+## Targets and measured results
+
+Every figure names the run and commit that made it. Runs are listed in
+[runs/index.rst](runs/index.rst).
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, a04a214 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, a04a214 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, a04a214 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -1241 ps | `place-0536`, 442d950 | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +486 ps | `place-0536`, 442d950 | met |
+| Placed cells | about 50,000 | 126,777 logic cells, 11,598 registers | `place-0536`, 442d950 | missed |
+| Utilization at floorplan | 48% | 47.8% (core 248.4 x 166.3 um) | `place-0536`, 442d950 | met |
+| Hold at SS and FF, SLVT share, IR drop, DRC, LVS | see the specification's limits | not measured: no clock tree or routing yet | | open |
+| Line and branch coverage | >= 90% | passes (3 of 3 items) | sign-off `coverage`, a04a214 | met |
+| Mutants | 26 of 30 and 14 of 20 | passes, 10 survivors listed below | sign-off `mutants`, a04a214 | met, survivors open |
+
+`WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
+50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
+synthesis (17,425 against 18,723 cells), about 3% of the block. The size is set
+by logic that does not scale with depth (the ready vector's per-register event
+decode and the ports' issue checks), so 64 is kept and the size stays open.
+
+## What is closed and what is open
+
+Closed:
+- Specification, interface specification, floorplan and budgets, design review
+  record (doc/), with the second review's five cases settled in the specification.
+- Full RTL at full size, all 24 macros, own macro models; the testbench written
+  from the specification passes all twelve runs against the reference model's
+  vectors; coverage and mutant bars met.
+- Constraints for `func` and `shift`, the flow from ORFS synthesis through the
+  project's own floorplan, scan swap, placement and repair stages, and the CI
+  checks (constraints, macro legality, supplies, floorplan and pin targets), each
+  seen to fail on a broken input.
+
+Open:
+- Placed setup timing in `func` misses by about one period. The worst paths start
+  at the registered miss inputs and run through the transitive kill into the ready
+  vector and the issue select in one cycle; the S6 row check, the S2 table return
+  and the S5 bypass into the S3 target mask follow. They need RTL restructuring
+  (pre-compared miss matches at the pin stage, a registered ready-vector clear,
+  completion starts from the issue register).
+- The block is 2.5 times the planned cell count.
+- Clock tree, scan stitching, routing, GDS and the full sign-off run are not built.
+- Ten surviving mutants still need better tests (runs/index.rst).
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `isq` is the top |
+| models/ | own simulation models of the SRAM macros and the clock-gate cell |
+| tb/ | the self-checking testbench |
+| model/ | the cycle-accurate reference model and the vector generator |
+| tests/cases/ | vectors written by model/gen_vectors.py (generated, do not edit) |
+| tests/ram/ | wrapper tests of the macros, clock gate and synchroniser |
+| flow/ | SDC by mode, ORFS synthesis settings, own Tcl stages, pin order |
+| scripts/ | the project's own flow checks |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | specification, interface, floorplan and budgets, design review |
+| runs/ | table of runs and run records |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off; only
+SIGNOFF PASS is signed off, and the block is not signed off. It also needs
+Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform
+($FLOW_HOME), Verilator, Icarus Verilog, KLayout, ImageMagick and Python 3 with
+pytest.
+
+## Running
+
+| Command | Does |
+|---|---|
+| `python3 model/gen_vectors.py` | regenerates tests/cases/*.vec |
+| `signoff run signoff/isq.toml --only lock,design,bench` | the testbench on the RTL |
+| `make synth` / `make place` / `make report image` | the flow into build/flow |
+| `make ci-flow BUILD=build/ci/flow` | synthesis through global placement and the flow checks |
+| `bash .ci/run` | everything CI runs |
+
+Figures in this file come from commit 442d950 (flow) and a04a214 (bench,
+coverage, mutants).
