@@ -37,7 +37,7 @@ is named. The status of a row changes when its runs have passed.
        Kills leave two cycles after the miss (8.1, 9.3).
      - bench run ``miss`` (miss under a latency-1 chain, later consumer of a killed
        destination), kill latency figure
-     - open
+     - passes (bench ``miss``, kill latency 2, commit a04a214)
    * - DR-2
      - A miss or cancel left an earlier pending set in place. A cancel could be undone
        by a set scheduled before it, a second miss time was ignored, and a miss on the
@@ -46,14 +46,14 @@ is named. The status of a row changes when its runs have passed.
      - Each ready bit follows its newest event only. A miss or cancel for a register
        whose producer is killed is ignored (5.3, 9.1, 9.2).
      - bench run ``miss``
-     - open
+     - passes (bench ``miss``, commit a04a214)
    * - DR-3
      - With the replay queue and the replay wheel of a port both full, no op could
        move and the port deadlocked.
      - serious
      - The queue head swaps places with a replay row op that was not selected (8.4).
      - bench run ``full`` with a forward-progress watchdog
-     - open
+     - passes (bench ``full``, commit a04a214)
    * - DR-4
      - Killed ops stayed in the history and took the places of new issues.
      - serious
@@ -61,7 +61,7 @@ is named. The status of a row changes when its runs have passed.
        enters the replay queue when there is room and otherwise stays in its row for
        a lap. The history holds only the window (8.3, 8.5, 9.3).
      - bench run ``miss`` (four kills on a port with a full queue, then a second miss)
-     - open
+     - passes (bench ``miss``, commit a04a214)
    * - DR-5
      - A core reset during a ring access returned cleared data without the error bit.
      - serious
@@ -69,7 +69,7 @@ is named. The status of a row changes when its runs have passed.
        synchroniser in ``clk``, and it answers with the error bit while the core is in
        reset (2.2, 11.2).
      - bench run ``reset_ring`` (core reset in each cycle of a ring transfer)
-     - open
+     - passes (bench ``reset_ring``, commit a04a214)
    * - DR-6
      - A ready op whose earliest row was already taken was placed in a later row and
        issued late.
@@ -77,7 +77,7 @@ is named. The status of a row changes when its runs have passed.
      - An op with delay 0 takes the ready lane and issues in its earliest select cycle
        when its check passes (6.4, 8.2).
      - bench run ``ports``, issue latency figure
-     - open
+     - passes (bench ``ports``, issue latency 7, commit a04a214)
    * - DR-7
      - A retry delay of one cycle could not be met, and the priority of the replay row
        op made every third op wait 10 cycles.
@@ -86,7 +86,7 @@ is named. The status of a row changes when its runs have passed.
        when set lower, and ready ops take the lane ahead of the rows (6.4, 8.2, 8.4,
        11.3).
      - as DR-6
-     - open
+     - passes (bench ``ports``, commit a04a214)
    * - DR-8
      - The ready bit was set one cycle after the predicted cycle, so a dependent placed
        at that cycle failed its check.
@@ -94,7 +94,7 @@ is named. The status of a row changes when its runs have passed.
      - A dependent at its producer's predicted cycle passes. For latency class 1 the
        check also matches the destinations in the issue registers (8.1, 9.1).
      - bench run ``chains`` with no replay counted
-     - open
+     - passes (bench ``chains``, commit a04a214)
    * - DR-9
      - Forbidding a table read and write of one word in one cycle held back 11.8% of
        groups.
@@ -102,7 +102,7 @@ is named. The status of a row changes when its runs have passed.
      - Both are allowed. The read returns the stored word, and the register being
        written is taken from the bypass (5.2, 6.3).
      - table RAM wrapper test (tests/ram), throughput figure
-     - open
+     - passes (tests/ram and workload 3.401 G ops/s, commit a04a214)
    * - DR-10
      - S3 held too much logic to meet the cycle.
      - serious
@@ -110,7 +110,7 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - open
+     - fails: placed S2/S3 paths miss by up to 570 ps (run place-0536)
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -118,7 +118,7 @@ is named. The status of a row changes when its runs have passed.
      - A consumer one group behind takes its producer's predicted time. A consumer of
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench runs ``chains`` and ``ports``
-     - open
+     - bench passes (a04a214); placed S5-to-S3 bypass misses by 670 ps (place-0536)
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -126,48 +126,48 @@ is named. The status of a row changes when its runs have passed.
      - The bank count is taken from the pins in D0. Miss times are held in the pending
        list and compared in S1, and no stage is added (3, 4.2, 5.3, 6.1).
      - bench runs ``bank`` and ``miss``, issue latency figure
-     - open
+     - passes (bench ``bank`` and ``miss``, commit a04a214)
    * - DR-13
      - S4 failed setup through the free-slot search.
      - serious
      - The target row is predecoded in S3, and S4 applies it with one gate level of
        mask (6.4, 7.2).
      - flow run, placed timing at SS on the free-slot loop paths
-     - open
+     - not yet judged: the free-slot loop is hidden behind the miss-input paths (place-0536)
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor
      - The flit is 50 bits with answer and error flags, and a node passes answers on
        unchanged (11.1).
      - bench run ``ring`` (two nodes emulated by loop-back)
-     - open
+     - passes (bench ``ring``, commit a04a214)
    * - DR-15
      - The free-slot search could wrap round into the rows of the read pipeline.
      - minor
      - The search skips the row in select and the row being read (7.2).
      - bench run ``ports`` with a full wheel
-     - open
+     - passes (bench ``ports``, commit a04a214)
    * - DR-16
      - The per-stage allowance left out clock-to-output and setup.
      - minor
      - The allowance is restated per path type with both included (isq Floorplan,
        Clocking and Budgets, section 8.1).
      - none needed
-     - open
+     - closed, no run needed
    * - DR-17
      - An outline sized from the Liberty macro areas missed 354 um² of LEF area.
      - minor
      - The outline uses the LEF sizes (isq Floorplan, Clocking and Budgets, section
        2).
      - flow run, floorplan check
-     - open
+     - passes (floorplan check, place-0536)
    * - DR-18
      - M6 and M8 were both horizontal, with nothing on M7 to join them.
      - minor
      - Sparse M7 straps join M6 to M8 (isq Floorplan, Clocking and Budgets, section
        5).
      - CI supply connection check, sign-off grid check
-     - open
+     - CI supply check passes (place-0536); sign-off grid check not run
    * - DR-19
      - Dependents in the same or the next group used their producer's time from before
        its search, and a miss update could collide with the S5 table write.
@@ -175,7 +175,7 @@ is named. The status of a row changes when its runs have passed.
      - A same-group dependent uses the predicted time and replays when its producer
        moved. A miss time is written only in a free S5 slot (5.2, 6.2, 6.3).
      - as DR-11 and DR-12
-     - open
+     - passes (bench ``chains`` and ``miss``, commit a04a214)
    * - R2-1
      - An op could issue on the result of a producer that was killed in the same
        cycle, through the latency-1 issue-register term.
@@ -183,7 +183,7 @@ is named. The status of a row changes when its runs have passed.
      - The issue-register term counts only for an op that is not killed in that cycle
        (8.1).
      - bench run ``review`` case 1
-     - open
+     - passes (bench ``review`` case 1, commit a04a214)
    * - R2-2
      - The load unit could not know the block's cycle count, which an absolute miss
        time needs.
@@ -191,7 +191,7 @@ is named. The status of a row changes when its runs have passed.
      - The miss time is relative to the transfer cycle, and the block adds its own
        count (9.2).
      - bench run ``review`` case 2, and bench run ``miss``
-     - open
+     - passes (bench ``review`` case 2 and ``miss``, commit a04a214)
    * - R2-3
      - A long delay could find only held rows, and groups already accepted then stalled
        in S4.
@@ -200,7 +200,7 @@ is named. The status of a row changes when its runs have passed.
        and ``disp_ready`` falls while fewer than eight rows are free, so S4 never
        stalls (6.4, 7.2, 10).
      - bench run ``review`` case 3, and bench run ``ports``
-     - open
+     - passes (bench ``review`` case 3 and ``ports``, commit a04a214)
    * - R2-4
      - The two-entry miss update buffer overflowed under full dispatch.
      - serious
@@ -208,11 +208,11 @@ is named. The status of a row changes when its runs have passed.
        write waits for a free S5 slot and is dropped once the time matures, so the
        dispatch load cannot overflow the list (5.3).
      - bench run ``review`` case 4, and bench run ``miss``
-     - open
+     - passes (bench ``review`` case 4 and ``miss``, commit a04a214)
    * - R2-5
      - A register written long ago read as far in the future once 2^19 cycles had
        passed.
      - serious
      - A source whose ready bit is set reads as in the past (6.1).
      - bench run ``review`` case 5. A short run does not reach the 2^19 wrap itself.
-     - open
+     - passes for the ready-bit rule (bench ``review`` case 5); the 2^19 wrap itself is not reached in a run
