@@ -32,10 +32,27 @@ STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
 
 all: place report image check-place
 
+# ---- content stamps --------------------------------------------------------
+# The checkout comes back with new dates while the build folder keeps its
+# own, so every stage depends on a stamp of its inputs instead of the inputs.
+# stamp.sh rewrites a stamp only when their contents change. The stamp rules
+# run on every invocation, and their + runs them under make -n as well, so a
+# dry run compares the true stamps. Note that make -n lists a later stage
+# only once the database before it has really changed.
+STAMPS  := $(OUT)/stamps
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
+
+.PHONY: FORCE
+FORCE:
+
 # ---- synthesis (ORFS) ------------------------------------------------------
+$(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
 # ORFS's own targets resynthesise whenever the SDC changes. The do- targets
 # run unconditionally, and this rule decides from the RTL and config.mk.
-$(OUT)/1_synth.v: $(RTL_PATHS) $(FLOW)/config.mk
+$(OUT)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(ORFS_WORK) \
@@ -54,20 +71,38 @@ define stage
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/$(1) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-$(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/settings.tcl \
-                       $(FLOW)/pdn.tcl $(FLOW)/pin_order.txt
+$(STAMPS)/2_floorplan: $(OUT)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/settings.tcl \
+                      $(FLOW)/pdn.tcl $(FLOW)/pin_order.txt FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call stage,floorplan.tcl,2_floorplan)
 
-$(OUT)/2_scan.odb: $(OUT)/2_floorplan.odb $(FLOW)/scan_swap.tcl $(FLOW)/settings.tcl
+$(STAMPS)/2_scan: $(OUT)/2_floorplan.odb $(FLOW)/scan_swap.tcl $(FLOW)/settings.tcl FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/2_scan.odb: $(STAMPS)/2_scan
 	$(call stage,scan_swap.tcl,2_scan)
 
-$(OUT)/3_1_global_place.odb: $(OUT)/2_scan.odb $(FLOW)/global_place.tcl $(FLOW)/isq_func.sdc
+$(STAMPS)/3_1_global_place: $(OUT)/2_scan.odb $(FLOW)/global_place.tcl $(FLOW)/settings.tcl \
+                            $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/3_1_global_place.odb: $(STAMPS)/3_1_global_place
 	$(call stage,global_place.tcl,3_1_global_place)
 
-$(OUT)/3_2_resize.odb: $(OUT)/3_1_global_place.odb $(FLOW)/resize.tcl $(FLOW)/isq_func.sdc
+$(STAMPS)/3_2_resize: $(OUT)/3_1_global_place.odb $(FLOW)/resize.tcl $(FLOW)/settings.tcl \
+                      $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/3_2_resize.odb: $(STAMPS)/3_2_resize
 	$(call stage,resize.tcl,3_2_resize)
 
-$(OUT)/3_3_place.odb: $(OUT)/3_2_resize.odb $(FLOW)/place.tcl $(FLOW)/isq_func.sdc
+$(STAMPS)/3_3_place: $(OUT)/3_2_resize.odb $(FLOW)/place.tcl $(FLOW)/settings.tcl \
+                     $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/3_3_place.odb: $(STAMPS)/3_3_place
 	$(call stage,place.tcl,3_3_place)
 
 floorplan:    $(OUT)/2_floorplan.odb
@@ -79,11 +114,22 @@ place:        $(OUT)/3_3_place.odb
 # ---- reports ---------------------------------------------------------------
 REPORTS := $(OUT)/reports
 
-$(REPORTS)/3_3_place_%.rpt: $(OUT)/3_3_place.odb $(FLOW)/report.tcl $(FLOW)/isq_%.sdc
+# Stamps made by pattern rules must not count as intermediate files, which
+# make deletes and treats differently when missing (needs make 4.4).
+.NOTINTERMEDIATE: $(STAMPS)/report_% $(STAMPS)/image_%
+
+$(STAMPS)/report_%: $(OUT)/3_3_place.odb $(FLOW)/report.tcl $(FLOW)/settings.tcl \
+                    $(FLOW)/isq_%.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(REPORTS)/3_3_place_%.rpt: $(STAMPS)/report_%
 	mkdir -p $(LOGS)
 	ISQ_MODE=$* ISQ_STAGE=3_3_place $(STAGE_ENV) $(OPENROAD) $(FLOW)/report.tcl 2>&1 | tee $(LOGS)/4_report_$*.log
 
-$(REPORTS)/%.png: $(OUT)/%.odb $(FLOW)/image.tcl $(FLOW)/image.py
+$(STAMPS)/image_%: $(OUT)/%.odb $(FLOW)/image.tcl $(FLOW)/image.py $(FLOW)/settings.tcl FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(REPORTS)/%.png: $(STAMPS)/image_%
 	mkdir -p $(LOGS)
 	ISQ_STAGE=$* $(STAGE_ENV) $(OPENROAD) $(FLOW)/image.tcl > $(LOGS)/4_image_$*.log 2>&1
 	python3 $(FLOW)/image.py $(REPORTS)/$*_boxes.txt $@
@@ -94,13 +140,22 @@ image:  $(REPORTS)/2_floorplan.png $(REPORTS)/3_3_place.png
 # ---- later stages ----------------------------------------------------------
 # Each later stage is one more script in flow/ that reads the database before
 # it; until the script exists, make stops for want of it.
-$(OUT)/4_cts.odb: $(OUT)/3_3_place.odb $(FLOW)/cts.tcl
+$(STAMPS)/4_cts: $(OUT)/3_3_place.odb $(FLOW)/cts.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,cts.tcl,4_cts)
 
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb $(FLOW)/route.tcl
+$(STAMPS)/5_route: $(OUT)/4_cts.odb $(FLOW)/route.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/5_route.odb: $(STAMPS)/5_route
 	$(call stage,route.tcl,5_route)
 
-$(OUT)/6_final.odb: $(OUT)/5_route.odb $(FLOW)/final.tcl
+$(STAMPS)/6_final: $(OUT)/5_route.odb $(FLOW)/final.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/6_final.odb: $(STAMPS)/6_final
 	$(call stage,final.tcl,6_final)
 
 cts:   $(OUT)/4_cts.odb
