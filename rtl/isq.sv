@@ -306,7 +306,7 @@ module isq
   // cfg_retry, cfg_high_water, the ins_* and dst_clear_* buses, pend_write, and the
   // miss_l*, kill_p*, iss_p* ports. Drives ready_vec, pend_*, ins_row, queue_over_hwm,
   // wheel_short and the evt_replay/miss/cancel counts. ins_target is not read.
-  logic [NUM_PREGS-1:0]                                  producer_killed;
+  logic [NUM_LANES-1:0]                                  miss_producer_killed;
 
   logic [NUM_LANES-1:0]                                  miss_clear_valid;
   logic [NUM_LANES-1:0][PREG_W-1:0]                      miss_clear_preg;
@@ -328,8 +328,8 @@ module isq
   logic [$clog2(WHEEL_DEPTH)-1:0]                        retry_delay;
   logic [$clog2(WHEEL_DEPTH)-1:0]                        kill_delay;
 
-  logic [NUM_PORTS-1:0][NIBBLES-1:0]                     start_high;
-  logic [NUM_PORTS-1:0][NIBBLES-1:0]                     start_low;
+  logic [NUM_PORTS-1:0]                                  start_valid;
+  logic [NUM_PORTS-1:0][PREG_W-1:0]                      start_dst;
   logic [NUM_PORTS-1:0][COUNT_W-1:0]                     start_count;
 
   logic [NUM_PORTS-1:0]                                  port_iss_valid;
@@ -364,8 +364,8 @@ module isq
       .kill_delay       (kill_delay),
       .iss_valid        (port_iss_valid[p]),
       .iss_op           (port_iss_op[p]),
-      .start_high       (start_high[p]),
-      .start_low        (start_low[p]),
+      .start_valid      (start_valid[p]),
+      .start_dst        (start_dst[p]),
       .start_count      (start_count[p]),
       .history_valid    (history_valid[p]),
       .history_killed   (history_killed[p]),
@@ -397,15 +397,16 @@ module isq
     .dst_clear_preg   (dst_clear_preg),
     .miss_clear_valid (miss_clear_valid),
     .miss_clear_preg  (miss_clear_preg),
+    .miss_pin_preg    ({miss_l1_preg, miss_l0_preg}),
     .miss_time_valid  (miss_time_valid),
     .miss_due         (miss_due),
     .history_dst      (history_dst),
     .kill_dst_valid   (kill_dst_valid),
-    .start_high       (start_high),
-    .start_low        (start_low),
+    .start_valid      (start_valid),
+    .start_dst        (start_dst),
     .start_count      (start_count),
     .ready_vec        (ready_vec),
-    .producer_killed  (producer_killed),
+    .miss_producer_killed (miss_producer_killed),
     .pend_write       (pend_write),
     .pend_valid       (pend_valid),
     .pend_preg        (pend_preg),
@@ -433,7 +434,7 @@ module isq
     .kill_p1          (kill_p1),
     .kill_p2          (kill_p2),
     .kill_p3          (kill_p3),
-    .producer_killed  (producer_killed),
+    .miss_producer_killed (miss_producer_killed),
     .history_valid    (history_valid),
     .history_killed   (history_killed),
     .history_regs     (history_regs),

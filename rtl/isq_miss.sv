@@ -28,7 +28,7 @@ module isq_miss
   output logic [KILL_WINDOW-1:0]                                kill_p3,
 
   // ---- history of every port ------------------------------------------------------------
-  input  logic [NUM_PREGS-1:0]                                  producer_killed,
+  input  logic [NUM_LANES-1:0]                                  miss_producer_killed,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_valid,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_killed,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs,
@@ -92,7 +92,7 @@ module isq_miss
   logic [NUM_LANES-1:0][TIME_W-1:0] lane_wait;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    assign acted[l]            = lane_valid[l] & ~register_bit(producer_killed, lane_preg[l]);
+    assign acted[l]            = lane_valid[l] & ~miss_producer_killed[l];
     assign miss_clear_valid[l] = acted[l];
     assign miss_clear_preg[l]  = lane_preg[l];
     assign miss_time_valid[l]  = acted[l] & ~lane_cancel[l];
@@ -138,6 +138,22 @@ module isq_miss
     end
   end
 
+  // ---- source compares at the pins --------------------------------------------------------
+  // The entries 0 to LAST-1 of cycle m are the entries 1 to LAST of the match cycle.
+  logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src1_hit;
+  logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src2_hit;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int e = 0; e < LAST; e++) begin
+        pin_src1_hit[0][p][e] <= miss_l0_preg == history_regs[p][e][HR_SRC1_LO +: PREG_W];
+        pin_src2_hit[0][p][e] <= miss_l0_preg == history_regs[p][e][HR_SRC2_LO +: PREG_W];
+        pin_src1_hit[1][p][e] <= miss_l1_preg == history_regs[p][e][HR_SRC1_LO +: PREG_W];
+        pin_src2_hit[1][p][e] <= miss_l1_preg == history_regs[p][e][HR_SRC2_LO +: PREG_W];
+      end
+    end
+  end
+
   // ---- history fields ----------------------------------------------------------------------
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              live;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][PREG_W-1:0]  entry_dst;
@@ -146,7 +162,7 @@ module isq_miss
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              entry_src1_valid;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][PREG_W-1:0]  entry_src2;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              entry_src2_valid;
-  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              direct;
+  logic [NUM_LANES-1:0][NUM_PORTS-1:0][KILL_WINDOW-1:0] lane_direct;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     for (genvar e = 0; e < KILL_WINDOW; e++) begin : g_entry
@@ -161,13 +177,19 @@ module isq_miss
       assign entry_src2[p][e]       = history_regs[p][e][HR_SRC2_LO +: PREG_W];
       assign entry_src2_valid[p][e] = history_regs[p][e][HR_SRC2_V];
 
+      // Entries 1 and up were compared at the pins, a cycle ago as entries 0 and up.
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-        assign src1_hit[l] = acted[l] & (lane_preg[l] == entry_src1[p][e]);
-        assign src2_hit[l] = acted[l] & (lane_preg[l] == entry_src2[p][e]);
-      end
+        if (e == 0) begin : g_issue
+          assign src1_hit[l] = lane_preg[l] == entry_src1[p][e];
+          assign src2_hit[l] = lane_preg[l] == entry_src2[p][e];
+        end else begin : g_older
+          assign src1_hit[l] = pin_src1_hit[l][p][e-1];
+          assign src2_hit[l] = pin_src2_hit[l][p][e-1];
+        end
 
-      assign direct[p][e] = live[p][e] & ((entry_src1_valid[p][e] & (|src1_hit))
-                                        | (entry_src2_valid[p][e] & (|src2_hit)));
+        assign lane_direct[l][p][e] = live[p][e] & ((entry_src1_valid[p][e] & src1_hit[l])
+                                                  | (entry_src2_valid[p][e] & src2_hit[l]));
+      end
 
       assign history_dst[p * KILL_WINDOW + e]    = entry_dst[p][e];
       assign kill_dst_valid[p * KILL_WINDOW + e] = kill_now[p][e] & entry_dst_valid[p][e];
@@ -224,16 +246,29 @@ module isq_miss
   end
 
   // ---- kill --------------------------------------------------------------------------------
+  // Each lane's kill set is found before the lane is known to be acted on, so the flag
+  // lookup only gates the last AND-OR.
+  logic [NUM_LANES-1:0][NUM_PORTS-1:0][KILL_WINDOW-1:0] lane_kill;
+
   always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int e = 0; e < KILL_WINDOW; e++) begin
+          lane_kill[l][p][e] = lane_direct[l][p][e];
+          for (int f = e + 1; f < KILL_WINDOW; f++) begin
+            for (int q = 0; q < NUM_PORTS; q++) begin
+              lane_kill[l][p][e] = lane_kill[l][p][e]
+                                 | (reach[reach_index(e, f)][p][q] & lane_direct[l][q][f]);
+            end
+          end
+          lane_kill[l][p][e] = lane_kill[l][p][e] & live[p][e];
+        end
+      end
+    end
+
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int e = 0; e < KILL_WINDOW; e++) begin
-        kill_now[p][e] = direct[p][e];
-        for (int f = e + 1; f < KILL_WINDOW; f++) begin
-          for (int q = 0; q < NUM_PORTS; q++) begin
-            kill_now[p][e] = kill_now[p][e] | (reach[reach_index(e, f)][p][q] & direct[q][f]);
-          end
-        end
-        kill_now[p][e] = kill_now[p][e] & live[p][e];
+        kill_now[p][e] = (acted[0] & lane_kill[0][p][e]) | (acted[1] & lane_kill[1][p][e]);
       end
     end
   end

@@ -42,9 +42,9 @@ module isq_port
   output logic                                    iss_valid,
   output logic [OP_W-1:0]                         iss_op,
 
-  // ---- completion start of the selected op, destination by nibble -----------------------
-  output logic [NIBBLES-1:0]                      start_high,
-  output logic [NIBBLES-1:0]                      start_low,
+  // ---- completion start of the op in the issue register ----------------------------------
+  output logic                                    start_valid,
+  output logic [PREG_W-1:0]                       start_dst,
   output logic [COUNT_W-1:0]                      start_count,
 
   // ---- history to the match ----------------------------------------------------------
@@ -256,7 +256,6 @@ module isq_port
   logic [NUM_CAND-1:0]              cand_valid;
   logic [NUM_CAND-1:0][OP_W-1:0]    cand_op;
   logic [NUM_CAND-1:0]              cand_pass;
-  logic [NUM_CAND-1:0][COUNT_W-1:0] cand_count;
 
   assign cand_valid[CAND_LANE]    = lane2_valid & ~core_reset;
   assign cand_valid[CAND_REPLAY]  = replay_waiting & ~core_reset;
@@ -266,12 +265,8 @@ module isq_port
   assign cand_op[CAND_REPLAY]  = replay_op;
   assign cand_op[CAND_PRIMARY] = primary_op;
 
-  logic [NUM_CAND-1:0][NIBBLES-1:0] cand_high;
-  logic [NUM_CAND-1:0][NIBBLES-1:0] cand_low;
-
   for (genvar c = 0; c < NUM_CAND; c++) begin : g_check
     logic [1:0]       source_ready;
-    logic [LAT_W-1:0] latency;
 
     for (genvar s = 0; s < 2; s++) begin : g_source
       localparam int PREG_LO = (s == 0) ? F_SRC1_LO : F_SRC2_LO;
@@ -301,13 +296,7 @@ module isq_port
       assign source_ready[s] = ~cand_op[c][VALID] | (register_bit(ready_vec, preg) & ~cleared) | (|bypass_match);
     end
 
-    assign cand_pass[c]  = &source_ready;
-    assign latency       = class_latency(cand_op[c][F_LAT_LO +: CLASS_W], cfg_latency);
-    assign cand_count[c] = (latency <= LAT_W'(2)) ? COUNT_W'(1) : latency - 1'b1;
-
-    // Destination decoded before the select, to keep the completion start short.
-    assign cand_high[c] = cand_op[c][F_DST_V] ? nibble_onehot(cand_op[c][F_DST_LO+4 +: 4]) : '0;
-    assign cand_low[c]  = nibble_onehot(cand_op[c][F_DST_LO +: 4]);
+    assign cand_pass[c] = &source_ready;
   end
 
   // ---- select ------------------------------------------------------------------------------
@@ -333,15 +322,9 @@ module isq_port
   logic               issue_clk;
 
   always_comb begin
-    issue_next  = '0;
-    start_high  = '0;
-    start_low   = '0;
-    start_count = '0;
+    issue_next = '0;
     for (int c = 0; c < NUM_CAND; c++) begin
-      issue_next  = issue_next | (select[c] ? cand_op[c] : '0);
-      start_high  = start_high | (select[c] ? cand_high[c] : '0);
-      start_low   = start_low | (select[c] ? cand_low[c] : '0);
-      start_count = start_count | (select[c] ? cand_count[c] : '0);
+      issue_next = issue_next | (select[c] ? cand_op[c] : '0);
     end
   end
 
@@ -369,7 +352,15 @@ module isq_port
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
   end
 
-  assign issue_lat1 = class_latency(iss_op[F_LAT_LO +: CLASS_W], cfg_latency) == LAT_W'(1);
+  // ---- completion start ----------------------------------------------------------------------
+  // Started a cycle after the select, so the count is loaded as the selection would have left it.
+  logic [LAT_W-1:0] issue_latency;
+
+  assign issue_latency = class_latency(iss_op[F_LAT_LO +: CLASS_W], cfg_latency);
+  assign issue_lat1    = issue_latency == LAT_W'(1);
+  assign start_valid   = iss_valid & iss_op[F_DST_V];
+  assign start_dst     = iss_op[F_DST_LO +: PREG_W];
+  assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
 
   // ---- history -----------------------------------------------------------------------------
   // Entry 0 is the issue register.
@@ -545,6 +536,9 @@ module isq_port
   assign wheel_short = free_rows < FREE_W'(WHEEL_FREE_MIN);
 
   // ---- replay queue ------------------------------------------------------------------------
+  // The ops that enter in cycle x are written into their slots at the end of cycle x+1, from
+  // registered copies, to keep the select off the slot registers. Until then the head and the
+  // entry behind it are read through the staged writes.
   logic [QUEUE_PTR_W-1:0]                   queue_head;
   logic [QUEUE_DEPTH-1:0][OP_W-1:0]         queue_op;
   logic [QUEUE_DEPTH-1:0][TIME_W-1:0]       queue_ready;
@@ -552,18 +546,12 @@ module isq_port
   logic [ROW_W-1:0]                         head_target;
   logic                                     head_leave;
   logic [QUEUE_PTR_W-1:0]                   tail_first;
-  logic [QUEUE_PTR_W-1:0]                   tail_second;
-  logic [OP_W-1:0]                          first_op;
   logic [TIME_W-1:0]                        first_ready;
-  logic [OP_W-1:0]                          second_op;
   logic [TIME_W-1:0]                        second_ready;
-  logic [OP_W-1:0]                          kill_first_op;
-  logic [OP_W-1:0]                          kill_second_op;
   logic [TIME_W-1:0]                        replay_ready;
   logic [TIME_W-1:0]                        primary_ready;
 
   assign head_valid = queue_count != '0;
-  assign head_op    = queue_op[queue_head];
 
   // An all-ones row number lies at or past every target.
   for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_replay_mask
@@ -578,60 +566,122 @@ module isq_port
   assign swap       = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)) & ~replay_found & replay_left;
   assign head_leave = replay_found | swap;
 
-  always_comb begin
-    kill_first_op  = '0;
-    kill_second_op = '0;
-    for (int e = 0; e < KILL_WINDOW; e++) begin
-      kill_first_op  = kill_first_op | (kill_first[e] ? entry_op[e] : '0);
-      kill_second_op = kill_second_op | (kill_second[e] ? entry_op[e] : '0);
-    end
-  end
-
   assign replay_ready  = cand_pass[CAND_REPLAY] ? pass_ready : retry_ready;
   assign primary_ready = cand_pass[CAND_PRIMARY] ? pass_ready : retry_ready;
 
   always_comb begin
     if (replay_left) begin
-      first_op    = replay_op;
       first_ready = replay_ready;
     end else if (primary_left) begin
-      first_op    = primary_op;
       first_ready = primary_ready;
     end else begin
-      first_op    = kill_first_op;
       first_ready = kill_ready;
     end
 
     if (replay_left & primary_left) begin
-      second_op    = primary_op;
       second_ready = primary_ready;
-    end else if (replay_left | primary_left) begin
-      second_op    = kill_first_op;
-      second_ready = kill_ready;
     end else begin
-      second_op    = kill_second_op;
       second_ready = kill_ready;
     end
   end
 
-  assign tail_first  = queue_head + queue_count[QUEUE_PTR_W-1:0];
-  assign tail_second = tail_first + 1'b1;
+  assign tail_first = queue_head + queue_count[QUEUE_PTR_W-1:0];
+
+  // ---- staged writes ----------------------------------------------------------------------
+  logic [1:0]               staged_count;
+  logic [QUEUE_PTR_W-1:0]   staged_tail;
+  logic                     staged_first_replay;
+  logic                     staged_first_primary;
+  logic [LAST:0]            staged_first_kill;
+  logic                     staged_second_primary;
+  logic [LAST:0]            staged_second_kill;
+  logic [TIME_W-1:0]        staged_first_ready;
+  logic [TIME_W-1:0]        staged_second_ready;
+  logic [OP_W-1:0]          row_replay_op;
+  logic [OP_W-1:0]          row_primary_op;
+  logic [OP_W-1:0]          gone_op;
+  logic                     row_clk;
+  logic                     gone_clk;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      staged_count <= '0;
+    end else begin
+      staged_count <= enter_count;
+    end
+    staged_tail           <= tail_first;
+    staged_first_replay   <= replay_left;
+    staged_first_primary  <= ~replay_left & primary_left;
+    staged_first_kill     <= (replay_left | primary_left) ? '0 : kill_first;
+    staged_second_primary <= replay_left & primary_left;
+    staged_second_kill    <= (replay_left & primary_left) ? '0 :
+                           (replay_left | primary_left) ? kill_first : kill_second;
+    staged_first_ready    <= first_ready;
+    staged_second_ready   <= second_ready;
+  end
+
+  isq_icg u_row_gate (
+    .clk         (clk),
+    .enable      (cand_valid[CAND_REPLAY] | cand_valid[CAND_PRIMARY]),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_replay_op  <= replay_op;
+    row_primary_op <= primary_op;
+  end
+
+  // The oldest entry leaves the history, so a copy is kept for a kill in its last cycle.
+  isq_icg u_gone_gate (
+    .clk         (clk),
+    .enable      (history_valid[LAST]),
+    .test_enable (scan_en),
+    .gated_clk   (gone_clk)
+  );
+
+  always_ff @(posedge gone_clk) begin
+    gone_op <= entry_op[LAST];
+  end
+
+  // A killed entry e of the last cycle is entry e+1 now.
+  logic [OP_W-1:0]   staged_first_op;
+  logic [OP_W-1:0]   staged_second_op;
+  logic              staged_first_valid;
+  logic              staged_second_valid;
+  logic [QUEUE_PTR_W-1:0] staged_tail_second;
+
+  always_comb begin
+    staged_first_op  = (staged_first_replay ? row_replay_op : '0)
+                   | (staged_first_primary ? row_primary_op : '0)
+                   | (staged_first_kill[LAST] ? gone_op : '0);
+    staged_second_op = (staged_second_primary ? row_primary_op : '0)
+                   | (staged_second_kill[LAST] ? gone_op : '0);
+    for (int e = 0; e < LAST; e++) begin
+      staged_first_op  = staged_first_op | (staged_first_kill[e] ? older_op[e+1] : '0);
+      staged_second_op = staged_second_op | (staged_second_kill[e] ? older_op[e+1] : '0);
+    end
+  end
+
+  assign staged_first_valid  = staged_count != 2'd0;
+  assign staged_second_valid = staged_count == 2'd2;
+  assign staged_tail_second  = staged_tail + 1'b1;
 
   // The two ops of a cycle go to adjacent slots, so slots of one parity share an input.
   logic [1:0][OP_W-1:0]   parity_op;
   logic [1:0][TIME_W-1:0] parity_ready;
 
-  assign parity_op[0]    = tail_first[0] ? second_op : first_op;
-  assign parity_op[1]    = tail_first[0] ? first_op : second_op;
-  assign parity_ready[0] = tail_first[0] ? second_ready : first_ready;
-  assign parity_ready[1] = tail_first[0] ? first_ready : second_ready;
+  assign parity_op[0]    = staged_tail[0] ? staged_second_op : staged_first_op;
+  assign parity_op[1]    = staged_tail[0] ? staged_first_op : staged_second_op;
+  assign parity_ready[0] = staged_tail[0] ? staged_second_ready : staged_first_ready;
+  assign parity_ready[1] = staged_tail[0] ? staged_first_ready : staged_second_ready;
 
   for (genvar s = 0; s < QUEUE_DEPTH; s++) begin : g_slot
     logic write_first;
     logic write_second;
 
-    assign write_first  = (enter_count != 2'd0) & (tail_first == QUEUE_PTR_W'(s));
-    assign write_second = (enter_count == 2'd2) & (tail_second == QUEUE_PTR_W'(s));
+    assign write_first  = staged_first_valid & (staged_tail == QUEUE_PTR_W'(s));
+    assign write_second = staged_second_valid & (staged_tail_second == QUEUE_PTR_W'(s));
 
     isq_icg u_gate (
       .clk         (clk),
@@ -650,6 +700,31 @@ module isq_port
 
     assign queue_op[s]    = op;
     assign queue_ready[s] = ready;
+  end
+
+  // ---- head and the entry behind it, through the staged writes ------------------------------
+  logic [QUEUE_PTR_W-1:0] head_next_slot;
+  logic [TIME_W-1:0]      head_ready;
+  logic [TIME_W-1:0]      behind_ready;
+
+  assign head_next_slot = queue_head + 1'b1;
+
+  always_comb begin
+    if (staged_first_valid & (staged_tail == queue_head)) begin
+      head_op    = staged_first_op;
+      head_ready = staged_first_ready;
+    end else begin
+      head_op    = queue_op[queue_head];
+      head_ready = queue_ready[queue_head];
+    end
+
+    if (staged_first_valid & (staged_tail == head_next_slot)) begin
+      behind_ready = staged_first_ready;
+    end else if (staged_second_valid & (staged_tail_second == head_next_slot)) begin
+      behind_ready = staged_second_ready;
+    end else begin
+      behind_ready = queue_ready[head_next_slot];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -672,8 +747,8 @@ module isq_port
   logic [ROW_W-1:0] kill_target;
   logic [ROW_W-1:0] first_target;
 
-  assign stay_target   = row_add(row_ahead, wait_delay(queue_ready[queue_head], pass_ready));
-  assign second_target = row_add(row_ahead, wait_delay(queue_ready[queue_head + 1'b1], pass_ready));
+  assign stay_target   = row_add(row_ahead, wait_delay(head_ready, pass_ready));
+  assign second_target = row_add(row_ahead, wait_delay(behind_ready, pass_ready));
   assign retry_target  = row_add(row_ahead, retry_delay);
   assign kill_target   = row_add(row_ahead, kill_delay);
 

@@ -19,19 +19,20 @@ module isq_ready
   input  logic [NUM_SLOTS-1:0][PREG_W-1:0]       dst_clear_preg,
   input  logic [NUM_LANES-1:0]                   miss_clear_valid,
   input  logic [NUM_LANES-1:0][PREG_W-1:0]       miss_clear_preg,
+  input  logic [NUM_LANES-1:0][PREG_W-1:0]       miss_pin_preg,
   input  logic [NUM_LANES-1:0]                   miss_time_valid,
   input  logic [NUM_LANES-1:0][TIME_W-1:0]       miss_due,
   input  logic [NUM_HIST-1:0][PREG_W-1:0]        history_dst,
   input  logic [NUM_HIST-1:0]                    kill_dst_valid,
 
-  // ---- completion starts, destination by nibble ---------------------------------------------
-  input  logic [NUM_PORTS-1:0][NIBBLES-1:0]      start_high,
-  input  logic [NUM_PORTS-1:0][NIBBLES-1:0]      start_low,
+  // ---- completion starts from the issue registers -------------------------------------
+  input  logic [NUM_PORTS-1:0]                   start_valid,
+  input  logic [NUM_PORTS-1:0][PREG_W-1:0]       start_dst,
   input  logic [NUM_PORTS-1:0][COUNT_W-1:0]      start_count,
 
   // ---- state ---------------------------------------------------------------------------
   output logic [NUM_PREGS-1:0]                   ready_vec,
-  output logic [NUM_PREGS-1:0]                   producer_killed,
+  output logic [NUM_LANES-1:0]                   miss_producer_killed,
 
   // ---- pending miss times ------------------------------------------------------------------
   input  logic [MISS_SLOTS-1:0]                  pend_write,
@@ -41,7 +42,6 @@ module isq_ready
   output logic [MISS_SLOTS-1:0]                  pend_written
 );
 
-  localparam int NUM_CLEARS = NUM_SLOTS + NUM_LANES;
 
   // ---- pending miss times: match, removal and maturity -----------------------------------
   logic [TIME_W-1:0]                     now_next;
@@ -147,29 +147,108 @@ module isq_ready
     end
   end
 
+  // ---- deferred events --------------------------------------------------------------
+  // Miss, cancel and kill clears of the match cycle and the completion starts of the select
+  // cycle reach the per-register state one cycle late, to keep the kill chain and the select
+  // off the 256 registers. The state registers then hold the values before these events, and
+  // every reader sees them with the events applied (the effective state below).
+  logic [NUM_HIST-1:0]               late_kill_valid;
+  logic [NUM_HIST-1:0][PREG_W-1:0]   late_kill_preg;
+  logic [NUM_LANES-1:0]              late_miss_valid;
+  logic [NUM_LANES-1:0][PREG_W-1:0]  late_miss_preg;
+  logic [NUM_SLOTS-1:0]              late_dst_valid;
+  logic [NUM_SLOTS-1:0][PREG_W-1:0]  late_dst_preg;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      late_kill_valid <= '0;
+      late_miss_valid <= '0;
+      late_dst_valid  <= '0;
+    end else begin
+      late_kill_valid <= kill_dst_valid;
+      late_miss_valid <= miss_clear_valid;
+      late_dst_valid  <= dst_clear_valid;
+    end
+    late_kill_preg <= history_dst;
+    late_miss_preg <= miss_clear_preg;
+    late_dst_preg  <= dst_clear_preg;
+  end
+
+  // A destination clear in the select cycle voids that start, as the clear wins.
+  logic [NUM_PORTS-1:0] start_live;
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start
+    logic [NUM_SLOTS-1:0] renamed;
+
+    for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
+      assign renamed[s] = late_dst_valid[s] & (late_dst_preg[s] == start_dst[p]);
+    end
+
+    assign start_live[p] = start_valid[p] & ~(|renamed);
+  end
+
+  // ---- producer-killed flag of the miss registers ------------------------------------------
+  logic [NUM_PREGS-1:0] producer_killed;
+  logic [NUM_PREGS-1:0] killed_held;
+
+  // Looked up at the pins in cycle m, against the flags and the history of the match cycle.
+  logic [NUM_PREGS-1:0] killed_next;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_flag
+    logic                 pin_flag;
+    logic [NUM_HIST-1:0]  pin_dst_hit;
+    logic [NUM_PORTS-1:0] late_started;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        pin_flag <= 1'b0;
+      end else begin
+        pin_flag <= register_bit(killed_next, miss_pin_preg[l]);
+      end
+      for (int k = 0; k < NUM_HIST; k++) begin
+        pin_dst_hit[k] <= history_dst[k] == miss_pin_preg[l];
+      end
+    end
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign late_started[p] = start_valid[p] & (start_dst[p] == miss_clear_preg[l]);
+    end
+
+    assign miss_producer_killed[l] = (|(late_kill_valid & pin_dst_hit))
+                                   | (pin_flag & ~(|late_started));
+  end
+
   // ---- register events, predecoded by nibble ---------------------------------------------
-  logic [NUM_HIST-1:0][NIBBLES-1:0]   kill_high;
-  logic [NUM_HIST-1:0][NIBBLES-1:0]   kill_low;
-  logic [NUM_CLEARS-1:0][NIBBLES-1:0] clear_high;
-  logic [NUM_CLEARS-1:0][NIBBLES-1:0] clear_low;
+  localparam int NUM_LATE = NUM_HIST + NUM_LANES;
+
+  logic [NUM_LATE-1:0][NIBBLES-1:0]   late_high;
+  logic [NUM_LATE-1:0][NIBBLES-1:0]   late_low;
+  logic [NUM_SLOTS-1:0][NIBBLES-1:0]  clear_high;
+  logic [NUM_SLOTS-1:0][NIBBLES-1:0]  clear_low;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_high;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_low;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_high;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_low;
 
+  // Kills first, so that entries 0 to NUM_HIST-1 also set the killed flag.
   for (genvar k = 0; k < NUM_HIST; k++) begin : g_kill_decode
-    assign kill_high[k] = kill_dst_valid[k] ? nibble_onehot(history_dst[k][7:4]) : '0;
-    assign kill_low[k]  = nibble_onehot(history_dst[k][3:0]);
+    assign late_high[k] = late_kill_valid[k] ? nibble_onehot(late_kill_preg[k][7:4]) : '0;
+    assign late_low[k]  = nibble_onehot(late_kill_preg[k][3:0]);
   end
 
-  // Destination clears first, so that entries 0 to NUM_SLOTS-1 also clear the killed flag.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss_decode
+    assign late_high[NUM_HIST+l] = late_miss_valid[l] ? nibble_onehot(late_miss_preg[l][7:4]) : '0;
+    assign late_low[NUM_HIST+l]  = nibble_onehot(late_miss_preg[l][3:0]);
+  end
+
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_dst_decode
     assign clear_high[s] = dst_clear_valid[s] ? nibble_onehot(dst_clear_preg[s][7:4]) : '0;
     assign clear_low[s]  = nibble_onehot(dst_clear_preg[s][3:0]);
   end
 
-  for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss_decode
-    assign clear_high[NUM_SLOTS+l] = miss_clear_valid[l] ? nibble_onehot(miss_clear_preg[l][7:4])
-                                                         : '0;
-    assign clear_low[NUM_SLOTS+l]  = nibble_onehot(miss_clear_preg[l][3:0]);
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_decode
+    assign start_high[p] = start_valid[p] ? nibble_onehot(start_dst[p][7:4]) : '0;
+    assign start_low[p]  = nibble_onehot(start_dst[p][3:0]);
   end
 
   for (genvar i = 0; i < MISS_SLOTS; i++) begin : g_mature_decode
@@ -179,38 +258,39 @@ module isq_ready
 
   // ---- per-register state ------------------------------------------------------------------
   // A clear beats a set and a completion start in the same cycle.
+  logic [NUM_PREGS-1:0]              ready_held;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown_next;
   logic [NUM_PREGS-1:0]              ready_next;
-  logic [NUM_PREGS-1:0]              killed_next;
 
   for (genvar r = 0; r < NUM_PREGS; r++) begin : g_reg
     localparam int HIGH = r / NIBBLES;
     localparam int LOW  = r % NIBBLES;
 
-    logic                 killed_hit;
-    logic                 cleared_hit;
+    logic                 late_killed;
+    logic                 late_cleared;
     logic                 renamed_hit;
     logic                 mature_hit;
     logic [NUM_PORTS-1:0] start_hit;
     logic [COUNT_W-1:0]   start_load;
-    logic                 cleared;
     logic                 started;
+    logic                 loaded;
+    logic [COUNT_W-1:0]   count;
 
     always_comb begin
-      killed_hit = 1'b0;
+      late_killed = 1'b0;
       for (int k = 0; k < NUM_HIST; k++) begin
-        killed_hit = killed_hit | (kill_high[k][HIGH] & kill_low[k][LOW]);
+        late_killed = late_killed | (late_high[k][HIGH] & late_low[k][LOW]);
+      end
+
+      late_cleared = late_killed;
+      for (int c = NUM_HIST; c < NUM_LATE; c++) begin
+        late_cleared = late_cleared | (late_high[c][HIGH] & late_low[c][LOW]);
       end
 
       renamed_hit = 1'b0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         renamed_hit = renamed_hit | (clear_high[s][HIGH] & clear_low[s][LOW]);
-      end
-
-      cleared_hit = renamed_hit;
-      for (int c = NUM_SLOTS; c < NUM_CLEARS; c++) begin
-        cleared_hit = cleared_hit | (clear_high[c][HIGH] & clear_low[c][LOW]);
       end
 
       mature_hit = 1'b0;
@@ -219,34 +299,37 @@ module isq_ready
       end
 
       start_load = '0;
+      loaded     = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         start_hit[p] = start_high[p][HIGH] & start_low[p][LOW];
-        start_load   = start_load | (start_hit[p] ? start_count[p] : '0);
+        start_load   = start_load | (start_hit[p] & start_live[p] ? start_count[p] : '0);
+        loaded       = loaded | (start_hit[p] & start_live[p]);
       end
     end
 
-    assign cleared = killed_hit | cleared_hit;
     assign started = |start_hit;
 
-    assign ready_next[r] = ~cleared & (ready_vec[r] | (countdown[r] == COUNT_W'(1)) | mature_hit);
+    // Effective state: the registers with last cycle's clears and starts applied.
+    assign ready_vec[r]       = ready_held[r] & ~late_cleared;
+    assign count              = late_cleared ? '0 : loaded ? start_load : countdown[r];
+    assign producer_killed[r] = late_killed | (killed_held[r] & ~started);
 
-    assign countdown_next[r] = cleared ? '0 :
-                               started ? start_load :
-                               (countdown[r] == '0) ? '0 : countdown[r] - 1'b1;
+    assign ready_next[r] = ~renamed_hit & (ready_vec[r] | (count == COUNT_W'(1)) | mature_hit);
 
-    // The selection clears the flag unless a kill sets it in the same cycle.
-    assign killed_next[r] = killed_hit | (producer_killed[r] & ~renamed_hit & ~started);
+    assign countdown_next[r] = (renamed_hit | (count == '0)) ? '0 : count - 1'b1;
+
+    assign killed_next[r] = producer_killed[r] & ~renamed_hit;
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      ready_vec       <= '1;
-      countdown       <= '0;
-      producer_killed <= '0;
+      ready_held  <= '1;
+      countdown   <= '0;
+      killed_held <= '0;
     end else begin
-      ready_vec       <= ready_next;
-      countdown       <= countdown_next;
-      producer_killed <= killed_next;
+      ready_held  <= ready_next;
+      countdown   <= countdown_next;
+      killed_held <= killed_next;
     end
   end
 

@@ -49,28 +49,45 @@ module isq_rtt
   assign hold_first = (|capture_bank) & ~capture_en;
   assign s5_write   = s5_valid & s5_dst_valid;
 
+  // ---- pending miss-time pick ------------------------------------------------
+  // The lowest waiting entry of each bank is isolated in parallel, so the write
+  // port's address, data and mask come from a flat AND-OR select.
+  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_candidate;
+  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_pick;
+  logic [NUM_BANKS-1:0]                 pend_found;
+
   always_comb begin
-    logic              found;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < MISS_SLOTS; e++) begin
+        pend_candidate[b][e] = ~hold_first & ~s5_write[b] & pend_valid[e] & ~pend_written[e]
+                             & (pend_preg[e][1:0] == 2'(b));
+      end
+      pend_pick[b]  = pend_candidate[b] & (~pend_candidate[b] + 1'b1);
+      pend_found[b] = |pend_candidate[b];
+    end
+  end
+
+  always_comb begin
+    pend_write = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pend_write = pend_write | pend_pick[b];
+    end
+  end
+
+  always_comb begin
     logic [4:0]        word;
     logic              half;
     logic [TIME_W-1:0] time_value;
-    pend_write = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      found      = 1'b0;
-      word       = s5_dst[b][7:3];
-      half       = s5_dst[b][2];
-      time_value = s5_time[b];
+      word       = s5_write[b] ? s5_dst[b][7:3] : 5'd0;
+      half       = s5_write[b] & s5_dst[b][2];
+      time_value = s5_write[b] ? s5_time[b] : '0;
       for (int e = 0; e < MISS_SLOTS; e++) begin
-        if (!hold_first && !s5_write[b] && !found && pend_valid[e] && !pend_written[e]
-            && pend_preg[e][1:0] == 2'(b)) begin
-          found         = 1'b1;
-          pend_write[e] = 1'b1;
-          word          = pend_preg[e][7:3];
-          half          = pend_preg[e][2];
-          time_value    = pend_due[e];
-        end
+        word       = word | (pend_pick[b][e] ? pend_preg[e][7:3] : 5'd0);
+        half       = half | (pend_pick[b][e] & pend_preg[e][2]);
+        time_value = time_value | (pend_pick[b][e] ? pend_due[e] : '0);
       end
-      write_en[b]   = s5_write[b] | found;
+      write_en[b]   = s5_write[b] | pend_found[b];
       write_addr[b] = word;
       write_data[b] = {3'b000, time_value, 3'b000, time_value};
       write_mask[b] = half ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}};
