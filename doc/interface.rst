@@ -551,9 +551,9 @@ applied synchronously.
        the core side answers every request itself, with the error bit set.
    * - ``ring_rst_n``
      - The ring node, through a synchroniser in ``ring_clk``, and the core side of the
-       handshake (request synchroniser, acknowledge and answer register), through a
-       second synchroniser in ``clk``. A flit held by the node is lost and is not
-       answered.
+       handshake (request synchroniser and acknowledge), through a second
+       synchroniser in ``clk``. The answer register is held data and is not
+       cleared. A flit held by the node is lost and is not answered.
      - The scheduler, the configuration registers and the counters.
    * - Both
      - Everything listed above.

@@ -94,8 +94,10 @@ node and the core side of the ring handshake keep running, and while the core is
 in reset the core side answers each request itself with the error flag.
 
 ``ring_rst_n`` alone clears the ring node, through its synchroniser in
-``ring_clk``, and the core side of the handshake (its request synchroniser,
-acknowledge and answer register), through a second synchroniser in ``clk``. The
+``ring_clk``, and the core side of the handshake (its request synchroniser and
+acknowledge), through a second synchroniser in ``clk``. The answer register is
+held data and is not cleared, because the core side enters reset before the node
+and a cleared answer could otherwise leave as a valid one. The
 scheduler keeps running. A flit held by the node is lost.
 
 The minimum lengths are set by the slower clock of what each reset clears, for two
@@ -485,8 +487,9 @@ laid out in the interface specification. In each ``ring_clk`` cycle with
 - takes any other flit whose hop count is 0, and holds it;
 - passes any other flit on in the next cycle with its hop count less one.
 
-Only one flit circulates at a time, and a flit that arrives while the node holds
-one is passed on unchanged. The node raises a request to the core side and
+Only one flit circulates at a time. A flit that arrives while the node holds one,
+or before the acknowledge has fallen, is not taken and is passed on with its hop
+count less one (0 becomes 127). The node raises a request to the core side and
 holds the taken flit until the core side acknowledges. It then sends the flit on
 with the answer bit set, the hop count unchanged, the read data in the data field
 for a read (a write returns its own data), and the error bit when the core side

@@ -107,13 +107,20 @@ class Rename:
             else:
                 self.free[bank].append(preg)
 
-    def available(self, bank):
-        if not self.free[bank]:
+    def available(self, bank, preg=None):
+        if preg is None:
+            if not self.free[bank]:
+                self.reclaim(bank)
+            return bool(self.free[bank])
+        if preg not in self.free[bank]:
             self.reclaim(bank)
-        return bool(self.free[bank])
+        return preg in self.free[bank]
 
-    def alloc(self, bank, producer):
-        preg = self.free[bank].popleft()
+    def alloc(self, bank, producer, preg=None):
+        if preg is None:
+            preg = self.free[bank].popleft()
+        else:
+            self.free[bank].remove(preg)
         value = Value(preg, producer)
         self.live[bank].append(value)
         while len(self.live[bank]) > self.live_limit:
@@ -417,7 +424,14 @@ class Driver:
             value.pins += 1
         try:
             for slot, op in enumerate(ops):
-                if op is not None and op.wants_dst and not self.rename.available(slot):
+                if op is None or not op.wants_dst:
+                    continue
+                if op.wants_dst is not True:
+                    # a named register must be free now, or the case cannot be built
+                    if op.wants_dst & 3 != slot or not self.rename.available(slot, op.wants_dst):
+                        raise GeneratorError("register %d not free for slot %d"
+                                             % (op.wants_dst, slot))
+                elif not self.rename.available(slot):
                     return False
         finally:
             for value in pinned:
@@ -427,8 +441,10 @@ class Driver:
             if op is None:
                 continue
             op.slot = slot
-            if op.wants_dst:
+            if op.wants_dst is True:
                 op.dst = self.rename.alloc(slot, op)
+            elif op.wants_dst:
+                op.dst = self.rename.alloc(slot, op, op.wants_dst)
         for slot, op in enumerate(ops):
             if op is None:
                 continue
@@ -647,6 +663,20 @@ class Driver:
         group = self.queue(ops)
         self.run_until(lambda: group.transfer is not None, what="transfer")
         return group.transfer
+
+    def send_at(self, ops, cycle):
+        """Transfer a group in exactly the given cycle."""
+        self.run_until(lambda: self.cycle >= cycle, what="cycle %d" % cycle)
+        transfer = self.send(ops)
+        if transfer != cycle:
+            raise GeneratorError("%s: group for cycle %d transferred in %d"
+                                 % (self.name, cycle, transfer))
+        return transfer
+
+    def wait_row(self, row, ahead):
+        """Run until the cycle `ahead` cycles from now falls in the given row."""
+        self.run_until(lambda: self.row(self.cycle + ahead) == row, limit=self.depth + 1,
+                       what="row %d" % row)
 
     def drain(self, limit=4000):
         self.run_until(lambda: not self.groups and not self.active and not self.loads.reports,
@@ -951,6 +981,44 @@ def port_pressure_group(driver, recent):
     return driver.fill(ops)
 
 
+def short_rows(driver, port):
+    """Dependents of a 330-cycle miss fill the primary wheel of `port`,
+    with ready ops among them, until dispatch is held for rows."""
+    rng = driver.rng
+    long_miss = driver.op((port + 1) % NUM_PORTS, 3, [(("ready", None), "hint")], load=True,
+                          policy=policy_fixed((1, "miss", 330, None)))
+    driver.send(driver.fill([None, long_miss]))
+    driver.run(10)
+    for i in range(160):
+        if i >= 64 and i % 3 == 2:
+            op = driver.op(port, rng.randrange(8), [(("ready", None), "hint")])
+        else:
+            op = driver.op(port, rng.randrange(8), [(long_miss, "nohint"), (("ready", None), "auto")],
+                           dst=rng.random() < 0.3)
+        driver.queue(driver.fill([op]))
+    driver.drain()
+
+
+def lost_then_killed(driver, port):
+    """A row op passes in E + 4 but loses to a lane op, comes back from the
+    replay wheel in E + 7 and is killed in the issue register, while the
+    lane op selected in E + 6 is the next history entry."""
+    load = driver.op((port + 1) % NUM_PORTS, 3, [(("ready", None), "hint")], load=True,
+                     policy=policy_fixed((6, "miss", 20, None)))
+    loser = driver.op(port, 0, [(load, "nohint")])
+    c = driver.send([load, loser])
+    E = c + 6
+    winner = driver.op(port, 0, [(("ready", None), "hint")])
+    driver.send_at([winner], c + 4)
+    behind = driver.op(port, 0, [(("ready", None), "hint")])
+    driver.send_at([behind], c + 6)
+    driver.drain()
+    driver.expect(winner.selects == [E + 4] and behind.selects == [E + 6],
+                  "lane ops on port %d not selected in their E" % port)
+    driver.expect(loser.selects[0] == E + 7 and loser.kills[:1] == [E + 9],
+                  "port %d op not killed in its replay row" % port)
+
+
 def test_ports(driver):
     driver.reset()
     stalls = StallWatch(driver)
@@ -965,22 +1033,19 @@ def test_ports(driver):
     driver.drain()
     lost = stalls.lost
 
-    # ready ops on a port whose rows hold the waiting dependents of a long
-    # miss, until the primary wheel is short of rows and holds dispatch
-    rng = driver.rng
-    long_miss = driver.op(1, 3, [(("ready", None), "hint")], load=True,
-                          policy=policy_fixed((1, "miss", 330, None)))
-    driver.send(driver.fill([None, long_miss]))
-    driver.run(10)
-    for i in range(160):
-        if i >= 64 and i % 3 == 2:
-            op = driver.op(0, rng.randrange(8), [(("ready", None), "hint")])
-        else:
-            op = driver.op(0, rng.randrange(8), [(long_miss, "nohint"), (("ready", None), "auto")],
-                           dst=rng.random() < 0.3)
-        driver.queue(driver.fill([op]))
-    driver.drain()
-    driver.expect(stalls.causes.get(CNT_STALL_ROWS, 0) > 0, "primary wheel never held dispatch")
+    # on each port, a row op that lost to the lane is killed in its replay
+    # row while the op behind it in the history came from the primary wheel
+    for port in range(NUM_PORTS):
+        lost_then_killed(driver, port)
+
+    # then ready ops on ports 0 and 3 whose rows hold the waiting dependents
+    # of a long miss, until the primary wheel is short of rows and holds
+    # dispatch
+    for port in (0, 3):
+        rows = stalls.causes.get(CNT_STALL_ROWS, 0)
+        short_rows(driver, port)
+        driver.expect(stalls.causes.get(CNT_STALL_ROWS, 0) > rows,
+                      "port %d primary wheel never held dispatch" % port)
 
     # full replay queue and the swap
     fill_replay(driver, loads=30, tail=(4,) * 10)
@@ -1104,6 +1169,126 @@ def miss_two_lanes(driver, second):
         driver.expect(reader.selects[0] >= m + due, "miss and cancel in one cycle: cancel not newest")
 
 
+def miss_pending_slots(driver, rotation):
+    """Sixteen misses for twelve-cycle loads fill the pending entries in
+    order, entry k with a register of bank (k + rotation) mod 4, and each
+    is written to the table at once. All are cancelled, readers dispatched
+    after the cancels take the written due cycles from the table, and
+    follow-up misses due earlier leave the readers waiting in those rows."""
+    time = 60
+    loads = [None] * MISS_SLOTS
+    groups = []
+    for group in range(MISS_SLOTS // NUM_SLOTS):
+        ops = []
+        for slot in range(NUM_SLOTS):
+            k = NUM_SLOTS * group + (slot - rotation) % NUM_BANKS
+            # pins in P + group, miss in P + k, cancel in P + 18 + k / 2
+            # and its follow-up 13 cycles later
+            policy = policy_fixed((k - group, "miss", time, None),
+                                  (18 + k // 2 - group, "cancel", 0, (13, 10), False))
+            loads[k] = driver.op(slot, 7, [(("ready", None), "hint")], load=True, policy=policy)
+            ops.append(loads[k])
+        groups.append(ops)
+    c = driver.send(groups[0])
+    for group in range(1, len(groups)):
+        driver.send_at(groups[group], c + group)
+    pins = c + 7
+    driver.run_until(lambda: driver.cycle >= pins + 18, what="sixteen misses")
+    for k, load in enumerate(loads):
+        index, entry = driver.model.pending_entry(load.dst.preg)
+        driver.expect(index == k and entry.written and load.dst.preg & 3 == (k + rotation) % 4,
+                      "pending entry %d not written from bank %d" % (k, (k + rotation) % 4))
+    readers = [driver.op(k % NUM_PORTS, 0, [(load, "nohint")], dst=False)
+               for k, load in enumerate(loads)]
+    for group in range(len(groups)):
+        driver.send_at(readers[NUM_SLOTS * group:NUM_SLOTS * (group + 1)], pins + 27 + group)
+    driver.drain()
+    for k, reader in enumerate(readers):
+        driver.expect(reader.selects == [pins + k + time],
+                      "reader of pending entry %d selected %s, written due %d"
+                      % (k, reader.selects, pins + k + time))
+
+
+def miss_held_first_slots(driver, rotation):
+    """Pending entry e, for a register of bank (e + rotation) mod 4, is
+    taken by a miss acted on in the transfer cycle of a group with a bank
+    conflict that reads the register in its first S1 cycle, for e from 15
+    down to 0. Holders keep the lower entries until their turn, when each
+    is cancelled, and get their follow-up misses after the last group."""
+    time = 30
+    spacing = 3
+    holders = [driver.op(h % NUM_PORTS, 7, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((1, "miss", 400, None)))
+               for h in range(MISS_SLOTS - 1)]
+    for group in range(0, len(holders), NUM_SLOTS):
+        driver.send(holders[group:group + NUM_SLOTS])
+    driver.run_until(lambda: driver.model.pending_count() == MISS_SLOTS - 1
+                     and all(e is None or e.written for e in driver.model.miss_entries),
+                     what="holders")
+    by_entry = {}
+    for holder in holders:
+        index, _ = driver.model.pending_entry(holder.dst.preg)
+        by_entry[index] = holder
+    driver.expect(sorted(by_entry) == list(range(MISS_SLOTS - 1)), "holders not in entries 0 to 14")
+
+    # event j takes entry 15 - j in cycle start + 3j, its load is
+    # transferred ten cycles earlier, and the holder of its entry is
+    # cancelled three cycles earlier, so the load unit sees the room
+    start = driver.cycle + 12
+    events = []
+    plan = []
+    for j in range(MISS_SLOTS):
+        entry = MISS_SLOTS - 1 - j
+        bank = (entry + rotation) % NUM_BANKS
+        t = start + spacing * j
+        # ports 0 and 1, away from the readers still waiting on ports 2 and 3
+        load = driver.op(bank % 2, 3, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((2, "miss", time, None)))
+        wide = (("settled", (bank + 2) % NUM_BANKS), "nohint")
+        readers = [driver.op(0, driver.rng.randrange(8), [wide, wide], dst=False),
+                   driver.op(1, driver.rng.randrange(8), [wide, wide], dst=False),
+                   driver.op(2, 0, [wide, (load, "nohint")], dst=False),
+                   driver.op(3, 0, [(load, "nohint")], dst=False)]
+        plan.append((t - 10, [load if slot == bank else None for slot in range(NUM_SLOTS)]))
+        plan.append((t, readers))
+        events.append((t, entry, bank, load, readers))
+    last = events[-1][0]
+    for t, entry, bank, load, readers in events:
+        if entry in by_entry:
+            driver.loads.add(by_entry[entry], t - 3, "cancel", 0, (last + 10 - t, 10),
+                             first=False, force=True, urgent=True)
+
+    met = set()
+
+    def watch(cycle, ev, out):
+        model = driver.model
+        for t, entry, bank, load, readers in events:
+            if cycle != t:
+                continue
+            group = model.s1
+            slot = model.s5.slots[bank] if model.s5 is not None else None
+            unwritten = [i for i, e in enumerate(model.miss_entries)
+                         if e is not None and not e.written and e.preg & 3 == bank]
+            mine = model.miss_entries[entry]
+            if (group is not None and group.held and group.s1_cycles == 0
+                    and (slot is None or not slot.op.dst_v) and mine is not None
+                    and mine.preg == load.dst.preg and unwritten[:1] == [entry]):
+                met.add(entry)
+
+    driver.hooks.append(watch)
+    for cycle, ops in sorted(plan, key=lambda item: item[0]):
+        driver.send_at(ops, cycle)
+    driver.drain()
+    driver.hooks.remove(watch)
+    driver.expect(met == set(range(MISS_SLOTS)),
+                  "held first cycles met a lone unwritten entry only for %s" % sorted(met))
+    for t, entry, bank, load, readers in events:
+        due = t - 1 + time
+        driver.expect(readers[2].selects == [due] and readers[3].selects == [due],
+                      "entry %d readers selected %s and %s, due %d"
+                      % (entry, readers[2].selects, readers[3].selects, due))
+
+
 def test_miss(driver):
     driver.reset()
     watch = MissWatch(driver)
@@ -1118,6 +1303,13 @@ def test_miss(driver):
     driver.drain()
     miss_two_lanes(driver, "cancel")
     driver.drain()
+
+    # every pending entry written from every bank, then cancelled, and
+    # every entry taken in the first S1 cycle of a held group
+    for rotation in range(NUM_BANKS):
+        miss_pending_slots(driver, rotation)
+    for rotation in range(NUM_BANKS):
+        miss_held_first_slots(driver, rotation)
 
     # misses while every S5 slot writes, then with gaps
     driver.load_policy = policy_mix(hit=0.3, miss=0.5)
@@ -1149,7 +1341,8 @@ def test_miss(driver):
 # ---- full replay wheel -----------------------------------------------------
 class PortWatch:
     """Queue and replay wheel occupancy of one port, and the kills that
-    found its queue full."""
+    found its queue full. The queue slot of the head is followed from the
+    reset, so a watch made later than that leaves `held_heads` wrong."""
 
     def __init__(self, driver, port):
         self.driver = driver
@@ -1160,6 +1353,8 @@ class PortWatch:
         self.full_kills = []
         self.kill_events = []
         self.last_queue = 0
+        self.head = 0
+        self.held_heads = set()
 
     def __call__(self, cycle, events, out):
         model = self.driver.model
@@ -1168,6 +1363,14 @@ class PortWatch:
             self.full_kills.append((cycle, kills))
         if kills:
             self.kill_events.append((cycle, kills, self.last_queue))
+
+        # slots of a full queue's head in cycles with no entry and no exit
+        left = sum(1 for p, _, _ in events["head_inserts"] if p == self.port)
+        left += sum(1 for p in events["swap"] if p == self.port)
+        if self.last_queue == QUEUE_DEPTH and not left and not events["entered"][self.port]:
+            self.held_heads.add(self.head)
+        self.head = (self.head + left) % QUEUE_DEPTH
+
         length = len(model.queue[self.port])
         self.last_queue = length
         self.queue = max(self.queue, length)
@@ -1176,8 +1379,9 @@ class PortWatch:
             self.full_cycles += 1
 
 
-def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True, late_every=4):
-    """Fill port 0's replay wheel and queue.
+def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True, late_every=4,
+                ports=(0, 1, 2, 3)):
+    """Fill the replay wheel and queue of port ports[0], port 0 below.
 
     A replay row is held past its turn only by an op that fails with no
     room in the queue, or by an op killed with no room, so the fill runs in
@@ -1190,9 +1394,11 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
     issues again from port 2 and is cancelled in turn, which kills port 0
     ops that issued from the replay wheel. With the queue near full those
     find no room and keep their rows. The ops of every `late_every`-th A
-    still fail when they come round and keep the queue busy."""
+    still fail when they come round and keep the queue busy. The loads A,
+    F and B go to ports[1], ports[2] and ports[2], and fillers to ports[3]."""
     rng = driver.rng
-    far = driver.op(2, 3, [(("ready", None), "hint")], load=True)
+    victim_port, load_port, gate_port, filler_port = ports
+    far = driver.op(gate_port, 3, [(("ready", None), "hint")], load=True)
     driver.send([None, None, far])
     driver.run_until(lambda: far.selects, what="far load")
     due = driver.cycle + due_gap
@@ -1223,21 +1429,21 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
             driver.loads.add(far, m, "miss", due - m, first=False, force=True, urgent=True)
             return []
 
-        load = driver.op(1, 3, [(("ready", None), "hint")], load=True, policy=cancel)
-        gate = driver.op(2, 0, [(load, "nohint")], load=True, policy=second_pass)
+        load = driver.op(load_port, 3, [(("ready", None), "hint")], load=True, policy=cancel)
+        gate = driver.op(gate_port, 0, [(load, "nohint")], load=True, policy=second_pass)
         start = sum(counts[:i])
         while len(groups) < start + lag + 1 + count:
             groups.append([None] * NUM_SLOTS)
         groups[start][1] = load
         groups[start + lag][2] = gate
         for k in range(count):
-            victim = driver.op(0, rng.randrange(8), [(load, "nohint"), (gate, "nohint")],
+            victim = driver.op(victim_port, rng.randrange(8), [(load, "nohint"), (gate, "nohint")],
                                dst=rng.random() < 0.2)
             groups[start + lag + 1 + k][0] = victim
             victims.append(victim)
     for ops in groups:
         if fillers and rng.random() < 0.7:
-            ops[3] = driver.op(3, rng.randrange(8), [(("ready", None), "hint")],
+            ops[3] = driver.op(filler_port, rng.randrange(8), [(("ready", None), "hint")],
                                dst=rng.random() < 0.8)
         driver.queue(ops)
     return victims
@@ -1245,18 +1451,29 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
 
 def test_full(driver):
     driver.reset()
-    watch = PortWatch(driver, 0)
-    driver.hooks.append(watch)
-    victims = fill_replay(driver, loads=44)
-    driver.drain(limit=2500)
-    driver.expect(all(op.selects for op in victims), "an op never issued")
-    driver.expect(watch.queue == QUEUE_DEPTH and watch.replay == driver.depth,
-                  "replay queue and wheel never full (queue %d, rows %d)"
-                  % (watch.queue, watch.replay))
-    driver.expect(driver.counts["swaps"] > 0, "no swap")
-    driver.notes.append("port 0 queue full %d cycles, replay rows used %d, "
-                        "kills with the queue full %d"
-                        % (watch.full_cycles, watch.replay, len(watch.full_kills)))
+    watches = [PortWatch(driver, port) for port in (0, 1, 3)]
+    driver.hooks.extend(watches)
+
+    # port 0 first, then ports 1 and 3 with the loads moved to port 0 and a
+    # tail of four-op loads that leaves the full queue waiting on its head
+    fills = ({"loads": 44, "ports": (0, 1, 2, 3)},
+             {"loads": 30, "tail": (4,) * 10, "ports": (1, 0, 2, 3)},
+             {"loads": 30, "tail": (4,) * 10, "ports": (3, 0, 2, 1)})
+    for watch, fill in zip(watches, fills):
+        swaps = driver.counts["swaps"]
+        victims = fill_replay(driver, **fill)
+        driver.drain(limit=2500)
+        driver.expect(all(op.selects for op in victims), "an op never issued")
+        driver.expect(watch.queue == QUEUE_DEPTH and watch.replay == driver.depth,
+                      "port %d replay queue and wheel never full (queue %d, rows %d)"
+                      % (watch.port, watch.queue, watch.replay))
+        driver.expect(driver.counts["swaps"] > swaps, "no swap on port %d" % watch.port)
+        driver.notes.append("port %d queue full %d cycles, replay rows used %d, "
+                            "kills with the queue full %d, held heads in slots %s"
+                            % (watch.port, watch.full_cycles, watch.replay, len(watch.full_kills),
+                               "".join(str(slot) for slot in sorted(watch.held_heads))))
+    driver.expect(len(watches[1].held_heads) >= 4,
+                  "port 1 queue held its head while full in fewer than four slots")
     return None
 
 
@@ -1500,10 +1717,181 @@ def review_stale_table(driver):
     driver.notes.append("review 5 stale time %d ignored, 2^19 read as past" % stale)
 
 
+# ---- kills by history entry, rows and table paths --------------------------
+def review_kill_entries(driver):
+    """A miss presented three to seven cycles after its load's pins kills a
+    one-cycle dependent in each history entry of each port, once from each
+    miss lane. For lane 1, a miss for a decoy load takes lane 0 in the same
+    cycle. A one-cycle reader of the killed destination must wait for the
+    reissue. On port 2 in entry 0 the destination is register 151."""
+    lanes = {}
+
+    def watch(cycle, events, out):
+        for lane, _, preg, _ in events["acted"]:
+            lanes[preg] = lane
+
+    driver.hooks.append(watch)
+    for lane, port, entry in ((l, p, e) for l in range(NUM_LANES) for p in range(NUM_PORTS)
+                              for e in range(KILL_WINDOW)):
+        dst = 151 if (lane, port, entry) == (0, 2, 0) else True
+        load = driver.op((port + 1) % NUM_PORTS, 3, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((3 + entry, "miss", 12, None)))
+        victim = driver.op(port, 0, [(load, "nohint")], dst=dst)
+        reader = driver.op((port + 2) % NUM_PORTS, 0, [(victim, "nohint")], dst=False)
+        decoy = None
+        if lane:
+            decoy = driver.op((port + 3) % NUM_PORTS, 3, [(("ready", None), "hint")], load=True,
+                              policy=policy_fixed((3 + entry, "miss", 3, None, True, True)))
+        c = driver.send([load, decoy, None, victim])
+        driver.send_at([reader], c + 1)
+        driver.drain()
+        select = c + 6 + driver.model.latency(load.cls)
+        driver.expect(victim.selects[0] == select and victim.kills[:1] == [select + 2 + entry]
+                      and lanes.get(load.dst.preg) == lane,
+                      "review 6: lane %d port %d entry %d not killed" % (lane, port, entry))
+        driver.expect(reader.selects[-1] > victim.selects[-1],
+                      "review 6: reader of port %d entry %d before its producer" % (port, entry))
+    driver.hooks.remove(watch)
+    driver.notes.append("review 6 kills from both lanes in every entry of every port")
+
+
+def review_row_release(driver):
+    """Port 1 kills the op in its issue register. It was selected from row
+    16 while another op waits in row 20, and then, a second time, from row
+    20 itself, which an op inserted a lap later must find free."""
+    rows = []
+    for row in (16, 20):
+        driver.wait_row(row, 10)
+        load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((3, "miss", 20, None)))
+        victim = driver.op(1, 0, [(load, "nohint")])
+        slow = driver.op(2, 6, [(("ready", None), "hint")])
+        c = driver.send([load, victim, slow])
+        E = c + 6
+        if row == 16:
+            waiter = driver.op(1, 0, [(slow, "nohint")])
+            driver.send_at([waiter], c + 1)
+        else:
+            # a lap later, an op whose target row is row 20
+            producer = driver.op(2, 7, [(("ready", None), "hint")])
+            waiter = driver.op(1, 0, [(producer, "nohint")])
+            delay = driver.model.latency(producer.cls)
+            driver.send_at([producer, waiter], E + 4 + driver.depth - delay - 6)
+        driver.drain()
+        driver.expect(victim.selects[0] == E + 4 and victim.kills[:1] == [E + 6],
+                      "review 7: op in row %d not killed in its issue register" % row)
+        want = E + 8 if row == 16 else E + 4 + driver.depth
+        driver.expect(waiter.selects == [want] and driver.row(want) == 20,
+                      "review 7: op waiting in row 20 selected %s, expected %d" % (waiter.selects, want))
+        rows.append(driver.row(victim.selects[0]))
+    driver.notes.append("review 7 issue-register kills in rows %s" % rows)
+
+
+def review_far_miss(driver):
+    """Port-0 dependents are killed by a miss 2^18 + 30 cycles long, so
+    their replay queue ready cycle has bit 18 set. An update four cycles
+    later makes the register due early, but the queued ops still go to
+    rows MAXD ahead of the head. Two ops enter the queue, then one, then
+    two again, so the second of a pair lands in an odd and an even slot."""
+    far = (1 << 18) + 30
+    reissues = []
+    for count in (2, 1, 2):
+        load = driver.op(1, 3, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((5, "miss", far, None), (9, "miss", 10, None, False)))
+        readers = [driver.op(0, 0, [(load, "nohint")]) for _ in range(count)]
+        c = driver.send([load, readers[0]])
+        if count == 2:
+            driver.send_at([readers[1]], c + 1)
+        driver.drain()
+        E = c + 6
+        for k, reader in enumerate(readers):
+            driver.expect(reader.selects[0] == E + 4 + k and reader.kills,
+                          "review 8: dependent not killed")
+            driver.expect(reader.selects[-1] > E + 8 + driver.model.max_delay,
+                          "review 8: op with a far ready cycle reissued in %d" % reader.selects[-1])
+            reissues.append(reader.selects[-1] - E)
+    driver.notes.append("review 8 far ready cycle, reissues E + %s"
+                        % ", ".join(str(r) for r in reissues))
+
+
+def review_held_first_write(driver):
+    """A miss for a register of bank b is acted on in the cycle in which a
+    group with a bank conflict is transferred, and the group reads that
+    register in its first S1 cycle. Its miss time is not written while the
+    group makes its first reads, so both readers wait for the due cycle.
+    Once for each bank."""
+    time = 30
+    for bank in range(NUM_BANKS):
+        load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                         policy=policy_fixed((4, "miss", time, None)))
+        c0 = driver.send([load if slot == bank else None for slot in range(NUM_SLOTS)])
+        c = c0 + 12
+        wide = (("settled", (bank + 2) % NUM_BANKS), "nohint")
+        ops = [driver.op(0, driver.rng.randrange(8), [wide, wide]),
+               driver.op(1, driver.rng.randrange(8), [wide, wide]),
+               driver.op(2, 0, [wide, (load, "nohint")]),
+               driver.op(3, 0, [(load, "nohint")])]
+        driver.send_at(ops, c)
+        driver.drain()
+        due = c - 1 + time
+        driver.expect(ops[0].held, "review 9: group not held")
+        driver.expect(ops[2].selects == [due] and ops[3].selects == [due],
+                      "review 9: bank %d readers selected %s and %s, due %d"
+                      % (bank, ops[2].selects, ops[3].selects, due))
+    driver.notes.append("review 9 held groups read miss times acted on in their transfer cycle")
+
+
+def review_cancel_written_miss(driver):
+    """Five misses hold pending entries 0 to 4 in banks 1 to 3, so a sixth,
+    for a bank-0 register, takes entry 5 and is written to the table at
+    once. It is then cancelled, and a reader dispatched after the cancel
+    takes the written due cycle from the table."""
+    for ports in ((1, 2, 3), (1, 2)):
+        driver.send([None] + [driver.op(p, 3, [(("ready", None), "hint")], load=True,
+                                        policy=policy_fixed((1, "miss", 70, None)))
+                              for p in ports])
+    time = 60
+    load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                     policy=policy_fixed((1, "miss", time, None), (6, "cancel", 0, (6, 10), False)))
+    c = driver.send([load])
+    pins = c + 7
+    driver.run_until(lambda: driver.cycle > pins + 3, what="sixth miss")
+    index, entry = driver.model.pending_entry(load.dst.preg)
+    driver.expect(index == 5 and entry.written, "review 10: miss not written from entry 5")
+    reader = driver.op(1, 0, [(load, "nohint")], dst=False)
+    driver.send_at([None, reader], pins + 8)
+    driver.drain()
+    driver.expect(reader.selects == [pins + 1 + time],
+                  "review 10: reader selected %s, written due %d" % (reader.selects, pins + 1 + time))
+    driver.notes.append("review 10 cancelled miss time read from the table")
+
+
+def review_third_bank0_read(driver):
+    """A register still waiting for its twelve-cycle producer is read from
+    the table by slot 3's first source, the third counting bank-0 source
+    of its group, so it uses copy 2 of bank 0."""
+    for _ in range(2):
+        slow = driver.op(0, 7, [(("ready", None), "hint")])
+        c = driver.send([slow])
+        ops = [driver.op(0, 0, [(("ready", 0), "nohint")], dst=False),
+               driver.op(1, 0, [(("ready", 0), "nohint")], dst=False),
+               None,
+               driver.op(3, 0, [(slow, "nohint")], dst=False)]
+        driver.send_at(ops, c + 6)
+        driver.drain()
+        want = c + 6 + driver.model.latency(slow.cls)
+        driver.expect(ops[3].selects == [want],
+                      "review 11: reader selected %s, expected %d" % (ops[3].selects, want))
+    driver.notes.append("review 11 copy 2 of bank 0 read through the table")
+
+
+
 def test_review(driver):
     driver.reset()
-    for case in (review_kill_in_match_cycle, review_miss_time, review_long_delay,
-                 review_bank0_misses, review_stale_table):
+    for case in (review_kill_entries, review_kill_in_match_cycle, review_miss_time,
+                 review_long_delay, review_bank0_misses, review_stale_table, review_row_release,
+                 review_far_miss, review_held_first_write, review_cancel_written_miss,
+                 review_third_bank0_read):
         case(driver)
         driver.drain()
     return None

@@ -180,6 +180,44 @@ def test_miss_time_relative_to_transfer():
     assert bench.issues(2) == [(m + 25 + 1, 1)]
 
 
+def test_no_miss_write_in_held_first_cycle():
+    bench = Bench()
+    c = bench.cycle
+    bench.step(group={1: encode_op(rob=1, dst=5, cls=3, port=0)})
+    while bench.cycle < c + 11:
+        bench.step()
+    # acted on in c + 12, the transfer cycle of a group held for bank 2
+    bench.step(misses=[(5, 30, 0)])
+    bench.step(group={0: encode_op(rob=2, src1=2, src2=6, port=0),
+                      1: encode_op(rob=3, src1=10, src2=14, port=1),
+                      2: encode_op(rob=4, src1=18, port=2),
+                      3: encode_op(rob=5, src1=5, port=3)})
+    bench.run(40)
+    # the table still held the load's own time c + 10 in the first S1 cycle
+    assert bench.issues(2) == [(c + 20, 0)]
+    assert bench.issues(5) == [(c + 11 + 30 + 1, 3)]
+
+
+def test_cancel_leaves_written_miss_time():
+    bench = Bench()
+    c = bench.cycle
+    bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0)})
+    while bench.cycle < c + 8:
+        bench.step()
+    bench.step(misses=[(4, 40, 0)])
+    while bench.cycle < c + 12:
+        bench.step()
+    bench.step(misses=[(4, 0, 1)])
+    bench.step()
+    # the reader takes the written due c + 48 from the table, and the
+    # later miss makes the register ready well before that
+    bench.step(group={1: encode_op(rob=2, src1=4, port=1)})
+    bench.step()
+    bench.step(misses=[(4, 5, 0)])
+    bench.run(45)
+    assert bench.issues(2) == [(c + 48 + 1, 1)]
+
+
 def test_passed_but_lost_returns_three_rows_later():
     bench = Bench()
     c = bench.cycle

@@ -1147,6 +1147,27 @@ module isq_tb;
     ring_quiet(RING_GAP, "after an answer");
   endtask
 
+  // A flit sent in the ring cycle after an answer meets the acknowledge still
+  // high, so the node must not take it. It goes on with its hop count less
+  // one, wrapped to 127, and the register it names keeps its value.
+  task automatic ring_early_flit(input bit write);
+    logic [49:0] answer;
+    logic [49:0] out;
+    int          at;
+    bit          got;
+    bit          ok;
+    ring_present(make_flit(0, write, 1'b0, 1'b0, REG_HIGH_WATER, reg_expect(REG_HIGH_WATER)));
+    ring_take(ANSWER_WAIT, answer, at, got);
+    if (!got || !answer[FL_ANSWER] || answer[FL_ERROR] || answer[FL_DATA_LO +: 32] != reg_expect(REG_HIGH_WATER)) begin
+      fail("ring busy", $sformatf("access before the early flit answered %s %013h", got ? "with" : "nothing", answer));
+      ring_quiet(ANSWER_WAIT, "after a bad answer");
+      return;
+    end
+    ring_pass(make_flit(0, write, 1'b0, 1'b0, REG_HIGH_WATER, 32'h0000_0003), out, ok);
+    ring_quiet(ANSWER_WAIT, "after a flit passed while the acknowledge was high");
+    reg_check(REG_HIGH_WATER);
+  endtask
+
   function automatic logic [31:0] reg_mask(input logic [7:0] addr);
     if (addr <= 8'h07) return 32'h0000_000f;
     if (addr == REG_RETRY) return 32'h0000_003f;
@@ -1397,6 +1418,10 @@ module isq_tb;
     ring_quiet(2, "after a passed flit");
     ring_pass(make_flit(127, 1'b1, 1'b0, 1'b0, 8'h00, 32'hffff_ffff), out, ok);
     ring_quiet(2, "after a passed flit");
+
+    // a flit right behind an answer, read and write
+    ring_early_flit(1'b0);
+    ring_early_flit(1'b1);
 
     // configuration round trips, including values the scheduler reads differently
     for (int round = 0; round < 2; round++)
