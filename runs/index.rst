@@ -13,6 +13,7 @@ A dash marks a figure that the stage does not give.
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 place-0536      442d950   placement    -1241.1    -5,953,229    +486.3          -          -         -            17,560 (51.4% of core)
+place-a04a214   a04a214   placement    -1645.3    -5,439,599    +197.3          -          -         -            17,537 (52.2% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
@@ -32,5 +33,9 @@ early (placed, place-0536)  442d950   partial: lock, placement, constrained,
                                       exceptions and sdc pass
 ==========================  ========  ================================================
 
-The surviving mutants are listed in the record of the mutant run
-(mutants-a04a214.rst) and still need better tests.
+The survivors of the first draw are listed in the record of the mutant run
+(mutants-a04a214.rst). Commit c7943b0 added tests that catch all ten of them on
+their own RTL (30 of 30 and 20 of 20). The draw on the RTL of c1ca55d gives 29 of
+30 and 19 of 20; its two survivors are a bit-14 table-time mutant that needs more
+than 16,384 cycles of exact timing, and a lane valid bit behind the reset that no
+legal reset shows at the pins.

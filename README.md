@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-0536.png)
+![placed layout](runs/img/place-a04a214.png)
 
-Placed layout of run `place-0536` (RTL of 05:36, commit 442d950). The 16 table
+Placed layout of run `place-a04a214` (RTL of commit a04a214). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -26,13 +26,13 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, a04a214 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, a04a214 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, a04a214 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -1241 ps | `place-0536`, 442d950 | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +486 ps | `place-0536`, 442d950 | met |
-| Placed cells | about 50,000 | 126,777 logic cells, 11,598 registers | `place-0536`, 442d950 | missed |
-| Utilization at floorplan | 48% | 47.8% (core 248.4 x 166.3 um) | `place-0536`, 442d950 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -1645 ps | `place-a04a214`, a04a214 | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +197 ps | `place-a04a214`, a04a214 | met |
+| Placed cells | about 50,000 | 123,257 logic cells, 11,694 registers (131,507 synthesised) | `place-a04a214`, a04a214 | missed |
+| Utilization at floorplan | 48% | 47.8%, 52.2% after repair | `place-0536`, `place-a04a214` | met |
 | Hold at SS and FF, SLVT share, IR drop, DRC, LVS | see the specification's limits | not measured: no clock tree or routing yet | | open |
 | Line and branch coverage | >= 90% | passes (3 of 3 items) | sign-off `coverage`, a04a214 | met |
-| Mutants | 26 of 30 and 14 of 20 | passes, 10 survivors listed below | sign-off `mutants`, a04a214 | met, survivors open |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off `mutants`, c7943b0 | met, 2 survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -54,15 +54,17 @@ Closed:
   seen to fail on a broken input.
 
 Open:
-- Placed setup timing in `func` misses by about one period. The worst paths start
-  at the registered miss inputs and run through the transitive kill into the ready
-  vector and the issue select in one cycle; the S6 row check, the S2 table return
-  and the S5 bypass into the S3 target mask follow. They need RTL restructuring
-  (pre-compared miss matches at the pin stage, a registered ready-vector clear,
-  completion starts from the issue register).
+- Placed setup timing in `func` misses by more than one period. In
+  `place-a04a214` the worst path is the table's miss-time pick into a macro's
+  write mask (117 stages), then the miss inputs through the transitive kill into
+  the ready vector and the issue select. Commit c1ca55d flattens the pick and
+  moves the match-cycle clears, the completion starts and the queue writes off the
+  select, with the bench passing, but it has not been placed yet. The S6 row
+  check, the S2 table return and the S5 bypass into the S3 target mask also need
+  work.
 - The block is 2.5 times the planned cell count.
 - Clock tree, scan stitching, routing, GDS and the full sign-off run are not built.
-- Ten surviving mutants still need better tests (runs/index.rst).
+- Two surviving mutants of the latest draw need tests (runs/index.rst).
 
 ## Layout of the repository
 
@@ -98,5 +100,7 @@ pytest.
 | `make ci-flow BUILD=build/ci/flow` | synthesis through global placement and the flow checks |
 | `bash .ci/run` | everything CI runs |
 
-Figures in this file come from commit 442d950 (flow) and a04a214 (bench,
-coverage, mutants).
+Figures in this file come from commits a04a214 (bench, coverage, placement
+run `place-a04a214`), 442d950 (first placement) and c7943b0 (mutants). The RTL at
+the head of the repository is c1ca55d's, which passes the bench and is not yet
+placed.
