@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -128,6 +129,17 @@ class Rename:
             old.retired = True
             self.retired[bank].append(old)
         return value
+
+    def reuse(self, value, producer):
+        """Give a live value's register to a new producer at once, before
+        the old value is dead. The old value is dropped and never freed."""
+        live = self.live[value.preg & 3]
+        if value not in live:
+            raise GeneratorError("register %d is not live" % value.preg)
+        new = Value(value.preg, producer)
+        live[live.index(value)] = new
+        value.freed = True
+        return new
 
     def reclaim(self, bank):
         keep = []
@@ -426,7 +438,11 @@ class Driver:
             for slot, op in enumerate(ops):
                 if op is None or not op.wants_dst:
                     continue
-                if op.wants_dst is not True:
+                if isinstance(op.wants_dst, Value):
+                    if op.wants_dst.preg & 3 != slot:
+                        raise GeneratorError("register %d reused from slot %d"
+                                             % (op.wants_dst.preg, slot))
+                elif op.wants_dst is not True:
                     # a named register must be free now, or the case cannot be built
                     if op.wants_dst & 3 != slot or not self.rename.available(slot, op.wants_dst):
                         raise GeneratorError("register %d not free for slot %d"
@@ -443,6 +459,8 @@ class Driver:
             op.slot = slot
             if op.wants_dst is True:
                 op.dst = self.rename.alloc(slot, op)
+            elif isinstance(op.wants_dst, Value):
+                op.dst = self.rename.reuse(op.wants_dst, op)
             elif op.wants_dst:
                 op.dst = self.rename.alloc(slot, op, op.wants_dst)
         for slot, op in enumerate(ops):
@@ -677,6 +695,24 @@ class Driver:
         """Run until the cycle `ahead` cycles from now falls in the given row."""
         self.run_until(lambda: self.row(self.cycle + ahead) == row, limit=self.depth + 1,
                        what="row %d" % row)
+
+    def future_select(self, op, limit=300):
+        """Select cycle of the op's next selection with idle inputs from
+        now on, found on a copy of the model."""
+        model = copy.deepcopy(self.model)
+        for k in range(limit):
+            model.step(Inputs())
+            if any(chosen.bits == op.bits for _, chosen, _, _, _ in model.events["selected"]):
+                return self.cycle + k
+        raise GeneratorError("%s: op %d not selected within %d cycles" % (self.name, op.tag, limit))
+
+    def in_history(self, op):
+        """History entry of the op as (port, entry, killed), or None."""
+        for p in range(NUM_PORTS):
+            for e, entry in enumerate(self.model.history[p]):
+                if entry is not None and entry.op.bits == op.bits:
+                    return p, e, entry.killed
+        return None
 
     def drain(self, limit=4000):
         self.run_until(lambda: not self.groups and not self.active and not self.loads.reports,
@@ -941,6 +977,20 @@ def test_chains(driver):
     for _ in range(900):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.7))
     driver.drain()
+
+    # diamonds in one group: slot 3 reads slots 1 and 2, which both read
+    # slot 0, and the path through slot 2 is shorter, equal or longer
+    for left, right in ((3, 1), (2, 2), (0, 5)):
+        top = driver.op(0, 4, [(("ready", None), "hint")])
+        a = driver.op(1, left, [(top, "nohint")])
+        b = driver.op(2, right, [(top, "nohint")])
+        join = driver.op(3, 0, [(a, "nohint"), (b, "nohint")], dst=False)
+        c = driver.send([top, a, b, join])
+        driver.drain()
+        model = driver.model
+        want = c + 6 + model.latency(top.cls) + max(model.latency(a.cls), model.latency(b.cls))
+        driver.expect(join.selects == [want],
+                      "diamond %d/%d: join selected %s, expected %d" % (left, right, join.selects, want))
     return None
 
 
@@ -1289,6 +1339,171 @@ def miss_held_first_slots(driver, rotation):
                       % (entry, readers[2].selects, readers[3].selects, due))
 
 
+# ---- delayed clears ----------------------------------------------------------
+def miss_flag_until_reissue(driver, watch, kind):
+    """Load L is killed by its source's miss and reissued in cycle s. Its
+    own late reports in the pins cycles s - 2 and s - 1 find the
+    producer-killed flag set and are ignored. With kind "ignored" they have
+    three-cycle times, and a reader of L's register checked from s + 8 on
+    must wait for the reissue's result. Otherwise a third report in s is
+    acted on in s + 1, because the reissue in s cleared the flag, and a
+    reader waits for that report's due cycle."""
+    inner = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                      policy=policy_fixed((3, "miss", 3, None)))
+    load = driver.op(1, 7, [(inner, "nohint")], load=True)
+    c = driver.send([inner, load])
+    E = c + 6
+    driver.run_until(lambda: driver.cycle >= E + 6, what="killed load")
+    found = driver.in_history(load)
+    driver.expect(load.selects == [E + 4] and found is not None and found[2],
+                  "flag case: load not killed in its issue register")
+    s = driver.future_select(load)
+    first = load.selects[0]
+    latency = driver.model.latency(load.cls)
+    preg = load.dst.preg
+    driver.expect(s >= driver.cycle + 2 and s <= first + 1 + latency + 3,
+                  "flag case: reissue in %d leaves no room for the reports" % s)
+    if kind == "ignored":
+        for m in (s - 2, s - 1):
+            driver.loads.add(load, m, "miss", 3, first=False, force=True, select=first, urgent=True)
+        reader = driver.op(2, 0, [(load, "nohint")], dst=False)
+        checks = []
+
+        def watch_row(cycle, events, out):
+            for _, row, op, _ in events["inserts"]:
+                if op.rob == reader.tag:
+                    checks.append(cycle + (row - driver.row(cycle)) % driver.depth)
+
+        driver.hooks.append(watch_row)
+        driver.send([None, None, reader])
+        driver.run(8)
+        driver.hooks.remove(watch_row)
+        due = s + latency
+    else:
+        for m in (s - 2, s - 1, s):
+            driver.loads.add(load, m, kind, 20, first=False, force=True, select=first, urgent=True)
+        due = s + 20
+        if kind == "cancel":
+            driver.loads.add(load, s + 6, "miss", 10, first=False, force=True, select=first,
+                             urgent=True)
+            due = s + 16
+        driver.run_until(lambda: driver.cycle > s + 6, what="reports")
+        reader = driver.op(2, 0, [(load, "nohint")], dst=False)
+        driver.send([None, None, reader])
+    driver.drain()
+    driver.expect(load.selects == [first, s], "flag case: load reissued in %s, not %d" % (load.selects, s))
+    driver.expect((s - 1, preg) in watch.ignored and (s, preg) in watch.ignored,
+                  "flag case: reports before the reissue not ignored")
+    if kind == "ignored":
+        driver.expect(checks and s < checks[0] < due,
+                      "flag case: reader's row checked in %s, not before the reissue's result" % checks)
+    else:
+        driver.expect(any(a[0] == s + 1 and a[3] == preg for a in watch.acted),
+                      "flag case: %s in the reissue's select cycle not acted on" % kind)
+    driver.expect(reader.selects[-1] == due,
+                  "flag case: reader selected %s, due %d" % (reader.selects, due))
+    driver.notes.append("%s: reports ignored in %d and %d, reissue in %d"
+                        % (kind, s - 1, s, s))
+
+
+def dest_clear_meets_set(driver, event):
+    """Producer P of register R (bank 1) starts its completion, or has one
+    counting down, or has a miss time maturing, in the S1 cycle of a new op
+    N that rename gave R. The clear wins, so a reader of N's value sampling
+    R after P's set would have acted still waits for N."""
+    if event == "miss":
+        producer = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                             policy=policy_fixed((0, "miss", 20, None)))
+    else:
+        producer = driver.op(0, 7, [(("ready", None), "hint")])
+    c = driver.send([None, producer])
+    select = c + 6
+    if event == "start":
+        n_at, set_at = select - 1, select + driver.model.latency(producer.cls)
+    elif event == "countdown":
+        n_at, set_at = select + 2, select + driver.model.latency(producer.cls)
+    else:
+        n_at, set_at = c + 7 + 20 - 2, c + 7 + 20
+    slow = driver.op(2, 7, [(("ready", None), "hint")])
+    renamed = driver.op(1, 0, [(slow, "nohint")], dst=producer.dst)
+    driver.send_at([slow, renamed], n_at)
+    reader = driver.op(3, 0, [(renamed, "nohint")], dst=False)
+    driver.send_at([reader], max(set_at - 1, n_at + 6))
+    driver.drain()
+    driver.expect(producer.selects == [select], "dest clear: producer moved")
+    driver.expect(renamed.selects and reader.selects == [renamed.selects[0] + 1]
+                  and reader.selects[0] > reader.transfer + 6,
+                  "dest clear %s: reader selected %s, renamed op %s"
+                  % (event, reader.selects, renamed.selects))
+    driver.notes.append("dest clear meets %s of R in %d" % (event, n_at + 1))
+
+
+def kill_meets_miss_set(driver):
+    """Load L's own miss time matures (cycle before its due cycle) in the
+    match cycle that kills L for its source's miss. The kill is the newer
+    event: L's register stays not ready with no pending time, and a reader
+    dispatched next waits for L's reissue."""
+    inner = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                      policy=policy_fixed((5, "miss", 20, None)))
+    load = driver.op(1, 3, [(inner, "nohint")], load=True,
+                     policy=policy_fixed((0, "miss", 3, None)))
+    c = driver.send([inner, load])
+    E = c + 6
+    driver.run_until(lambda: driver.cycle > E + 7, what="kill at maturity")
+    preg = load.dst.preg
+    model = driver.model
+    found = driver.in_history(load)
+    driver.expect(load.selects == [E + 4] and found is not None and found[2],
+                  "kill at maturity: load not killed")
+    driver.expect(not model.ready[preg] and model.pending_entry(preg)[1] is None
+                  and model.producer_killed[preg],
+                  "kill at maturity: register %d ready or pending after the kill" % preg)
+    reader = driver.op(2, 0, [(load, "nohint")], dst=False)
+    driver.send([None, None, reader])
+    driver.drain()
+    driver.expect(len(load.selects) == 2 and reader.selects == [load.selects[1] + 4],
+                  "kill at maturity: reader selected %s, load %s" % (reader.selects, load.selects))
+    driver.notes.append("kill of L in %d met its miss time's set" % (E + 7))
+
+
+def kill_after_inner_killed(driver, gap):
+    """One-cycle chain q -> r -> p under loads A (q's source) and B (r's
+    other source). B's miss kills r directly `gap` cycles after p came to
+    the issue register, and p through r. A's miss then kills q, with r and
+    p already killed, so neither is killed twice."""
+    a = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                  policy=policy_fixed((7, "miss", 12, None)))
+    b = driver.op(3, 3, [(("ready", None), "hint")], load=True,
+                  policy=policy_fixed((5 + gap, "miss", 12, None)))
+    c = driver.send([a, None, None, b])
+    q = driver.op(1, 0, [(a, "nohint")])
+    r = driver.op(2, 0, [(q, "nohint"), (b, "nohint")])
+    p = driver.op(3, 0, [(r, "nohint")])
+    driver.send_at([q, r, p], c + 1)
+    driver.drain()
+    E = c + 6
+    driver.expect([q.selects[0], r.selects[0], p.selects[0]] == [E + 4, E + 5, E + 6],
+                  "chain kill: schedule moved")
+    killed = E + 8 + gap
+    driver.expect(r.kills == [killed] and p.kills == [killed] and q.kills == [E + 10],
+                  "chain kill gap %d: kills q %s r %s p %s" % (gap, q.kills, r.kills, p.kills))
+    driver.notes.append("chain r, p killed in %d, q in %d" % (killed, E + 10))
+
+
+def test_miss_delayed(driver, watch):
+    for kind in ("ignored", "miss", "cancel"):
+        miss_flag_until_reissue(driver, watch, kind)
+        driver.drain()
+    for event in ("start", "countdown", "miss"):
+        dest_clear_meets_set(driver, event)
+        driver.drain()
+    kill_meets_miss_set(driver)
+    driver.drain()
+    for gap in (0, 1):
+        kill_after_inner_killed(driver, gap)
+        driver.drain()
+
+
 def test_miss(driver):
     driver.reset()
     watch = MissWatch(driver)
@@ -1335,6 +1550,7 @@ def test_miss(driver):
     driver.notes.append("four kills with the queue full in cycle %d, then %d more"
                         % (big[0], len(after)))
     driver.notes.append("miss times waited up to %d cycles for S5" % max(watch.waits))
+    test_miss_delayed(driver, watch)
     return None
 
 

@@ -288,6 +288,72 @@ def test_held_group_takes_s6_bypass():
     assert pins[3] - pins[2] == 12
 
 
+def test_kill_beats_maturing_miss_time():
+    bench = Bench()
+    c = bench.cycle
+    E = c + 6
+    # load A (latency 4) feeds load B, selected in E + 4 and on the pins in E + 5
+    bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0),
+                      1: encode_op(rob=2, dst=5, src1=4, cls=3, port=1)})
+    while bench.cycle < E + 5:
+        bench.step()
+    # B's own miss is due in E + 8, and A's miss has its match cycle in
+    # E + 7, which kills B while B's time sets its register
+    bench.step(misses=[(5, 3, 0)])
+    bench.step(misses=[(4, 20, 0)])
+    bench.run(2)
+    model = bench.model
+    assert bench.log[E + 8]["kill"] == [0, 1 << 2, 0, 0]
+    assert model.ready[5] == 0 and model.producer_killed[5] == 1
+    assert model.pending_entry(5) == (None, None)
+
+
+def test_dest_clear_beats_completion_start():
+    bench = Bench()
+    c = bench.cycle
+    # P (latency 12) is selected in c + 6, the S1 cycle of N, which takes
+    # P's register 9 and waits for Q (latency 12) in its own group
+    bench.step(group={1: encode_op(rob=1, dst=9, cls=7, port=0)})
+    while bench.cycle < c + 5:
+        bench.step()
+    bench.step(group={0: encode_op(rob=2, dst=12, cls=7, port=2),
+                      1: encode_op(rob=3, dst=9, src1=12, cls=0, port=1)})
+    while bench.cycle < c + 20:
+        bench.step()
+    # P's completion would have set register 9 from c + 18
+    assert bench.issues(1) == [(c + 7, 0)]
+    assert bench.model.ready[9] == 0
+    bench.run(10)
+    assert bench.issues(3) == [(c + 5 + 6 + 12 + 1, 1)]
+
+
+def test_killed_flag_cleared_by_reissue():
+    bench = Bench()
+    c = bench.cycle
+    E = c + 6
+    # A (latency 4) feeds load B (latency 12), killed in its issue register
+    bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0),
+                      1: encode_op(rob=2, dst=5, src1=4, cls=7, port=1)})
+    while bench.cycle < E + 4:
+        bench.step()
+    bench.step(misses=[(4, 3, 0)])
+    while bench.cycle < E + 7:
+        bench.step()
+    # B is selected again in E + 8, so its late miss on the pins in E + 7
+    # is ignored and the one in E + 8 is acted on
+    bench.step(misses=[(5, 30, 0)])
+    assert bench.model.producer_killed[5] == 1
+    bench.step(misses=[(5, 20, 0)])
+    assert bench.model.events["ignored"] == [(0, 0, 5)]
+    bench.step()
+    assert [preg for _, _, preg, _ in bench.model.events["acted"]] == [5]
+    assert [cycle for cycle, _ in bench.issues(2)] == [E + 5, E + 9]
+    # a reader dispatched now waits for the acted miss, due E + 28
+    bench.step(group={2: encode_op(rob=3, src1=5, cls=0, port=2)})
+    bench.run(40)
+    assert bench.issues(3) == [(E + 8 + 20 + 1, 2)]
+
+
 # ---- vector files ----------------------------------------------------------
 def decode(word):
     inputs = Inputs(rst_n=word >> 617 & 1)

@@ -25,6 +25,7 @@ module isq_tb;
   localparam int RING_GAP     = 8;
   localparam int PENDING_SAFE = 14;
   localparam int SWEEP_CYCLES = 48;
+  localparam int MAX_DELAY    = 56;        // D - K - 3 at the wheel depth of 64
 
   // register ranges of the bench's own traffic
   localparam int SRC_FIRST    = 128;
@@ -845,6 +846,9 @@ module isq_tb;
   logic [1:0]       post_cancel;
   logic [1:0][7:0]  post_preg;
   logic [1:0][19:0] post_time;
+  int               fixed_cycle;
+  logic [3:0]       fixed_valid;
+  logic [3:0][67:0] fixed_op;
 
   always @(posedge clk) if ($realtime > 0) begin
     cyc      = cyc + 1;
@@ -984,6 +988,10 @@ module isq_tb;
     end
     disp_valid = gen_have ? gen_valid : 4'b0;
     disp_op    = gen_have ? gen_op : '0;
+    if (fixed_cycle == cyc) begin
+      disp_valid = fixed_valid;
+      disp_op    = fixed_op;
+    end
 
     miss_valid  = '0;
     miss_cancel = '0;
@@ -1357,6 +1365,132 @@ module isq_tb;
     wait_clk(12);
   endtask
 
+  // One group in exactly the given cycle, which must be at least one cycle ahead.
+  task automatic send_fixed(input int at, input logic [3:0] valid, input logic [3:0][67:0] ops);
+    if (gen_have || at <= cyc) begin
+      fail("setup", $sformatf("fixed group for cycle %0d cannot be sent in cycle %0d", at, cyc));
+      return;
+    end
+    fixed_valid = valid;
+    fixed_op    = ops;
+    fixed_cycle = at;
+    while (cyc <= at) wait_clk(1);
+    if (last_xfer_cycle != at) fail("setup", $sformatf("fixed group not transferred in cycle %0d", at));
+  endtask
+
+  // Producer P in slot b writes a table time with bit 14 of now set. Its
+  // reader C, dispatched six cycles later when P has left the in-flight
+  // compares and its ready bit is still 0, takes its delay from that time
+  // and is selected exactly when P's result is ready.
+  task automatic table_time_bit14();
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0][67:0] ops;
+      logic [67:0]      producer;
+      logic [67:0]      reader;
+      int               at;
+      int               latency;
+      int               due;
+      producer = '0;
+      producer[F_ROB_LO +: 10]     = 10'(GEN_TAGS + 4);
+      producer[F_DST_LO +: 8]      = 8'(PROBE_DST + b);
+      producer[F_DST_V]            = 1'b1;
+      producer[F_LAT_LO +: 3]      = 3'd7;
+      producer[F_PAYLOAD_LO +: 24] = 24'($urandom);
+      producer[F_PORT_LO +: 2]     = 2'(b);
+      reader = '0;
+      reader[F_ROB_LO +: 10]       = 10'(GEN_TAGS + 5);
+      reader[F_SRC1_LO +: 8]       = 8'(PROBE_DST + b);
+      reader[F_SRC1_V]             = 1'b1;
+      reader[F_PAYLOAD_LO +: 24]   = 24'($urandom);
+      reader[F_PORT_LO +: 2]       = 2'((b + 1) % 4);
+      latency = latency_of(producer);
+      at      = cyc + 2;
+      due     = at + 6 + latency;
+      // now is 1 in the cycle in which disp_ready first rose
+      if (latency < 8 || ((due - rise_cycle + 1) & 32'h4000) == 0) begin
+        fail("setup", $sformatf("table time case: latency %0d, due cycle %0d is now %0d, bit 14 clear",
+                                latency, due, due - rise_cycle + 1));
+        return;
+      end
+      ops = '0;
+      ops[b] = producer;
+      send_fixed(at, 4'(1 << b), ops);
+      ops = '0;
+      ops[0] = reader;
+      send_fixed(at + 6, 4'b0001, ops);
+      wait_clk(latency + 12);
+      if (tag_xfer[GEN_TAGS + 4] != at || tag_first[GEN_TAGS + 4] != at + 7)
+        fail("table time", $sformatf("bank %0d producer sent in %0d on the pins in %0d, expected %0d and %0d",
+                                     b, tag_xfer[GEN_TAGS + 4], tag_first[GEN_TAGS + 4], at, at + 7));
+      if (tag_xfer[GEN_TAGS + 5] != at + 6 || tag_first[GEN_TAGS + 5] != due + 1)
+        fail("table time", $sformatf("bank %0d reader of time %05h on the pins in %0d, expected %0d",
+                                     b, 20'(due - rise_cycle + 1), tag_first[GEN_TAGS + 5], due + 1));
+      wait_clk(12);
+    end
+  endtask
+
+  // One miss or cancel on lane 0 in exactly the given cycle.
+  task automatic send_miss(input int at, input bit cancel, input int preg, input int time_value);
+    if (at <= cyc) begin
+      fail("setup", $sformatf("miss for cycle %0d cannot be sent in cycle %0d", at, cyc));
+      return;
+    end
+    post_valid   = 2'b01;
+    post_cancel  = {1'b0, cancel};
+    post_preg[0] = 8'(preg);
+    post_time[0] = 20'(time_value);
+    post_cycle   = at;
+    while (cyc <= at) wait_clk(1);
+  endtask
+
+  // Reader C sits in row x = a + 18 for producer P, whose result a cancel
+  // then delays to a + 20. C fails in x, and the queue head puts it back in
+  // row x + 3 + min(retry - 3, MAXD), with the retry delay read as 3 when
+  // set lower.
+  task automatic retry_rows(input int retry);
+    logic [3:0][67:0] ops;
+    logic [67:0]      producer;
+    logic [67:0]      reader;
+    int               at;
+    int               wait_rows;
+    int               again;
+    reg_write(REG_RETRY, 32'(retry));
+    producer = '0;
+    producer[F_ROB_LO +: 10]     = 10'(GEN_TAGS + 4);
+    producer[F_DST_LO +: 8]      = 8'(PROBE_DST + 1);
+    producer[F_DST_V]            = 1'b1;
+    producer[F_LAT_LO +: 3]      = 3'd7;
+    producer[F_PAYLOAD_LO +: 24] = 24'($urandom);
+    producer[F_PORT_LO +: 2]     = 2'd1;
+    reader = '0;
+    reader[F_ROB_LO +: 10]       = 10'(GEN_TAGS + 5);
+    reader[F_SRC1_LO +: 8]       = 8'(PROBE_DST + 1);
+    reader[F_SRC1_V]             = 1'b1;
+    reader[F_PAYLOAD_LO +: 24]   = 24'($urandom);
+    reader[F_PORT_LO +: 2]       = 2'd3;
+    if (latency_of(producer) != 12) begin
+      fail("setup", $sformatf("retry case needs latency 12 in class 7, not %0d", latency_of(producer)));
+      return;
+    end
+    at = cyc + 2;
+    ops = '0;
+    ops[1] = producer;
+    send_fixed(at, 4'b0010, ops);
+    ops = '0;
+    ops[0] = reader;
+    send_fixed(at + 6, 4'b0001, ops);
+    send_miss(at + 8, 1'b1, PROBE_DST + 1, 0);
+    send_miss(at + 10, 1'b0, PROBE_DST + 1, 10);
+    wait_rows = ((retry < 3) ? 3 : retry) - 3;
+    if (wait_rows > MAX_DELAY) wait_rows = MAX_DELAY;
+    again = at + 18 + 3 + wait_rows;
+    while (cyc <= again + 4) wait_clk(1);
+    if (tag_first[GEN_TAGS + 4] != at + 7 || tag_first[GEN_TAGS + 5] != again + 1)
+      fail("retry", $sformatf("retry %0d: producer on the pins in %0d, reader in %0d, expected %0d and %0d",
+                              retry, tag_first[GEN_TAGS + 4], tag_first[GEN_TAGS + 5], at + 7, again + 1));
+    wait_clk(12);
+  endtask
+
   // ---- vector runs -----------------------------------------------------------
   task automatic run_vectors(input string name);
     string path;
@@ -1471,6 +1605,15 @@ module isq_tb;
     probe(0);
     quiesce();
     counters_check();
+
+    // table times past 2^14 cycles from reset
+    quiesce();
+    table_time_bit14();
+
+    // retry delays below 3 and beyond the largest wheel delay
+    retry_rows(2);
+    retry_rows(63);
+    retry_rows(4);
     drain_and_check(1'b1);
   endtask
 
@@ -1724,6 +1867,9 @@ module isq_tb;
     one_request       = 0;
     one_done          = 0;
     post_cycle        = LONG_AGO;
+    fixed_cycle       = LONG_AGO;
+    fixed_valid       = '0;
+    fixed_op          = '0;
     post_valid        = '0;
     post_cancel       = '0;
     post_preg         = '0;
