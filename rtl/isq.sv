@@ -136,8 +136,9 @@ module isq
   logic [NUM_SLOTS-1:0][1:0]                             fe_s2_port;
   logic [NUM_SLOTS-1:0][1:0]                             fe_s3_port;
   logic [NUM_SLOTS-1:0][LAT_W-1:0]                       fe_s4_latency;
+  logic [NUM_SLOTS-1:0]                                  fe_s4_dst_valid;
+  logic [NUM_SLOTS-1:0][PREG_W-1:0]                      fe_s4_dst;
   logic [NUM_SLOTS-1:0]                                  fe_s5_dst_valid;
-  logic [NUM_SLOTS-1:0][PREG_W-1:0]                      fe_s5_dst;
   logic [NUM_SLOTS-1:0][LAT_W-1:0]                       fe_s5_latency;
   logic [NUM_SLOTS-1:0][1:0]                             fe_s5_port;
   logic [NUM_SOURCES-1:0][TIME_W-1:0]                    fe_table_time;
@@ -203,8 +204,9 @@ module isq
     .s2_port          (fe_s2_port),
     .s3_port          (fe_s3_port),
     .s4_latency       (fe_s4_latency),
+    .s4_dst_valid     (fe_s4_dst_valid),
+    .s4_dst           (fe_s4_dst),
     .s5_dst_valid     (fe_s5_dst_valid),
-    .s5_dst           (fe_s5_dst),
     .s5_latency       (fe_s5_latency),
     .s5_port          (fe_s5_port)
   );
@@ -212,6 +214,7 @@ module isq
   // ---- front end: ready-time table ---------------------------------------------
   isq_rtt u_rtt (
     .clk            (clk),
+    .core_reset     (core_reset),
     .scan_en        (scan_en),
     .read_en        (fe_read_en),
     .read_addr      (fe_read_addr),
@@ -221,9 +224,11 @@ module isq
     .s2_table_sel   (fe_s2_table_sel),
     .s2_capture_sel (fe_s2_capture_sel),
     .table_time     (fe_table_time),
+    .s4_valid       (fe_flight_valid[2]),
+    .s4_dst_valid   (fe_s4_dst_valid),
+    .s4_dst         (fe_s4_dst),
     .s5_valid       (fe_flight_valid[3]),
     .s5_dst_valid   (fe_s5_dst_valid),
-    .s5_dst         (fe_s5_dst),
     .s5_time        (fe_s5_time),
     .pend_valid     (pend_valid),
     .pend_preg      (pend_preg),
@@ -307,6 +312,11 @@ module isq
   // miss_l*, kill_p*, iss_p* ports. Drives ready_vec, pend_*, ins_row, queue_over_hwm,
   // wheel_short and the evt_replay/miss/cancel counts. ins_target is not read.
   logic [NUM_LANES-1:0]                                  miss_producer_killed;
+  logic [NUM_PREGS-1:0]                                  ready_held;
+  logic [NUM_HIST-1:0]                                   late_kill_valid;
+  logic [NUM_PORTS-1:0][PREG_W-1:0]                      late_gone_dst;
+  logic [NUM_LANES-1:0]                                  late_miss_valid;
+  logic [NUM_LANES-1:0][PREG_W-1:0]                      late_miss_preg;
 
   logic [NUM_LANES-1:0]                                  miss_clear_valid;
   logic [NUM_LANES-1:0][PREG_W-1:0]                      miss_clear_preg;
@@ -331,6 +341,7 @@ module isq
   logic [NUM_PORTS-1:0]                                  start_valid;
   logic [NUM_PORTS-1:0][PREG_W-1:0]                      start_dst;
   logic [NUM_PORTS-1:0][COUNT_W-1:0]                     start_count;
+  logic [NUM_PORTS-1:0][NUM_LANES-1:0]                   start_pin_hit;
 
   logic [NUM_PORTS-1:0]                                  port_iss_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        port_iss_op;
@@ -350,7 +361,11 @@ module isq
       .ins_target_mask  (ins_target_mask[p]),
       .ins_lane         (ins_lane[p]),
       .ins_row          (ins_row[p]),
-      .ready_vec        (ready_vec),
+      .ready_held       (ready_held),
+      .late_kill_valid  (late_kill_valid),
+      .late_gone_dst    (late_gone_dst),
+      .late_miss_valid  (late_miss_valid),
+      .late_miss_preg   (late_miss_preg),
       .miss_clear_valid (miss_clear_valid),
       .miss_clear_preg  (miss_clear_preg),
       .history_dst      (history_dst),
@@ -367,6 +382,8 @@ module isq
       .start_valid      (start_valid[p]),
       .start_dst        (start_dst[p]),
       .start_count      (start_count[p]),
+      .miss_pin_preg    ({miss_l1_preg, miss_l0_preg}),
+      .start_pin_hit    (start_pin_hit[p]),
       .history_valid    (history_valid[p]),
       .history_killed   (history_killed[p]),
       .history_regs     (history_regs[p]),
@@ -405,7 +422,13 @@ module isq
     .start_valid      (start_valid),
     .start_dst        (start_dst),
     .start_count      (start_count),
+    .start_pin_hit    (start_pin_hit),
     .ready_vec        (ready_vec),
+    .ready_held       (ready_held),
+    .late_kill_valid  (late_kill_valid),
+    .late_gone_dst    (late_gone_dst),
+    .late_miss_valid  (late_miss_valid),
+    .late_miss_preg   (late_miss_preg),
     .miss_producer_killed (miss_producer_killed),
     .pend_write       (pend_write),
     .pend_valid       (pend_valid),

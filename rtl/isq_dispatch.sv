@@ -61,8 +61,9 @@ module isq_dispatch
   output logic [NUM_SLOTS-1:0][1:0]                            s2_port,
   output logic [NUM_SLOTS-1:0][1:0]                            s3_port,
   output logic [NUM_SLOTS-1:0][LAT_W-1:0]                      s4_latency,
+  output logic [NUM_SLOTS-1:0]                                 s4_dst_valid,
+  output logic [NUM_SLOTS-1:0][PREG_W-1:0]                     s4_dst,
   output logic [NUM_SLOTS-1:0]                                 s5_dst_valid,
-  output logic [NUM_SLOTS-1:0][PREG_W-1:0]                     s5_dst,
   output logic [NUM_SLOTS-1:0][LAT_W-1:0]                      s5_latency,
   output logic [NUM_SLOTS-1:0][1:0]                            s5_port
 );
@@ -434,8 +435,9 @@ module isq_dispatch
   assign s2_port      = flight_port[0];
   assign s3_port      = flight_port[1];
   assign s4_latency   = flight_latency[2];
+  assign s4_dst_valid = flight_dst_valid[2];
+  assign s4_dst       = flight_dst[2];
   assign s5_dst_valid = flight_dst_valid[3];
-  assign s5_dst       = flight_dst[3];
   assign s5_latency   = flight_latency[3];
   assign s5_port      = flight_port[3];
 

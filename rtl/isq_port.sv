@@ -23,7 +23,11 @@ module isq_port
   output logic [$clog2(WHEEL_DEPTH)-1:0]          ins_row,
 
   // ---- ready state and clears of this cycle --------------------------------------------
-  input  logic [NUM_PREGS-1:0]                    ready_vec,
+  input  logic [NUM_PREGS-1:0]                    ready_held,
+  input  logic [NUM_HIST-1:0]                     late_kill_valid,
+  input  logic [NUM_PORTS-1:0][PREG_W-1:0]        late_gone_dst,
+  input  logic [NUM_LANES-1:0]                    late_miss_valid,
+  input  logic [NUM_LANES-1:0][PREG_W-1:0]        late_miss_preg,
   input  logic [NUM_LANES-1:0]                    miss_clear_valid,
   input  logic [NUM_LANES-1:0][PREG_W-1:0]        miss_clear_preg,
   input  logic [NUM_HIST-1:0][PREG_W-1:0]         history_dst,
@@ -46,6 +50,8 @@ module isq_port
   output logic                                    start_valid,
   output logic [PREG_W-1:0]                       start_dst,
   output logic [COUNT_W-1:0]                      start_count,
+  input  logic [NUM_LANES-1:0][PREG_W-1:0]        miss_pin_preg,
+  output logic [NUM_LANES-1:0]                    start_pin_hit,
 
   // ---- history to the match ----------------------------------------------------------
   output logic [KILL_WINDOW-1:0]                  history_valid,
@@ -121,8 +127,13 @@ module isq_port
   logic [WHEEL_DEPTH-1:0] row_next_onehot;
   logic [WHEEL_DEPTH-1:0] search_exclude;
 
-  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row_now
-    assign row_now_onehot[r] = row_now == ROW_W'(r);
+  // Kept as a ring of its own, to keep the decode off the free-slot search.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      row_now_onehot <= WHEEL_DEPTH'(1);
+    end else begin
+      row_now_onehot <= {row_now_onehot[WHEEL_DEPTH-2:0], row_now_onehot[WHEEL_DEPTH-1]};
+    end
   end
 
   assign row_next_onehot = {row_now_onehot[WHEEL_DEPTH-2:0], row_now_onehot[WHEEL_DEPTH-1]};
@@ -274,8 +285,11 @@ module isq_port
 
       logic [PREG_W-1:0]    preg;
       logic [NUM_HIST-1:0]  dst_match;
+      logic [NUM_HIST-1:0]  late_match;
       logic [NUM_LANES-1:0] miss_match;
+      logic [NUM_LANES-1:0] late_miss_match;
       logic [NUM_PORTS-1:0] bypass_match;
+      logic                 late_cleared;
       logic                 cleared;
 
       assign preg = cand_op[c][PREG_LO +: PREG_W];
@@ -284,16 +298,32 @@ module isq_port
         assign dst_match[j] = history_dst[j] == preg;
       end
 
+      // Last cycle's entry e of a port is its entry e+1 now, so only the entry that
+      // left the history needs a compare of its own.
+      for (genvar j = 0; j < NUM_HIST; j++) begin : g_late
+        if (j % KILL_WINDOW == LAST) begin : g_gone
+          assign late_match[j] = late_gone_dst[j / KILL_WINDOW] == preg;
+        end else begin : g_kept
+          assign late_match[j] = dst_match[j + 1];
+        end
+      end
+
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss
-        assign miss_match[l] = miss_clear_valid[l] & (miss_clear_preg[l] == preg);
+        assign miss_match[l]      = miss_clear_valid[l] & (miss_clear_preg[l] == preg);
+        assign late_miss_match[l] = late_miss_valid[l] & (late_miss_preg[l] == preg);
       end
 
       for (genvar q = 0; q < NUM_PORTS; q++) begin : g_bypass
         assign bypass_match[q] = bypass_valid[q] & dst_match[q * KILL_WINDOW];
       end
 
+      // Last cycle's clears are applied here rather than to the vector, so the lookup
+      // runs from the registers in parallel with these compares.
+      assign late_cleared    = (|late_miss_match) | (|(late_kill_valid & late_match));
       assign cleared         = (|miss_match) | (|(kill_dst_valid & dst_match));
-      assign source_ready[s] = ~cand_op[c][VALID] | (register_bit(ready_vec, preg) & ~cleared) | (|bypass_match);
+      assign source_ready[s] = ~cand_op[c][VALID]
+                             | (register_bit(ready_held, preg) & ~late_cleared & ~cleared)
+                             | (|bypass_match);
     end
 
     assign cand_pass[c] = &source_ready;
@@ -361,6 +391,19 @@ module isq_port
   assign start_valid   = iss_valid & iss_op[F_DST_V];
   assign start_dst     = iss_op[F_DST_LO +: PREG_W];
   assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
+
+  // The start's destination against the miss pins, as the match cycle will see it.
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_pin
+    logic [NUM_CAND-1:0] dst_hit;
+
+    for (genvar c = 0; c < NUM_CAND; c++) begin : g_cand
+      assign dst_hit[c] = cand_op[c][F_DST_V] & (cand_op[c][F_DST_LO +: PREG_W] == miss_pin_preg[l]);
+    end
+
+    always_ff @(posedge clk) begin
+      start_pin_hit[l] <= |(select & dst_hit);
+    end
+  end
 
   // ---- history -----------------------------------------------------------------------------
   // Entry 0 is the issue register.
@@ -454,10 +497,21 @@ module isq_port
     end
   end
 
-  assign enter_replay      = replay_left & (room != 2'd0);
-  assign enter_primary     = primary_left & (replay_left ? room == 2'd2 : room != 2'd0);
-  assign enter_kill_first  = (|kill_first) & (room > {1'b0, replay_left} + {1'b0, primary_left});
-  assign enter_kill_second = (|kill_second) & ~replay_left & ~primary_left & (room == 2'd2);
+  logic room_one;
+  logic room_two;
+  logic kill_one;
+  logic kill_two;
+
+  assign room_one = room != 2'd0;
+  assign room_two = room == 2'd2;
+  assign kill_one = |kill_first;
+  assign kill_two = |kill_second;
+
+  assign enter_replay      = replay_left & room_one;
+  assign enter_primary     = primary_left & (room_two | (room_one & ~replay_left));
+  assign enter_kill_first  = kill_one & ((room_two & ~(replay_left & primary_left))
+                                       | (room_one & ~replay_left & ~primary_left));
+  assign enter_kill_second = kill_two & ~replay_left & ~primary_left & room_two;
 
   assign kill_enter  = (kill_first & {KILL_WINDOW{enter_kill_first}})
                      | (kill_second & {KILL_WINDOW{enter_kill_second}});
@@ -727,13 +781,30 @@ module isq_port
     end
   end
 
+  // A swap enters one op as the head leaves, so the count moves by the other entries and
+  // the head found a row. At most two enter, and the three sums are formed early.
+  logic [QUEUE_COUNT_W-1:0] count_base;
+  logic                     count_up_one;
+  logic                     count_up_two;
+
+  assign count_base   = queue_count - QUEUE_COUNT_W'(replay_found);
+  assign count_up_one = room_one & (replay_left | primary_left | kill_one);
+  assign count_up_two = room_two & ((replay_left & primary_left)
+                                  | ((replay_left | primary_left) & kill_one) | kill_two);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       queue_count <= '0;
       queue_head  <= '0;
     end else begin
-      queue_count <= queue_count + QUEUE_COUNT_W'(enter_count) - QUEUE_COUNT_W'(head_leave);
-      queue_head  <= queue_head + QUEUE_PTR_W'(head_leave);
+      if (count_up_two) begin
+        queue_count <= count_base + QUEUE_COUNT_W'(2);
+      end else if (count_up_one) begin
+        queue_count <= count_base + 1'b1;
+      end else begin
+        queue_count <= count_base;
+      end
+      queue_head <= queue_head + QUEUE_PTR_W'(head_leave);
     end
   end
 

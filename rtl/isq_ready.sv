@@ -29,9 +29,15 @@ module isq_ready
   input  logic [NUM_PORTS-1:0]                   start_valid,
   input  logic [NUM_PORTS-1:0][PREG_W-1:0]       start_dst,
   input  logic [NUM_PORTS-1:0][COUNT_W-1:0]      start_count,
+  input  logic [NUM_PORTS-1:0][NUM_LANES-1:0]    start_pin_hit,
 
   // ---- state ---------------------------------------------------------------------------
   output logic [NUM_PREGS-1:0]                   ready_vec,
+  output logic [NUM_PREGS-1:0]                   ready_held,
+  output logic [NUM_HIST-1:0]                    late_kill_valid,
+  output logic [NUM_PORTS-1:0][PREG_W-1:0]       late_gone_dst,
+  output logic [NUM_LANES-1:0]                   late_miss_valid,
+  output logic [NUM_LANES-1:0][PREG_W-1:0]       late_miss_preg,
   output logic [NUM_LANES-1:0]                   miss_producer_killed,
 
   // ---- pending miss times ------------------------------------------------------------------
@@ -44,12 +50,10 @@ module isq_ready
 
 
   // ---- pending miss times: match, removal and maturity -----------------------------------
-  logic [TIME_W-1:0]                     now_next;
   logic [MISS_SLOTS-1:0]                 mature;
+  logic [MISS_SLOTS-1:0]                 due_next;
   logic [MISS_SLOTS-1:0]                 remove;
   logic [NUM_LANES-1:0][MISS_SLOTS-1:0]  same_miss;
-
-  assign now_next = now + 1'b1;
 
   for (genvar i = 0; i < MISS_SLOTS; i++) begin : g_pending
     logic [NUM_SLOTS-1:0] dst_same;
@@ -70,7 +74,7 @@ module isq_ready
     end
 
     // A set in the cycle before the due cycle.
-    assign mature[i] = pend_valid[i] & (pend_due[i] == now_next);
+    assign mature[i] = pend_valid[i] & due_next[i];
     assign remove[i] = (|miss_same) | (|dst_same) | (|kill_same) | mature[i];
   end
 
@@ -105,6 +109,31 @@ module isq_ready
   assign slot_first   = (|same_miss[0]) ? same_miss[0] : first_free;
   assign new_first    = write_first & ~(|same_miss[0]);
   assign slot_second  = (|same_miss[1]) ? same_miss[1] : (new_first ? second_free : first_free);
+
+  // ---- due compare, a cycle ahead ------------------------------------------------------
+  // Each entry's due cycle is compared with now + 2 as it is written or held, to keep the
+  // cycle counter's carry off the ready vector. The flag is read only with pend_valid, which
+  // is low for the cycle after a reset.
+  logic [TIME_W-1:0]    now_ahead;
+  logic [NUM_LANES-1:0] lane_due_next;
+
+  assign now_ahead = now + TIME_W'(2);
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_due
+    assign lane_due_next[l] = miss_due[l] == now_ahead;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      if (write_second & slot_second[i]) begin
+        due_next[i] <= lane_due_next[1];
+      end else if (write_first & slot_first[i]) begin
+        due_next[i] <= lane_due_next[0];
+      end else begin
+        due_next[i] <= pend_due[i] == now_ahead;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
@@ -152,10 +181,7 @@ module isq_ready
   // cycle reach the per-register state one cycle late, to keep the kill chain and the select
   // off the 256 registers. The state registers then hold the values before these events, and
   // every reader sees them with the events applied (the effective state below).
-  logic [NUM_HIST-1:0]               late_kill_valid;
   logic [NUM_HIST-1:0][PREG_W-1:0]   late_kill_preg;
-  logic [NUM_LANES-1:0]              late_miss_valid;
-  logic [NUM_LANES-1:0][PREG_W-1:0]  late_miss_preg;
   logic [NUM_SLOTS-1:0]              late_dst_valid;
   logic [NUM_SLOTS-1:0][PREG_W-1:0]  late_dst_preg;
 
@@ -174,8 +200,14 @@ module isq_ready
     late_dst_preg  <= dst_clear_preg;
   end
 
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_gone
+    assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];
+  end
+
   // A destination clear in the select cycle voids that start, as the clear wins.
   logic [NUM_PORTS-1:0] start_live;
+  logic [NUM_PORTS-1:0] start_one;
+  logic [NUM_PORTS-1:0] start_more;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start
     logic [NUM_SLOTS-1:0] renamed;
@@ -185,6 +217,8 @@ module isq_ready
     end
 
     assign start_live[p] = start_valid[p] & ~(|renamed);
+    assign start_one[p]  = start_live[p] & (start_count[p] == COUNT_W'(1));
+    assign start_more[p] = start_live[p] & (start_count[p] != COUNT_W'(1));
   end
 
   // ---- producer-killed flag of the miss registers ------------------------------------------
@@ -210,8 +244,9 @@ module isq_ready
       end
     end
 
+    // Each port compared its start with the pins in the select cycle.
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
-      assign late_started[p] = start_valid[p] & (start_dst[p] == miss_clear_preg[l]);
+      assign late_started[p] = start_pin_hit[p][l];
     end
 
     assign miss_producer_killed[l] = (|(late_kill_valid & pin_dst_hit))
@@ -258,7 +293,6 @@ module isq_ready
 
   // ---- per-register state ------------------------------------------------------------------
   // A clear beats a set and a completion start in the same cycle.
-  logic [NUM_PREGS-1:0]              ready_held;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown_next;
   logic [NUM_PREGS-1:0]              ready_next;
@@ -275,6 +309,8 @@ module isq_ready
     logic [COUNT_W-1:0]   start_load;
     logic                 started;
     logic                 loaded;
+    logic                 load_one;
+    logic                 load_more;
     logic [COUNT_W-1:0]   count;
 
     always_comb begin
@@ -300,10 +336,14 @@ module isq_ready
 
       start_load = '0;
       loaded     = 1'b0;
+      load_one   = 1'b0;
+      load_more  = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         start_hit[p] = start_high[p][HIGH] & start_low[p][LOW];
         start_load   = start_load | (start_hit[p] & start_live[p] ? start_count[p] : '0);
         loaded       = loaded | (start_hit[p] & start_live[p]);
+        load_one     = load_one | (start_hit[p] & start_one[p]);
+        load_more    = load_more | (start_hit[p] & start_more[p]);
       end
     end
 
@@ -314,7 +354,10 @@ module isq_ready
     assign count              = late_cleared ? '0 : loaded ? start_load : countdown[r];
     assign producer_killed[r] = late_killed | (killed_held[r] & ~started);
 
-    assign ready_next[r] = ~renamed_hit & (ready_vec[r] | (count == COUNT_W'(1)) | mature_hit);
+    // The count is 1 without the load mux: a start count is never 0, so the OR of the
+    // loaded counts is 1 only when every one of them is.
+    assign ready_next[r] = ~renamed_hit & (ready_vec[r] | mature_hit
+                         | (~late_cleared & ~load_more & (load_one | (countdown[r] == COUNT_W'(1)))));
 
     assign countdown_next[r] = (renamed_hit | (count == '0)) ? '0 : count - 1'b1;
 

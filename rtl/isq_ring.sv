@@ -359,9 +359,7 @@ module isq_ring
     for (int p = 0; p < NUM_PORTS; p++) begin
       event_count[COUNT_ISSUE + p]  = INCREMENT_W'(iss_valid[p]);
       event_count[COUNT_REPLAY + p] = INCREMENT_W'(evt_replay_count[p]);
-      event_count[COUNT_KILL + p]   = INCREMENT_W'(kill[p][0]) + INCREMENT_W'(kill[p][1])
-                                    + INCREMENT_W'(kill[p][2]) + INCREMENT_W'(kill[p][3])
-                                    + INCREMENT_W'(kill[p][4]);
+      event_count[COUNT_KILL + p]   = INCREMENT_W'($countones(kill[p]));
     end
     event_count[COUNT_STALL_BANK]  = INCREMENT_W'(evt_stall_bank);
     event_count[COUNT_STALL_QUEUE] = INCREMENT_W'(evt_stall_queue);

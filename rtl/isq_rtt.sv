@@ -6,6 +6,7 @@ module isq_rtt
   import isq_pkg::*;
 (
   input  logic                                                 clk,
+  input  logic                                                 core_reset,
   input  logic                                                 scan_en,
 
   input  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]                 read_en,
@@ -18,9 +19,11 @@ module isq_rtt
   input  logic [NUM_SOURCES-1:0][NUM_COPIES-1:0]               s2_capture_sel,
   output logic [NUM_SOURCES-1:0][TIME_W-1:0]                   table_time,
 
+  input  logic [NUM_SLOTS-1:0]                                 s4_valid,
+  input  logic [NUM_SLOTS-1:0]                                 s4_dst_valid,
+  input  logic [NUM_SLOTS-1:0][PREG_W-1:0]                     s4_dst,
   input  logic [NUM_SLOTS-1:0]                                 s5_valid,
   input  logic [NUM_SLOTS-1:0]                                 s5_dst_valid,
-  input  logic [NUM_SLOTS-1:0][PREG_W-1:0]                     s5_dst,
   input  logic [NUM_SLOTS-1:0][TIME_W-1:0]                     s5_time,
 
   input  logic [MISS_SLOTS-1:0]                                pend_valid,
@@ -38,59 +41,104 @@ module isq_rtt
   // Slot b's destination goes to bank b. A bank whose S5 slot writes nothing
   // takes its lowest unwritten pending miss time instead, except in the first
   // cycle of a hold, whose first reads would miss the write that its S1 compare
-  // already counts as done.
-  logic                                hold_first;
-  logic [NUM_SLOTS-1:0]                s5_write;
-  logic [NUM_BANKS-1:0]                write_en;
-  logic [NUM_BANKS-1:0][4:0]           write_addr;
-  logic [NUM_BANKS-1:0][WORD_W-1:0]    write_data;
-  logic [NUM_BANKS-1:0][WORD_W-1:0]    write_mask;
+  // already counts as done. The hold and the S5 slot gate only the enable, so the
+  // pick starts straight from the pending list.
+  logic                 hold_first;
+  logic [NUM_SLOTS-1:0] s5_write;
 
   assign hold_first = (|capture_bank) & ~capture_en;
   assign s5_write   = s5_valid & s5_dst_valid;
 
   // ---- pending miss-time pick ------------------------------------------------
-  // The lowest waiting entry of each bank is isolated in parallel, so the write
-  // port's address, data and mask come from a flat AND-OR select.
+  // The lowest waiting entry of each bank comes from a tree of two-way picks, four
+  // levels deep. The one-hot form is built apart and goes only to the written flags.
+  localparam int LEVELS = $clog2(MISS_SLOTS);
+
   logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_candidate;
-  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_pick;
+  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_below;
   logic [NUM_BANKS-1:0]                 pend_found;
+  logic [NUM_BANKS-1:0][4:0]            pend_word;
+  logic [NUM_BANKS-1:0]                 pend_half;
+  logic [NUM_BANKS-1:0][TIME_W-1:0]     pend_time;
+  logic [NUM_BANKS-1:0]                 pend_enable;
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int e = 0; e < MISS_SLOTS; e++) begin
-        pend_candidate[b][e] = ~hold_first & ~s5_write[b] & pend_valid[e] & ~pend_written[e]
-                             & (pend_preg[e][1:0] == 2'(b));
+        pend_candidate[b][e] = pend_valid[e] & ~pend_written[e] & (pend_preg[e][1:0] == 2'(b));
       end
-      pend_pick[b]  = pend_candidate[b] & (~pend_candidate[b] + 1'b1);
-      pend_found[b] = |pend_candidate[b];
     end
   end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pick
+    logic [LEVELS:0][MISS_SLOTS-1:0]             found;
+    logic [LEVELS:0][MISS_SLOTS-1:0][4:0]        word;
+    logic [LEVELS:0][MISS_SLOTS-1:0]             half;
+    logic [LEVELS:0][MISS_SLOTS-1:0][TIME_W-1:0] due;
+
+    always_comb begin
+      found = '0;
+      word  = '0;
+      half  = '0;
+      due   = '0;
+      for (int e = 0; e < MISS_SLOTS; e++) begin
+        found[0][e] = pend_candidate[b][e];
+        word[0][e]  = pend_preg[e][7:3];
+        half[0][e]  = pend_preg[e][2];
+        due[0][e]   = pend_due[e];
+      end
+      for (int l = 0; l < LEVELS; l++) begin
+        for (int n = 0; n < (MISS_SLOTS >> (l + 1)); n++) begin
+          found[l+1][n] = found[l][2*n] | found[l][2*n+1];
+          word[l+1][n]  = found[l][2*n] ? word[l][2*n] : word[l][2*n+1];
+          half[l+1][n]  = found[l][2*n] ? half[l][2*n] : half[l][2*n+1];
+          due[l+1][n]   = found[l][2*n] ? due[l][2*n] : due[l][2*n+1];
+        end
+      end
+    end
+
+    assign pend_found[b] = found[LEVELS][0];
+    assign pend_word[b]  = word[LEVELS][0];
+    assign pend_half[b]  = half[LEVELS][0];
+    assign pend_time[b]  = due[LEVELS][0];
+  end
+
+  // Entries below e that wait for the same bank, as a prefix OR.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pend_below[b][0] = 1'b0;
+      for (int e = 1; e < MISS_SLOTS; e++) begin
+        pend_below[b][e] = pend_below[b][e-1] | pend_candidate[b][e-1];
+      end
+    end
+  end
+
+  assign pend_enable = pend_found & ~s5_write & {NUM_BANKS{~hold_first}};
 
   always_comb begin
     pend_write = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      pend_write = pend_write | pend_pick[b];
+      pend_write = pend_write
+                 | (pend_candidate[b] & ~pend_below[b] & {MISS_SLOTS{pend_enable[b]}});
     end
   end
 
-  always_comb begin
-    logic [4:0]        word;
-    logic              half;
-    logic [TIME_W-1:0] time_value;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      word       = s5_write[b] ? s5_dst[b][7:3] : 5'd0;
-      half       = s5_write[b] & s5_dst[b][2];
-      time_value = s5_write[b] ? s5_time[b] : '0;
-      for (int e = 0; e < MISS_SLOTS; e++) begin
-        word       = word | (pend_pick[b][e] ? pend_preg[e][7:3] : 5'd0);
-        half       = half | (pend_pick[b][e] & pend_preg[e][2]);
-        time_value = time_value | (pend_pick[b][e] ? pend_due[e] : '0);
+  // ---- S5 write registers per copy -------------------------------------------
+  // Each copy keeps its own S5 enable, word and half, loaded from the S4 stage.
+  // They make every copy's port select distinct, so synthesis keeps one select
+  // per copy and no write net spans more than one macro.
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]      s5_copy_write;
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0][4:0] s5_copy_word;
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]      s5_copy_half;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_s5_bank
+    for (genvar c = 0; c < NUM_COPIES; c++) begin : g_s5_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        s5_copy_write[b][c] <= ~core_reset & s4_valid[b] & s4_dst_valid[b];
+        s5_copy_word[b][c]  <= s4_dst[b][7:3];
+        s5_copy_half[b][c]  <= s4_dst[b][2];
       end
-      write_en[b]   = s5_write[b] | pend_found[b];
-      write_addr[b] = word;
-      write_data[b] = {3'b000, time_value, 3'b000, time_value};
-      write_mask[b] = half ? {{HALF_W{1'b1}}, {HALF_W{1'b0}}} : {{HALF_W{1'b0}}, {HALF_W{1'b1}}};
     end
   end
 
@@ -99,15 +147,25 @@ module isq_rtt
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     for (genvar c = 0; c < NUM_COPIES; c++) begin : g_copy
+      logic              write_en;
+      logic [4:0]        write_addr;
+      logic              write_half;
+      logic [TIME_W-1:0] write_time;
+
+      assign write_en   = s5_copy_write[b][c] | pend_enable[b];
+      assign write_addr = s5_copy_write[b][c] ? s5_copy_word[b][c] : pend_word[b];
+      assign write_half = s5_copy_write[b][c] ? s5_copy_half[b][c] : pend_half[b];
+      assign write_time = s5_copy_write[b][c] ? s5_time[b] : pend_time[b];
+
       isq_rtt_ram u_ram (
         .clk        (clk),
         .read_en    (read_en[b][c]),
         .read_addr  (read_addr[b][c]),
         .read_data  (read_data[b][c]),
-        .write_en   (write_en[b]),
-        .write_addr (write_addr[b]),
-        .write_data (write_data[b]),
-        .write_mask (write_mask[b])
+        .write_en   (write_en),
+        .write_addr (write_addr),
+        .write_data ({3'b000, write_time, 3'b000, write_time}),
+        .write_mask ({{HALF_W{write_half}}, {HALF_W{~write_half}}})
       );
     end
   end
