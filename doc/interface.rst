@@ -577,6 +577,12 @@ Reset           Minimum low time
 ``ring_rst_n``  4 cycles of ``ring_clk`` and 4 cycles of ``clk``
 ==============  ==================================================
 
+At power-up both resets must be low together for their minimum low times, and
+``ring_rst_n`` must not rise before ``rst_n``. The core side of the handshake is
+cleared only by ``ring_rst_n``, so a power-up with ``rst_n`` alone leaves its request
+and acknowledge unknown, and the first cycle out of core reset can take a stray
+register access. Either reset may be used alone once both have been applied.
+
 If ``rst_n`` is low at the rising edge of ``clk`` that ends cycle a, the core is in
 reset from cycle a + 2. If it is high at the edge that ends cycle b, the core leaves
 reset in cycle b + 2, which is the first cycle with ``now`` = 0. The ring node enters
