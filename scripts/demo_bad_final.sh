@@ -39,15 +39,17 @@ break_db() {
 
 # ---- four-state simulation -------------------------------------------------
 # disp_ready keeps its power-up X through the reset
-override=$demo/rtl_no_ready_reset
-mkdir -p "$override"
-source_dir=${ISQ_RTL_OVERRIDE:-}
-dispatch=$root/rtl/isq_dispatch.sv
-[[ -n $source_dir && -f $source_dir/isq_dispatch.sv ]] && dispatch=$source_dir/isq_dispatch.sv
-[[ -n $source_dir ]] && cp "$source_dir"/*.sv "$override"/
-sed 's/disp_ready      <= 1'"'"'b0;/disp_ready      <= disp_ready;/' "$dispatch" > "$override/isq_dispatch.sv"
+broken=$demo/rtl_no_ready_reset
+rm -rf "$broken"
+mkdir -p "$broken"
+cp "$root"/rtl/*.sv "$broken"/
+sed -i 's/disp_ready      <= 1'"'"'b0;/disp_ready      <= disp_ready;/' "$broken/isq_dispatch.sv"
+if cmp -s "$root/rtl/isq_dispatch.sv" "$broken/isq_dispatch.sv"; then
+  echo "demo: the disp_ready reset line was not found"
+  unexpected=1
+fi
 expect xprop_no_reset "CHECK FAIL xprop_both" \
-  env ISQ_RTL_OVERRIDE="$override" ISQ_XPROP_RESETS=both "$root/scripts/xprop_sim.sh"
+  env ISQ_RTL_DIR="$broken" ISQ_XPROP_RESETS=both "$root/scripts/xprop_sim.sh"
 expect xprop_missing_bench "missing input" \
   env ISQ_XPROP_BENCH="$demo/no_such_tb.sv" "$root/scripts/xprop_sim.sh"
 
