@@ -85,7 +85,11 @@ module isq
   logic [5:0]                              cfg_retry;
   logic [3:0]                              cfg_high_water;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0] ins_row;
-  logic [NUM_PREGS-1:0]                    ready_vec;
+  logic [NUM_PREGS-1:0]                    ready_held;
+  logic [NUM_HIST-1:0]                     late_kill_valid;
+  logic [NUM_HIST-1:0][PREG_W-1:0]         late_kill_dst;
+  logic [NUM_LANES-1:0]                    late_miss_valid;
+  logic [NUM_LANES-1:0][PREG_W-1:0]        late_miss_preg;
   logic [MISS_SLOTS-1:0]                   pend_valid;
   logic [MISS_SLOTS-1:0][PREG_W-1:0]       pend_preg;
   logic [MISS_SLOTS-1:0][TIME_W-1:0]       pend_due;
@@ -97,9 +101,10 @@ module isq
   logic [1:0]                              evt_cancel_count;
 
   // ---- front end: boundary signals it drives ----------------------------------
-  // Inputs from elsewhere: core_reset, now, scan_en, cfg_latency, ready_vec,
-  // pend_valid, pend_preg, pend_due, pend_written, queue_over_hwm, wheel_short,
-  // ins_row. The dispatch pins and disp_ready are top ports.
+  // Inputs from elsewhere: core_reset, now, scan_en, cfg_latency, ready_held,
+  // late_kill_*, late_miss_*, pend_valid, pend_preg, pend_due, pend_written,
+  // queue_over_hwm, wheel_short, ins_row. The dispatch pins and disp_ready are
+  // top ports.
   logic [NUM_PORTS-1:0]                                  ins_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        ins_op;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         ins_target;
@@ -147,6 +152,7 @@ module isq
   logic [NUM_SLOTS-1:0][(WHEEL_DEPTH+7)/8-1:0]           fe_s3_mask_group;
   logic [NUM_SLOTS-1:0][7:0]                             fe_s3_mask_column;
   logic [NUM_SLOTS-1:0]                                  fe_s5_lane;
+  logic [$clog2(WHEEL_DEPTH)-1:0]                        fe_s4_e_row;
   logic [$clog2(WHEEL_DEPTH)-1:0]                        fe_s5_e_row;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         fe_s5_row;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         fe_s5_offset;
@@ -174,7 +180,11 @@ module isq
     .evt_stall_queue  (evt_stall_queue),
     .evt_stall_wheel  (evt_stall_wheel),
     .cfg_latency      (cfg_latency),
-    .ready_vec        (ready_vec),
+    .ready_held       (ready_held),
+    .late_kill_valid  (late_kill_valid),
+    .late_kill_dst    (late_kill_dst),
+    .late_miss_valid  (late_miss_valid),
+    .late_miss_preg   (late_miss_preg),
     .pend_valid       (pend_valid),
     .pend_preg        (pend_preg),
     .pend_due         (pend_due),
@@ -265,6 +275,7 @@ module isq
     .s3_mask_group  (fe_s3_mask_group),
     .s3_mask_column (fe_s3_mask_column),
     .s5_lane        (fe_s5_lane),
+    .s4_e_row       (fe_s4_e_row),
     .s5_e_row       (fe_s5_e_row)
   );
 
@@ -298,6 +309,7 @@ module isq
     .s5_port         (fe_s5_port),
     .s5_latency      (fe_s5_latency),
     .s5_lane         (fe_s5_lane),
+    .s4_e_row        (fe_s4_e_row),
     .s5_e_row        (fe_s5_e_row),
     .s5_row          (fe_s5_row),
     .s5_offset       (fe_s5_offset),
@@ -309,14 +321,11 @@ module isq
   // ---- back end: wires between its units ------------------------------------------
   // Expects from the top: WHEEL_DEPTH, clk, core_reset, scan_en, now, cfg_latency,
   // cfg_retry, cfg_high_water, the ins_* and dst_clear_* buses, pend_write, and the
-  // miss_l*, kill_p*, iss_p* ports. Drives ready_vec, pend_*, ins_row, queue_over_hwm,
-  // wheel_short and the evt_replay/miss/cancel counts. ins_target is not read.
+  // miss_l*, kill_p*, iss_p* ports. Drives ready_held, late_*, pend_*, ins_row,
+  // queue_over_hwm, wheel_short and the evt_replay/miss/cancel counts. ins_target
+  // is not read.
   logic [NUM_LANES-1:0]                                  miss_producer_killed;
-  logic [NUM_PREGS-1:0]                                  ready_held;
-  logic [NUM_HIST-1:0]                                   late_kill_valid;
   logic [NUM_PORTS-1:0][PREG_W-1:0]                      late_gone_dst;
-  logic [NUM_LANES-1:0]                                  late_miss_valid;
-  logic [NUM_LANES-1:0][PREG_W-1:0]                      late_miss_preg;
 
   logic [NUM_LANES-1:0]                                  miss_clear_valid;
   logic [NUM_LANES-1:0][PREG_W-1:0]                      miss_clear_preg;
@@ -423,7 +432,7 @@ module isq
     .start_dst        (start_dst),
     .start_count      (start_count),
     .start_pin_hit    (start_pin_hit),
-    .ready_vec        (ready_vec),
+    .ready_vec        (),
     .ready_held       (ready_held),
     .late_kill_valid  (late_kill_valid),
     .late_gone_dst    (late_gone_dst),
@@ -434,7 +443,8 @@ module isq
     .pend_valid       (pend_valid),
     .pend_preg        (pend_preg),
     .pend_due         (pend_due),
-    .pend_written     (pend_written)
+    .pend_written     (pend_written),
+    .late_kill_dst    (late_kill_dst)
   );
 
   // ---- back end: misses and kills ------------------------------------------------------

@@ -34,6 +34,7 @@ module isq_delay
   output logic [NUM_SLOTS-1:0][(WHEEL_DEPTH+7)/8-1:0]          s3_mask_group,
   output logic [NUM_SLOTS-1:0][7:0]                            s3_mask_column,
   output logic [NUM_SLOTS-1:0]                                 s5_lane,
+  output logic [$clog2(WHEEL_DEPTH)-1:0]                       s4_e_row,
   output logic [$clog2(WHEEL_DEPTH)-1:0]                       s5_e_row
 );
 
@@ -82,6 +83,8 @@ module isq_delay
     e_row_s4 <= e_row_s3;
     s5_e_row <= e_row_s4;
   end
+
+  assign s4_e_row = e_row_s4;
 
   // ---- S2: earliest select cycle -----------------------------------------------
   // The upper bits of E+128 are kept as well, for the range check below.

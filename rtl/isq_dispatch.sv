@@ -26,7 +26,11 @@ module isq_dispatch
   output logic                                                 evt_stall_wheel,
 
   input  logic [7:0][LAT_W-1:0]                                cfg_latency,
-  input  logic [NUM_PREGS-1:0]                                 ready_vec,
+  input  logic [NUM_PREGS-1:0]                                 ready_held,
+  input  logic [NUM_HIST-1:0]                                  late_kill_valid,
+  input  logic [NUM_HIST-1:0][PREG_W-1:0]                      late_kill_dst,
+  input  logic [NUM_LANES-1:0]                                 late_miss_valid,
+  input  logic [NUM_LANES-1:0][PREG_W-1:0]                     late_miss_preg,
   input  logic [MISS_SLOTS-1:0]                                pend_valid,
   input  logic [MISS_SLOTS-1:0][PREG_W-1:0]                    pend_preg,
   input  logic [MISS_SLOTS-1:0][TIME_W-1:0]                    pend_due,
@@ -342,13 +346,29 @@ module isq_dispatch
   end
 
   // ---- S1: ready bits and pending miss times -----------------------------------
+  // The ready registers lag last cycle's kill and miss clears. Each source is
+  // compared with those clears beside the lookup, so the clear decode of the
+  // 256 registers stays off this path.
   logic [NUM_SOURCES-1:0]              ready_bit;
+  logic [NUM_SOURCES-1:0]              late_clear;
   logic [NUM_SOURCES-1:0]              pending;
   logic [NUM_SOURCES-1:0][TIME_W-1:0]  pending_due;
 
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
-      ready_bit[q]   = register_bit(ready_vec, src[q]);
+      late_clear[q] = 1'b0;
+      for (int k = 0; k < NUM_HIST; k++) begin
+        late_clear[q] = late_clear[q] | (late_kill_valid[k] & (late_kill_dst[k] == src[q]));
+      end
+      for (int l = 0; l < NUM_LANES; l++) begin
+        late_clear[q] = late_clear[q] | (late_miss_valid[l] & (late_miss_preg[l] == src[q]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      ready_bit[q]   = register_bit(ready_held, src[q]) & ~late_clear[q];
       pending[q]     = 1'b0;
       pending_due[q] = '0;
       for (int e = 0; e < MISS_SLOTS; e++) begin

@@ -45,7 +45,10 @@ module isq_ready
   output logic [MISS_SLOTS-1:0]                  pend_valid,
   output logic [MISS_SLOTS-1:0][PREG_W-1:0]      pend_preg,
   output logic [MISS_SLOTS-1:0][TIME_W-1:0]      pend_due,
-  output logic [MISS_SLOTS-1:0]                  pend_written
+  output logic [MISS_SLOTS-1:0]                  pend_written,
+
+  // ---- deferred kill registers for the dispatch lookup ------------------------------------
+  output logic [NUM_HIST-1:0][PREG_W-1:0]        late_kill_dst
 );
 
 
@@ -199,6 +202,8 @@ module isq_ready
     late_miss_preg <= miss_clear_preg;
     late_dst_preg  <= dst_clear_preg;
   end
+
+  assign late_kill_dst = late_kill_preg;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_gone
     assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];

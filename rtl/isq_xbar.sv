@@ -36,6 +36,7 @@ module isq_xbar
   input  logic [NUM_SLOTS-1:0][1:0]                            s5_port,
   input  logic [NUM_SLOTS-1:0][LAT_W-1:0]                      s5_latency,
   input  logic [NUM_SLOTS-1:0]                                 s5_lane,
+  input  logic [$clog2(WHEEL_DEPTH)-1:0]                       s4_e_row,
   input  logic [$clog2(WHEEL_DEPTH)-1:0]                       s5_e_row,
 
   output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_row,
@@ -171,8 +172,17 @@ module isq_xbar
   end
 
   // ---- S4: row taken and E + L -------------------------------------------------
+  // Besides E+L, S5 gets the upper bits of E+L plus one and the row bits of E+L
+  // less the row of E, which is the next value of s5_e_row.
+  localparam int HIGH_W  = TIME_W - ROW_W;
+  localparam int LOW_W   = ROW_W + 2;
+  localparam int AHEAD_W = TERM_W + 1;
+
   logic                                s5_clk;
+  logic [NUM_SLOTS-1:0][TIME_W-1:0]    s4_e_latency;
   logic [NUM_SLOTS-1:0][TIME_W-1:0]    s5_e_latency;
+  logic [NUM_SLOTS-1:0][HIGH_W-1:0]    s5_e_high_next;
+  logic [NUM_SLOTS-1:0][LOW_W-1:0]     s5_e_low_less;
 
   isq_icg u_s5_icg (
     .clk         (clk),
@@ -185,17 +195,35 @@ module isq_xbar
     s5_row <= ins_row;
   end
 
+  always_comb begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      s4_e_latency[i] = now + TIME_W'(2) + TIME_W'(s4_latency[i]);
+    end
+  end
+
   always_ff @(posedge s5_clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      s5_e_latency[i] <= now + TIME_W'(2) + TIME_W'(s4_latency[i]);
+      s5_e_latency[i]   <= s4_e_latency[i];
+      s5_e_high_next[i] <= HIGH_W'((now + TIME_W'(2 + 2 ** ROW_W) + TIME_W'(s4_latency[i])) >> ROW_W);
+      s5_e_low_less[i]  <= LOW_W'(s4_e_latency[i][ROW_W-1:0]) - LOW_W'(s4_e_row);
     end
   end
 
   // ---- S5: destination times ---------------------------------------------------
   // A lane op is selected in E. Any other op is selected in the cycle of its
-  // row, which lies 0 to D-3 cycles after E.
-  logic [NUM_SLOTS-1:0][TERM_W-1:0] reach;
+  // row, which lies 0 to D-3 cycles after E. The time and the bypass term do not
+  // wait for the row offset from E. Each takes the port's row, a turn of the
+  // wheel when that row lies below the row of E, and a constant that already
+  // holds the minus E. The time adds only to the row bits of E+L, and the carry
+  // picks the upper bits of E+L or of E+L plus one.
+  logic [NUM_PORTS-1:0]               row_wrap;
+  logic [NUM_SLOTS-1:0][AHEAD_W-1:0]  reach_less;
 
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_wrap
+    assign row_wrap[p] = s5_row[p] < s5_e_row;
+  end
+
+  // Row offset from E, for the delay stage
   always_comb begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -209,24 +237,43 @@ module isq_xbar
   end
 
   always_comb begin
-    logic [ROW_W-1:0] offset;
+    logic [ROW_W-1:0]        row;
+    logic                    wrap;
+    logic [LOW_W-1:0]        low_base;
+    logic [LOW_W-1:0]        low_sum;
+    logic [AHEAD_W-1:0]      reach_base;
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      offset = '0;
+      row  = '0;
+      wrap = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        offset = offset | ((s5_port[i] == 2'(p)) ? s5_offset[p] : '0);
+        row  = row | ((s5_port[i] == 2'(p)) ? s5_row[p] : '0);
+        wrap = wrap | ((s5_port[i] == 2'(p)) & row_wrap[p]);
       end
+
+      // E+L low bits and L-3, less the row of E off the lane
+      reach_base = AHEAD_W'(s5_latency[i]) - AHEAD_W'(3);
       if (s5_lane[i]) begin
-        offset = '0;
+        row      = '0;
+        wrap     = 1'b0;
+        low_base = LOW_W'(s5_e_latency[i][ROW_W-1:0]);
+      end else begin
+        low_base   = s5_e_low_less[i];
+        reach_base = reach_base - AHEAD_W'(s5_e_row);
       end
-      s5_time[i]        = s5_e_latency[i] + TIME_W'(offset);
-      reach[i]          = TERM_W'(offset) + TERM_W'(s5_latency[i]);
-      s5_bypass_term[i] = (reach[i] > TERM_W'(3)) ? reach[i] - TERM_W'(3) : '0;
+
+      low_sum       = low_base + LOW_W'(row) + (wrap ? LOW_W'(WHEEL_DEPTH) : '0);
+      reach_less[i] = reach_base + AHEAD_W'(row) + (wrap ? AHEAD_W'(WHEEL_DEPTH) : '0);
+
+      s5_time[i] = {low_sum[ROW_W] ? s5_e_high_next[i] : s5_e_latency[i][TIME_W-1:ROW_W],
+                    low_sum[ROW_W-1:0]};
+
+      s5_bypass_term[i] = $signed(reach_less[i]) > 0 ? TERM_W'(reach_less[i]) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      s6_bypass_term[i] <= (reach[i] > TERM_W'(4)) ? reach[i] - TERM_W'(4) : '0;
+      s6_bypass_term[i] <= $signed(reach_less[i]) > 1 ? TERM_W'(reach_less[i] - 1'b1) : '0;
     end
   end
 
