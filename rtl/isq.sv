@@ -336,6 +336,7 @@ module isq
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_killed;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs;
   logic [NUM_PORTS-1:0]                                  issue_lat1;
+  logic [NUM_PORTS-1:0][KILL_WINDOW-1:1][NUM_PORTS-1:0]  issue_depends;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 kill_now;
   logic [NUM_HIST-1:0][PREG_W-1:0]                       history_dst;
   logic [NUM_HIST-1:0]                                   kill_dst_valid;
@@ -397,6 +398,7 @@ module isq
       .history_killed   (history_killed[p]),
       .history_regs     (history_regs[p]),
       .issue_lat1       (issue_lat1[p]),
+      .issue_depends    (issue_depends[p]),
       .queue_over_hwm   (queue_over_hwm[p]),
       .wheel_short      (wheel_short[p]),
       .evt_replay_count (evt_replay_count[p])
@@ -472,6 +474,7 @@ module isq
     .history_killed   (history_killed),
     .history_regs     (history_regs),
     .issue_lat1       (issue_lat1),
+    .issue_depends    (issue_depends),
     .kill_now         (kill_now),
     .history_dst      (history_dst),
     .kill_dst_valid   (kill_dst_valid),

@@ -33,6 +33,7 @@ module isq_miss
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_killed,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs,
   input  logic [NUM_PORTS-1:0]                                  issue_lat1,
+  input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:1][NUM_PORTS-1:0]  issue_depends,
 
   // ---- kills and clears of this cycle -----------------------------------------------------
   output logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 kill_now,
@@ -200,15 +201,15 @@ module isq_miss
   end
 
   // ---- dependences of the newest entries -------------------------------------------------
-  // depends[f][p][q]: entry 0 of port p reads the destination of entry f of port q.
+  // depends[f][p][q]: entry 0 of port p reads the destination of entry f of port q. The port
+  // compared the sources in its select cycle, so only the valid bits are applied here.
   logic [LAST:1][NUM_PORTS-1:0][NUM_PORTS-1:0] depends;
 
   for (genvar f = 1; f < KILL_WINDOW; f++) begin : g_depends
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_reader
       for (genvar q = 0; q < NUM_PORTS; q++) begin : g_writer
-        assign depends[f][p][q] = history_valid[p][0] & history_valid[q][f] & entry_dst_valid[q][f]
-                                & ((entry_src1_valid[p][0] & (entry_src1[p][0] == entry_dst[q][f]))
-                                 | (entry_src2_valid[p][0] & (entry_src2[p][0] == entry_dst[q][f])));
+        assign depends[f][p][q] = issue_depends[p][f][q] & history_valid[p][0]
+                                & history_valid[q][f] & entry_dst_valid[q][f];
       end
     end
   end
@@ -246,23 +247,34 @@ module isq_miss
   end
 
   // ---- kill --------------------------------------------------------------------------------
-  // Each lane's kill set is found before the lane is known to be acted on, so the flag
-  // lookup only gates the last AND-OR.
+  // Older entries are killed from held reach rows and registered source hits. Entry 0 is then
+  // killed through the entries it reads, which gives the same set as its reach row, so the
+  // row itself is only built for the next cycle.
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][KILL_WINDOW-1:0] lane_kill;
 
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int e = 0; e < KILL_WINDOW; e++) begin
+        for (int e = 1; e < KILL_WINDOW; e++) begin
           lane_kill[l][p][e] = lane_direct[l][p][e];
           for (int f = e + 1; f < KILL_WINDOW; f++) begin
             for (int q = 0; q < NUM_PORTS; q++) begin
               lane_kill[l][p][e] = lane_kill[l][p][e]
-                                 | (reach[reach_index(e, f)][p][q] & lane_direct[l][q][f]);
+                                 | (reach_held[reach_index(e, f)][p][q] & lane_direct[l][q][f]);
             end
           end
           lane_kill[l][p][e] = lane_kill[l][p][e] & live[p][e];
         end
+      end
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        lane_kill[l][p][0] = lane_direct[l][p][0];
+        for (int g = 1; g < KILL_WINDOW; g++) begin
+          for (int r = 0; r < NUM_PORTS; r++) begin
+            lane_kill[l][p][0] = lane_kill[l][p][0] | (depends[g][p][r] & lane_kill[l][r][g]);
+          end
+        end
+        lane_kill[l][p][0] = lane_kill[l][p][0] & live[p][0];
       end
     end
 

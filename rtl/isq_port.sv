@@ -58,6 +58,7 @@ module isq_port
   output logic [KILL_WINDOW-1:0]                  history_killed,
   output logic [KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs,
   output logic                                    issue_lat1,
+  output logic [KILL_WINDOW-1:1][NUM_PORTS-1:0]   issue_depends,
 
   // ---- status ------------------------------------------------------------------------
   output logic                                    queue_over_hwm,
@@ -267,6 +268,7 @@ module isq_port
   logic [NUM_CAND-1:0]              cand_valid;
   logic [NUM_CAND-1:0][OP_W-1:0]    cand_op;
   logic [NUM_CAND-1:0]              cand_pass;
+  logic [NUM_CAND-1:0][NUM_HIST-1:0] cand_reads;
 
   assign cand_valid[CAND_LANE]    = lane2_valid & ~core_reset;
   assign cand_valid[CAND_REPLAY]  = replay_waiting & ~core_reset;
@@ -277,7 +279,8 @@ module isq_port
   assign cand_op[CAND_PRIMARY] = primary_op;
 
   for (genvar c = 0; c < NUM_CAND; c++) begin : g_check
-    logic [1:0]       source_ready;
+    logic [1:0]                 source_ready;
+    logic [1:0][NUM_HIST-1:0]   source_reads;
 
     for (genvar s = 0; s < 2; s++) begin : g_source
       localparam int PREG_LO = (s == 0) ? F_SRC1_LO : F_SRC2_LO;
@@ -292,7 +295,8 @@ module isq_port
       logic                 late_cleared;
       logic                 cleared;
 
-      assign preg = cand_op[c][PREG_LO +: PREG_W];
+      assign preg            = cand_op[c][PREG_LO +: PREG_W];
+      assign source_reads[s] = cand_op[c][VALID] ? dst_match : '0;
 
       for (genvar j = 0; j < NUM_HIST; j++) begin : g_dst
         assign dst_match[j] = history_dst[j] == preg;
@@ -326,7 +330,8 @@ module isq_port
                              | (|bypass_match);
     end
 
-    assign cand_pass[c] = &source_ready;
+    assign cand_pass[c]  = &source_ready;
+    assign cand_reads[c] = source_reads[0] | source_reads[1];
   end
 
   // ---- select ------------------------------------------------------------------------------
@@ -380,6 +385,19 @@ module isq_port
     iss_op      <= issue_next;
     issue_wheel <= select[CAND_REPLAY];
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
+  end
+
+  // ---- sources of the issued op against the history -------------------------------------
+  // Entry e of this cycle is entry e+1 of the next, where the kill reads these bits. They are
+  // valid only with the entries they name.
+  always_ff @(posedge clk) begin
+    for (int f = 1; f < KILL_WINDOW; f++) begin
+      for (int q = 0; q < NUM_PORTS; q++) begin
+        issue_depends[f][q] <= |(select & {cand_reads[2][q * KILL_WINDOW + f - 1],
+                                           cand_reads[1][q * KILL_WINDOW + f - 1],
+                                           cand_reads[0][q * KILL_WINDOW + f - 1]});
+      end
+    end
   end
 
   // ---- completion start ----------------------------------------------------------------------
@@ -475,7 +493,6 @@ module isq_port
   logic                     enter_primary;
   logic                     enter_kill_first;
   logic                     enter_kill_second;
-  logic [LAST:0]            kill_enter;
   logic [LAST:0]            release_row;
   logic [1:0]               enter_count;
 
@@ -513,8 +530,6 @@ module isq_port
                                        | (room_one & ~replay_left & ~primary_left));
   assign enter_kill_second = kill_two & ~replay_left & ~primary_left & room_two;
 
-  assign kill_enter  = (kill_first & {KILL_WINDOW{enter_kill_first}})
-                     | (kill_second & {KILL_WINDOW{enter_kill_second}});
   assign release_row = {history_valid[LAST] & ~history_killed[LAST] & ~kill_now[LAST],
                         {LAST{1'b0}}};
 
@@ -523,30 +538,42 @@ module isq_port
   assign evt_replay_count = enter_count;
 
   // ---- row state events --------------------------------------------------------------------
+  // The rows of the killed entries are gathered before the queue decides which of them enter,
+  // so that decision only gates the last AND-OR.
   logic [WHEEL_DEPTH-1:0] primary_history_unhold;
   logic [WHEEL_DEPTH-1:0] primary_history_free;
   logic [WHEEL_DEPTH-1:0] replay_history_unhold;
   logic [WHEEL_DEPTH-1:0] replay_history_free;
+  logic [1:0][WHEEL_DEPTH-1:0] killed_rows;
+  logic [1:0][WHEEL_DEPTH-1:0] first_rows;
+  logic [1:0][WHEEL_DEPTH-1:0] second_rows;
+  logic [1:0][WHEEL_DEPTH-1:0] released_rows;
 
   always_comb begin
-    primary_history_unhold = '0;
-    primary_history_free   = '0;
-    replay_history_unhold  = '0;
-    replay_history_free    = '0;
+    killed_rows   = '0;
+    first_rows    = '0;
+    second_rows   = '0;
+    released_rows = '0;
     for (int e = 0; e < KILL_WINDOW; e++) begin
-      if (entry_wheel[e]) begin
-        replay_history_unhold = replay_history_unhold
-                              | ((kill_now[e] | release_row[e]) ? entry_row_onehot[e] : '0);
-        replay_history_free   = replay_history_free
-                              | ((kill_enter[e] | release_row[e]) ? entry_row_onehot[e] : '0);
-      end else begin
-        primary_history_unhold = primary_history_unhold
-                               | ((kill_now[e] | release_row[e]) ? entry_row_onehot[e] : '0);
-        primary_history_free   = primary_history_free
-                               | ((kill_enter[e] | release_row[e]) ? entry_row_onehot[e] : '0);
+      for (int w = 0; w < 2; w++) begin
+        if (entry_wheel[e] == 1'(w)) begin
+          killed_rows[w]   = killed_rows[w] | (kill_now[e] ? entry_row_onehot[e] : '0);
+          first_rows[w]    = first_rows[w] | (kill_first[e] ? entry_row_onehot[e] : '0);
+          second_rows[w]   = second_rows[w] | (kill_second[e] ? entry_row_onehot[e] : '0);
+          released_rows[w] = released_rows[w] | (release_row[e] ? entry_row_onehot[e] : '0);
+        end
       end
     end
   end
+
+  assign primary_history_unhold = killed_rows[0] | released_rows[0];
+  assign primary_history_free   = ({WHEEL_DEPTH{enter_kill_first}} & first_rows[0])
+                                | ({WHEEL_DEPTH{enter_kill_second}} & second_rows[0])
+                                | released_rows[0];
+  assign replay_history_unhold  = killed_rows[1] | released_rows[1];
+  assign replay_history_free    = ({WHEEL_DEPTH{enter_kill_first}} & first_rows[1])
+                                | ({WHEEL_DEPTH{enter_kill_second}} & second_rows[1])
+                                | released_rows[1];
 
   assign primary_hold   = (select[CAND_PRIMARY] ? row_now_onehot : '0)
                         | (select[CAND_LANE] ? lane_row_onehot : '0);
@@ -561,29 +588,54 @@ module isq_port
   // Rows freed by queue entries are known late in the cycle, and at most two enter, so the
   // three possible sums are formed early and one is picked.
   logic [FREE_W-1:0] free_rows;
-  logic [FREE_W-1:0] free_base;
   logic              release_primary;
   logic              kill_first_primary;
   logic              kill_second_primary;
   logic [1:0]        entered_rows;
 
   assign release_primary     = release_row[LAST] & ~entry_wheel[LAST];
-  assign free_base           = free_rows + FREE_W'(release_primary) - FREE_W'(ins_valid & primary_found);
   assign kill_first_primary  = |(kill_first & ~entry_wheel);
   assign kill_second_primary = |(kill_second & ~entry_wheel);
   assign entered_rows        = 2'(enter_primary)
                              + 2'(enter_kill_first & kill_first_primary)
                              + 2'(enter_kill_second & kill_second_primary);
 
+  // Every possible sum is formed from the register and one is picked by AND-OR, so that
+  // synthesis does not share an adder behind the late select.
+  localparam int FREE_STEPS = 5;
+
+  logic [FREE_STEPS-1:0]             free_pick;
+  logic [FREE_STEPS-1:0][FREE_W-1:0] free_sum;
+  logic [FREE_W-1:0]                 free_next;
+
+  always_comb begin
+    free_pick = '0;
+    for (int rel = 0; rel < 2; rel++) begin
+      for (int ins = 0; ins < 2; ins++) begin
+        for (int ent = 0; ent < 4; ent++) begin
+          free_pick[rel + ((ent > 2) ? 2 : ent) - ins + 1]
+            = free_pick[rel + ((ent > 2) ? 2 : ent) - ins + 1]
+            | ((release_primary == 1'(rel)) & ((ins_valid & primary_found) == 1'(ins))
+               & (entered_rows == 2'(ent)));
+        end
+      end
+    end
+
+    free_next = '0;
+    for (int k = 0; k < FREE_STEPS; k++) begin
+      free_next = free_next | ({FREE_W{free_pick[k]}} & free_sum[k]);
+    end
+  end
+
+  for (genvar k = 0; k < FREE_STEPS; k++) begin : g_free_sum
+    assign free_sum[k] = free_rows + FREE_W'(k) - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       free_rows <= FREE_W'(WHEEL_DEPTH);
     end else begin
-      case (entered_rows)
-        2'd0:    free_rows <= free_base;
-        2'd1:    free_rows <= free_base + 1'b1;
-        default: free_rows <= free_base + FREE_W'(2);
-      endcase
+      free_rows <= free_next;
     end
   end
 
@@ -782,29 +834,40 @@ module isq_port
   end
 
   // A swap enters one op as the head leaves, so the count moves by the other entries and
-  // the head found a row. At most two enter, and the three sums are formed early.
-  logic [QUEUE_COUNT_W-1:0] count_base;
+  // the head found a row. At most two enter, and every possible count is formed early.
+  logic [QUEUE_COUNT_W-1:0] count_less;
+  logic [QUEUE_COUNT_W-1:0] count_one;
+  logic [QUEUE_COUNT_W-1:0] count_two;
   logic                     count_up_one;
   logic                     count_up_two;
+  logic [1:0]               count_up;
+  logic [3:0]               count_pick;
 
-  assign count_base   = queue_count - QUEUE_COUNT_W'(replay_found);
+  assign count_less   = queue_count - 1'b1;
+  assign count_one    = queue_count + 1'b1;
+  assign count_two    = queue_count + QUEUE_COUNT_W'(2);
   assign count_up_one = room_one & (replay_left | primary_left | kill_one);
   assign count_up_two = room_two & ((replay_left & primary_left)
                                   | ((replay_left | primary_left) & kill_one) | kill_two);
+  assign count_up     = count_up_two ? 2'd2 : {1'b0, count_up_one};
+
+  // Steps -1 to +2, one-hot.
+  assign count_pick[0] = replay_found & (count_up == 2'd0);
+  assign count_pick[1] = (~replay_found & (count_up == 2'd0)) | (replay_found & (count_up == 2'd1));
+  assign count_pick[2] = (~replay_found & (count_up == 2'd1)) | (replay_found & (count_up == 2'd2));
+  assign count_pick[3] = ~replay_found & (count_up == 2'd2);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       queue_count <= '0;
       queue_head  <= '0;
     end else begin
-      if (count_up_two) begin
-        queue_count <= count_base + QUEUE_COUNT_W'(2);
-      end else if (count_up_one) begin
-        queue_count <= count_base + 1'b1;
-      end else begin
-        queue_count <= count_base;
-      end
-      queue_head <= queue_head + QUEUE_PTR_W'(head_leave);
+      queue_count <= ({QUEUE_COUNT_W{count_pick[0]}} & count_less)
+                   | ({QUEUE_COUNT_W{count_pick[1]}} & queue_count)
+                   | ({QUEUE_COUNT_W{count_pick[2]}} & count_one)
+                   | ({QUEUE_COUNT_W{count_pick[3]}} & count_two);
+      queue_head  <= ({QUEUE_PTR_W{head_leave}} & head_next_slot)
+                   | ({QUEUE_PTR_W{~head_leave}} & queue_head);
     end
   end
 

@@ -230,24 +230,37 @@ module isq_ready
   logic [NUM_PREGS-1:0] producer_killed;
   logic [NUM_PREGS-1:0] killed_held;
 
-  // Looked up at the pins in cycle m, against the flags and the history of the match cycle.
+  // Looked up against the flags and the history of the match cycle. The pin's low nibble
+  // picks one flag of each group in cycle m, and its high nibble, held one-hot, picks the
+  // group in the match cycle. This keeps the full lookup off the late pins and leaves an
+  // AND-OR of registers ahead of the kill.
   logic [NUM_PREGS-1:0] killed_next;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_flag
+    logic [NIBBLES-1:0]   pin_low;
+    logic [NIBBLES-1:0]   pin_group;
+    logic [NIBBLES-1:0]   pin_high;
     logic                 pin_flag;
     logic [NUM_HIST-1:0]  pin_dst_hit;
     logic [NUM_PORTS-1:0] late_started;
 
+    assign pin_low = nibble_onehot(miss_pin_preg[l][3:0]);
+
     always_ff @(posedge clk) begin
-      if (core_reset) begin
-        pin_flag <= 1'b0;
-      end else begin
-        pin_flag <= register_bit(killed_next, miss_pin_preg[l]);
+      for (int h = 0; h < NIBBLES; h++) begin
+        if (core_reset) begin
+          pin_group[h] <= 1'b0;
+        end else begin
+          pin_group[h] <= |(killed_next[h*NIBBLES +: NIBBLES] & pin_low);
+        end
       end
+      pin_high <= nibble_onehot(miss_pin_preg[l][7:4]);
       for (int k = 0; k < NUM_HIST; k++) begin
         pin_dst_hit[k] <= history_dst[k] == miss_pin_preg[l];
       end
     end
+
+    assign pin_flag = |(pin_group & pin_high);
 
     // Each port compared its start with the pins in the select cycle.
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
