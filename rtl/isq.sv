@@ -94,6 +94,7 @@ module isq
   logic [MISS_SLOTS-1:0][PREG_W-1:0]       pend_preg;
   logic [MISS_SLOTS-1:0][TIME_W-1:0]       pend_due;
   logic [MISS_SLOTS-1:0]                   pend_written;
+  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]    pend_waiting;
   logic [NUM_PORTS-1:0]                    queue_over_hwm;
   logic [NUM_PORTS-1:0]                    wheel_short;
   logic [NUM_PORTS-1:0][1:0]               evt_replay_count;
@@ -103,8 +104,8 @@ module isq
   // ---- front end: boundary signals it drives ----------------------------------
   // Inputs from elsewhere: core_reset, now, scan_en, cfg_latency, ready_held,
   // late_kill_*, late_miss_*, pend_valid, pend_preg, pend_due, pend_written,
-  // queue_over_hwm, wheel_short, ins_row. The dispatch pins and disp_ready are
-  // top ports.
+  // pend_waiting, queue_over_hwm, wheel_short, ins_row. The dispatch pins and
+  // disp_ready are top ports.
   logic [NUM_PORTS-1:0]                                  ins_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        ins_op;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         ins_target;
@@ -240,10 +241,9 @@ module isq
     .s5_valid       (fe_flight_valid[3]),
     .s5_dst_valid   (fe_s5_dst_valid),
     .s5_time        (fe_s5_time),
-    .pend_valid     (pend_valid),
+    .pend_waiting   (pend_waiting),
     .pend_preg      (pend_preg),
     .pend_due       (pend_due),
-    .pend_written   (pend_written),
     .pend_write     (pend_write)
   );
 
@@ -350,7 +350,7 @@ module isq
 
   logic [NUM_PORTS-1:0]                                  start_valid;
   logic [NUM_PORTS-1:0][PREG_W-1:0]                      start_dst;
-  logic [NUM_PORTS-1:0][COUNT_W-1:0]                     start_count;
+  logic [NUM_PORTS-1:0][CLASS_W-1:0]                     start_class;
   logic [NUM_PORTS-1:0][NUM_LANES-1:0]                   start_pin_hit;
 
   logic [NUM_PORTS-1:0]                                  port_iss_valid;
@@ -391,7 +391,7 @@ module isq
       .iss_op           (port_iss_op[p]),
       .start_valid      (start_valid[p]),
       .start_dst        (start_dst[p]),
-      .start_count      (start_count[p]),
+      .start_count      (),
       .miss_pin_preg    ({miss_l1_preg, miss_l0_preg}),
       .start_pin_hit    (start_pin_hit[p]),
       .history_valid    (history_valid[p]),
@@ -403,6 +403,10 @@ module isq
       .wheel_short      (wheel_short[p]),
       .evt_replay_count (evt_replay_count[p])
     );
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_class
+    assign start_class[p] = port_iss_op[p][F_LAT_LO +: CLASS_W];
   end
 
   assign iss_p0_valid = port_iss_valid[0];
@@ -421,6 +425,7 @@ module isq
     .clk              (clk),
     .core_reset       (core_reset),
     .now              (now),
+    .cfg_latency      (cfg_latency),
     .dst_clear_valid  (dst_clear_valid),
     .dst_clear_preg   (dst_clear_preg),
     .miss_clear_valid (miss_clear_valid),
@@ -432,7 +437,7 @@ module isq
     .kill_dst_valid   (kill_dst_valid),
     .start_valid      (start_valid),
     .start_dst        (start_dst),
-    .start_count      (start_count),
+    .start_class      (start_class),
     .start_pin_hit    (start_pin_hit),
     .ready_vec        (),
     .ready_held       (ready_held),
@@ -446,6 +451,7 @@ module isq
     .pend_preg        (pend_preg),
     .pend_due         (pend_due),
     .pend_written     (pend_written),
+    .pend_waiting     (pend_waiting),
     .late_kill_dst    (late_kill_dst)
   );
 

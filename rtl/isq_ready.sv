@@ -13,6 +13,7 @@ module isq_ready
   input  logic                                   clk,
   input  logic                                   core_reset,
   input  logic [TIME_W-1:0]                      now,
+  input  logic [7:0][LAT_W-1:0]                  cfg_latency,
 
   // ---- clears ------------------------------------------------------------------------
   input  logic [NUM_SLOTS-1:0]                   dst_clear_valid,
@@ -28,7 +29,7 @@ module isq_ready
   // ---- completion starts from the issue registers -------------------------------------
   input  logic [NUM_PORTS-1:0]                   start_valid,
   input  logic [NUM_PORTS-1:0][PREG_W-1:0]       start_dst,
-  input  logic [NUM_PORTS-1:0][COUNT_W-1:0]      start_count,
+  input  logic [NUM_PORTS-1:0][CLASS_W-1:0]      start_class,
   input  logic [NUM_PORTS-1:0][NUM_LANES-1:0]    start_pin_hit,
 
   // ---- state ---------------------------------------------------------------------------
@@ -46,6 +47,7 @@ module isq_ready
   output logic [MISS_SLOTS-1:0][PREG_W-1:0]      pend_preg,
   output logic [MISS_SLOTS-1:0][TIME_W-1:0]      pend_due,
   output logic [MISS_SLOTS-1:0]                  pend_written,
+  output logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]   pend_waiting,
 
   // ---- deferred kill registers for the dispatch lookup ------------------------------------
   output logic [NUM_HIST-1:0][PREG_W-1:0]        late_kill_dst
@@ -113,6 +115,17 @@ module isq_ready
   assign new_first    = write_first & ~(|same_miss[0]);
   assign slot_second  = (|same_miss[1]) ? same_miss[1] : (new_first ? second_free : first_free);
 
+  // Entry loads by lane. A valid entry loads only on a rewrite by its own lane. The two
+  // lowest free entries load whichever lane would take them, whether or not it writes, to
+  // keep the match on the miss registers off the enables. An entry loaded that way stays
+  // invalid, and every reader of the entry qualifies it with pend_valid.
+  logic [MISS_SLOTS-1:0] take_first;
+  logic [MISS_SLOTS-1:0] take_second;
+
+  assign take_first  = (write_first ? same_miss[0] : '0) | (new_first ? first_free : '0);
+  assign take_second = (write_second ? same_miss[1] : '0) | second_free
+                     | (new_first ? '0 : first_free);
+
   // ---- due compare, a cycle ahead ------------------------------------------------------
   // Each entry's due cycle is compared with now + 2 as it is written or held, to keep the
   // cycle counter's carry off the ready vector. The flag is read only with pend_valid, which
@@ -128,9 +141,9 @@ module isq_ready
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
-      if (write_second & slot_second[i]) begin
+      if (take_second[i]) begin
         due_next[i] <= lane_due_next[1];
-      end else if (write_first & slot_first[i]) begin
+      end else if (take_first[i]) begin
         due_next[i] <= lane_due_next[0];
       end else begin
         due_next[i] <= pend_due[i] == now_ahead;
@@ -140,16 +153,25 @@ module isq_ready
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
-      if (write_second & slot_second[i]) begin
-        pend_preg[i]    <= miss_clear_preg[1];
+      if (take_second[i]) begin
         pend_due[i]     <= miss_due[1];
         pend_written[i] <= 1'b0;
-      end else if (write_first & slot_first[i]) begin
-        pend_preg[i]    <= miss_clear_preg[0];
+      end else if (take_first[i]) begin
         pend_due[i]     <= miss_due[0];
         pend_written[i] <= 1'b0;
       end else if (pend_write[i]) begin
         pend_written[i] <= 1'b1;
+      end
+    end
+  end
+
+  // A rewrite of a valid entry keeps its register, so only free entries load one.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      if (first_free[i]) begin
+        pend_preg[i] <= new_first ? miss_clear_preg[0] : miss_clear_preg[1];
+      end else if (second_free[i]) begin
+        pend_preg[i] <= miss_clear_preg[1];
       end
     end
   end
@@ -169,13 +191,36 @@ module isq_ready
     assign lane_killed[l] = |same_kill;
   end
 
+  logic [MISS_SLOTS-1:0] valid_next;
+
+  assign valid_next = (pend_valid & ~remove)
+                    | ((write_first & ~lane_killed[0]) ? slot_first : '0)
+                    | ((write_second & ~lane_killed[1]) ? slot_second : '0);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       pend_valid <= '0;
     end else begin
-      pend_valid <= (pend_valid & ~remove)
-                  | ((write_first & ~lane_killed[0]) ? slot_first : '0)
-                  | ((write_second & ~lane_killed[1]) ? slot_second : '0);
+      pend_valid <= valid_next;
+    end
+  end
+
+  // ---- waiting entries by bank ---------------------------------------------------------
+  // Valid, unwritten entries sorted by the bank of their register, kept as registers so
+  // that the table's write pick starts from flops.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (core_reset) begin
+          pend_waiting[b][i] <= 1'b0;
+        end else if (take_second[i]) begin
+          pend_waiting[b][i] <= valid_next[i] & (miss_clear_preg[1][1:0] == 2'(b));
+        end else if (take_first[i]) begin
+          pend_waiting[b][i] <= valid_next[i] & (miss_clear_preg[0][1:0] == 2'(b));
+        end else begin
+          pend_waiting[b][i] <= valid_next[i] & pend_waiting[b][i] & ~pend_write[i];
+        end
+      end
     end
   end
 
@@ -209,21 +254,23 @@ module isq_ready
     assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];
   end
 
-  // A destination clear in the select cycle voids that start, as the clear wins.
-  logic [NUM_PORTS-1:0] start_live;
-  logic [NUM_PORTS-1:0] start_one;
-  logic [NUM_PORTS-1:0] start_more;
+  // ---- completion starts ------------------------------------------------------------------
+  // Count and count-is-one flag of each class, from the configuration alone, so that the
+  // issue registers only pick them.
+  logic [7:0][COUNT_W-1:0] class_count;
+  logic [7:0]              class_one;
+
+  for (genvar c = 0; c < 8; c++) begin : g_class
+    assign class_one[c]   = cfg_latency[c] <= LAT_W'(2);
+    assign class_count[c] = class_one[c] ? COUNT_W'(1) : COUNT_W'(cfg_latency[c] - 1'b1);
+  end
+
+  logic [NUM_PORTS-1:0]                             start_one;
+  logic [NUM_PORTS-1:0][COUNT_W-1:0]                start_load_count;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start
-    logic [NUM_SLOTS-1:0] renamed;
-
-    for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_slot
-      assign renamed[s] = late_dst_valid[s] & (late_dst_preg[s] == start_dst[p]);
-    end
-
-    assign start_live[p] = start_valid[p] & ~(|renamed);
-    assign start_one[p]  = start_live[p] & (start_count[p] == COUNT_W'(1));
-    assign start_more[p] = start_live[p] & (start_count[p] != COUNT_W'(1));
+    assign start_one[p]        = class_one[start_class[p]];
+    assign start_load_count[p] = class_count[start_class[p]];
   end
 
   // ---- producer-killed flag of the miss registers ------------------------------------------
@@ -278,8 +325,12 @@ module isq_ready
   logic [NUM_LATE-1:0][NIBBLES-1:0]   late_low;
   logic [NUM_SLOTS-1:0][NIBBLES-1:0]  clear_high;
   logic [NUM_SLOTS-1:0][NIBBLES-1:0]  clear_low;
-  logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_high;
+  logic [NUM_SLOTS-1:0][NIBBLES-1:0]  renamed_high;
+  logic [NUM_SLOTS-1:0][NIBBLES-1:0]  renamed_low;
   logic [NUM_PORTS-1:0][NIBBLES-1:0]  start_low;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]  one_high;
+  logic [NUM_PORTS-1:0][NIBBLES-1:0]  more_high;
+  logic [NUM_PORTS-1:0][COUNT_W-1:0][NIBBLES-1:0] count_high;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_high;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_low;
 
@@ -299,9 +350,24 @@ module isq_ready
     assign clear_low[s]  = nibble_onehot(dst_clear_preg[s][3:0]);
   end
 
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_renamed_decode
+    assign renamed_high[s] = late_dst_valid[s] ? nibble_onehot(late_dst_preg[s][7:4]) : '0;
+    assign renamed_low[s]  = nibble_onehot(late_dst_preg[s][3:0]);
+  end
+
+  // The class flag and count bits are folded into the high nibble, so that they reach
+  // 16 gates each rather than 256.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_decode
-    assign start_high[p] = start_valid[p] ? nibble_onehot(start_dst[p][7:4]) : '0;
+    logic [NIBBLES-1:0] start_high;
+
+    assign start_high    = start_valid[p] ? nibble_onehot(start_dst[p][7:4]) : '0;
     assign start_low[p]  = nibble_onehot(start_dst[p][3:0]);
+    assign one_high[p]   = start_one[p] ? start_high : '0;
+    assign more_high[p]  = start_one[p] ? '0 : start_high;
+
+    for (genvar b = 0; b < COUNT_W; b++) begin : g_bit
+      assign count_high[p][b] = start_load_count[p][b] ? start_high : '0;
+    end
   end
 
   for (genvar i = 0; i < MISS_SLOTS; i++) begin : g_mature_decode
@@ -310,7 +376,9 @@ module isq_ready
   end
 
   // ---- per-register state ------------------------------------------------------------------
-  // A clear beats a set and a completion start in the same cycle.
+  // A clear beats a set and a completion start in the same cycle. The countdown register
+  // holds the count before its decrement, which is taken as it is read, to keep the
+  // subtract off the start merge.
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown_next;
   logic [NUM_PREGS-1:0]              ready_next;
@@ -321,14 +389,15 @@ module isq_ready
 
     logic                 late_killed;
     logic                 late_cleared;
+    logic                 late_renamed;
+    logic                 blocked;
     logic                 renamed_hit;
     logic                 mature_hit;
-    logic [NUM_PORTS-1:0] start_hit;
     logic [COUNT_W-1:0]   start_load;
-    logic                 started;
-    logic                 loaded;
     logic                 load_one;
     logic                 load_more;
+    logic                 loaded;
+    logic [COUNT_W-1:0]   held_count;
     logic [COUNT_W-1:0]   count;
 
     always_comb begin
@@ -342,6 +411,11 @@ module isq_ready
         late_cleared = late_cleared | (late_high[c][HIGH] & late_low[c][LOW]);
       end
 
+      late_renamed = 1'b0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        late_renamed = late_renamed | (renamed_high[s][HIGH] & renamed_low[s][LOW]);
+      end
+
       renamed_hit = 1'b0;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         renamed_hit = renamed_hit | (clear_high[s][HIGH] & clear_low[s][LOW]);
@@ -353,31 +427,35 @@ module isq_ready
       end
 
       start_load = '0;
-      loaded     = 1'b0;
       load_one   = 1'b0;
       load_more  = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        start_hit[p] = start_high[p][HIGH] & start_low[p][LOW];
-        start_load   = start_load | (start_hit[p] & start_live[p] ? start_count[p] : '0);
-        loaded       = loaded | (start_hit[p] & start_live[p]);
-        load_one     = load_one | (start_hit[p] & start_one[p]);
-        load_more    = load_more | (start_hit[p] & start_more[p]);
+        load_one  = load_one | (one_high[p][HIGH] & start_low[p][LOW]);
+        load_more = load_more | (more_high[p][HIGH] & start_low[p][LOW]);
+        for (int b = 0; b < COUNT_W; b++) begin
+          start_load[b] = start_load[b] | (count_high[p][b][HIGH] & start_low[p][LOW]);
+        end
       end
     end
 
-    assign started = |start_hit;
+    assign loaded = load_one | load_more;
+
+    // A start on a register renamed in the select cycle is void. That register's state was
+    // cleared in the select cycle, so it is blocked here like a late clear.
+    assign blocked = late_cleared | late_renamed;
 
     // Effective state: the registers with last cycle's clears and starts applied.
     assign ready_vec[r]       = ready_held[r] & ~late_cleared;
-    assign count              = late_cleared ? '0 : loaded ? start_load : countdown[r];
-    assign producer_killed[r] = late_killed | (killed_held[r] & ~started);
+    assign held_count         = (countdown[r] == '0) ? '0 : countdown[r] - 1'b1;
+    assign count              = blocked ? '0 : loaded ? start_load : held_count;
+    assign producer_killed[r] = late_killed | (killed_held[r] & ~loaded);
 
-    // The count is 1 without the load mux: a start count is never 0, so the OR of the
-    // loaded counts is 1 only when every one of them is.
+    // A start count is never 0, so the OR of the loaded counts is 1 only when every one
+    // of them is.
     assign ready_next[r] = ~renamed_hit & (ready_vec[r] | mature_hit
-                         | (~late_cleared & ~load_more & (load_one | (countdown[r] == COUNT_W'(1)))));
+                         | (~blocked & ~load_more & (load_one | (countdown[r] == COUNT_W'(2)))));
 
-    assign countdown_next[r] = (renamed_hit | (count == '0)) ? '0 : count - 1'b1;
+    assign countdown_next[r] = renamed_hit ? '0 : count;
 
     assign killed_next[r] = producer_killed[r] & ~renamed_hit;
   end

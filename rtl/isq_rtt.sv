@@ -26,10 +26,9 @@ module isq_rtt
   input  logic [NUM_SLOTS-1:0]                                 s5_dst_valid,
   input  logic [NUM_SLOTS-1:0][TIME_W-1:0]                     s5_time,
 
-  input  logic [MISS_SLOTS-1:0]                                pend_valid,
+  input  logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]                pend_waiting,
   input  logic [MISS_SLOTS-1:0][PREG_W-1:0]                    pend_preg,
   input  logic [MISS_SLOTS-1:0][TIME_W-1:0]                    pend_due,
-  input  logic [MISS_SLOTS-1:0]                                pend_written,
   output logic [MISS_SLOTS-1:0]                                pend_write
 );
 
@@ -50,9 +49,13 @@ module isq_rtt
   assign s5_write   = s5_valid & s5_dst_valid;
 
   // ---- pending miss-time pick ------------------------------------------------
-  // The lowest waiting entry of each bank comes from a tree of two-way picks, four
-  // levels deep. The one-hot form is built apart and goes only to the written flags.
-  localparam int LEVELS = $clog2(MISS_SLOTS);
+  // The lowest waiting entry of each bank is picked in two levels of four, first within
+  // each group of four entries and then among the groups. Each level is a one-hot AND-OR
+  // select. The one-hot form of the whole pick is built apart and goes only to the written
+  // flags.
+  localparam int GROUP      = 4;
+  localparam int NUM_GROUPS = MISS_SLOTS / GROUP;
+  localparam int FIELD_W    = 5 + 1 + TIME_W;
 
   logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_candidate;
   logic [NUM_BANKS-1:0][MISS_SLOTS-1:0] pend_below;
@@ -61,46 +64,44 @@ module isq_rtt
   logic [NUM_BANKS-1:0]                 pend_half;
   logic [NUM_BANKS-1:0][TIME_W-1:0]     pend_time;
   logic [NUM_BANKS-1:0]                 pend_enable;
+  logic [MISS_SLOTS-1:0][FIELD_W-1:0]   pend_field;
 
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int e = 0; e < MISS_SLOTS; e++) begin
-        pend_candidate[b][e] = pend_valid[e] & ~pend_written[e] & (pend_preg[e][1:0] == 2'(b));
-      end
-    end
+  assign pend_candidate = pend_waiting;
+
+  for (genvar e = 0; e < MISS_SLOTS; e++) begin : g_field
+    assign pend_field[e] = {pend_preg[e][7:2], pend_due[e]};
   end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_pick
-    logic [LEVELS:0][MISS_SLOTS-1:0]             found;
-    logic [LEVELS:0][MISS_SLOTS-1:0][4:0]        word;
-    logic [LEVELS:0][MISS_SLOTS-1:0]             half;
-    logic [LEVELS:0][MISS_SLOTS-1:0][TIME_W-1:0] due;
+    logic [NUM_GROUPS-1:0]              group_found;
+    logic [NUM_GROUPS-1:0][FIELD_W-1:0] group_field;
+    logic [FIELD_W-1:0]                 picked;
 
     always_comb begin
-      found = '0;
-      word  = '0;
-      half  = '0;
-      due   = '0;
-      for (int e = 0; e < MISS_SLOTS; e++) begin
-        found[0][e] = pend_candidate[b][e];
-        word[0][e]  = pend_preg[e][7:3];
-        half[0][e]  = pend_preg[e][2];
-        due[0][e]   = pend_due[e];
-      end
-      for (int l = 0; l < LEVELS; l++) begin
-        for (int n = 0; n < (MISS_SLOTS >> (l + 1)); n++) begin
-          found[l+1][n] = found[l][2*n] | found[l][2*n+1];
-          word[l+1][n]  = found[l][2*n] ? word[l][2*n] : word[l][2*n+1];
-          half[l+1][n]  = found[l][2*n] ? half[l][2*n] : half[l][2*n+1];
-          due[l+1][n]   = found[l][2*n] ? due[l][2*n] : due[l][2*n+1];
+      logic lower;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        group_found[g] = 1'b0;
+        group_field[g] = '0;
+        for (int k = 0; k < GROUP; k++) begin
+          lower          = group_found[g];
+          group_field[g] = group_field[g]
+                         | ((pend_candidate[b][g*GROUP + k] & ~lower) ? pend_field[g*GROUP + k] : '0);
+          group_found[g] = group_found[g] | pend_candidate[b][g*GROUP + k];
         end
+      end
+
+      picked = '0;
+      lower  = 1'b0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        picked = picked | ((group_found[g] & ~lower) ? group_field[g] : '0);
+        lower  = lower | group_found[g];
       end
     end
 
-    assign pend_found[b] = found[LEVELS][0];
-    assign pend_word[b]  = word[LEVELS][0];
-    assign pend_half[b]  = half[LEVELS][0];
-    assign pend_time[b]  = due[LEVELS][0];
+    assign pend_found[b] = |pend_candidate[b];
+    assign pend_word[b]  = picked[FIELD_W-1 -: 5];
+    assign pend_half[b]  = picked[TIME_W];
+    assign pend_time[b]  = picked[TIME_W-1:0];
   end
 
   // Entries below e that wait for the same bank, as a prefix OR.
