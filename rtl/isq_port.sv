@@ -107,19 +107,22 @@ module isq_port
   endfunction
 
   // ---- row counters --------------------------------------------------------------------
-  // Rows of cycles x, x+1 and x+3.
+  // Rows of cycles x, x+1, x+2 and x+3.
   logic [ROW_W-1:0] row_now;
   logic [ROW_W-1:0] row_next;
+  logic [ROW_W-1:0] row_read;
   logic [ROW_W-1:0] row_ahead;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       row_now   <= '0;
       row_next  <= ROW_W'(1);
+      row_read  <= ROW_W'(2);
       row_ahead <= ROW_W'(PASS_DELAY);
     end else begin
       row_now   <= row_step(row_now);
       row_next  <= row_step(row_next);
+      row_read  <= row_step(row_read);
       row_ahead <= row_step(row_ahead);
     end
   end
@@ -169,7 +172,7 @@ module isq_port
   ) u_primary (
     .clk             (clk),
     .core_reset      (core_reset),
-    .read_row        (row_next),
+    .read_row        (row_read),
     .read_op         (primary_op),
     .select_row      (row_now_onehot),
     .select_waiting  (primary_waiting),
@@ -191,7 +194,7 @@ module isq_port
   ) u_replay (
     .clk             (clk),
     .core_reset      (core_reset),
-    .read_row        (row_next),
+    .read_row        (row_read),
     .read_op         (replay_op),
     .select_row      (row_now_onehot),
     .select_waiting  (replay_waiting),

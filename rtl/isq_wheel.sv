@@ -10,7 +10,7 @@ module isq_wheel
   input  logic                           clk,
   input  logic                           core_reset,
 
-  // ---- row read, address one cycle ahead of select ----------------------------
+  // ---- row read, address two cycles ahead of select ---------------------------
   input  logic [$clog2(WHEEL_DEPTH)-1:0] read_row,
   output logic [OP_W-1:0]                read_op,
 
@@ -101,16 +101,52 @@ module isq_wheel
   end
 
   // ---- row storage -----------------------------------------------------------------
+  logic [OP_W-1:0] ram_op;
+
   isq_wheel_ram #(
     .DEPTH (WHEEL_DEPTH)
   ) u_ram (
     .clk        (clk),
     .read_en    (1'b1),
     .read_addr  (read_row),
-    .read_data  (read_op),
+    .read_data  (ram_op),
     .write_en   (insert_found | overwrite_valid),
     .write_addr (insert_found ? insert_row : overwrite_row),
     .write_data (insert_op)
   );
+
+  // ---- prefetched row op -----------------------------------------------------------
+  // The row is read a cycle early and held in flops. The macro gives old data on a
+  // same-word write, so a write to the row in its read cycle is taken from a copy of
+  // the write. The row is outside the search in the cycle after.
+  // An insert took the row when it was free and is now occupied, which keeps the row
+  // compare off the end of the search.
+  logic [WHEEL_DEPTH-1:0] read_row_onehot;
+  logic [ROW_W-1:0]       read_row_last;
+  logic                   read_row_free;
+  logic                   overwrite_hit;
+  logic                   insert_hit;
+  logic [OP_W-1:0]        write_copy;
+
+  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_read_row
+    assign read_row_onehot[r] = read_row == ROW_W'(r);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      overwrite_hit <= 1'b0;
+    end else begin
+      overwrite_hit <= overwrite_valid & ~insert_found & (overwrite_row == read_row);
+    end
+    read_row_last <= read_row;
+    read_row_free <= ~|(occupied & read_row_onehot);
+    write_copy    <= insert_op;
+  end
+
+  assign insert_hit = read_row_free & occupied[read_row_last];
+
+  always_ff @(posedge clk) begin
+    read_op <= (insert_hit | overwrite_hit) ? write_copy : ram_op;
+  end
 
 endmodule
