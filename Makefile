@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : isq implementation flow, synthesis to placement
+# Makefile : isq implementation flow, synthesis to GDS and sign-off
 # ============================================================================
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -138,29 +138,123 @@ report: $(REPORTS)/3_3_place_func.rpt $(REPORTS)/3_3_place_shift.rpt
 image:  $(REPORTS)/2_floorplan.png $(REPORTS)/3_3_place.png
 
 # ---- later stages ----------------------------------------------------------
-# Each later stage is one more script in flow/ that reads the database before
-# it; until the script exists, make stops for want of it.
-$(STAMPS)/4_cts: $(OUT)/3_3_place.odb $(FLOW)/cts.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+$(STAMPS)/3_4_scan_stitch: $(OUT)/3_3_place.odb $(FLOW)/scan_stitch.tcl $(FLOW)/scan_chains.tcl \
+                           $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/3_4_scan_stitch.odb: $(STAMPS)/3_4_scan_stitch
+	$(call stage,scan_stitch.tcl,3_4_scan_stitch)
+
+$(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+                 $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(OUT)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,cts.tcl,4_cts)
 
-$(STAMPS)/5_route: $(OUT)/4_cts.odb $(FLOW)/route.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+$(STAMPS)/5_1_grt: $(OUT)/4_cts.odb $(FLOW)/global_route.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+                   $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(OUT)/5_route.odb: $(STAMPS)/5_route
-	$(call stage,route.tcl,5_route)
+$(OUT)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(call stage,global_route.tcl,5_1_grt)
 
-$(STAMPS)/6_final: $(OUT)/5_route.odb $(FLOW)/final.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+$(STAMPS)/5_2_route: $(OUT)/5_1_grt.odb $(FLOW)/detail_route.tcl $(FLOW)/settings.tcl FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(OUT)/6_final.odb: $(STAMPS)/6_final
+$(OUT)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call stage,detail_route.tcl,5_2_route)
+
+$(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill
+	$(call stage,fill.tcl,5_3_fill)
+
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+                   $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/5_4_eco.odb: $(STAMPS)/5_4_eco
+	$(call stage,eco.tcl,5_4_eco)
+
+$(STAMPS)/6_final: $(OUT)/5_4_eco.odb $(FLOW)/final.tcl $(FLOW)/scan_chains.tcl $(FLOW)/stage_summary.tcl \
+                   $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc $(FLOW)/isq_shift.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(STAMPS)/6_final
 	$(call stage,final.tcl,6_final)
 
-cts:   $(OUT)/4_cts.odb
-route: $(OUT)/5_route.odb
-final: $(OUT)/6_final.odb
+# ---- stream out ------------------------------------------------------------
+# The technology file names its LEFs relative to the DEF's folder, so a copy
+# is made for this build folder. The register files have no GDS and stay as
+# empty cells.
+PYTHON_EXE ?= python3
+KIT        := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS   := $(KIT)/lef/asap7_tech_1x_201209.lef \
+              $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(KIT)/lef/fakeregfile_32x46.lef $(KIT)/lef/fakeregfile_64x64.lef
+CELL_GDS   := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(STAMPS)/6_gds: $(OUT)/6_final.def FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/6_final.gds: $(STAMPS)/6_gds
+	mkdir -p $(LOGS) $(OUT)/views
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(OUT)/views/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=isq -rd in_def=$(OUT)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+.PHONY: scan-stitch grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
+        check-cts check-final demo-bad-final signoff
+scan-stitch: $(OUT)/3_4_scan_stitch.odb
+cts:         $(OUT)/4_cts.odb
+grt:         $(OUT)/5_1_grt.odb
+route:       $(OUT)/5_2_route.odb
+fill:        $(OUT)/5_3_fill.odb
+eco:         $(OUT)/5_4_eco.odb
+final:       $(OUT)/6_final.odb
+gds:         $(OUT)/6_final.gds
+image-final: $(REPORTS)/6_final.png
+
+# ---- late checks -----------------------------------------------------------
+FINAL_CHECK := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/run_final_check.sh
+
+check-xprop:
+	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) $(ROOT)/scripts/xprop_sim.sh
+
+$(OUT)/3_4_scan_stitch.v: $(OUT)/3_4_scan_stitch.odb
+	ISQ_NETLIST_ODB=$< ISQ_NETLIST_OUT=$@ $(OPENROAD) $(ROOT)/scripts/write_netlist.tcl
+
+check-scan-stitch: $(OUT)/3_4_scan_stitch.v
+	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) $(ROOT)/scripts/scan_shift_sim.sh $< $(OUT)/reports/scan_chains.txt
+
+check-scan: $(OUT)/6_final.v
+	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) $(ROOT)/scripts/scan_shift_sim.sh $< $(OUT)/reports/scan_chains.txt
+
+check-cts: $(OUT)/4_cts.odb
+	$(FINAL_CHECK) $(OUT)/4_cts.odb func cts $(OUT)/2_floorplan.odb
+	$(FINAL_CHECK) $(OUT)/4_cts.odb shift cts
+
+check-final: $(OUT)/6_final.odb
+	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
+	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
+
+demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
+	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_final.sh \
+	  $(OUT) $(OUT)/3_3_place.odb $(OUT)/2_floorplan.odb $(OUT)/4_cts.odb
+
+# ---- sign-off ----------------------------------------------------------------
+# Every stage to GDS, the sign-off command in full, then the project's own
+# checks. Each part runs even when an earlier one fails, and any failure fails
+# the target. It takes hours and stays out of CI.
+signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
+	status=0; \
+	signoff run signoff/isq.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # ---- checks ----------------------------------------------------------------
 CHECK := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/run_check.sh

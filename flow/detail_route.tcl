@@ -1,0 +1,25 @@
+# ============================================================================
+# detail_route.tcl : detailed routing on the global route's guides
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+open_stage $out_dir/5_1_grt.odb
+if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global route" }
+file mkdir $out_dir/reports
+
+# ---- route -----------------------------------------------------------------
+set drc_report $out_dir/reports/5_2_route_drc.rpt
+# The layer range goes through set_routing_layers: detailed_route's own
+# -bottom_routing_layer now stops with DRT-0509.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ---- record ----------------------------------------------------------------
+set antenna_nets [check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt]
+set file [open $out_dir/reports/5_2_route_summary.txt w]
+puts $file [format "%-24s %12d" drc_violations $violations]
+puts $file [format "%-24s %12d" antenna_nets $antenna_nets]
+close $file
+report_wire_length -detailed_route -summary
+puts "detail_route: $violations violations, $antenna_nets antenna nets"
+save_stage 5_2_route

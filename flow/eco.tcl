@@ -1,0 +1,144 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database at extracted parasitics
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_summary.tcl
+open_stage $out_dir/5_3_fill.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $out_dir/reports
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+
+# load_extracted(spef) extracts the routed wires and reads the result for
+# each corner in turn; one read for both left fast-corner hold a few ps off.
+proc load_extracted {spef} {
+  global rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {ss ff} { read_spef -corner $corner $spef }
+}
+
+# worst(side) is the worst slack over both corners, in ps.
+proc worst {side} {
+  set slacks {}
+  foreach scene {ss ff} { lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# ---- judge -----------------------------------------------------------------
+# The SDC is read as before the tree, as for the repairs in cts.tcl and
+# global_route.tcl (see repair_hold), and hold is judged the way it is
+# repaired: scan ports free, port inputs left out.
+load_extracted $out_dir/5_4_eco_before.spef
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set setup_before [worst max]
+set inputs [all_inputs]
+set_false_path -hold -from $inputs
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+set hold_before [worst min]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+reset_path -hold -from $inputs
+puts "eco: setup $setup_before ps, hold $hold_before ps before repair"
+
+# Setup is only taken on when it misses by a little; the misses of the
+# current RTL are far beyond what an ECO on routed wires can mend.
+set setup_limit -100
+set hold_margin 10
+set repair_setup [expr {$setup_before < 0 && $setup_before > $setup_limit}]
+set actions {}
+
+# Hold repair costs an arrival search across the design for each endpoint
+# (see cts.tcl), so an ECO takes on no more than a few hundred of them.
+set hold_limit 300
+set_false_path -hold -from $inputs
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+reset_path -hold -from $inputs
+set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
+if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $hold_limit failing endpoints" }
+if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
+
+# ---- repair round ----------------------------------------------------------
+set violations ""
+if {$repair_setup || $repair_hold} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$repair_hold} {
+    repair_hold $hold_margin 5
+    lappend actions "hold repair, margin $hold_margin ps"
+  }
+  if {$repair_setup} {
+    repair_timing -setup -skip_last_gasp -max_passes $repair_passes
+    lappend actions "setup repair"
+  }
+  connect_supplies
+  detailed_placement
+
+  # Nets of new, resized or moved cells lose their wires, so that the
+  # incremental global route and the detailed router take them again.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
+  global_route -end_incremental
+
+  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  connect_supplies
+  check_placement -verbose
+
+  # The extraction below drops the router's patches, so the database is
+  # written first.
+  save_stage 5_4_eco
+} else {
+  lappend actions "nothing to repair"
+  file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
+  puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
+}
+
+# ---- record ----------------------------------------------------------------
+if {$violations ne ""} {
+  load_extracted $out_dir/5_4_eco_after.spef
+  set_propagated_clock [all_clocks]
+}
+set_false_path -hold -from $inputs
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+set hold_after [worst min]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+reset_path -hold -from $inputs
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set setup_after [worst max]
+set lines [list "" \
+  [format "%-24s %12.1f ps" setup_wns_before $setup_before] \
+  [format "%-24s %12.1f ps" hold_wns_repaired_before $hold_before] \
+  [format "%-24s %12.1f ps" setup_wns_after $setup_after] \
+  [format "%-24s %12.1f ps" hold_wns_repaired_after $hold_after] \
+  [format "%-24s %12s" drc_violations [expr {$violations eq "" ? "unchanged" : $violations}]] ""]
+foreach action $actions { lappend lines "eco: $action" }
+write_summary 5_4_eco $lines
+foreach action $actions { puts "eco: $action" }

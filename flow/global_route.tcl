@@ -1,0 +1,76 @@
+# ============================================================================
+# global_route.tcl : global routing and antenna check
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_summary.tcl
+open_stage $out_dir/4_cts.odb
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $out_dir/reports
+
+# ---- layer adjustments -----------------------------------------------------
+# Horizontal capacity binds. With 25% held back on every layer the route
+# overflowed by 4,997 (M4 2,530, M2 1,278, M6 1,085, vertical layers under
+# 60), almost all of it horizontal and in a stripe at x = 86 to 92 um down
+# the whole core, where the traffic between the table and ring side and the
+# rest crosses. M4 and M6 therefore hold back only 10%, M2 20%.
+set layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---- route -----------------------------------------------------------------
+# Congestion is allowed to finish the run, so that the report is written.
+# The overflow is judged below and stops the flow before detailed routing.
+# Timing repair on the routed parasitics is left out for the reason given in
+# cts.tcl.
+set route_log $out_dir/reports/5_1_grt_route.txt
+tee -file $route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $out_dir/reports/5_1_grt_congestion.rpt]
+
+# route_overflow(path) reads the total overflow from the router's last usage
+# table in a log.
+proc route_overflow {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set overflow ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s+/\s+\d+\s+/\s+(\d+)} $line -> total]} { set overflow $total }
+  }
+  if {$overflow eq ""} { error "global_route: no usage table in $path" }
+  return $overflow
+}
+# A congested route is kept under another name for inspection and stops the
+# flow, so detailed routing never starts on it.
+set overflow [route_overflow $route_log]
+puts "global_route: total overflow $overflow"
+if {$overflow > 0} {
+  save_stage 5_1_grt_congested
+  error "global_route: overflow $overflow, see $out_dir/reports/5_1_grt_congestion.rpt"
+}
+
+# ---- antennas --------------------------------------------------------------
+# The ASAP7 technology LEF states no antenna rules, so the check is expected
+# to find nothing; it runs so that a kit with rules would be caught.
+set antenna_nets [check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 3
+  set antenna_nets [check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]
+}
+
+# ---- record ----------------------------------------------------------------
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_func
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_summary 5_1_grt [list "" \
+  [format "%-24s %12s" layer_adjustments $layer_adjustments] \
+  [format "%-24s %12s" overflow $overflow] \
+  [format "%-24s %12s" antenna_nets $antenna_nets]]
+report_wire_length -global_route -summary
+save_stage 5_1_grt
