@@ -45,8 +45,10 @@ is named. The status of a row changes when its runs have passed.
      - serious
      - Each ready bit follows its newest event only. A miss or cancel for a register
        whose producer is killed is ignored (5.3, 9.1, 9.2).
-     - bench run ``miss``
-     - passes (bench ``miss``, commit a04a214)
+     - bench run ``miss``, with a miss, a cancel and an ignored report for a load
+       killed in an earlier cycle and reissued later
+     - passes (bench ``miss``, commit 4b831a7). Until 4b831a7 only a kill in the
+       miss's own pin cycle was tested.
    * - DR-3
      - With the replay queue and the replay wheel of a port both full, no op could
        move and the port deadlocked.
@@ -76,8 +78,9 @@ is named. The status of a row changes when its runs have passed.
      - serious
      - An op with delay 0 takes the ready lane and issues in its earliest select cycle
        when its check passes (6.4, 8.2).
-     - bench run ``ports``, issue latency figure
-     - passes (bench ``ports``, issue latency 7, commit a04a214)
+     - bench run ``ports``, which holds every op to the 7-cycle bound (8 after a
+       hold); the latency figure itself is printed by ``workload``
+     - passes (bench ``ports`` and ``workload``, issue latency 7, commit 4b831a7)
    * - DR-7
      - A retry delay of one cycle could not be met, and the priority of the replay row
        op made every third op wait 10 cycles.
@@ -85,8 +88,10 @@ is named. The status of a row changes when its runs have passed.
      - A re-entered op lands at least three rows later, the retry delay is used as 3
        when set lower, and ready ops take the lane ahead of the rows (6.4, 8.2, 8.4,
        11.3).
-     - as DR-6
-     - passes (bench ``ports``, commit a04a214)
+     - as DR-6, and the ``ring`` run with a retry delay of 2 written over the ring
+     - passes (bench ``ports`` and ``ring``, commit 4b831a7). The rule that a retry
+       below 3 reads as 3 cannot be seen at the pins, because a retry of 2 and one of
+       3 land in the same row behind the queue head, so it rests on the RTL alone.
    * - DR-8
      - The ready bit was set one cycle after the predicted cycle, so a dependent placed
        at that cycle failed its check.
@@ -110,23 +115,27 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - fails: placed S2/S3 paths miss by up to 570 ps (run place-0536)
+     - fails: the table return into the S3 leaf values misses by 226 ps
+       (place-357babe)
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
      - serious
      - A consumer one group behind takes its producer's predicted time. A consumer of
        a producer that moved to a later row fails its check and replays (6.3).
-     - flow run of placed timing, and bench runs ``chains`` and ``ports``
-     - bench passes (a04a214); placed S5-to-S3 bypass misses by 670 ps (place-0536)
+     - flow run of placed timing, and bench run ``chains`` (the moved-producer case
+       occurs three times there and not in ``ports``)
+     - bench passes (4b831a7); placed S5-to-S4 mask paths miss by 148 ps
+       (place-357babe)
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
      - serious
      - The bank count is taken from the pins in D0. Miss times are held in the pending
        list and compared in S1, and no stage is added (3, 4.2, 5.3, 6.1).
-     - bench runs ``bank`` and ``miss``, issue latency figure
-     - passes (bench ``bank`` and ``miss``, commit a04a214)
+     - bench runs ``bank`` and ``miss``, which hold every op to the latency bound;
+       the figure is printed by ``workload``
+     - passes (bench ``bank`` and ``miss``, commit 4b831a7)
    * - DR-13
      - S4 failed setup through the free-slot search.
      - serious
