@@ -2102,12 +2102,112 @@ def review_third_bank0_read(driver):
 
 
 
+# ---- late kills by register and row ----------------------------------------
+def review_kill_rows(driver):
+    """A one-cycle port-0 op that waits on a load is killed from each
+    history entry after its select from each row of the wheel, so every
+    killed row of every entry must be freed as it enters the queue. Its
+    destination walks over the registers, and a reader of it must wait for
+    the reissue, so each register's ready bit is cleared by the kill."""
+    covered = set()
+    for entry in range(KILL_WINDOW):
+        for row in range(driver.depth):
+            preg = (entry * driver.depth + row * 5 + 188) % 256
+            bank = preg & 3
+            # register 0 cannot be named, because a dst of 0 reads as none
+            if preg == 0 or not driver.rename.available(bank, preg):
+                preg = True
+            load = driver.op(1, 3, [(("ready", None), "hint")], load=True,
+                             policy=policy_fixed((3 + entry, "miss", 12, None)))
+            victim = driver.op(0, 0, [(load, "nohint")], dst=preg)
+            reader = driver.op(2, 0, [(victim, "nohint")], dst=False)
+            ops = [None] * NUM_SLOTS
+            ops[bank] = victim
+            ops[(bank + 1) % NUM_SLOTS] = load
+            driver.wait_row(row, 10)
+            c = driver.send(ops)
+            driver.send_at([reader], c + 1)
+            driver.drain()
+            select = c + 10
+            driver.expect(victim.selects[0] == select and driver.row(select) == row
+                          and victim.kills[:1] == [select + 2 + entry],
+                          "kill rows: entry %d row %d not killed" % (entry, row))
+            driver.expect(len(victim.selects) == 2 and reader.selects[-1] > victim.selects[-1],
+                          "kill rows: entry %d row %d reissues %s, reader %s"
+                          % (entry, row, victim.selects, reader.selects))
+            covered.add(victim.dst.preg)
+    driver.expect(188 in covered and len(covered) >= 200,
+                  "kill rows: %d registers killed" % len(covered))
+    driver.notes.append("kill rows: every entry and row of port 0, %d registers" % len(covered))
+
+
+def review_late_kill_compare(driver):
+    """Register R is ready while its table word holds a time far ahead.
+    A group in S1 reads R from each source of each slot in the cycle after
+    the kill of a register that differs from R in one bit, and must take R
+    as ready."""
+    inner = driver.op(0, 3, [(("ready", None), "hint")], load=True,
+                      policy=policy_fixed((7, "miss", 10, None)))
+
+    def first_only(driver, op, pins):
+        return [(0, "miss", 1 << 17, None)] if len(op.selects) == 1 else []
+
+    # R in bank 2, so bit 0 of a slot-0 source compare is 0, with as many
+    # one-bit neighbours free as can be found
+    rename = driver.rename
+    choices = [preg + 2 for preg in range(32, 256, 4)]
+    stale = max(choices, key=lambda preg: (rename.available(2, preg) and rename.available(3, preg ^ 1),
+                                           sum(rename.available((preg ^ (1 << b)) & 3, preg ^ (1 << b))
+                                               for b in range(8))))
+    outer = driver.op(1, 3, [(inner, "nohint")], load=True, policy=first_only, dst=stale)
+    driver.send([inner, None, outer])
+    driver.run_until(lambda: len(outer.selects) > 1 and driver.cycle > outer.selects[-1] + 10,
+                     what="stale register")
+    driver.expect(outer.kills, "late kill: outer load not killed")
+    stale = outer.dst.preg
+    hint = (("ready", None), "hint")
+    tried = []
+    for bit in range(8):
+        target = stale ^ (1 << bit)
+        if target == 0 or not driver.rename.available(target & 3, target):
+            continue
+        name = target
+        for position in range(2 * NUM_SLOTS):
+            load = driver.op(1, 3, [hint], load=True,
+                             policy=policy_fixed((4, "miss", 12, None)))
+            victim = driver.op(0, 0, [(load, "nohint")], dst=name)
+            ops = [None] * NUM_SLOTS
+            ops[target & 3] = victim
+            ops[(target + 1) % NUM_SLOTS] = load
+            c = driver.send(ops)
+            match = c + 12
+            slot, source = divmod(position, 2)
+            srcs = [hint, hint]
+            srcs[source] = (outer, "nohint")
+            reader = driver.op(3, 0, srcs, dst=False)
+            group = [None] * NUM_SLOTS
+            group[slot] = reader
+            driver.send_at(group, match)
+            driver.drain()
+            driver.expect(victim.kills[:1] == [match + 1],
+                          "late kill: register %d not killed in %d" % (target, match))
+            driver.expect(reader.selects == [match + 6],
+                          "late kill: slot %d source %d of R %d after a kill of %d selected %s"
+                          % (slot, source + 1, stale, target, reader.selects))
+            tried.append((bit, position))
+            name = victim.dst
+    driver.expect((0, 0) in tried and len(tried) >= 40,
+                  "late kill: only %d compares of R %d tried" % (len(tried), stale))
+    driver.notes.append("late kill: R %d read beside kills of its neighbours in bits %s, %d reads"
+                        % (stale, sorted(set(bit for bit, _ in tried)), len(tried)))
+
+
 def test_review(driver):
     driver.reset()
     for case in (review_kill_entries, review_kill_in_match_cycle, review_miss_time,
                  review_long_delay, review_bank0_misses, review_stale_table, review_row_release,
                  review_far_miss, review_held_first_write, review_cancel_written_miss,
-                 review_third_bank0_read):
+                 review_third_bank0_read, review_kill_rows, review_late_kill_compare):
         case(driver)
         driver.drain()
     return None

@@ -384,7 +384,7 @@ def test_vector_file_replays(name):
         lines = handle.read().splitlines()
     assert lines[0] == HEADER
     body = lines[1:]
-    assert 100 < len(body) <= 3600
+    assert 100 < len(body) <= 30000
     model = IsqModel()
     checked = 0
     seen_check = False

@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-a04a214.png)
+![placed layout](runs/img/place-357babe.png)
 
-Placed layout of run `place-a04a214` (RTL of commit a04a214). The 16 table
+Placed layout of run `place-357babe` (RTL of commit 357babe). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -23,16 +23,21 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, a04a214 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, a04a214 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, a04a214 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -1645 ps | `place-a04a214`, a04a214 | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +197 ps | `place-a04a214`, a04a214 | met |
-| Placed cells | about 50,000 | 123,257 logic cells, 11,694 registers (131,507 synthesised) | `place-a04a214`, a04a214 | missed |
-| Utilization at floorplan | 48% | 47.8%, 52.2% after repair | `place-0536`, `place-a04a214` | met |
-| Hold at SS and FF, SLVT share, IR drop, DRC, LVS | see the specification's limits | not measured: no clock tree or routing yet | | open |
-| Line and branch coverage | >= 90% | passes (3 of 3 items) | sign-off `coverage`, a04a214 | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off `mutants`, c7943b0 | met, 2 survivors open |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, cf75042 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, cf75042 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, cf75042 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -302 ps (TNS -399 ns) | `place-357babe`, 357babe | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +515 ps | `place-357babe`, 357babe | met |
+| Placed cells | about 50,000 | 129,862 logic cells, 13,370 registers (140,555 synthesised) | `place-357babe`, 357babe | missed |
+| Utilization at floorplan | 48% | 47.9%, 51.5% after repair | `place-357babe`, 357babe | met |
+| Routed setup and hold, SS and FF | WNS >= 0 | setup -1017 ps SS, hold -144 ps FF at global route; no repair after the tree | `route-c1ca55d`, c1ca55d | missed |
+| Global-route overflow | 0 | 0 | `route-c1ca55d`, c1ca55d | met |
+| SLVT share | <= 35% of cells | 20.4% by count, 15.0% by area | own check on `route-c1ca55d` 4_cts | met |
+| Clock tree, `clk` | | insertion 360 to 432 ps at SS, spread 73 ps at the registers | `route-c1ca55d` 4_cts | measured |
+| Scan chains | 8, none on a synchroniser's first stage | 7 x 1,842-1,843 on `clk`, 93 on `ring_clk`; shift simulation passes | `route-c1ca55d` 3_4 | met |
+| IR drop, DRC, LVS, antennas | the specification's limits | not measured: detailed routing and the full sign-off run are not finished | | open |
+| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, cf75042 | met |
+| Mutants | 26 of 30 and 14 of 20 | passes with 5 survivors | sign-off `mutants`, cf75042 | met, 5 survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -40,31 +45,44 @@ synthesis (17,425 against 18,723 cells), about 3% of the block. The size is set
 by logic that does not scale with depth (the ready vector's per-register event
 decode and the ports' issue checks), so 64 is kept and the size stays open.
 
+The block is flat, so there is no separate flat-timing run across a hierarchy.
+
 ## What is closed and what is open
 
 Closed:
 - Specification, interface specification, floorplan and budgets, design review
-  record (doc/), with the second review's five cases settled in the specification.
-- Full RTL at full size, all 24 macros, own macro models; the testbench written
+  record (doc/).
+- Full RTL at full size, all 24 macros, own macro models. The testbench written
   from the specification passes all twelve runs against the reference model's
-  vectors; coverage and mutant bars met.
+  vectors, with 100% line and branch coverage.
 - Constraints for `func` and `shift`, the flow from ORFS synthesis through the
-  project's own floorplan, scan swap, placement and repair stages, and the CI
-  checks (constraints, macro legality, supplies, floorplan and pin targets), each
-  seen to fail on a broken input.
+  project's own floorplan, scan swap, placement, scan stitching, clock tree and
+  routing stages, and the CI checks, each seen to fail on a broken input.
+- The project's own late checks: a four-state reset simulation in Icarus, a scan
+  shift simulation through every chain, and a check of SLVT share, utilization,
+  clock trees, pin sides and order and routing layers. Each is seen to fail on a
+  broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses by more than one period. In
-  `place-a04a214` the worst path is the table's miss-time pick into a macro's
-  write mask (117 stages), then the miss inputs through the transitive kill into
-  the ready vector and the issue select. Commit c1ca55d flattens the pick and
-  moves the match-cycle clears, the completion starts and the queue writes off the
-  select, with the bench passing, but it has not been placed yet. The S6 row
-  check, the S2 table return and the S5 bypass into the S3 target mask also need
-  work.
-- The block is 2.5 times the planned cell count.
-- Clock tree, scan stitching, routing, GDS and the full sign-off run are not built.
-- Two surviving mutants of the latest draw need tests (runs/index.rst).
+- Placed setup timing in `func` misses by 302 ps in `place-357babe`. Commits
+  e8c3b6a to cf75042 retime the dispatch's ready lookup, the kill match, the
+  miss-pin lookup, the ready start and the wheel row read (a prefetch of the row
+  two cycles ahead); their placement was still running when these figures were
+  written.
+- Timing repair after the clock tree does not finish at this size, so the routed
+  pass has no hold repair (runs/route-c1ca55d.rst).
+- Detailed routing, fill, ECO, the final database and GDS of the first pass, and
+  the full sign-off run in both modes, have not finished. No DRC, LVS, IR drop
+  or power figure exists yet.
+- The block is 2.8 times the planned cell count.
+- The four-state simulation fails when `rst_n` alone is applied at power-up:
+  `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
+  side. The interface specification now requires both resets at power-up, and the
+  case stays in the check as a known failure.
+- Five mutants of the latest draw survive and need better tests. One survivor of
+  the previous draw (port 2's `lane2_valid` without its reset) cannot be seen at
+  the pins with a reset of the specified minimum length.
+- The bus plan's routed figures (doc/floorplan.rst) wait for the routed database.
 
 ## Layout of the repository
 
@@ -72,12 +90,12 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `isq` is the top |
 | models/ | own simulation models of the SRAM macros and the clock-gate cell |
-| tb/ | the self-checking testbench |
+| tb/ | the self-checking testbench, the four-state reset bench and the scan shift bench |
 | model/ | the cycle-accurate reference model and the vector generator |
 | tests/cases/ | vectors written by model/gen_vectors.py (generated, do not edit) |
 | tests/ram/ | wrapper tests of the macros, clock gate and synchroniser |
 | flow/ | SDC by mode, ORFS synthesis settings, own Tcl stages, pin order |
-| scripts/ | the project's own flow checks |
+| scripts/ | the project's own flow and late checks |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, floorplan and budgets, design review |
 | runs/ | table of runs and run records |
@@ -96,11 +114,12 @@ pytest.
 |---|---|
 | `python3 model/gen_vectors.py` | regenerates tests/cases/*.vec |
 | `signoff run signoff/isq.toml --only lock,design,bench` | the testbench on the RTL |
-| `make synth` / `make place` / `make report image` | the flow into build/flow |
+| `make synth` / `make place` / `make report image` | the flow through placement into build/flow |
+| `make route gds image-final` | scan stitching, clock tree, routing, fill, ECO, final database and GDS |
 | `make ci-flow BUILD=build/ci/flow` | synthesis through global placement and the flow checks |
+| `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-Figures in this file come from commits a04a214 (bench, coverage, placement
-run `place-a04a214`), 442d950 (first placement) and c7943b0 (mutants). The RTL at
-the head of the repository is c1ca55d's, which passes the bench and is not yet
-placed.
+Figures in this file come from commits 357babe (placement run `place-357babe`),
+c1ca55d (first pass to global route, `route-c1ca55d`) and cf75042 (bench,
+coverage and mutants). The RTL at the head of the repository is cf75042's.
