@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-357babe.png)
+![placed layout](runs/img/place-cf75042.png)
 
-Placed layout of run `place-357babe` (RTL of commit 357babe). The 16 table
+Placed layout of run `place-cf75042` (RTL of commit cf75042). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -26,10 +26,10 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, cf75042 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, cf75042 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, cf75042 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -302 ps (TNS -399 ns) | `place-357babe`, 357babe | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +515 ps | `place-357babe`, 357babe | met |
-| Placed cells | about 50,000 | 129,862 logic cells, 13,370 registers (140,555 synthesised) | `place-357babe`, 357babe | missed |
-| Utilization at floorplan | 48% | 47.9%, 51.5% after repair | `place-357babe`, 357babe | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -261 ps (TNS -148 ns) | `place-cf75042`, cf75042 | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +431 ps | `place-cf75042`, cf75042 | met |
+| Placed cells | about 50,000 | 143,087 logic cells, 14,728 registers (154,386 synthesised; the size check passes) | `place-cf75042`, cf75042 | missed |
+| Utilization at floorplan | 48% | 47.8%, 51.7% after repair | `place-cf75042`, cf75042 | met |
 | Routed setup and hold, SS and FF | WNS >= 0 | setup -1017 ps SS, hold -144 ps FF at global route; no repair after the tree | `route-c1ca55d`, c1ca55d | missed |
 | Global-route overflow | 0 | 0 | `route-c1ca55d`, c1ca55d | met |
 | SLVT share | <= 35% of cells | 20.4% by count, 15.0% by area | own check on `route-c1ca55d` 4_cts | met |
@@ -37,7 +37,7 @@ Every figure names the run and commit that made it. Runs are listed in
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 1,842-1,843 on `clk`, 93 on `ring_clk`; shift simulation passes | `route-c1ca55d` 3_4 | met |
 | IR drop, DRC, LVS, antennas | the specification's limits | not measured: detailed routing and the full sign-off run are not finished | | open |
 | Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, cf75042 | met |
-| Mutants | 26 of 30 and 14 of 20 | passes with 5 survivors | sign-off `mutants`, cf75042 | met, 5 survivors open |
+| Mutants | 26 of 30 and 14 of 20 | passes with 5 survivors; later cases catch 2 of them on mutant copies, 1 in part | sign-off `mutants`, cf75042 | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -64,17 +64,16 @@ Closed:
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses by 302 ps in `place-357babe`. Commits
-  e8c3b6a to cf75042 retime the dispatch's ready lookup, the kill match, the
-  miss-pin lookup, the ready start and the wheel row read (a prefetch of the row
-  two cycles ahead); their placement was still running when these figures were
-  written.
+- Placed setup timing in `func` misses by 261 ps in `place-cf75042` (from
+  -1645 ps in `place-a04a214`). The miss pins' flag lookup, the table return into
+  S3, the late kill into the ready vector, the table write pick and the issue
+  outputs lead (runs/place-cf75042.rst).
 - Timing repair after the clock tree does not finish at this size, so the routed
   pass has no hold repair (runs/route-c1ca55d.rst).
 - Detailed routing, fill, ECO, the final database and GDS of the first pass, and
   the full sign-off run in both modes, have not finished. No DRC, LVS, IR drop
   or power figure exists yet.
-- The block is 2.8 times the planned cell count.
+- The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
   side. The interface specification now requires both resets at power-up, and the
@@ -120,6 +119,6 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-Figures in this file come from commits 357babe (placement run `place-357babe`),
-c1ca55d (first pass to global route, `route-c1ca55d`) and cf75042 (bench,
-coverage and mutants). The RTL at the head of the repository is cf75042's.
+Figures in this file come from commits cf75042 (placement run `place-cf75042`,
+bench, coverage and mutants) and c1ca55d (first pass to global route,
+`route-c1ca55d`). The RTL at the head of the repository is cf75042's.
