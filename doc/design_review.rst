@@ -115,8 +115,8 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - fails: the table return into the S3 leaf values misses by 226 ps
-       (place-357babe)
+     - fails: the table return into the S3 leaf values misses by 259 ps
+       (place-cf75042)
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -125,8 +125,8 @@ is named. The status of a row changes when its runs have passed.
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench run ``chains`` (the moved-producer case
        occurs three times there and not in ``ports``)
-     - bench passes (4b831a7); placed S5-to-S4 mask paths miss by 148 ps
-       (place-357babe)
+     - bench passes (4b831a7); placed S5-to-S4 mask paths miss by 120 ps
+       (place-cf75042)
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -142,7 +142,8 @@ is named. The status of a row changes when its runs have passed.
      - The target row is predecoded in S3, and S4 applies it with one gate level of
        mask (6.4, 7.2).
      - flow run, placed timing at SS on the free-slot loop paths
-     - not yet judged: the free-slot loop is hidden behind the miss-input paths (place-0536)
+     - fails: the row counter into the wheel write address misses by 121 ps and the
+       S4 mask by 120 ps (place-cf75042)
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor

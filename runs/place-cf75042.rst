@@ -24,6 +24,7 @@ Core outline                      255.7 x 170.6 um        264.4 x 177.1 um
 Utilization after repair          51.5%                   51.7%
 Setup WNS func, SS                -302.1 ps               -261.3 ps
 Setup TNS func, SS                -399 ns                 -148 ns
+Failing endpoints, func           3,720                   2,070
 Setup WNS shift, SS               +515.2 ps               +431.0 ps
 Hold WNS FF, ideal clocks         -5.8 ps                 -5.2 ps
 ================================  ======================  ======================
