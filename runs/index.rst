@@ -7,7 +7,8 @@ isq Runs
 
 Each run that decided something is listed in the following table, newest last.
 Slacks are at the SS corner with 5% derate and 35 ps of setup uncertainty, in ps.
-A dash marks a figure that the stage does not give.
+A dash marks a figure that the stage does not give. (1) Detailed routing was
+stopped unconverged after three iterations.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -16,7 +17,7 @@ place-0536      442d950   placement    -1241.1    -5,953,229    +486.3          
 place-a04a214   a04a214   placement    -1645.3    -5,439,599    +197.3          -          -         -            17,537 (52.2% of core)
 place-c1ca55d   c1ca55d   placement    -813.7     -1,123,555    +576.1          -          -         -            17,998 (52.0% of core)
 place-357babe   357babe   placement    -302.1     -399,061      +515.2          -          -         -            18,805 (51.5% of core)
-route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0         -            18,716 (53.7% of core)
+route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0         114,544 (1)  18,716 (53.7% of core)
 place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          -          -         -            20,534 (51.7% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 

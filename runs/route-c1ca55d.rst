@@ -49,12 +49,33 @@ and on D pins.
 Global routing first overflowed by 4,997, almost all horizontal, in a stripe just
 east of the table macros. Lower horizontal reserves (M2 0.20, M4 and M6 0.10)
 routed it with no overflow. Detailed routing of this pass was lost once when the
-session that ran it stopped, and was started again.
+process that ran it stopped, and was started again.
+
+Detailed routing did not converge and was stopped after three iterations, at
+about 34 minutes and 26 GB each on eight threads. The violation count went from
+167,855 to 105,218 and back up to 114,544, as the router's own lines show::
+
+    [INFO DRT-0199]   Number of violations = 167855.
+    [INFO DRT-0199]   Number of violations = 105218.
+    [INFO DRT-0199]   Number of violations = 114544.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0  11509    765   5306    135   6241    143   1032
+    eolKeepOut           0  24840      0  10564      0  15818      0   3485
+    Metal Spacing      381   2991      0   5956      0   2340      0    560
+
+The misses are end-of-line keep-outs, shorts and spacing on M2 to M4, spread over
+the core. The global route fitted only after its horizontal reserves were cut,
+so it left the detailed router too little room. No fill, ECO, final database or
+GDS was made in this pass.
 
 4 Fix That Followed
 ===================
 
 The chains are to be ordered along clock branches, the clock gates balanced with
 the flops, and hold repaired with the pre-tree port budgets before the budgets
-follow the tree. The table macros' east channel needs a wider gap. Antenna
+follow the tree. The table macros' east channel needs a wider gap. Detailed
+routing needs a lower cell density than the 53.7% of this pass with the stock
+reserves kept, which means a smaller netlist or a larger outline, and a
+limited iteration count for a first dirty route. Antenna
 rules are not in the ASAP7 LEF, so the count of zero proves nothing.

@@ -35,7 +35,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | SLVT share | <= 35% of cells | 20.4% by count, 15.0% by area | own check on `route-c1ca55d` 4_cts | met |
 | Clock tree, `clk` | | insertion 360 to 432 ps at SS, spread 73 ps at the registers | `route-c1ca55d` 4_cts | measured |
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 1,842-1,843 on `clk`, 93 on `ring_clk`; shift simulation passes | `route-c1ca55d` 3_4 | met |
-| IR drop, DRC, LVS, antennas | the specification's limits | not measured: detailed routing and the full sign-off run are not finished | | open |
+| Detailed routing | no violation | 114,544 after three iterations, not converging; stopped | `route-c1ca55d`, c1ca55d | missed |
+| IR drop, DRC, LVS, antennas | the specification's limits | not measured: no routed database and no full sign-off run | | open |
 | Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, cf75042 | met |
 | Mutants | 26 of 30 and 14 of 20 | passes with 5 survivors; later cases catch 2 of them on mutant copies, 1 in part | sign-off `mutants`, cf75042 | met, survivors open |
 
@@ -70,9 +71,11 @@ Open:
   outputs lead (runs/place-cf75042.rst).
 - Timing repair after the clock tree does not finish at this size, so the routed
   pass has no hold repair (runs/route-c1ca55d.rst).
-- Detailed routing, fill, ECO, the final database and GDS of the first pass, and
-  the full sign-off run in both modes, have not finished. No DRC, LVS, IR drop
-  or power figure exists yet.
+- Detailed routing of the first pass did not converge (168k, 105k, then 115k
+  violations on M2 to M4) and was stopped, so there is no routed database, GDS or
+  full sign-off run in either mode, and no DRC, LVS, IR drop or power figure. The
+  global route fitted only with reduced reserves at 53.7% utilization, and the
+  netlist is three times its plan (runs/route-c1ca55d.rst).
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
