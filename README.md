@@ -122,6 +122,10 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit 0abb191 with
+an empty HOME, in about 41 minutes on eight threads, of which the flow step took
+32; that is over the 20-minute aim and under the 180-minute limit.
+
 Figures in this file come from commits cf75042 (placement run `place-cf75042`,
 bench, coverage and mutants) and c1ca55d (first pass to global route,
 `route-c1ca55d`). The RTL at the head of the repository is cf75042's.
