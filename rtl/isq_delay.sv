@@ -102,27 +102,25 @@ module isq_delay
   // ---- S2: source times ----------------------------------------------------------
   // t-E lies in 0 to 127 when the upper bits of t equal those of E, or of E+128
   // after a borrow from the low bits, which is quicker than the full subtract.
-  // Past is bit 19 of t-E. Above 127 the term saturates, and every saturated term
-  // clamps to MAXD, so the all-ones value serves.
+  // Past is bit 19 of t-E. The table data comes late in S2, so only the parts of
+  // both checks are formed here, each on its own compare, and S3 joins them.
   logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
-  logic [NUM_SOURCES-1:0]               in_range;
-  logic [NUM_SOURCES-1:0]               past;
+  logic [NUM_SOURCES-1:0]               borrow;
+  logic [NUM_SOURCES-1:0]               high_below;
+  logic [NUM_SOURCES-1:0]               high_equal;
+  logic [NUM_SOURCES-1:0]               top_differ;
+  logic [NUM_SOURCES-1:0]               next_equal;
   logic [NUM_SOURCES-1:0][TERM_W-1:0]   diff_low;
 
   always_comb begin
-    logic borrow;
-    logic borrow_high;
     for (int q = 0; q < NUM_SOURCES; q++) begin
       source_time[q] = table_time[q] | (s2_src_due[q] & {TIME_W{s2_src_pend[q]}});
-      borrow         = source_time[q][REL_W-1:0] < e_time_s2[REL_W-1:0];
-      borrow_high    = source_time[q][TIME_W-2:0] < e_time_s2[TIME_W-2:0];
-      if (borrow) begin
-        in_range[q] = source_time[q][TIME_W-1:REL_W] == e_high_next_s2;
-      end else begin
-        in_range[q] = source_time[q][TIME_W-1:REL_W] == e_time_s2[TIME_W-1:REL_W];
-      end
-      past[q]     = source_time[q][TIME_W-1] ^ e_time_s2[TIME_W-1] ^ borrow_high;
-      diff_low[q] = source_time[q][TERM_W-1:0] - e_time_s2[TERM_W-1:0];
+      borrow[q]      = source_time[q][REL_W-1:0] < e_time_s2[REL_W-1:0];
+      high_below[q]  = source_time[q][TIME_W-2:REL_W] < e_time_s2[TIME_W-2:REL_W];
+      high_equal[q]  = source_time[q][TIME_W-2:REL_W] == e_time_s2[TIME_W-2:REL_W];
+      top_differ[q]  = source_time[q][TIME_W-1] ^ e_time_s2[TIME_W-1];
+      next_equal[q]  = source_time[q][TIME_W-1:REL_W] == e_high_next_s2;
+      diff_low[q]    = source_time[q][TERM_W-1:0] - e_time_s2[TERM_W-1:0];
     end
   end
 
@@ -188,18 +186,21 @@ module isq_delay
   // An early leaf holds its term. A late leaf holds L+P, added in S3 to the
   // producer's target row, and the constant added to its delay (L-1+P for a
   // producer in S4) or its row offset from E (L-2+P for a producer in S5). The
-  // in-range sum t-E+P comes from the low byte alone.
+  // in-range sum t-E+P comes from the low byte alone. A timed leaf holds the
+  // in-range sum and P, and S3 replaces the sum by P or the saturated term when
+  // the source is out of range.
   logic [NUM_LEAVES-1:0]                     leaf_late;
+  logic [NUM_LEAVES-1:0]                     leaf_timed;
   logic [NUM_LEAVES-1:0][VALUE_W-1:0]        leaf_value;
   logic [NUM_LEAVES-1:0][SUM_W-1:0]          leaf_reach;
 
   always_comb begin
     logic [TERM_W-1:0] sum;
     logic              enable;
+    logic              early;
     logic [TERM_W-1:0] addend;
     logic [TERM_W-1:0] augend;
     logic [TERM_W-1:0] low;
-    logic [TERM_W-1:0] early;
     for (int j = 0; j < NUM_SLOTS; j++) begin
       for (int q = 0; q < 2 * (j + 1); q++) begin
         if (q / 2 == j) begin
@@ -214,24 +215,22 @@ module isq_delay
           low    = augend + addend;
         end
 
-        if (!s2_src_timed[q] || in_range[q]) begin
-          early = low;
-        end else if (past[q]) begin
-          early = sum;
-        end else begin
-          early = '1;
-        end
-
+        early                        = enable & ~late_s1[q] & ~late_s2[q];
         leaf_late[leaf_index(j, q)]  = enable & (late_s1[q] | late_s2[q]);
-        leaf_reach[leaf_index(j, q)] = SUM_W'(s2_src_latency[q]) + SUM_W'(sum);
-        if (!enable) begin
+        leaf_timed[leaf_index(j, q)] = early & s2_src_timed[q];
+        if (early) begin
+          leaf_reach[leaf_index(j, q)] = SUM_W'(sum);
+        end else begin
+          leaf_reach[leaf_index(j, q)] = SUM_W'(s2_src_latency[q]) + SUM_W'(sum);
+        end
+        if (early) begin
+          leaf_value[leaf_index(j, q)] = VALUE_W'(low);
+        end else if (!enable) begin
           leaf_value[leaf_index(j, q)] = '0;
         end else if (late_s1[q]) begin
           leaf_value[leaf_index(j, q)] = VALUE_W'(leaf_reach[leaf_index(j, q)]) - VALUE_W'(1);
-        end else if (late_s2[q]) begin
-          leaf_value[leaf_index(j, q)] = VALUE_W'(leaf_reach[leaf_index(j, q)]) - VALUE_W'(2);
         end else begin
-          leaf_value[leaf_index(j, q)] = VALUE_W'(early);
+          leaf_value[leaf_index(j, q)] = VALUE_W'(leaf_reach[leaf_index(j, q)]) - VALUE_W'(2);
         end
       end
     end
@@ -240,10 +239,18 @@ module isq_delay
   // ---- S2 to S3 registers ------------------------------------------------------
   logic                                        s3_clk;
   logic [NUM_LEAVES-1:0]                       s3_leaf_late;
+  logic [NUM_LEAVES-1:0]                       s3_leaf_timed;
   logic [NUM_LEAVES-1:0][VALUE_W-1:0]          s3_leaf_value;
   logic [NUM_LEAVES-1:0][SUM_W-1:0]            s3_leaf_reach;
   logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]       s3_delay_sel;
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_sel;
+  logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]       s3_delay_pick;
+  logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_pick;
+  logic [NUM_SOURCES-1:0]                      s3_borrow;
+  logic [NUM_SOURCES-1:0]                      s3_high_below;
+  logic [NUM_SOURCES-1:0]                      s3_high_equal;
+  logic [NUM_SOURCES-1:0]                      s3_top_differ;
+  logic [NUM_SOURCES-1:0]                      s3_next_equal;
 
   isq_icg u_s3_icg (
     .clk         (clk),
@@ -254,11 +261,26 @@ module isq_delay
 
   always_ff @(posedge s3_clk) begin
     s3_leaf_late  <= leaf_late;
+    s3_leaf_timed <= leaf_timed;
+    s3_borrow     <= borrow;
+    s3_high_below <= high_below;
+    s3_high_equal <= high_equal;
+    s3_top_differ <= top_differ;
+    s3_next_equal <= next_equal;
     s3_leaf_value <= leaf_value;
     s3_leaf_reach <= leaf_reach;
+  end
+
+  // Both selects are held twice, once for the producer's delay or offset and
+  // once for its row, so each copy drives only one field and the late term
+  // sees half the load. The keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge s3_clk) begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
-      s3_delay_sel[q] <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
-      s3_row_sel[q]   <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
+      s3_delay_sel[q]  <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
+      s3_row_sel[q]    <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
+      s3_delay_pick[q] <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
+      s3_row_pick[q]   <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
     end
   end
 
@@ -276,11 +298,11 @@ module isq_delay
       producer_row[q] = '0;
       for (int i = 0; i < NUM_SLOTS; i++) begin
         producer[q]     = producer[q] | (s3_delay_sel[q][i] ? delay_s4[i] : '0);
-        producer_row[q] = producer_row[q] | (s3_delay_sel[q][i] ? target_s4[i] : '0);
+        producer_row[q] = producer_row[q] | (s3_delay_pick[q][i] ? target_s4[i] : '0);
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         producer[q]     = producer[q] | (s3_row_sel[q][p] ? REL_W'(s5_offset[p]) : '0);
-        producer_row[q] = producer_row[q] | (s3_row_sel[q][p] ? s5_row[p] : '0);
+        producer_row[q] = producer_row[q] | (s3_row_pick[q][p] ? s5_row[p] : '0);
       end
     end
   end
@@ -297,6 +319,21 @@ module isq_delay
 
   assign max_row = row_mod((ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(MAXD));
 
+  // Range check of the timed sources, from the S2 compare parts
+  logic [NUM_SOURCES-1:0] in_range;
+  logic [NUM_SOURCES-1:0] past;
+
+  always_comb begin
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      if (s3_borrow[q]) begin
+        in_range[q] = s3_next_equal[q];
+      end else begin
+        in_range[q] = s3_high_equal[q] & ~s3_top_differ[q];
+      end
+      past[q] = s3_top_differ[q] ^ (s3_high_below[q] | (s3_high_equal[q] & s3_borrow[q]));
+    end
+  end
+
   always_comb begin
     logic [SUM_OUT_W-1:0] late_sum;
     logic                 below_zero;
@@ -306,7 +343,11 @@ module isq_delay
       for (int q = 0; q < 2 * (j + 1); q++) begin
         late_sum   = SUM_OUT_W'(producer[q]) + SUM_OUT_W'($signed(s3_leaf_value[leaf_index(j, q)]));
         below_zero = s3_leaf_late[leaf_index(j, q)] & late_sum[SUM_OUT_W-1];
-        if (!s3_leaf_late[leaf_index(j, q)]) begin
+        // Above 127 the term saturates, and every saturated term clamps to
+        // MAXD, so the all-ones value serves.
+        if (s3_leaf_timed[leaf_index(j, q)] && !in_range[q]) begin
+          term[leaf_index(j, q)] = past[q] ? TERM_W'(s3_leaf_reach[leaf_index(j, q)]) : '1;
+        end else if (!s3_leaf_late[leaf_index(j, q)]) begin
           term[leaf_index(j, q)] = s3_leaf_value[leaf_index(j, q)][TERM_W-1:0];
         end else if (below_zero) begin
           term[leaf_index(j, q)] = '0;

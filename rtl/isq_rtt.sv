@@ -127,10 +127,17 @@ module isq_rtt
   // ---- S5 write registers per copy -------------------------------------------
   // Each copy keeps its own S5 enable, word and half, loaded from the S4 stage.
   // They make every copy's port select distinct, so synthesis keeps one select
-  // per copy and no write net spans more than one macro.
-  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]      s5_copy_write;
-  logic [NUM_BANKS-1:0][NUM_COPIES-1:0][4:0] s5_copy_word;
-  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]      s5_copy_half;
+  // per copy and no write net spans more than one macro. The half is held once
+  // for each quarter of the mask, in that quarter's polarity, to give every
+  // quarter its own driver. With one driver, placement reaches the 46 mask pins
+  // along the macro edge through a long buffer chain.
+  localparam int MASK_PARTS = 4;
+  localparam int HALF_PARTS = MASK_PARTS / 2;
+  localparam int PART_W     = (HALF_W + HALF_PARTS - 1) / HALF_PARTS;
+
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0]                 s5_copy_write;
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0][4:0]            s5_copy_word;
+  logic [NUM_BANKS-1:0][NUM_COPIES-1:0][MASK_PARTS-1:0] s5_copy_mask;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_s5_bank
     for (genvar c = 0; c < NUM_COPIES; c++) begin : g_s5_copy
@@ -138,7 +145,13 @@ module isq_rtt
       always_ff @(posedge clk) begin
         s5_copy_write[b][c] <= ~core_reset & s4_valid[b] & s4_dst_valid[b];
         s5_copy_word[b][c]  <= s4_dst[b][7:3];
-        s5_copy_half[b][c]  <= s4_dst[b][2];
+      end
+
+      for (genvar m = 0; m < MASK_PARTS; m++) begin : g_part
+        (* keep *)
+        always_ff @(posedge clk) begin
+          s5_copy_mask[b][c][m] <= (m >= HALF_PARTS) ? s4_dst[b][2] : ~s4_dst[b][2];
+        end
       end
     end
   end
@@ -148,15 +161,25 @@ module isq_rtt
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     for (genvar c = 0; c < NUM_COPIES; c++) begin : g_copy
-      logic              write_en;
-      logic [4:0]        write_addr;
-      logic              write_half;
-      logic [TIME_W-1:0] write_time;
+      logic                  write_en;
+      logic [4:0]            write_addr;
+      logic [TIME_W-1:0]     write_time;
+      logic [MASK_PARTS-1:0] mask_level;
+      logic [WORD_W-1:0]     write_mask;
 
       assign write_en   = s5_copy_write[b][c] | pend_enable[b];
       assign write_addr = s5_copy_write[b][c] ? s5_copy_word[b][c] : pend_word[b];
-      assign write_half = s5_copy_write[b][c] ? s5_copy_half[b][c] : pend_half[b];
       assign write_time = s5_copy_write[b][c] ? s5_time[b] : pend_time[b];
+
+      // Parts 0 and 1 cover the low half, parts 2 and 3 the high half.
+      for (genvar m = 0; m < MASK_PARTS; m++) begin : g_part
+        assign mask_level[m] = s5_copy_write[b][c] ? s5_copy_mask[b][c][m]
+                             : ((m >= HALF_PARTS) ? pend_half[b] : ~pend_half[b]);
+      end
+
+      for (genvar k = 0; k < WORD_W; k++) begin : g_mask
+        assign write_mask[k] = mask_level[HALF_PARTS * (k / HALF_W) + (k % HALF_W) / PART_W];
+      end
 
       isq_rtt_ram u_ram (
         .clk        (clk),
@@ -166,7 +189,7 @@ module isq_rtt
         .write_en   (write_en),
         .write_addr (write_addr),
         .write_data ({3'b000, write_time, 3'b000, write_time}),
-        .write_mask ({{HALF_W{write_half}}, {HALF_W{~write_half}}})
+        .write_mask (write_mask)
       );
     end
   end
