@@ -152,7 +152,14 @@ $(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/stage_summar
 $(OUT)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,cts.tcl,4_cts)
 
-$(STAMPS)/5_1_grt: $(OUT)/4_cts.odb $(FLOW)/global_route.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl $(FLOW)/tree_budgets.tcl \
+                          $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/4_1_cts_repair.odb: $(STAMPS)/4_1_cts_repair
+	$(call stage,cts_repair.tcl,4_1_cts_repair)
+
+$(STAMPS)/5_1_grt: $(OUT)/4_1_cts_repair.odb $(FLOW)/global_route.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -207,10 +214,11 @@ $(OUT)/6_final.gds: $(STAMPS)/6_gds
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
-.PHONY: scan-stitch grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
+.PHONY: scan-stitch cts-repair grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
         check-cts check-final demo-bad-final signoff
 scan-stitch: $(OUT)/3_4_scan_stitch.odb
 cts:         $(OUT)/4_cts.odb
+cts-repair:  $(OUT)/4_1_cts_repair.odb
 grt:         $(OUT)/5_1_grt.odb
 route:       $(OUT)/5_2_route.odb
 fill:        $(OUT)/5_3_fill.odb

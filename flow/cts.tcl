@@ -112,12 +112,8 @@ connect_supplies
 detailed_placement
 
 # ---- repair ----------------------------------------------------------------
-# Electrical repair only. Setup repair on the current RTL (870 ps short at
-# 4,260 endpoints) made no move in 18 minutes once the clocks were
-# propagated, and hold repair (14,000 endpoints, -159 ps, most of them the
-# stitched QN to SI hops across gated and free branches) finished no pass in
-# 12 minutes: every repaired endpoint sets off an arrival search across the
-# design. Hold is left to the ECO stage until the chains follow the branches.
+# Electrical repair only. Timing repair follows in cts_repair.tcl, with the
+# port budgets on the tree given as numbers.
 estimate_parasitics -placement
 clock_summary $out_dir/reports/4_cts_clocks_before_repair.txt
 repair_design

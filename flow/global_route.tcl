@@ -3,7 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
-open_stage $out_dir/4_cts.odb
+open_stage $out_dir/4_1_cts_repair.odb
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
@@ -24,8 +24,8 @@ foreach {layer adjustment} $layer_adjustments {
 # ---- route -----------------------------------------------------------------
 # Congestion is allowed to finish the run, so that the report is written.
 # The overflow is judged below and stops the flow before detailed routing.
-# Timing repair on the routed parasitics is left out for the reason given in
-# cts.tcl.
+# Timing is repaired after the tree (cts_repair.tcl) and in the ECO stage,
+# not on the global route.
 set route_log $out_dir/reports/5_1_grt_route.txt
 tee -file $route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/5_1_grt_congestion.rpt]

@@ -15,7 +15,7 @@ set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
 # ---- clock of each flop ----------------------------------------------------
 # Each register is found from its clock port through clock gates, buffers and
 # inverters, so a chain never mixes clocks whatever the instance names say.
-proc clocked_flops {net} {
+proc clocked_flops {net {branch free}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -23,11 +23,12 @@ proc clocked_flops {net} {
     set master [[$inst getMaster] getName]
     set pin    [[$iterm getMTerm] getName]
     if {[regexp {^(SDFH|DFF)} $master] && $pin eq "CLK"} {
-      lappend found $inst
+      lappend found [list $inst $branch]
     } elseif {([string match ICG* $master] && $pin eq "CLK") || [regexp {^(BUF|INV|CKINV)} $master]} {
+      set below [expr {[string match ICG* $master] ? [$inst getName] : $branch}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend found {*}[clocked_flops [$out getNet]]
+          lappend found {*}[clocked_flops [$out getNet] $below]
         }
       }
     }
@@ -35,13 +36,16 @@ proc clocked_flops {net} {
   return $found
 }
 
-set flops_of [dict create]
-set clock_of [dict create]
+set flops_of  [dict create]
+set clock_of  [dict create]
+set branch_of [dict create]
 foreach clock {clk ring_clk} {
   set scan {}
-  foreach inst [clocked_flops [[$block findBTerm $clock] getNet]] {
+  foreach entry [clocked_flops [[$block findBTerm $clock] getNet]] {
+    lassign $entry inst branch
     if {[dict exists $clock_of [$inst getName]]} { error "scan_stitch: [$inst getName] has two clocks" }
     dict set clock_of [$inst getName] $clock
+    dict set branch_of $inst $branch
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan $inst }
   }
   dict set flops_of $clock $scan
@@ -90,6 +94,46 @@ proc serpentine {insts} {
   return $order
 }
 
+# Flops behind one clock gate sit on one branch of the tree, and a hop
+# between branches carries their skew into a hold check. Each chain
+# therefore visits its slab one branch at a time, the branches in serpentine
+# order of their centres.
+proc branch_serpentine {insts} {
+  global branch_of
+  set groups [dict create]
+  foreach inst $insts { dict lappend groups [dict get $branch_of $inst] $inst }
+  set leaders {}
+  dict for {branch members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    set count [llength $members]
+    lappend leaders [list $branch [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach branch [group_serpentine $leaders] {
+    lappend order {*}[serpentine [dict get $groups $branch]]
+  }
+  return $order
+}
+
+# group_serpentine(points) orders {name x y} entries in four bands.
+proc group_serpentine {points} {
+  set points [lsort -integer -index 2 $points]
+  set count [llength $points]
+  set order {}
+  for {set band 0} {$band < 4} {incr band} {
+    set members [lrange $points [expr {($band * $count) / 4}] [expr {(($band + 1) * $count) / 4 - 1}]]
+    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    foreach point [lsort -integer $direction -index 1 $members] { lappend order [lindex $point 0] }
+  }
+  return $order
+}
+
 set core_chains 7
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $flops_of clk] { list $inst [lindex [centre $inst] 1] }]]
 set total [llength $core_flops]
@@ -97,9 +141,9 @@ set chains {}
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {($index * $total) / $core_chains}]
   set last  [expr {(($index + 1) * $total) / $core_chains - 1}]
-  lappend chains [serpentine [lmap entry [lrange $core_flops $first $last] { lindex $entry 0 }]]
+  lappend chains [branch_serpentine [lmap entry [lrange $core_flops $first $last] { lindex $entry 0 }]]
 }
-lappend chains [serpentine [dict get $flops_of ring_clk]]
+lappend chains [branch_serpentine [dict get $flops_of ring_clk]]
 set chain_clocks [concat [lrepeat $core_chains clk] ring_clk]
 
 # ---- port cells --------------------------------------------------------------
@@ -206,8 +250,10 @@ set expected [lmap chain $chains { llength $chain }]
 if {$lengths ne $expected} { error "scan_stitch: traced lengths $lengths, stitched $expected" }
 
 set wire 0.0
+set crossings 0
 foreach chain $chains {
   for {set i 1} {$i < [llength $chain]} {incr i} {
+    if {[dict get $branch_of [lindex $chain $i]] ne [dict get $branch_of [lindex $chain [expr {$i - 1}]]]} { incr crossings }
     lassign [centre [lindex $chain [expr {$i - 1}]]] x0 y0
     lassign [centre [lindex $chain $i]] x1 y1
     set wire [expr {$wire + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
@@ -222,8 +268,9 @@ foreach length $lengths {
 }
 puts $report [format "%-19s %8d" "scan flops" [::tcl::mathop::+ {*}$lengths]]
 puts $report [format "%-19s %8.0f um" "flop to flop wire" $wire]
+puts $report [format "%-19s %8d" "branch changes" $crossings]
 close $report
-puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop"
+puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop, $crossings branch changes"
 
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 estimate_parasitics -placement

@@ -1,0 +1,58 @@
+# ============================================================================
+# cts_repair.tcl : setup and hold repair on the built tree
+# ============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_summary.tcl
+source $flow_dir/tree_budgets.tcl
+open_stage $out_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $out_dir/reports
+
+# ---- budgets ---------------------------------------------------------------
+estimate_parasitics -placement
+set means [read_sdc_on_tree $sdc_func]
+puts "cts_repair: mean clock arrivals $means"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ---- setup -----------------------------------------------------------------
+# The netlist still misses setup by some 300 ps at 4,000 endpoints. Repair
+# works on the worst tenth of them in one pass: on this netlist the first
+# 350 moves took the worst slack from -419 to -275 ps in four minutes, and the
+# next 120 gained nothing in sixteen. The last-gasp phase after it made no
+# move in 80 tries at five seconds each, and is skipped.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -skip_last_gasp -verbose
+connect_supplies
+detailed_placement
+
+# ---- hold ------------------------------------------------------------------
+# Hold is repaired at every corner with 10 ps to spare, input ports included.
+# Their minimum budgets hold the mean arrival at FF, which is exact at FF and
+# 150 ps early at SS. The pessimism at SS adds buffers only where setup has
+# room, since repair may not break setup. The scan ports are freed
+# meanwhile, so that the stitched shift paths (QN to the next SI) are
+# repaired too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+connect_supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---- record ----------------------------------------------------------------
+# Figures come from the SDC as written, with its reference pins.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_func
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+write_summary 4_1_cts_repair
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $out_dir/reports/4_1_cts_repair_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $out_dir/reports/4_1_cts_repair_hold_paths.rpt
+save_stage 4_1_cts_repair
