@@ -95,6 +95,7 @@ module isq
   logic [MISS_SLOTS-1:0][TIME_W-1:0]       pend_due;
   logic [MISS_SLOTS-1:0]                   pend_written;
   logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]    pend_waiting;
+  logic [MISS_SLOTS-1:0][PREG_W-1:0]       pend_table_preg;
   logic [NUM_PORTS-1:0]                    queue_over_hwm;
   logic [NUM_PORTS-1:0]                    wheel_short;
   logic [NUM_PORTS-1:0][1:0]               evt_replay_count;
@@ -242,7 +243,7 @@ module isq
     .s5_dst_valid   (fe_s5_dst_valid),
     .s5_time        (fe_s5_time),
     .pend_waiting   (pend_waiting),
-    .pend_preg      (pend_preg),
+    .pend_preg      (pend_table_preg),
     .pend_due       (pend_due),
     .pend_write     (pend_write)
   );
@@ -452,6 +453,7 @@ module isq
     .pend_due         (pend_due),
     .pend_written     (pend_written),
     .pend_waiting     (pend_waiting),
+    .pend_table_preg  (pend_table_preg),
     .late_kill_dst    (late_kill_dst)
   );
 

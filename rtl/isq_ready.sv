@@ -48,11 +48,25 @@ module isq_ready
   output logic [MISS_SLOTS-1:0][TIME_W-1:0]      pend_due,
   output logic [MISS_SLOTS-1:0]                  pend_written,
   output logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]   pend_waiting,
+  output logic [MISS_SLOTS-1:0][PREG_W-1:0]      pend_table_preg,
 
   // ---- deferred kill registers for the dispatch lookup ------------------------------------
   output logic [NUM_HIST-1:0][PREG_W-1:0]        late_kill_dst
 );
 
+
+  // ---- miss registers, local copy --------------------------------------------------------
+  // The same pins as the miss unit's registers, for the entry match and load below only, so
+  // that they stay off the fan-out of miss_clear_preg across the ports. The copy is held
+  // inverted so that synthesis does not merge it with the miss unit's registers.
+  logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg_n;
+  logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg;
+
+  always_ff @(posedge clk) begin
+    lane_preg_n <= ~miss_pin_preg;
+  end
+
+  assign lane_preg = ~lane_preg_n;
 
   // ---- pending miss times: match, removal and maturity -----------------------------------
   logic [MISS_SLOTS-1:0]                 mature;
@@ -66,7 +80,7 @@ module isq_ready
     logic [NUM_LANES-1:0] miss_same;
 
     for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-      assign same_miss[l][i] = pend_valid[i] & (pend_preg[i] == miss_clear_preg[l]);
+      assign same_miss[l][i] = pend_valid[i] & (pend_preg[i] == lane_preg[l]);
       assign miss_same[l]    = miss_clear_valid[l] & same_miss[l][i];
     end
 
@@ -109,7 +123,7 @@ module isq_ready
   end
 
   assign write_first  = miss_time_valid[0]
-                      & ~(miss_clear_valid[1] & (miss_clear_preg[1] == miss_clear_preg[0]));
+                      & ~(miss_clear_valid[1] & (lane_preg[1] == lane_preg[0]));
   assign write_second = miss_time_valid[1];
   assign slot_first   = (|same_miss[0]) ? same_miss[0] : first_free;
   assign new_first    = write_first & ~(|same_miss[0]);
@@ -166,14 +180,38 @@ module isq_ready
   end
 
   // A rewrite of a valid entry keeps its register, so only free entries load one.
+  logic [MISS_SLOTS-1:0][PREG_W-1:0] pend_entry;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
       if (first_free[i]) begin
-        pend_preg[i] <= new_first ? miss_clear_preg[0] : miss_clear_preg[1];
+        pend_entry[i] <= new_first ? lane_preg[0] : lane_preg[1];
       end else if (second_free[i]) begin
-        pend_preg[i] <= miss_clear_preg[1];
+        pend_entry[i] <= lane_preg[1];
       end
     end
+  end
+
+  // Bit 2 picks the table half. It is kept twice, so that the table's write pick starts
+  // from a flop that none of the matches on pend_preg loads. Copy 0 is the bit of pend_preg.
+  logic [1:0][MISS_SLOTS-1:0] pend_half;
+
+  for (genvar c = 0; c < 2; c++) begin : g_half_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < MISS_SLOTS; i++) begin
+        if (first_free[i]) begin
+          pend_half[c][i] <= new_first ? lane_preg[0][2] : lane_preg[1][2];
+        end else if (second_free[i]) begin
+          pend_half[c][i] <= lane_preg[1][2];
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < MISS_SLOTS; i++) begin : g_entry_preg
+    assign pend_preg[i]       = {pend_entry[i][7:3], pend_half[0][i], pend_entry[i][1:0]};
+    assign pend_table_preg[i] = {pend_entry[i][7:3], pend_half[1][i], pend_entry[i][1:0]};
   end
 
   // A kill of the missed register's producer in the same cycle is the newer
@@ -185,7 +223,7 @@ module isq_ready
     logic [NUM_HIST-1:0] same_kill;
 
     for (genvar k = 0; k < NUM_HIST; k++) begin : g_hist
-      assign same_kill[k] = kill_dst_valid[k] & (history_dst[k] == miss_clear_preg[l]);
+      assign same_kill[k] = kill_dst_valid[k] & (history_dst[k] == lane_preg[l]);
     end
 
     assign lane_killed[l] = |same_kill;
@@ -214,9 +252,9 @@ module isq_ready
         if (core_reset) begin
           pend_waiting[b][i] <= 1'b0;
         end else if (take_second[i]) begin
-          pend_waiting[b][i] <= valid_next[i] & (miss_clear_preg[1][1:0] == 2'(b));
+          pend_waiting[b][i] <= valid_next[i] & (lane_preg[1][1:0] == 2'(b));
         end else if (take_first[i]) begin
-          pend_waiting[b][i] <= valid_next[i] & (miss_clear_preg[0][1:0] == 2'(b));
+          pend_waiting[b][i] <= valid_next[i] & (lane_preg[0][1:0] == 2'(b));
         end else begin
           pend_waiting[b][i] <= valid_next[i] & pend_waiting[b][i] & ~pend_write[i];
         end
@@ -229,26 +267,42 @@ module isq_ready
   // cycle reach the per-register state one cycle late, to keep the kill chain and the select
   // off the 256 registers. The state registers then hold the values before these events, and
   // every reader sees them with the events applied (the effective state below).
-  logic [NUM_HIST-1:0][PREG_W-1:0]   late_kill_preg;
   logic [NUM_SLOTS-1:0]              late_dst_valid;
   logic [NUM_SLOTS-1:0][PREG_W-1:0]  late_dst_preg;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      late_kill_valid <= '0;
       late_miss_valid <= '0;
       late_dst_valid  <= '0;
     end else begin
-      late_kill_valid <= kill_dst_valid;
       late_miss_valid <= miss_clear_valid;
       late_dst_valid  <= dst_clear_valid;
     end
-    late_kill_preg <= history_dst;
     late_miss_preg <= miss_clear_preg;
     late_dst_preg  <= dst_clear_preg;
   end
 
-  assign late_kill_dst = late_kill_preg;
+  // Kills are kept twice. Copy 0 serves the ports and the dispatch lookup, and copy 1 the
+  // per-register decode and the miss flag, so that neither load sits on the other's path.
+  logic [1:0][NUM_HIST-1:0]             kill_copy_valid;
+  logic [1:0][NUM_HIST-1:0][PREG_W-1:0] kill_copy_preg;
+  logic [NUM_HIST-1:0][PREG_W-1:0]      late_kill_preg;
+
+  for (genvar c = 0; c < 2; c++) begin : g_kill_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        kill_copy_valid[c] <= '0;
+      end else begin
+        kill_copy_valid[c] <= kill_dst_valid;
+      end
+      kill_copy_preg[c] <= history_dst;
+    end
+  end
+
+  assign late_kill_valid = kill_copy_valid[0];
+  assign late_kill_preg  = kill_copy_preg[0];
+  assign late_kill_dst   = late_kill_preg;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_gone
     assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];
@@ -280,28 +334,35 @@ module isq_ready
   // Looked up against the flags and the history of the match cycle. The pin's low nibble
   // picks one flag of each group in cycle m, and its high nibble, held one-hot, picks the
   // group in the match cycle. This keeps the full lookup off the late pins and leaves an
-  // AND-OR of registers ahead of the kill.
+  // AND-OR of registers ahead of the kill. The group flags are taken before the renames of
+  // cycle m, so that the dispatch clears stay off them. A rename of the pin's register in
+  // cycle m is matched against the pin on its own and applied in the match cycle.
   logic [NUM_PREGS-1:0] killed_next;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_flag
     logic [NIBBLES-1:0]   pin_low;
+    logic [NUM_SLOTS-1:0] pin_clear;
     logic [NIBBLES-1:0]   pin_group;
     logic [NIBBLES-1:0]   pin_high;
+    logic                 pin_renamed;
     logic                 pin_flag;
     logic [NUM_HIST-1:0]  pin_dst_hit;
     logic [NUM_PORTS-1:0] late_started;
 
     assign pin_low = nibble_onehot(miss_pin_preg[l][3:0]);
 
+    for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_clear
+      assign pin_clear[s] = dst_clear_valid[s] & (dst_clear_preg[s] == miss_pin_preg[l]);
+    end
+
+    // No reset, to keep it off the pin path. The flag is read only with the miss unit's
+    // lane_valid, which is low for the cycle after a reset.
     always_ff @(posedge clk) begin
       for (int h = 0; h < NIBBLES; h++) begin
-        if (core_reset) begin
-          pin_group[h] <= 1'b0;
-        end else begin
-          pin_group[h] <= |(killed_next[h*NIBBLES +: NIBBLES] & pin_low);
-        end
+        pin_group[h] <= |(producer_killed[h*NIBBLES +: NIBBLES] & pin_low);
       end
       pin_high <= nibble_onehot(miss_pin_preg[l][7:4]);
+      pin_renamed <= |pin_clear;
       for (int k = 0; k < NUM_HIST; k++) begin
         pin_dst_hit[k] <= history_dst[k] == miss_pin_preg[l];
       end
@@ -314,8 +375,8 @@ module isq_ready
       assign late_started[p] = start_pin_hit[p][l];
     end
 
-    assign miss_producer_killed[l] = (|(late_kill_valid & pin_dst_hit))
-                                   | (pin_flag & ~(|late_started));
+    assign miss_producer_killed[l] = (|(kill_copy_valid[1] & pin_dst_hit))
+                                   | (pin_flag & ~pin_renamed & ~(|late_started));
   end
 
   // ---- register events, predecoded by nibble ---------------------------------------------
@@ -336,8 +397,8 @@ module isq_ready
 
   // Kills first, so that entries 0 to NUM_HIST-1 also set the killed flag.
   for (genvar k = 0; k < NUM_HIST; k++) begin : g_kill_decode
-    assign late_high[k] = late_kill_valid[k] ? nibble_onehot(late_kill_preg[k][7:4]) : '0;
-    assign late_low[k]  = nibble_onehot(late_kill_preg[k][3:0]);
+    assign late_high[k] = kill_copy_valid[1][k] ? nibble_onehot(kill_copy_preg[1][k][7:4]) : '0;
+    assign late_low[k]  = nibble_onehot(kill_copy_preg[1][k][3:0]);
   end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss_decode
