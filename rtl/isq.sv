@@ -393,6 +393,7 @@ module isq
       .start_valid      (start_valid[p]),
       .start_dst        (start_dst[p]),
       .start_count      (),
+      .start_class      (start_class[p]),
       .miss_pin_preg    ({miss_l1_preg, miss_l0_preg}),
       .start_pin_hit    (start_pin_hit[p]),
       .history_valid    (history_valid[p]),
@@ -404,10 +405,6 @@ module isq
       .wheel_short      (wheel_short[p]),
       .evt_replay_count (evt_replay_count[p])
     );
-  end
-
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_class
-    assign start_class[p] = port_iss_op[p][F_LAT_LO +: CLASS_W];
   end
 
   assign iss_p0_valid = port_iss_valid[0];

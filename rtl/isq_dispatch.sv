@@ -82,7 +82,9 @@ module isq_dispatch
   assign transfer  = pin_valid & {NUM_SLOTS{disp_ready}};
 
   // ---- D0: bank count ----------------------------------------------------------
-  // Two counts of four sources each keep the pin-to-register path shallow.
+  // Five or more counting sources in one bank is a conflict. Each half of four
+  // sources gives at-least-k flags in two levels, and a pair of flags whose k add
+  // up to five marks the bank, which keeps the pin-to-register path shallow.
   logic [NUM_SOURCES-1:0]      pin_counting;
   logic [NUM_SOURCES-1:0][1:0] pin_bank;
   logic [NUM_BANKS-1:0]        bank_over;
@@ -94,25 +96,42 @@ module isq_dispatch
     localparam int SRC_V  = (q % 2 == 0) ? F_SRC1_V : F_SRC2_V;
     localparam int HINT   = (q % 2 == 0) ? F_HINT1 : F_HINT2;
 
-    assign pin_counting[q] = pin_valid[SLOT] & pin_op[SLOT][SRC_V] & ~pin_op[SLOT][HINT];
+    assign pin_counting[q] = transfer[SLOT] & pin_op[SLOT][SRC_V] & ~pin_op[SLOT][HINT];
     assign pin_bank[q]     = pin_op[SLOT][SRC_LO +: 2];
   end
 
+  // At-least-k flags of four bits, bit k-1 for k = 1 to 4.
+  function automatic logic [3:0] at_least(input logic [3:0] hit);
+    logic [3:0] flags;
+    flags[0] = |hit;
+    flags[1] = (hit[0] & hit[1]) | (hit[0] & hit[2]) | (hit[0] & hit[3])
+             | (hit[1] & hit[2]) | (hit[1] & hit[3]) | (hit[2] & hit[3]);
+    flags[2] = (hit[0] & hit[1] & hit[2]) | (hit[0] & hit[1] & hit[3])
+             | (hit[0] & hit[2] & hit[3]) | (hit[1] & hit[2] & hit[3]);
+    flags[3] = &hit;
+    return flags;
+  endfunction
+
   always_comb begin
-    logic [2:0] low_count;
-    logic [2:0] high_count;
+    logic [3:0] low_hit;
+    logic [3:0] high_hit;
+    logic [3:0] low_least;
+    logic [3:0] high_least;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      low_count  = '0;
-      high_count = '0;
       for (int q = 0; q < NUM_SOURCES / 2; q++) begin
-        low_count  = low_count + 3'((pin_counting[q] && pin_bank[q] == 2'(b)) ? 1 : 0);
-        high_count = high_count + 3'((pin_counting[q + 4] && pin_bank[q + 4] == 2'(b)) ? 1 : 0);
+        low_hit[q]  = pin_counting[q] & (pin_bank[q] == 2'(b));
+        high_hit[q] = pin_counting[q + 4] & (pin_bank[q + 4] == 2'(b));
       end
-      bank_over[b] = ({1'b0, low_count} + {1'b0, high_count}) > 4'd4;
+      low_least    = at_least(low_hit);
+      high_least   = at_least(high_hit);
+      bank_over[b] = (low_least[0] & high_least[3]) | (low_least[1] & high_least[2])
+                   | (low_least[2] & high_least[1]) | (low_least[3] & high_least[0]);
     end
   end
 
-  assign bank_conflict = disp_ready & (|bank_over);
+  // s1_bank_over matters only with s1_valid, which needs a transfer, so the sources are
+  // counted with disp_ready applied and the AND comes off the end of this path.
+  assign bank_conflict = |bank_over;
 
   // ---- dispatch ready and stall events -----------------------------------------
   logic stall_queue;
@@ -168,9 +187,17 @@ module isq_dispatch
     end
   end
 
+  // The source fields have two more copies, one for the pending miss compares and
+  // one for the late clear compares, to split their fan-out from the rest of S1.
+  // keep stops synthesis from merging the copies.
+  logic [NUM_SOURCES-1:0][PREG_W-1:0] pend_src;
+  logic [NUM_SOURCES-1:0][PREG_W-1:0] clear_src;
+
   for (genvar i = 0; i < NUM_SLOTS; i++) begin : g_input
-    logic                 input_clk;
-    logic [DISP_OP_W-1:0] op;
+    logic                   input_clk;
+    logic [DISP_OP_W-1:0]   op;
+    logic [1:0][PREG_W-1:0] pend_copy;
+    logic [1:0][PREG_W-1:0] clear_copy;
 
     isq_icg u_icg (
       .clk         (clk),
@@ -179,11 +206,28 @@ module isq_dispatch
       .gated_clk   (input_clk)
     );
 
+    (* keep *)
     always_ff @(posedge input_clk) begin
       op <= pin_op[i];
     end
 
-    assign s1_disp_op[i] = op;
+    (* keep *)
+    always_ff @(posedge input_clk) begin
+      pend_copy[0] <= pin_op[i][F_SRC1_LO +: PREG_W];
+      pend_copy[1] <= pin_op[i][F_SRC2_LO +: PREG_W];
+    end
+
+    (* keep *)
+    always_ff @(posedge input_clk) begin
+      clear_copy[0] <= pin_op[i][F_SRC1_LO +: PREG_W];
+      clear_copy[1] <= pin_op[i][F_SRC2_LO +: PREG_W];
+    end
+
+    assign s1_disp_op[i]      = op;
+    assign pend_src[2*i]      = pend_copy[0];
+    assign pend_src[2*i + 1]  = pend_copy[1];
+    assign clear_src[2*i]     = clear_copy[0];
+    assign clear_src[2*i + 1] = clear_copy[1];
   end
 
   // ---- S1: slot fields ---------------------------------------------------------
@@ -358,10 +402,10 @@ module isq_dispatch
     for (int q = 0; q < NUM_SOURCES; q++) begin
       late_clear[q] = 1'b0;
       for (int k = 0; k < NUM_HIST; k++) begin
-        late_clear[q] = late_clear[q] | (late_kill_valid[k] & (late_kill_dst[k] == src[q]));
+        late_clear[q] = late_clear[q] | (late_kill_valid[k] & (late_kill_dst[k] == clear_src[q]));
       end
       for (int l = 0; l < NUM_LANES; l++) begin
-        late_clear[q] = late_clear[q] | (late_miss_valid[l] & (late_miss_preg[l] == src[q]));
+        late_clear[q] = late_clear[q] | (late_miss_valid[l] & (late_miss_preg[l] == clear_src[q]));
       end
     end
   end
@@ -372,7 +416,7 @@ module isq_dispatch
       pending[q]     = 1'b0;
       pending_due[q] = '0;
       for (int e = 0; e < MISS_SLOTS; e++) begin
-        if (pend_valid[e] && !pend_written[e] && pend_preg[e] == src[q]) begin
+        if (pend_valid[e] && !pend_written[e] && pend_preg[e] == pend_src[q]) begin
           pending[q]     = 1'b1;
           pending_due[q] = pending_due[q] | pend_due[e];
         end
@@ -401,13 +445,20 @@ module isq_dispatch
     // Ranks 0 to 3 of the conflicting bank were read in the first cycle of a hold.
     assign captured[q] = s1_bank_over[bank[q]] & ~rank[q][2];
 
+    // The copy select is formed beside the class, so use_table gates only the last AND.
+    logic [NUM_BANKS*NUM_COPIES-1:0] copy_slot;
+    logic [NUM_COPIES-1:0]           capture_slot;
+
     for (genvar c = 0; c < NUM_COPIES; c++) begin : g_copy
       for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-        assign table_sel[q][b * NUM_COPIES + c] = use_table[q] & ~captured[q]
-                                                & (bank[q] == 2'(b)) & (rank[q][1:0] == 2'(c));
+        assign copy_slot[b * NUM_COPIES + c] = ~captured[q] & (bank[q] == 2'(b))
+                                             & (rank[q][1:0] == 2'(c));
       end
-      assign capture_sel[q][c] = use_table[q] & captured[q] & (rank[q][1:0] == 2'(c));
+      assign capture_slot[c] = captured[q] & (rank[q][1:0] == 2'(c));
     end
+
+    assign table_sel[q]   = {(NUM_BANKS*NUM_COPIES){use_table[q]}} & copy_slot;
+    assign capture_sel[q] = {NUM_COPIES{use_table[q]}} & capture_slot;
   end
 
   // ---- S1 to S2 registers ------------------------------------------------------

@@ -50,6 +50,7 @@ module isq_port
   output logic                                    start_valid,
   output logic [PREG_W-1:0]                       start_dst,
   output logic [COUNT_W-1:0]                      start_count,
+  output logic [CLASS_W-1:0]                      start_class,
   input  logic [NUM_LANES-1:0][PREG_W-1:0]        miss_pin_preg,
   output logic [NUM_LANES-1:0]                    start_pin_hit,
 
@@ -352,6 +353,29 @@ module isq_port
   assign primary_left = cand_valid[CAND_PRIMARY] & ~select[CAND_PRIMARY]
                       & ~(select[CAND_LANE] & lane2_same);
 
+  // ---- candidates left for each pass pattern -----------------------------------------------
+  // cand_pass is the last input to settle, so the head target is formed for each of its eight
+  // values and picked by it at the register.
+  localparam int PASS_CASES = 1 << NUM_CAND;
+
+  logic [PASS_CASES-1:0] case_replay_left;
+  logic [PASS_CASES-1:0] case_primary_left;
+
+  always_comb begin : b_case_left
+    logic [NUM_CAND-1:0] pass;
+    logic [NUM_CAND-1:0] taken;
+    for (int k = 0; k < PASS_CASES; k++) begin
+      pass                  = NUM_CAND'(k);
+      taken[CAND_LANE]      = cand_valid[CAND_LANE] & pass[CAND_LANE];
+      taken[CAND_REPLAY]    = ~taken[CAND_LANE] & cand_valid[CAND_REPLAY] & pass[CAND_REPLAY];
+      taken[CAND_PRIMARY]   = ~taken[CAND_LANE] & ~taken[CAND_REPLAY]
+                            & cand_valid[CAND_PRIMARY] & pass[CAND_PRIMARY];
+      case_replay_left[k]   = cand_valid[CAND_REPLAY] & ~taken[CAND_REPLAY];
+      case_primary_left[k]  = cand_valid[CAND_PRIMARY] & ~taken[CAND_PRIMARY]
+                            & ~(taken[CAND_LANE] & lane2_same);
+    end
+  end
+
   // ---- issue register ------------------------------------------------------------------------
   logic [OP_W-1:0]    issue_next;
   logic               issue_wheel;
@@ -383,9 +407,31 @@ module isq_port
     .gated_clk   (issue_clk)
   );
 
-  // Cleared when nothing is selected, so iss_op is 0 while iss_valid is 0.
+  // Cleared when nothing is selected, so iss_op is 0 while iss_valid is 0. The output delay
+  // leaves no time for a buffer tree behind the pin, so the register fields, which fan out
+  // to the history compares, and the completion start have copies of their own. keep stops
+  // synthesis from merging the copies.
+  logic [F_PAYLOAD_LO-1:F_DST_LO]     entry_fields;
+  logic                               start_dst_valid;
+
+  (* keep *)
   always_ff @(posedge issue_clk) begin
-    iss_op      <= issue_next;
+    iss_op <= issue_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge issue_clk) begin
+    entry_fields <= issue_next[F_PAYLOAD_LO-1:F_DST_LO];
+  end
+
+  (* keep *)
+  always_ff @(posedge issue_clk) begin
+    start_dst_valid <= issue_next[F_DST_V];
+    start_dst       <= issue_next[F_DST_LO +: PREG_W];
+    start_class     <= issue_next[F_LAT_LO +: CLASS_W];
+  end
+
+  always_ff @(posedge issue_clk) begin
     issue_wheel <= select[CAND_REPLAY];
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
   end
@@ -407,10 +453,9 @@ module isq_port
   // Started a cycle after the select, so the count is loaded as the selection would have left it.
   logic [LAT_W-1:0] issue_latency;
 
-  assign issue_latency = class_latency(iss_op[F_LAT_LO +: CLASS_W], cfg_latency);
+  assign issue_latency = class_latency(entry_fields[F_LAT_LO +: CLASS_W], cfg_latency);
   assign issue_lat1    = issue_latency == LAT_W'(1);
-  assign start_valid   = iss_valid & iss_op[F_DST_V];
-  assign start_dst     = iss_op[F_DST_LO +: PREG_W];
+  assign start_valid   = iss_valid & start_dst_valid;
   assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
 
   // The start's destination against the miss pins, as the match cycle will see it.
@@ -442,7 +487,8 @@ module isq_port
 
   assign history_valid  = {older_valid, iss_valid};
   assign history_killed = {older_killed, 1'b0};
-  assign entry_op       = {older_op, iss_op};
+  assign entry_op       = {older_op, iss_op[OP_W-1:F_PAYLOAD_LO], entry_fields,
+                           iss_op[F_DST_LO-1:0]};
   assign entry_wheel    = {older_wheel, issue_wheel};
   assign entry_row      = {older_row, issue_row};
 
@@ -594,14 +640,10 @@ module isq_port
   logic              release_primary;
   logic              kill_first_primary;
   logic              kill_second_primary;
-  logic [1:0]        entered_rows;
 
   assign release_primary     = release_row[LAST] & ~entry_wheel[LAST];
   assign kill_first_primary  = |(kill_first & ~entry_wheel);
   assign kill_second_primary = |(kill_second & ~entry_wheel);
-  assign entered_rows        = 2'(enter_primary)
-                             + 2'(enter_kill_first & kill_first_primary)
-                             + 2'(enter_kill_second & kill_second_primary);
 
   // Every possible sum is formed from the register and one is picked by AND-OR, so that
   // synthesis does not share an adder behind the late select.
@@ -611,19 +653,50 @@ module isq_port
   logic [FREE_STEPS-1:0][FREE_W-1:0] free_sum;
   logic [FREE_W-1:0]                 free_next;
 
+  // The rows entered, 0 to 2, are worked out for each way the two row ops can stay, and the
+  // step without them (release less insert) shifts the pick.
+  logic [3:0][2:0] case_entered;
+  logic [2:0]      entered;
+  logic [2:0]      free_base;
+
+  always_comb begin : b_case_entered
+    logic       replay_stays;
+    logic       primary_stays;
+    logic       primary_enters;
+    logic       first_enters;
+    logic       second_enters;
+    logic [1:0] count;
+    for (int k = 0; k < 4; k++) begin
+      replay_stays   = k[1];
+      primary_stays  = k[0];
+      primary_enters = primary_stays & (room_two | (room_one & ~replay_stays));
+      first_enters   = kill_one & ((room_two & ~(replay_stays & primary_stays))
+                                 | (room_one & ~replay_stays & ~primary_stays));
+      second_enters  = kill_two & ~replay_stays & ~primary_stays & room_two;
+      count          = 2'(primary_enters) + 2'(first_enters & kill_first_primary)
+                     + 2'(second_enters & kill_second_primary);
+      case_entered[k][0] = count == 2'd0;
+      case_entered[k][1] = count == 2'd1;
+      case_entered[k][2] = count >= 2'd2;
+    end
+  end
+
+  assign entered = case_entered[{replay_left, primary_left}];
+
   always_comb begin
-    free_pick = '0;
-    for (int rel = 0; rel < 2; rel++) begin
-      for (int ins = 0; ins < 2; ins++) begin
-        for (int ent = 0; ent < 4; ent++) begin
-          free_pick[rel + ((ent > 2) ? 2 : ent) - ins + 1]
-            = free_pick[rel + ((ent > 2) ? 2 : ent) - ins + 1]
-            | ((release_primary == 1'(rel)) & ((ins_valid & primary_found) == 1'(ins))
-               & (entered_rows == 2'(ent)));
-        end
-      end
+    for (int b = 0; b < 3; b++) begin
+      free_base[b] = ({1'b0, release_primary} - {1'b0, ins_valid & primary_found} + 2'd1) == 2'(b);
     end
 
+    free_pick = '0;
+    for (int b = 0; b < 3; b++) begin
+      for (int e = 0; e < 3; e++) begin
+        free_pick[b + e] = free_pick[b + e] | (free_base[b] & entered[e]);
+      end
+    end
+  end
+
+  always_comb begin
     free_next = '0;
     for (int k = 0; k < FREE_STEPS; k++) begin
       free_next = free_next | ({FREE_W{free_pick[k]}} & free_sum[k]);
@@ -654,6 +727,7 @@ module isq_port
   logic [QUEUE_DEPTH-1:0]                   queue_clk;
   logic [ROW_W-1:0]                         head_target;
   logic                                     head_leave;
+  logic                                     queue_full;
   logic [QUEUE_PTR_W-1:0]                   tail_first;
   logic [TIME_W-1:0]                        first_ready;
   logic [TIME_W-1:0]                        second_ready;
@@ -672,7 +746,8 @@ module isq_port
   end
 
   // A full queue whose head finds no row trades places with the replay row op.
-  assign swap       = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)) & ~replay_found & replay_left;
+  assign queue_full = queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH);
+  assign swap       = queue_full & ~replay_found & replay_left;
   assign head_leave = replay_found | swap;
 
   assign replay_ready  = cand_pass[CAND_REPLAY] ? pass_ready : retry_ready;
@@ -882,31 +957,36 @@ module isq_port
   logic [ROW_W-1:0] second_target;
   logic [ROW_W-1:0] retry_target;
   logic [ROW_W-1:0] kill_target;
-  logic [ROW_W-1:0] first_target;
 
   assign stay_target   = row_add(row_ahead, wait_delay(head_ready, pass_ready));
   assign second_target = row_add(row_ahead, wait_delay(behind_ready, pass_ready));
   assign retry_target  = row_add(row_ahead, retry_delay);
   assign kill_target   = row_add(row_ahead, kill_delay);
 
-  always_comb begin
-    if (replay_left) begin
-      first_target = cand_pass[CAND_REPLAY] ? row_ahead : retry_target;
-    end else if (primary_left) begin
-      first_target = cand_pass[CAND_PRIMARY] ? row_ahead : retry_target;
-    end else begin
-      first_target = kill_target;
+  logic [PASS_CASES-1:0][ROW_W-1:0] case_target;
+
+  always_comb begin : b_case_target
+    logic [NUM_CAND-1:0] pass;
+    logic                leave;
+    for (int k = 0; k < PASS_CASES; k++) begin
+      pass  = NUM_CAND'(k);
+      leave = replay_found | (queue_full & ~replay_found & case_replay_left[k]);
+      if (head_valid & ~leave) begin
+        case_target[k] = stay_target;
+      end else if (leave & (queue_count > QUEUE_COUNT_W'(1))) begin
+        case_target[k] = second_target;
+      end else if (case_replay_left[k]) begin
+        case_target[k] = pass[CAND_REPLAY] ? row_ahead : retry_target;
+      end else if (case_primary_left[k]) begin
+        case_target[k] = pass[CAND_PRIMARY] ? row_ahead : retry_target;
+      end else begin
+        case_target[k] = kill_target;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_valid & ~head_leave) begin
-      head_target <= stay_target;
-    end else if (head_leave & (queue_count > QUEUE_COUNT_W'(1))) begin
-      head_target <= second_target;
-    end else begin
-      head_target <= first_target;
-    end
+    head_target <= case_target[cand_pass];
   end
 
 endmodule

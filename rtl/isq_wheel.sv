@@ -46,47 +46,42 @@ module isq_wheel
   assign select_waiting = |(select_row & occupied & ~held);
 
   // ---- free-slot search ----------------------------------------------------------
+  // The rows ahead of the target and all free rows are encoded side by side, and the
+  // row number is picked last, so the OR over the ahead rows stays off the encoders.
   logic [WHEEL_DEPTH-1:0] free;
   logic [WHEEL_DEPTH-1:0] ahead;
-  logic [WHEEL_DEPTH-1:0] candidates;
-  logic [SPAN-1:0]        prefix;
-  logic [WHEEL_DEPTH-1:0] pick;
+  logic [ROW_W-1:0]       ahead_row;
+  logic [ROW_W-1:0]       free_row;
   logic [WHEEL_DEPTH-1:0] taken;
 
-  assign free       = ~occupied & ~insert_exclude;
-  assign ahead      = free & insert_mask;
-  assign candidates = (|ahead) ? ahead : free;
+  assign free  = ~occupied & ~insert_exclude;
+  assign ahead = free & insert_mask;
 
-  // inclusive prefix OR, Sklansky
-  always_comb begin
-    prefix = SPAN'(candidates);
-    for (int level = 0; level < ROW_W; level++) begin
-      for (int i = 0; i < SPAN; i++) begin
-        if (((i >> level) & 1) == 1) begin
-          prefix[i] = prefix[i] | prefix[((i >> level) << level) - 1];
-        end
+  // Lowest set row, 0 when none.
+  function automatic logic [ROW_W-1:0] first_row(input logic [WHEEL_DEPTH-1:0] rows);
+    logic [SPAN-1:0]            any;
+    logic [SPAN-1:0][ROW_W-1:0] index;
+    logic [ROW_W-1:0]           upper;
+    any   = SPAN'(rows);
+    index = '0;
+    for (int level = 1; level <= ROW_W; level++) begin
+      for (int i = 0; i < (SPAN >> level); i++) begin
+        upper            = index[2*i+1];
+        upper[level-1]   = any[2*i+1];
+        index[i]         = any[2*i] ? index[2*i] : upper;
+        any[i]           = any[2*i] | any[2*i+1];
       end
     end
-  end
+    return index[0];
+  endfunction
 
-  assign pick[0] = candidates[0];
-
-  for (genvar r = 1; r < WHEEL_DEPTH; r++) begin : g_pick
-    assign pick[r] = candidates[r] & ~prefix[r-1];
-  end
-
+  assign ahead_row    = first_row(ahead);
+  assign free_row     = first_row(free);
+  assign insert_row   = (|ahead) ? ahead_row : free_row;
   assign insert_found = insert_valid & (|free);
-  assign taken        = insert_valid ? pick : '0;
 
-  // one-hot to row number
-  for (genvar b = 0; b < ROW_W; b++) begin : g_encode
-    logic [WHEEL_DEPTH-1:0] rows_with_bit;
-
-    for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
-      assign rows_with_bit[r] = ((r >> b) & 1) == 1;
-    end
-
-    assign insert_row[b] = |(pick & rows_with_bit);
+  for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_taken
+    assign taken[r] = insert_found & (insert_row == ROW_W'(r));
   end
 
   // ---- state update ----------------------------------------------------------------
@@ -101,6 +96,8 @@ module isq_wheel
   end
 
   // ---- row storage -----------------------------------------------------------------
+  // The address matters only with a write, so the search result reaches it ungated and
+  // only an overwrite without an insert takes the other row.
   logic [OP_W-1:0] ram_op;
 
   isq_wheel_ram #(
@@ -111,7 +108,7 @@ module isq_wheel
     .read_addr  (read_row),
     .read_data  (ram_op),
     .write_en   (insert_found | overwrite_valid),
-    .write_addr (insert_found ? insert_row : overwrite_row),
+    .write_addr ((overwrite_valid & ~insert_found) ? overwrite_row : insert_row),
     .write_data (insert_op)
   );
 
