@@ -2202,12 +2202,69 @@ def review_late_kill_compare(driver):
                         % (stale, sorted(set(bit for bit, _ in tried)), len(tried)))
 
 
+# ---- primary row op lost to the replay row op -------------------------------
+def review_lost_to_replay(driver):
+    """On each port, row op A passes in E + 4 but loses to lane op W and
+    comes back in replay row E + 7, where it meets primary row op B. Both
+    pass, A is selected, and B enters the empty queue with ready cycle
+    E + 10, so it must be selected in E + 10. W's source register is
+    renamed again by an op whose S1 cycle is E + 5, so the lane stage, which
+    still holds W, would fail its check in E + 7."""
+    hint = (("ready", None), "hint")
+    meeting = {}
+
+    def watch(cycle, events, out):
+        if cycle == meeting.get("cycle"):
+            meeting["selected"] = [(p, op.rob, kind) for p, op, kind, _, _ in events["selected"]]
+            meeting["lost"] = [(p, op.rob) for p, op in events["lost"]]
+            meeting["ready"] = driver.model.ready[meeting["preg"]]
+
+    driver.hooks.append(watch)
+    for port in range(NUM_PORTS):
+        pool = [value for value in driver.ready_values() if value.preg != 0]
+        value = pool[driver.rng.randrange(len(pool))]
+        slot = value.preg & 3
+
+        producer = driver.op((port + 1) % NUM_PORTS, 3, [hint])
+        a = driver.op(port, 0, [(producer, "nohint")], dst=False)
+        c = driver.send([producer, a])
+        E = c + 6
+        meeting.clear()
+        meeting.update(cycle=E + 7, preg=value.preg)
+
+        # a six-cycle producer puts B in row E + 7
+        slow = driver.op((port + 2) % NUM_PORTS, 5, [hint])
+        b = driver.op(port, 0, [(slow, "nohint")], dst=False)
+        driver.send_at([slow, b], c + 1)
+
+        w = driver.op(port, 0, [(value, "hint")], dst=False)
+        driver.send_at([w], c + 4)
+
+        renamed = driver.op((port + 3) % NUM_PORTS, 0, [hint], dst=value)
+        ops = [None] * NUM_SLOTS
+        ops[slot] = renamed
+        driver.send_at(ops, c + 10)
+        driver.drain()
+
+        driver.expect(w.selects == [E + 4] and a.selects == [E + 7],
+                      "lost to replay: port %d W selected %s, A %s" % (port, w.selects, a.selects))
+        driver.expect((port, a.tag, "replay") in meeting["selected"]
+                      and (port, b.tag) in meeting["lost"] and not meeting["ready"],
+                      "lost to replay: port %d in E + 7 %s" % (port, meeting))
+        driver.expect(b.selects == [E + 10],
+                      "lost to replay: port %d B selected %s, expected %d"
+                      % (port, b.selects, E + 10))
+    driver.hooks.remove(watch)
+    driver.notes.append("lost to replay: primary row op back three cycles after losing, every port")
+
+
 def test_review(driver):
     driver.reset()
     for case in (review_kill_entries, review_kill_in_match_cycle, review_miss_time,
                  review_long_delay, review_bank0_misses, review_stale_table, review_row_release,
                  review_far_miss, review_held_first_write, review_cancel_written_miss,
-                 review_third_bank0_read, review_kill_rows, review_late_kill_compare):
+                 review_third_bank0_read, review_kill_rows, review_late_kill_compare,
+                 review_lost_to_replay):
         case(driver)
         driver.drain()
     return None
