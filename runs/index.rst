@@ -19,6 +19,7 @@ place-c1ca55d   c1ca55d   placement    -813.7     -1,123,555    +576.1          
 place-357babe   357babe   placement    -302.1     -399,061      +515.2          -          -         -            18,805 (51.5% of core)
 route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0         114,544 (1)  18,716 (53.7% of core)
 place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          -          -         -            20,534 (51.7% of core)
+place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -         -            20,778 (51.9% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
