@@ -62,6 +62,18 @@ set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
 if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $hold_limit failing endpoints" }
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
 
+# An ECO reruns the detailed router over every violation that is left, so
+# on a route that did not converge it would cost as much as the route itself.
+set drc_limit 1000
+set summary [open $out_dir/reports/5_2_route_summary.txt]
+if {![regexp {drc_violations\s+(\d+)} [read $summary] -> route_violations]} { error "eco: no violation count in 5_2_route_summary.txt" }
+close $summary
+if {$route_violations > $drc_limit && ($repair_setup || $repair_hold)} {
+  lappend actions "no round: $route_violations routing violations, more than $drc_limit"
+  set repair_setup 0
+  set repair_hold 0
+}
+
 # ---- repair round ----------------------------------------------------------
 set violations ""
 if {$repair_setup || $repair_hold} {
@@ -105,7 +117,7 @@ if {$repair_setup || $repair_hold} {
   lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
   global_route -end_incremental
 
-  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
   set violations [drt::detailed_route_num_drvs]
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   connect_supplies
