@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The violation count stopped falling after the second iteration on this
 # netlist (114,544 left after three, at 34 minutes each), so the router
 # stops after route_end_iter iterations and the rest is left to the report.
-# The first pass to GDS takes one.
+# With route_end_iter 1 the router stops after its second iteration (0 and 1).
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $route_end_iter -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

@@ -119,7 +119,7 @@ if {$repair_setup || $repair_hold} {
 
   detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   connect_supplies
   check_placement -verbose
 
