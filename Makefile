@@ -178,7 +178,7 @@ $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl F
 $(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(call stage,fill.tcl,5_3_fill)
 
-$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/tree_budgets.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -50,15 +50,19 @@ in the ratio 3:2, the core area C and the sides are::
 
 The values are given in the following table. The plan's estimate of about
 170 x 113 um corresponds to A of about 5,700 um², or 0.114 um² a cell for 50,000
-cells.
+cells. The last column is the synthesis of the frozen RTL (commit 824f697, run
+place-824f697). The floorplan snaps the sides to the row height and the track
+grid, and adds a margin of 2.16 um on each side for the die.
 
 ==================  ===================  ==========================================
-Quantity            Plan estimate        First synthesis
+Quantity            Plan estimate        Frozen RTL (824f697)
 ==================  ===================  ==========================================
-A                   about 5,700 um²      to be filled from the first synthesis
-A + M               about 9,200 um²      to be filled from the first synthesis
-C                   about 19,200 um²     to be filled from the first synthesis
-W x H               about 170 x 113 um   to be filled from the first synthesis
+A                   about 5,700 um²      19,149 um² (155,890 cells)
+A + M               about 9,200 um²      22,656 um²
+C                   about 19,200 um²     47,200 um²
+W x H               about 170 x 113 um   266.1 x 177.4 um, snapped to 266.112 x
+                                         177.120 um (48.1%)
+Die                 -                    270.432 x 181.440 um
 ==================  ===================  ==========================================
 
 The 52% left free at the start takes the scan flops, which are larger than the

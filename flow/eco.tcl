@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
+source $flow_dir/tree_budgets.tcl
 open_stage $out_dir/5_3_fill.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,19 +29,19 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# The SDC is read as before the tree, as for the repairs in cts.tcl and
-# global_route.tcl (see repair_hold), and hold is judged the way it is
-# repaired: scan ports free, port inputs left out.
+# The port budgets are read as numbers on the tree, as for the repair in
+# cts_repair.tcl, and hold is judged the way it is repaired, with the scan
+# ports free.
+proc hold_scan_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+  return $result
+}
 load_extracted $out_dir/5_4_eco_before.spef
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
+read_sdc_on_tree $sdc_func
 set setup_before [worst max]
-set inputs [all_inputs]
-set_false_path -hold -from $inputs
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set hold_before [worst min]
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-reset_path -hold -from $inputs
+set hold_before [hold_scan_free { worst min }]
 puts "eco: setup $setup_before ps, hold $hold_before ps before repair"
 
 # Setup is only taken on when it misses by a little; the misses of the
@@ -50,14 +51,12 @@ set hold_margin 10
 set repair_setup [expr {$setup_before < 0 && $setup_before > $setup_limit}]
 set actions {}
 
-# Hold repair costs an arrival search across the design for each endpoint
-# (see cts.tcl), so an ECO takes on no more than a few hundred of them.
+# An ECO round reroutes every net that it touches, so it takes on no more
+# than a few hundred hold endpoints.
 set hold_limit 300
-set_false_path -hold -from $inputs
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set hold_ends [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]]
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-reset_path -hold -from $inputs
+set hold_ends [hold_scan_free {
+  llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]
+}]
 set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
 if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $hold_limit failing endpoints" }
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
@@ -85,7 +84,7 @@ if {$repair_setup || $repair_hold} {
   remove_fillers
   global_route -start_incremental
   if {$repair_hold} {
-    repair_hold $hold_margin 5
+    hold_scan_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 }
     lappend actions "hold repair, margin $hold_margin ps"
   }
   if {$repair_setup} {
@@ -135,13 +134,9 @@ if {$repair_setup || $repair_hold} {
 # ---- record ----------------------------------------------------------------
 if {$violations ne ""} {
   load_extracted $out_dir/5_4_eco_after.spef
-  set_propagated_clock [all_clocks]
+  read_sdc_on_tree $sdc_func
 }
-set_false_path -hold -from $inputs
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set hold_after [worst min]
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-reset_path -hold -from $inputs
+set hold_after [hold_scan_free { worst min }]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set setup_after [worst max]

@@ -80,21 +80,3 @@ proc clock_summary {path} {
   }
   close $file
 }
-
-# ---- hold repair -------------------------------------------------------------
-# repair_hold(margin, percent) repairs hold with the SDC read as before the
-# tree (port delays on the ideal edge) and propagated clocks. Once the SDC is
-# read with ::clock_tree_built, its input delays carry a -reference_pin, and
-# then every buffer that repair_timing inserts recomputes arrivals across the
-# whole design: 14,000 hold endpoints would have taken hours. Port inputs are
-# left out meanwhile, because on the ideal edge they would be repaired for the
-# whole insertion delay. The scan ports are freed, so that the stitched shift
-# paths (QN to the next SI) are repaired too.
-proc repair_hold {margin percent} {
-  set inputs [all_inputs]
-  set_false_path -hold -from $inputs
-  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
-  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-  reset_path -hold -from $inputs
-}

@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-cf75042.png)
+![placed layout](runs/img/place-824f697.png)
 
-Placed layout of run `place-cf75042` (RTL of commit cf75042). The 16 table
+Placed layout of run `place-824f697` (RTL of commit 824f697). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -23,22 +23,22 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, cf75042 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, cf75042 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, cf75042 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -261 ps (TNS -148 ns) | `place-cf75042`, cf75042 | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +431 ps | `place-cf75042`, cf75042 | met |
-| Placed cells | about 50,000 | 143,087 logic cells, 14,728 registers (154,386 synthesised; the size check passes) | `place-cf75042`, cf75042 | missed |
-| Utilization at floorplan | 48% | 47.8%, 51.7% after repair | `place-cf75042`, cf75042 | met |
-| Routed setup and hold, SS and FF | WNS >= 0 | setup -1017 ps SS, hold -144 ps FF at global route; no repair after the tree | `route-c1ca55d`, c1ca55d | missed |
-| Global-route overflow | 0 | 0 | `route-c1ca55d`, c1ca55d | met |
-| SLVT share | <= 35% of cells | 20.4% by count, 15.0% by area | own check on `route-c1ca55d` 4_cts | met |
-| Clock tree, `clk` | | insertion 360 to 432 ps at SS, spread 73 ps at the registers | `route-c1ca55d` 4_cts | measured |
-| Scan chains | 8, none on a synchroniser's first stage | 7 x 1,842-1,843 on `clk`, 93 on `ring_clk`; shift simulation passes | `route-c1ca55d` 3_4 | met |
-| Detailed routing | no violation | 114,544 after three iterations, not converging; stopped | `route-c1ca55d`, c1ca55d | missed |
-| IR drop, DRC, LVS, antennas | the specification's limits | not measured: no routed database and no full sign-off run | | open |
-| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, cf75042 | met |
-| Mutants | 26 of 30 and 14 of 20 | passes with 5 survivors; later cases catch 2 of them on mutant copies, 1 in part | sign-off `mutants`, cf75042 | met, survivors open |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 824f697 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 824f697 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 824f697 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -220.7 ps (TNS -38.5 ns, 830 endpoints) | `place-824f697`, 824f697 | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +466.7 ps | `place-824f697`, 824f697 | met |
+| Placed cells | about 50,000 | 143,772 logic cells, 15,410 registers (155,890 synthesised; the size check passes) | `place-824f697`, 824f697 | missed |
+| Utilization at floorplan | 48% | 48.1%, 51.9% after repair | `place-824f697`, 824f697 | met |
+| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -318 ps SS; hold -4.5 ps FF, +14 ps SS after repair | `route-cf75042` 4_1, cf75042 | missed |
+| Global-route overflow | 0 | 1,195 (M6 460, M4 389, M2 283) | `route-cf75042`, cf75042 | missed |
+| SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
+| Clock tree, `clk` | | insertion 381 to 494 ps at SS (spread 113 ps), 255 to 330 ps at FF | own check on `route-cf75042` 4_cts | measured |
+| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,089-2,090 on `clk`, 93 on `ring_clk`, 365 clock-branch changes | `route-cf75042` 3_4 | met |
+| Detailed routing | no violation | 269,866 after the first iteration | `route-cf75042`, cf75042 | missed |
+| IR drop, DRC, LVS, antennas | the specification's limits | not yet measured | | open |
+| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, 824f697 | met |
+| Mutants | 26 of 30 and 14 of 20 | passes with 3 survivors; a later review case catches one (16), two cannot be seen at the pins | sign-off `mutants`, 824f697 | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -57,34 +57,45 @@ Closed:
   from the specification passes all twelve runs against the reference model's
   vectors, with 100% line and branch coverage.
 - Constraints for `func` and `shift`, the flow from ORFS synthesis through the
-  project's own floorplan, scan swap, placement, scan stitching, clock tree and
-  routing stages, and the CI checks, each seen to fail on a broken input.
+  project's own floorplan, scan swap, placement, scan stitching by clock branch,
+  clock tree, timing repair after the tree, routing, fill, ECO, final and GDS
+  stages, and the CI checks, each seen to fail on a broken input.
 - The project's own late checks: a four-state reset simulation in Icarus, a scan
   shift simulation through every chain, and a check of SLVT share, utilization,
   clock trees, pin sides and order and routing layers. Each is seen to fail on a
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses by 261 ps in `place-cf75042` (from
-  -1645 ps in `place-a04a214`). The miss pins' flag lookup, the table return into
-  S3, the late kill into the ready vector, the table write pick and the issue
-  outputs lead (runs/place-cf75042.rst).
-- Timing repair after the clock tree does not finish at this size, so the routed
-  pass has no hold repair (runs/route-c1ca55d.rst).
-- Detailed routing of the first pass did not converge (168k, 105k, then 115k
-  violations on M2 to M4) and was stopped, so there is no routed database, GDS or
-  full sign-off run in either mode, and no DRC, LVS, IR drop or power figure. The
-  global route fitted only with reduced reserves at 53.7% utilization, and the
-  netlist is three times its plan (runs/route-c1ca55d.rst).
+- Placed setup timing in `func` misses by 221 ps in `place-824f697` (from
+  -1645 ps in `place-a04a214`). The miss pins of lane 0 lead: their flag
+  lookups and history compares end at registers placed far from the south-edge
+  pins (runs/place-824f697.rst).
+- The first pass to GDS (`route-cf75042`, placed database of cf75042) is dirty.
+  Setup misses by 318 ps after the tree, the global route overflows by 1,195 in
+  a horizontal stripe down the east column of the table macros, and the detailed
+  router, stopped after two iterations, leaves 177,624 violations. The pass went
+  on from the congested global route by hand, so a rebuild from the committed
+  flow stops at global route (runs/route-cf75042.rst).
+- The full sign-off run on that GDS, signoff/pending and runs/signoff.csv are
+  not yet recorded.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
   side. The interface specification now requires both resets at power-up, and the
   case stays in the check as a known failure.
-- Five mutants of the latest draw survive and need better tests. One survivor of
-  the previous draw (port 2's `lane2_valid` without its reset) cannot be seen at
-  the pins with a reset of the specified minimum length.
-- The bus plan's routed figures (doc/floorplan.rst) wait for the routed database.
+- Two mutants of the draw on 824f697 (95 and 105 in `isq_ready`) cannot be seen
+  at the pins; one survivor of an earlier draw (port 2's `lane2_valid` without
+  its reset) cannot be seen with a reset of the specified minimum length.
+- The bus plan's routed figures (doc/floorplan.rst) come from the dirty pass.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 824f697. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message. The
+outline is set from that RTL's synthesis (19,149 um² of cells and 3,507 um² of
+macros at 48%, doc/floorplan.rst section 2.2): a core of 266.112 x 177.120 um
+and a die of 270.432 x 181.440 um, 3:2. Setup still misses, so retiming
+continues under that rule.
 
 ## Layout of the repository
 
@@ -126,6 +137,7 @@ CI (`bash .ci/run`) passed all six steps on a clean clone of commit 0abb191 with
 an empty HOME, in about 41 minutes on eight threads, of which the flow step took
 32; that is over the 20-minute aim and under the 180-minute limit.
 
-Figures in this file come from commits cf75042 (placement run `place-cf75042`,
-bench, coverage and mutants) and c1ca55d (first pass to global route,
-`route-c1ca55d`). The RTL at the head of the repository is cf75042's.
+Figures in this file come from commits 824f697 (placement run `place-824f697`,
+bench, coverage and mutants) and cf75042 (first pass to GDS, `route-cf75042`,
+with the flow of commits f6989e7 to the head). The RTL at the head of the
+repository is 824f697's. CI was last run on a clean clone of 0abb191.
