@@ -13,10 +13,95 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # netlist after ten minutes.
 buffer_ports
 
+# ---- miss pin region -------------------------------------------------------
+# The miss inputs arrive 640 ps into the cycle. Their fan-out cone, up to and
+# including the first registers, is held in a fence beside their pins on the
+# south edge while the cells are spread. Clock gates stay out of the group.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set miss_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match miss_l* [$bterm getName]]} { lappend miss_ports $bterm }
+}
+if {[llength $miss_ports] == 0} { error "global_place: no miss_l* ports" }
+
+set cone  [dict create]
+set nets  {}
+set pin_x {}
+foreach bterm $miss_ports {
+  lappend nets [$bterm getNet]
+  lappend pin_x [[$bterm getBBox] xCenter]
+}
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[dict exists $cone $inst] || [$inst isFixed]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    dict set cone $inst 1
+    if {[$master isSequential]} continue
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
+# The placer charges the area of every macro against a region, wherever the
+# macro stands (GPL-0017). A fence sized for the cone alone showed a negative
+# utilization and diverged (GPL-0305), so the macro area is added to it. The
+# cone is still packed at the target density, in the part of the fence nearest
+# its loads. Note that other cells stay out of the whole fence, which raises
+# the density elsewhere (GPL-0302). The fence is twice as wide as it is high,
+# which keeps its far corners closest to the pins for its area.
+set region_density 0.50
+set cone_area  0.0
+set macro_area 0.0
+dict for {inst flag} $cone {
+  set master [$inst getMaster]
+  set cone_area [expr {$cone_area + double([$master getWidth]) * [$master getHeight]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set region_area [expr {$cone_area / $region_density + $macro_area}]
+set core        [$block getCoreArea]
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width  [expr {round(sqrt(2.0 * $region_area) / 2.0)}]
+set height      [expr {int(ceil($region_area / (2.0 * $half_width) / $row_height)) * $row_height}]
+set centre      [expr {round(([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0)}]
+set left        [expr {max([$core xMin], $centre - $half_width)}]
+set right       [expr {min([$core xMax], $centre + $half_width)}]
+set bottom      [$core yMin]
+set top         [expr {$bottom + $height}]
+
+set region [odb::dbRegion_create $block miss_pins]
+odb::dbBox_create $region $left $bottom $right $top
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region miss_pins]
+dict for {inst flag} $cone { $group addInst $inst }
+puts [format "miss pin region: %d cells, %.1f um2, fence %.2f %.2f %.2f %.2f um" \
+  [dict size $cone] [expr {$cone_area / $dbu / $dbu}] \
+  [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+  [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+
 # ---- placement -------------------------------------------------------------
 # Not timing driven: at 140,000 cells the placer's own repair loop ran for
 # over ten minutes an iteration. Repair follows in place.tcl instead.
 global_placement -density $place_density -routability_driven
+
+# The fence goes before repair: repair buffers join no group, and legalising
+# would push every buffer on a miss net out of the fence.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 connect_supplies
 
 estimate_parasitics -placement

@@ -8,7 +8,11 @@ isq Runs
 Each run that decided something is listed in the following table, newest last.
 Slacks are at the SS corner with 5% derate and 35 ps of setup uncertainty, in ps.
 A dash marks a figure that the stage does not give. (1) Detailed routing was
-stopped unconverged after three iterations.
+stopped unconverged after three iterations. (2) Extracted final database of a
+route that did not converge; after the tree, setup was -318.3 ps and hold -4.5
+ps. (3) After two iterations, stopped by the flow's setting. place-fence is run
+place-824f697-fence: the netlist of 824f697 with the miss-pin fence of the
+commit that follows it.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -20,6 +24,8 @@ place-357babe   357babe   placement    -302.1     -399,061      +515.2          
 route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0         114,544 (1)  18,716 (53.7% of core)
 place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          -          -         -            20,534 (51.7% of core)
 place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -         -            20,778 (51.9% of core)
+route-cf75042   cf75042   routed (2)   -3147.9    -4,033,097    -               -65.2      1,195     177,624 (3)  22,428 (55.8% of core)
+place-fence     824f697   placement    -123.7     -46,514       +503.9          -          -         -            21,017 (52.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
