@@ -363,8 +363,12 @@ are on M6 and M7, where they cost about a third less.
 ==========
 
 The wide buses are given in the following table. A station is the register or macro
-that bounds the bus at each end. The last two columns are filled from the routed
-block and the testbench.
+that bounds the bus at each end. The routed worst slack is setup at SS in ``func``
+(hold at FF in parentheses), in ps, from the first pass to GDS (run route-cf75042,
+placed RTL of cf75042, scripts/bus_slack.tcl on the extracted final database).
+That route was stopped with 177,624 violations, so its shorts and detours make
+every figure pessimistic. The latency is the testbench's end-to-end figure for the
+path that the bus lies on; the testbench does not time a bus alone.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +389,8 @@ block and the testbench.
      - up to 70 um
      - M4/M5
      - 50 um
-     - not yet measured
-     - not yet measured
+     - -237 in, +352 to ``disp_ready`` (+3)
+     - 7 dispatch to issue, with the table, wheel write and issue buses
    * - Table read address
      - 16 x 6
      - D0 input registers through the S1 copy assignment to the table macros at the
@@ -394,16 +398,16 @@ block and the testbench.
      - up to 80 um
      - M6/M7
      - 80 um
-     - not yet measured
-     - not yet measured
+     - -1,015 (+18)
+     - part of the 7 above
    * - Table read return
      - 16 x 46, 16 x 20 after the half select
      - table macros to the S2 registers in the centre
      - up to 80 um
      - M6/M7
      - 80 um
-     - not yet measured
-     - not yet measured
+     - -1,039 (+254)
+     - part of the 7 above
    * - Table write
      - 4 x 27, and 4 x 7 row offsets
      - search result registers in the port columns (end of S4) to the four copies of
@@ -411,8 +415,8 @@ block and the testbench.
      - up to 150 um
      - M6/M7
      - 80 um
-     - not yet measured
-     - not yet measured
+     - -450 (-60)
+     - not measured by the testbench
    * - Wheel write
      - 4 x 129
      - S3 registers through the crossbar and the free-slot search to the wheel macros
@@ -420,24 +424,24 @@ block and the testbench.
      - up to 90 um to the search, 140 um to the macro pins
      - M6/M7
      - 80 um
-     - not yet measured
-     - not yet measured
+     - -572 (+0.3)
+     - part of the 7 above
    * - Ready vector
      - 256
      - ready-vector flops to the issue check of each port within S6
      - up to 80 um
      - M6/M7
      - 80 um
-     - not yet measured
-     - not yet measured
+     - -563 (+9)
+     - not measured by the testbench
    * - Issue
      - 4 x 65
      - wheel macros to the issue registers (S6), issue registers to the pins
      - up to 90 um to the issue logic, 30 um to the pins
      - M6/M7 from the macros, M4/M5 to the pins
      - 80 um, 50 um
-     - not yet measured
-     - not yet measured
+     - +694 from the macros, -630 to the pins (+44)
+     - part of the 7 above
    * - Miss
      - 2 x 30 in, 4 x 5 out
      - pins to the miss input registers, miss registers to the history match of each
@@ -445,8 +449,8 @@ block and the testbench.
      - up to 100 um to port 3
      - M4/M5 at the pins, M6/M7 to the ports
      - 50 um, 80 um
-     - not yet measured
-     - not yet measured
+     - -1,334 in (+22), +90 kill out (+62)
+     - 2 miss to kill
 
 The table read address carries five address bits and an enable for each of the 16
 copies. A table write carries the word address, the 20-bit time, the half and an

@@ -70,6 +70,25 @@ miss of three nanoseconds on the extracted wires, against -318 ps after the
 tree, comes from the shorts and detours of a route with 177,624 violations and
 says nothing about the design's timing.
 
+The project's own checks on the final database and netlist:
+
+========================  ===================================================
+Check                     Result
+========================  ===================================================
+check-scan (6_final.v)    pass: all eight chains shift in Icarus with the
+                          lengths and inversions of the chain file (565 s)
+check-final, func/shift   pass: SLVT 16.8% of cells, utilization 55.4%, 741
+                          pins on their sides and layers, 176,673 nets, none
+                          above M7
+check-xprop (RTL)         fails as before on ``rst_n`` alone at power-up
+                          (377 unknown samples of ``disp_ready``); both other
+                          cases pass
+========================  ===================================================
+
+The worst slack of each wide bus on the extracted final database
+(scripts/bus_slack.tcl) is given in the bus plan of the floorplan document. The
+table read return (-1,039 ps) and the miss inputs (-1,334 ps) are the worst.
+
 3 Diagnosis
 ===========
 
@@ -94,3 +113,5 @@ the west-east cut (the table return, the ready vector and the dispatch fields)
 needs a plan with its own tracks. The hold buffers after the tree (7,903) and
 the branch-ordered scan chains (67 mm of wire, 25.6 mm before for fewer flops)
 added to the wire; both are to be weighed in the next pass.
+
+.. image:: img/route-cf75042-drc.png

@@ -26,8 +26,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 824f697 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 824f697 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 824f697 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -220.7 ps (TNS -38.5 ns, 830 endpoints) | `place-824f697`, 824f697 | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +466.7 ps | `place-824f697`, 824f697 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) with the miss-pin fence; -220.7 ps without | `place-824f697-fence` (flow d4becc2) and `place-824f697`, 824f697 | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +503.9 ps | `place-824f697-fence`, 824f697 | met |
 | Placed cells | about 50,000 | 143,772 logic cells, 15,410 registers (155,890 synthesised; the size check passes) | `place-824f697`, 824f697 | missed |
 | Utilization at floorplan | 48% | 48.1%, 51.9% after repair | `place-824f697`, 824f697 | met |
 | Setup and hold after the tree, SS and FF | WNS >= 0 | setup -318 ps SS; hold -4.5 ps FF, +14 ps SS after repair | `route-cf75042` 4_1, cf75042 | missed |
@@ -66,10 +66,10 @@ Closed:
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses by 221 ps in `place-824f697` (from
-  -1645 ps in `place-a04a214`). The miss pins of lane 0 lead: their flag
-  lookups and history compares end at registers placed far from the south-edge
-  pins (runs/place-824f697.rst).
+- Placed setup timing in `func` misses by 124 ps in `place-824f697-fence` (from
+  -1645 ps in `place-a04a214`). A fence beside the miss pins cleared the miss
+  families but costs total slack; the S3 tail into the crossbar masks now leads
+  (runs/place-824f697-fence.rst).
 - The first pass to GDS (`route-cf75042`, placed database of cf75042) is dirty.
   Setup misses by 318 ps after the tree, the global route overflows by 1,195 in
   a horizontal stripe down the east column of the table macros, and the detailed
@@ -137,7 +137,8 @@ CI (`bash .ci/run`) passed all six steps on a clean clone of commit 0abb191 with
 an empty HOME, in about 41 minutes on eight threads, of which the flow step took
 32; that is over the 20-minute aim and under the 180-minute limit.
 
-Figures in this file come from commits 824f697 (placement run `place-824f697`,
-bench, coverage and mutants) and cf75042 (first pass to GDS, `route-cf75042`,
+Figures in this file come from commits 824f697 (placement runs `place-824f697`
+and, with the flow of d4becc2, `place-824f697-fence`; bench, coverage and
+mutants) and cf75042 (first pass to GDS, `route-cf75042`,
 with the flow of commits f6989e7 to the head). The RTL at the head of the
 repository is 824f697's. CI was last run on a clean clone of 0abb191.
