@@ -51,3 +51,6 @@ their own RTL (30 of 30 and 20 of 20). The draw on the RTL of c1ca55d gives 29 o
 30 and 19 of 20; its two survivors are a bit-14 table-time mutant that needs more
 than 16,384 cycles of exact timing, and a lane valid bit behind the reset that no
 legal reset shows at the pins.
+
+The sign-off command's full run on the first GDS is recorded in
+signoff-cf75042.rst; it had not finished when recorded.

@@ -36,7 +36,9 @@ Every figure names the run and commit that made it. Runs are listed in
 | Clock tree, `clk` | | insertion 381 to 494 ps at SS (spread 113 ps), 255 to 330 ps at FF | own check on `route-cf75042` 4_cts | measured |
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,089-2,090 on `clk`, 93 on `ring_clk`, 365 clock-branch changes | `route-cf75042` 3_4 | met |
 | Detailed routing | no violation | 269,866 after the first iteration | `route-cf75042`, cf75042 | missed |
-| IR drop, DRC, LVS, antennas | the specification's limits | not yet measured | | open |
+| DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` (unfinished) | missed |
+| IR drop, LVS | the specification's limits | not reported before the session ended | `signoff-cf75042` (unfinished) | open |
+| Power | | the sign-off power check passes (4 of 4) | `signoff-cf75042` | met |
 | Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, 824f697 | met |
 | Mutants | 26 of 30 and 14 of 20 | passes with 3 survivors; a later review case catches one (16), two cannot be seen at the pins | sign-off `mutants`, 824f697 | met, survivors open |
 
@@ -76,8 +78,12 @@ Open:
   router, stopped after two iterations, leaves 177,624 violations. The pass went
   on from the congested global route by hand, so a rebuild from the committed
   flow stops at global route (runs/route-cf75042.rst).
-- The full sign-off run on that GDS, signoff/pending and runs/signoff.csv are
-  not yet recorded.
+- The full sign-off run on that GDS was started in both modes and had not
+  finished when this was written (runs/signoff-cf75042.rst). Of the checks that
+  reported, rtl, drc, electrical and slack fail, each with a row in
+  signoff/pending; macros, grid, routing, ir, lvs, clocks, sdc, constrained,
+  exceptions, goals, faults and record had not reported, so runs/signoff.csv is
+  not written.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
@@ -133,12 +139,12 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit 0abb191 with
-an empty HOME, in about 41 minutes on eight threads, of which the flow step took
-32; that is over the 20-minute aim and under the 180-minute limit.
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit d4becc2 with
+an empty HOME, in about 39 minutes on four threads, of which the flow step took
+about 29; that is over the 20-minute aim and under the 180-minute limit.
 
 Figures in this file come from commits 824f697 (placement runs `place-824f697`
 and, with the flow of d4becc2, `place-824f697-fence`; bench, coverage and
 mutants) and cf75042 (first pass to GDS, `route-cf75042`,
 with the flow of commits f6989e7 to the head). The RTL at the head of the
-repository is 824f697's. CI was last run on a clean clone of 0abb191.
+repository is 824f697's. CI was last run on a clean clone of d4becc2.
