@@ -9,8 +9,8 @@ Run signoff-cf75042: Sign-off Command on the First GDS
 the final database, netlist and GDS of route-cf75042 (placed RTL of cf75042),
 with the configuration, SDC, bench and RTL of commit 4e0b0f8, in both modes and
 at SS, TT and FF. The run had not finished when this record was written: the
-checks below are those it had reported after 78 minutes. macros, grid, routing,
-ir, lvs, clocks, sdc, constrained, exceptions, goals, faults and record had not
+checks below are those it had reported after 89 minutes. macros, grid, routing,
+ir, clocks, sdc, constrained, exceptions, goals, faults and record had not
 reported, so runs/signoff.csv is not yet written, and the verdict is not known.
 
 2 Results
@@ -39,6 +39,7 @@ electrical    fail    12,702 slew and 288 capacitance misses at SS
 slack         fail    setup -3.15 ns func SS, hold -65 ps FF
 corners       pass    11 of 11
 crossings     pass    7 of 7
+lvs           fail    3,111 shorts traced, VDD to VSS among them
 antenna       N/A     the kit has no antenna rules
 ============  ======  =====================================================
 

@@ -37,7 +37,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,089-2,090 on `clk`, 93 on `ring_clk`, 365 clock-branch changes | `route-cf75042` 3_4 | met |
 | Detailed routing | no violation | 269,866 after the first iteration | `route-cf75042`, cf75042 | missed |
 | DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` (unfinished) | missed |
-| IR drop, LVS | the specification's limits | not reported before the session ended | `signoff-cf75042` (unfinished) | open |
+| LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` (unfinished) | missed |
+| IR drop | the specification's limit | not reported before the session ended | `signoff-cf75042` (unfinished) | open |
 | Power | | the sign-off power check passes (4 of 4) | `signoff-cf75042` | met |
 | Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, 824f697 | met |
 | Mutants | 26 of 30 and 14 of 20 | passes with 3 survivors; a later review case catches one (16), two cannot be seen at the pins | sign-off `mutants`, 824f697 | met, survivors open |
@@ -80,8 +81,8 @@ Open:
   flow stops at global route (runs/route-cf75042.rst).
 - The full sign-off run on that GDS was started in both modes and had not
   finished when this was written (runs/signoff-cf75042.rst). Of the checks that
-  reported, rtl, drc, electrical and slack fail, each with a row in
-  signoff/pending; macros, grid, routing, ir, lvs, clocks, sdc, constrained,
+  reported, rtl, drc, electrical, slack and lvs fail, each with a row in
+  signoff/pending; macros, grid, routing, ir, clocks, sdc, constrained,
   exceptions, goals, faults and record had not reported, so runs/signoff.csv is
   not written.
 - The block is 3.1 times the planned cell count.
