@@ -9,9 +9,8 @@ Run signoff-cf75042: Sign-off Command on the First GDS
 the final database, netlist and GDS of route-cf75042 (placed RTL of cf75042),
 with the configuration, SDC, bench and RTL of commit 4e0b0f8, in both modes and
 at SS, TT and FF. The run had not finished when this record was written: the
-checks below are those it had reported after 89 minutes. macros, grid, routing,
-ir, clocks, sdc, constrained, exceptions, goals, faults and record had not
-reported, so runs/signoff.csv is not yet written, and the verdict is not known.
+checks below are those it had reported after 98 minutes. macros, routing, ir,
+goals, faults and record had not reported, so runs/signoff.csv is not yet written, and the verdict is not known.
 
 2 Results
 =========
@@ -40,6 +39,11 @@ slack         fail    setup -3.15 ns func SS, hold -65 ps FF
 corners       pass    11 of 11
 crossings     pass    7 of 7
 lvs           fail    3,111 shorts traced, VDD to VSS among them
+constrained   pass    19 of 19
+clocks        fail    port registers up to 113 ps from the mean arrival
+exceptions    pass    3 of 3
+sdc           pass    21 of 21
+grid          pass    7 of 7
 antenna       N/A     the kit has no antenna rules
 ============  ======  =====================================================
 

@@ -81,10 +81,9 @@ Open:
   flow stops at global route (runs/route-cf75042.rst).
 - The full sign-off run on that GDS was started in both modes and had not
   finished when this was written (runs/signoff-cf75042.rst). Of the checks that
-  reported, rtl, drc, electrical, slack and lvs fail, each with a row in
-  signoff/pending; macros, grid, routing, ir, clocks, sdc, constrained,
-  exceptions, goals, faults and record had not reported, so runs/signoff.csv is
-  not written.
+  reported, rtl, drc, electrical, slack, lvs and clocks fail, each with a row
+  in signoff/pending; macros, routing, ir, goals, faults and record had not
+  reported, so runs/signoff.csv is not written.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
