@@ -167,7 +167,6 @@ module isq_dispatch
 
   assign s1_conflict = |s1_bank_over;
   assign s1_hold     = (|s1_valid) & s1_conflict & ~s1_second;
-  assign s1_last     = ~s1_conflict | s1_second;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -187,17 +186,26 @@ module isq_dispatch
     end
   end
 
-  // The source fields have two more copies, one for the pending miss compares and
-  // one for the late clear compares, to split their fan-out from the rest of S1.
-  // keep stops synthesis from merging the copies.
+  // s1_last is registered from the values that load s1_bank_over and s1_second, to keep
+  // the OR over the banks off the destination clears. A hold keeps the conflict and sets
+  // s1_second, unless a reset clears it.
+  always_ff @(posedge clk) begin
+    s1_last <= s1_hold ? ~core_reset : ~bank_conflict;
+  end
+
+  // The source fields have three more copies, for the pending miss compares, the
+  // late clear compares and the ready lookup, to split their fan-out from the rest
+  // of S1. keep stops synthesis from merging the copies.
   logic [NUM_SOURCES-1:0][PREG_W-1:0] pend_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] clear_src;
+  logic [NUM_SOURCES-1:0][PREG_W-1:0] lookup_src;
 
   for (genvar i = 0; i < NUM_SLOTS; i++) begin : g_input
     logic                   input_clk;
     logic [DISP_OP_W-1:0]   op;
     logic [1:0][PREG_W-1:0] pend_copy;
     logic [1:0][PREG_W-1:0] clear_copy;
+    logic [1:0][PREG_W-1:0] lookup_copy;
 
     isq_icg u_icg (
       .clk         (clk),
@@ -223,11 +231,19 @@ module isq_dispatch
       clear_copy[1] <= pin_op[i][F_SRC2_LO +: PREG_W];
     end
 
-    assign s1_disp_op[i]      = op;
-    assign pend_src[2*i]      = pend_copy[0];
-    assign pend_src[2*i + 1]  = pend_copy[1];
-    assign clear_src[2*i]     = clear_copy[0];
-    assign clear_src[2*i + 1] = clear_copy[1];
+    (* keep *)
+    always_ff @(posedge input_clk) begin
+      lookup_copy[0] <= pin_op[i][F_SRC1_LO +: PREG_W];
+      lookup_copy[1] <= pin_op[i][F_SRC2_LO +: PREG_W];
+    end
+
+    assign s1_disp_op[i]       = op;
+    assign pend_src[2*i]       = pend_copy[0];
+    assign pend_src[2*i + 1]   = pend_copy[1];
+    assign clear_src[2*i]      = clear_copy[0];
+    assign clear_src[2*i + 1]  = clear_copy[1];
+    assign lookup_src[2*i]     = lookup_copy[0];
+    assign lookup_src[2*i + 1] = lookup_copy[1];
   end
 
   // ---- S1: slot fields ---------------------------------------------------------
@@ -412,7 +428,7 @@ module isq_dispatch
 
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
-      ready_bit[q]   = register_bit(ready_held, src[q]) & ~late_clear[q];
+      ready_bit[q]   = register_bit(ready_held, lookup_src[q]) & ~late_clear[q];
       pending[q]     = 1'b0;
       pending_due[q] = '0;
       for (int e = 0; e < MISS_SLOTS; e++) begin

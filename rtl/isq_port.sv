@@ -339,9 +339,12 @@ module isq_port
   end
 
   // ---- select ------------------------------------------------------------------------------
+  logic [NUM_CAND-1:0] pick;
   logic [NUM_CAND-1:0] select;
   logic                replay_left;
   logic                primary_left;
+
+  assign pick = cand_valid & cand_pass;
 
   assign select[CAND_LANE]    = cand_valid[CAND_LANE] & cand_pass[CAND_LANE];
   assign select[CAND_REPLAY]  = ~select[CAND_LANE] & cand_valid[CAND_REPLAY] & cand_pass[CAND_REPLAY];
@@ -377,24 +380,24 @@ module isq_port
   end
 
   // ---- issue register ------------------------------------------------------------------------
-  logic [OP_W-1:0]    issue_next;
+  logic [OP_W-1:0]    pick_op;
+  logic [OP_W-1:0]    selected_op;
   logic               issue_wheel;
   logic [ROW_W-1:0]   issue_row;
   logic               issue_load;
   logic               issue_clk;
 
-  always_comb begin
-    issue_next = '0;
-    for (int c = 0; c < NUM_CAND; c++) begin
-      issue_next = issue_next | (select[c] ? cand_op[c] : '0);
-    end
-  end
+  // The registers below load the priority pick whether or not any candidate passes, as a
+  // chain of 2-to-1 selects with the lane last, so the primary op's pass reaches none of
+  // them.
+  assign pick_op = pick[CAND_LANE] ? cand_op[CAND_LANE] :
+                   pick[CAND_REPLAY] ? cand_op[CAND_REPLAY] : cand_op[CAND_PRIMARY];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       iss_valid <= 1'b0;
     end else begin
-      iss_valid <= |select;
+      iss_valid <= |pick;
     end
   end
 
@@ -407,28 +410,32 @@ module isq_port
     .gated_clk   (issue_clk)
   );
 
-  // Cleared when nothing is selected, so iss_op is 0 while iss_valid is 0. The output delay
-  // leaves no time for a buffer tree behind the pin, so the register fields, which fan out
-  // to the history compares, and the completion start have copies of their own. keep stops
-  // synthesis from merging the copies.
+  // The register fields, which fan out to the history compares, and the completion start
+  // have copies of their own, so the pin register drives little beyond the pin. keep stops
+  // synthesis from merging the copies. Every reader of these registers, here and in the
+  // miss and ready units, qualifies them with iss_valid or with the history valid bits.
   logic [F_PAYLOAD_LO-1:F_DST_LO]     entry_fields;
   logic                               start_dst_valid;
 
   (* keep *)
   always_ff @(posedge issue_clk) begin
-    iss_op <= issue_next;
+    selected_op <= pick_op;
+  end
+
+  // iss_op is 0 while iss_valid is 0. The clear is applied behind the register, where the
+  // output path has room for it.
+  assign iss_op = iss_valid ? selected_op : '0;
+
+  (* keep *)
+  always_ff @(posedge issue_clk) begin
+    entry_fields <= pick_op[F_PAYLOAD_LO-1:F_DST_LO];
   end
 
   (* keep *)
   always_ff @(posedge issue_clk) begin
-    entry_fields <= issue_next[F_PAYLOAD_LO-1:F_DST_LO];
-  end
-
-  (* keep *)
-  always_ff @(posedge issue_clk) begin
-    start_dst_valid <= issue_next[F_DST_V];
-    start_dst       <= issue_next[F_DST_LO +: PREG_W];
-    start_class     <= issue_next[F_LAT_LO +: CLASS_W];
+    start_dst_valid <= pick_op[F_DST_V];
+    start_dst       <= pick_op[F_DST_LO +: PREG_W];
+    start_class     <= pick_op[F_LAT_LO +: CLASS_W];
   end
 
   always_ff @(posedge issue_clk) begin
@@ -487,8 +494,8 @@ module isq_port
 
   assign history_valid  = {older_valid, iss_valid};
   assign history_killed = {older_killed, 1'b0};
-  assign entry_op       = {older_op, iss_op[OP_W-1:F_PAYLOAD_LO], entry_fields,
-                           iss_op[F_DST_LO-1:0]};
+  assign entry_op       = {older_op, selected_op[OP_W-1:F_PAYLOAD_LO], entry_fields,
+                           selected_op[F_DST_LO-1:0]};
   assign entry_wheel    = {older_wheel, issue_wheel};
   assign entry_row      = {older_row, issue_row};
 
@@ -615,13 +622,30 @@ module isq_port
     end
   end
 
+  // Each wheel takes its own copy of the two kill entries, qualified by the wheel of the
+  // killed entry, so that each copy drives 64 rows rather than 128.
+  logic       release_primary;
+  logic       kill_first_primary;
+  logic       kill_second_primary;
+  logic [1:0] free_first;
+  logic [1:0] free_second;
+
+  assign release_primary     = release_row[LAST] & ~entry_wheel[LAST];
+  assign kill_first_primary  = |(kill_first & ~entry_wheel);
+  assign kill_second_primary = |(kill_second & ~entry_wheel);
+
+  assign free_first[0]  = enter_kill_first & kill_first_primary;
+  assign free_first[1]  = enter_kill_first & ~kill_first_primary;
+  assign free_second[0] = enter_kill_second & kill_second_primary;
+  assign free_second[1] = enter_kill_second & ~kill_second_primary;
+
   assign primary_history_unhold = killed_rows[0] | released_rows[0];
-  assign primary_history_free   = ({WHEEL_DEPTH{enter_kill_first}} & first_rows[0])
-                                | ({WHEEL_DEPTH{enter_kill_second}} & second_rows[0])
+  assign primary_history_free   = ({WHEEL_DEPTH{free_first[0]}} & first_rows[0])
+                                | ({WHEEL_DEPTH{free_second[0]}} & second_rows[0])
                                 | released_rows[0];
   assign replay_history_unhold  = killed_rows[1] | released_rows[1];
-  assign replay_history_free    = ({WHEEL_DEPTH{enter_kill_first}} & first_rows[1])
-                                | ({WHEEL_DEPTH{enter_kill_second}} & second_rows[1])
+  assign replay_history_free    = ({WHEEL_DEPTH{free_first[1]}} & first_rows[1])
+                                | ({WHEEL_DEPTH{free_second[1]}} & second_rows[1])
                                 | released_rows[1];
 
   assign primary_hold   = (select[CAND_PRIMARY] ? row_now_onehot : '0)
@@ -637,13 +661,6 @@ module isq_port
   // Rows freed by queue entries are known late in the cycle, and at most two enter, so the
   // three possible sums are formed early and one is picked.
   logic [FREE_W-1:0] free_rows;
-  logic              release_primary;
-  logic              kill_first_primary;
-  logic              kill_second_primary;
-
-  assign release_primary     = release_row[LAST] & ~entry_wheel[LAST];
-  assign kill_first_primary  = |(kill_first & ~entry_wheel);
-  assign kill_second_primary = |(kill_second & ~entry_wheel);
 
   // Every possible sum is formed from the register and one is picked by AND-OR, so that
   // synthesis does not share an adder behind the late select.
@@ -771,6 +788,10 @@ module isq_port
 
   assign tail_first = queue_head + queue_count[QUEUE_PTR_W-1:0];
 
+  logic [QUEUE_PTR_W-1:0] head_next_slot;
+
+  assign head_next_slot = queue_head + 1'b1;
+
   // ---- staged writes ----------------------------------------------------------------------
   logic [1:0]               staged_count;
   logic [QUEUE_PTR_W-1:0]   staged_tail;
@@ -802,6 +823,28 @@ module isq_port
                            (replay_left | primary_left) ? kill_first : kill_second;
     staged_first_ready    <= first_ready;
     staged_second_ready   <= second_ready;
+  end
+
+  // The head lookup needs only whether the staged tail is at the head or just behind it.
+  // Both are compared a cycle early, against the head for either value of head_leave, so
+  // that the lookup starts from flops rather than from the tail's pointer compare.
+  logic [QUEUE_PTR_W-1:0] head_after_next;
+  logic                   tail_at_head;
+  logic                   tail_behind_head;
+
+  assign head_after_next = queue_head + QUEUE_PTR_W'(2);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tail_at_head     <= tail_first == '0;
+      tail_behind_head <= tail_first == QUEUE_PTR_W'(1);
+    end else if (head_leave) begin
+      tail_at_head     <= tail_first == head_next_slot;
+      tail_behind_head <= tail_first == head_after_next;
+    end else begin
+      tail_at_head     <= tail_first == queue_head;
+      tail_behind_head <= tail_first == head_next_slot;
+    end
   end
 
   isq_icg u_row_gate (
@@ -887,14 +930,12 @@ module isq_port
   end
 
   // ---- head and the entry behind it, through the staged writes ------------------------------
-  logic [QUEUE_PTR_W-1:0] head_next_slot;
   logic [TIME_W-1:0]      head_ready;
   logic [TIME_W-1:0]      behind_ready;
 
-  assign head_next_slot = queue_head + 1'b1;
-
+  // The second staged op is behind the head exactly when the first is at the head.
   always_comb begin
-    if (staged_first_valid & (staged_tail == queue_head)) begin
+    if (staged_first_valid & tail_at_head) begin
       head_op    = staged_first_op;
       head_ready = staged_first_ready;
     end else begin
@@ -902,9 +943,9 @@ module isq_port
       head_ready = queue_ready[queue_head];
     end
 
-    if (staged_first_valid & (staged_tail == head_next_slot)) begin
+    if (staged_first_valid & tail_behind_head) begin
       behind_ready = staged_first_ready;
-    end else if (staged_second_valid & (staged_tail_second == head_next_slot)) begin
+    end else if (staged_second_valid & tail_at_head) begin
       behind_ready = staged_second_ready;
     end else begin
       behind_ready = queue_ready[head_next_slot];

@@ -143,11 +143,18 @@ module isq_ready
   // ---- due compare, a cycle ahead ------------------------------------------------------
   // Each entry's due cycle is compared with now + 2 as it is written or held, to keep the
   // cycle counter's carry off the ready vector. The flag is read only with pend_valid, which
-  // is low for the cycle after a reset.
+  // is low for the cycle after a reset. now + 2 has a register of its own that follows the
+  // cycle counter, so the compares start from flops rather than from an adder.
   logic [TIME_W-1:0]    now_ahead;
   logic [NUM_LANES-1:0] lane_due_next;
 
-  assign now_ahead = now + TIME_W'(2);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      now_ahead <= TIME_W'(2);
+    end else begin
+      now_ahead <= now + TIME_W'(3);
+    end
+  end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_due
     assign lane_due_next[l] = miss_due[l] == now_ahead;
@@ -512,9 +519,11 @@ module isq_ready
     assign producer_killed[r] = late_killed | (killed_held[r] & ~loaded);
 
     // A start count is never 0, so the OR of the loaded counts is 1 only when every one
-    // of them is.
-    assign ready_next[r] = ~renamed_hit & (ready_vec[r] | mature_hit
-                         | (~blocked & ~load_more & (load_one | (countdown[r] == COUNT_W'(2)))));
+    // of them is. The late clear is applied once, after the other terms.
+    assign ready_next[r] = ~renamed_hit
+                         & (mature_hit | (~late_cleared
+                                          & (ready_held[r] | (~late_renamed & ~load_more
+                                             & (load_one | (countdown[r] == COUNT_W'(2)))))));
 
     assign countdown_next[r] = renamed_hit ? '0 : count;
 

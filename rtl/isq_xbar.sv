@@ -67,9 +67,30 @@ module isq_xbar
     end
   end
 
+  // ---- S4: group and column by slot --------------------------------------------
+  // Each slot's predecoded group and column is held at the end of S3 and crosses
+  // to its port in S4, so the S3 path from the delay stage ends at these flops and
+  // not behind the port select and a fan-out tree to one flop per row.
+  logic                             s4_slot_clk;
+  logic [NUM_SLOTS-1:0][GROUPS-1:0] s4_slot_group;
+  logic [NUM_SLOTS-1:0][7:0]        s4_slot_column;
+
+  isq_icg u_s4_slot_icg (
+    .clk         (clk),
+    .enable      (|s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_slot_clk)
+  );
+
+  always_ff @(posedge s4_slot_clk) begin
+    s4_slot_group  <= s3_mask_group;
+    s4_slot_column <= s3_mask_column;
+  end
+
   // ---- op pipeline by port -----------------------------------------------------
-  // Ops cross to their ports on leaving S1. Target, mask and lane cross at the
-  // end of S3, so every ins_* output is a register in S4.
+  // Ops cross to their ports on leaving S1. Target and lane cross at the end of
+  // S3, so those ins_* outputs are registers in S4. The mask is decoded in S4
+  // from the slot flops above.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic            s2_clk;
     logic            s3_clk;
@@ -120,41 +141,49 @@ module isq_xbar
     end
 
     logic [ROW_W-1:0]       s3_port_target;
-    logic [GROUPS-1:0]      s3_port_group;
-    logic [7:0]             s3_port_column;
-    logic [WHEEL_DEPTH-1:0] s3_port_mask;
     logic                   s3_port_lane;
 
     always_comb begin
       s3_port_target = '0;
-      s3_port_group  = '0;
-      s3_port_column = '0;
       s3_port_lane   = 1'b0;
       for (int i = 0; i < NUM_SLOTS; i++) begin
         s3_port_target = s3_port_target | (s3_to_port[p][i] ? s3_target[i] : '0);
-        s3_port_group  = s3_port_group | (s3_to_port[p][i] ? s3_mask_group[i] : '0);
-        s3_port_column = s3_port_column | (s3_to_port[p][i] ? s3_mask_column[i] : '0);
         s3_port_lane   = s3_port_lane | (s3_to_port[p][i] & s3_lane[i]);
       end
     end
 
-    // Thermometer of the target row from its predecoded group and column.
-    for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
-      if (r < 8) begin : g_first
-        assign s3_port_mask[r] = s3_port_group[0] & s3_port_column[r];
-      end else begin : g_rest
-        assign s3_port_mask[r] = s3_port_group[r / 8 - 1] | (s3_port_group[r / 8] & s3_port_column[r % 8]);
-      end
-    end
-
     logic [ROW_W-1:0]       s4_target;
+    logic [NUM_SLOTS-1:0]   s4_to_port;
+    logic [GROUPS-1:0]      s4_group;
+    logic [7:0]             s4_column;
     logic [WHEEL_DEPTH-1:0] s4_mask;
     logic                   s4_lane;
 
     always_ff @(posedge s4_clk) begin
-      s4_target <= s3_port_target;
-      s4_mask   <= s3_port_mask;
-      s4_lane   <= s3_port_lane;
+      s4_target  <= s3_port_target;
+      s4_to_port <= s3_to_port[p];
+      s4_lane    <= s3_port_lane;
+    end
+
+    // Port select and thermometer decode in S4, where the wheel search has the
+    // slack for them. The slot flops load with every valid group, so after an
+    // idle S4 the mask of a port can differ from the one it last took. The row
+    // found from it is used only for a valid insert, and then both loads are fresh.
+    always_comb begin
+      s4_group  = '0;
+      s4_column = '0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        s4_group  = s4_group | (s4_to_port[i] ? s4_slot_group[i] : '0);
+        s4_column = s4_column | (s4_to_port[i] ? s4_slot_column[i] : '0);
+      end
+    end
+
+    for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
+      if (r < 8) begin : g_first
+        assign s4_mask[r] = s4_group[0] & s4_column[r];
+      end else begin : g_rest
+        assign s4_mask[r] = s4_group[r / 8 - 1] | (s4_group[r / 8] & s4_column[r % 8]);
+      end
     end
 
     assign ins_op[p]          = s4_op;
@@ -223,15 +252,17 @@ module isq_xbar
     assign row_wrap[p] = s5_row[p] < s5_e_row;
   end
 
-  // Row offset from E, for the delay stage
-  always_comb begin
+  // Row offset from E, for the delay stage. It is formed in S4 from the row
+  // taken and the S4 row of E, which are the next s5_row and s5_e_row, so the
+  // late producer term in S3 starts from a flop and not from a subtract.
+  always_ff @(posedge clk) begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ahead = {1'b0, s5_row[p]} - {1'b0, s5_e_row};
+      ahead = {1'b0, ins_row[p]} - {1'b0, s4_e_row};
       if (ahead[ROW_W]) begin
-        s5_offset[p] = ROW_W'(ahead + (ROW_W + 1)'(WHEEL_DEPTH));
+        s5_offset[p] <= ROW_W'(ahead + (ROW_W + 1)'(WHEEL_DEPTH));
       end else begin
-        s5_offset[p] = ahead[ROW_W-1:0];
+        s5_offset[p] <= ahead[ROW_W-1:0];
       end
     end
   end
