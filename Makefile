@@ -159,8 +159,8 @@ $(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl $(FLOW)/tree_b
 $(OUT)/4_1_cts_repair.odb: $(STAMPS)/4_1_cts_repair
 	$(call stage,cts_repair.tcl,4_1_cts_repair)
 
-$(STAMPS)/5_1_grt: $(OUT)/4_1_cts_repair.odb $(FLOW)/global_route.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
-                   $(FLOW)/isq_func.sdc FORCE
+$(STAMPS)/5_1_grt: $(OUT)/4_1_cts_repair.odb $(FLOW)/global_route.tcl $(FLOW)/grt_layers.tcl \
+                   $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/5_1_grt

@@ -32,10 +32,17 @@ detailed_placement
 # 150 ps early at SS. The pessimism at SS adds buffers only where setup has
 # room, since repair may not break setup. The scan ports are freed
 # meanwhile, so that the stitched shift paths (QN to the next SI) are
-# repaired too.
+# repaired too. On 824f697's netlist the first 2,200 delay cells took hold
+# TNS from -64 to -6.5 ns, and the next 2,400 gained 0.3 ns, with the worst
+# on inputs that have no setup room at SS. Buffers are capped at 2% of the
+# instances, about 3,300. Repair stops at the cap with RSZ-0060, which is
+# reported and lets the stage go on; any other error stops it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "cts_repair: hold repair stopped at the buffer cap"
+}
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 connect_supplies
 detailed_placement

@@ -84,7 +84,7 @@ if {$repair_setup || $repair_hold} {
   remove_fillers
   global_route -start_incremental
   if {$repair_hold} {
-    hold_scan_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 }
+    hold_scan_free { hold_repair -hold_margin $hold_margin -max_buffer_percent 5 }
     lappend actions "hold repair, margin $hold_margin ps"
   }
   if {$repair_setup} {

@@ -19,8 +19,9 @@ proc snap {value grid {mode round}} {
 }
 
 # ---- core size -------------------------------------------------------------
-# The core holds the synthesised cells and the macros at the starting
-# utilization, as a 3:2 rectangle.
+# The outline was set at the RTL freeze (824f697) from that synthesis at 48%
+# and 3:2, and stays fixed. A later netlist must still start within a point
+# of 48% in it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,9 +33,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [snap [expr {sqrt($core_area * $core_aspect)}] 0.432]
-set core_height [snap [expr {$core_width / $core_aspect}] 2.16]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($start_utilization - $core_utilization) > 0.01} {
+  error [format "floorplan: the netlist fills %.1f%% of the fixed core, planned %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
+}
 
 set x0 $core_margin
 set y0 $core_margin

@@ -54,6 +54,8 @@ proc macro_views {corner} {
 # ---- targets ---------------------------------------------------------------
 set core_aspect      1.5
 set core_utilization 0.48
+set core_width       266.112
+set core_height      177.120
 set core_margin      2.16
 set macro_halo       2.0
 set macro_channel    18.0
@@ -69,10 +71,28 @@ set place_density    0.60
 set repair_passes    10
 set route_end_iter   1
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set sdc_func         $flow_dir/isq_func.sdc
 set sdc_shift        $flow_dir/isq_shift.sdc
 
 # ---- helpers ---------------------------------------------------------------
+# The register files want about 50 ps of hold on every input at every
+# corner, and the input ports' minimum budgets ask for more. With BUFx2 alone
+# hold repair put in 7,903 buffers after the tree (route-cf75042). The delay
+# cells give more delay a cell, but the dont-use list bars them with the
+# other *xp* cells, so only hold repair is given them.
+proc hold_repair {args} {
+  global hold_cells
+  set cells [get_lib_cells $hold_cells]
+  if {![llength $cells]} { error "hold_repair: no delay cells match $hold_cells" }
+  unset_dont_use $cells
+  try {
+    repair_timing -hold {*}$args
+  } finally {
+    set_dont_use $cells
+  }
+}
+
 proc read_libs {} {
   global corner_libs platform
   source $platform/liberty_suppressions.tcl
