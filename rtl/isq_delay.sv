@@ -104,8 +104,6 @@ module isq_delay
   // after a borrow from the low bits, which is quicker than the full subtract.
   // Past is bit 19 of t-E. The table data comes late in S2, so only the parts of
   // both checks are formed here, each on its own compare, and S3 joins them.
-  // The top bit of t-E leaves out the borrow from the low bits, and S3 adds it
-  // back from the held borrow, so no carry runs the full byte after the read.
   logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
   logic [NUM_SOURCES-1:0]               borrow;
   logic [NUM_SOURCES-1:0]               high_below;
@@ -122,8 +120,7 @@ module isq_delay
       high_equal[q]  = source_time[q][TIME_W-2:REL_W] == e_time_s2[TIME_W-2:REL_W];
       top_differ[q]  = source_time[q][TIME_W-1] ^ e_time_s2[TIME_W-1];
       next_equal[q]  = source_time[q][TIME_W-1:REL_W] == e_high_next_s2;
-      diff_low[q]    = {source_time[q][REL_W] ^ e_time_s2[REL_W],
-                        source_time[q][REL_W-1:0] - e_time_s2[REL_W-1:0]};
+      diff_low[q]    = source_time[q][TERM_W-1:0] - e_time_s2[TERM_W-1:0];
     end
   end
 
@@ -337,19 +334,6 @@ module isq_delay
     end
   end
 
-  // Leaf values with the borrow put back into the top bit of t-E
-  logic [NUM_LEAVES-1:0][VALUE_W-1:0] s3_value;
-
-  always_comb begin
-    s3_value = s3_leaf_value;
-    for (int j = 0; j < NUM_SLOTS; j++) begin
-      for (int q = 2 * j; q < 2 * (j + 1); q++) begin
-        s3_value[leaf_index(j, q)][REL_W] = s3_leaf_value[leaf_index(j, q)][REL_W]
-                                          ^ (s3_leaf_timed[leaf_index(j, q)] & s3_borrow[q]);
-      end
-    end
-  end
-
   always_comb begin
     logic [SUM_OUT_W-1:0] late_sum;
     logic                 below_zero;
@@ -357,14 +341,14 @@ module isq_delay
     logic [ROW_W+1:0]     row_sum;
     for (int j = 0; j < NUM_SLOTS; j++) begin
       for (int q = 0; q < 2 * (j + 1); q++) begin
-        late_sum   = SUM_OUT_W'(producer[q]) + SUM_OUT_W'($signed(s3_value[leaf_index(j, q)]));
+        late_sum   = SUM_OUT_W'(producer[q]) + SUM_OUT_W'($signed(s3_leaf_value[leaf_index(j, q)]));
         below_zero = s3_leaf_late[leaf_index(j, q)] & late_sum[SUM_OUT_W-1];
         // Above 127 the term saturates, and every saturated term clamps to
         // MAXD, so the all-ones value serves.
         if (s3_leaf_timed[leaf_index(j, q)] && !in_range[q]) begin
           term[leaf_index(j, q)] = past[q] ? TERM_W'(s3_leaf_reach[leaf_index(j, q)]) : '1;
         end else if (!s3_leaf_late[leaf_index(j, q)]) begin
-          term[leaf_index(j, q)] = s3_value[leaf_index(j, q)][TERM_W-1:0];
+          term[leaf_index(j, q)] = s3_leaf_value[leaf_index(j, q)][TERM_W-1:0];
         end else if (below_zero) begin
           term[leaf_index(j, q)] = '0;
         end else begin
