@@ -12,7 +12,9 @@ stopped unconverged after three iterations. (2) Extracted final database of a
 route that did not converge; after the tree, setup was -318.3 ps and hold -4.5
 ps. (3) After two iterations, stopped by the flow's setting. place-fence is run
 place-824f697-fence: the netlist of 824f697 with the miss-pin fence of the
-commit that follows it.
+commit that follows it. (4) Not started: setup after the tree misses by
+223 ps, and the flow stops on the overflow. Slack and hold of route-824f697
+are after the repair that follows the tree.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -26,6 +28,8 @@ place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          
 place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -         -            20,778 (51.9% of core)
 route-cf75042   cf75042   routed (2)   -3147.9    -4,033,097    -               -65.2      1,195     177,624 (3)  22,428 (55.8% of core)
 place-fence     824f697   placement    -123.7     -46,514       +503.9          -          -         -            21,017 (52.4% of core)
+route-824f697   824f697   glob. route  -223.0     -201,139      -               -19.8      31        - (4)        22,289 (55.1% of core)
+place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          -          -         -            20,982 (52.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
@@ -53,4 +57,6 @@ than 16,384 cycles of exact timing, and a lane valid bit behind the reset that n
 legal reset shows at the pins.
 
 The sign-off command's full run on the first GDS is recorded in
-signoff-cf75042.rst; it had not finished when recorded.
+signoff-cf75042.rst (SIGNOFF FAIL; runs/signoff.csv). The global-route probe of
+two placements that decided the table's position is recorded in
+probe-824f697.rst.
