@@ -6,8 +6,12 @@
 # overflowed by 4,997 (M4 2,530, M2 1,278, M6 1,085, vertical layers under
 # 60), almost all of it horizontal and in a stripe at x = 86 to 92 um down
 # the whole core, where the traffic between the table and ring side and the
-# rest crosses. M4 and M6 therefore hold back only 10%, M2 20%.
-set layer_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+# rest crosses. M4 and M6 therefore held back only 10%, M2 20%. After the
+# tree and hold repair of route-824f697 that left an overflow of 31 on M4, M6
+# and M2 below the first table channel. With M2 at 15% and M4 at 5% the same
+# database routed with none (51.4% used, 2,649 mm of wire against 2,819), so
+# M2 and M4 hold back that much.
+set layer_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0.25 M6 0.10 M7 0.25}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -13,8 +13,9 @@ route that did not converge; after the tree, setup was -318.3 ps and hold -4.5
 ps. (3) After two iterations, stopped by the flow's setting. place-fence is run
 place-824f697-fence: the netlist of 824f697 with the miss-pin fence of the
 commit that follows it. (4) Not started: setup after the tree misses by
-223 ps, and the flow stops on the overflow. Slack and hold of route-824f697
-are after the repair that follows the tree.
+223 ps. Slack and hold of route-824f697
+are after the repair that follows the tree. (5) 31 with the earlier
+layer adjustments.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -28,7 +29,7 @@ place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          
 place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -         -            20,778 (51.9% of core)
 route-cf75042   cf75042   routed (2)   -3147.9    -4,033,097    -               -65.2      1,195     177,624 (3)  22,428 (55.8% of core)
 place-fence     824f697   placement    -123.7     -46,514       +503.9          -          -         -            21,017 (52.4% of core)
-route-824f697   824f697   glob. route  -223.0     -201,139      -               -19.8      31        - (4)        22,289 (55.1% of core)
+route-824f697   824f697   glob. route  -223.0     -201,139      -               -19.8      0 (5)     - (4)        22,289 (55.1% of core)
 place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          -          -         -            20,982 (52.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 

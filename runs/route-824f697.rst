@@ -55,10 +55,37 @@ The flow stops on any overflow, so this run ends at global route.
 
 .. image:: img/route-824f697-congestion.png
 
-3 What Follows
+3 Layer Adjustments
+===================
+
+The overflow lies on the horizontal layers, so two global routes of the same
+database were judged with scripts/grt_probe.tcl: one with 50 congestion
+iterations and the stock adjustments, and one with M2 and M4 holding back 15%
+and 5% in place of 20% and 10%. The second reached no overflow after 18
+iterations, and the first was stopped. The global-route stage was then run again
+with the new adjustments (flow/grt_layers.tcl). The figures are given in the
+following table.
+
+=================================  ================  ================
+Figure                             M2 0.20, M4 0.10  M2 0.15, M4 0.05
+=================================  ================  ================
+Overflow                           31                0
+Usage of derated resources         56.4%             51.4%
+Usage M2 / M4                      64.6% / 63.9%     63.2% / 57.5%
+Wire length (mm)                   2,819             2,649
+Setup WNS / TNS, SS (ps, ns)       -                 -766.3 / -837.5
+Hold WNS, SS / FF (ps)             -                 -43.1 / -62.5
+=================================  ================  ================
+
+Timing on the global route's parasitics reads far worse than after the tree
+(-223 ps); it is not repaired there, and the extracted figure after detailed
+routing decides. Detailed routing was not started, because setup misses by far
+more than the flow's guidance allows, and the netlist is no longer the current
+RTL's.
+
+4 What Follows
 ==============
 
-Two global routes of the same database are judged next: one with 50 congestion
-iterations and one with more M2 and M4 capacity (adjustments 0.15 and 0.05).
 The hold budgets of the input ports should be given per corner, which the flow's
-numeric budgets cannot do in one SDC mode.
+numeric budgets cannot do in one SDC mode. Setup after the tree has to come near
+zero before detailed routing is started on the current RTL.

@@ -26,20 +26,20 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 824f697 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 824f697 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 824f697 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) with the miss-pin fence; -220.7 ps without | `place-824f697-fence` (flow d4becc2) and `place-824f697`, 824f697 | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +503.9 ps | `place-824f697-fence`, 824f697 | met |
-| Placed cells | about 50,000 | 143,772 logic cells, 15,410 registers (155,890 synthesised; the size check passes) | `place-824f697`, 824f697 | missed |
-| Utilization at floorplan | 48% | 48.1%, 51.9% after repair | `place-824f697`, 824f697 | met |
-| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -318 ps SS; hold -4.5 ps FF, +14 ps SS after repair | `route-cf75042` 4_1, cf75042 | missed |
-| Global-route overflow | 0 | 1,195 (M6 460, M4 389, M2 283) | `route-cf75042`, cf75042 | missed |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) on 824f697 with the miss-pin fence; -201.9 ps (TNS -15.0 ns, 498 endpoints) on the retimed RTL of f70202d; PLACE13 | `place-824f697-fence`, `place-f70202d`, PLACE13RUN | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +461.4 ps | `place-f70202d`, f70202d | met |
+| Placed cells | about 50,000 | 144,509 logic cells, 15,435 registers | `place-f70202d`, f70202d | missed |
+| Utilization at floorplan | 48% | 47.97% in the fixed outline, 52.4% after repair | `place-f70202d`, f70202d | met |
+| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -223.0 ps SS; hold -1.8 ps SS, -19.8 ps FF after repair with 4,046 hold cells | `route-824f697` 4_1, 824f697 | missed |
+| Global-route overflow | 0 | 0 at 51.4% of the resources after the tree and hold repair, with M2 and M4 holding back 15% and 5% (31 with 20% and 10%) | `route-824f697`, 824f697 | met |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
-| Clock tree, `clk` | | insertion 381 to 494 ps at SS (spread 113 ps), 255 to 330 ps at FF | own check on `route-cf75042` 4_cts | measured |
-| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,089-2,090 on `clk`, 93 on `ring_clk`, 365 clock-branch changes | `route-cf75042` 3_4 | met |
-| Detailed routing | no violation | 269,866 after the first iteration | `route-cf75042`, cf75042 | missed |
-| DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` (unfinished) | missed |
-| LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` (unfinished) | missed |
-| IR drop | the specification's limit | not reported before the session ended | `signoff-cf75042` (unfinished) | open |
-| Power | | the sign-off power check passes (4 of 4) | `signoff-cf75042` | met |
+| Clock tree, `clk` | | insertion 347 to 445 ps at SS (spread 98 ps), 200 to 265 ps at FF | `route-824f697` 4_cts | measured |
+| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,186-2,187 on `clk`, 93 on `ring_clk`, 343 clock-branch changes | `route-824f697` 3_4 | met |
+| Detailed routing | no violation | 177,624 after two iterations | `route-cf75042`, cf75042 | missed |
+| DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` | missed |
+| LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
+| IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros | `signoff-cf75042` | missed |
+| Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
 | Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, 824f697 | met |
 | Mutants | 26 of 30 and 14 of 20 | passes with 3 survivors; a later review case catches one (16), two cannot be seen at the pins | sign-off `mutants`, 824f697 | met, survivors open |
 
@@ -69,21 +69,27 @@ Closed:
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses by 124 ps in `place-824f697-fence` (from
-  -1645 ps in `place-a04a214`). A fence beside the miss pins cleared the miss
-  families but costs total slack; the S3 tail into the crossbar masks now leads
-  (runs/place-824f697-fence.rst).
-- The first pass to GDS (`route-cf75042`, placed database of cf75042) is dirty.
-  Setup misses by 318 ps after the tree, the global route overflows by 1,195 in
-  a horizontal stripe down the east column of the table macros, and the detailed
-  router, stopped after two iterations, leaves 177,624 violations. The pass went
-  on from the congested global route by hand, so a rebuild from the committed
-  flow stops at global route (runs/route-cf75042.rst).
-- The full sign-off run on that GDS was started in both modes and had not
-  finished when this was written (runs/signoff-cf75042.rst). Of the checks that
-  reported, rtl, drc, electrical, slack, lvs and clocks fail, each with a row
-  in signoff/pending; macros, routing, ir, goals, faults and record had not
-  reported, so runs/signoff.csv is not written.
+- Placed setup timing in `func` misses. The retimed RTL of f70202d cut TNS from
+  -46.5 to -15.0 ns and the failing endpoints from 1,056 to 498, but a split of
+  t-E in it put the worst path at -201.9 ps (runs/place-f70202d.rst). Commit
+  32735d9 takes that split back; PLACE13OPEN
+- No routed database of the current RTL exists. The tree, repair and global
+  route of 824f697's netlist (`route-824f697`) leave setup at -223 ps after the
+  tree; the global route now has no overflow (1,195 in the first pass) with the
+  hold delay cells and new layer adjustments, but detailed routing was not
+  started while setup misses by that much (runs/route-824f697.rst).
+- The only GDS is the first pass (`route-cf75042`, netlist of cf75042), whose
+  route stopped unconverged after two iterations with 177,624 violations. The
+  full sign-off run on it (runs/signoff-cf75042.rst) gives SIGNOFF FAIL: rtl,
+  drc, lvs, slack, clocks, electrical, routing and ir fail, each with a row in
+  signoff/pending, and 20 checks pass. The IR drop (10.9% on VDD, 7.3% on VSS at
+  the table macros) is the only miss not caused by the unconverged route, and
+  its cause is not yet confirmed.
+- Hold repair after the tree stops at a cap of 2% of the instances, because the
+  flow reads the input ports' minimum budgets from the mean clock arrival at FF
+  for both corners, about 160 ps pessimistic at SS.
+- The clock tree spreads 98 ps at SS, so port registers stand up to 113 ps from
+  the mean arrival against the sign-off limit of 58.8 ps.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
@@ -96,12 +102,16 @@ Open:
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 824f697. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message. The
-outline is set from that RTL's synthesis (19,149 um² of cells and 3,507 um² of
-macros at 48%, doc/floorplan.rst section 2.2): a core of 266.112 x 177.120 um
-and a die of 270.432 x 181.440 um, 3:2. Setup still misses, so retiming
-continues under that rule.
+The RTL was frozen at commit 824f697. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message. Two
+have been made since, both on placement reports and both shown cycle-exact at
+the pins against 824f697 by the comparison bench: f70202d (the S3 tail and the
+port, ready and dispatch paths) and 32735d9 (the t-E borrow split of f70202d
+taken back). The outline was set from 824f697's synthesis (19,149 um² of cells
+and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
+the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
+181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
+from 48% in it; f70202d's starts at 47.97%.
 
 ## Layout of the repository
 
