@@ -125,8 +125,8 @@ is named. The status of a row changes when its runs have passed.
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench run ``chains`` (the moved-producer case
        occurs three times there and not in ``ports``)
-     - bench passes (4b831a7); placed S5-to-S4 mask paths miss by 120 ps
-       (place-cf75042)
+     - bench passes (4b831a7); the S5 rows into the table return in S2 miss by
+       198 ps placed (place-32735d9)
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -140,10 +140,12 @@ is named. The status of a row changes when its runs have passed.
      - S4 failed setup through the free-slot search.
      - serious
      - The target row is predecoded in S3, and S4 applies it with one gate level of
-       mask (6.4, 7.2).
+       mask (6.4, 7.2). Since f70202d the predecoded group and column are registered
+       per slot, and S4 selects them for its port before the mask.
      - flow run, placed timing at SS on the free-slot loop paths
-     - fails: the row counter into the wheel write address misses by 121 ps and the
-       S4 mask by 120 ps (place-cf75042)
+     - fails: S3 into the slot flops misses by 140 ps; the S4 mask and the wheel
+       write paths are not among the ten worst families, which reach -29.6 ps
+       (place-32735d9)
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor
