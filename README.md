@@ -8,13 +8,14 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-824f697.png)
+![placed layout](runs/img/place-32735d9.png)
 
-Placed layout of run `place-824f697` (RTL of commit 824f697). The 16 table
+Placed layout of run `place-32735d9` (RTL of commit 32735d9). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
-gates.
+gates. The sparse rectangle at the middle of the south edge is the fence that
+holds the miss pins' input cone.
 
 ## Targets and measured results
 
@@ -23,13 +24,13 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 824f697 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 824f697 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 824f697 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) on 824f697 with the miss-pin fence; -201.9 ps (TNS -15.0 ns, 498 endpoints) on the retimed RTL of f70202d; PLACE13 | `place-824f697-fence`, `place-f70202d`, PLACE13RUN | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +461.4 ps | `place-f70202d`, f70202d | met |
-| Placed cells | about 50,000 | 144,509 logic cells, 15,435 registers | `place-f70202d`, f70202d | missed |
-| Utilization at floorplan | 48% | 47.97% in the fixed outline, 52.4% after repair | `place-f70202d`, f70202d | met |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 32735d9 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 32735d9 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 32735d9 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) on 824f697 with the miss-pin fence; -201.9 ps (TNS -15.0 ns, 498 endpoints) on the retimed RTL of f70202d; -198.1 ps (TNS -7.7 ns, 351 endpoints) on 32735d9 | `place-824f697-fence`, `place-f70202d`, `place-32735d9` | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +491.3 ps | `place-32735d9`, 32735d9 | met |
+| Placed cells | about 50,000 | 143,765 logic cells, 15,435 registers | `place-32735d9`, 32735d9 | missed |
+| Utilization at floorplan | 48% | 47.97% in the fixed outline, 52.2% after repair | `place-32735d9`, 32735d9 | met |
 | Setup and hold after the tree, SS and FF | WNS >= 0 | setup -223.0 ps SS; hold -1.8 ps SS, -19.8 ps FF after repair with 4,046 hold cells | `route-824f697` 4_1, 824f697 | missed |
 | Global-route overflow | 0 | 0 at 51.4% of the resources after the tree and hold repair, with M2 and M4 holding back 15% and 5% (31 with 20% and 10%) | `route-824f697`, 824f697 | met |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
@@ -40,8 +41,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
 | IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros | `signoff-cf75042` | missed |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
-| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage`, 824f697 | met |
-| Mutants | 26 of 30 and 14 of 20 | passes with 3 survivors; a later review case catches one (16), two cannot be seen at the pins | sign-off `mutants`, 824f697 | met, survivors open |
+| Line and branch coverage | >= 90% | 100% of lines (1,139) and branches (324) | sign-off `coverage` in CI on 7cac0c0 (RTL 32735d9) | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` in CI on 7cac0c0 (RTL 32735d9) | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -63,6 +64,11 @@ Closed:
   project's own floorplan, scan swap, placement, scan stitching by clock branch,
   clock tree, timing repair after the tree, routing, fill, ECO, final and GDS
   stages, and the CI checks, each seen to fail on a broken input.
+- The full sign-off run in both modes and at SS, TT and FF on the first GDS, with
+  every failing check in signoff/pending and its figures in runs/signoff.csv
+  (runs/signoff-cf75042.rst).
+- A global route without overflow after the tree and hold repair
+  (`route-824f697`).
 - The project's own late checks: a four-state reset simulation in Icarus, a scan
   shift simulation through every chain, and a check of SLVT share, utilization,
   clock trees, pin sides and order and routing layers. Each is seen to fail on a
@@ -72,7 +78,9 @@ Open:
 - Placed setup timing in `func` misses. The retimed RTL of f70202d cut TNS from
   -46.5 to -15.0 ns and the failing endpoints from 1,056 to 498, but a split of
   t-E in it put the worst path at -201.9 ps (runs/place-f70202d.rst). Commit
-  32735d9 takes that split back; PLACE13OPEN
+  32735d9 takes that split back, which gives -198.1 ps and TNS -7.7 ns
+  (runs/place-32735d9.rst). The worst families are now the S2 bypass of the
+  in-flight rows into the table return, and the S3 loop from delay_s4.
 - No routed database of the current RTL exists. The tree, repair and global
   route of 824f697's netlist (`route-824f697`) leave setup at -223 ps after the
   tree; the global route now has no overflow (1,195 in the first pass) with the
@@ -95,8 +103,8 @@ Open:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
   side. The interface specification now requires both resets at power-up, and the
   case stays in the check as a known failure.
-- Two mutants of the draw on 824f697 (95 and 105 in `isq_ready`) cannot be seen
-  at the pins; one survivor of an earlier draw (port 2's `lane2_valid` without
+- Two mutants of the draw (95 and 105 in `isq_ready`) cannot be seen at the
+  pins; one survivor of an earlier draw (port 2's `lane2_valid` without
   its reset) cannot be seen with a reset of the specified minimum length.
 - The bus plan's routed figures (doc/floorplan.rst) come from the dirty pass.
 
@@ -149,12 +157,16 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit d4becc2 with
-an empty HOME, in about 39 minutes on four threads, of which the flow step took
-about 29; that is over the 20-minute aim and under the 180-minute limit.
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit 7cac0c0 with
+an empty HOME, in about 41 minutes on four threads while other runs shared the
+machine, of which the flow step took 31; that is over the 20-minute aim and
+under the 180-minute limit. The commits after 7cac0c0 change only run records,
+the review table and this file.
 
-Figures in this file come from commits 824f697 (placement runs `place-824f697`
-and, with the flow of d4becc2, `place-824f697-fence`; bench, coverage and
-mutants) and cf75042 (first pass to GDS, `route-cf75042`,
-with the flow of commits f6989e7 to the head). The RTL at the head of the
-repository is 824f697's. CI was last run on a clean clone of d4becc2.
+Figures in this file come from these runs: the bench, coverage and mutants in CI
+on 7cac0c0 (RTL of 32735d9); placements `place-824f697-fence`,
+`place-f70202d` and `place-32735d9` with the flow of 61703c0; the tree, repair
+and global route `route-824f697` with the flow of 61703c0 and the layer
+adjustments of 7cac0c0; and the first pass to GDS `route-cf75042` (netlist of
+cf75042) with its full sign-off run `signoff-cf75042`. The RTL at the head of
+the repository is 32735d9's.
