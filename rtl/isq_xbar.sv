@@ -212,6 +212,7 @@ module isq_xbar
   logic [NUM_SLOTS-1:0][TIME_W-1:0]    s5_e_latency;
   logic [NUM_SLOTS-1:0][HIGH_W-1:0]    s5_e_high_next;
   logic [NUM_SLOTS-1:0][LOW_W-1:0]     s5_e_low_less;
+  logic [NUM_SLOTS-1:0][AHEAD_W-1:0]   s5_reach_base;
 
   isq_icg u_s5_icg (
     .clk         (clk),
@@ -235,16 +236,17 @@ module isq_xbar
       s5_e_latency[i]   <= s4_e_latency[i];
       s5_e_high_next[i] <= HIGH_W'((now + TIME_W'(2 + 2 ** ROW_W) + TIME_W'(s4_latency[i])) >> ROW_W);
       s5_e_low_less[i]  <= LOW_W'(s4_e_latency[i][ROW_W-1:0]) - LOW_W'(s4_e_row);
+      s5_reach_base[i]  <= AHEAD_W'(s4_latency[i]) - AHEAD_W'(3);
     end
   end
 
   // ---- S5: destination times ---------------------------------------------------
   // A lane op is selected in E. Any other op is selected in the cycle of its
-  // row, which lies 0 to D-3 cycles after E. The time and the bypass term do not
-  // wait for the row offset from E. Each takes the port's row, a turn of the
-  // wheel when that row lies below the row of E, and a constant that already
-  // holds the minus E. The time adds only to the row bits of E+L, and the carry
-  // picks the upper bits of E+L or of E+L plus one.
+  // row, which lies 0 to D-3 cycles after E. The time does not wait for the row
+  // offset from E: it takes the port's row, a turn of the wheel when that row
+  // lies below the row of E, and the row bits of E+L less the row of E. The
+  // time adds only to the row bits of E+L, and the carry picks the upper bits
+  // of E+L or of E+L plus one.
   logic [NUM_PORTS-1:0]               row_wrap;
   logic [NUM_SLOTS-1:0][AHEAD_W-1:0]  reach_less;
 
@@ -254,7 +256,8 @@ module isq_xbar
 
   // Row offset from E, for the delay stage. It is formed in S4 from the row
   // taken and the S4 row of E, which are the next s5_row and s5_e_row, so the
-  // late producer term in S3 starts from a flop and not from a subtract.
+  // late producer term in S3 and the bypass term in S5 start from a flop and
+  // not from a subtract.
   always_ff @(posedge clk) begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -270,33 +273,38 @@ module isq_xbar
   always_comb begin
     logic [ROW_W-1:0]        row;
     logic                    wrap;
+    logic [ROW_W-1:0]        offset;
     logic [LOW_W-1:0]        low_base;
     logic [LOW_W-1:0]        low_sum;
-    logic [AHEAD_W-1:0]      reach_base;
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      row  = '0;
-      wrap = 1'b0;
+      row    = '0;
+      wrap   = 1'b0;
+      offset = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        row  = row | ((s5_port[i] == 2'(p)) ? s5_row[p] : '0);
-        wrap = wrap | ((s5_port[i] == 2'(p)) & row_wrap[p]);
+        row    = row | ((s5_port[i] == 2'(p)) ? s5_row[p] : '0);
+        wrap   = wrap | ((s5_port[i] == 2'(p)) & row_wrap[p]);
+        offset = offset | ((s5_port[i] == 2'(p)) ? s5_offset[p] : '0);
       end
 
-      // E+L low bits and L-3, less the row of E off the lane
-      reach_base = AHEAD_W'(s5_latency[i]) - AHEAD_W'(3);
+      // E+L low bits, less the row of E off the lane
       if (s5_lane[i]) begin
         row      = '0;
         wrap     = 1'b0;
+        offset   = '0;
         low_base = LOW_W'(s5_e_latency[i][ROW_W-1:0]);
       end else begin
-        low_base   = s5_e_low_less[i];
-        reach_base = reach_base - AHEAD_W'(s5_e_row);
+        low_base = s5_e_low_less[i];
       end
 
-      low_sum       = low_base + LOW_W'(row) + (wrap ? LOW_W'(WHEEL_DEPTH) : '0);
-      reach_less[i] = reach_base + AHEAD_W'(row) + (wrap ? AHEAD_W'(WHEEL_DEPTH) : '0);
+      low_sum = low_base + LOW_W'(row) + (wrap ? LOW_W'(WHEEL_DEPTH) : '0);
 
       s5_time[i] = {low_sum[ROW_W] ? s5_e_high_next[i] : s5_e_latency[i][TIME_W-1:ROW_W],
                     low_sum[ROW_W-1:0]};
+
+      // Cycles from the select to E+L less 3: the row's offset from E (0 on
+      // the lane) plus L-3. The row less the row of E, with a turn when it
+      // wraps, is the offset, so the term adds one flop to a constant.
+      reach_less[i] = s5_reach_base[i] + AHEAD_W'(offset);
 
       s5_bypass_term[i] = $signed(reach_less[i]) > 0 ? TERM_W'(reach_less[i]) : '0;
     end
