@@ -43,8 +43,10 @@ module isq_delay
   localparam int MAXD       = WHEEL_DEPTH - KILL_WINDOW - 3;
   localparam int NUM_LEAVES = NUM_SLOTS * (NUM_SLOTS + 1);
   localparam int VALUE_W    = TERM_W + 1;
-  localparam int SUM_OUT_W  = TERM_W + 2;
   localparam int HIGH_W     = TIME_W - REL_W;
+  localparam int NUM_SHARED = 2 * (NUM_SLOTS - 1);
+  localparam int DELAY_W    = $clog2(MAXD + 1);
+  localparam int COPIES     = 4;
 
   // Slot j's delay is the maximum over the sources of slots 0 to j, each plus the
   // latency sum of its path to j. Leaf j*(j+1)+q is source q seen from slot j.
@@ -246,6 +248,8 @@ module isq_delay
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_sel;
   logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]       s3_delay_pick;
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_pick;
+  logic [NUM_SHARED-1:0][NUM_SLOTS-1:0]        s3_delay_last;
+  logic [NUM_SHARED-1:0][NUM_PORTS-1:0]        s3_row_last;
   logic [NUM_SOURCES-1:0]                      s3_borrow;
   logic [NUM_SOURCES-1:0]                      s3_high_below;
   logic [NUM_SOURCES-1:0]                      s3_high_equal;
@@ -273,7 +277,9 @@ module isq_delay
 
   // Both selects are held twice, once for the producer's delay or offset and
   // once for its row, so each copy drives only one field and the late term
-  // sees half the load. The keep stops synthesis from merging the copies.
+  // sees half the load. The sources shared with earlier slots hold a third
+  // copy for the last slot's own producer select. The keep stops synthesis
+  // from merging the copies.
   (* keep *)
   always_ff @(posedge s3_clk) begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -282,27 +288,49 @@ module isq_delay
       s3_delay_pick[q] <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
       s3_row_pick[q]   <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
     end
+    for (int q = 0; q < NUM_SHARED; q++) begin
+      s3_delay_last[q] <= s2_src_slot[q] & {NUM_SLOTS{late_s1[q]}};
+      s3_row_last[q]   <= s2_src_port[q] & {NUM_PORTS{late_s2[q]}};
+    end
   end
 
   // ---- S3: late producers ------------------------------------------------------
   // A producer in S4 gives its delay and target row, one in S5 its row and that
-  // row's offset from its E.
-  logic [NUM_SLOTS-1:0][REL_W-1:0]    delay_s4;
-  logic [NUM_SLOTS-1:0][ROW_W-1:0]    target_s4;
-  logic [NUM_SOURCES-1:0][REL_W-1:0]  producer;
-  logic [NUM_SOURCES-1:0][ROW_W-1:0]  producer_row;
+  // row's offset from its E. The last slot, which has the widest maximum, takes
+  // the term of every source from its own select, so the shared selects do not
+  // carry its load. Copies 0 and 1 of the delay feed the shared selects and
+  // copies 2 and 3 those of the last slot. The delay never exceeds MAXD, so the
+  // copies hold only its low DELAY_W bits.
+  logic [COPIES-1:0][NUM_SLOTS-1:0][DELAY_W-1:0] delay_s4;     // [copy][slot]
+  logic [NUM_SLOTS-1:0][ROW_W-1:0]               target_s4;
+  logic [NUM_SOURCES-1:0][REL_W-1:0]             producer;
+  logic [NUM_SHARED-1:0][REL_W-1:0]              producer_last;
+  logic [NUM_SOURCES-1:0][ROW_W-1:0]             producer_row;
 
   always_comb begin
+    logic [NUM_SLOTS-1:0][DELAY_W-1:0] held;
     for (int q = 0; q < NUM_SOURCES; q++) begin
+      held            = delay_s4[(2 * q) / NUM_SOURCES];
       producer[q]     = '0;
       producer_row[q] = '0;
       for (int i = 0; i < NUM_SLOTS; i++) begin
-        producer[q]     = producer[q] | (s3_delay_sel[q][i] ? delay_s4[i] : '0);
+        producer[q]     = producer[q] | (s3_delay_sel[q][i] ? REL_W'(held[i]) : '0);
         producer_row[q] = producer_row[q] | (s3_delay_pick[q][i] ? target_s4[i] : '0);
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         producer[q]     = producer[q] | (s3_row_sel[q][p] ? REL_W'(s5_offset[p]) : '0);
         producer_row[q] = producer_row[q] | (s3_row_pick[q][p] ? s5_row[p] : '0);
+      end
+    end
+
+    for (int q = 0; q < NUM_SHARED; q++) begin
+      held             = delay_s4[2 + (2 * q) / NUM_SHARED];
+      producer_last[q] = '0;
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        producer_last[q] = producer_last[q] | (s3_delay_last[q][i] ? REL_W'(held[i]) : '0);
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        producer_last[q] = producer_last[q] | (s3_row_last[q][p] ? REL_W'(s5_offset[p]) : '0);
       end
     end
   end
@@ -335,14 +363,25 @@ module isq_delay
   end
 
   always_comb begin
-    logic [SUM_OUT_W-1:0] late_sum;
+    logic [REL_W-1:0]     late_term;
+    logic [TERM_W-1:0]    late_sum;
     logic                 below_zero;
     logic                 above_max;
     logic [ROW_W+1:0]     row_sum;
     for (int j = 0; j < NUM_SLOTS; j++) begin
       for (int q = 0; q < 2 * (j + 1); q++) begin
-        late_sum   = SUM_OUT_W'(producer[q]) + SUM_OUT_W'($signed(s3_leaf_value[leaf_index(j, q)]));
-        below_zero = s3_leaf_late[leaf_index(j, q)] & late_sum[SUM_OUT_W-1];
+        // A late value lies in -2 to 62 and the producer term in 0 to 63, so
+        // the sum fits in eight bits and is negative only for a term of 0 or 1.
+        // The sign is decoded from those cases to keep it off the carry chain.
+        if (j == NUM_SLOTS - 1 && q < NUM_SHARED) begin
+          late_term = producer_last[q];
+        end else begin
+          late_term = producer[q];
+        end
+        late_sum   = TERM_W'(late_term) + s3_leaf_value[leaf_index(j, q)][TERM_W-1:0];
+        below_zero = s3_leaf_late[leaf_index(j, q)] & s3_leaf_value[leaf_index(j, q)][TERM_W]
+                   & (late_term < REL_W'(2))
+                   & ~(late_term[0] & s3_leaf_value[leaf_index(j, q)][0]);
         // Above 127 the term saturates, and every saturated term clamps to
         // MAXD, so the all-ones value serves.
         if (s3_leaf_timed[leaf_index(j, q)] && !in_range[q]) begin
@@ -352,7 +391,7 @@ module isq_delay
         end else if (below_zero) begin
           term[leaf_index(j, q)] = '0;
         end else begin
-          term[leaf_index(j, q)] = late_sum[TERM_W-1:0];
+          term[leaf_index(j, q)] = late_sum;
         end
 
         above_max = term[leaf_index(j, q)] > TERM_W'(MAXD);
@@ -460,8 +499,19 @@ module isq_delay
   end
 
   // ---- S3 to S5 registers ------------------------------------------------------
+  // Each copy of the delay feeds three or four producer selects, so the flop
+  // drives a light load at the start of the S3 loop. The keep stops synthesis
+  // from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
-    delay_s4  <= delay;
+    for (int k = 0; k < COPIES; k++) begin
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        delay_s4[k][i] <= delay[i][DELAY_W-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     lane_s4   <= s3_lane;
     s5_lane   <= lane_s4;
   end
