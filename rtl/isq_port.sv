@@ -393,11 +393,28 @@ module isq_port
   assign pick_op = pick[CAND_LANE] ? cand_op[CAND_LANE] :
                    pick[CAND_REPLAY] ? cand_op[CAND_REPLAY] : cand_op[CAND_PRIMARY];
 
+  // Two copies of the valid flag clear iss_op, one per half, so that the pin's own flop
+  // keeps a small load. Every copy and iss_valid carry keep, because synthesis otherwise
+  // merges them.
+  logic [1:0] op_valid;
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (core_reset) begin
       iss_valid <= 1'b0;
     end else begin
       iss_valid <= |pick;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_op_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        op_valid[h] <= 1'b0;
+      end else begin
+        op_valid[h] <= |pick;
+      end
     end
   end
 
@@ -424,7 +441,10 @@ module isq_port
 
   // iss_op is 0 while iss_valid is 0. The clear is applied behind the register, where the
   // output path has room for it.
-  assign iss_op = iss_valid ? selected_op : '0;
+  localparam int OP_HALF = OP_W / 2;
+
+  assign iss_op[OP_HALF-1:0]    = op_valid[0] ? selected_op[OP_HALF-1:0] : '0;
+  assign iss_op[OP_W-1:OP_HALF] = op_valid[1] ? selected_op[OP_W-1:OP_HALF] : '0;
 
   (* keep *)
   always_ff @(posedge issue_clk) begin
@@ -434,8 +454,34 @@ module isq_port
   (* keep *)
   always_ff @(posedge issue_clk) begin
     start_dst_valid <= pick_op[F_DST_V];
-    start_dst       <= pick_op[F_DST_LO +: PREG_W];
-    start_class     <= pick_op[F_LAT_LO +: CLASS_W];
+  end
+
+  // ---- completion start fields, picked behind the register ---------------------------------
+  // start_dst and start_class cross the die to the ready unit. Each candidate's fields and
+  // a one-hot pick are held, and the pick is made after the flops, so the crossing starts
+  // just after cand_pass rather than at the end of the select tree.
+  logic [NUM_CAND-1:0][PREG_W-1:0]  dst_held;
+  logic [NUM_CAND-1:0][CLASS_W-1:0] class_held;
+  logic [NUM_CAND-1:0]              field_pick;
+
+  (* keep *)
+  always_ff @(posedge issue_clk) begin
+    for (int c = 0; c < NUM_CAND; c++) begin
+      dst_held[c]   <= cand_op[c][F_DST_LO +: PREG_W];
+      class_held[c] <= cand_op[c][F_LAT_LO +: CLASS_W];
+    end
+    field_pick[CAND_LANE]    <= pick[CAND_LANE];
+    field_pick[CAND_REPLAY]  <= ~pick[CAND_LANE] & pick[CAND_REPLAY];
+    field_pick[CAND_PRIMARY] <= ~pick[CAND_LANE] & ~pick[CAND_REPLAY];
+  end
+
+  always_comb begin
+    start_dst   = '0;
+    start_class = '0;
+    for (int c = 0; c < NUM_CAND; c++) begin
+      start_dst   = start_dst | (field_pick[c] ? dst_held[c] : '0);
+      start_class = start_class | (field_pick[c] ? class_held[c] : '0);
+    end
   end
 
   always_ff @(posedge issue_clk) begin
