@@ -159,15 +159,23 @@ M2     horizontal  cell rails along the rows, with M1
 M5     vertical    straps over the cells, and straps over each macro to its M4
                    supply pins
 M6     horizontal  straps
-M7     vertical    sparse straps that join M6 to M8
-M8     horizontal  straps
+M7     vertical    sparse straps that join M6 to M8, and dense straps over each
+                   macro
+M8     horizontal  straps at half the M9 pitch
 M9     vertical    straps that carry the VDD and VSS pins of the block
 =====  ==========  ===========================================================
 
 M6 and M8 are both horizontal, so they would meet nowhere without the M7 straps.
-The M7 straps are kept sparse because M7 is also the top signal layer. The macros
-block M1 to M4, so the cell rails stop at the macro halos and each macro takes its
-supply from the M5 straps above it. The strap widths and pitches are checked
+The M7 straps are kept sparse over the logic because M7 is also the top signal
+layer. The macros block M1 to M4, so the cell rails stop at the macro halos and
+each macro takes its supply from the M5 straps above it (1.35 um pitch), which
+M7 straps at 2.7 um pitch join to M8. The macro grid's halo is 0.5 um, because
+each macro's grid clears the straps of its neighbour inside the halo, and the
+abutting columns lost the straps along their shared edges with 2 um. M8 runs at
+10.8 um pitch, with a VDD and a VSS strap inside both the north and the south
+edge of the core. The first routed design, with M7 and M8 at 21.6 um and no
+dense M7 over the macros, dropped 10.9% on VDD in the macro band
+(signoff-cf75042). The strap widths and pitches are checked
 against the static drop limit of 3% a rail at the first power analysis. The macro
 powers for that analysis are 1.5 mW for each wheel macro and 0.8 mW for each table
 macro, 24.8 mW in total.

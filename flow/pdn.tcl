@@ -13,7 +13,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+# M8 carries no signals, so it runs at half the M9 pitch. This offset puts a
+# VSS and a VDD strap inside both the top and the bottom edge of the core.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 10.8 -offset 0.8
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -25,11 +27,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- macro grid ------------------------------------------------------------
 # The register files bring VDD and VSS as horizontal M4 bars: M5 straps
-# across each macro pick them up and meet the core's M6.
-define_pdn_grid -name macros -macro -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
+# across each macro pick them up, and M7 straps over it take the current
+# from the core's M6 straight to M8.
+# Keep the halo small. Each macro's grid clears its neighbour's straps inside
+# the halo, and with 2 um the abutting columns lost the straps along their
+# shared edges.
+define_pdn_grid -name macros -macro -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} \
   -cells {fakeregfile_32x46 fakeregfile_64x64}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.5   -pitch 2.7  -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
