@@ -145,7 +145,7 @@ $(STAMPS)/3_4_scan_stitch: $(OUT)/3_3_place.odb $(FLOW)/scan_stitch.tcl $(FLOW)/
 $(OUT)/3_4_scan_stitch.odb: $(STAMPS)/3_4_scan_stitch
 	$(call stage,scan_stitch.tcl,3_4_scan_stitch)
 
-$(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                  $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -108,6 +108,18 @@ puts $file "Register file clock pins (rclk, wclk) on a BUFx12 each, fed like the
 puts $file [format "%-58s %-22s %-28s %11s" instance buffer feed_net leaf_distance]
 foreach line $placed { puts $file $line }
 close $file
+
+# ---- branches balanced -----------------------------------------------------
+# Three passes, since each move shifts the loads upstream. The target stays
+# at the first pass's mean. A move is judged at 0.4 ps of wire a micron and
+# may reach 40 um. The register files aim 30 ps early, for hold at their
+# inputs.
+source $flow_dir/clock_balance.tcl
+set clock_root [[$block findBTerm clk] getNet]
+set clock_target {}
+foreach pass {1 2 3} {
+  set clock_target [balance_branches $clock_root 0.4 40 30 $out_dir/reports/4_cts_balance_$pass.txt $clock_target]
+}
 connect_supplies
 detailed_placement
 
