@@ -11,11 +11,10 @@ set drc_report $out_dir/reports/5_2_route_drc.rpt
 # The layer range goes through set_routing_layers: detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The violation count stopped falling after the second iteration on this
-# netlist (114,544 left after three, at 34 minutes each), so the router
-# stops after route_end_iter iterations and the rest is left to the report.
-# With route_end_iter 1 the router stops after its second iteration (0 and 1).
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter $route_end_iter -verbose 1
+# The router runs to its own limit of 64 iterations and stops earlier once
+# no violation is left. The first pass (route-cf75042) was cut at two
+# iterations on a global route with overflow, and left 177,624.
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ---- record ----------------------------------------------------------------

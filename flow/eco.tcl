@@ -116,7 +116,7 @@ if {$repair_setup || $repair_hold} {
   lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
   global_route -end_incremental
 
-  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   connect_supplies
