@@ -33,6 +33,7 @@ route-824f697   824f697   glob. route  -223.0     -201,139      -               
 place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          -          -         -            20,982 (52.4% of core)
 place-32735d9   32735d9   placement    -198.1     -7,676        +491.3          -          -         -            20,908 (52.2% of core)
 route-32735d9   32735d9   tree repair  -295.2     -133,530      -               -35.9      -         -            - (55.4% of core)
+place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          -          -         -            20,752 (51.9% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
