@@ -15,7 +15,8 @@ place-824f697-fence: the netlist of 824f697 with the miss-pin fence of the
 commit that follows it. (4) Not started: setup after the tree misses by
 223 ps. Slack and hold of route-824f697
 are after the repair that follows the tree. (5) 31 with the earlier
-layer adjustments.
+layer adjustments. cts-balance is run cts-balance-32735d9: the netlist of
+32735d9 with the tree balanced by the flow of 39394fc.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -34,6 +35,7 @@ place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          
 place-32735d9   32735d9   placement    -198.1     -7,676        +491.3          -          -         -            20,908 (52.2% of core)
 route-32735d9   32735d9   tree repair  -295.2     -133,530      -               -35.9      -         -            - (55.4% of core)
 place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          -          -         -            20,752 (51.9% of core)
+cts-balance     39394fc   tree repair  -180.3     -102,764      -               -60.3      -         -            22,393 (55.3% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
