@@ -115,8 +115,9 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - fails: the table return into the S3 leaf values misses by 259 ps
-       (place-cf75042)
+     - fails: the S5 bypass term into the S3 leaf values misses by 134 ps
+       (place-92e6aa1); the table return into them misses by 24 ps on
+       bccac1d's placement (place-bccac1d), against 259 ps on cf75042's
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -125,8 +126,9 @@ is named. The status of a row changes when its runs have passed.
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench run ``chains`` (the moved-producer case
        occurs three times there and not in ``ports``)
-     - bench passes (4b831a7); the S5 rows into the table return in S2 miss by
-       198 ps placed (place-32735d9)
+     - bench passes (92e6aa1); the S5 bypass term into the S2 leaf values
+       misses by 134 ps placed (place-92e6aa1), against 198 ps from the S5
+       rows on 32735d9 (place-32735d9)
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -143,9 +145,9 @@ is named. The status of a row changes when its runs have passed.
        mask (6.4, 7.2). Since f70202d the predecoded group and column are registered
        per slot, and S4 selects them for its port before the mask.
      - flow run, placed timing at SS on the free-slot loop paths
-     - fails: S3 into the slot flops misses by 140 ps; the S4 mask and the wheel
-       write paths are not among the ten worst families, which reach -29.6 ps
-       (place-32735d9)
+     - fails: the S3 loop misses by 118 ps into delay_s4 and by 72 ps into the
+       slot flops (place-92e6aa1), against 140 ps on 32735d9; the S4 mask and
+       the wheel write paths are not among the ten worst families
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor

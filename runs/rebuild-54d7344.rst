@@ -1,0 +1,49 @@
+=================================================
+Run rebuild-54d7344: Clean Rebuild (Under Way)
+=================================================
+
+1 Setup
+=======
+
+A fresh clone of commit 54d7344 (RTL of bccac1d; balanced clock branches of
+39394fc, the grid of d2886b2, detailed routing to 64 iterations) was built
+with ``make signoff THREADS=8`` from an empty build folder, with an empty
+HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set. The command runs
+every stage to GDS, then the sign-off command in full and the project's own
+late checks. This record was written while the run was in global routing.
+
+2 Results So Far
+================
+
+The figures are given in the following table. Slacks are in ps at SS unless
+marked, read with the SDC as written, with placement parasitics.
+
+===================================  ==========================
+Figure                               rebuild-54d7344
+===================================  ==========================
+Synthesis to placed database         14:09 to 15:34 (85 min)
+Scan chains on ``clk``               7 x 2,225-2,226, 93 on ``ring_clk``
+Clock-branch changes, scan wire      355, 72.5 mm
+Branches moved (three passes)        67, 47, 9
+``clk`` insertion SS / FF (ps)       354 to 432 / 209 to 267
+Spread SS / FF (ps)                  77.7 / 58.0
+Setup WNS after the tree             -164.5
+Setup WNS / TNS after repair         -125.4 / -70.5 ns
+Hold WNS SS / FF after repair        +11.9 / -17.6 (TNS -0.5 ns at FF)
+Logic cells after repair             146,998
+Utilization after repair             54.8%
+===================================  ==========================
+
+The worst setup paths after repair run from the reset synchroniser's output
+into the clock-gate enables of the ports (-125.4 ps), from the miss-lane
+input ports into the miss unit's source match (-123 ps), and from the S3 leaf
+flags into delay_s4. Hold repair again spent most of its iterations on
+miss-lane inputs that the FF-mean budgets make pessimistic at SS.
+
+3 Not Yet Done
+==============
+
+Global routing was in its congestion iterations, so the overflow is not
+known. Detailed routing, fill, the ECO stage, GDS, the sign-off run and the
+own late checks had not run. The RTL at the head (92e6aa1) has two more RTL
+changes than this rebuild.

@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-32735d9.png)
+![placed layout](runs/img/place-92e6aa1.png)
 
-Placed layout of run `place-32735d9` (RTL of commit 32735d9). The 16 table
+Placed layout of run `place-92e6aa1` (RTL of commit 92e6aa1). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -24,25 +24,25 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 32735d9 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 32735d9 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 32735d9 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -123.7 ps (TNS -46.5 ns, 1,056 endpoints) on 824f697 with the miss-pin fence; -201.9 ps (TNS -15.0 ns, 498 endpoints) on the retimed RTL of f70202d; -198.1 ps (TNS -7.7 ns, 351 endpoints) on 32735d9 | `place-824f697-fence`, `place-f70202d`, `place-32735d9` | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +491.3 ps | `place-32735d9`, 32735d9 | met |
-| Placed cells | about 50,000 | 143,765 logic cells, 15,435 registers | `place-32735d9`, 32735d9 | missed |
-| Utilization at floorplan | 48% | 47.97% in the fixed outline, 52.2% after repair | `place-32735d9`, 32735d9 | met |
-| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -223.0 ps SS; hold -1.8 ps SS, -19.8 ps FF after repair with 4,046 hold cells | `route-824f697` 4_1, 824f697 | missed |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 92e6aa1 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 92e6aa1 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 92e6aa1 | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -134.3 ps (TNS -25.9 ns) on 92e6aa1; -103.3 ps (TNS -17.6 ns) on bccac1d; -198.1 ps (TNS -7.7 ns) on 32735d9 | `place-92e6aa1`, `place-bccac1d`, `place-32735d9` | missed |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +481.1 ps | `place-92e6aa1`, 92e6aa1 | met |
+| Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
+| Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
+| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair | `rebuild-54d7344` 4_1, bccac1d | missed |
 | Global-route overflow | 0 | 0 at 51.4% of the resources after the tree and hold repair, with M2 and M4 holding back 15% and 5% (31 with 20% and 10%) | `route-824f697`, 824f697 | met |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
-| Clock tree, `clk` | | insertion 347 to 445 ps at SS (spread 98 ps), 200 to 265 ps at FF | `route-824f697` 4_cts | measured |
-| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,186-2,187 on `clk`, 93 on `ring_clk`, 343 clock-branch changes | `route-824f697` 3_4 | met |
+| Clock tree, `clk` | | insertion 354 to 432 ps at SS (spread 77.7 ps), 209 to 267 ps at FF (58.0 ps), with the branches balanced | `rebuild-54d7344` 4_cts, bccac1d | measured |
+| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
 | Detailed routing | no violation | 177,624 after two iterations | `route-cf75042`, cf75042 | missed |
 | DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` | missed |
 | LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
-| IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros | `signoff-cf75042` | missed |
+| IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros, on the first grid; the grid of d2886b2 is not yet measured by the sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%, against 66.5 mV on the first grid) | `signoff-cf75042` | missed |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
-| Line and branch coverage | >= 90% | 100% of lines (1,139) and branches (324) | sign-off `coverage` in CI on 7cac0c0 (RTL 32735d9) | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` in CI on 7cac0c0 (RTL 32735d9) | met, survivors open |
+| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage` on 92e6aa1 | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` on 92e6aa1 | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -69,35 +69,49 @@ Closed:
   (runs/signoff-cf75042.rst).
 - A global route without overflow after the tree and hold repair
   (`route-824f697`).
+- Clock branches balanced on the free tree after the tree is built
+  (flow/clock_balance.tcl): on 32735d9's netlist the spread fell from 149 to
+  104 ps at SS and setup after repair from -295 to -180 ps
+  (runs/cts-balance-32735d9.rst).
 - The project's own late checks: a four-state reset simulation in Icarus, a scan
   shift simulation through every chain, and a check of SLVT share, utilization,
   clock trees, pin sides and order and routing layers. Each is seen to fail on a
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses. The retimed RTL of f70202d cut TNS from
-  -46.5 to -15.0 ns and the failing endpoints from 1,056 to 498, but a split of
-  t-E in it put the worst path at -201.9 ps (runs/place-f70202d.rst). Commit
-  32735d9 takes that split back, which gives -198.1 ps and TNS -7.7 ns
-  (runs/place-32735d9.rst). The worst families are now the S2 bypass of the
-  in-flight rows into the table return, and the S3 loop from delay_s4.
-- No routed database of the current RTL exists. The tree, repair and global
-  route of 824f697's netlist (`route-824f697`) leave setup at -223 ps after the
-  tree; the global route now has no overflow (1,195 in the first pass) with the
-  hold delay cells and new layer adjustments, but detailed routing was not
-  started while setup misses by that much (runs/route-824f697.rst).
+- Placed setup timing in `func` misses the -59 ps target. Four RTL rounds
+  after the freeze, each on a placement report and each shown cycle-exact at
+  the pins, took WNS from -198.1 ps (32735d9) to -103.3 ps (bccac1d); the fourth
+  round (f8fb8ee, 92e6aa1) removed the kill and range-check families it aimed
+  at but gave -134.3 ps, because the second copy of the S5 row offset now also
+  drives the last slot's selects and the S5 bypass term leads again, and the
+  port's start fields miss where they cross to the ready vector
+  (runs/place-92e6aa1.rst).
+- A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
+  clone of commit 54d7344, RTL of bccac1d, eight threads) is under way: it
+  has passed synthesis, placement, scan stitching, the balanced tree and repair
+  (setup -125.4 ps, hold -17.6 ps at FF) and was in global routing when this
+  file was written. Its detailed routing, GDS, sign-off run and own checks are
+  not yet done, so it is not yet shown that the command rebuilds every result.
+  The worst setup paths after its repair are the reset synchroniser into the
+  clock-gate enables and the miss-lane input ports.
 - The only GDS is the first pass (`route-cf75042`, netlist of cf75042), whose
   route stopped unconverged after two iterations with 177,624 violations. The
   full sign-off run on it (runs/signoff-cf75042.rst) gives SIGNOFF FAIL: rtl,
   drc, lvs, slack, clocks, electrical, routing and ir fail, each with a row in
-  signoff/pending, and 20 checks pass. The IR drop (10.9% on VDD, 7.3% on VSS at
-  the table macros) is the only miss not caused by the unconverged route, and
-  its cause is not yet confirmed.
-- Hold repair after the tree stops at a cap of 2% of the instances, because the
-  flow reads the input ports' minimum budgets from the mean clock arrival at FF
-  for both corners, about 160 ps pessimistic at SS.
-- The clock tree spreads 98 ps at SS, so port registers stand up to 113 ps from
-  the mean arrival against the sign-off limit of 58.8 ps.
+  signoff/pending, and 20 checks pass. The IR drop (10.9% on VDD, 7.3% on VSS
+  in the macro band) had three causes in the grid, which commit d2886b2 mends
+  (macro-grid halos that cleared the neighbour's straps, no VDD M8 in the top
+  18.5 um, and M7 and M8 too sparse over the macros). OpenROAD's own analysis
+  gives 17.2 mV (2.5%) on the new grid; the sign-off has not measured it.
+- Hold repair after the tree reads the input ports' minimum budgets from the
+  mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
+  and spends most of its iterations on miss-lane inputs that it cannot mend at
+  SS. A session with one SDC a corner (define_scene with two modes) stopped
+  with an assertion in estimate_parasitics, so the budgets stay as they are.
+- The balanced tree still spreads 78 ps at SS on bccac1d's netlist; whether
+  the port registers now lie within the sign-off's 58.8 ps of the mean is not
+  yet measured.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
@@ -107,15 +121,21 @@ Open:
   pins; one survivor of an earlier draw (port 2's `lane2_valid` without
   its reset) cannot be seen with a reset of the specified minimum length.
 - The bus plan's routed figures (doc/floorplan.rst) come from the dirty pass.
+- Detailed routing now runs to the router's own limit of 64 iterations; the
+  new grid (dense M7 over the macros) has not been routed yet.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit 824f697. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message. Two
-have been made since, both on placement reports and both shown cycle-exact at
-the pins against 824f697 by the comparison bench: f70202d (the S3 tail and the
-port, ready and dispatch paths) and 32735d9 (the t-E borrow split of f70202d
-taken back). The outline was set from 824f697's synthesis (19,149 um² of cells
+report, a review finding or a failing test, named in its commit message. All
+changes since were made on placement reports, and each was shown cycle-exact at
+the pins against 824f697 by the comparison bench (120 to 180 random seeds, and
+60 seeds on the head's RTL): f70202d (the S3 tail and the port, ready and
+dispatch paths), 32735d9 (the t-E borrow split of f70202d taken back),
+945e019 (the S5 bypass term from the s5_offset flop), a0f31e0 (light copies of
+the S4 delay), bccac1d (the port's start fields picked behind the register),
+f8fb8ee (the timed-source range outcome formed in S2) and 92e6aa1 (the kill
+path into the port's counts). The outline was set from 824f697's synthesis (19,149 um² of cells
 and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
 the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
 181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
@@ -157,16 +177,17 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit 7cac0c0 with
-an empty HOME, in about 41 minutes on four threads while other runs shared the
-machine, of which the flow step took 31; that is over the 20-minute aim and
-under the 180-minute limit. The commits after 7cac0c0 change only run records,
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit 92e6aa1 with
+an empty HOME, in 37.5 minutes on four threads while other runs shared the
+machine, of which the flow step took 28; that is over the 20-minute aim and
+under the 180-minute limit. The commits after 92e6aa1 change only run records,
 the review table and this file.
 
-Figures in this file come from these runs: the bench, coverage and mutants in CI
-on 7cac0c0 (RTL of 32735d9); placements `place-824f697-fence`,
-`place-f70202d` and `place-32735d9` with the flow of 61703c0; the tree, repair
-and global route `route-824f697` with the flow of 61703c0 and the layer
-adjustments of 7cac0c0; and the first pass to GDS `route-cf75042` (netlist of
-cf75042) with its full sign-off run `signoff-cf75042`. The RTL at the head of
-the repository is 32735d9's.
+Figures in this file come from these runs: the bench, coverage and mutants of
+the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
+`place-bccac1d` (flow of bccac1d) and `place-92e6aa1` (flow of 92e6aa1); the balanced
+tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
+`rebuild-54d7344` (commit 54d7344) through the repair after the tree; the tree,
+repair and global route `route-824f697`; and the first pass to GDS
+`route-cf75042` (netlist of cf75042) with its full sign-off run
+`signoff-cf75042`. The RTL at the head of the repository is 92e6aa1's.
