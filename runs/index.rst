@@ -17,7 +17,9 @@ commit that follows it. (4) Not started: setup after the tree misses by
 are after the repair that follows the tree. (5) 31 with the earlier
 layer adjustments. cts-balance is run cts-balance-32735d9: the netlist of
 32735d9 with the tree balanced by the flow of 39394fc. rebuild is run
-rebuild-54d7344, the clean rebuild with make signoff, still under way.
+rebuild-54d7344, the clean rebuild with make signoff, stopped by the flow at
+the global route's overflow; its slack and hold are after the repair that
+follows the tree.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -37,7 +39,7 @@ place-32735d9   32735d9   placement    -198.1     -7,676        +491.3          
 route-32735d9   32735d9   tree repair  -295.2     -133,530      -               -35.9      -         -            - (55.4% of core)
 place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          -          -         -            20,752 (51.9% of core)
 cts-balance     39394fc   tree repair  -180.3     -102,764      -               -60.3      -         -            22,393 (55.3% of core)
-rebuild         54d7344   tree repair  -125.4     -70,536       -               -17.6      -         -            22,143 (54.8% of core)
+rebuild         54d7344   glob. route  -125.4     -70,536       -               -17.6      226       -            22,143 (54.8% of core)
 place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          -          -         -            20,988 (52.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 

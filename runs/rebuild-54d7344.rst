@@ -1,5 +1,5 @@
 =================================================
-Run rebuild-54d7344: Clean Rebuild (Under Way)
+Run rebuild-54d7344: Clean Rebuild
 =================================================
 
 1 Setup
@@ -10,10 +10,11 @@ A fresh clone of commit 54d7344 (RTL of bccac1d; balanced clock branches of
 with ``make signoff THREADS=8`` from an empty build folder, with an empty
 HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set. The command runs
 every stage to GDS, then the sign-off command in full and the project's own
-late checks. This record was written while the run was in global routing.
+late checks. It stopped after 204 minutes at the global route, whose
+overflow stops the flow before detailed routing by design.
 
-2 Results So Far
-================
+2 Results
+=========
 
 The figures are given in the following table. Slacks are in ps at SS unless
 marked, read with the SDC as written, with placement parasitics.
@@ -32,6 +33,8 @@ Setup WNS / TNS after repair         -125.4 / -70.5 ns
 Hold WNS SS / FF after repair        +11.9 / -17.6 (TNS -0.5 ns at FF)
 Logic cells after repair             146,998
 Utilization after repair             54.8%
+Global-route overflow                226 (M2 48, M4 93, M6 72)
+Global-route usage, wire length      54.0%, 2,778 mm
 ===================================  ==========================
 
 The worst setup paths after repair run from the reset synchroniser's output
@@ -40,10 +43,22 @@ input ports into the miss unit's source match (-123 ps), and from the S3 leaf
 flags into delay_s4. Hold repair again spent most of its iterations on
 miss-lane inputs that the FF-mean budgets make pessimistic at SS.
 
-3 Not Yet Done
-==============
+3 Overflow
+==========
 
-Global routing was in its congestion iterations, so the overflow is not
-known. Detailed routing, fill, the ECO stage, GDS, the sign-off run and the
-own late checks had not run. The RTL at the head (92e6aa1) has two more RTL
-changes than this rebuild.
+The overflow is horizontal and lies in few places: 109 of the 203 units in
+the congestion report sit in one column of global-routing cells at x = 45.6
+um, from the south edge up to y = 90 um, below the table's bank 0 column, and
+most of the rest west and south of that column (x 20 to 60 um, y 80 to 160
+um). The power grid there is the same as on route-824f697, whose global route
+had no overflow with the same layer adjustments: an M5 strap at x = 45.8 um
+with its M2 to M5 vias, on both grids. The cause is not yet found; the
+netlist (bccac1d) and its placement are the other differences.
+
+4 Not Done
+==========
+
+Detailed routing, fill, the ECO stage, GDS, the sign-off run and the own late
+checks did not run, since the flow stops on the overflow. So it is not yet
+shown that ``make signoff`` rebuilds every result from a clean checkout. The
+RTL at the head (92e6aa1) has two more RTL changes than this rebuild.

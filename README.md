@@ -32,7 +32,7 @@ Every figure names the run and commit that made it. Runs are listed in
 | Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
 | Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
 | Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair | `rebuild-54d7344` 4_1, bccac1d | missed |
-| Global-route overflow | 0 | 0 at 51.4% of the resources after the tree and hold repair, with M2 and M4 holding back 15% and 5% (31 with 20% and 10%) | `route-824f697`, 824f697 | met |
+| Global-route overflow | 0 | 226 at 54.0% of the resources on bccac1d's netlist after the balanced tree; 0 at 51.4% on 824f697's, with M2 and M4 holding back 15% and 5% | `rebuild-54d7344`, bccac1d; `route-824f697`, 824f697 | missed |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
 | Clock tree, `clk` | | insertion 354 to 432 ps at SS (spread 77.7 ps), 209 to 267 ps at FF (58.0 ps), with the branches balanced | `rebuild-54d7344` 4_cts, bccac1d | measured |
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
@@ -88,13 +88,15 @@ Open:
   port's start fields miss where they cross to the ready vector
   (runs/place-92e6aa1.rst).
 - A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
-  clone of commit 54d7344, RTL of bccac1d, eight threads) is under way: it
-  has passed synthesis, placement, scan stitching, the balanced tree and repair
-  (setup -125.4 ps, hold -17.6 ps at FF) and was in global routing when this
-  file was written. Its detailed routing, GDS, sign-off run and own checks are
-  not yet done, so it is not yet shown that the command rebuilds every result.
-  The worst setup paths after its repair are the reset synchroniser into the
-  clock-gate enables and the miss-lane input ports.
+  clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
+  placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
+  hold -17.6 ps at FF) and stopped after 204 minutes at the global route, with
+  an overflow of 226, which the flow does not let into detailed routing. Most
+  of the overflow lies in one column of routing cells at x = 45.6 um below the
+  table's bank 0; the cause is not yet found (runs/rebuild-54d7344.rst). So it
+  is not yet shown that the command rebuilds every result. The worst setup
+  paths after its repair are the reset synchroniser into the clock-gate
+  enables and the miss-lane input ports.
 - The only GDS is the first pass (`route-cf75042`, netlist of cf75042), whose
   route stopped unconverged after two iterations with 177,624 violations. The
   full sign-off run on it (runs/signoff-cf75042.rst) gives SIGNOFF FAIL: rtl,
@@ -187,7 +189,7 @@ Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
 `place-bccac1d` (flow of bccac1d) and `place-92e6aa1` (flow of 92e6aa1); the balanced
 tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
-`rebuild-54d7344` (commit 54d7344) through the repair after the tree; the tree,
+`rebuild-54d7344` (commit 54d7344) through the global route; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
 `signoff-cf75042`. The RTL at the head of the repository is 92e6aa1's.
