@@ -136,8 +136,9 @@ the pins against 824f697 by the comparison bench (120 to 180 random seeds, and
 dispatch paths), 32735d9 (the t-E borrow split of f70202d taken back),
 945e019 (the S5 bypass term from the s5_offset flop), a0f31e0 (light copies of
 the S4 delay), bccac1d (the port's start fields picked behind the register),
-f8fb8ee (the timed-source range outcome formed in S2) and 92e6aa1 (the kill
-path into the port's counts). The outline was set from 824f697's synthesis (19,149 um² of cells
+f8fb8ee (the timed-source range outcome formed in S2), 92e6aa1 (the kill
+path into the port's counts) and 4503279 (a third copy of the S5 row offset
+for the bypass term, on the report of place-92e6aa1, not yet placed). The outline was set from 824f697's synthesis (19,149 um² of cells
 and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
 the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
 181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
@@ -182,8 +183,9 @@ pytest.
 CI (`bash .ci/run`) passed all six steps on a clean clone of commit 92e6aa1 with
 an empty HOME, in 37.5 minutes on four threads while other runs shared the
 machine, of which the flow step took 28; that is over the 20-minute aim and
-under the 180-minute limit. The commits after 92e6aa1 change only run records,
-the review table and this file.
+under the 180-minute limit. Commit 4503279 changes the RTL again (one register
+copy); CI on it had not finished when this was written. The other commits
+after 92e6aa1 change only run records, the review table and this file.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
@@ -192,4 +194,5 @@ tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
 `rebuild-54d7344` (commit 54d7344) through the global route; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
-`signoff-cf75042`. The RTL at the head of the repository is 92e6aa1's.
+`signoff-cf75042`. The RTL at the head of the repository is 4503279's, which
+adds one register copy to 92e6aa1's and has not been placed.
