@@ -52,8 +52,14 @@ um, from the south edge up to y = 90 um, below the table's bank 0 column, and
 most of the rest west and south of that column (x 20 to 60 um, y 80 to 160
 um). The power grid there is the same as on route-824f697, whose global route
 had no overflow with the same layer adjustments: an M5 strap at x = 45.8 um
-with its M2 to M5 vias, on both grids. The cause is not yet found; the
-netlist (bccac1d) and its placement are the other differences.
+with its M2 to M5 vias, on both grids. The columns that overflow (x = 39.9,
+45.6 and 50.7 um, with 109, 29 and 11 units) are the routing-cell columns that
+hold a pair of M5 straps (at 40.26, 45.66 and 51.06 um for VSS), whose via
+stacks to the M2 rails take horizontal tracks on M2 to M4, and cell density
+along them is even (0.52 to 0.55 in 3 um slices from x = 30 to 63 um, y = 10
+to 80 um). The horizontal demand there is higher than on 824f697's netlist,
+which is not yet explained; the netlist (bccac1d) and its placement are the
+other differences.
 
 4 Not Done
 ==========
