@@ -180,12 +180,11 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit 92e6aa1 with
-an empty HOME, in 37.5 minutes on four threads while other runs shared the
-machine, of which the flow step took 28; that is over the 20-minute aim and
-under the 180-minute limit. Commit 4503279 changes the RTL again (one register
-copy); CI on it had not finished when this was written. The other commits
-after 92e6aa1 change only run records, the review table and this file.
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit 4503279
+with an empty HOME, in 33.8 minutes on four threads while other runs shared
+the machine, of which the flow step took 25; that is over the 20-minute aim
+and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes). The
+commits after 4503279 change only run records and this file.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
