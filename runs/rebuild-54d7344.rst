@@ -61,7 +61,19 @@ to 80 um). The horizontal demand there is higher than on 824f697's netlist,
 which is not yet explained; the netlist (bccac1d) and its placement are the
 other differences.
 
-4 Not Done
+4 Global-Route Probe
+====================
+
+The repaired database was routed again by scripts/grt_probe.tcl (30
+congestion iterations, four threads, 31 minutes) with less held back on the
+horizontal layers: M2 0.10, M4 0.0 and M6 0.05 against 0.15, 0.05 and 0.10,
+the vertical layers unchanged. The overflow fell from 226 to 20 (M4 12, M6 6,
+M2 1, M7 1) at 50.6% usage, with 8 units left in the column at x = 39.9 um,
+and the router asked for M6 at 0. The flow's adjustments were not changed:
+a route with 20 units of overflow would still stop before detailed routing,
+and less held back on M2 and M4 makes detailed routing harder.
+
+5 Not Done
 ==========
 
 Detailed routing, fill, the ECO stage, GDS, the sign-off run and the own late
