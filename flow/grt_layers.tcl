@@ -9,9 +9,12 @@
 # rest crosses. M4 and M6 therefore held back only 10%, M2 20%. After the
 # tree and hold repair of route-824f697 that left an overflow of 31 on M4, M6
 # and M2 below the first table channel. With M2 at 15% and M4 at 5% the same
-# database routed with none (51.4% used, 2,649 mm of wire against 2,819), so
-# M2 and M4 hold back that much.
-set layer_adjustments {M2 0.15 M3 0.25 M4 0.05 M5 0.25 M6 0.10 M7 0.25}
+# database routed with none (51.4% used, 2,649 mm of wire against 2,819).
+# On bccac1d's netlist that setting overflowed by 226 (M4 93, M6 72, M2 48)
+# in the columns of the M5 strap pairs west of the table, whose vias take
+# horizontal tracks. M2 at 10%, M4 at 0% and M6 at 5% left 20, and with M6 at
+# 0% the same database routed with none (47.4% used, rebuild-54d7344).
+set layer_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

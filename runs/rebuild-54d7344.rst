@@ -69,9 +69,11 @@ congestion iterations, four threads, 31 minutes) with less held back on the
 horizontal layers: M2 0.10, M4 0.0 and M6 0.05 against 0.15, 0.05 and 0.10,
 the vertical layers unchanged. The overflow fell from 226 to 20 (M4 12, M6 6,
 M2 1, M7 1) at 50.6% usage, with 8 units left in the column at x = 39.9 um,
-and the router asked for M6 at 0. The flow's adjustments were not changed:
-a route with 20 units of overflow would still stop before detailed routing,
-and less held back on M2 and M4 makes detailed routing harder.
+and the router asked for M6 at 0. A second probe with M6 at 0 as well routed
+with no overflow at 47.4% usage in 10 minutes (M2 60.2%, M4 52.9%, M6 45.0%),
+so the flow's adjustments became M2 0.10, M4 0.0 and M6 0.0 (commit after
+this record's first version). Holding back less on the horizontal layers
+makes detailed routing harder; that is not yet seen.
 
 5 Not Done
 ==========
