@@ -75,7 +75,14 @@ so the flow's adjustments became M2 0.10, M4 0.0 and M6 0.0 (commit after
 this record's first version). Holding back less on the horizontal layers
 makes detailed routing harder; that is not yet seen.
 
-5 Not Done
+5 Second Start
+==============
+
+The clone was given flow/grt_layers.tcl of commit 10672e1 and ``make signoff``
+was started again at 18:38. The content stamps found only the global route's
+inputs changed, so it began there.
+
+6 Not Done
 ==========
 
 Detailed routing, fill, the ECO stage, GDS, the sign-off run and the own late

@@ -32,7 +32,7 @@ Every figure names the run and commit that made it. Runs are listed in
 | Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
 | Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
 | Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair | `rebuild-54d7344` 4_1, bccac1d | missed |
-| Global-route overflow | 0 | 226 at 54.0% of the resources on bccac1d's netlist after the balanced tree; 0 at 51.4% on 824f697's, with M2 and M4 holding back 15% and 5% | `rebuild-54d7344`, bccac1d; `route-824f697`, 824f697 | missed |
+| Global-route overflow | 0 | 0 at 47.4% of the resources on bccac1d's netlist after the balanced tree, with M2, M4 and M6 holding back 10%, 0% and 0% (a probe of the repaired database); 226 with the earlier 15%, 5% and 10% | `rebuild-54d7344` and its probe, bccac1d | met in a probe |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
 | Clock tree, `clk` | | insertion 354 to 432 ps at SS (spread 77.7 ps), 209 to 267 ps at FF (58.0 ps), with the branches balanced | `rebuild-54d7344` 4_cts, bccac1d | measured |
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
@@ -91,12 +91,16 @@ Open:
   clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
   placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
   hold -17.6 ps at FF) and stopped after 204 minutes at the global route, with
-  an overflow of 226, which the flow does not let into detailed routing. Most
-  of the overflow lies in one column of routing cells at x = 45.6 um below the
-  table's bank 0; the cause is not yet found (runs/rebuild-54d7344.rst). So it
-  is not yet shown that the command rebuilds every result. The worst setup
-  paths after its repair are the reset synchroniser into the clock-gate
-  enables and the miss-lane input ports.
+  an overflow of 226, which the flow does not let into detailed routing. It lay
+  in the columns of the M5 strap pairs west of the table; a probe with less
+  held back on M2, M4 and M6 routed with none, and commit 10672e1 takes those
+  adjustments. The same clone, with only that file updated, was started again
+  and redid the global route alone, since its other stages' inputs were
+  unchanged; its detailed routing, GDS, sign-off run and own checks had not
+  finished when this was written (runs/rebuild-54d7344.rst). So it is not yet
+  shown that the command rebuilds every result. The worst setup paths after
+  its repair are the reset synchroniser into the clock-gate enables and the
+  miss-lane input ports.
 - The only GDS is the first pass (`route-cf75042`, netlist of cf75042), whose
   route stopped unconverged after two iterations with 177,624 violations. The
   full sign-off run on it (runs/signoff-cf75042.rst) gives SIGNOFF FAIL: rtl,
@@ -183,8 +187,10 @@ pytest.
 CI (`bash .ci/run`) passed all six steps on a clean clone of commit 4503279
 with an empty HOME, in 33.8 minutes on four threads while other runs shared
 the machine, of which the flow step took 25; that is over the 20-minute aim
-and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes). The
-commits after 4503279 change only run records and this file.
+and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes). Commit
+10672e1 changes the global route's layer adjustments, which CI does not
+reach; the other commits after 4503279 change only run records and this
+file.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
