@@ -80,7 +80,11 @@ makes detailed routing harder; that is not yet seen.
 
 The clone was given flow/grt_layers.tcl of commit 10672e1 and ``make signoff``
 was started again at 18:38. The content stamps found only the global route's
-inputs changed, so it began there.
+inputs changed, so it began there. The global route ended with no overflow
+(47.4% used) after 12 minutes. With global-route parasitics, setup was
+-367.7 ps (TNS -190.3 ns) and hold -85.3 ps at FF. Detailed routing began at
+18:50, with setup that far from met, so that the rebuild's later stages are
+exercised; its timing is left to the repair after the tree and the ECO stage.
 
 6 Not Done
 ==========
