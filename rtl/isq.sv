@@ -158,7 +158,6 @@ module isq
   logic [$clog2(WHEEL_DEPTH)-1:0]                        fe_s5_e_row;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         fe_s5_row;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         fe_s5_offset;
-  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         fe_s5_offset_last;
   logic [NUM_SLOTS-1:0][TIME_W-1:0]                      fe_s5_time;
   logic [NUM_SLOTS-1:0][TERM_W-1:0]                      fe_s5_bypass_term;
   logic [NUM_SLOTS-1:0][TERM_W-1:0]                      fe_s6_bypass_term;
@@ -272,7 +271,6 @@ module isq
     .s6_bypass_term (fe_s6_bypass_term),
     .s5_row         (fe_s5_row),
     .s5_offset      (fe_s5_offset),
-    .s5_offset_last (fe_s5_offset_last),
     .s3_lane        (fe_s3_lane),
     .s3_target      (fe_s3_target),
     .s3_mask_group  (fe_s3_mask_group),
@@ -316,7 +314,6 @@ module isq
     .s5_e_row        (fe_s5_e_row),
     .s5_row          (fe_s5_row),
     .s5_offset       (fe_s5_offset),
-    .s5_offset_last  (fe_s5_offset_last),
     .s5_time         (fe_s5_time),
     .s5_bypass_term  (fe_s5_bypass_term),
     .s6_bypass_term  (fe_s6_bypass_term)

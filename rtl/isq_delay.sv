@@ -28,7 +28,6 @@ module isq_delay
   input  logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s6_bypass_term,
   input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_row,
   input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset,
-  input  logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset_last,
 
   output logic [NUM_SLOTS-1:0]                                 s3_lane,
   output logic [NUM_SLOTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s3_target,
@@ -105,8 +104,8 @@ module isq_delay
   // ---- S2: source times ----------------------------------------------------------
   // t-E lies in 0 to 127 when the upper bits of t equal those of E, or of E+128
   // after a borrow from the low bits, which is quicker than the full subtract.
-  // Past is bit 19 of t-E. Each part has its own compare, because the table
-  // data comes late in S2.
+  // Past is bit 19 of t-E. The table data comes late in S2, so only the parts of
+  // both checks are formed here, each on its own compare, and S3 joins them.
   logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
   logic [NUM_SOURCES-1:0]               borrow;
   logic [NUM_SOURCES-1:0]               high_below;
@@ -114,8 +113,6 @@ module isq_delay
   logic [NUM_SOURCES-1:0]               top_differ;
   logic [NUM_SOURCES-1:0]               next_equal;
   logic [NUM_SOURCES-1:0][TERM_W-1:0]   diff_low;
-  logic [NUM_SOURCES-1:0]               in_range;
-  logic [NUM_SOURCES-1:0]               past;
 
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -126,8 +123,6 @@ module isq_delay
       top_differ[q]  = source_time[q][TIME_W-1] ^ e_time_s2[TIME_W-1];
       next_equal[q]  = source_time[q][TIME_W-1:REL_W] == e_high_next_s2;
       diff_low[q]    = source_time[q][TERM_W-1:0] - e_time_s2[TERM_W-1:0];
-      in_range[q]    = borrow[q] ? next_equal[q] : high_equal[q] & ~top_differ[q];
-      past[q]        = top_differ[q] ^ (high_below[q] | (high_equal[q] & borrow[q]));
     end
   end
 
@@ -193,13 +188,11 @@ module isq_delay
   // An early leaf holds its term. A late leaf holds L+P, added in S3 to the
   // producer's target row, and the constant added to its delay (L-1+P for a
   // producer in S4) or its row offset from E (L-2+P for a producer in S5). The
-  // in-range sum t-E+P comes from the low byte alone. A timed leaf out of range
-  // holds P and one flag each for a past and a future source, and S3 swaps the
-  // sum for P or the saturated term. The flags are held per leaf so that the
-  // swap in S3 starts from a lightly loaded flop.
+  // in-range sum t-E+P comes from the low byte alone. A timed leaf holds the
+  // in-range sum and P, and S3 replaces the sum by P or the saturated term when
+  // the source is out of range.
   logic [NUM_LEAVES-1:0]                     leaf_late;
-  logic [NUM_LEAVES-1:0]                     leaf_reached;
-  logic [NUM_LEAVES-1:0]                     leaf_saturated;
+  logic [NUM_LEAVES-1:0]                     leaf_timed;
   logic [NUM_LEAVES-1:0][VALUE_W-1:0]        leaf_value;
   logic [NUM_LEAVES-1:0][SUM_W-1:0]          leaf_reach;
 
@@ -224,10 +217,9 @@ module isq_delay
           low    = augend + addend;
         end
 
-        early                            = enable & ~late_s1[q] & ~late_s2[q];
-        leaf_late[leaf_index(j, q)]      = enable & (late_s1[q] | late_s2[q]);
-        leaf_reached[leaf_index(j, q)]   = early & s2_src_timed[q] & ~in_range[q] & past[q];
-        leaf_saturated[leaf_index(j, q)] = early & s2_src_timed[q] & ~in_range[q] & ~past[q];
+        early                        = enable & ~late_s1[q] & ~late_s2[q];
+        leaf_late[leaf_index(j, q)]  = enable & (late_s1[q] | late_s2[q]);
+        leaf_timed[leaf_index(j, q)] = early & s2_src_timed[q];
         if (early) begin
           leaf_reach[leaf_index(j, q)] = SUM_W'(sum);
         end else begin
@@ -249,8 +241,7 @@ module isq_delay
   // ---- S2 to S3 registers ------------------------------------------------------
   logic                                        s3_clk;
   logic [NUM_LEAVES-1:0]                       s3_leaf_late;
-  logic [NUM_LEAVES-1:0]                       s3_leaf_reached;
-  logic [NUM_LEAVES-1:0]                       s3_leaf_saturated;
+  logic [NUM_LEAVES-1:0]                       s3_leaf_timed;
   logic [NUM_LEAVES-1:0][VALUE_W-1:0]          s3_leaf_value;
   logic [NUM_LEAVES-1:0][SUM_W-1:0]            s3_leaf_reach;
   logic [NUM_SOURCES-1:0][NUM_SLOTS-1:0]       s3_delay_sel;
@@ -259,6 +250,11 @@ module isq_delay
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]       s3_row_pick;
   logic [NUM_SHARED-1:0][NUM_SLOTS-1:0]        s3_delay_last;
   logic [NUM_SHARED-1:0][NUM_PORTS-1:0]        s3_row_last;
+  logic [NUM_SOURCES-1:0]                      s3_borrow;
+  logic [NUM_SOURCES-1:0]                      s3_high_below;
+  logic [NUM_SOURCES-1:0]                      s3_high_equal;
+  logic [NUM_SOURCES-1:0]                      s3_top_differ;
+  logic [NUM_SOURCES-1:0]                      s3_next_equal;
 
   isq_icg u_s3_icg (
     .clk         (clk),
@@ -268,11 +264,15 @@ module isq_delay
   );
 
   always_ff @(posedge s3_clk) begin
-    s3_leaf_late      <= leaf_late;
-    s3_leaf_reached   <= leaf_reached;
-    s3_leaf_saturated <= leaf_saturated;
-    s3_leaf_value     <= leaf_value;
-    s3_leaf_reach     <= leaf_reach;
+    s3_leaf_late  <= leaf_late;
+    s3_leaf_timed <= leaf_timed;
+    s3_borrow     <= borrow;
+    s3_high_below <= high_below;
+    s3_high_equal <= high_equal;
+    s3_top_differ <= top_differ;
+    s3_next_equal <= next_equal;
+    s3_leaf_value <= leaf_value;
+    s3_leaf_reach <= leaf_reach;
   end
 
   // Both selects are held twice, once for the producer's delay or offset and
@@ -299,9 +299,8 @@ module isq_delay
   // row's offset from its E. The last slot, which has the widest maximum, takes
   // the term of every source from its own select, so the shared selects do not
   // carry its load. Copies 0 and 1 of the delay feed the shared selects and
-  // copies 2 and 3 those of the last slot, and the offset comes likewise from
-  // its own copy. The delay never exceeds MAXD, so the copies hold only its low
-  // DELAY_W bits.
+  // copies 2 and 3 those of the last slot. The delay never exceeds MAXD, so the
+  // copies hold only its low DELAY_W bits.
   logic [COPIES-1:0][NUM_SLOTS-1:0][DELAY_W-1:0] delay_s4;     // [copy][slot]
   logic [NUM_SLOTS-1:0][ROW_W-1:0]               target_s4;
   logic [NUM_SOURCES-1:0][REL_W-1:0]             producer;
@@ -331,7 +330,7 @@ module isq_delay
         producer_last[q] = producer_last[q] | (s3_delay_last[q][i] ? REL_W'(held[i]) : '0);
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
-        producer_last[q] = producer_last[q] | (s3_row_last[q][p] ? REL_W'(s5_offset_last[p]) : '0);
+        producer_last[q] = producer_last[q] | (s3_row_last[q][p] ? REL_W'(s5_offset[p]) : '0);
       end
     end
   end
@@ -347,6 +346,21 @@ module isq_delay
   logic [NUM_LEAVES-1:0][7:0]         leaf_column;
 
   assign max_row = row_mod((ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(MAXD));
+
+  // Range check of the timed sources, from the S2 compare parts
+  logic [NUM_SOURCES-1:0] in_range;
+  logic [NUM_SOURCES-1:0] past;
+
+  always_comb begin
+    for (int q = 0; q < NUM_SOURCES; q++) begin
+      if (s3_borrow[q]) begin
+        in_range[q] = s3_next_equal[q];
+      end else begin
+        in_range[q] = s3_high_equal[q] & ~s3_top_differ[q];
+      end
+      past[q] = s3_top_differ[q] ^ (s3_high_below[q] | (s3_high_equal[q] & s3_borrow[q]));
+    end
+  end
 
   always_comb begin
     logic [REL_W-1:0]     late_term;
@@ -370,10 +384,8 @@ module isq_delay
                    & ~(late_term[0] & s3_leaf_value[leaf_index(j, q)][0]);
         // Above 127 the term saturates, and every saturated term clamps to
         // MAXD, so the all-ones value serves.
-        if (s3_leaf_saturated[leaf_index(j, q)]) begin
-          term[leaf_index(j, q)] = '1;
-        end else if (s3_leaf_reached[leaf_index(j, q)]) begin
-          term[leaf_index(j, q)] = TERM_W'(s3_leaf_reach[leaf_index(j, q)]);
+        if (s3_leaf_timed[leaf_index(j, q)] && !in_range[q]) begin
+          term[leaf_index(j, q)] = past[q] ? TERM_W'(s3_leaf_reach[leaf_index(j, q)]) : '1;
         end else if (!s3_leaf_late[leaf_index(j, q)]) begin
           term[leaf_index(j, q)] = s3_leaf_value[leaf_index(j, q)][TERM_W-1:0];
         end else if (below_zero) begin

@@ -41,7 +41,6 @@ module isq_xbar
 
   output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_row,
   output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset,
-  output logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]        s5_offset_last,
   output logic [NUM_SLOTS-1:0][TIME_W-1:0]                     s5_time,
   output logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s5_bypass_term,
   output logic [NUM_SLOTS-1:0][TERM_W-1:0]                     s6_bypass_term
@@ -258,30 +257,17 @@ module isq_xbar
   // Row offset from E, for the delay stage. It is formed in S4 from the row
   // taken and the S4 row of E, which are the next s5_row and s5_e_row, so the
   // late producer term in S3 and the bypass term in S5 start from a flop and
-  // not from a subtract. The offset is held three times, for the shared
-  // producer selects, for the last slot's own selects and for the bypass term,
-  // so each copy drives a light load. The keep stops synthesis from merging
-  // the copies.
-  logic [NUM_PORTS-1:0][ROW_W-1:0] ahead_s4;
-  logic [NUM_PORTS-1:0][ROW_W-1:0] bypass_offset;
-
-  always_comb begin
+  // not from a subtract.
+  always_ff @(posedge clk) begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
       ahead = {1'b0, ins_row[p]} - {1'b0, s4_e_row};
       if (ahead[ROW_W]) begin
-        ahead_s4[p] = ROW_W'(ahead + (ROW_W + 1)'(WHEEL_DEPTH));
+        s5_offset[p] <= ROW_W'(ahead + (ROW_W + 1)'(WHEEL_DEPTH));
       end else begin
-        ahead_s4[p] = ahead[ROW_W-1:0];
+        s5_offset[p] <= ahead[ROW_W-1:0];
       end
     end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    s5_offset      <= ahead_s4;
-    s5_offset_last <= ahead_s4;
-    bypass_offset  <= ahead_s4;
   end
 
   always_comb begin
@@ -297,7 +283,7 @@ module isq_xbar
       for (int p = 0; p < NUM_PORTS; p++) begin
         row    = row | ((s5_port[i] == 2'(p)) ? s5_row[p] : '0);
         wrap   = wrap | ((s5_port[i] == 2'(p)) & row_wrap[p]);
-        offset = offset | ((s5_port[i] == 2'(p)) ? bypass_offset[p] : '0);
+        offset = offset | ((s5_port[i] == 2'(p)) ? s5_offset[p] : '0);
       end
 
       // E+L low bits, less the row of E off the lane
