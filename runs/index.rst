@@ -41,6 +41,7 @@ place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          
 cts-balance     39394fc   tree repair  -180.3     -102,764      -               -60.3      -         -            22,393 (55.3% of core)
 rebuild         54d7344   glob. route  -125.4     -70,536       -               -17.6      226       -            22,143 (54.8% of core)
 place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          -          -         -            20,988 (52.4% of core)
+place-4503279   4503279   placement    -202.6     -26,162       +538.1          -          -         -            20,911 (52.2% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs

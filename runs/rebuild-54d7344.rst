@@ -85,6 +85,10 @@ inputs changed, so it began there. The global route ended with no overflow
 -367.7 ps (TNS -190.3 ns) and hold -85.3 ps at FF. Detailed routing began at
 18:50, with setup that far from met, so that the rebuild's later stages are
 exercised; its timing is left to the repair after the tree and the ECO stage.
+Detailed routing was stopped at 19:05, ten per cent into its first iteration
+(about two hours a full iteration at that pace), to free the cores for a
+placement and CI on the RTL of a41fb09; it would not have finished before the
+session ended.
 
 6 Not Done
 ==========

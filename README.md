@@ -27,7 +27,7 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 92e6aa1 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 92e6aa1 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 92e6aa1 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -134.3 ps (TNS -25.9 ns) on 92e6aa1; -103.3 ps (TNS -17.6 ns) on bccac1d; -198.1 ps (TNS -7.7 ns) on 32735d9 | `place-92e6aa1`, `place-bccac1d`, `place-32735d9` | missed |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -103.3 ps (TNS -17.6 ns) on bccac1d; -134.3 ps (TNS -25.9 ns) on 92e6aa1; -202.6 ps (TNS -26.2 ns) on 4503279; -198.1 ps (TNS -7.7 ns) on 32735d9 | `place-bccac1d`, `place-92e6aa1`, `place-4503279`, `place-32735d9` | missed |
 | Setup at SS, shift, placed | WNS >= -59 ps at placement | +481.1 ps | `place-92e6aa1`, 92e6aa1 | met |
 | Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
 | Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
@@ -86,7 +86,13 @@ Open:
   at but gave -134.3 ps, because the second copy of the S5 row offset now also
   drives the last slot's selects and the S5 bypass term leads again, and the
   port's start fields miss where they cross to the ready vector
-  (runs/place-92e6aa1.rst).
+  (runs/place-92e6aa1.rst). A third offset copy (4503279) gave -202.6 ps, with
+  the table data into the range outcome that f8fb8ee had moved to S2 now
+  leading (runs/place-4503279.rst); commit a41fb09 takes f8fb8ee and 4503279
+  back and keeps the port change of 92e6aa1. A change of one register copy
+  moved WNS by 68 ps, so one placement judges a change only to within tens of
+  picoseconds. The head's RTL (a41fb09) had not been placed when this was
+  written.
 - A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
   clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
   placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
@@ -142,7 +148,9 @@ dispatch paths), 32735d9 (the t-E borrow split of f70202d taken back),
 the S4 delay), bccac1d (the port's start fields picked behind the register),
 f8fb8ee (the timed-source range outcome formed in S2), 92e6aa1 (the kill
 path into the port's counts) and 4503279 (a third copy of the S5 row offset
-for the bypass term, on the report of place-92e6aa1, not yet placed). The outline was set from 824f697's synthesis (19,149 um² of cells
+for the bypass term). Commit a41fb09 takes f8fb8ee and 4503279 back on the
+report of place-4503279, so the head's RTL is bccac1d's with the port change
+of 92e6aa1. The outline was set from 824f697's synthesis (19,149 um² of cells
 and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
 the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
 181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
@@ -187,10 +195,10 @@ pytest.
 CI (`bash .ci/run`) passed all six steps on a clean clone of commit 4503279
 with an empty HOME, in 33.8 minutes on four threads while other runs shared
 the machine, of which the flow step took 25; that is over the 20-minute aim
-and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes). Commit
-10672e1 changes the global route's layer adjustments, which CI does not
-reach; the other commits after 4503279 change only run records and this
-file.
+and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes).
+Commit 10672e1 changes the global route's layer adjustments, which CI does
+not reach, and a41fb09 takes two RTL commits back; CI on a41fb09 had not
+finished when this was written.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
@@ -199,5 +207,7 @@ tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
 `rebuild-54d7344` (commit 54d7344) through the global route; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
-`signoff-cf75042`. The RTL at the head of the repository is 4503279's, which
-adds one register copy to 92e6aa1's and has not been placed.
+`signoff-cf75042`. The RTL at the head of the repository is a41fb09's
+(bccac1d's with the port change of 92e6aa1), which has not been placed; the
+bench passes on it (16 of 16), and coverage and mutants were last run on
+92e6aa1.
