@@ -41,8 +41,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
 | IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros, on the first grid; the grid of d2886b2 is not yet measured by the sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%, against 66.5 mV on the first grid) | `signoff-cf75042` | missed |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
-| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage` on 92e6aa1 | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` on 92e6aa1 | met, survivors open |
+| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage` on a41fb09 and on 92e6aa1 | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` on a41fb09 and on 92e6aa1 | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -209,5 +209,5 @@ repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
 `signoff-cf75042`. The RTL at the head of the repository is a41fb09's
 (bccac1d's with the port change of 92e6aa1), which has not been placed; the
-bench passes on it (16 of 16), and coverage and mutants were last run on
-92e6aa1.
+bench (16 of 16), coverage and mutants pass on it, and the comparison bench
+passed 40 seeds on it.
