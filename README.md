@@ -192,13 +192,12 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit 4503279
-with an empty HOME, in 33.8 minutes on four threads while other runs shared
-the machine, of which the flow step took 25; that is over the 20-minute aim
-and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes).
-Commit 10672e1 changes the global route's layer adjustments, which CI does
-not reach, and a41fb09 takes two RTL commits back; CI on a41fb09 had not
-finished when this was written.
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit a41fb09
+with an empty HOME, in 32.7 minutes on four threads while other runs shared
+the machine, of which the flow step took 23; that is over the 20-minute aim
+and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes) and
+4503279 (33.8 minutes). The commits after a41fb09 change only run records and
+this file.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
