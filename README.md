@@ -27,7 +27,7 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 92e6aa1 | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 92e6aa1 | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 92e6aa1 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -103.3 ps (TNS -17.6 ns) on bccac1d; -134.3 ps (TNS -25.9 ns) on 92e6aa1; -202.6 ps (TNS -26.2 ns) on 4503279; -198.1 ps (TNS -7.7 ns) on 32735d9 | `place-bccac1d`, `place-92e6aa1`, `place-4503279`, `place-32735d9` | missed |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -103.3 ps (TNS -17.6 ns) on bccac1d; -134.3 ps on 92e6aa1; -202.6 ps on 4503279; -216.2 ps (TNS -125.4 ns) on the head's RTL a41fb09; -198.1 ps on 32735d9 | `place-bccac1d`, `place-92e6aa1`, `place-4503279`, `place-a41fb09`, `place-32735d9` | missed |
 | Setup at SS, shift, placed | WNS >= -59 ps at placement | +481.1 ps | `place-92e6aa1`, 92e6aa1 | met |
 | Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
 | Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
@@ -91,8 +91,9 @@ Open:
   leading (runs/place-4503279.rst); commit a41fb09 takes f8fb8ee and 4503279
   back and keeps the port change of 92e6aa1. A change of one register copy
   moved WNS by 68 ps, so one placement judges a change only to within tens of
-  picoseconds. The head's RTL (a41fb09) had not been placed when this was
-  written.
+  picoseconds. The head's RTL (a41fb09) placed at -216.2 ps (TNS -125.4 ns),
+  led by the ready vector into the ports, a family that was above -68 ps on
+  bccac1d (runs/place-a41fb09.rst); the cause is not yet analysed.
 - A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
   clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
   placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
@@ -201,12 +202,13 @@ this file.
 
 Figures in this file come from these runs: the bench, coverage and mutants of
 the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
-`place-bccac1d` (flow of bccac1d) and `place-92e6aa1` (flow of 92e6aa1); the balanced
+`place-bccac1d` (flow of bccac1d), `place-92e6aa1`, `place-4503279` and
+`place-a41fb09` (each with the flow of its commit); the balanced
 tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
 `rebuild-54d7344` (commit 54d7344) through the global route; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
 `signoff-cf75042`. The RTL at the head of the repository is a41fb09's
-(bccac1d's with the port change of 92e6aa1), which has not been placed; the
+(bccac1d's with the port change of 92e6aa1), placed in `place-a41fb09`; the
 bench (16 of 16), coverage and mutants pass on it, and the comparison bench
 passed 40 seeds on it.
