@@ -167,7 +167,6 @@ module isq_port
   logic                   head_valid;
   logic [OP_W-1:0]        head_op;
   logic                   swap;
-  logic                   queue_full;
 
   isq_wheel #(
     .WHEEL_DEPTH (WHEEL_DEPTH)
@@ -185,7 +184,6 @@ module isq_port
     .insert_found    (primary_found),
     .insert_row      (ins_row),
     .overwrite_valid (1'b0),
-    .overwrite_armed (1'b0),
     .overwrite_row   (row_now),
     .hold_rows       (primary_hold),
     .unhold_rows     (primary_unhold),
@@ -208,7 +206,6 @@ module isq_port
     .insert_found    (replay_found),
     .insert_row      (replay_row),
     .overwrite_valid (swap),
-    .overwrite_armed (queue_full),
     .overwrite_row   (row_now),
     .hold_rows       (replay_hold),
     .unhold_rows     (replay_unhold),
@@ -707,22 +704,20 @@ module isq_port
   assign replay_free    = (enter_replay ? row_now_onehot : '0) | replay_history_free;
 
   // ---- primary free rows -------------------------------------------------------------------
-  // The rows that queue entries free hang on cand_pass, which settles last. They are held
-  // one-hot beside the count and added a cycle later, so the pick goes straight to a flop.
-  // The free count is free_held plus the held entries, taken mod 2^FREE_W.
-  logic [FREE_W-1:0] free_held;
-  logic [2:0]        entered_held;
-  logic [2:0]        short_held;
+  // Rows freed by queue entries are known late in the cycle, and at most two enter, so the
+  // three possible sums are formed early and one is picked.
+  logic [FREE_W-1:0] free_rows;
 
   // Every possible sum is formed from the register and one is picked by AND-OR, so that
-  // synthesis does not share an adder behind the select.
+  // synthesis does not share an adder behind the late select.
   localparam int FREE_STEPS = 5;
 
   logic [FREE_STEPS-1:0]             free_pick;
   logic [FREE_STEPS-1:0][FREE_W-1:0] free_sum;
   logic [FREE_W-1:0]                 free_next;
 
-  // The rows entered, 0 to 2, are worked out for each way the two row ops can stay.
+  // The rows entered, 0 to 2, are worked out for each way the two row ops can stay, and the
+  // step without them (release less insert) shifts the pick.
   logic [3:0][2:0] case_entered;
   logic [2:0]      entered;
   logic [2:0]      free_base;
@@ -749,18 +744,8 @@ module isq_port
     end
   end
 
-  // Picked by cand_pass itself
-  logic [PASS_CASES-1:0][2:0] pass_entered;
+  assign entered = case_entered[{replay_left, primary_left}];
 
-  always_comb begin
-    for (int k = 0; k < PASS_CASES; k++) begin
-      pass_entered[k] = case_entered[{case_replay_left[k], case_primary_left[k]}];
-    end
-  end
-
-  assign entered = pass_entered[cand_pass];
-
-  // Count update from the held entries and this cycle's release less insert
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       free_base[b] = ({1'b0, release_primary} - {1'b0, ins_valid & primary_found} + 2'd1) == 2'(b);
@@ -769,10 +754,12 @@ module isq_port
     free_pick = '0;
     for (int b = 0; b < 3; b++) begin
       for (int e = 0; e < 3; e++) begin
-        free_pick[b + e] = free_pick[b + e] | (free_base[b] & entered_held[e]);
+        free_pick[b + e] = free_pick[b + e] | (free_base[b] & entered[e]);
       end
     end
+  end
 
+  always_comb begin
     free_next = '0;
     for (int k = 0; k < FREE_STEPS; k++) begin
       free_next = free_next | ({FREE_W{free_pick[k]}} & free_sum[k]);
@@ -780,25 +767,18 @@ module isq_port
   end
 
   for (genvar k = 0; k < FREE_STEPS; k++) begin : g_free_sum
-    assign free_sum[k] = free_held + FREE_W'(k) - 1'b1;
+    assign free_sum[k] = free_rows + FREE_W'(k) - 1'b1;
   end
 
-  // The low-water compare is made ahead for each number of held entries.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      free_held    <= FREE_W'(WHEEL_DEPTH);
-      entered_held <= 3'b001;
-      short_held   <= '0;
+      free_rows <= FREE_W'(WHEEL_DEPTH);
     end else begin
-      free_held    <= free_next;
-      entered_held <= entered;
-      for (int e = 0; e < 3; e++) begin
-        short_held[e] <= FREE_W'(free_next + FREE_W'(e)) < FREE_W'(WHEEL_FREE_MIN);
-      end
+      free_rows <= free_next;
     end
   end
 
-  assign wheel_short = |(entered_held & short_held);
+  assign wheel_short = free_rows < FREE_W'(WHEEL_FREE_MIN);
 
   // ---- replay queue ------------------------------------------------------------------------
   // The ops that enter in cycle x are written into their slots at the end of cycle x+1, from
@@ -810,6 +790,7 @@ module isq_port
   logic [QUEUE_DEPTH-1:0]                   queue_clk;
   logic [ROW_W-1:0]                         head_target;
   logic                                     head_leave;
+  logic                                     queue_full;
   logic [QUEUE_PTR_W-1:0]                   tail_first;
   logic [TIME_W-1:0]                        first_ready;
   logic [TIME_W-1:0]                        second_ready;
@@ -1019,39 +1000,27 @@ module isq_port
 
   // A swap enters one op as the head leaves, so the count moves by the other entries and
   // the head found a row. At most two enter, and every possible count is formed early.
-  logic [QUEUE_COUNT_W-1:0]   count_less;
-  logic [QUEUE_COUNT_W-1:0]   count_one;
-  logic [QUEUE_COUNT_W-1:0]   count_two;
-  logic [PASS_CASES-1:0][3:0] case_count_pick;
-  logic [3:0]                 count_pick;
+  logic [QUEUE_COUNT_W-1:0] count_less;
+  logic [QUEUE_COUNT_W-1:0] count_one;
+  logic [QUEUE_COUNT_W-1:0] count_two;
+  logic                     count_up_one;
+  logic                     count_up_two;
+  logic [1:0]               count_up;
+  logic [3:0]               count_pick;
 
-  assign count_less = queue_count - 1'b1;
-  assign count_one  = queue_count + 1'b1;
-  assign count_two  = queue_count + QUEUE_COUNT_W'(2);
+  assign count_less   = queue_count - 1'b1;
+  assign count_one    = queue_count + 1'b1;
+  assign count_two    = queue_count + QUEUE_COUNT_W'(2);
+  assign count_up_one = room_one & (replay_left | primary_left | kill_one);
+  assign count_up_two = room_two & ((replay_left & primary_left)
+                                  | ((replay_left | primary_left) & kill_one) | kill_two);
+  assign count_up     = count_up_two ? 2'd2 : {1'b0, count_up_one};
 
-  // Steps -1 to +2, one-hot, for each pass pattern.
-  always_comb begin : b_case_count
-    logic       replay_goes;
-    logic       primary_goes;
-    logic       up_one;
-    logic       up_two;
-    logic [1:0] up;
-    for (int k = 0; k < PASS_CASES; k++) begin
-      replay_goes  = case_replay_left[k];
-      primary_goes = case_primary_left[k];
-      up_one       = room_one & (replay_goes | primary_goes | kill_one);
-      up_two       = room_two & ((replay_goes & primary_goes)
-                               | ((replay_goes | primary_goes) & kill_one) | kill_two);
-      up           = up_two ? 2'd2 : {1'b0, up_one};
-
-      case_count_pick[k][0] = replay_found & (up == 2'd0);
-      case_count_pick[k][1] = (~replay_found & (up == 2'd0)) | (replay_found & (up == 2'd1));
-      case_count_pick[k][2] = (~replay_found & (up == 2'd1)) | (replay_found & (up == 2'd2));
-      case_count_pick[k][3] = ~replay_found & (up == 2'd2);
-    end
-  end
-
-  assign count_pick = case_count_pick[cand_pass];
+  // Steps -1 to +2, one-hot.
+  assign count_pick[0] = replay_found & (count_up == 2'd0);
+  assign count_pick[1] = (~replay_found & (count_up == 2'd0)) | (replay_found & (count_up == 2'd1));
+  assign count_pick[2] = (~replay_found & (count_up == 2'd1)) | (replay_found & (count_up == 2'd2));
+  assign count_pick[3] = ~replay_found & (count_up == 2'd2);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

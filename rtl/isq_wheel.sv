@@ -26,9 +26,7 @@ module isq_wheel
   output logic [$clog2(WHEEL_DEPTH)-1:0] insert_row,
 
   // Write of insert_op into a WAITING row when the search finds nothing.
-  // overwrite_armed is an early superset of overwrite_valid for the address.
   input  logic                           overwrite_valid,
-  input  logic                           overwrite_armed,
   input  logic [$clog2(WHEEL_DEPTH)-1:0] overwrite_row,
 
   // ---- row state events ----------------------------------------------------------
@@ -99,8 +97,7 @@ module isq_wheel
 
   // ---- row storage -----------------------------------------------------------------
   // The address matters only with a write, so the search result reaches it ungated and
-  // the other row is taken whenever an overwrite is armed and the search finds nothing.
-  // Armed without overwrite_valid, neither write enable is set.
+  // only an overwrite without an insert takes the other row.
   logic [OP_W-1:0] ram_op;
 
   isq_wheel_ram #(
@@ -111,7 +108,7 @@ module isq_wheel
     .read_addr  (read_row),
     .read_data  (ram_op),
     .write_en   (insert_found | overwrite_valid),
-    .write_addr ((overwrite_armed & ~insert_found) ? overwrite_row : insert_row),
+    .write_addr ((overwrite_valid & ~insert_found) ? overwrite_row : insert_row),
     .write_data (insert_op)
   );
 
