@@ -13,6 +13,17 @@ repair_timing -setup -skip_last_gasp -max_passes $repair_passes
 connect_supplies
 detailed_placement
 optimize_mirroring
+
+# A second round on the legal placement, this time with the last-gasp phase.
+# The first stops at its pass limit with about 250 endpoints still failing
+# (-70.8 ps at SS on the RTL of bccac1d in the clean rebuild); a second round
+# on that database took it to -17.8 ps, TNS -30 ps, in eight minutes on four
+# threads, with 295 cells resized and 38 buffers added (a probe on the
+# placement of run rebuild-54d7344).
+repair_timing -setup -max_passes $repair_passes
+connect_supplies
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
