@@ -257,10 +257,11 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 # ---- sign-off ----------------------------------------------------------------
 # Every stage to GDS, the sign-off command in full, then the project's own
 # checks. Each part runs even when an earlier one fails, and any failure fails
-# the target. It takes hours and stays out of CI.
+# the target. The sign-off run writes its figures to runs/signoff.csv. It takes
+# hours and stays out of CI.
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
-	signoff run signoff/isq.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
