@@ -115,9 +115,10 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - fails: the S5 bypass term into the S3 leaf values misses by 134 ps
-       (place-92e6aa1); the table return into them misses by 24 ps on
-       bccac1d's placement (place-bccac1d), against 259 ps on cf75042's
+     - passes placed (place-2be04ae, RTL of bccac1d): the table return into
+       the S3 leaf values +5.9 ps, the S5 row offset into delay_s4 +2.4 ps, at
+       SS with placement parasitics; against -259 ps on cf75042's placement.
+       Not yet shown after the tree and routing
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -126,9 +127,10 @@ is named. The status of a row changes when its runs have passed.
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench run ``chains`` (the moved-producer case
        occurs three times there and not in ``ports``)
-     - bench passes (92e6aa1); the S5 bypass term into the S2 leaf values
-       misses by 134 ps placed (place-92e6aa1), against 198 ps from the S5
-       rows on 32735d9 (place-32735d9)
+     - bench passes (RTL of bccac1d, commit 9715cbf); placed, the S5 row
+       offset into the slot group passes by 3.6 ps and into the S6 bypass
+       term by 498 ps (place-2be04ae), against -198 ps from the S5 rows on
+       32735d9 (place-32735d9). Not yet shown after the tree and routing
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -145,9 +147,10 @@ is named. The status of a row changes when its runs have passed.
        mask (6.4, 7.2). Since f70202d the predecoded group and column are registered
        per slot, and S4 selects them for its port before the mask.
      - flow run, placed timing at SS on the free-slot loop paths
-     - fails: the S3 loop misses by 118 ps into delay_s4 and by 72 ps into the
-       slot flops (place-92e6aa1), against 140 ps on 32735d9; the S4 mask and
-       the wheel write paths are not among the ten worst families
+     - passes placed (place-2be04ae): the S3 loop into delay_s4 +2.4 ps and
+       into the slot group and column flops +3.6 and +8.5 ps, the wheel macro
+       inputs +3.4 ps, against -140 ps on 32735d9. Not yet shown after the
+       tree and routing
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor

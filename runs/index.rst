@@ -43,6 +43,7 @@ rebuild         54d7344   glob. route  -125.4     -70,536       -               
 place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          -          -         -            20,988 (52.4% of core)
 place-4503279   4503279   placement    -202.6     -26,162       +538.1          -          -         -            20,911 (52.2% of core)
 place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          -          -         -            20,962 (52.3% of core)
+place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -         -            20,758 (51.9% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
