@@ -8,9 +8,9 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-92e6aa1.png)
+![placed layout](runs/img/place-2be04ae.png)
 
-Placed layout of run `place-92e6aa1` (RTL of commit 92e6aa1). The 16 table
+Placed layout of run `place-2be04ae` (RTL of bccac1d, flow of 2be04ae). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -24,13 +24,13 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 92e6aa1 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 92e6aa1 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 92e6aa1 | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -103.3 ps (TNS -17.6 ns) on bccac1d; -134.3 ps on 92e6aa1; -202.6 ps on 4503279; -216.2 ps (TNS -125.4 ns) on the head's RTL a41fb09; -198.1 ps on 32735d9 | `place-bccac1d`, `place-92e6aa1`, `place-4503279`, `place-a41fb09`, `place-32735d9` | missed |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +481.1 ps | `place-92e6aa1`, 92e6aa1 | met |
-| Placed cells | about 50,000 | 144,175 logic cells, 15,707 registers | `place-92e6aa1`, 92e6aa1 | missed |
-| Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 52.4% after placement repair | `place-92e6aa1`, 92e6aa1 | met |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 9715cbf | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 9715cbf | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 9715cbf | met |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -4.2 ps, TNS -4.2 ps (one endpoint) on the head's RTL with the second repair round; -70.8 ps (TNS -2.9 ns) with one round | `place-2be04ae`, `rebuild-54d7344` 3_3; RTL of bccac1d | met |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +593.9 ps | `place-2be04ae`, RTL of bccac1d | met |
+| Placed cells | about 50,000 | 141,327 logic cells, 15,679 registers (`WHEEL_DEPTH` 64) | `place-2be04ae`, RTL of bccac1d | missed |
+| Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 51.9% after placement repair | `place-2be04ae`, RTL of bccac1d | met |
 | Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair | `rebuild-54d7344` 4_1, bccac1d | missed |
 | Global-route overflow | 0 | 0 at 47.4% of the resources on bccac1d's netlist after the balanced tree, with M2, M4 and M6 holding back 10%, 0% and 0% (a probe of the repaired database); 226 with the earlier 15%, 5% and 10% | `rebuild-54d7344` and its probe, bccac1d | met in a probe |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
@@ -41,8 +41,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
 | IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros, on the first grid; the grid of d2886b2 is not yet measured by the sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%, against 66.5 mV on the first grid) | `signoff-cf75042` | missed |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
-| Line and branch coverage | >= 90% | 100% of lines and branches | sign-off `coverage` on a41fb09 and on 92e6aa1 | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` on a41fb09 and on 92e6aa1 | met, survivors open |
+| Line and branch coverage | >= 90% | 100% of lines (1,180) and branches (330) | sign-off `coverage` in CI on ab942d6 (RTL of bccac1d) | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` in CI on ab942d6 (RTL of bccac1d) | met, survivors open |
 
 `WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
 50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
@@ -69,6 +69,16 @@ Closed:
   (runs/signoff-cf75042.rst).
 - A global route without overflow after the tree and hold repair
   (`route-824f697`).
+- Placed setup timing within the target in both modes on the head's RTL:
+  -4.2 ps in `func` (one endpoint, TNS -4.2 ps) and +593.9 ps in `shift`
+  (runs/place-2be04ae.rst). Four RTL rounds after the freeze, each on a
+  placement report and each shown cycle-exact at the pins, took WNS from
+  -198.1 ps (32735d9) to -103.3 ps (bccac1d); later rounds (f8fb8ee, 92e6aa1,
+  4503279) moved the worst paths elsewhere and were taken back (a41fb09,
+  9715cbf), so the head's RTL is bccac1d's. The same RTL placed at -70.8 ps
+  in the clean rebuild, where setup repair had stopped at its pass limit with
+  252 endpoints failing; a second repair round with the last-gasp phase
+  (commit 2be04ae) took it to -4.2 ps.
 - Clock branches balanced on the free tree after the tree is built
   (flow/clock_balance.tcl): on 32735d9's netlist the spread fell from 149 to
   104 ps at SS and setup after repair from -295 to -180 ps
@@ -79,21 +89,6 @@ Closed:
   broken input (`make demo-bad-final`).
 
 Open:
-- Placed setup timing in `func` misses the -59 ps target. Four RTL rounds
-  after the freeze, each on a placement report and each shown cycle-exact at
-  the pins, took WNS from -198.1 ps (32735d9) to -103.3 ps (bccac1d); the fourth
-  round (f8fb8ee, 92e6aa1) removed the kill and range-check families it aimed
-  at but gave -134.3 ps, because the second copy of the S5 row offset now also
-  drives the last slot's selects and the S5 bypass term leads again, and the
-  port's start fields miss where they cross to the ready vector
-  (runs/place-92e6aa1.rst). A third offset copy (4503279) gave -202.6 ps, with
-  the table data into the range outcome that f8fb8ee had moved to S2 now
-  leading (runs/place-4503279.rst); commit a41fb09 takes f8fb8ee and 4503279
-  back and keeps the port change of 92e6aa1. A change of one register copy
-  moved WNS by 68 ps, so one placement judges a change only to within tens of
-  picoseconds. The head's RTL (a41fb09) placed at -216.2 ps (TNS -125.4 ns),
-  led by the ready vector into the ports, a family that was above -68 ps on
-  bccac1d (runs/place-a41fb09.rst); the cause is not yet analysed.
 - A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
   clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
   placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
@@ -151,7 +146,9 @@ f8fb8ee (the timed-source range outcome formed in S2), 92e6aa1 (the kill
 path into the port's counts) and 4503279 (a third copy of the S5 row offset
 for the bypass term). Commit a41fb09 takes f8fb8ee and 4503279 back on the
 report of place-4503279, so the head's RTL is bccac1d's with the port change
-of 92e6aa1. The outline was set from 824f697's synthesis (19,149 um² of cells
+of 92e6aa1, and commit 9715cbf takes the port change back on the report of
+place-a41fb09 (the ready vector into the ports at -216.2 ps), so the head's
+RTL is bccac1d's. The outline was set from 824f697's synthesis (19,149 um² of cells
 and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
 the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
 181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
@@ -193,22 +190,23 @@ pytest.
 | `make signoff` | every stage to GDS, then `signoff run` in full and the own late checks (hours) |
 | `bash .ci/run` | everything CI runs |
 
-CI (`bash .ci/run`) passed all six steps on a clean clone of commit a41fb09
-with an empty HOME, in 32.7 minutes on four threads while other runs shared
-the machine, of which the flow step took 23; that is over the 20-minute aim
-and under the 180-minute limit. It also passed on 92e6aa1 (37.5 minutes) and
-4503279 (33.8 minutes). The commits after a41fb09 change only run records and
-this file.
+CI (`bash .ci/run`) passed all six steps on a clean clone of commit ab942d6
+(RTL of bccac1d) with an empty HOME, in 30.3 minutes on six threads
+(CI_THREADS=6) while detailed routing shared the machine, of which the flow
+step took 21; that is over the 20-minute aim and under the 180-minute limit.
+It also passed on a41fb09 (32.7 minutes), 92e6aa1 (37.5 minutes) and 4503279
+(33.8 minutes). The commits after ab942d6 change only run records, review
+rows and this file.
 
-Figures in this file come from these runs: the bench, coverage and mutants of
-the sign-off command on 92e6aa1; placements `place-32735d9` (flow of 61703c0),
-`place-bccac1d` (flow of bccac1d), `place-92e6aa1`, `place-4503279` and
-`place-a41fb09` (each with the flow of its commit); the balanced
+Figures in this file come from these runs: the bench of the sign-off command
+on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
+`place-2be04ae` (RTL of bccac1d, flow of 2be04ae), `place-32735d9` (flow of
+61703c0), `place-bccac1d` (flow of bccac1d), `place-92e6aa1`, `place-4503279`
+and `place-a41fb09` (each with the flow of its commit); the balanced
 tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
 `rebuild-54d7344` (commit 54d7344) through the global route; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
-`signoff-cf75042`. The RTL at the head of the repository is a41fb09's
-(bccac1d's with the port change of 92e6aa1), placed in `place-a41fb09`; the
-bench (16 of 16), coverage and mutants pass on it, and the comparison bench
-passed 40 seeds on it.
+`signoff-cf75042`. The RTL at the head of the repository is bccac1d's
+(since 9715cbf), placed in `place-2be04ae` and in the clean rebuild; the
+bench (16 of 16), coverage and mutants pass on it.
