@@ -11,13 +11,14 @@ set drc_report $out_dir/reports/5_2_route_drc.rpt
 # The layer range goes through set_routing_layers: detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Three iterations. The router's own limit of 64 suits a route that
-# converges, and this one does not yet: on bccac1d's netlist, after a global
-# route with no overflow, it left 282,940 violations after the first
-# iteration and 219,233 after the second, about 37 minutes each on eight
-# threads (run rebuild-54d7344), so 64 would take some 40 hours. The first
-# pass (route-cf75042) was cut at two iterations and left 177,624. The
-# routing and DRC checks stay open until the route converges.
+# The router stops after its iteration 3, the fourth. Its own limit of 64
+# suits a route that converges, and this one does not yet: on bccac1d's
+# netlist, after a global route with no overflow, it left 282,940
+# violations after iteration 0, 219,233 after iteration 1 and 232,345 after
+# iteration 2, about 37 minutes each on eight threads (run rebuild-54d7344),
+# so 64 would take some 40 hours. The first pass (route-cf75042) was cut
+# after two iterations and left 177,624. The routing and DRC checks stay
+# open until the route converges.
 set route_iterations 3
 detailed_route -output_drc $drc_report \
   -droute_end_iter $route_iterations -verbose 1
