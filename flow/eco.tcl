@@ -128,6 +128,9 @@ if {$repair_setup || $repair_hold} {
 } else {
   lappend actions "nothing to repair"
   file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
+  # A copy keeps the source's date, which is older than the stage's stamp,
+  # so make would take the stage for out of date and run it again.
+  file mtime $out_dir/5_4_eco.odb [clock seconds]
   puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
 }
 
