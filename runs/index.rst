@@ -19,7 +19,9 @@ layer adjustments. cts-balance is run cts-balance-32735d9: the netlist of
 32735d9 with the tree balanced by the flow of 39394fc. rebuild is run
 rebuild-54d7344, the clean rebuild with make signoff, stopped by the flow at
 the global route's overflow; its slack and hold are after the repair that
-follows the tree.
+follows the tree. (6) The same rebuild carried on to GDS with the routing
+script of ab942d6 (iterations 0 to 3) and the Makefile of 927dfdf: extracted
+final database, hold at FF; violations after iteration 3.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -44,6 +46,7 @@ place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          
 place-4503279   4503279   placement    -202.6     -26,162       +538.1          -          -         -            20,911 (52.2% of core)
 place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          -          -         -            20,962 (52.3% of core)
 place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -         -            20,758 (51.9% of core)
+rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0         168,229 (6)  22,143 (54.8% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs

@@ -90,10 +90,82 @@ Detailed routing was stopped at 19:05, ten per cent into its first iteration
 placement and CI on the RTL of a41fb09; it would not have finished before the
 session ended.
 
-6 Not Done
+6 Third Start: Route to GDS
+===========================
+
+In the next session the clone was started again with the same command
+(log of 20:44). The content stamps found nothing changed before detailed
+routing, so it resumed there with 64 iterations. It left 282,940 violations
+after iteration 0 (36 minutes) and 219,233 after iteration 1 (38 minutes), a
+fall of 23%, so 64 iterations would have taken about 40 hours, and the run
+was stopped. The clone then took flow/detail_route.tcl of commit ab942d6
+(the router stops after its iteration 3) and the Makefile of commit 927dfdf
+(the sign-off run pinned to the thread count and recording its figures),
+and ``make signoff THREADS=8`` was started again at 22:04. So the clone's
+inputs are commit 54d7344 with three files of later commits: the layer file
+of 10672e1, the routing script of ab942d6 and the Makefile of 927dfdf. Its
+RTL is that of the head since 9715cbf; its placement stage is the one-round
+stage before 2be04ae.
+
+The stamps redid the detailed route alone. Its iterations 0 to 3 left
+282,940, 219,233, 232,345 and 168,229 violations (3 hours 3 minutes in all,
+peak 30.2 GB). Fill, the ECO stage, the final database and the GDS followed
+in 16 minutes; the GDS (393 MB) was written at 01:30. The figures are given
+in the following table (build/flow/reports of the clone: 5_2_route_summary,
+5_4_eco_summary, 6_final_summary, 6_final_clocks). Slacks are read on the
+extracted final database with propagated clocks.
+
+===================================  ==========================
+Figure                               rebuild-54d7344, routed
+===================================  ==========================
+Router violations after iteration 3  168,229 (M2 71,377, M4 39,221,
+                                     M3 36,950)
+Antenna nets (router's check)        0
+Wire length                          2,216.8 mm
+Setup WNS / TNS, SS (func)           -486.6 ps / -612.8 ns
+Setup WNS, FF                        +82.9 ps
+Hold WNS SS / FF                     -28.9 ps / -82.3 ps (TNS -4.0 ns
+                                     at FF)
+``clk`` insertion SS / FF            353 to 565 ps / 218 to 386 ps
+Spread SS / FF                       211.4 / 167.8 ps
+``ring_clk`` spread SS               4.7 ps
+Logic cells, registers, clock        146,998, 15,679, 3,353
+buffers
+Utilization                          54.8%
+Fill cells                           700,184
+ECO stage                            no round: setup worse than
+                                     -100 ps and more than 300
+                                     failing hold endpoints
+===================================  ==========================
+
+The violations are on M2 to M4 above all (short, end-of-line keep-out and
+spacing), and lie in two regions, shown in the map below (scripts/drc_map.py
+on the router's report): south of the table columns in the west (x 10 to
+100 um), heaviest in the column of the M5 strap pairs at x = 40 to 50 um that
+the global route's overflow had marked in the first start, and the port
+region south of the wheel macros in the east (x 170 to 250 um), which is
+dense with registers. The centre, with the miss fence, is nearly clean. The
+global route held back only 10% of M2 and none of M4 and M6 to reach no
+overflow, so its guides ask more of those layers than the detailed router can
+give at this density. The routed setup figure comes from a route with
+shorts and detours: the worst path (the table-half select into
+s3_leaf_value, -486.6 ps) has 300 to 375 ps slews on nets of 29 to 52 fF,
+and the clock spread grew from 77.7 ps after the tree to 211.4 ps.
+
+.. image:: img/rebuild-54d7344-final.png
+
+.. image:: img/rebuild-54d7344-drc.png
+
+The make target then started the sign-off run in full (``signoff run
+signoff/isq.toml -D build=build/flow -j 8 --record``) at 01:30, followed by
+the project's late checks.
+
+7 Not Done
 ==========
 
-Detailed routing, fill, the ECO stage, GDS, the sign-off run and the own late
-checks did not run, since the flow stops on the overflow. So it is not yet
-shown that ``make signoff`` rebuilds every result from a clean checkout. The
-RTL at the head (92e6aa1) has two more RTL changes than this rebuild.
+The route does not converge at this density, so the routing, DRC, LVS,
+electrical and slack checks are expected to fail on this GDS. A copy of
+5_3_fill.odb as the ECO stage's output kept an old date, so a second make
+took that stage for out of date; commit 15e1898 mends that for later runs.
+The placement of the head's flow (two repair rounds, place-2be04ae) has not
+gone through the tree and routing in this rebuild.

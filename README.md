@@ -36,7 +36,8 @@ Every figure names the run and commit that made it. Runs are listed in
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
 | Clock tree, `clk` | | insertion 354 to 432 ps at SS (spread 77.7 ps), 209 to 267 ps at FF (58.0 ps), with the branches balanced | `rebuild-54d7344` 4_cts, bccac1d | measured |
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
-| Detailed routing | no violation | 177,624 after two iterations | `route-cf75042`, cf75042 | missed |
+| Detailed routing | no violation | 168,229 after iterations 0 to 3 (282,940 after iteration 0) | `rebuild-54d7344`, RTL of bccac1d | missed |
+| Setup and hold, routed and extracted | WNS >= 0 | setup -486.6 ps SS (TNS -612.8 ns); hold -28.9 ps SS, -82.3 ps FF | `rebuild-54d7344` 6_final, RTL of bccac1d | missed |
 | DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` | missed |
 | LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
 | IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros, on the first grid; the grid of d2886b2 is not yet measured by the sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%, against 66.5 mV on the first grid) | `signoff-cf75042` | missed |
@@ -69,6 +70,12 @@ Closed:
   (runs/signoff-cf75042.rst).
 - A global route without overflow after the tree and hold repair
   (`route-824f697`).
+- One command rebuilds every stage from a clean checkout to GDS: `make
+  signoff THREADS=8` in a clone with an empty build folder and an empty HOME
+  ran synthesis, floorplan, placement, scan stitching, the balanced tree,
+  repair, global and detailed routing, fill, the ECO stage, the final
+  database and the GDS (`rebuild-54d7344`), then started the sign-off run.
+  The route in it is not clean (see Open).
 - Placed setup timing within the target in both modes on the head's RTL:
   -4.2 ps in `func` (one endpoint, TNS -4.2 ps) and +593.9 ps in `shift`
   (runs/place-2be04ae.rst). Four RTL rounds after the freeze, each on a
@@ -89,37 +96,34 @@ Closed:
   broken input (`make demo-bad-final`).
 
 Open:
-- A rebuild from a clean checkout with `make signoff` (`rebuild-54d7344`, a
-  clone of commit 54d7344, RTL of bccac1d, eight threads) passed synthesis,
-  placement, scan stitching, the balanced tree and repair (setup -125.4 ps,
-  hold -17.6 ps at FF) and stopped after 204 minutes at the global route, with
-  an overflow of 226, which the flow does not let into detailed routing. It lay
-  in the columns of the M5 strap pairs west of the table; a probe with less
-  held back on M2, M4 and M6 routed with none, and commit 10672e1 takes those
-  adjustments. The same clone, with only that file updated, was started again
-  and redid the global route alone, since its other stages' inputs were
-  unchanged; its detailed routing, GDS, sign-off run and own checks had not
-  finished when this was written (runs/rebuild-54d7344.rst). So it is not yet
-  shown that the command rebuilds every result. The worst setup paths after
-  its repair are the reset synchroniser into the clock-gate enables and the
-  miss-lane input ports.
-- The only GDS is the first pass (`route-cf75042`, netlist of cf75042), whose
-  route stopped unconverged after two iterations with 177,624 violations. The
-  full sign-off run on it (runs/signoff-cf75042.rst) gives SIGNOFF FAIL: rtl,
-  drc, lvs, slack, clocks, electrical, routing and ir fail, each with a row in
-  signoff/pending, and 20 checks pass. The IR drop (10.9% on VDD, 7.3% on VSS
-  in the macro band) had three causes in the grid, which commit d2886b2 mends
-  (macro-grid halos that cleared the neighbour's straps, no VDD M8 in the top
-  18.5 um, and M7 and M8 too sparse over the macros). OpenROAD's own analysis
-  gives 17.2 mV (2.5%) on the new grid; the sign-off has not measured it.
+- Detailed routing does not converge. The clean rebuild (`rebuild-54d7344`:
+  a clone of 54d7344 with the layer file of 10672e1, the routing script of
+  ab942d6 and the Makefile of 927dfdf; RTL of bccac1d, the head's; eight
+  threads, empty HOME) ran `make signoff` from an empty build folder through
+  every stage to GDS. After a global route with no overflow, the router left
+  282,940, 219,233, 232,345 and 168,229 violations after its iterations 0 to
+  3 (3 hours), on M2 to M4 above all, in the west below the table columns and
+  in the register-dense port region below the wheel macros. The flow now stops
+  the router after iteration 3 (commit ab942d6), since 64 iterations at that
+  rate would take about 40 hours. On the extracted final database setup is
+  -486.6 ps at SS (TNS -612.8 ns) and hold -82.3 ps at FF, on a route with
+  shorts and detours; the ECO stage made no round (setup worse than -100 ps,
+  over 300 failing hold endpoints). Routing this density needs more room on
+  M2 to M4 than the global route's adjustments leave (runs/rebuild-54d7344.rst).
+- The sign-off run in full on the rebuild's GDS (started by `make signoff` at
+  01:30) had not finished when this was written; the routing, DRC, LVS,
+  electrical and slack checks are expected to fail. The recorded full run is
+  still the first pass's (`signoff-cf75042`, SIGNOFF FAIL, rows in
+  signoff/pending), and the new grid's IR drop is not yet measured by the
+  sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%).
 - Hold repair after the tree reads the input ports' minimum budgets from the
   mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
   and spends most of its iterations on miss-lane inputs that it cannot mend at
   SS. A session with one SDC a corner (define_scene with two modes) stopped
   with an assertion in estimate_parasitics, so the budgets stay as they are.
-- The balanced tree still spreads 78 ps at SS on bccac1d's netlist; whether
-  the port registers now lie within the sign-off's 58.8 ps of the mean is not
-  yet measured.
+- The balanced tree spreads 78 ps at SS on bccac1d's netlist after the tree
+  and 211 ps on the rebuild's routed database, whose clock nets share the
+  unconverged route.
 - The block is 3.1 times the planned cell count.
 - The four-state simulation fails when `rst_n` alone is applied at power-up:
   `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
@@ -128,9 +132,10 @@ Open:
 - Two mutants of the draw (95 and 105 in `isq_ready`) cannot be seen at the
   pins; one survivor of an earlier draw (port 2's `lane2_valid` without
   its reset) cannot be seen with a reset of the specified minimum length.
-- The bus plan's routed figures (doc/floorplan.rst) come from the dirty pass.
-- Detailed routing now runs to the router's own limit of 64 iterations; the
-  new grid (dense M7 over the macros) has not been routed yet.
+- The bus plan's routed figures (doc/floorplan.rst) come from the rebuild's
+  unconverged route.
+- The placement of the head's flow (two repair rounds, `place-2be04ae`) has
+  not yet gone through the tree and routing.
 
 ## RTL freeze and outline
 
@@ -204,7 +209,8 @@ on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
 61703c0), `place-bccac1d` (flow of bccac1d), `place-92e6aa1`, `place-4503279`
 and `place-a41fb09` (each with the flow of its commit); the balanced
 tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
-`rebuild-54d7344` (commit 54d7344) through the global route; the tree,
+`rebuild-54d7344` (commit 54d7344 with the layer file of 10672e1, the
+routing script of ab942d6 and the Makefile of 927dfdf) to GDS; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
 `signoff-cf75042`. The RTL at the head of the repository is bccac1d's
