@@ -372,10 +372,10 @@ are on M6 and M7, where they cost about a third less.
 
 The wide buses are given in the following table. A station is the register or macro
 that bounds the bus at each end. The routed worst slack is setup at SS in ``func``
-(hold at FF in parentheses), in ps, from the first pass to GDS (run route-cf75042,
-placed RTL of cf75042, scripts/bus_slack.tcl on the extracted final database).
-That route was stopped with 177,624 violations, so its shorts and detours make
-every figure pessimistic. The latency is the testbench's end-to-end figure for the
+(hold at FF in parentheses), in ps, from the clean rebuild to GDS (run
+rebuild-54d7344, RTL of bccac1d, scripts/bus_slack.tcl on the extracted final
+database). That route was stopped after four iterations with 168,229
+violations, so its shorts and detours make every figure pessimistic. The latency is the testbench's end-to-end figure for the
 path that the bus lies on; the testbench does not time a bus alone.
 
 .. list-table::
@@ -397,7 +397,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 70 um
      - M4/M5
      - 50 um
-     - -237 in, +352 to ``disp_ready`` (+3)
+     - -164 in (+57), +400 to ``disp_ready`` (+115)
      - 7 dispatch to issue, with the table, wheel write and issue buses
    * - Table read address
      - 16 x 6
@@ -406,7 +406,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 80 um
      - M6/M7
      - 80 um
-     - -1,015 (+18)
+     - -61 (+0.7)
      - part of the 7 above
    * - Table read return
      - 16 x 46, 16 x 20 after the half select
@@ -414,7 +414,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 80 um
      - M6/M7
      - 80 um
-     - -1,039 (+254)
+     - -252 (+148)
      - part of the 7 above
    * - Table write
      - 4 x 27, and 4 x 7 row offsets
@@ -423,7 +423,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 150 um
      - M6/M7
      - 80 um
-     - -450 (-60)
+     - -435 (-22)
      - not measured by the testbench
    * - Wheel write
      - 4 x 129
@@ -432,7 +432,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 90 um to the search, 140 um to the macro pins
      - M6/M7
      - 80 um
-     - -572 (+0.3)
+     - -233 (+13)
      - part of the 7 above
    * - Ready vector
      - 256
@@ -440,7 +440,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 80 um
      - M6/M7
      - 80 um
-     - -563 (+9)
+     - -315 (+10)
      - not measured by the testbench
    * - Issue
      - 4 x 65
@@ -448,7 +448,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 90 um to the issue logic, 30 um to the pins
      - M6/M7 from the macros, M4/M5 to the pins
      - 80 um, 50 um
-     - +694 from the macros, -630 to the pins (+44)
+     - +659 from the macros (+170), +22 to the pins (+32)
      - part of the 7 above
    * - Miss
      - 2 x 30 in, 4 x 5 out
@@ -457,7 +457,7 @@ path that the bus lies on; the testbench does not time a bus alone.
      - up to 100 um to port 3
      - M4/M5 at the pins, M6/M7 to the ports
      - 50 um, 80 um
-     - -1,334 in (+22), +90 kill out (+62)
+     - -129 in (+50), +251 kill out (+77)
      - 2 miss to kill
 
 The table read address carries five address bits and an enable for each of the 16
