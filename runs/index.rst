@@ -47,6 +47,7 @@ place-4503279   4503279   placement    -202.6     -26,162       +538.1          
 place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          -          -         -            20,962 (52.3% of core)
 place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -         -            20,758 (51.9% of core)
 rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0         168,229 (6)  22,143 (54.8% of core)
+route-2be04ae   2be04ae   glob. route  -405.9     -159,161      -               -82.6      0         -            22,141 (54.8% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs

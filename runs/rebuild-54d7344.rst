@@ -152,6 +152,8 @@ shorts and detours: the worst path (the table-half select into
 s3_leaf_value, -486.6 ps) has 300 to 375 ps slews on nets of 29 to 52 fF,
 and the clock spread grew from 77.7 ps after the tree to 211.4 ps.
 
+Short excerpts of these reports are kept in runs/excerpts/rebuild-54d7344.
+
 .. image:: img/rebuild-54d7344-final.png
 
 .. image:: img/rebuild-54d7344-drc.png

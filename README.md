@@ -135,7 +135,9 @@ Open:
 - The bus plan's routed figures (doc/floorplan.rst) come from the rebuild's
   unconverged route.
 - The placement of the head's flow (two repair rounds, `place-2be04ae`) has
-  not yet gone through the tree and routing.
+  gone through the tree, repair and global route (`route-2be04ae`: setup
+  -113.4 ps at SS after repair, 12 ps better than the rebuild's; no overflow)
+  but not through detailed routing.
 
 ## RTL freeze and outline
 
@@ -209,6 +211,7 @@ on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
 61703c0), `place-bccac1d` (flow of bccac1d), `place-92e6aa1`, `place-4503279`
 and `place-a41fb09` (each with the flow of its commit); the balanced
 tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
+`route-2be04ae` (flow of 2be04ae) through the global route;
 `rebuild-54d7344` (commit 54d7344 with the layer file of 10672e1, the
 routing script of ab942d6 and the Makefile of 927dfdf) to GDS; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
