@@ -38,9 +38,9 @@ Every figure names the run and commit that made it. Runs are listed in
 | Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
 | Detailed routing | no violation | 168,229 after iterations 0 to 3 (282,940 after iteration 0) | `rebuild-54d7344`, RTL of bccac1d | missed |
 | Setup and hold, routed and extracted | WNS >= 0 | setup -486.6 ps SS (TNS -612.8 ns); hold -28.9 ps SS, -82.3 ps FF | `rebuild-54d7344` 6_final, RTL of bccac1d | missed |
-| DRC | no violation | the deck fails 19 of 22 rules on 103 of 513 windows | `signoff-cf75042` | missed |
-| LVS | pins and ports on their nets | 3,111 shorts traced in the GDS, VDD to VSS among them | `signoff-cf75042` | missed |
-| IR drop | at most 3% a rail (the specification's limit) | 10.9% on VDD, 7.3% on VSS, worst at the table macros, on the first grid; the grid of d2886b2 is not yet measured by the sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%, against 66.5 mV on the first grid) | `signoff-cf75042` | missed |
+| DRC | no violation | the deck passes 3 of its 19 items on 107 of 532 windows (M4 spacing and bends lead) | `signoff-rebuild-54d7344` | missed |
+| LVS | pins and ports on their nets | 1,499 shorts traced in the GDS, VDD to VSS among them; the six other items pass | `signoff-rebuild-54d7344` | missed |
+| IR drop | at most 3% a rail (the specification's limit) | 2.88% (20.2 mV) on VDD, 2.18% on VSS on the grid of d2886b2; 10.9% and 7.3% on the first grid | `signoff-rebuild-54d7344`, `signoff-cf75042` | met |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
 | Line and branch coverage | >= 90% | 100% of lines (1,180) and branches (330) | sign-off `coverage` in CI on ab942d6 (RTL of bccac1d) | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` in CI on ab942d6 (RTL of bccac1d) | met, survivors open |
@@ -110,12 +110,20 @@ Open:
   shorts and detours; the ECO stage made no round (setup worse than -100 ps,
   over 300 failing hold endpoints). Routing this density needs more room on
   M2 to M4 than the global route's adjustments leave (runs/rebuild-54d7344.rst).
-- The sign-off run in full on the rebuild's GDS (started by `make signoff` at
-  01:30) had not finished when this was written; the routing, DRC, LVS,
-  electrical and slack checks are expected to fail. The recorded full run is
-  still the first pass's (`signoff-cf75042`, SIGNOFF FAIL, rows in
-  signoff/pending), and the new grid's IR drop is not yet measured by the
-  sign-off (OpenROAD's own analysis: 17.2 mV, 2.5%).
+- The sign-off run in full on the rebuild's GDS (`signoff-rebuild-54d7344`,
+  started by `make signoff` at 01:30) had passed or opened every check but
+  routing, goals and record when this was written; its routing check was
+  still running, so its verdict and runs/signoff.csv are not yet written, and
+  the project's late checks that the target runs after it had not run. Open
+  there, each with a row in signoff/pending: rtl (342 points differ between
+  the RTL and the final netlist in the wheel occupancy, the S5 row and offset,
+  though the final netlist equals the synthesised one and passes the
+  gate-level bench; cause not analysed), drc, lvs, electrical, slack and
+  clocks, all but rtl on the unconverged route; in `shift`, scan_in[7] and
+  scan_out[7] miss by 3.36 and 3.00 ns (timed by set_max_delay alone, not
+  analysed). IR drop now passes (2.88% on VDD), and the ir check fails only
+  on its stale pending row, which is removed. runs/signoff.csv still holds
+  the first pass's figures (`signoff-cf75042`).
 - Hold repair after the tree reads the input ports' minimum budgets from the
   mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
   and spends most of its iterations on miss-lane inputs that it cannot mend at
