@@ -66,7 +66,8 @@ Closed:
   clock tree, timing repair after the tree, routing, fill, ECO, final and GDS
   stages, and the CI checks, each seen to fail on a broken input.
 - The full sign-off run in both modes and at SS, TT and FF on the first GDS, with
-  every failing check in signoff/pending and its figures in runs/signoff.csv
+  every failing check in signoff/pending at the time (since replaced by the
+  rows of the rebuild's run) and its figures in runs/signoff.csv
   (runs/signoff-cf75042.rst).
 - A global route without overflow after the tree and hold repair
   (`route-824f697`).
