@@ -76,7 +76,7 @@ legal reset shows at the pins.
 
 The sign-off command's full run on the first GDS is recorded in
 signoff-cf75042.rst (SIGNOFF FAIL; runs/signoff.csv). Its run on the clean rebuild's
-GDS is recorded in signoff-rebuild-54d7344.rst (the routing check was still
-running when it was written). The global-route probe of
+GDS is recorded in signoff-rebuild-54d7344.rst (SIGNOFF FAIL; its figures
+now fill runs/signoff.csv). The global-route probe of
 two placements that decided the table's position is recorded in
 probe-824f697.rst.

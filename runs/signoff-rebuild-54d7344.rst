@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run signoff-rebuild-54d7344: Sign-off Command on the Rebuild
-==========================================================
+===========================================================
 
 1 Setup
 =======
@@ -9,11 +9,12 @@ Run signoff-rebuild-54d7344: Sign-off Command on the Rebuild
 54d7344 with the layer file of 10672e1, the routing script of ab942d6 and the
 Makefile of 927dfdf; RTL of bccac1d) started ``signoff run signoff/isq.toml
 -D build=build/flow -j 8 --record`` on its final database, netlist and GDS at
-01:30, in both modes and at SS, TT and FF. The results below are read from
-the command's log as each check ended. At 03:15 the routing check, the last
-but goals and record, was still running (three of its tiles done, each with
-1,300 to 37,000 markers), so the verdict line and runs/signoff.csv of this
-run were not yet written when this record was made.
+01:30, in both modes and at SS, TT and FF. It ended at 03:28 (6,189 s for
+the routing check, the longest) with SIGNOFF FAIL: 19 checks pass, ir fails,
+and rtl, routing, drc, lvs, slack, clocks and electrical are open. It wrote
+runs/signoff.csv (17 figures; setup_slack_ns there is the worst of both
+modes, the shift path through scan_in[7]). The project's late checks that
+the target runs after it had not ended when this record was made.
 
 2 Results
 =========
@@ -54,7 +55,8 @@ constrained   pass    19 of 19
 clocks        open    14 of 16; 70 clock pins over 60 ps slew at TT
 exceptions    pass    3 of 3
 sdc           pass    21 of 21
-routing       -       running at 03:15
+routing       open    3 of 41 items; cut shorts on V2 (1,732) to V5,
+                      corner spacing and others
 lock          N/A     no lock folder beside the clone
 antenna       N/A     the kit has no antenna rules
 frozen        N/A     the configuration freezes nothing

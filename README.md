@@ -112,19 +112,18 @@ Open:
   over 300 failing hold endpoints). Routing this density needs more room on
   M2 to M4 than the global route's adjustments leave (runs/rebuild-54d7344.rst).
 - The sign-off run in full on the rebuild's GDS (`signoff-rebuild-54d7344`,
-  started by `make signoff` at 01:30) had passed or opened every check but
-  routing, goals and record when this was written; its routing check was
-  still running, so its verdict and runs/signoff.csv are not yet written, and
-  the project's late checks that the target runs after it had not run. Open
-  there, each with a row in signoff/pending: rtl (342 points differ between
-  the RTL and the final netlist in the wheel occupancy, the S5 row and offset,
-  though the final netlist equals the synthesised one and passes the
-  gate-level bench; cause not analysed), drc, lvs, electrical, slack and
-  clocks, all but rtl on the unconverged route; in `shift`, scan_in[7] and
-  scan_out[7] miss by 3.36 and 3.00 ns (timed by set_max_delay alone, not
-  analysed). IR drop now passes (2.88% on VDD), and the ir check fails only
-  on its stale pending row, which is removed. runs/signoff.csv still holds
-  the first pass's figures (`signoff-cf75042`).
+  made by `make signoff`, 01:30 to 03:28) gives SIGNOFF FAIL: 19 checks
+  pass; rtl, routing, drc, lvs, slack, clocks and electrical are open, each
+  with a row in signoff/pending; ir failed only on its stale pending row,
+  since the drop now passes (2.88% on VDD), and that row is removed. All but
+  rtl come from the unconverged route. The rtl check finds 342 points
+  differing between the RTL and the final netlist (wheel occupancy, the S5 row
+  and offset, lane1_row, the wheel write address), though the final netlist
+  equals the synthesised one and passes the gate-level bench; cause not
+  analysed. In `shift`, scan_in[7] and scan_out[7] miss by 3.36 and 3.00 ns
+  (timed by set_max_delay alone, not analysed). runs/signoff.csv holds this
+  run's figures. The project's late checks that the target runs next had not
+  ended when this was written.
 - Hold repair after the tree reads the input ports' minimum budgets from the
   mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
   and spends most of its iterations on miss-lane inputs that it cannot mend at
@@ -225,6 +224,7 @@ tree `cts-balance-32735d9` (flow of 39394fc); the clean rebuild
 routing script of ab942d6 and the Makefile of 927dfdf) to GDS; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
-`signoff-cf75042`. The RTL at the head of the repository is bccac1d's
+`signoff-cf75042`; and the rebuild's full sign-off run
+`signoff-rebuild-54d7344`. The RTL at the head of the repository is bccac1d's
 (since 9715cbf), placed in `place-2be04ae` and in the clean rebuild; the
 bench (16 of 16), coverage and mutants pass on it.
