@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 Run signoff-rebuild-54d7344: Sign-off Command on the Rebuild
-===========================================================
+============================================================
 
 1 Setup
 =======
