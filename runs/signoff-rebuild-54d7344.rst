@@ -13,8 +13,15 @@ Makefile of 927dfdf; RTL of bccac1d) started ``signoff run signoff/isq.toml
 the routing check, the longest) with SIGNOFF FAIL: 19 checks pass, ir fails,
 and rtl, routing, drc, lvs, slack, clocks and electrical are open. It wrote
 runs/signoff.csv (17 figures; setup_slack_ns there is the worst of both
-modes, the shift path through scan_in[7]). The project's late checks that
-the target runs after it had not ended when this record was made.
+modes, the shift path through scan_in[7]). The target then ran the
+project's late checks on the routed database (to 03:43): the final-database
+checks pass in both modes (SLVT 16.9% of cells and 12.3% of area,
+utilization 54.4%, 741 pins on M4 and M5, no signal net above M7, both clock
+trees), the scan shift simulation passes through the eight chains of the
+final netlist (539 s), and the four-state simulation passes with both resets
+and with ring_rst_n alone and fails with rst_n alone at power-up (377 failed
+samples), the known case of the interface specification. The target ended
+with a failure, as it must while the checks above stay open.
 
 2 Results
 =========

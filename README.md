@@ -122,8 +122,13 @@ Open:
   equals the synthesised one and passes the gate-level bench; cause not
   analysed. In `shift`, scan_in[7] and scan_out[7] miss by 3.36 and 3.00 ns
   (timed by set_max_delay alone, not analysed). runs/signoff.csv holds this
-  run's figures. The project's late checks that the target runs next had not
-  ended when this was written.
+  run's figures. The project's late checks that the target runs next all
+  ran on the routed database: SLVT share (16.9% of cells), utilization
+  (54.4%), pins, routing layers and both clock trees pass, the scan shift
+  simulation passes through all eight chains of the final netlist, and the
+  four-state simulation passes with both resets and `ring_rst_n` alone and
+  fails with `rst_n` alone at power-up, the known case listed below; so
+  `make signoff` ends with a failure, as it must while these stay open.
 - Hold repair after the tree reads the input ports' minimum budgets from the
   mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
   and spends most of its iterations on miss-lane inputs that it cannot mend at
