@@ -215,8 +215,10 @@ CI (`bash .ci/run`) passed all six steps on a clean clone of commit ab942d6
 (CI_THREADS=6) while detailed routing shared the machine, of which the flow
 step took 21; that is over the 20-minute aim and under the 180-minute limit.
 It also passed on a41fb09 (32.7 minutes), 92e6aa1 (37.5 minutes) and 4503279
-(33.8 minutes). The commits after ab942d6 change only run records, review
-rows and this file.
+(33.8 minutes). The commits after ab942d6 change the routing script's
+comment, the date of the ECO stage's copied database (15e1898), which CI does
+not run, and otherwise only run records, review and pending rows and this
+file; CI has not run on them.
 
 Figures in this file come from these runs: the bench of the sign-off command
 on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
