@@ -102,6 +102,16 @@ global_placement -density $place_density -routability_driven
 # would push every buffer on a miss net out of the fence.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# ---- spreading over the fence ----------------------------------------------
+# The fence keeps every other cell out of its 4,262 um2, of which the cone
+# takes under 700, and the placer packed the rest of the core to 0.80 in
+# places, where detailed routing did not converge. So the cone is held where
+# the fence put it, and the other cells are placed again over the whole core,
+# without routability inflation, which only raised the target density here.
+dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
+global_placement -density $place_density
+dict for {inst flag} $cone { $inst setPlacementStatus PLACED }
 connect_supplies
 
 estimate_parasitics -placement

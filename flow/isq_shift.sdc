@@ -34,20 +34,24 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # ---- core ports (clk) --------------------------------------------------------
 set port_budget [expr {0.4 * $shift_period}]
 set core_edge [at_mean_arrival clk]
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk, so each scan port is
+# timed against the clock of its own chain.
 set core_in [get_ports {disp_s*_valid disp_s*_op[*] miss_l*_valid miss_l*_cancel miss_l*_preg[*] \
-                        miss_l*_time[*] scan_en test_mode scan_in[*]}]
+                        miss_l*_time[*] scan_en test_mode scan_in[0] scan_in[1] scan_in[2] \
+                        scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay  {*}$core_edge -max $port_budget $core_in
 set_input_delay  {*}$core_edge -min 0            $core_in
-set core_out [get_ports {disp_ready kill_p*[*] iss_p*_valid iss_p*_op[*] scan_out[*]}]
+set core_out [get_ports {disp_ready kill_p*[*] iss_p*_valid iss_p*_op[*] scan_out[0] scan_out[1] \
+                         scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_edge -max $port_budget $core_out
 set_output_delay {*}$core_edge -min 0            $core_out
 
 # ---- ring ports (ring_clk) ---------------------------------------------------
 set ring_edge [at_mean_arrival ring_clk]
-set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_in [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
 set_input_delay  {*}$ring_edge -max $port_budget $ring_in
 set_input_delay  {*}$ring_edge -min 0            $ring_in
-set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 set_output_delay {*}$ring_edge -max $port_budget $ring_out
 set_output_delay {*}$ring_edge -min 0            $ring_out
 
