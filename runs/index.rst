@@ -21,7 +21,10 @@ rebuild-54d7344, the clean rebuild with make signoff, stopped by the flow at
 the global route's overflow; its slack and hold are after the repair that
 follows the tree. (6) The same rebuild carried on to GDS with the routing
 script of ab942d6 (iterations 0 to 3) and the Makefile of 927dfdf: extracted
-final database, hold at FF; violations after iteration 3.
+final database, hold at FF; violations after iteration 3. (7) probe-place is
+run probe-2b20744: the scan netlist of place-2be04ae placed again by the
+global-placement stage of 2b20744, routed globally before resizing with 0.25
+held back on every layer; place-2be04ae's placement gave 9,544 there.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -48,6 +51,7 @@ place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          
 place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -         -            20,758 (51.9% of core)
 rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0         168,229 (6)  22,143 (54.8% of core)
 route-2be04ae   2be04ae   glob. route  -405.9     -159,161      -               -82.6      0         -            22,141 (54.8% of core)
+probe-place     2b20744   glob. place  -608.4     -709,736      -               -          2,313 (7) -            -
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
@@ -79,4 +83,5 @@ signoff-cf75042.rst (SIGNOFF FAIL; runs/signoff.csv). Its run on the clean rebui
 GDS is recorded in signoff-rebuild-54d7344.rst (SIGNOFF FAIL; its figures
 now fill runs/signoff.csv). The global-route probe of
 two placements that decided the table's position is recorded in
-probe-824f697.rst.
+probe-824f697.rst, and the one that decided the second global placement over
+the miss fence in probe-2b20744.rst.
