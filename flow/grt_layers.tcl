@@ -1,20 +1,14 @@
 # ============================================================================
-# grt_layers.tcl : global-route layer adjustments, shared by the stage and the
-# placement probe (scripts/grt_probe.tcl)
+# grt_layers.tcl : global-route layer adjustments, shared with the probes
 # ============================================================================
-# Horizontal capacity binds. With 25% held back on every layer the route
-# overflowed by 4,997 (M4 2,530, M2 1,278, M6 1,085, vertical layers under
-# 60), almost all of it horizontal and in a stripe at x = 86 to 92 um down
-# the whole core, where the traffic between the table and ring side and the
-# rest crosses. M4 and M6 therefore held back only 10%, M2 20%. After the
-# tree and hold repair of route-824f697 that left an overflow of 31 on M4, M6
-# and M2 below the first table channel. With M2 at 15% and M4 at 5% the same
-# database routed with none (51.4% used, 2,649 mm of wire against 2,819).
-# On bccac1d's netlist that setting overflowed by 226 (M4 93, M6 72, M2 48)
-# in the columns of the M5 strap pairs west of the table, whose vias take
-# horizontal tracks. M2 at 10%, M4 at 0% and M6 at 5% left 20, and with M6 at
-# 0% the same database routed with none (47.4% used, rebuild-54d7344).
-set layer_adjustments {M2 0.10 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
+# Most of the detailed router's violations are on M2 to M4, while M5 to M7
+# carry little, so the global route holds back more of the lower layers and
+# none of the upper ones. On the resized database of the placement of
+# 2b20744 this left 153,824 violations after the router's first iteration,
+# against 227,979 with the earlier adjustments (M2 0.10, M3 0.25, M4 0, M5
+# 0.25, M6 0, M7 0.25), for 17% more global wire and an overflow of 7
+# (scripts/route_probe.tcl, run route-probe-2b20744).
+set layer_adjustments {M2 0.45 M3 0.40 M4 0.15 M5 0.0 M6 0.0 M7 0.0}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
