@@ -67,3 +67,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by the project's own script after placement"
+
+# ---- registers that synthesis removed ------------------------------------------
+[[retimed]]
+registers = ["u_xbar.s4_slot_column[7]"]
+reason = "slot 0's bit 7 of the S3 mask column is the OR of its two first-maximum flags, one of which is always set, so synthesis replaces the register by a constant 1; the rtl check matched it on the placed netlist but finds no partner once the scan chains are stitched"
