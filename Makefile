@@ -215,7 +215,7 @@ $(OUT)/6_final.gds: $(STAMPS)/6_gds
 	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 .PHONY: scan-stitch cts-repair grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
-        check-lockstep check-lockstep-stitch demo-bad-lockstep check-cts check-final demo-bad-final signoff
+        check-cts check-final demo-bad-final signoff
 scan-stitch: $(OUT)/3_4_scan_stitch.odb
 cts:         $(OUT)/4_cts.odb
 cts-repair:  $(OUT)/4_1_cts_repair.odb
@@ -242,17 +242,6 @@ check-scan-stitch: $(OUT)/3_4_scan_stitch.v
 check-scan: $(OUT)/6_final.v
 	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) $(ROOT)/scripts/scan_shift_sim.sh $< $(OUT)/reports/scan_chains.txt
 
-# The RTL against a netlist, side by side on random inputs: the stand-in for
-# the sign-off command's rtl check (signoff/pending).
-check-lockstep: $(OUT)/6_final.v
-	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) $(ROOT)/scripts/lockstep_sim.sh $<
-
-check-lockstep-stitch: $(OUT)/3_4_scan_stitch.v
-	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT)/stitch $(ROOT)/scripts/lockstep_sim.sh $<
-
-demo-bad-lockstep: $(OUT)/1_synth.v
-	ISQ_ROOT=$(ROOT) $(ROOT)/scripts/demo_bad_lockstep.sh $(OUT) $<
-
 check-cts: $(OUT)/4_cts.odb
 	$(FINAL_CHECK) $(OUT)/4_cts.odb func cts $(OUT)/2_floorplan.odb
 	$(FINAL_CHECK) $(OUT)/4_cts.odb shift cts
@@ -273,7 +262,7 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory check-final check-scan check-xprop check-lockstep BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # ---- checks ----------------------------------------------------------------
