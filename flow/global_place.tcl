@@ -109,9 +109,93 @@ odb::dbRegion_destroy $region
 # places, where detailed routing did not converge. So the cone is held where
 # the fence put it, and the other cells are placed again over the whole core,
 # without routability inflation, which only raised the target density here.
+#
+# The ready vector's per-register event decode is the densest wiring of the
+# block, and detailed routing left most of its violations there. Its cells,
+# the combinational fan-in of the ready unit's registers to four levels,
+# stand in this second pass on the next wider master of their function (same
+# pins), so that the placer gives them more room; the masters are put back
+# after it, and the room stays as white space for the router.
+set ready_regs {}
+foreach inst [$block getInsts] {
+  if {[string match "u_ready.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend ready_regs $inst
+  }
+}
+if {[llength $ready_regs] == 0} { error "global_place: no registers of u_ready" }
+
+# signal_inputs(inst) lists the signal nets on an instance's inputs
+proc signal_inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set ready_cone [dict create]
+set frontier {}
+foreach reg $ready_regs { lappend frontier {*}[signal_inputs $reg] }
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$inst isFixed]} continue
+      if {[dict exists $ready_cone $inst] || [dict exists $cone $inst]} continue
+      dict set ready_cone $inst [$master getName]
+      lappend next {*}[signal_inputs $inst]
+    }
+  }
+  set frontier $next
+}
+
+# wider(master) gives the narrowest master of the same function and pins
+# that is wider, or "" where there is none
+set db [ord::get_db]
+set by_function [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]} {
+      dict lappend by_function $base$suffix $master
+    }
+  }
+}
+proc pin_names {master} { lsort [lmap mterm [$master getMTerms] {$mterm getName}] }
+proc wider {master} {
+  global by_function
+  if {![regexp {^(.*)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]} { return "" }
+  set best ""
+  foreach other [dict get $by_function $base$suffix] {
+    if {[$other getWidth] <= [$master getWidth]} continue
+    if {[pin_names $other] ne [pin_names $master]} continue
+    if {$best eq "" || [$other getWidth] < [$best getWidth]} { set best $other }
+  }
+  return $best
+}
+
+set widened 0
+dict for {inst name} $ready_cone {
+  set other [wider [$inst getMaster]]
+  if {$other ne ""} {
+    $inst swapMaster $other
+    incr widened
+  }
+}
+puts [format "ready cone: %d registers, %d cells, %d on a wider master" \
+  [llength $ready_regs] [dict size $ready_cone] $widened]
+
 dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
 global_placement -density $place_density
 dict for {inst flag} $cone { $inst setPlacementStatus PLACED }
+dict for {inst name} $ready_cone {
+  if {[[$inst getMaster] getName] ne $name} { $inst swapMaster [$db findMaster $name] }
+}
 connect_supplies
 
 estimate_parasitics -placement
