@@ -24,7 +24,10 @@ script of ab942d6 (iterations 0 to 3) and the Makefile of 927dfdf: extracted
 final database, hold at FF; violations after iteration 3. (7) probe-place is
 run probe-2b20744: the scan netlist of place-2be04ae placed again by the
 global-placement stage of 2b20744, routed globally before resizing with 0.25
-held back on every layer; place-2be04ae's placement gave 9,544 there.
+held back on every layer; place-2be04ae's placement gave 9,544 there. (8) probe-head and probe-widen are the route probes of run
+route-60d6313 on resized databases (slacks after resizing), global route
+with the flow's adjustments, then the router's iteration 0; probe-head's
+iteration 0 is from the same probe on the earlier machine.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
@@ -52,6 +55,10 @@ place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          
 rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0         168,229 (6)  22,143 (54.8% of core)
 route-2be04ae   2be04ae   glob. route  -405.9     -159,161      -               -82.6      0         -            22,141 (54.8% of core)
 probe-place     2b20744   glob. place  -608.4     -709,736      -               -          2,313 (7) -            -
+route-60d6313   60d6313   placement    -35.2      -50           +561.3          -          -         -            20,573 (51.5% of core)
+route-60d6313   60d6313   tree         -141.1     -109,647      -               -49.5      -         -            21,413 (53.3% of core)
+probe-head      60d6313   glob. route  -454.9     -336,370      -               -          7 (8)     153,824 (8)  -
+probe-widen     e8a8169   glob. route  -450.2     -370,519      -               -          0 (8)     129,062 (8)  -
 ==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
 
 2 Function Runs
@@ -84,4 +91,7 @@ GDS is recorded in signoff-rebuild-54d7344.rst (SIGNOFF FAIL; its figures
 now fill runs/signoff.csv). The global-route probe of
 two placements that decided the table's position is recorded in
 probe-824f697.rst, and the one that decided the second global placement over
-the miss fence in probe-2b20744.rst.
+the miss fence in probe-2b20744.rst. The head flow rebuilt on a new machine,
+with the route probes that decided the widened ready cone, is recorded in
+route-60d6313.rst, and the rtl check before and after scan stitching in
+signoff-rtl-1283a23.rst.

@@ -27,7 +27,9 @@ iteration 0, four threads each):
 - widened: the same scan database placed by the global-placement stage of
   the commit that follows this record, in which the ready unit's fan-in cone
   stands on wider masters during the second pass, then resized by the
-  flow's resize.tcl (four threads).
+  flow's resize.tcl, both on four threads where the flow uses eight, so the
+  flow's own placement of that commit may differ from this one (a second
+  placement on four threads gave the same -548.4 ps).
 
 The two detailed routes ran at once, and at 20% of iteration 0 (21 minutes,
 20 GB) the kernel stopped the head's probe for lack of memory; its global
