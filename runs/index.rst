@@ -29,37 +29,37 @@ route-60d6313 on resized databases (slacks after resizing), global route
 with the flow's adjustments, then the router's iteration 0; probe-head's
 iteration 0 is from the same probe on the earlier machine.
 
-==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
-Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow  DRC          Cell area (um2)
-==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
-place-0536      442d950   placement    -1241.1    -5,953,229    +486.3          -          -         -            17,560 (51.4% of core)
-place-a04a214   a04a214   placement    -1645.3    -5,439,599    +197.3          -          -         -            17,537 (52.2% of core)
-place-c1ca55d   c1ca55d   placement    -813.7     -1,123,555    +576.1          -          -         -            17,998 (52.0% of core)
-place-357babe   357babe   placement    -302.1     -399,061      +515.2          -          -         -            18,805 (51.5% of core)
-route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0         114,544 (1)  18,716 (53.7% of core)
-place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          -          -         -            20,534 (51.7% of core)
-place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -         -            20,778 (51.9% of core)
-route-cf75042   cf75042   routed (2)   -3147.9    -4,033,097    -               -65.2      1,195     177,624 (3)  22,428 (55.8% of core)
-place-fence     824f697   placement    -123.7     -46,514       +503.9          -          -         -            21,017 (52.4% of core)
-route-824f697   824f697   glob. route  -223.0     -201,139      -               -19.8      0 (5)     - (4)        22,289 (55.1% of core)
-place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          -          -         -            20,982 (52.4% of core)
-place-32735d9   32735d9   placement    -198.1     -7,676        +491.3          -          -         -            20,908 (52.2% of core)
-route-32735d9   32735d9   tree repair  -295.2     -133,530      -               -35.9      -         -            - (55.4% of core)
-place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          -          -         -            20,752 (51.9% of core)
-cts-balance     39394fc   tree repair  -180.3     -102,764      -               -60.3      -         -            22,393 (55.3% of core)
-rebuild         54d7344   glob. route  -125.4     -70,536       -               -17.6      226       -            22,143 (54.8% of core)
-place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          -          -         -            20,988 (52.4% of core)
-place-4503279   4503279   placement    -202.6     -26,162       +538.1          -          -         -            20,911 (52.2% of core)
-place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          -          -         -            20,962 (52.3% of core)
-place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -         -            20,758 (51.9% of core)
-rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0         168,229 (6)  22,143 (54.8% of core)
-route-2be04ae   2be04ae   glob. route  -405.9     -159,161      -               -82.6      0         -            22,141 (54.8% of core)
-probe-place     2b20744   glob. place  -608.4     -709,736      -               -          2,313 (7) -            -
-route-60d6313   60d6313   placement    -35.2      -50           +561.3          -          -         -            20,573 (51.5% of core)
-route-60d6313   60d6313   tree         -141.1     -109,647      -               -49.5      -         -            21,413 (53.3% of core)
-probe-head      60d6313   glob. route  -454.9     -336,370      -               -          7 (8)     153,824 (8)  -
-probe-widen     e8a8169   glob. route  -450.2     -370,519      -               -          0 (8)     129,062 (8)  -
-==============  ========  ===========  =========  ============  ==============  =========  ========  ===========  ======================
+==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
+Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
+==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
+place-0536      442d950   placement    -1241.1    -5,953,229    +486.3          -          -           -            17,560 (51.4% of core)
+place-a04a214   a04a214   placement    -1645.3    -5,439,599    +197.3          -          -           -            17,537 (52.2% of core)
+place-c1ca55d   c1ca55d   placement    -813.7     -1,123,555    +576.1          -          -           -            17,998 (52.0% of core)
+place-357babe   357babe   placement    -302.1     -399,061      +515.2          -          -           -            18,805 (51.5% of core)
+route-c1ca55d   c1ca55d   glob. route  -1016.7    -2,115,859    -               -143.5     0           114,544 (1)  18,716 (53.7% of core)
+place-cf75042   cf75042   placement    -261.3     -148,140      +431.0          -          -           -            20,534 (51.7% of core)
+place-824f697   824f697   placement    -220.7     -38,520       +466.7          -          -           -            20,778 (51.9% of core)
+route-cf75042   cf75042   routed (2)   -3147.9    -4,033,097    -               -65.2      1,195       177,624 (3)  22,428 (55.8% of core)
+place-fence     824f697   placement    -123.7     -46,514       +503.9          -          -           -            21,017 (52.4% of core)
+route-824f697   824f697   glob. route  -223.0     -201,139      -               -19.8      0 (5)       - (4)        22,289 (55.1% of core)
+place-f70202d   f70202d   placement    -201.9     -14,973       +461.4          -          -           -            20,982 (52.4% of core)
+place-32735d9   32735d9   placement    -198.1     -7,676        +491.3          -          -           -            20,908 (52.2% of core)
+route-32735d9   32735d9   tree repair  -295.2     -133,530      -               -35.9      -           -            - (55.4% of core)
+place-bccac1d   bccac1d   placement    -103.3     -17,556       +590.7          -          -           -            20,752 (51.9% of core)
+cts-balance     39394fc   tree repair  -180.3     -102,764      -               -60.3      -           -            22,393 (55.3% of core)
+rebuild         54d7344   glob. route  -125.4     -70,536       -               -17.6      226         -            22,143 (54.8% of core)
+place-92e6aa1   92e6aa1   placement    -134.3     -25,919       +481.1          -          -           -            20,988 (52.4% of core)
+place-4503279   4503279   placement    -202.6     -26,162       +538.1          -          -           -            20,911 (52.2% of core)
+place-a41fb09   a41fb09   placement    -216.2     -125,392      +581.6          -          -           -            20,962 (52.3% of core)
+place-2be04ae   2be04ae   placement    -4.2       -4            +593.9          -          -           -            20,758 (51.9% of core)
+rebuild         54d7344   routed (6)   -486.6     -612,839      -               -82.3      0           168,229 (6)  22,143 (54.8% of core)
+route-2be04ae   2be04ae   glob. route  -405.9     -159,161      -               -82.6      0           -            22,141 (54.8% of core)
+probe-place     2b20744   glob. place  -608.4     -709,736      -               -          2,313 (7)   -            -
+route-60d6313   60d6313   placement    -35.2      -50           +561.3          -          -           -            20,573 (51.5% of core)
+route-60d6313   60d6313   tree         -141.1     -109,647      -               -49.5      -           -            21,413 (53.3% of core)
+probe-head      60d6313   glob. route  -454.9     -336,370      -               -          7 (8)       153,824 (8)  -
+probe-widen     e8a8169   glob. route  -450.2     -370,519      -               -          0 (8)       129,062 (8)  -
+==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Function Runs
 ===============
