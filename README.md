@@ -8,14 +8,15 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-![placed layout](runs/img/place-2be04ae.png)
+![placed layout](runs/img/place-60d6313.png)
 
-Placed layout of run `place-2be04ae` (RTL of bccac1d, flow of 2be04ae). The 16 table
+Placed layout of run `route-60d6313` (RTL of bccac1d, flow of 60d6313). The 16 table
 macros stand in four bank columns in the north-west and the 8 wheel macros in four
 port columns in the north-east (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
-gates. The sparse rectangle at the middle of the south edge is the fence that
-holds the miss pins' input cone.
+gates. The miss pins' input cone is placed in a fence at the middle of the south
+edge, and the other cells are then placed again over the whole core, so the
+fence's rectangle no longer stays sparse.
 
 ## Targets and measured results
 
@@ -27,16 +28,17 @@ Every figure names the run and commit that made it. Runs are listed in
 | Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 9715cbf | met |
 | Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 9715cbf | met |
 | Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 9715cbf | met |
-| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -4.2 ps, TNS -4.2 ps (one endpoint) on the head's RTL with the second repair round; -70.8 ps (TNS -2.9 ns) with one round | `place-2be04ae`, `rebuild-54d7344` 3_3; RTL of bccac1d | met |
-| Setup at SS, shift, placed | WNS >= -59 ps at placement | +593.9 ps | `place-2be04ae`, RTL of bccac1d | met |
-| Placed cells | about 50,000 | 141,327 logic cells, 15,679 registers (`WHEEL_DEPTH` 64) | `place-2be04ae`, RTL of bccac1d | missed |
-| Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 51.9% after placement repair | `place-2be04ae`, RTL of bccac1d | met |
-| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair | `rebuild-54d7344` 4_1, bccac1d | missed |
-| Global-route overflow | 0 | 0 at 47.4% of the resources on bccac1d's netlist after the balanced tree, with M2, M4 and M6 holding back 10%, 0% and 0% (a probe of the repaired database); 226 with the earlier 15%, 5% and 10% | `rebuild-54d7344` and its probe, bccac1d | met in a probe |
+| Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -35.2 ps, TNS -50.1 ps (two endpoints) with the flow of 60d6313; -4.2 ps with the flow of 2be04ae | `route-60d6313`, `place-2be04ae`; RTL of bccac1d | met |
+| Setup at SS, shift, placed | WNS >= -59 ps at placement | +561.3 ps | `route-60d6313`, RTL of bccac1d | met |
+| Placed cells | about 50,000 | 140,425 logic cells, 15,679 registers (`WHEEL_DEPTH` 64) | `route-60d6313`, RTL of bccac1d | missed |
+| Utilization at floorplan | 48% | 47.97% in the fixed outline (f70202d), 51.5% after placement repair | `route-60d6313`, RTL of bccac1d | met |
+| Setup and hold after the tree, SS and FF | WNS >= 0 | setup -125.4 ps SS (TNS -70.5 ns); hold +11.9 ps SS, -17.6 ps FF (TNS -0.5 ns) after repair; with the flow of 60d6313, -141.1 ps setup and -48.3 / -49.5 ps hold before the repair, whose end the run did not reach | `rebuild-54d7344` 4_1, `route-60d6313` 4_cts; bccac1d | missed |
+| Global-route overflow | 0 | 0 on the resized database with the ready cone widened during global placement, 7 without it, with M2 to M4 holding back 45%, 40% and 15% (probes before the tree); 0 on bccac1d's netlist after the balanced tree with the earlier adjustments | `route-60d6313` probes (e8a8169, 60d6313), `rebuild-54d7344` probe | met in a probe |
 | SLVT share | <= 35% of cells | 17.4% by count, 12.9% by area | own check on `route-cf75042` 4_cts | met |
-| Clock tree, `clk` | | insertion 354 to 432 ps at SS (spread 77.7 ps), 209 to 267 ps at FF (58.0 ps), with the branches balanced | `rebuild-54d7344` 4_cts, bccac1d | measured |
-| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 355 clock-branch changes | `rebuild-54d7344` 3_4, bccac1d | met |
-| Detailed routing | no violation | 168,229 after iterations 0 to 3 (282,940 after iteration 0) | `rebuild-54d7344`, RTL of bccac1d | missed |
+| Clock tree, `clk` | | insertion 344.6 to 430.0 ps at SS (spread 85.4 ps), 208.2 to 263.8 ps at FF (55.5 ps), with the branches balanced | `route-60d6313` 4_cts, bccac1d | measured |
+| Scan chains | 8, none on a synchroniser's first stage | 7 x 2,225-2,226 on `clk`, 93 on `ring_clk`, 298 clock-branch changes | `route-60d6313` 3_4, bccac1d | met |
+| Detailed routing | no violation | 129,062 after iteration 0 in a probe of the widened placement (153,824 with 60d6313's, 282,940 in the rebuild); the rebuild's route ended with 168,229 after iterations 0 to 3 | `route-60d6313` probes, `rebuild-54d7344`; RTL of bccac1d | missed |
+| RTL against the final netlist | the sign-off command's rtl check | every item passes on the stitched netlist with the register that synthesis replaces by a constant listed (0 differences in 64 random runs of 20,000 cycles); not yet run on a routed database | `signoff-rtl-1283a23`, bccac1d | met before routing |
 | Setup and hold, routed and extracted | WNS >= 0 | setup -486.6 ps SS (TNS -612.8 ns); hold -28.9 ps SS, -82.3 ps FF | `rebuild-54d7344` 6_final, RTL of bccac1d | missed |
 | DRC | no violation | the deck passes 3 of its 19 items on 107 of 532 windows (M4 spacing and bends lead) | `signoff-rebuild-54d7344` | missed |
 | LVS | pins and ports on their nets | 1,499 shorts traced in the GDS, VDD to VSS among them; the six other items pass | `signoff-rebuild-54d7344` | missed |
@@ -95,6 +97,9 @@ Closed:
   shift simulation through every chain, and a check of SLVT share, utilization,
   clock trees, pin sides and order and routing layers. Each is seen to fail on a
   broken input (`make demo-bad-final`).
+- The rtl check's differences: one register that synthesis replaces by a
+  constant, now listed, after which the check passes on the stitched netlist
+  (`signoff-rtl-1283a23`).
 
 Open:
 - Detailed routing does not converge. The clean rebuild (`rebuild-54d7344`:
@@ -111,18 +116,32 @@ Open:
   shorts and detours; the ECO stage made no round (setup worse than -100 ps,
   over 300 failing hold endpoints). Routing this density needs more room on
   M2 to M4 than the global route's adjustments leave (runs/rebuild-54d7344.rst).
+  Since then the miss fence no longer keeps other cells out (2b20744), the
+  global route holds back 45%, 40% and 15% of M2 to M4 (60d6313) and global
+  placement widens the ready unit's fan-in cone (e8a8169); probes of the
+  resized database left 153,824 and then 129,062 violations after iteration
+  0, still gathered south of the table's columns where the ready unit's
+  decode stands (runs/route-60d6313.rst). At 35 minutes an iteration on
+  eight threads, a converging route does not fit in a working session; the
+  number of cells and the ready unit's decode of every event into each of 256
+  registers, which the RTL sets, are the remaining cause.
 - The sign-off run in full on the rebuild's GDS (`signoff-rebuild-54d7344`,
   made by `make signoff`, 01:30 to 03:28) gives SIGNOFF FAIL: 19 checks
   pass; rtl, routing, drc, lvs, slack, clocks and electrical are open, each
   with a row in signoff/pending; ir failed only on its stale pending row,
   since the drop now passes (2.88% on VDD), and that row is removed. All but
-  rtl come from the unconverged route. The rtl check finds 342 points
-  differing between the RTL and the final netlist (wheel occupancy, the S5 row
-  and offset, lane1_row, the wheel write address), though the final netlist
-  equals the synthesised one and passes the gate-level bench; cause not
-  analysed. In `shift`, scan_in[7] and scan_out[7] miss by 3.36 and 3.00 ns
-  (timed by set_max_delay alone, not analysed). runs/signoff.csv holds this
-  run's figures. The project's late checks that the target runs next all
+  rtl come from the unconverged route. The rtl check found 342 points
+  differing between the RTL and the final netlist; they all came through one
+  register, `u_xbar.s4_slot_column[7]`, whose input is the constant 1 and
+  which synthesis removes, and which the check matches before the scan chains
+  are stitched but not after. With it listed under `[[retimed]]` the check
+  passes on the stitched netlist of 60d6313's flow, and its pending row is
+  removed (runs/signoff-rtl-1283a23.rst); a full run with that entry has not
+  been made. In `shift`, scan_in[7] and scan_out[7] missed by 3.36 and 3.00
+  ns because the shift SDC timed the ring chain's ports against `clk`; commit
+  2b20744 times them on `ring_clk`, and an OpenROAD report on the rebuild's
+  final database with that SDC gives +5,958 and +5,675 ps at SS, with no
+  sign-off run since. runs/signoff.csv holds this run's figures. The project's late checks that the target runs next all
   ran on the routed database: SLVT share (16.9% of cells), utilization
   (54.4%), pins, routing layers and both clock trees pass, the scan shift
   simulation passes through all eight chains of the final netlist, and the
@@ -147,10 +166,13 @@ Open:
   its reset) cannot be seen with a reset of the specified minimum length.
 - The bus plan's routed figures (doc/floorplan.rst) come from the rebuild's
   unconverged route.
-- The placement of the head's flow (two repair rounds, `place-2be04ae`) has
-  gone through the tree, repair and global route (`route-2be04ae`: setup
-  -113.4 ps at SS after repair, 12 ps better than the rebuild's; no overflow)
-  but not through detailed routing.
+- The flow of 60d6313 was rebuilt from an empty folder on a new machine
+  (`route-60d6313`) and reproduced every earlier figure through the tree;
+  its repair after the tree had not ended when its record was written, so
+  that run has no global or detailed route. The head's flow (e8a8169, with
+  the widened ready cone) has been run only as far as the probe's
+  four-thread global placement, resizing, global route and first router
+  iteration.
 
 ## RTL freeze and outline
 
@@ -218,7 +240,10 @@ It also passed on a41fb09 (32.7 minutes), 92e6aa1 (37.5 minutes) and 4503279
 (33.8 minutes). The commits after ab942d6 change the routing script's
 comment, the date of the ECO stage's copied database (15e1898), which CI does
 not run, and otherwise only run records, review and pending rows and this
-file; CI has not run on them.
+file. Later commits change the flow that CI runs (the second global
+placement of 2b20744, the shift SDC, the layer adjustments of 60d6313, the
+widened ready cone of e8a8169) and the sign-off configuration (the
+`[[retimed]]` entry of 73522d1); see the CI paragraph's update below.
 
 Figures in this file come from these runs: the bench of the sign-off command
 on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
@@ -232,6 +257,9 @@ routing script of ab942d6 and the Makefile of 927dfdf) to GDS; the tree,
 repair and global route `route-824f697`; and the first pass to GDS
 `route-cf75042` (netlist of cf75042) with its full sign-off run
 `signoff-cf75042`; and the rebuild's full sign-off run
-`signoff-rebuild-54d7344`. The RTL at the head of the repository is bccac1d's
-(since 9715cbf), placed in `place-2be04ae` and in the clean rebuild; the
-bench (16 of 16), coverage and mutants pass on it.
+`signoff-rebuild-54d7344`; the rebuild of 60d6313's flow `route-60d6313`
+with its two route probes (the widened one placed by the flow of e8a8169);
+and the rtl check `signoff-rtl-1283a23`. The RTL at the head of the
+repository is bccac1d's (since 9715cbf), placed in `place-2be04ae`, in the
+clean rebuild and in `route-60d6313`; the bench (16 of 16), coverage and
+mutants pass on it.
