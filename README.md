@@ -243,7 +243,12 @@ not run, and otherwise only run records, review and pending rows and this
 file. Later commits change the flow that CI runs (the second global
 placement of 2b20744, the shift SDC, the layer adjustments of 60d6313, the
 widened ready cone of e8a8169) and the sign-off configuration (the
-`[[retimed]]` entry of 73522d1); see the CI paragraph's update below.
+`[[retimed]]` entry of 73522d1). CI passed all six steps on a clean clone of
+46cbddd, which holds all of them, with an empty HOME, in 69.7 minutes on six
+threads (CI_THREADS=6), of which the flow step took 54; the flow's repair
+after the tree (eight threads) and the global placement's second pass with
+the widened ready cone shared the machine. That is over the 20-minute aim
+and under the 180-minute limit.
 
 Figures in this file come from these runs: the bench of the sign-off command
 on 9715cbf, and its coverage and mutants in CI on ab942d6; placements
