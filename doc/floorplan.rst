@@ -50,24 +50,52 @@ in the ratio 3:2, the core area C and the sides are::
 
 The values are given in the following table. The plan's estimate of about
 170 x 113 um corresponds to A of about 5,700 um², or 0.114 um² a cell for 50,000
-cells. The last column is the synthesis of the frozen RTL (commit 824f697, run
-place-824f697). The floorplan snaps the sides to the row height and the track
-grid, and adds a margin of 2.16 um on each side for the die.
+cells. The last column is the synthesis of the frozen RTL at a wheel depth of 48
+(section 2.3). The floorplan snaps the width to 0.432 um (sites and M4 and M5
+tracks) and the height to 2.16 um (rows and tracks), and adds a margin of 2.16 um
+on each side for the die.
 
 ==================  ===================  ==========================================
-Quantity            Plan estimate        Frozen RTL (824f697)
+Quantity            Plan estimate        Frozen RTL, ``WHEEL_DEPTH`` 48
 ==================  ===================  ==========================================
-A                   about 5,700 um²      19,149 um² (155,890 cells)
-A + M               about 9,200 um²      22,656 um²
-C                   about 19,200 um²     47,200 um²
-W x H               about 170 x 113 um   266.1 x 177.4 um, snapped to 266.112 x
-                                         177.120 um (48.1%)
-Die                 -                    270.432 x 181.440 um
+A                   about 5,700 um²      18,504 um² (149,459 cells)
+A + M               about 9,200 um²      22,011 um²
+C                   about 19,200 um²     45,856 um²
+W x H               about 170 x 113 um   262.27 x 174.84 um, snapped to 262.224 x
+                                         174.960 um (48.0%)
+Die                 -                    266.544 x 179.280 um (47,786 um²)
 ==================  ===================  ==========================================
 
 The 52% left free at the start takes the scan flops, which are larger than the
 plain flops that synthesis maps, the repeaters of the long buses, the hold buffers
 and the clock tree.
+
+2.3 Size by Unit
+----------------
+
+The sizing rule sets ``WHEEL_DEPTH``, which may lie from 48 to 128, to the depth
+whose synthesis comes nearest the requirements' 50,000 cells. Every depth gives
+about three times that, so the depth is 48, the smallest. At 48 the block
+synthesises to 149,483 cells in the kit (15,449 registers), against 152,897 at
+64. The units' shares are given in the following table, from a generic Yosys
+synthesis of the same RTL with the hierarchy kept (``synth``, generic gates), which
+the flat synthesis of the flow does not report.
+
+==================  ===============  ===============================================
+Unit                Generic gates    Contents
+==================  ===============  ===============================================
+``isq_ready``       63,572           ready vector and its per-register event
+                                     decode, pending miss times
+``isq_port`` (x4)   18,104 each      row states, occupancy and searches, issue
+                                     check, select, replay queue, lane (includes
+                                     two ``isq_wheel`` of 1,374)
+``isq_dispatch``    26,997           D0 registers, bank count, source lookup
+``isq_delay``       15,330           S2 relative times to S3 row predecode
+``isq_rtt``         11,675           ready-time table control
+``isq_xbar``        5,727            S4 crossbar
+``isq_ring``        5,045            ring node, configuration, counters
+``isq_miss``        3,734            miss inputs, kill registers
+==================  ===============  ===============================================
 
 3 Regions
 =========

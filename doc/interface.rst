@@ -14,7 +14,7 @@ counters are reached over the register ring, which runs on its own clock.
 
 The function behind these pins is defined cycle by cycle in the specification. This
 document gives what a neighbouring block or a testbench needs at the pins. The
-block is built with a wheel depth of D = 64, so the largest wheel delay is 56.
+block is built with a wheel depth of D = 48, so the largest wheel delay is 40.
 
 2 Ports
 =======
@@ -548,12 +548,15 @@ applied synchronously.
        and kill outputs, the configuration registers (to their reset values) and the
        debug counters.
      - The ring node and the core side of the handshake. While the core is in reset
-       the core side answers every request itself, with the error bit set.
+       the core side answers every request itself, with the error bit set. The
+       register port stays closed after the reset (every answer has the error bit
+       and no register is written) until ``ring_rst_n`` is applied.
    * - ``ring_rst_n``
      - The ring node, through a synchroniser in ``ring_clk``, and the core side of the
        handshake (request synchroniser and acknowledge), through a second
        synchroniser in ``clk``. The answer register is held data and is not
-       cleared. A flit held by the node is lost and is not answered.
+       cleared. A flit held by the node is lost and is not answered. The register
+       port opens.
      - The scheduler, the configuration registers and the counters.
    * - Both
      - Everything listed above.
@@ -577,11 +580,13 @@ Reset           Minimum low time
 ``ring_rst_n``  4 cycles of ``ring_clk`` and 4 cycles of ``clk``
 ==============  ==================================================
 
-At power-up both resets must be low together for their minimum low times, and
-``ring_rst_n`` must not rise before ``rst_n``. The core side of the handshake is
-cleared only by ``ring_rst_n``, so a power-up with ``rst_n`` alone leaves its request
-and acknowledge unknown, and the first cycle out of core reset can take a stray
-register access. Either reset may be used alone once both have been applied.
+At power-up both resets should be low together for their minimum low times, with
+``ring_rst_n`` not rising before ``rst_n``; the register port is then open. After
+``rst_n`` alone, at power-up or later, the scheduler runs and its outputs are
+known whatever the ring node holds, but the register port answers every access
+with the error bit until ``ring_rst_n`` has been applied, so that a ring node that
+was never reset cannot write a register. ``ring_rst_n`` alone may be used at any
+time.
 
 If ``rst_n`` is low at the rising edge of ``clk`` that ends cycle a, the core is in
 reset from cycle a + 2. If it is high at the edge that ends cycle b, the core leaves
@@ -599,7 +604,9 @@ miss                  from the cycle in which ``disp_ready`` is first 1
 issue and kill        valid only for ops dispatched after the reset
 ring input            from the first ``ring_clk`` cycle in which the node is out of
                       reset
-ring access to core   answered normally from the first cycle out of core reset
+ring access to core   answered normally from the first cycle out of core reset if
+                      the register port is open, otherwise with the error bit
+                      until ``ring_rst_n`` is applied
 ====================  ==============================================================
 
 6.3 Behaviour during reset

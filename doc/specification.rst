@@ -32,7 +32,7 @@ Physical registers                256 (8-bit number)
 Time                              20-bit cycle number           ``now``
 Wheel depth                       ``WHEEL_DEPTH``, 48 to 128    ``D``
 Kill window                       5 issue cycles                ``K``
-Largest wheel delay               ``D - K - 3`` (56 at D = 64)  ``MAXD``
+Largest wheel delay               ``D - K - 3`` (40 at D = 48)  ``MAXD``
 Relative time width               7 bits, saturating at 127
 Replay queue                      8 ops per port
 Pending miss times                16 registers
@@ -91,11 +91,20 @@ registers (to their reset values) and the debug counters. The table and wheel
 macros are not cleared. Their contents are never used before they are written,
 because every register is ready after reset and every wheel row is free. The ring
 node and the core side of the ring handshake keep running, and while the core is
-in reset the core side answers each request itself with the error flag.
+in reset the core side answers each request itself with the error flag. ``rst_n``
+alone also closes the register port. Each core reset cycle closes it unless the
+synchronised ``ring_rst_n`` is low in the same cycle, and every cycle in which
+the synchronised ``ring_rst_n`` is low opens it. While the port is closed, every
+request is answered with the error flag and no register is written, so that a
+ring node that was never reset cannot change the configuration. The port is
+therefore open after both resets applied together with ``ring_rst_n`` not rising
+before ``rst_n``, and closed after a core reset that ends after the ring reset,
+until ``ring_rst_n`` is applied again.
 
 ``ring_rst_n`` alone clears the ring node, through its synchroniser in
 ``ring_clk``, and the core side of the handshake (its request synchroniser and
-acknowledge), through a second synchroniser in ``clk``. The answer register is
+acknowledge), through a second synchroniser in ``clk``, and opens the register
+port. The answer register is
 held data and is not cleared, because the core side enters reset before the node
 and a cleared answer could otherwise leave as a valid one. The
 scheduler keeps running. A flit held by the node is lost.

@@ -19,9 +19,9 @@ proc snap {value grid {mode round}} {
 }
 
 # ---- core size -------------------------------------------------------------
-# The outline was set at the RTL freeze (824f697) from that synthesis at 48%
-# and 3:2, and stays fixed. A later netlist must still start within a point
-# of 48% in it.
+# The outline was set at the RTL freeze (wheel depth 48) from that synthesis
+# at 48% and 3:2, and stays fixed. A later netlist must still start within a
+# point of 48% in it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

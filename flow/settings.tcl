@@ -54,8 +54,8 @@ proc macro_views {corner} {
 # ---- targets ---------------------------------------------------------------
 set core_aspect      1.5
 set core_utilization 0.48
-set core_width       266.112
-set core_height      177.120
+set core_width       262.224
+set core_height      174.960
 set core_margin      2.16
 set macro_halo       2.0
 set macro_channel    18.0

@@ -14,7 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from isq_model import (CNT_STALL_QUEUE, CNT_STALL_ROWS, KILL_WINDOW,  # noqa: E402
                        MISS_SLOTS, NUM_BANKS, NUM_LANES, NUM_PORTS, NUM_SLOTS,
-                       OP_MASK, QUEUE_DEPTH, REPLAY, Inputs, IsqModel, encode_op)
+                       OP_MASK, PRIMARY, QUEUE_DEPTH, REPLAY, WAITING, WHEEL_DEPTH,
+                       Inputs, IsqModel, encode_op)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -267,7 +268,7 @@ def policy_fixed(*reports):
 
 # ---- driver ----------------------------------------------------------------
 class Driver:
-    def __init__(self, name, seed, depth=64, hint_prob=1.0, junk=False, live_limit=20,
+    def __init__(self, name, seed, depth=WHEEL_DEPTH, hint_prob=1.0, junk=False, live_limit=20,
                  mask_in_reset=False):
         self.name = name
         self.rng = random.Random(seed)
@@ -1040,7 +1041,7 @@ def short_rows(driver, port):
     driver.send(driver.fill([None, long_miss]))
     driver.run(10)
     for i in range(160):
-        if i >= 64 and i % 3 == 2:
+        if i >= driver.depth and i % 3 == 2:
             op = driver.op(port, rng.randrange(8), [(("ready", None), "hint")])
         else:
             op = driver.op(port, rng.randrange(8), [(long_miss, "nohint"), (("ready", None), "auto")],
@@ -1098,7 +1099,7 @@ def test_ports(driver):
                       "port %d primary wheel never held dispatch" % port)
 
     # full replay queue and the swap
-    fill_replay(driver, loads=30, tail=(4,) * 10)
+    fill_replay(driver, loads=30, tail=(4,) * 10, push={})
     driver.drain(limit=2500)
     driver.expect(lost > 50, "too few ops lost a port conflict")
     driver.expect(driver.counts["swaps"] > 0, "no swap")
@@ -1539,7 +1540,7 @@ def test_miss(driver):
     # four ops killed on a port whose queue is full, then more kills
     port = PortWatch(driver, 0)
     driver.hooks.append(port)
-    fill_replay(driver, loads=30, tail=(4,) * 10)
+    fill_replay(driver, loads=30, tail=(4,) * 10, push={"fours": 1, "holds": 1})
     driver.drain(limit=2500)
     driver.hooks.remove(port)
     big = [cycle for cycle, kills, queue in port.kill_events if kills >= 4 and queue == QUEUE_DEPTH]
@@ -1595,8 +1596,133 @@ class PortWatch:
             self.full_cycles += 1
 
 
+class ReplayPush:
+    """Replay row ops of one port made to pass and killed again at once.
+
+    A victim V waits on its load A, ready by now, and on its gate F, which
+    was cancelled. A miss due in the cycle that reads V's row lets V be
+    selected there, and a cancel of F on the pins in that cycle kills it
+    again, so V keeps its row. With seven ops queued every replay row op
+    takes the one free place and the fill stalls short of full. The cycle in
+    which V is selected lets the primary row op of that row in, one op more
+    each time, until the head finds no row. Once the queue is full the same
+    step holds the head, and `fours` kills four victims of at most two
+    gates, read in five rows, in one cycle."""
+
+    def __init__(self, driver, port, holds=0, fours=0, until=None):
+        self.driver = driver
+        self.port = port
+        self.holds = holds
+        self.fours = fours
+        self.until = until
+        self.swaps = 0
+        self.busy = -1
+
+    def __call__(self, cycle, events, out):
+        if self.port in events["swap"]:
+            self.swaps += 1
+        finished = self.swaps and not self.holds and not self.fours
+        if finished or cycle < self.busy or (self.until is not None and cycle > self.until):
+            return
+        length = len(self.driver.model.queue[self.port])
+        if not self.swaps:
+            if length == QUEUE_DEPTH - 1:
+                self._push(cycle, 1, True)
+        elif length == QUEUE_DEPTH:
+            if self.fours:
+                if self._push(cycle, 4, False):
+                    self.fours -= 1
+            elif self._push(cycle, 1, False):
+                self.holds -= 1
+
+    def _stable(self, preg):
+        """The register is ready now and nothing on its way can clear it."""
+        driver = self.driver
+        model = driver.model
+        named = {reg[1] for reg in model.miss_reg if reg is not None}
+        return (model.ready[preg] and not driver.loads.pending_for(preg) and preg not in named
+                and model.pending_entry(preg)[1] is None)
+
+    def _gate(self, op):
+        """The gate of a victim whose other source is ready, when a miss can
+        make it ready: cancelled, not killed and with nothing on its way."""
+        model = self.driver.model
+        if None in op.srcs or op.srcs[1].producer is None or not self._stable(op.srcs[0].preg):
+            return None
+        gate = op.srcs[1]
+        named = {reg[1] for reg in model.miss_reg if reg is not None}
+        if (model.ready[gate.preg] or model.producer_killed[gate.preg] or gate.preg in named
+                or model.pending_entry(gate.preg)[1] is not None):
+            return None
+        return gate.producer
+
+    def _row_op(self, wheel, row):
+        driver = self.driver
+        model = driver.model
+        if model.row_state[self.port][wheel][row] != WAITING:
+            return None
+        bits = model.wheel_data[self.port][wheel][row]
+        op = driver.active.get(bits & 0x3FF)
+        return op if op is not None and op.bits == bits else None
+
+    def _passes(self, op, gates):
+        return op is not None and all(
+            value is None or self._stable(value.preg) or id(value.producer) in gates
+            for value in op.srcs)
+
+    def _plan(self, start, count, primary):
+        """Gates to open for a window of rows from cycle `start`, or None."""
+        driver = self.driver
+        span = 1 if count == 1 else KILL_WINDOW
+        rows = [driver.row(start + k) for k in range(span)]
+        if count == 1:
+            op = self._row_op(REPLAY, rows[0])
+            gate = self._gate(op) if op is not None else None
+            if gate is None or (primary and self._row_op(PRIMARY, rows[0]) is None):
+                return None
+            return {id(gate): gate}
+        choices = {}
+        for row in rows:
+            for wheel in (REPLAY, PRIMARY):
+                op = self._row_op(wheel, row)
+                gate = self._gate(op) if op is not None else None
+                if gate is not None:
+                    choices[id(gate)] = gate
+        keys = sorted(choices)
+        for pair in [(a, b) for i, a in enumerate(keys) for b in keys[i:]]:
+            gates = {key: choices[key] for key in pair}
+            killed = 0
+            for row in rows:
+                replay = self._row_op(REPLAY, row)
+                chosen = replay if self._passes(replay, gates) else self._row_op(PRIMARY, row)
+                if self._passes(chosen, gates) and any(
+                        value is not None and id(value.producer) in gates for value in chosen.srcs):
+                    killed += 1
+            if killed >= count:
+                return gates
+        return None
+
+    def _push(self, cycle, count, primary):
+        driver = self.driver
+        if any(r.cycle <= cycle + driver.depth + 8 for r in driver.loads.reports):
+            return False
+        span = 1 if count == 1 else KILL_WINDOW
+        for start in range(cycle + 5, cycle + driver.depth - span):
+            gates = self._plan(start, count, primary)
+            if gates is None:
+                continue
+            m = cycle + 1
+            for gate in gates.values():
+                driver.loads.add(gate, m, "miss", start - m, first=False, force=True, urgent=True)
+                driver.loads.add(gate, start + span - 1, "cancel", 0, first=False, force=True,
+                                 urgent=True)
+            self.busy = start + span + KILL_WINDOW
+            return True
+        return False
+
+
 def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True, late_every=4,
-                ports=(0, 1, 2, 3)):
+                ports=(0, 1, 2, 3), push=None):
     """Fill the replay wheel and queue of port ports[0], port 0 below.
 
     A replay row is held past its turn only by an op that fails with no
@@ -1611,7 +1737,9 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
     ops that issued from the replay wheel. With the queue near full those
     find no room and keep their rows. The ops of every `late_every`-th A
     still fail when they come round and keep the queue busy. The loads A,
-    F and B go to ports[1], ports[2] and ports[2], and fillers to ports[3]."""
+    F and B go to ports[1], ports[2] and ports[2], and fillers to ports[3].
+    With `push` given, a ReplayPush with those settings takes the fill on
+    to a swap, and beyond, until two wheel laps before B's due cycle."""
     rng = driver.rng
     victim_port, load_port, gate_port, filler_port = ports
     far = driver.op(gate_port, 3, [(("ready", None), "hint")], load=True)
@@ -1662,6 +1790,8 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
             ops[3] = driver.op(filler_port, rng.randrange(8), [(("ready", None), "hint")],
                                dst=rng.random() < 0.8)
         driver.queue(ops)
+    if push is not None:
+        driver.hooks.append(ReplayPush(driver, victim_port, until=due - 2 * driver.depth, **push))
     return victims
 
 
@@ -1672,9 +1802,9 @@ def test_full(driver):
 
     # port 0 first, then ports 1 and 3 with the loads moved to port 0 and a
     # tail of four-op loads that leaves the full queue waiting on its head
-    fills = ({"loads": 44, "ports": (0, 1, 2, 3)},
-             {"loads": 30, "tail": (4,) * 10, "ports": (1, 0, 2, 3)},
-             {"loads": 30, "tail": (4,) * 10, "ports": (3, 0, 2, 1)})
+    fills = ({"loads": 44, "ports": (0, 1, 2, 3), "push": {}},
+             {"loads": 30, "tail": (4,) * 10, "ports": (1, 0, 2, 3), "push": {"holds": 6}},
+             {"loads": 30, "tail": (4,) * 10, "ports": (3, 0, 2, 1), "push": {}})
     for watch, fill in zip(watches, fills):
         swaps = driver.counts["swaps"]
         victims = fill_replay(driver, **fill)
@@ -1706,14 +1836,23 @@ def test_reset(driver):
         for _ in range(400):
             driver.queue(builder=lambda d: mixed_group(d, dependent=0.6, loads=0.3))
         driver.run(150)
-        driver.run_until(lambda: driver.model.pending_count() >= 3
-                         and any(driver.pins[p] for p in range(NUM_PORTS)),
-                         what="misses in flight")
+
         # cancel a register read by an op in the history, so its kill
         # reaches the pins in the second cycle of rst_n low
-        history = driver.model.history
-        read = [s for p in range(NUM_PORTS) for e in range(KILL_WINDOW - 1)
-                if history[p][e] is not None for s in history[p][e].op.valid_sources()]
+        def history_reads():
+            model = driver.model
+            named = {reg[1] for reg in model.miss_reg if reg is not None}
+            entries = [model.history[p][e] for p in range(NUM_PORTS) for e in range(KILL_WINDOW - 1)]
+            return [s for entry in entries
+                    if entry is not None and not entry.killed
+                    and not named.intersection(entry.op.valid_sources())
+                    for s in entry.op.valid_sources() if not model.producer_killed[s]]
+
+        driver.run_until(lambda: driver.model.pending_count() >= 3
+                         and any(driver.pins[p] for p in range(NUM_PORTS))
+                         and len(history_reads()) >= 2,
+                         what="misses in flight")
+        read = history_reads()
         loads = {op.dst.preg for op in driver.active.values() if op.load and op.dst}
         read.sort(key=lambda preg: preg not in loads)
         driver.expect(len(read) >= 2, "nothing in the history at the reset")
@@ -1724,6 +1863,7 @@ def test_reset(driver):
         seen = driver.reset(low=4, raw=raw)
         kills = sum(bin(k).count("1") for k in seen[1]["kill"])
         issues = sum(seen[1]["iss_valid"])
+        driver.expect(kills > 0, "no kill on the pins in the second cycle of rst_n low")
         notes.append("rst_n low %d with %d miss times pending, %d kills and %d issues "
                      "on the pins in %d" % (low, pending, kills, issues, low + 1))
         driver.load_policy = policy_mix(hit=0.3, miss=0.5, times=(30, 200))
@@ -1809,13 +1949,15 @@ def review_long_delay(driver):
     """Port 0 issues every cycle from consecutive rows while ops with the
     largest delay are inserted toward the rows just released behind it."""
     rng = driver.rng
+    # the first op of the stream has exactly the largest delay
+    time = driver.model.max_delay + 14
     far = driver.op(2, 3, [(("ready", None), "hint")], load=True,
                     policy=policy_fixed((0, "miss", 260, None)))
     gate = driver.op(1, 3, [(("ready", None), "hint")], load=True,
-                     policy=policy_fixed((0, "miss", 70, None)))
+                     policy=policy_fixed((0, "miss", time, None)))
     c = driver.send(driver.fill([far, gate]))
     m = c + 7
-    due = m + 70
+    due = m + time
     driver.run_until(lambda: driver.cycle >= m + 8, what="gate miss")
     stream = []
     for _ in range(40):
@@ -2066,7 +2208,8 @@ def review_cancel_written_miss(driver):
         driver.send([None] + [driver.op(p, 3, [(("ready", None), "hint")], load=True,
                                         policy=policy_fixed((1, "miss", 70, None)))
                               for p in ports])
-    time = 60
+    # the reader's delay stays within the largest wheel delay
+    time = driver.model.max_delay + 4
     load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
                      policy=policy_fixed((1, "miss", time, None), (6, "cancel", 0, (6, 10), False)))
     c = driver.send([load])
@@ -2110,13 +2253,15 @@ def review_kill_rows(driver):
     destination walks over the registers, and a reader of it must wait for
     the reissue, so each register's ready bit is cleared by the kill."""
     covered = set()
+    walk = [(k * 5 + 188) % 256 for k in range(256)]
     for entry in range(KILL_WINDOW):
         for row in range(driver.depth):
-            preg = (entry * driver.depth + row * 5 + 188) % 256
-            bank = preg & 3
+            # next register of the walk not yet killed and free now;
             # register 0 cannot be named, because a dst of 0 reads as none
-            if preg == 0 or not driver.rename.available(bank, preg):
-                preg = True
+            choices = [preg for preg in walk if preg not in covered and preg != 0
+                       and driver.rename.available(preg & 3, preg)]
+            preg = choices[0] if choices else True
+            bank = walk[(entry * driver.depth + row) % 256] & 3 if preg is True else preg & 3
             load = driver.op(1, 3, [(("ready", None), "hint")], load=True,
                              policy=policy_fixed((3 + entry, "miss", 12, None)))
             victim = driver.op(0, 0, [(load, "nohint")], dst=preg)
@@ -2258,13 +2403,57 @@ def review_lost_to_replay(driver):
     driver.notes.append("lost to replay: primary row op back three cycles after losing, every port")
 
 
+# ---- two miss times waiting in one bank -------------------------------------
+def review_waiting_pair(driver):
+    """Thirteen long misses hold pending entries 0 to 12. While the S5 slot
+    of bank 1 writes in every cycle, the misses of two bank-1 loads take
+    entries 13 and 14 and wait. One idle S5 cycle then writes entry 13 alone,
+    so a reader of the second load, dispatched after it, must still take that
+    load's due cycle, not the old time in its table word."""
+    hint = (("ready", None), "hint")
+    holders = [driver.op(port, 3, [hint], load=True, policy=policy_fixed((1, "miss", 400, None)))
+               for port in (0, 1, 2) * 5][:13]
+    for start in range(0, len(holders), 3):
+        ops = [None] * NUM_SLOTS
+        for slot, op in zip((0, 2, 3), holders[start:start + 3]):
+            ops[slot] = op
+        driver.send(ops)
+    driver.run_until(lambda: driver.model.pending_count() == 13
+                     and all(e is None or e.written for e in driver.model.miss_entries),
+                     what="holders")
+
+    # the reader's due lies 21 rows past its E, off the retry period of 4
+    first = driver.op(0, 3, [hint], load=True, policy=policy_fixed((1, "miss", 300, None)))
+    second = driver.op(0, 3, [hint], load=True, policy=policy_fixed((1, "miss", 33, None)))
+    c = driver.send([None, first])
+    driver.send_at([None, second], c + 1)
+    for k in range(2, 8):
+        driver.send_at([None, driver.op(1 + k % 3, driver.rng.randrange(8), [hint])], c + k)
+    driver.run_until(lambda: driver.cycle > c + 11, what="waiting pair")
+    entries = [driver.model.pending_entry(op.dst.preg) for op in (first, second)]
+    driver.expect([index for index, _ in entries] == [13, 14]
+                  and not any(entry.written for _, entry in entries),
+                  "review 12: bank-1 miss times not waiting in entries 13 and 14")
+    driver.run_until(lambda: driver.cycle > c + 13, what="idle S5 cycle")
+    entries = [driver.model.pending_entry(op.dst.preg)[1] for op in (first, second)]
+    driver.expect(entries[0].written and not entries[1].written,
+                  "review 12: the idle S5 cycle did not write entry 13 alone")
+    reader = driver.op(3, 0, [(second, "nohint")], dst=False)
+    driver.send_at([reader], c + 15)
+    driver.drain()
+    due = c + 9 + 33
+    driver.expect(reader.selects == [due],
+                  "review 12: reader selected %s, due %d" % (reader.selects, due))
+    driver.notes.append("review 12 miss time of entry 14 read while entry 13 was written")
+
+
 def test_review(driver):
     driver.reset()
     for case in (review_kill_entries, review_kill_in_match_cycle, review_miss_time,
                  review_long_delay, review_bank0_misses, review_stale_table, review_row_release,
                  review_far_miss, review_held_first_write, review_cancel_written_miss,
                  review_third_bank0_read, review_kill_rows, review_late_kill_compare,
-                 review_lost_to_replay):
+                 review_lost_to_replay, review_waiting_pair):
         case(driver)
         driver.drain()
     return None
@@ -2286,7 +2475,8 @@ TESTS = [
 def main():
     parser = argparse.ArgumentParser(description="Write tests/cases/*.vec from the isq model.")
     parser.add_argument("tests", nargs="*", help="test names (default: all)")
-    parser.add_argument("--depth", type=int, default=64, help="wheel depth (default 64)")
+    parser.add_argument("--depth", type=int, default=WHEEL_DEPTH,
+                        help="wheel depth (default %d)" % WHEEL_DEPTH)
     parser.add_argument("--out", default=CASES, help="output folder (default tests/cases)")
     parser.add_argument("--masked-reset", action="store_true",
                         help="outputs in the first cycle of core reset read 0")

@@ -17,6 +17,7 @@ TIME_MASK = (1 << TIME_BITS) - 1
 PAST = 1 << (TIME_BITS - 1)
 REL_MAX = 127
 KILL_WINDOW = 5
+WHEEL_DEPTH = 48
 QUEUE_DEPTH = 8
 MISS_SLOTS = 16
 WHEEL_GUARD = 2
@@ -163,7 +164,7 @@ class MissEntry:
 
 # ---- model -----------------------------------------------------------------
 class IsqModel:
-    def __init__(self, depth=64, latency=LATENCY_RESET, retry=RETRY_RESET,
+    def __init__(self, depth=WHEEL_DEPTH, latency=LATENCY_RESET, retry=RETRY_RESET,
                  high_water=HIGH_WATER_RESET, count_enable=COUNT_ENABLE_RESET,
                  mask_in_reset=False):
         if not 48 <= depth <= 128:

@@ -9,7 +9,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from isq_model import (HeldReadHazard, Inputs, IsqModel, Slot,  # noqa: E402
+from isq_model import (TIME_MASK, HeldReadHazard, Inputs, IsqModel, Slot,  # noqa: E402
                        UnknownValue, encode_op)
 
 CASES = os.environ.get("ISQ_CASES", os.path.join(
@@ -232,6 +232,54 @@ def test_passed_but_lost_returns_three_rows_later():
     assert bench.issues(1) == [(c + 7, 1)]
     assert bench.issues(3) == [(c + 19, 0)]
     assert bench.issues(2) == [(c + 22, 0)]
+
+
+def test_depth_48_by_default():
+    model = IsqModel()
+    assert (model.depth, model.max_delay) == (48, 40)
+    assert len(model.row_state[0][0]) == 48
+
+
+def test_delay_clamped_at_40():
+    # the load is on the pins in c + 7 and its miss in c + 8; a reader
+    # dispatched in c + 10 has E = c + 16
+    # due at E + 40 the reader's row is its due cycle; due at E + 41 it
+    # fails in E + 40, is ready again in E + 44 and the head puts it in
+    # the row of that cycle
+    for time, select in ((48, 16 + 40), (49, 16 + 44)):
+        bench = Bench()
+        c = bench.cycle
+        bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0)})
+        while bench.cycle < c + 8:
+            bench.step()
+        bench.step(misses=[(4, time, 0)])
+        bench.step()
+        bench.step(group={1: encode_op(rob=2, dst=5, src1=4, cls=0, port=1)})
+        bench.run(80)
+        assert bench.issues(2) == [(c + select + 1, 1)]
+
+
+def test_rows_count_on_across_time_wrap():
+    bench = Bench()
+    model = bench.model
+    # as if the core had left reset 2^20 - 10 cycles ago
+    model.now = TIME_MASK + 1 - 10
+    model.row_now = (TIME_MASK + 1 - 10) % model.depth
+    c = bench.cycle
+    bench.step(group={0: encode_op(rob=1, dst=8, cls=7, port=0)})
+    bench.step(group={1: encode_op(rob=2, dst=9, src1=8, cls=0, port=1)})
+    inserted = {}
+    while bench.cycle < c + 30:
+        bench.step()
+        for port, row, op, lane in model.events["inserts"]:
+            inserted[op.rob] = (bench.cycle - 1, row)
+    # the reader is written in c + 5, before now wraps, into the row of
+    # c + 18, after it wraps
+    assert bench.issues(1) == [(c + 7, 0)]
+    assert bench.issues(2) == [(c + 19, 1)]
+    assert inserted[2] == (c + 5, (TIME_MASK + 1 - 10 + 18) % 48)
+    assert model.now == (TIME_MASK + 1 - 10 + 30) & TIME_MASK
+    assert model.row_now == (TIME_MASK + 1 - 10 + 30) % 48
 
 
 def test_unwritten_table_word_raises():

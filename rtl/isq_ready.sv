@@ -7,7 +7,7 @@ module isq_ready
 #(
   // Kept so that every back-end unit takes the same parameter set.
   /* verilator lint_off UNUSEDPARAM */
-  parameter int WHEEL_DEPTH = 64
+  parameter int WHEEL_DEPTH = 48
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                                   clk,

@@ -180,6 +180,21 @@ module isq_ring
 
   assign handshake_reset = ~ring_rst_core_synced;
 
+  // ---- register port arming --------------------------------------------------
+  // A core reset without the ring reset closes the register port until the
+  // ring reset is applied, so that a ring node that was never reset cannot
+  // write the configuration or the counters. The ring reset wins, so that
+  // both resets released together leave the port open.
+  logic port_armed;
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      port_armed <= 1'b1;
+    end else if (core_reset) begin
+      port_armed <= 1'b0;
+    end
+  end
+
   isq_sync2 u_request_sync (
     .clk (clk),
     .d   (request),
@@ -227,7 +242,7 @@ module isq_ring
 
   // A write while the core is in reset needs no block, because every target
   // register loads its reset value ahead of the write data then.
-  assign write_access = access & held_write;
+  assign write_access = access & held_write & port_armed;
 
   // ---- read multiplexer ------------------------------------------------------
   logic [ENABLE_W-1:0]                 count_enable;
@@ -265,8 +280,8 @@ module isq_ring
   // carry a cleared answer out as a wrong one.
   always_ff @(posedge clk) begin
     if (access) begin
-      answer_error <= core_reset | ~read_hit;
-      answer_data  <= core_reset ? '0 : read_data;
+      answer_error <= core_reset | ~port_armed | ~read_hit;
+      answer_data  <= (core_reset | ~port_armed) ? '0 : read_data;
     end
   end
 

@@ -5,7 +5,7 @@
 module isq_xbar
   import isq_pkg::*;
 #(
-  parameter int WHEEL_DEPTH = 64
+  parameter int WHEEL_DEPTH = 48
 ) (
   input  logic                                                 clk,
   input  logic                                                 core_reset,

@@ -95,3 +95,5 @@ the miss fence in probe-2b20744.rst. The head flow rebuilt on a new machine,
 with the route probes that decided the widened ready cone, is recorded in
 route-60d6313.rst, and the rtl check before and after scan stitching in
 signoff-rtl-1283a23.rst.
+The RTL freeze at a wheel depth of 48, with the bench, coverage, mutants and
+four-state results on it, is recorded in freeze-48.rst.

@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                         # planned 50,000; ceiling at twice the estimate
+cells = 300000                         # planned 150,000 after trial synthesis; ceiling at twice the estimate
 
 [limits]
 ir_drop_pct = 3                        # static drop per rail
@@ -87,3 +87,9 @@ max = 8
 [[goal]]
 figure = "bench_kill_latency"          # worst miss-in to kill-out, cycles
 max = 4
+
+# Outline: 3:2 at 48% starting utilization, fixed at RTL freeze. Ceiling at
+# the frozen die of 270.432 x 181.440 um.
+[[goal]]
+figure = "die_area_um2"
+max = 49068

@@ -25,7 +25,8 @@ module isq_tb;
   localparam int RING_GAP     = 8;
   localparam int PENDING_SAFE = 14;
   localparam int SWEEP_CYCLES = 48;
-  localparam int MAX_DELAY    = 56;        // D - K - 3 at the wheel depth of 64
+  localparam int SWEEP_LEAD   = 8;
+  localparam int MAX_DELAY    = 40;        // D - K - 3 at the wheel depth of 48
 
   // register ranges of the bench's own traffic
   localparam int SRC_FIRST    = 128;
@@ -136,6 +137,7 @@ module isq_tb;
   logic  vec_rst;
   logic  seq_rst;
   logic  seq_ring_rst;
+  bit    port_open;
 
   assign rst_n      = vec_mode ? vec_rst : seq_rst;
   assign ring_rst_n = seq_ring_rst;
@@ -1224,7 +1226,11 @@ module isq_tb;
     bit          ok;
     ring_access(next_route(), 1'b1, addr, data, route_turn % 3 == 0, error, rdata, ok);
     if (!ok) return;
-    if (reg_mask(addr) == 0) begin
+    if (!port_open) begin
+      if (!error)
+        fail("ring port", $sformatf("write to address %02h answered without the error bit while the register port is closed",
+                                    addr));
+    end else if (reg_mask(addr) == 0) begin
       if (!error) fail("ring map", $sformatf("write to unmapped address %02h answered without the error bit", addr));
     end else if (error)
       fail("ring map", $sformatf("write to address %02h answered with the error bit", addr));
@@ -1238,7 +1244,11 @@ module isq_tb;
     bit          ok;
     ring_access(next_route(), 1'b0, addr, $urandom, route_turn % 3 == 0, error, rdata, ok);
     if (!ok) return;
-    if (reg_mask(addr) == 0) begin
+    if (!port_open) begin
+      if (!error || rdata != 0)
+        fail("ring port", $sformatf("read of address %02h while the register port is closed: error %0d data %08h, expected error 1 data 0",
+                                    addr, error, rdata));
+    end else if (reg_mask(addr) == 0) begin
       if (!error || rdata != 0)
         fail("ring map", $sformatf("read of unmapped address %02h: error %0d data %08h, expected error 1 data 0",
                                    addr, error, rdata));
@@ -1289,21 +1299,50 @@ module isq_tb;
 
   // Both resets low at one instant, each released after its own number of
   // edges. Returns in the first ring cycle in which the node is out of reset.
+  // ring_rst_n must not rise before rst_n, or the register port may close.
   task automatic reset_both(input int clk_cycles, input int ring_cycles);
+    realtime core_rise;
+    realtime ring_rise;
     ring_step();
     seq_rst      = 1'b0;
     seq_ring_rst = 1'b0;
     fork
       begin
         wait_clk(clk_cycles);
-        seq_rst = 1'b1;
+        seq_rst   = 1'b1;
+        core_rise = $realtime;
       end
       begin
         repeat (ring_cycles) ring_step();
         seq_ring_rst = 1'b1;
+        ring_rise    = $realtime;
       end
     join
+    if (ring_rise < core_rise)
+      fail("setup", $sformatf("ring_rst_n rose at %0.3f ns, before rst_n at %0.3f ns", ring_rise, core_rise));
+    port_open = 1'b1;
     repeat (2) ring_step();
+  endtask
+
+  // Ring reset alone for its minimum time. Returns in the first ring cycle in
+  // which the node is out of reset, with the register port open.
+  task automatic reset_ring_alone();
+    ring_step();
+    seq_ring_rst = 1'b0;
+    repeat (4) ring_step();
+    seq_ring_rst = 1'b1;
+    port_open    = 1'b1;
+    repeat (2) ring_step();
+  endtask
+
+  // Core reset alone for its minimum time, which closes the register port.
+  // Returns once disp_ready has risen again.
+  task automatic reset_core_alone();
+    seq_rst   = 1'b0;
+    port_open = 1'b0;
+    wait_clk(4);
+    seq_rst = 1'b1;
+    wait_ready(50);
   endtask
 
   task automatic traffic(input int cycles, input int rate, input bit conflicts, input bit misses);
@@ -1621,15 +1660,18 @@ module isq_tb;
   int sweep_error;
   int sweep_before;
   int sweep_after;
+  int sweep_closed;
   int first_reset;
   int last_reset;
   bit reset_done;
 
   // Read the retry delay with rst_n low for four cycles, starting a number of
-  // clk cycles after the flit is presented. The answer is judged against the
-  // cycles in which the core side could have performed the access: not before
-  // two clk edges after the node took the flit, and not after the node saw the
-  // acknowledge.
+  // clk cycles after the flit is presented, or before it when negative. The
+  // answer is judged against the cycles in which the core side could have
+  // performed the access: not before two clk edges after the node took the
+  // flit, and not after the node saw the acknowledge. From the first reset
+  // cycle on the port is closed, so only an access that surely came before the
+  // reset may return the old value, and none may return the reset value.
   task automatic swept_read(input int offset, input logic [31:0] old_value);
     logic [49:0] flit;
     logic [49:0] answer;
@@ -1640,20 +1682,22 @@ module isq_tb;
     int          latest;
     logic [31:0] data;
 
-    flit    = make_flit(0, 1'b0, 1'b0, 1'b0, REG_RETRY, 32'h0);
-    present = rcyc;
+    flit       = make_flit(0, 1'b0, 1'b0, 1'b0, REG_RETRY, 32'h0);
     reset_done = 1'b0;
     fork
       begin
         if (offset > 0) wait_clk(offset);
         first_reset = cyc + 2;
-        seq_rst = 1'b0;
+        seq_rst     = 1'b0;
+        port_open   = 1'b0;
         wait_clk(4);
-        seq_rst = 1'b1;
+        seq_rst    = 1'b1;
         last_reset = cyc + 1;
         reset_done = 1'b1;
       end
     join_none
+    if (offset < 0) wait_clk(-offset);
+    present = rcyc;
     ring_present(flit);
     ring_take(ANSWER_WAIT, answer, at, got);
     while (!reset_done) wait_clk(1);
@@ -1668,11 +1712,12 @@ module isq_tb;
       fail("ring reset", $sformatf("offset %0d: answer %013h has wrong fields", offset, answer));
     if (answer[FL_ERROR]) begin
       sweep_error++;
+      if (earliest > last_reset) sweep_closed++;
       if (data != 0)
         fail("ring reset", $sformatf("offset %0d: error answer carries data %08h", offset, data));
-      if (last_reset < earliest || first_reset > latest)
-        fail("ring reset", $sformatf("offset %0d: error answer, but the core was out of reset in cycles %0d to %0d",
-                                     offset, earliest, latest));
+      if (first_reset > latest)
+        fail("ring reset", $sformatf("offset %0d: error answer, but the access came in cycles %0d to %0d, before the core reset from cycle %0d",
+                                     offset, earliest, latest, first_reset));
     end else if (data == old_value) begin
       sweep_before++;
       if (first_reset <= earliest)
@@ -1680,9 +1725,8 @@ module isq_tb;
                                      offset, data, first_reset, earliest));
     end else if (data == 32'd4) begin
       sweep_after++;
-      if (last_reset >= latest)
-        fail("ring reset", $sformatf("offset %0d: reset value returned as valid, but the core was in reset until cycle %0d, after the access in %0d at the latest",
-                                     offset, last_reset, latest));
+      fail("ring port", $sformatf("offset %0d: reset value returned without the error bit after a core reset alone (reset in cycles %0d to %0d, access in %0d to %0d)",
+                                  offset, first_reset, last_reset, earliest, latest));
     end else
       fail("ring reset", $sformatf("offset %0d: read returned %08h without the error bit, neither %08h nor the reset value",
                                    offset, data, old_value));
@@ -1698,7 +1742,7 @@ module isq_tb;
     bit          error;
     logic [31:0] rdata;
     bit          ok;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 150000;
     reset_both(8, 6);
     wait_ready(50);
     reg_write(REG_RETRY, 32'h11);
@@ -1710,11 +1754,7 @@ module isq_tb;
 
     // ring reset alone, minimum length, then an access in the first cycle out
     for (int round = 0; round < 2; round++) begin
-      ring_step();
-      seq_ring_rst = 1'b0;
-      repeat (4) ring_step();
-      seq_ring_rst = 1'b1;
-      repeat (2) ring_step();
+      reset_ring_alone();
       reg_check(REG_RETRY);
       wait_clk(40);
     end
@@ -1743,25 +1783,37 @@ module isq_tb;
     if (!ready_seen) fail("ring reset", "the ring reset disturbed the core");
     quiesce();
 
-    // core reset in each clk cycle of a ring transfer, traffic running
+    // core reset in each clk cycle around a ring transfer, traffic running.
+    // Each round opens the port with a ring reset and reads the retry delay
+    // in the first ring cycle out: the write after the last round's core
+    // reset must not have landed.
     sweep_error  = 0;
     sweep_before = 0;
     sweep_after  = 0;
+    sweep_closed = 0;
     gen_mode = GEN_TRAFFIC;
-    for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
+    for (int offset = -SWEEP_LEAD; offset < SWEEP_CYCLES; offset++) begin
+      reset_ring_alone();
+      reg_check(REG_RETRY);
       reg_write(REG_RETRY, 32'h15);
       reg_check(REG_HIGH_WATER);
       swept_read(offset, 32'h15);
+      reg_write(REG_RETRY, 32'h16);
     end
     gen_mode = GEN_IDLE;
-    $display("core reset sweep: %0d error answers, %0d old values, %0d reset values",
-             sweep_error, sweep_before, sweep_after);
+    $display("core reset sweep: %0d error answers (%0d after the core left reset), %0d old values, %0d reset values",
+             sweep_error, sweep_closed, sweep_before, sweep_after);
     if (sweep_error == 0) fail("ring reset", "no access in the sweep met the core in reset");
     if (sweep_before == 0) fail("ring reset", "no access in the sweep completed before the reset");
+    if (sweep_closed == 0) fail("ring port", "no access in the sweep came after the core left reset");
 
-    // an access wholly inside a core reset
+    // an access wholly inside a core reset, then the port stays closed while
+    // the scheduler runs, through a second core reset
+    reset_ring_alone();
+    reg_write(REG_RETRY, 32'h0b);
     wait_clk(20);
-    seq_rst = 1'b0;
+    seq_rst   = 1'b0;
+    port_open = 1'b0;
     wait_clk(4);
     ring_access(0, 1'b1, REG_RETRY, 32'h2c, 1'b1, error, rdata, ok);
     if (ok && (!error || rdata != 32'h2c))
@@ -1772,7 +1824,25 @@ module isq_tb;
     seq_rst = 1'b1;
     wait_ready(50);
     reg_check(REG_RETRY);
+    reg_write(REG_LATENCY0 + 7, 32'h3);
+    traffic(100, 90, 1'b0, 1'b0);
+    quiesce();
     reg_check(REG_LATENCY0 + 7);
+    reset_core_alone();
+    reg_write(REG_HIGH_WATER, 32'h2);
+    reset_ring_alone();
+    reg_check(REG_RETRY);
+    reg_check(REG_LATENCY0 + 7);
+    reg_check(REG_HIGH_WATER);
+
+    // both resets together reopen a closed port
+    reset_core_alone();
+    reg_write(REG_RETRY, 32'h0c);
+    reset_both(8, 6);
+    reg_check(REG_RETRY);
+    reg_write(REG_RETRY, 32'h0d);
+    reg_check(REG_RETRY);
+    wait_ready(50);
     traffic(100, 90, 1'b0, 1'b0);
     quiesce();
     drain_and_check(1'b1);
@@ -1855,6 +1925,7 @@ module isq_tb;
     vec_rst           = 1'b0;
     seq_rst           = 1'b0;
     seq_ring_rst      = 1'b0;
+    port_open         = 1'b0;
     gen_mode          = GEN_IDLE;
     gen_rate          = 0;
     gen_conflicts     = 1'b0;

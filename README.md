@@ -25,9 +25,9 @@ Every figure names the run and commit that made it. Runs are listed in
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, 9715cbf | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, 9715cbf | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, 9715cbf | met |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | bench `workload`, `freeze-48` | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | bench, `freeze-48` | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | bench `miss`, `freeze-48` | met |
 | Setup at SS, func, placed, 35 ps uncertainty, 5% OCV | WNS >= -59 ps at placement | -35.2 ps, TNS -50.1 ps (two endpoints) with the flow of 60d6313; -4.2 ps with the flow of 2be04ae | `route-60d6313`, `place-2be04ae`; RTL of bccac1d | met |
 | Setup at SS, shift, placed | WNS >= -59 ps at placement | +561.3 ps | `route-60d6313`, RTL of bccac1d | met |
 | Placed cells | about 50,000 | 140,425 logic cells, 15,679 registers (`WHEEL_DEPTH` 64) | `route-60d6313`, RTL of bccac1d | missed |
@@ -44,14 +44,11 @@ Every figure names the run and commit that made it. Runs are listed in
 | LVS | pins and ports on their nets | 1,499 shorts traced in the GDS, VDD to VSS among them; the six other items pass | `signoff-rebuild-54d7344` | missed |
 | IR drop | at most 3% a rail (the specification's limit) | 2.88% (20.2 mV) on VDD, 2.18% on VSS on the grid of d2886b2; 10.9% and 7.3% on the first grid | `signoff-rebuild-54d7344`, `signoff-cf75042` | met |
 | Power | | 207.7 mW, the command's figure; the sign-off power check passes (4 of 4) | `signoff-cf75042` | measured |
-| Line and branch coverage | >= 90% | 100% of lines (1,180) and branches (330) | sign-off `coverage` in CI on ab942d6 (RTL of bccac1d) | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants` in CI on ab942d6 (RTL of bccac1d) | met, survivors open |
+| Line and branch coverage | >= 90% | 99.7% of lines (1,181 of 1,185) and 99.4% of branches (331 of 333); the two branches missed are `below_zero` in `isq_delay` | sign-off `coverage`, `freeze-48` | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | sign-off `mutants`, `freeze-48` | met, survivors open |
 
-`WHEEL_DEPTH` is 64. No depth in the allowed 48 to 128 brings the block near
-50,000 cells: at 48 rows a port synthesises about 7% smaller in a generic
-synthesis (17,425 against 18,723 cells), about 3% of the block. The size is set
-by logic that does not scale with depth (the ready vector's per-register event
-decode and the ports' issue checks), so 64 is kept and the size stays open.
+`WHEEL_DEPTH` is 48, the depth nearest the requirements' 50,000 cells (see
+the RTL freeze below).
 
 The block is flat, so there is no separate flat-timing run across a hierarchy.
 
@@ -145,9 +142,10 @@ Open:
   ran on the routed database: SLVT share (16.9% of cells), utilization
   (54.4%), pins, routing layers and both clock trees pass, the scan shift
   simulation passes through all eight chains of the final netlist, and the
-  four-state simulation passes with both resets and `ring_rst_n` alone and
-  fails with `rst_n` alone at power-up, the known case listed below; so
-  `make signoff` ends with a failure, as it must while these stay open.
+  four-state simulation passed with both resets and `ring_rst_n` alone and
+  failed with `rst_n` alone at power-up (on that RTL; the freeze at depth 48
+  fixed the cause, and all three cases pass in `freeze-48`), so
+  `make signoff` ended with a failure.
 - Hold repair after the tree reads the input ports' minimum budgets from the
   mean clock arrival at FF for both corners, about 150 ps pessimistic at SS,
   and spends most of its iterations on miss-lane inputs that it cannot mend at
@@ -157,10 +155,6 @@ Open:
   and 211 ps on the rebuild's routed database, whose clock nets share the
   unconverged route.
 - The block is 3.1 times the planned cell count.
-- The four-state simulation fails when `rst_n` alone is applied at power-up:
-  `disp_ready` is unknown, because only `ring_rst_n` clears the handshake's core
-  side. The interface specification now requires both resets at power-up, and the
-  case stays in the check as a known failure.
 - Two mutants of the draw (95 and 105 in `isq_ready`) cannot be seen at the
   pins; one survivor of an earlier draw (port 2's `lane2_valid` without
   its reset) cannot be seen with a reset of the specified minimum length.
@@ -176,25 +170,25 @@ Open:
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit 824f697. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message. All
-changes since were made on placement reports, and each was shown cycle-exact at
-the pins against 824f697 by the comparison bench (120 to 180 random seeds, and
-60 seeds on the head's RTL): f70202d (the S3 tail and the port, ready and
-dispatch paths), 32735d9 (the t-E borrow split of f70202d taken back),
-945e019 (the S5 bypass term from the s5_offset flop), a0f31e0 (light copies of
-the S4 delay), bccac1d (the port's start fields picked behind the register),
-f8fb8ee (the timed-source range outcome formed in S2), 92e6aa1 (the kill
-path into the port's counts) and 4503279 (a third copy of the S5 row offset
-for the bypass term). Commit a41fb09 takes f8fb8ee and 4503279 back on the
-report of place-4503279, so the head's RTL is bccac1d's with the port change
-of 92e6aa1, and commit 9715cbf takes the port change back on the report of
-place-a41fb09 (the ready vector into the ports at -216.2 ps), so the head's
-RTL is bccac1d's. The outline was set from 824f697's synthesis (19,149 um² of cells
-and 3,507 um² of macros at 48%, doc/floorplan.rst section 2.2) and is fixed in
-the flow's settings: a core of 266.112 x 177.120 um and a die of 270.432 x
-181.440 um, 3:2. The floorplan stops if a netlist starts more than a point away
-from 48% in it; f70202d's starts at 47.97%.
+The RTL is frozen at the commit that set `WHEEL_DEPTH` to 48 (see the run
+index for its hash). A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message, and must keep every
+cycle at the pins identical (bench, model vectors and the comparison seeds).
+The depth is 48 because no depth in the allowed 48 to 128 comes near the
+requirements' 50,000 cells, and 48 comes nearest: 149,483 synthesised cells
+against 152,897 at 64. The same commit closes the register port after `rst_n`
+alone until `ring_rst_n` is applied, so that every core-side output is known
+after the core reset alone whatever the ring node holds (the four-state case of
+`rst_n` alone at power-up, which failed before, now passes).
+
+The outline was derived once from that synthesis (18,504 um² of cells and
+3,507 um² of macros at 48%, 3:2; doc/floorplan.rst section 2.2) and is fixed
+in the flow's settings: a core of 262.224 x 174.960 um and a die of 266.544 x
+179.280 um (47,786 um², under the specification's ceiling of 49,068 um²). The
+floorplan stops if a netlist starts more than a point away from 48% in it.
+The earlier outline (die 270.432 x 181.440 um, from the synthesis of 824f697
+at a depth of 64) and the RTL history before this freeze are in the run
+records under runs/.
 
 ## Layout of the repository
 
