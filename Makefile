@@ -52,6 +52,8 @@ $(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk FORCE
 
 # ORFS's own targets resynthesise whenever the SDC changes. The do- targets
 # run unconditionally, and this rule decides from the RTL and config.mk.
+# Source-line attributes are dropped, so that a comment in the RTL or another
+# checkout path leaves the netlist, and every later stage, unchanged.
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -59,7 +61,7 @@ $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	  ISQ_ROOT=$(ROOT) ISQ_RTL_FILES="$(RTL_PATHS)" \
 	  DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) TMPDIR=/tmp \
 	  do-yosys-canonicalize do-yosys 2>&1 | tee $(LOGS)/1_synth.log
-	cp $(ORFS_RES)/1_2_yosys.v $@
+	sed -E '/^[[:space:]]*\(\* src = .*\*\)[[:space:]]*$$/d' $(ORFS_RES)/1_2_yosys.v > $@
 	cp $(ORFS_WORK)/reports/asap7/isq/base/synth_stat.txt $(OUT)/1_synth_stat.txt
 
 synth: $(OUT)/1_synth.v
@@ -256,14 +258,31 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 
 # ---- sign-off ----------------------------------------------------------------
 # Every stage to GDS, the sign-off command in full, then the project's own
-# checks. Each part runs even when an earlier one fails, and any failure fails
-# the target. The sign-off run writes its figures to runs/signoff.csv. It takes
-# hours and stays out of CI.
+# checks and the hand-off views. Each part runs even when an earlier one
+# fails, and any failure fails the target. The sign-off run writes its
+# figures to runs/signoff.csv. It takes hours and stays out of CI.
+# Make runs a recipe line that names $$(MAKE) even under -n, so the sub-makes
+# go through SUBMAKE, and a dry run does not start the sign-off run.
+SUBMAKE = $(MAKE) --no-print-directory
+
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# ---- hand-off ----------------------------------------------------------------
+# The views that chip integration reads, written again from the final
+# database on every call into $(OUT)/handoff. Each view is checked once its
+# writer has run, and a missing or empty one fails the target.
+HANDOFF := $(OUT)/handoff
+
+.PHONY: handoff
+handoff: $(OUT)/6_final.odb $(OUT)/6_final.gds
+	mkdir -p $(LOGS)
+	ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/handoff.sh \
+	  $(OUT)/6_final.odb $(OUT)/6_final.gds $(HANDOFF) 2>&1 | tee $(LOGS)/handoff.log
 
 # ---- checks ----------------------------------------------------------------
 CHECK := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/run_check.sh
