@@ -79,7 +79,7 @@ is named. The status of a row changes when its runs have passed.
      - An op with delay 0 takes the ready lane and issues in its earliest select cycle
        when its check passes (6.4, 8.2).
      - bench run ``ports``, which holds every op to the 7-cycle bound (8 after a
-       hold); the latency figure itself is printed by ``workload``
+       hold). The latency figure itself is printed by ``workload``.
      - passes (bench ``ports`` and ``workload``, issue latency 7, commit 4b831a7)
    * - DR-7
      - A retry delay of one cycle could not be met, and the priority of the replay row
@@ -115,10 +115,10 @@ is named. The status of a row changes when its runs have passed.
        of 7-bit values, and the destination time is formed in S4 and S5 (3, 5.2, 6.1,
        6.4).
      - flow run, placed timing at SS through ``isq_delay``
-     - passes placed (place-2be04ae, RTL of bccac1d): the table return into
-       the S3 leaf values +5.9 ps, the S5 row offset into delay_s4 +2.4 ps, at
-       SS with placement parasitics; against -259 ps on cf75042's placement.
-       Not yet shown after the tree and routing
+     - passes placed (place-2be04ae, RTL of bccac1d), with the table return into
+       the S3 leaf values at +5.9 ps and the S5 row offset into delay_s4 at
+       +2.4 ps, at SS with placement parasitics, against -259 ps on cf75042's
+       placement. Not yet shown after the tree and routing.
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -127,18 +127,18 @@ is named. The status of a row changes when its runs have passed.
        a producer that moved to a later row fails its check and replays (6.3).
      - flow run of placed timing, and bench run ``chains`` (the moved-producer case
        occurs three times there and not in ``ports``)
-     - bench passes (RTL of bccac1d, commit 9715cbf); placed, the S5 row
+     - bench passes (RTL of bccac1d, commit 9715cbf). Placed, the S5 row
        offset into the slot group passes by 3.6 ps and into the S6 bypass
        term by 498 ps (place-2be04ae), against -198 ps from the S5 rows on
-       32735d9 (place-32735d9). Not yet shown after the tree and routing
+       32735d9 (place-32735d9). Not yet shown after the tree and routing.
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
      - serious
      - The bank count is taken from the pins in D0. Miss times are held in the pending
        list and compared in S1, and no stage is added (3, 4.2, 5.3, 6.1).
-     - bench runs ``bank`` and ``miss``, which hold every op to the latency bound;
-       the figure is printed by ``workload``
+     - bench runs ``bank`` and ``miss``, which hold every op to the latency bound.
+       The figure is printed by ``workload``.
      - passes (bench ``bank`` and ``miss``, commit 4b831a7)
    * - DR-13
      - S4 failed setup through the free-slot search.
@@ -147,10 +147,10 @@ is named. The status of a row changes when its runs have passed.
        mask (6.4, 7.2). Since f70202d the predecoded group and column are registered
        per slot, and S4 selects them for its port before the mask.
      - flow run, placed timing at SS on the free-slot loop paths
-     - passes placed (place-2be04ae): the S3 loop into delay_s4 +2.4 ps and
-       into the slot group and column flops +3.6 and +8.5 ps, the wheel macro
-       inputs +3.4 ps, against -140 ps on 32735d9. Not yet shown after the
-       tree and routing
+     - passes placed (place-2be04ae), with the S3 loop into delay_s4 at
+       +2.4 ps and into the slot group and column flops at +3.6 and +8.5 ps,
+       and the wheel macro inputs at +3.4 ps, against -140 ps on 32735d9. Not
+       yet shown after the tree and routing.
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor
@@ -184,7 +184,7 @@ is named. The status of a row changes when its runs have passed.
      - Sparse M7 straps join M6 to M8 (isq Floorplan, Clocking and Budgets, section
        5).
      - CI supply connection check, sign-off grid check
-     - CI supply check passes (place-0536); sign-off grid check not run
+     - CI supply check passes (place-0536). Sign-off grid check not run.
    * - DR-19
      - Dependents in the same or the next group used their producer's time from before
        its search, and a miss update could collide with the S5 table write.
@@ -232,4 +232,5 @@ is named. The status of a row changes when its runs have passed.
      - serious
      - A source whose ready bit is set reads as in the past (6.1).
      - bench run ``review`` case 5. A short run does not reach the 2^19 wrap itself.
-     - passes for the ready-bit rule (bench ``review`` case 5); the 2^19 wrap itself is not reached in a run
+     - passes for the ready-bit rule (bench ``review`` case 5). The 2^19 wrap
+       itself is not reached in a run.

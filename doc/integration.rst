@@ -243,10 +243,11 @@ Reset           Minimum low time
 
 The low times are counted in clock cycles, so both clocks run while a reset is
 low. At power-up both resets are held low together for their minimum low times,
-and ``ring_rst_n`` does not rise before ``rst_n``. The register port is then open. After ``rst_n`` alone, at power-up or
-later, the scheduler runs normally, but every ring access is answered with the
-error bit until ``ring_rst_n`` has been applied (isq Interface Specification,
-section 6.2). ``ring_rst_n`` alone may be applied at any time.
+and ``ring_rst_n`` does not rise before ``rst_n``. The register port is then open.
+After ``rst_n`` alone, at power-up or later, the scheduler runs normally, but every
+ring access is answered with the error bit until ``ring_rst_n`` has been applied
+(isq Interface Specification, section 6.2). ``ring_rst_n`` alone may be applied at
+any time.
 
 The register files are not cleared by either reset. Their old contents are never
 used.

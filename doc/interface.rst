@@ -12,8 +12,7 @@ unit reports load misses and cancels on two lanes, and the block answers with ki
 vectors that name ops it has already issued. The configuration registers and debug
 counters are reached over the register ring, which runs on its own clock.
 
-The function behind these pins is defined cycle by cycle in the specification. This
-document gives what a neighbouring block or a testbench needs at the pins. The
+The function behind these pins is defined cycle by cycle in the specification. The
 block is built with a wheel depth of D = 48, so the largest wheel delay is 40.
 
 2 Ports
@@ -581,9 +580,9 @@ Reset           Minimum low time
 ==============  ==================================================
 
 At power-up both resets should be low together for their minimum low times, with
-``ring_rst_n`` not rising before ``rst_n``; the register port is then open. After
+``ring_rst_n`` not rising before ``rst_n``. The register port is then open. After
 ``rst_n`` alone, at power-up or later, the scheduler runs and its outputs are
-known whatever the ring node holds, but the register port answers every access
+known whatever the ring node holds. The register port then answers every access
 with the error bit until ``ring_rst_n`` has been applied, so that a ring node that
 was never reset cannot write a register. ``ring_rst_n`` alone may be used at any
 time.

@@ -16,8 +16,7 @@ ready time. Configuration and debug counters are reached over a register ring.
 The block is one flat level, ``isq``, built in ASAP7 at 850 MHz with about 50,000
 placed cells and 24 SRAM macros (16 fakeregfile_32x46 for the ready-time table and
 8 fakeregfile_64x64 for the wheels). The ports, fields and registers are listed in
-the isq Interface Specification. This document gives the function
-cycle by cycle, to the level that the reference model and the testbench need.
+the isq Interface Specification, and the function is given here cycle by cycle.
 
 1.1 Sizes
 ---------
@@ -43,14 +42,15 @@ Latency classes                   8, each 1 to 15 cycles        ``L``
 ------------
 
 A cycle is one period of ``clk``. "In cycle x" means while the registers hold the
-values of cycle x; what is computed in cycle x is stored at the rising edge that
+values of cycle x. What is computed in cycle x is stored at the rising edge that
 ends it and seen in cycle x+1. ``now`` is a 20-bit count that is 0 in the first
-cycle after the core leaves reset and counts up by one a cycle, wrapping. Rows of
-a wheel are numbered 0 to D-1. The row of a cycle is the count of cycles since the
-core left reset, modulo D, kept by its own counter. It equals ``now mod D`` while
-``now`` has not wrapped, and always when D divides 2^20 (64 and 128), and the
-text below writes it as ``x mod D``. Sums and
+cycle after the core leaves reset and counts up by one a cycle, wrapping. Sums and
 differences of times are taken modulo 2^20.
+
+Rows of a wheel are numbered 0 to D-1. The row of a cycle is the count of cycles
+since the core left reset, modulo D, kept by its own counter. It equals
+``now mod D`` while ``now`` has not wrapped, and always when D divides 2^20 (64 and
+128), and the text below writes it as ``x mod D``.
 
 The **select cycle** of an op is the cycle in which it is chosen in stage S6. A
 selected op is on its port's issue pins in the next cycle. All times in the table,
@@ -62,7 +62,7 @@ the wheels and the replay queue are select cycles.
 2.1 Clocks
 ----------
 
-The block has two clocks, and each has its own reset.
+The block has two clocks, each with its own reset, as given in the following table.
 
 ==========  ===================  =====================================  ==============
 Clock       Period               Domain                                 Reset
@@ -91,12 +91,13 @@ registers (to their reset values) and the debug counters. The table and wheel
 macros are not cleared. Their contents are never used before they are written,
 because every register is ready after reset and every wheel row is free. The ring
 node and the core side of the ring handshake keep running, and while the core is
-in reset the core side answers each request itself with the error flag. ``rst_n``
-alone also closes the register port. Each core reset cycle closes it unless the
-synchronised ``ring_rst_n`` is low in the same cycle, and every cycle in which
-the synchronised ``ring_rst_n`` is low opens it. While the port is closed, every
-request is answered with the error flag and no register is written, so that a
-ring node that was never reset cannot change the configuration. The port is
+in reset the core side answers each request itself with the error flag.
+
+``rst_n`` alone also closes the register port. Each core reset cycle closes it
+unless the synchronised ``ring_rst_n`` is low in the same cycle, and every cycle in
+which the synchronised ``ring_rst_n`` is low opens it. While the port is closed,
+every request is answered with the error flag and no register is written, so that
+a ring node that was never reset cannot change the configuration. The port is
 therefore open after both resets applied together with ``ring_rst_n`` not rising
 before ``rst_n``, and closed after a core reset that ends after the ring reset,
 until ``ring_rst_n`` is applied again.
@@ -104,13 +105,13 @@ until ``ring_rst_n`` is applied again.
 ``ring_rst_n`` alone clears the ring node, through its synchroniser in
 ``ring_clk``, and the core side of the handshake (its request synchroniser and
 acknowledge), through a second synchroniser in ``clk``, and opens the register
-port. The answer register is
-held data and is not cleared, because the core side enters reset before the node
-and a cleared answer could otherwise leave as a valid one. The
-scheduler keeps running. A flit held by the node is lost.
+port. The answer register is held data and is not cleared, because the core side
+enters reset before the node and a cleared answer could otherwise leave as a valid
+one. The scheduler keeps running. A flit held by the node is lost.
 
-The minimum lengths are set by the slower clock of what each reset clears, for two
-synchroniser stages, one cycle to apply the reset and one of margin.
+The minimum low times are given in the following table. Each is set by the slower
+clock of what the reset clears, and covers two synchroniser stages, one cycle to
+apply the reset and one of margin.
 
 ============  ================================================  ===================
 Reset         Clears                                            Minimum low time
@@ -123,10 +124,10 @@ ring_rst_n    ring node and core side of the handshake          4 cycles of ring
 From the second cycle of reset on, ``disp_ready`` is 0 and no issue or kill output
 is valid, because these outputs are registers loaded in the first. Miss inputs are
 ignored in every reset cycle. A group transferred in the first reset cycle is
-dropped with the rest of the state. ``disp_ready`` rises in the cycle after the first
-cycle out of reset. The load unit must not present a miss before ``disp_ready``
-has risen once after a reset. While the ring node is in reset, ``ring_in_valid``
-is ignored and ``ring_out_valid`` is 0.
+dropped with the rest of the state. ``disp_ready`` rises in the cycle after the
+first cycle out of reset. The load unit must not present a miss before
+``disp_ready`` has risen once after a reset. While the ring node is in reset,
+``ring_in_valid`` is ignored and ``ring_out_valid`` is 0.
 
 3 Pipeline
 ==========
@@ -173,9 +174,8 @@ is undefined if it does not.
 A source counts against the table when its valid bit is 1 and its ready hint is 0.
 Its bank is ``preg[1:0]``. The counting sources of a group are numbered in the
 order slot 0 source 1, slot 0 source 2, slot 1 source 1, and so on, over the valid
-slots. The n-th
-counting source of bank b (n from 0) reads copy n of bank b in the first S1 cycle
-when n < 4, and copy n-4 in a second S1 cycle when n >= 4.
+slots. The n-th counting source of bank b (n from 0) reads copy n of bank b in the
+first S1 cycle when n < 4, and copy n-4 in a second S1 cycle when n >= 4.
 
 The bank count is taken from the pins in D0. When some bank has more than four
 counting sources, the group is held in S1 for a second cycle, and ``disp_ready``
@@ -195,18 +195,18 @@ its producer-killed flag (section 9).
 5.1 Organisation
 ----------------
 
-Each of the 256 registers has a 23-bit entry: a 20-bit time (the select cycle from
-which a dependent may be selected) and three flag bits, which are written 0 and
-not read. Bank b holds the registers with ``preg[1:0] = b``, at word ``preg[7:3]``
-and half ``preg[2]`` (half 0 in bits 22:0). Each bank has four copies, which are
-written together and each give one read a cycle.
+Each of the 256 registers has a 23-bit entry, which holds a 20-bit time (the select
+cycle from which a dependent may be selected) and three flag bits that are written 0
+and not read. Bank b holds the registers with ``preg[1:0] = b``, at word
+``preg[7:3]`` and half ``preg[2]`` (half 0 in bits 22:0). Each bank has four
+copies, which are written together and each give one read a cycle.
 
 5.2 Reads and writes
 --------------------
 
 The read address is presented in S1, and the data are used in S2. A read and a
-masked write to the same word at the same edge are allowed: the read returns the
-word stored before the edge, whose halves are both unchanged. A write changes only
+masked write to the same word at the same edge are allowed, and the read returns
+the word stored before the edge, with both halves unchanged. A write changes only
 the half that its mask selects.
 
 In S5, slot i of a group writes the destination time of its op into bank i, all
@@ -214,8 +214,8 @@ four copies, if the slot is valid and has a valid destination. The destination
 time is ``T = S + L``, where L is the latency of the op's class and S is:
 
 - E, the earliest select cycle, if the op takes the lane (section 6.4), because
-  the lane issues it in E when its check passes;
-- otherwise the select cycle of the wheel row that the search took.
+  the lane issues it in E when its check passes.
+- Otherwise, the select cycle of the wheel row that the search took.
 
 When bank b's S5 slot writes nothing, the pending miss time of lowest index whose
 register is in bank b and that is not yet written is written into bank b instead,
@@ -229,11 +229,12 @@ would miss it while its S1 compare already sees it as written.
 
 A miss with a time (section 9.2) takes the free entry of lowest index of 16, which
 holds the register, the due cycle and a written flag (lane 0 before lane 1). A
-register has at most one entry: a newer miss for it rewrites that entry, and a cancel, a destination clear, or a kill of its producer
-removes it. In the cycle before the due cycle the entry sets the register's ready
-bit, so it is set from the due cycle on, and the entry is freed. The load unit keeps
-at most 16 registers with a pending miss time. A 17th is dropped: its register
-stays not ready until it is dispatched again as a destination.
+register has at most one entry. A newer miss for it rewrites that entry, and a
+cancel, a destination clear, or a kill of its producer removes it. In the cycle
+before the due cycle the entry sets the register's ready bit, so it is set from the
+due cycle on, and the entry is freed. The load unit keeps at most 16 registers with
+a pending miss time. A 17th is dropped, and its register stays not ready until it
+is dispatched again as a destination.
 
 6 Delay, Crossbar and Lane
 ==========================
@@ -242,16 +243,16 @@ stays not ready until it is dispatched again as a destination.
 ----------------
 
 Each valid source of an op gets a relative time r in S2 (in S3 for the in-flight
-bypass), the cycles from the op's
-earliest select cycle E to the cycle in which the source is ready, from the first
-of these that applies:
+bypass), which counts the cycles from the op's earliest select cycle E to the cycle
+in which the source is ready. It comes from the first of these that applies:
 
-1. a ready hint of 1: r = 0;
-2. an in-group producer (6.2): no relative time, the in-group term is used;
-3. an in-flight producer (6.3): the bypassed time;
-4. the register's ready bit, sampled in S1, is 1: r = 0;
-5. an unwritten pending miss time for the register, sampled in S1: r from its due cycle;
-6. the table: r from the stored time.
+1. A ready hint of 1 gives r = 0.
+2. An in-group producer (6.2) gives no relative time, and the in-group term is used.
+3. An in-flight producer (6.3) gives the bypassed time.
+4. A ready bit of 1 for the register, sampled in S1, gives r = 0.
+5. An unwritten pending miss time for the register, sampled in S1, gives r from its
+   due cycle.
+6. Otherwise the table gives r from the stored time.
 
 Everything sampled or compared in S1 is taken in the group's last S1 cycle.
 
@@ -272,12 +273,12 @@ A source compared in S1 against the valid destinations of the groups then in S2,
 S3, S4, S5 and S6 takes the nearest match. The S6 group's write is already in the
 table unless the consumer was held for a bank conflict, whose first-cycle reads
 miss it, and the bypass gives the same time as the table. Let k be the producer
-group's distance ahead (1 for S2, up to 5 for S6), so that ``E_consumer = E_producer + k``. The
-producer's time relative to its own E is ``d + L`` for a group that was in S2 (its
-predicted delay, because its row is being searched in the consumer's S3), and
-``a + L`` for groups that were in S3 to S6, where a is the offset of the
-producer's actual select cycle S (section 5.2) from its E. The consumer's term is
-that value minus k, and at least 0.
+group's distance ahead (1 for S2, up to 5 for S6), so that
+``E_consumer = E_producer + k``. The producer's time relative to its own E is
+``d + L`` for a group that was in S2 (its predicted delay, because its row is being
+searched in the consumer's S3), and ``a + L`` for groups that were in S3 to S6,
+where a is the offset of the producer's actual select cycle S (section 5.2) from its
+E. The consumer's term is that value minus k, and at least 0.
 
 6.4 Delay and lane
 ------------------
@@ -343,19 +344,19 @@ so hints play no part.
 
 In cycle x each port has up to three candidates:
 
-- the lane op, whose E is x;
-- the replay row op, in row ``x mod D`` of the replay wheel, if that row is WAITING;
+- the lane op, whose E is x,
+- the replay row op, in row ``x mod D`` of the replay wheel, if that row is WAITING,
 - the primary row op, in row ``x mod D`` of the primary wheel, if that row is WAITING.
 
 When the lane op's wheel copy is the primary row op (its row is ``x mod D``), the two
-are one op: it is checked once, issues from the lane if it passes, and otherwise
+are one op. It is checked once, issues from the lane if it passes, and otherwise
 takes the primary row op's path below.
 
 The first candidate that passes its check is selected, in the order lane, replay
 row op, primary row op. The selected op goes into the port's issue register and is
-on the pins in cycle x+1. In a cycle with no selected op the issue register is
-cleared, so ``iss_p{p}_op`` is 0 whenever ``iss_p{p}_valid`` is 0. Its row (for a lane op, the row of its wheel copy)
-becomes HELD, and it enters the history.
+on the pins in cycle x+1. Its row (for a lane op, the row of its wheel copy) becomes
+HELD, and it enters the history. In a cycle with no selected op the issue register
+is cleared, so ``iss_p{p}_op`` is 0 whenever ``iss_p{p}_valid`` is 0.
 
 A row op that is not selected either passed and lost, and gets a ready cycle of
 x+3, or failed, and gets a ready cycle of x plus the retry delay (a configuration
@@ -369,8 +370,8 @@ Each port's replay queue holds up to eight ops with their ready cycles, in order
 entry. In cycle x up to two ops enter it, taken in this order while room remains,
 where the room is eight less the count at the start of the cycle:
 
-1. the replay row op, if it was not selected;
-2. the primary row op, if it was not selected;
+1. the replay row op, if it was not selected,
+2. the primary row op, if it was not selected,
 3. the ops killed in cycle x on this port, oldest first (section 9.3).
 
 An op that enters leaves its row, which becomes FREE. A row op that finds no room
@@ -396,10 +397,10 @@ An op re-entered from row x therefore lands no earlier than row x+3.
 8.5 Row release
 ---------------
 
-A HELD row is released when its op leaves the history without having been killed:
-the row becomes FREE at the end of the cycle in which the op is the history's
+A HELD row is released when its op leaves the history without having been killed.
+The row becomes FREE at the end of the cycle in which the op is the history's
 oldest entry (entry 4, five cycles after it was selected). A killed entry releases
-nothing when it leaves, since its row was freed or returned to WAITING at the
+nothing when it leaves, because its row was freed or returned to WAITING at the
 kill.
 
 9 Ready Vector and Miss Tracking
@@ -411,7 +412,7 @@ kill.
 The ready vector holds one bit a register, all 1 after reset. A bit is cleared by a
 destination clear (4.3), a miss or cancel for the register, and a kill of its
 producer. It is set by a completion or a pending miss time that matures. Each
-register's bit follows its newest event only: a clear voids any set still pending
+register's bit follows its newest event only. A clear voids any set still pending
 for that register, and when a clear and a set or a completion start meet in one
 cycle, the clear wins.
 
@@ -425,16 +426,16 @@ destination's producer-killed flag, unless a kill sets it in the same cycle.
 
 Each miss lane's inputs are registered at the pins in the cycle m of the transfer
 and acted on in the match cycle m+1. A cancel (``miss_l{j}_cancel`` = 1) says that
-the register's data will come later at a time not yet known. A miss gives the time:
+the register's data will come later at a time not yet known. A miss gives the time.
 ``miss_l{j}_time`` is the number of cycles T from the transfer cycle m to the first
 cycle in which a dependent may be selected, and values below 3 read as 3. The due
 cycle is ``m + T``, so a dependent can be on the issue pins in cycle m+T+1.
 
 In the match cycle, a miss or cancel for a register whose producer-killed flag is 1
-at the start of the cycle is ignored altogether. Otherwise it clears the register's ready bit (also for the
-issue check of that cycle), voids its pending sets and its pending miss time, and a
-miss then enters a new pending miss time. When both lanes name one register in one
-cycle, lane 1 is the newer event.
+at the start of the cycle is ignored altogether. Otherwise it clears the register's
+ready bit (also for the issue check of that cycle), voids its pending sets and its
+pending miss time, and a miss then enters a new pending miss time. When both lanes
+name one register in one cycle, lane 1 is the newer event.
 
 The load unit must present a load's miss or cancel no later than ``t + L + 3``, where
 t is the cycle in which the load was on the issue pins and L its latency, so that
@@ -443,37 +444,39 @@ every dependent that issued is still in the history.
 9.3 History and kill
 --------------------
 
-Each port keeps a history of K = 5 entries: entry 0 is the op in the issue register
-(on the pins in the current cycle) and entries 1 to 4 are the ops on the pins one to
-four cycles before. Each entry holds the op, its wheel and row, and a killed flag.
+Each port keeps a history of K = 5 entries. Entry 0 is the op in the issue register
+(on the pins in the current cycle), and entries 1 to 4 are the ops on the pins one
+to four cycles before. Each entry holds the op, its wheel and row, and a killed
+flag.
 
 In the match cycle x, an entry that is not already killed is killed when one of its
 valid sources equals a register named by a miss or cancel that is acted on, or the
 valid destination of an entry killed in cycle x that issued earlier (a higher entry
-number, on any port). Each killed entry:
+number, on any port). Each killed entry then acts as follows.
 
-- drives ``kill_p{p}[e]`` in cycle x+1, where e is its entry number, so
-  ``kill_p{p}[e]`` in cycle y names the op that was on ``iss_p{p}`` in cycle y-1-e;
-- clears its destination's ready bit (also for the issue check of cycle x), voids
-  its pending sets and pending miss time, and sets its producer-killed flag;
-- offers its op to the replay queue (8.3) with a ready cycle equal to the latest due
-  cycle of the misses acted on in cycle x, or x plus the retry delay when only
+- It drives ``kill_p{p}[e]`` in cycle x+1, where e is its entry number, so
+  ``kill_p{p}[e]`` in cycle y names the op that was on ``iss_p{p}`` in cycle y-1-e.
+- It clears its destination's ready bit (also for the issue check of cycle x), voids
+  its pending sets and pending miss time, and sets its producer-killed flag.
+- It offers its op to the replay queue (8.3) with a ready cycle equal to the latest
+  due cycle of the misses acted on in cycle x, or x plus the retry delay when only
   cancels were acted on.
 
 Kills leave on the pins two cycles after the miss input, within the limit of four.
-When a kill and a miss name one register in one cycle, the kill is the newer event:
-the register ends not ready, with no pending miss time and its producer-killed flag
-set.
+When a kill and a miss name one register in one cycle, the kill is the newer event.
+The register then ends not ready, with no pending miss time and its producer-killed
+flag set.
 
 10 Dispatch Ready
 =================
 
-``disp_ready`` is a register. It is 1 in cycle x+1 unless, in cycle x:
+``disp_ready`` is a register. It is 1 in cycle x+1 unless one of these holds in
+cycle x:
 
-- the core is in reset;
-- a group transferred in cycle x has a bank conflict (4.2);
+- the core is in reset,
+- a group transferred in cycle x has a bank conflict (4.2),
 - some port's replay queue holds more ops than the high-water mark (a configuration
-  register);
+  register),
 - some port's primary wheel has fewer than eight FREE rows.
 
 The queue counts and row states are those at the start of cycle x.
@@ -488,12 +491,12 @@ free rows are enough.
 11.1 Ring node
 --------------
 
-A flit is 50 bits: data (32), address (8), error, answer, write and hop count (7),
-laid out in the interface specification. In each ``ring_clk`` cycle with
-``ring_in_valid`` = 1, the node:
+A flit has 50 bits, which hold data (32), address (8), error, answer, write and hop
+count (7), as laid out in the interface specification. In each ``ring_clk`` cycle
+with ``ring_in_valid`` = 1, the node:
 
-- passes an answer flit unchanged to ``ring_out_data`` in the next cycle;
-- takes any other flit whose hop count is 0, and holds it;
+- passes an answer flit unchanged to ``ring_out_data`` in the next cycle,
+- takes any other flit whose hop count is 0, and holds it,
 - passes any other flit on in the next cycle with its hop count less one.
 
 Only one flit circulates at a time. A flit that arrives while the node holds one,
@@ -502,8 +505,8 @@ count less one (0 becomes 127). The node raises a request to the core side and
 holds the taken flit until the core side acknowledges. It then sends the flit on
 with the answer bit set, the hop count unchanged, the read data in the data field
 for a read (a write returns its own data), and the error bit when the core side
-reported one. It drops
-the request, and takes no new flit until the acknowledge has fallen.
+reported one. It drops the request, and takes no new flit until the acknowledge has
+fallen.
 
 11.2 Handshake
 --------------
@@ -528,8 +531,8 @@ The configuration registers are given in the following table. They are reset by
 =========  ==================  =====  ====================  ======================================
 Address    Name                Bits   Reset                 Use
 =========  ==================  =====  ====================  ======================================
-0x00-0x07  latency of class n  4      1,2,3,4,5,6,8,12      L of class n; 0 reads as 1
-0x08       retry delay         6      4                     ready cycle of a failed row op; below 3 reads as 3
+0x00-0x07  latency of class n  4      1,2,3,4,5,6,8,12      L of class n, and 0 reads as 1
+0x08       retry delay         6      4                     ready cycle of a failed row op, and below 3 reads as 3
 0x09       high-water mark     4      6                     replay queue count that holds dispatch
 0x0A       counter enables     5      0x1F                  bit 0 issues, 1 replays, 2 kills, 3 stalls, 4 misses and cancels
 =========  ==================  =====  ====================  ======================================

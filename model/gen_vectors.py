@@ -725,9 +725,10 @@ class Driver:
             raise GeneratorError("%s: %s" % (self.name, message))
 
     def check_order(self):
-        """Independent of the model: the last issue of every op follows the
-        last issue of each source's producer by at least its latency, or by
-        one cycle when a miss report moved the producer's result."""
+        """Check, independently of the model, that the last issue of every op
+        follows the last issue of each source's producer by at least its
+        latency, or by one cycle when a miss report moved the producer's
+        result."""
         for op in self.all_ops:
             if not op.selects:
                 continue
@@ -974,13 +975,13 @@ def test_chains(driver):
                       "chain link class %d after %d cycles selected %s, expected %d"
                       % (producer.cls, consumer.transfer - producer.transfer, consumer.selects, want))
 
-    # busy phase: every path at once, order checked at the end
+    # busy phase with every path at once, order checked at the end
     for _ in range(900):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.7))
     driver.drain()
 
-    # diamonds in one group: slot 3 reads slots 1 and 2, which both read
-    # slot 0, and the path through slot 2 is shorter, equal or longer
+    # diamonds in one group, where slot 3 reads slots 1 and 2, which both
+    # read slot 0, and the path through slot 2 is shorter, equal or longer
     for left, right in ((3, 1), (2, 2), (0, 5)):
         top = driver.op(0, 4, [(("ready", None), "hint")])
         a = driver.op(1, left, [(top, "nohint")])
@@ -1340,7 +1341,7 @@ def miss_held_first_slots(driver, rotation):
                       % (entry, readers[2].selects, readers[3].selects, due))
 
 
-# ---- delayed clears ----------------------------------------------------------
+# ---- delayed clears --------------------------------------------------------
 def miss_flag_until_reissue(driver, watch, kind):
     """Load L is killed by its source's miss and reissued in cycle s. Its
     own late reports in the pins cycles s - 2 and s - 1 find the
@@ -2256,8 +2257,8 @@ def review_kill_rows(driver):
     walk = [(k * 5 + 188) % 256 for k in range(256)]
     for entry in range(KILL_WINDOW):
         for row in range(driver.depth):
-            # next register of the walk not yet killed and free now;
-            # register 0 cannot be named, because a dst of 0 reads as none
+            # next register of the walk not yet killed and free now, never
+            # register 0, because a dst of 0 reads as none
             choices = [preg for preg in walk if preg not in covered and preg != 0
                        and driver.rename.available(preg & 3, preg)]
             preg = choices[0] if choices else True
@@ -2347,7 +2348,7 @@ def review_late_kill_compare(driver):
                         % (stale, sorted(set(bit for bit, _ in tried)), len(tried)))
 
 
-# ---- primary row op lost to the replay row op -------------------------------
+# ---- primary row op lost to the replay row op ------------------------------
 def review_lost_to_replay(driver):
     """On each port, row op A passes in E + 4 but loses to lane op W and
     comes back in replay row E + 7, where it meets primary row op B. Both
@@ -2403,7 +2404,7 @@ def review_lost_to_replay(driver):
     driver.notes.append("lost to replay: primary row op back three cycles after losing, every port")
 
 
-# ---- two miss times waiting in one bank -------------------------------------
+# ---- two miss times waiting in one bank ------------------------------------
 def review_waiting_pair(driver):
     """Thirteen long misses hold pending entries 0 to 12. While the S5 slot
     of bank 1 writes in every cycle, the misses of two bank-1 loads take

@@ -254,8 +254,8 @@ class IsqModel:
     # ---- outputs -----------------------------------------------------------
     def outputs(self):
         # The output registers clear at the end of the first cycle in reset.
-        # In that cycle they are masked by core_reset unless mask_in_reset
-        # is off, in which case they still show the cycle before.
+        # In that cycle they are masked by core_reset, or with mask_in_reset
+        # off they still show the cycle before.
         if self.sync2 == 0 and self.mask_in_reset:
             return {"disp_ready": 0, "iss_valid": [0] * NUM_PORTS,
                     "iss_op": [0] * NUM_PORTS, "kill": [0] * NUM_PORTS}
@@ -343,13 +343,13 @@ class IsqModel:
         if self.disp_ready:
             self.ready_seen = True
 
-        # ---- D0: transfer and bank count -----------------------------------
+        # ---- D0 transfer and bank count ------------------------------------
         transfer = None
         if self.disp_ready and any(inp.disp_valid):
             transfer = self._transfer(inp, x)
             ev["transfer"] = transfer
 
-        # ---- match cycle: misses and cancels -------------------------------
+        # ---- match cycle misses and cancels --------------------------------
         acted = []
         for lane in range(NUM_LANES):
             miss = self.miss_reg[lane]
@@ -522,7 +522,7 @@ class IsqModel:
             entry = HistoryEntry(choice[1], choice[2], choice[3]) if choice else None
             next_history.append([entry] + self.history[p][:KILL_WINDOW - 1])
 
-        # ---- S5: table writes ----------------------------------------------
+        # ---- S5 table writes -----------------------------------------------
         table_writes = []
         idle_banks = []
         if self.s5 is not None:
@@ -548,7 +548,7 @@ class IsqModel:
         ev["table_writes"] = table_writes
         written_halves = {(bank, preg >> 3, (preg >> 2) & 1) for bank, preg, _ in table_writes}
 
-        # ---- S4: primary wheel search and write ----------------------------
+        # ---- S4 primary wheel search and write -----------------------------
         if self.s4 is not None:
             for slot in self.s4.slots:
                 if slot is None:
@@ -563,11 +563,11 @@ class IsqModel:
                 wheel_writes.append((p, PRIMARY, row, slot.op.bits))
                 ev["inserts"].append((p, row, slot.op, slot.lane))
 
-        # ---- S3: delay, lane and target ------------------------------------
+        # ---- S3 delay, lane and target -------------------------------------
         if self.s3 is not None:
             self._delays(self.s3)
 
-        # ---- S1: table reads, compares and destination clears --------------
+        # ---- S1 reads, compares and clears ---------------------------------
         dest_clears = set()
         if self.s1 is not None:
             dest_clears = self._stage1(self.s1, written_halves)
@@ -596,7 +596,7 @@ class IsqModel:
             self.set_schedule.setdefault(when, set()).add(op.dst)
             self.producer_killed[op.dst] = 0
 
-        # pending miss times: rewrites in place, lane 1 newest
+        # pending miss times, rewritten in place, lane 1 newest
         for lane, cancel, preg, due in acted:
             index = None
             for i, entry in enumerate(new_entries):
@@ -730,7 +730,7 @@ class IsqModel:
         last = not group.held or not first
         group.s1_cycles += 1
 
-        # table reads: copy n of the bank, n from 4 on in the second cycle
+        # table reads, copy n of the bank or n - 4 in the second cycle
         numbers = [0] * NUM_BANKS
         for slot in group.slots:
             if slot is None:

@@ -241,11 +241,10 @@ def test_depth_48_by_default():
 
 
 def test_delay_clamped_at_40():
-    # the load is on the pins in c + 7 and its miss in c + 8; a reader
-    # dispatched in c + 10 has E = c + 16
-    # due at E + 40 the reader's row is its due cycle; due at E + 41 it
-    # fails in E + 40, is ready again in E + 44 and the head puts it in
-    # the row of that cycle
+    # The load is on the pins in c + 7 and its miss in c + 8, and a reader
+    # dispatched in c + 10 has E = c + 16. Due at E + 40 the reader's row is
+    # its due cycle. Due at E + 41 it fails in E + 40, is ready again in
+    # E + 44 and the head puts it in the row of that cycle.
     for time, select in ((48, 16 + 40), (49, 16 + 44)):
         bench = Bench()
         c = bench.cycle
@@ -303,9 +302,9 @@ def test_reset_mid_traffic():
     for _ in range(4):
         bench.step(rst_n=0)
     bench.run(6)
-    # rst_n low in c+1..c+4, core in reset c+3..c+6; the output registers
-    # still show c+2 in c+3 and are clear from c+4, the op selected in c+6
-    # never reaches the pins, and disp_ready rises in c+8
+    # rst_n is low in c+1 to c+4 and the core in reset in c+3 to c+6. The
+    # output registers still show c+2 in c+3 and are clear from c+4, the op
+    # selected in c+6 never reaches the pins, and disp_ready rises in c+8.
     assert bench.log[c + 2]["disp_ready"] == 1
     assert bench.log[c + 3]["disp_ready"] == 1
     assert bench.log[c + 4]["disp_ready"] == 0

@@ -77,7 +77,7 @@ module isq
     end
   end
 
-  // Scan chains are stitched in the layout; until then the outputs stay low.
+  // The scan chains are stitched in the layout, and the outputs stay low until then.
   assign scan_out = '0;
 
   // ---- boundary between units ------------------------------------------------
@@ -102,11 +102,8 @@ module isq
   logic [1:0]                              evt_miss_count;
   logic [1:0]                              evt_cancel_count;
 
-  // ---- front end: boundary signals it drives ----------------------------------
-  // Inputs from elsewhere: core_reset, now, scan_en, cfg_latency, ready_held,
-  // late_kill_*, late_miss_*, pend_valid, pend_preg, pend_due, pend_written,
-  // pend_waiting, queue_over_hwm, wheel_short, ins_row. The dispatch pins and
-  // disp_ready are top ports.
+  // ---- front end outputs -----------------------------------------------------
+  // ins_target has no reader in the back end.
   logic [NUM_PORTS-1:0]                                  ins_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        ins_op;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         ins_target;
@@ -119,7 +116,7 @@ module isq
   logic                                                  evt_stall_queue;
   logic                                                  evt_stall_wheel;
 
-  // ---- front end: internal wires ----------------------------------------------
+  // ---- front end wires -------------------------------------------------------
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0]                  fe_read_en;
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0][4:0]             fe_read_addr;
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0]                  fe_read_half;
@@ -162,7 +159,7 @@ module isq
   logic [NUM_SLOTS-1:0][TERM_W-1:0]                      fe_s5_bypass_term;
   logic [NUM_SLOTS-1:0][TERM_W-1:0]                      fe_s6_bypass_term;
 
-  // ---- front end: dispatch, S1 -------------------------------------------------
+  // ---- dispatch and S1 -------------------------------------------------------
   isq_dispatch u_dispatch (
     .clk              (clk),
     .core_reset       (core_reset),
@@ -223,7 +220,7 @@ module isq
     .s5_port          (fe_s5_port)
   );
 
-  // ---- front end: ready-time table ---------------------------------------------
+  // ---- ready-time table ------------------------------------------------------
   isq_rtt u_rtt (
     .clk            (clk),
     .core_reset     (core_reset),
@@ -248,7 +245,7 @@ module isq
     .pend_write     (pend_write)
   );
 
-  // ---- front end: delay, S2 and S3 ---------------------------------------------
+  // ---- delay, S2 and S3 ------------------------------------------------------
   isq_delay #(
     .WHEEL_DEPTH (WHEEL_DEPTH)
   ) u_delay (
@@ -280,7 +277,7 @@ module isq
     .s5_e_row       (fe_s5_e_row)
   );
 
-  // ---- front end: crossbar and destination times -------------------------------
+  // ---- crossbar and destination times ----------------------------------------
   isq_xbar #(
     .WHEEL_DEPTH (WHEEL_DEPTH)
   ) u_xbar (
@@ -319,12 +316,7 @@ module isq
     .s6_bypass_term  (fe_s6_bypass_term)
   );
 
-  // ---- back end: wires between its units ------------------------------------------
-  // Expects from the top: WHEEL_DEPTH, clk, core_reset, scan_en, now, cfg_latency,
-  // cfg_retry, cfg_high_water, the ins_* and dst_clear_* buses, pend_write, and the
-  // miss_l*, kill_p*, iss_p* ports. Drives ready_held, late_*, pend_*, ins_row,
-  // queue_over_hwm, wheel_short and the evt_replay/miss/cancel counts. ins_target
-  // is not read.
+  // ---- back end wires --------------------------------------------------------
   logic [NUM_LANES-1:0]                                  miss_producer_killed;
   logic [NUM_PORTS-1:0][PREG_W-1:0]                      late_gone_dst;
 
@@ -357,7 +349,7 @@ module isq
   logic [NUM_PORTS-1:0]                                  port_iss_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        port_iss_op;
 
-  // ---- back end: issue ports ---------------------------------------------------------
+  // ---- issue ports -----------------------------------------------------------
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     isq_port #(
       .WHEEL_DEPTH (WHEEL_DEPTH)
@@ -416,7 +408,7 @@ module isq
   assign iss_p3_valid = port_iss_valid[3];
   assign iss_p3_op    = port_iss_op[3];
 
-  // ---- back end: ready vector and pending miss times -----------------------------------
+  // ---- ready vector and pending miss times -----------------------------------
   isq_ready #(
     .WHEEL_DEPTH (WHEEL_DEPTH)
   ) u_ready (
@@ -454,7 +446,7 @@ module isq
     .late_kill_dst    (late_kill_dst)
   );
 
-  // ---- back end: misses and kills ------------------------------------------------------
+  // ---- misses and kills ------------------------------------------------------
   isq_miss #(
     .WHEEL_DEPTH (WHEEL_DEPTH)
   ) u_miss (
@@ -497,7 +489,7 @@ module isq
     .evt_cancel_count (evt_cancel_count)
   );
 
-  // ---- register ring, configuration and counters -------------------------------
+  // ---- register ring, configuration and counters -----------------------------
   isq_ring u_ring (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_n),

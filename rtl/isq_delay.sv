@@ -48,8 +48,8 @@ module isq_delay
   localparam int DELAY_W    = $clog2(MAXD + 1);
   localparam int COPIES     = 4;
 
-  // Slot j's delay is the maximum over the sources of slots 0 to j, each plus the
-  // latency sum of its path to j. Leaf j*(j+1)+q is source q seen from slot j.
+  // The delay of slot j is the maximum over the sources of slots 0 to j, each plus
+  // the latency sum of its path to j. Leaf j*(j+1)+q is source q seen from slot j.
   function automatic int leaf_index(input int consumer, input int source);
     return consumer * (consumer + 1) + source;
   endfunction
@@ -66,8 +66,9 @@ module isq_delay
     end
   endfunction
 
-  // ---- row of the earliest select cycle ----------------------------------------
-  // The counter holds the row of now+3, which is E of the group in S3.
+  // ---- row of the earliest select cycle --------------------------------------
+  // The counter holds the row of now+3, which is E of the group in S3, so it resets
+  // to 3.
   logic [ROW_W-1:0] e_row_s3;
   logic [ROW_W-1:0] e_row_s4;
 
@@ -88,8 +89,8 @@ module isq_delay
 
   assign s4_e_row = e_row_s4;
 
-  // ---- S2: earliest select cycle -----------------------------------------------
-  // The upper bits of E+128 are kept as well, for the range check below.
+  // ---- S2 earliest select cycle ----------------------------------------------
+  // The upper bits of E+128 are kept as well, for the range check.
   logic [TIME_W-1:0] e_time_s2;
   logic [HIGH_W-1:0] e_high_next_s2;
   logic [HIGH_W-1:0] e_high_next;
@@ -101,11 +102,11 @@ module isq_delay
     e_high_next_s2 <= e_high_next;
   end
 
-  // ---- S2: source times ----------------------------------------------------------
-  // t-E lies in 0 to 127 when the upper bits of t equal those of E, or of E+128
-  // after a borrow from the low bits, which is quicker than the full subtract.
-  // Past is bit 19 of t-E. The table data comes late in S2, so only the parts of
-  // both checks are formed here, each on its own compare, and S3 joins them.
+  // ---- S2 source times -------------------------------------------------------
+  // t-E lies in 0 to 127 when the upper bits of t equal those of E, or those of E+128
+  // after a borrow from the low bits, which is quicker than the full subtract. Past
+  // is bit 19 of t-E. The table data comes late in S2, so only the parts of both
+  // checks are formed here, each on its own compare, and S3 joins them.
   logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
   logic [NUM_SOURCES-1:0]               borrow;
   logic [NUM_SOURCES-1:0]               high_below;
@@ -126,8 +127,8 @@ module isq_delay
     end
   end
 
-  // ---- S2: bypass bases -------------------------------------------------------
-  // A producer that was in S6 at the compare is in S7 now. Its term is one less
+  // ---- S2 bypass bases -------------------------------------------------------
+  // A producer that was in S6 at the compare is in S7 now, and its term is one less
   // than the one it had in S6, at least 0.
   logic [NUM_SLOTS-1:0][TERM_W-1:0]     s7_bypass_term;
 
@@ -176,15 +177,15 @@ module isq_delay
         base[q] = '0;
       end
 
-      // Producer in S2 at the compare: its delay is known only in this S3.
-      // Producer in S3 off the lane: its row is known only in this S3.
+      // The delay of a producer in S2 at the compare, and the row of one in S3 off
+      // the lane, are known only in this S3.
       late_s1[q] = s2_src_flight[q][0];
       late_s2[q] = s2_src_flight[q][1] & ~producer_lane;
 
     end
   end
 
-  // ---- S2: leaf terms ----------------------------------------------------------
+  // ---- S2 leaf terms ---------------------------------------------------------
   // An early leaf holds its term. A late leaf holds L+P, added in S3 to the
   // producer's target row, and the constant added to its delay (L-1+P for a
   // producer in S4) or its row offset from E (L-2+P for a producer in S5). The
@@ -238,7 +239,7 @@ module isq_delay
     end
   end
 
-  // ---- S2 to S3 registers ------------------------------------------------------
+  // ---- S2 to S3 registers ----------------------------------------------------
   logic                                        s3_clk;
   logic [NUM_LEAVES-1:0]                       s3_leaf_late;
   logic [NUM_LEAVES-1:0]                       s3_leaf_timed;
@@ -275,11 +276,10 @@ module isq_delay
     s3_leaf_reach <= leaf_reach;
   end
 
-  // Both selects are held twice, once for the producer's delay or offset and
-  // once for its row, so each copy drives only one field and the late term
-  // sees half the load. The sources shared with earlier slots hold a third
-  // copy for the last slot's own producer select. The keep stops synthesis
-  // from merging the copies.
+  // Both selects are held twice, once for the producer's delay or offset and once
+  // for its row, so that each copy drives one field and the late term sees half the
+  // load. The sources shared with earlier slots hold a third copy for the last
+  // slot's own producer select. The keep attribute stops synthesis from merging them.
   (* keep *)
   always_ff @(posedge s3_clk) begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -294,13 +294,13 @@ module isq_delay
     end
   end
 
-  // ---- S3: late producers ------------------------------------------------------
-  // A producer in S4 gives its delay and target row, one in S5 its row and that
-  // row's offset from its E. The last slot, which has the widest maximum, takes
-  // the term of every source from its own select, so the shared selects do not
-  // carry its load. Copies 0 and 1 of the delay feed the shared selects and
-  // copies 2 and 3 those of the last slot. The delay never exceeds MAXD, so the
-  // copies hold only its low DELAY_W bits.
+  // ---- S3 late producers -----------------------------------------------------
+  // A producer in S4 gives its delay and target row, and one in S5 its row and that
+  // row's offset from its E. The last slot, which has the widest maximum, takes the
+  // term of every source from its own select, so that the shared selects do not
+  // carry its load. Copies 0 and 1 of the delay feed the shared selects and copies 2
+  // and 3 those of the last slot. The copies hold only the low DELAY_W bits, because
+  // the delay never exceeds MAXD.
   logic [COPIES-1:0][NUM_SLOTS-1:0][DELAY_W-1:0] delay_s4;     // [copy][slot]
   logic [NUM_SLOTS-1:0][ROW_W-1:0]               target_s4;
   logic [NUM_SOURCES-1:0][REL_W-1:0]             producer;
@@ -335,7 +335,7 @@ module isq_delay
     end
   end
 
-  // ---- S3: leaf terms and target rows ------------------------------------------
+  // ---- S3 leaf terms and target rows -----------------------------------------
   // Each leaf forms its clamped term and target row beside the compares. A late
   // leaf's row is the producer's row plus L+P, so it needs no add of its term.
   logic [ROW_W-1:0]                   max_row;
@@ -347,7 +347,7 @@ module isq_delay
 
   assign max_row = row_mod((ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(MAXD));
 
-  // Range check of the timed sources, from the S2 compare parts
+  // Range check of the timed sources
   logic [NUM_SOURCES-1:0] in_range;
   logic [NUM_SOURCES-1:0] past;
 
@@ -414,8 +414,8 @@ module isq_delay
           leaf_target[leaf_index(j, q)] = row_mod(row_sum);
         end
 
-        // Thermometer predecode: row r is at or after the target when its group
-        // r/8 is past the target's, or equal with column r%8 at or past it.
+        // Thermometer predecode. Row r is at or after the target when its group r/8
+        // is past the target's, or is equal and column r%8 is at or past it.
         for (int g = 0; g < GROUPS; g++) begin
           leaf_group[leaf_index(j, q)][g] = (leaf_target[leaf_index(j, q)] >> 3) <= ROW_W'(g);
         end
@@ -426,7 +426,7 @@ module isq_delay
     end
   end
 
-  // ---- S3: flat maximum ------------------------------------------------------
+  // ---- S3 flat maximum -------------------------------------------------------
   // Every pair of terms is compared at once, and the first maximum wins.
   logic [NUM_SLOTS-1:0][REL_W-1:0] delay;
 
@@ -435,7 +435,7 @@ module isq_delay
     localparam int COUNT = 2 * (j + 1);
 
     logic [COUNT-1:0]            first_max;
-    logic [COUNT-1:0][COUNT-1:0] beats;       // [t][u], u < t: term t above term u
+    logic [COUNT-1:0][COUNT-1:0] beats;       // [t][u] for u < t, term t above term u
 
     always_comb begin
       beats = '0;
@@ -472,10 +472,10 @@ module isq_delay
 
     assign s3_lane[j] = ~|term[FIRST +: COUNT];
 
-    // The target row is needed only as a producer row in the next S3. In the
-    // two wide slots the select is retimed past the register, which keeps the
-    // first-maximum fan-out off the end of S3. The narrow slots meet timing
-    // with the plain register and keep it to save flops.
+    // The target row is needed only as a producer row in the next S3. In the two
+    // wide slots the select is retimed past the register, to keep the first-maximum
+    // fan-out off the end of S3. The narrow slots meet timing with the plain
+    // register, which saves flops.
     if (COUNT > 4) begin : g_late_select
       logic [COUNT-1:0]            first_max_s4;
       logic [COUNT-1:0][ROW_W-1:0] leaf_target_s4;
@@ -498,10 +498,10 @@ module isq_delay
     end
   end
 
-  // ---- S3 to S5 registers ------------------------------------------------------
-  // Each copy of the delay feeds three or four producer selects, so the flop
-  // drives a light load at the start of the S3 loop. The keep stops synthesis
-  // from merging the copies.
+  // ---- S3 to S5 registers ----------------------------------------------------
+  // Each copy of the delay feeds three or four producer selects, so that the flop
+  // drives a light load at the start of the S3 loop. The keep attribute stops
+  // synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int k = 0; k < COPIES; k++) begin

@@ -72,7 +72,7 @@ module isq_dispatch
   output logic [NUM_SLOTS-1:0][1:0]                            s5_port
 );
 
-  // ---- D0: pins ----------------------------------------------------------------
+  // ---- D0 pins ---------------------------------------------------------------
   logic [NUM_SLOTS-1:0]                pin_valid;
   logic [NUM_SLOTS-1:0][DISP_OP_W-1:0] pin_op;
   logic [NUM_SLOTS-1:0]                transfer;
@@ -81,10 +81,10 @@ module isq_dispatch
   assign pin_op    = {disp_s3_op, disp_s2_op, disp_s1_op, disp_s0_op};
   assign transfer  = pin_valid & {NUM_SLOTS{disp_ready}};
 
-  // ---- D0: bank count ----------------------------------------------------------
-  // Five or more counting sources in one bank is a conflict. Each half of four
-  // sources gives at-least-k flags in two levels, and a pair of flags whose k add
-  // up to five marks the bank, which keeps the pin-to-register path shallow.
+  // ---- D0 bank count ---------------------------------------------------------
+  // Five or more counting sources in one bank are a conflict. Each half of four
+  // sources forms at-least-k flags in two levels, and a pair of flags whose k add
+  // up to five marks the bank, to keep the pin-to-register path shallow.
   logic [NUM_SOURCES-1:0]      pin_counting;
   logic [NUM_SOURCES-1:0][1:0] pin_bank;
   logic [NUM_BANKS-1:0]        bank_over;
@@ -100,7 +100,7 @@ module isq_dispatch
     assign pin_bank[q]     = pin_op[SLOT][SRC_LO +: 2];
   end
 
-  // At-least-k flags of four bits, bit k-1 for k = 1 to 4.
+  // At-least-k flags of four bits, bit k-1 for k = 1 to 4
   function automatic logic [3:0] at_least(input logic [3:0] hit);
     logic [3:0] flags;
     flags[0] = |hit;
@@ -129,11 +129,11 @@ module isq_dispatch
     end
   end
 
-  // s1_bank_over matters only with s1_valid, which needs a transfer, so the sources are
-  // counted with disp_ready applied and the AND comes off the end of this path.
+  // The sources are counted with disp_ready applied, which takes the AND off the end
+  // of this path. s1_bank_over matters only with s1_valid, which needs a transfer.
   assign bank_conflict = |bank_over;
 
-  // ---- dispatch ready and stall events -----------------------------------------
+  // ---- dispatch ready and stall events ---------------------------------------
   logic stall_queue;
   logic stall_wheel;
 
@@ -154,9 +154,9 @@ module isq_dispatch
     end
   end
 
-  // ---- S1 registers ------------------------------------------------------------
-  // A group with a bank conflict stays for a second S1 cycle. disp_ready is low
-  // in its first S1 cycle, so nothing can overwrite it.
+  // ---- S1 registers ----------------------------------------------------------
+  // A group with a bank conflict stays for a second S1 cycle. Nothing can overwrite
+  // it, because disp_ready is low in its first S1 cycle.
   logic [NUM_SLOTS-1:0]                s1_valid;
   logic [NUM_SLOTS-1:0][DISP_OP_W-1:0] s1_disp_op;
   logic [NUM_BANKS-1:0]                s1_bank_over;
@@ -187,15 +187,15 @@ module isq_dispatch
   end
 
   // s1_last is registered from the values that load s1_bank_over and s1_second, to keep
-  // the OR over the banks off the destination clears. A hold keeps the conflict and sets
-  // s1_second, unless a reset clears it.
+  // the OR over the banks off the destination clears. A hold keeps the conflict and
+  // sets s1_second unless a reset clears it.
   always_ff @(posedge clk) begin
     s1_last <= s1_hold ? ~core_reset : ~bank_conflict;
   end
 
   // The source fields have three more copies, for the pending miss compares, the
   // late clear compares and the ready lookup, to split their fan-out from the rest
-  // of S1. keep stops synthesis from merging the copies.
+  // of S1. The keep attribute stops synthesis from merging the copies.
   logic [NUM_SOURCES-1:0][PREG_W-1:0] pend_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] clear_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] lookup_src;
@@ -246,7 +246,7 @@ module isq_dispatch
     assign lookup_src[2*i + 1] = lookup_copy[1];
   end
 
-  // ---- S1: slot fields ---------------------------------------------------------
+  // ---- S1 slot fields --------------------------------------------------------
   logic [NUM_SLOTS-1:0]              dst_valid;
   logic [NUM_SLOTS-1:0][PREG_W-1:0]  dst;
   logic [NUM_SLOTS-1:0][LAT_W-1:0]   latency;
@@ -263,7 +263,7 @@ module isq_dispatch
     assign s1_leave[i]    = s1_valid[i] & s1_last;
   end
 
-  // ---- S1: source fields -------------------------------------------------------
+  // ---- S1 source fields ------------------------------------------------------
   logic [NUM_SOURCES-1:0]             src_valid;
   logic [NUM_SOURCES-1:0]             src_hint;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] src;
@@ -283,9 +283,9 @@ module isq_dispatch
     assign bank[q]      = src[q][1:0];
   end
 
-  // ---- S1: copy assignment -----------------------------------------------------
-  // rank is the number of earlier counting sources in the same bank. Ranks 0 to 3
-  // read in the first S1 cycle, ranks 4 to 7 in the second.
+  // ---- S1 copy assignment ----------------------------------------------------
+  // rank counts the earlier counting sources in the same bank. Ranks 0 to 3 read
+  // in the first S1 cycle and ranks 4 to 7 in the second.
   logic [NUM_SOURCES-1:0][2:0] rank;
   logic [NUM_SOURCES-1:0]      read_now;
 
@@ -316,15 +316,15 @@ module isq_dispatch
     end
   end
 
-  // ---- S1: capture of first-cycle reads ----------------------------------------
-  // In the second cycle of a hold, the conflicting bank's copies still show the
-  // first-cycle words, which the table captures before the second reads land.
-  // capture_bank marks both cycles of a hold, so the table can also hold back
+  // ---- S1 first-cycle capture ------------------------------------------------
+  // In the second cycle of a hold the conflicting bank's copies still show the
+  // first-cycle words, and the table captures them before the second reads land.
+  // capture_bank marks both cycles of a hold, so that the table can also hold back
   // pending miss writes in the first.
   assign capture_en   = s1_second & (|s1_valid);
   assign capture_bank = s1_bank_over & {NUM_BANKS{|s1_valid}};
 
-  // ---- S1: in-group producers --------------------------------------------------
+  // ---- S1 in-group producers -------------------------------------------------
   logic [NUM_SOURCES-1:0]                in_group;
   logic [NUM_SLOTS-1:0][NUM_SLOTS-1:0]   depends;   // [producer][consumer]
 
@@ -341,8 +341,8 @@ module isq_dispatch
     end
   end
 
-  // ---- S1: in-group latency sums -----------------------------------------------
-  // Longest latency sum over every in-group path from producer k to consumer j.
+  // ---- S1 in-group latency sums ----------------------------------------------
+  // Longest sum over the in-group paths from producer k to consumer j
   logic [NUM_PAIRS-1:0]            path_valid;
   logic [NUM_PAIRS-1:0][SUM_W-1:0] path_sum;
 
@@ -369,7 +369,7 @@ module isq_dispatch
     end
   end
 
-  // ---- S1: in-flight compares --------------------------------------------------
+  // ---- S1 in-flight compares -------------------------------------------------
   logic [FLIGHT_DEPTH-1:0][NUM_SLOTS-1:0]              flight_dst_valid;
   logic [FLIGHT_DEPTH-1:0][NUM_SLOTS-1:0][PREG_W-1:0]  flight_dst;
   logic [FLIGHT_DEPTH-1:0][NUM_SLOTS-1:0][LAT_W-1:0]   flight_latency;
@@ -381,8 +381,8 @@ module isq_dispatch
   logic [NUM_SOURCES-1:0][LAT_W-1:0]        flight_src_latency;
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]    flight_src_port;
 
-  // Slot i's destination is in bank i, so only the slot named by the source's
-  // bank can match in each group.
+  // Only the slot named by the source's bank can match in each group, because slot
+  // i's destination is in bank i.
   always_comb begin
     logic [FLIGHT_DEPTH-1:0] hit;
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -405,10 +405,10 @@ module isq_dispatch
     end
   end
 
-  // ---- S1: ready bits and pending miss times -----------------------------------
+  // ---- S1 ready bits and miss times ------------------------------------------
   // The ready registers lag last cycle's kill and miss clears. Each source is
-  // compared with those clears beside the lookup, so the clear decode of the
-  // 256 registers stays off this path.
+  // compared with those clears beside the lookup, to keep the clear decode of the
+  // 256 registers off this path.
   logic [NUM_SOURCES-1:0]              ready_bit;
   logic [NUM_SOURCES-1:0]              late_clear;
   logic [NUM_SOURCES-1:0]              pending;
@@ -440,9 +440,9 @@ module isq_dispatch
     end
   end
 
-  // ---- S1: source class --------------------------------------------------------
-  // Hint, in-group producer, in-flight producer, ready bit, pending miss time,
-  // table: the first that applies gives the source its term.
+  // ---- S1 source class -------------------------------------------------------
+  // The first of these that applies gives the source its term: hint, in-group
+  // producer, in-flight producer, ready bit, pending miss time and table.
   logic [NUM_SOURCES-1:0]                          use_flight;
   logic [NUM_SOURCES-1:0]                          use_pend;
   logic [NUM_SOURCES-1:0]                          use_table;
@@ -461,7 +461,8 @@ module isq_dispatch
     // Ranks 0 to 3 of the conflicting bank were read in the first cycle of a hold.
     assign captured[q] = s1_bank_over[bank[q]] & ~rank[q][2];
 
-    // The copy select is formed beside the class, so use_table gates only the last AND.
+    // The copy select is formed beside the class, so that use_table gates only the
+    // last AND.
     logic [NUM_BANKS*NUM_COPIES-1:0] copy_slot;
     logic [NUM_COPIES-1:0]           capture_slot;
 
@@ -477,7 +478,7 @@ module isq_dispatch
     assign capture_sel[q] = {NUM_COPIES{use_table[q]}} & capture_slot;
   end
 
-  // ---- S1 to S2 registers ------------------------------------------------------
+  // ---- S1 to S2 registers ----------------------------------------------------
   logic s2_clk;
 
   isq_icg u_s2_icg (
@@ -503,7 +504,7 @@ module isq_dispatch
     s2_path_sum   <= path_sum;
   end
 
-  // ---- groups in flight --------------------------------------------------------
+  // ---- groups in flight ------------------------------------------------------
   always_ff @(posedge clk) begin
     if (core_reset) begin
       flight_valid <= '0;
@@ -528,7 +529,7 @@ module isq_dispatch
   assign s5_latency   = flight_latency[3];
   assign s5_port      = flight_port[3];
 
-  // ---- destination clears ------------------------------------------------------
+  // ---- destination clears ----------------------------------------------------
   assign dst_clear_valid = dst_valid & s1_leave;
   assign dst_clear_preg  = dst;
 

@@ -12,7 +12,7 @@ module isq_miss
   input  logic [TIME_W-1:0]                                     now,
   input  logic [RETRY_W-1:0]                                    cfg_retry,
 
-  // ---- load unit ---------------------------------------------------------------------
+  // ---- load unit -------------------------------------------------------------
   input  logic                                                  miss_l0_valid,
   input  logic                                                  miss_l0_cancel,
   input  logic [PREG_W-1:0]                                     miss_l0_preg,
@@ -27,7 +27,7 @@ module isq_miss
   output logic [KILL_WINDOW-1:0]                                kill_p2,
   output logic [KILL_WINDOW-1:0]                                kill_p3,
 
-  // ---- history of every port ------------------------------------------------------------
+  // ---- history of every port -------------------------------------------------
   input  logic [NUM_LANES-1:0]                                  miss_producer_killed,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_valid,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 history_killed,
@@ -35,7 +35,7 @@ module isq_miss
   input  logic [NUM_PORTS-1:0]                                  issue_lat1,
   input  logic [NUM_PORTS-1:0][KILL_WINDOW-1:1][NUM_PORTS-1:0]  issue_depends,
 
-  // ---- kills and clears of this cycle -----------------------------------------------------
+  // ---- kills and clears of this cycle ----------------------------------------
   output logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]                 kill_now,
   output logic [NUM_HIST-1:0][PREG_W-1:0]                       history_dst,
   output logic [NUM_HIST-1:0]                                   kill_dst_valid,
@@ -46,7 +46,7 @@ module isq_miss
   output logic [NUM_LANES-1:0]                                  miss_time_valid,
   output logic [NUM_LANES-1:0][TIME_W-1:0]                      miss_due,
 
-  // ---- ready cycles for the replay queues ---------------------------------------------------
+  // ---- ready cycles for the replay queues ------------------------------------
   output logic [TIME_W-1:0]                                     pass_ready,
   output logic [TIME_W-1:0]                                     retry_ready,
   output logic [TIME_W-1:0]                                     kill_ready,
@@ -61,7 +61,7 @@ module isq_miss
   localparam int MAX_DELAY = WHEEL_DEPTH - KILL_WINDOW - 3;
   localparam int LAST      = KILL_WINDOW - 1;
 
-  // Entry pairs (older entry f of any port behind entry e < f), held pairs have e >= 1.
+  // Entry pairs, older entry f of any port behind entry e < f. Held pairs have e >= 1.
   localparam int NUM_REACH  = KILL_WINDOW * (KILL_WINDOW - 1) / 2;
   localparam int FIRST_HELD = KILL_WINDOW - 1;
 
@@ -69,7 +69,7 @@ module isq_miss
     return e * KILL_WINDOW - e * (e + 1) / 2 + (f - e - 1);
   endfunction
 
-  // ---- pin registers ---------------------------------------------------------------------
+  // ---- pin registers ---------------------------------------------------------
   logic [NUM_LANES-1:0]              lane_valid;
   logic [NUM_LANES-1:0]              lane_cancel;
   logic [NUM_LANES-1:0][PREG_W-1:0]  lane_preg;
@@ -88,7 +88,7 @@ module isq_miss
     miss_cycle  <= now;
   end
 
-  // ---- acted misses and cancels ------------------------------------------------------------
+  // ---- acted misses and cancels ----------------------------------------------
   logic [NUM_LANES-1:0]             acted;
   logic [NUM_LANES-1:0][TIME_W-1:0] lane_wait;
 
@@ -105,8 +105,8 @@ module isq_miss
   assign evt_miss_count   = 2'(miss_time_valid[0]) + 2'(miss_time_valid[1]);
   assign evt_cancel_count = 2'(acted[0] & lane_cancel[0]) + 2'(acted[1] & lane_cancel[1]);
 
-  // ---- ready cycles ------------------------------------------------------------------------
-  // Killed ops wait for the latest due cycle of this cycle's misses, or the retry delay.
+  // ---- ready cycles ----------------------------------------------------------
+  // Killed ops wait for the latest due cycle of this cycle's misses, else the retry delay
   logic [RETRY_W-1:0] retry_wait;
   logic [TIME_W-1:0]  retry_extra;
   logic               later_lane;
@@ -139,8 +139,8 @@ module isq_miss
     end
   end
 
-  // ---- source compares at the pins --------------------------------------------------------
-  // The entries 0 to LAST-1 of cycle m are the entries 1 to LAST of the match cycle.
+  // ---- source compares at the pins -------------------------------------------
+  // Entries 0 to LAST-1 of cycle m are entries 1 to LAST of the match cycle.
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src1_hit;
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src2_hit;
 
@@ -155,7 +155,7 @@ module isq_miss
     end
   end
 
-  // ---- history fields ----------------------------------------------------------------------
+  // ---- history fields --------------------------------------------------------
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              live;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0][PREG_W-1:0]  entry_dst;
   logic [NUM_PORTS-1:0][KILL_WINDOW-1:0]              entry_dst_valid;
@@ -178,7 +178,7 @@ module isq_miss
       assign entry_src2[p][e]       = history_regs[p][e][HR_SRC2_LO +: PREG_W];
       assign entry_src2_valid[p][e] = history_regs[p][e][HR_SRC2_V];
 
-      // Entries 1 and up were compared at the pins, a cycle ago as entries 0 and up.
+      // Entries 1 and up were compared at the pins a cycle ago, as entries 0 and up.
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
         if (e == 0) begin : g_issue
           assign src1_hit[l] = lane_preg[l] == entry_src1[p][e];
@@ -200,9 +200,9 @@ module isq_miss
                            & ~kill_now[p][0];
   end
 
-  // ---- dependences of the newest entries -------------------------------------------------
-  // depends[f][p][q]: entry 0 of port p reads the destination of entry f of port q. The port
-  // compared the sources in its select cycle, so only the valid bits are applied here.
+  // ---- dependences of the newest entries -------------------------------------
+  // depends[f][p][q] is set when entry 0 of port p reads the destination of entry f of port
+  // q. The port compared the sources in its select cycle, so only the valid bits are applied.
   logic [LAST:1][NUM_PORTS-1:0][NUM_PORTS-1:0] depends;
 
   for (genvar f = 1; f < KILL_WINDOW; f++) begin : g_depends
@@ -214,9 +214,9 @@ module isq_miss
     end
   end
 
-  // ---- reach through live entries ----------------------------------------------------------
+  // ---- reach through live entries --------------------------------------------
   // Rows of older entries are kept from the cycle before, shifted one entry along, so only
-  // entry 0 rows are built here. A row needs no reset: it is built while its entry is entry 0.
+  // entry 0 rows are built here. A row needs no reset, because it is built as entry 0.
   logic [NUM_REACH-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0]          reach;
   logic [NUM_REACH-1:FIRST_HELD][NUM_PORTS-1:0][NUM_PORTS-1:0] reach_held;
 
@@ -246,10 +246,10 @@ module isq_miss
     end
   end
 
-  // ---- kill --------------------------------------------------------------------------------
+  // ---- kill ------------------------------------------------------------------
   // Older entries are killed from held reach rows and registered source hits. Entry 0 is then
-  // killed through the entries it reads, which gives the same set as its reach row, so the
-  // row itself is only built for the next cycle.
+  // killed through the entries it reads, which gives the same set as its reach row, so that
+  // the row itself is built only for the next cycle.
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][KILL_WINDOW-1:0] lane_kill;
 
   always_comb begin

@@ -22,7 +22,7 @@ package isq_pkg;
   localparam int LAT_W       = 4;
   localparam int FLIT_W      = 50;
 
-  // Wheel rows kept out of the search: the row in select and the row being read.
+  // The row in select and the row being read are kept out of the search.
   localparam int WHEEL_GUARD     = 2;
   localparam int WHEEL_FREE_MIN  = 8;
 
@@ -57,7 +57,7 @@ package isq_pkg;
   localparam int         NUM_COUNTERS   = 17;
 
   // ---- front end -------------------------------------------------------------
-  // Source 2i+s is slot i's source s+1, which is also the order of the bank count.
+  // Source 2i+s is source s+1 of slot i, the order of the bank count.
   localparam int NUM_SOURCES  = 2 * NUM_SLOTS;
   localparam int FLIGHT_DEPTH = 5;                              // groups in S2 to S6
   localparam int NUM_PAIRS    = NUM_SLOTS * (NUM_SLOTS - 1) / 2; // producer before consumer
@@ -70,7 +70,7 @@ package isq_pkg;
   endfunction
 
   // ---- back end --------------------------------------------------------------
-  // History slice holding the register fields, op bits [36:10].
+  // History slice, op bits [36:10]
   localparam int NUM_HIST      = NUM_PORTS * KILL_WINDOW;
   localparam int HIST_REGS_W   = F_SRC2_V - F_DST_LO + 1;
   localparam int HR_DST_LO     = F_DST_LO - F_DST_LO;
@@ -81,7 +81,7 @@ package isq_pkg;
   localparam int HR_SRC2_V     = F_SRC2_V - F_DST_LO;
   localparam int CLASS_W       = F_PAYLOAD_LO - F_LAT_LO;
 
-  // Issue candidates in select order.
+  // Issue candidates in select order
   localparam int NUM_CAND      = 3;
   localparam int CAND_LANE     = 0;
   localparam int CAND_REPLAY   = 1;
@@ -95,7 +95,7 @@ package isq_pkg;
   localparam int RETRY_MIN     = 3;
   localparam int PASS_DELAY    = 3;
 
-  // ---- back end: register numbers by nibble ------------------------------------
+  // ---- register numbers by nibble --------------------------------------------
   localparam int NIBBLES       = 16;
 
   function automatic logic [NIBBLES-1:0] nibble_onehot(input logic [3:0] value);
@@ -106,8 +106,8 @@ package isq_pkg;
     return onehot;
   endfunction
 
-  // Bit preg of a register vector, low nibble within each group of 16 first, then the
-  // group. This form maps to about half the cells of a plain index.
+  // Bit preg is picked by its low nibble in every group of 16 and then by the group.
+  // This form maps to about half the cells of a plain index.
   function automatic logic register_bit(input logic [NUM_PREGS-1:0] vector,
                                         input logic [PREG_W-1:0]    preg);
     logic [NIBBLES-1:0] low_select;

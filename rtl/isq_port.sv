@@ -11,18 +11,18 @@ module isq_port
   input  logic                                    core_reset,
   input  logic                                    scan_en,
 
-  // ---- configuration -------------------------------------------------------------
+  // ---- configuration ---------------------------------------------------------
   input  logic [7:0][LAT_W-1:0]                   cfg_latency,
   input  logic [3:0]                              cfg_high_water,
 
-  // ---- insert from dispatch, S4 ----------------------------------------------------
+  // ---- insert from dispatch, S4 ----------------------------------------------
   input  logic                                    ins_valid,
   input  logic [OP_W-1:0]                         ins_op,
   input  logic [WHEEL_DEPTH-1:0]                  ins_target_mask,
   input  logic                                    ins_lane,
   output logic [$clog2(WHEEL_DEPTH)-1:0]          ins_row,
 
-  // ---- ready state and clears of this cycle --------------------------------------------
+  // ---- ready state and clears of this cycle ----------------------------------
   input  logic [NUM_PREGS-1:0]                    ready_held,
   input  logic [NUM_HIST-1:0]                     late_kill_valid,
   input  logic [NUM_PORTS-1:0][PREG_W-1:0]        late_gone_dst,
@@ -35,18 +35,18 @@ module isq_port
   input  logic [NUM_PORTS-1:0]                    bypass_valid,
   input  logic [KILL_WINDOW-1:0]                  kill_now,
 
-  // ---- ready cycles of replay queue entries ------------------------------------------
+  // ---- ready cycles of replay queue entries ----------------------------------
   input  logic [TIME_W-1:0]                       pass_ready,
   input  logic [TIME_W-1:0]                       retry_ready,
   input  logic [TIME_W-1:0]                       kill_ready,
   input  logic [$clog2(WHEEL_DEPTH)-1:0]          retry_delay,
   input  logic [$clog2(WHEEL_DEPTH)-1:0]          kill_delay,
 
-  // ---- issue -------------------------------------------------------------------------
+  // ---- issue -----------------------------------------------------------------
   output logic                                    iss_valid,
   output logic [OP_W-1:0]                         iss_op,
 
-  // ---- completion start of the op in the issue register ----------------------------------
+  // ---- completion start ------------------------------------------------------
   output logic                                    start_valid,
   output logic [PREG_W-1:0]                       start_dst,
   output logic [COUNT_W-1:0]                      start_count,
@@ -54,14 +54,14 @@ module isq_port
   input  logic [NUM_LANES-1:0][PREG_W-1:0]        miss_pin_preg,
   output logic [NUM_LANES-1:0]                    start_pin_hit,
 
-  // ---- history to the match ----------------------------------------------------------
+  // ---- history to the match --------------------------------------------------
   output logic [KILL_WINDOW-1:0]                  history_valid,
   output logic [KILL_WINDOW-1:0]                  history_killed,
   output logic [KILL_WINDOW-1:0][HIST_REGS_W-1:0] history_regs,
   output logic                                    issue_lat1,
   output logic [KILL_WINDOW-1:1][NUM_PORTS-1:0]   issue_depends,
 
-  // ---- status ------------------------------------------------------------------------
+  // ---- status ----------------------------------------------------------------
   output logic                                    queue_over_hwm,
   output logic                                    wheel_short,
   output logic [1:0]                              evt_replay_count
@@ -72,12 +72,12 @@ module isq_port
   localparam int FREE_W    = $clog2(WHEEL_DEPTH + 1);
   localparam int LAST      = KILL_WINDOW - 1;
 
-  // ---- helpers -----------------------------------------------------------------------
+  // ---- helpers ---------------------------------------------------------------
   function automatic logic [ROW_W-1:0] row_step(input logic [ROW_W-1:0] row);
     return (row == ROW_W'(WHEEL_DEPTH - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // Row (base + delay) mod D, with base < D and delay <= MAX_DELAY.
+  // Row (base + delay) mod D, for base < D and delay <= MAX_DELAY
   function automatic logic [ROW_W-1:0] row_add(input logic [ROW_W-1:0] base,
                                                input logic [ROW_W-1:0] delay);
     logic [ROW_W:0] sum;
@@ -88,7 +88,7 @@ module isq_port
     return sum[ROW_W-1:0];
   endfunction
 
-  // Cycles from base to ready, 0 when past, clamped to MAX_DELAY.
+  // Cycles from base to ready, 0 when past, clamped to MAX_DELAY
   function automatic logic [ROW_W-1:0] wait_delay(input logic [TIME_W-1:0] ready,
                                                   input logic [TIME_W-1:0] base);
     logic [TIME_W-1:0] difference;
@@ -107,8 +107,8 @@ module isq_port
     return (latency[class_id] == '0) ? LAT_W'(1) : latency[class_id];
   endfunction
 
-  // ---- row counters --------------------------------------------------------------------
-  // Rows of cycles x, x+1, x+2 and x+3.
+  // ---- row counters ----------------------------------------------------------
+  // Rows of cycles x, x+1, x+2 and x+3
   logic [ROW_W-1:0] row_now;
   logic [ROW_W-1:0] row_next;
   logic [ROW_W-1:0] row_read;
@@ -132,7 +132,7 @@ module isq_port
   logic [WHEEL_DEPTH-1:0] row_next_onehot;
   logic [WHEEL_DEPTH-1:0] search_exclude;
 
-  // Kept as a ring of its own, to keep the decode off the free-slot search.
+  // A ring of its own, to keep the decode off the free-slot search
   always_ff @(posedge clk) begin
     if (core_reset) begin
       row_now_onehot <= WHEEL_DEPTH'(1);
@@ -144,7 +144,7 @@ module isq_port
   assign row_next_onehot = {row_now_onehot[WHEEL_DEPTH-2:0], row_now_onehot[WHEEL_DEPTH-1]};
   assign search_exclude  = row_now_onehot | row_next_onehot;
 
-  // ---- wheels ----------------------------------------------------------------------------
+  // ---- wheels ----------------------------------------------------------------
   logic [OP_W-1:0]        primary_op;
   logic                   primary_waiting;
   logic                   primary_found;
@@ -212,8 +212,8 @@ module isq_port
     .free_rows       (replay_free)
   );
 
-  // ---- lane ------------------------------------------------------------------------------
-  // Stage 1 holds the op in S5, stage 2 in its select cycle E.
+  // ---- lane ------------------------------------------------------------------
+  // Stage 1 holds the op in S5 and stage 2 in its select cycle E.
   logic                   lane_load;
   logic                   lane1_valid;
   logic [OP_W-1:0]        lane1_op;
@@ -268,7 +268,7 @@ module isq_port
     assign lane_row_onehot[r] = lane2_row == ROW_W'(r);
   end
 
-  // ---- issue check -------------------------------------------------------------------------
+  // ---- issue check -----------------------------------------------------------
   logic [NUM_CAND-1:0]              cand_valid;
   logic [NUM_CAND-1:0][OP_W-1:0]    cand_op;
   logic [NUM_CAND-1:0]              cand_pass;
@@ -325,8 +325,8 @@ module isq_port
         assign bypass_match[q] = bypass_valid[q] & dst_match[q * KILL_WINDOW];
       end
 
-      // Last cycle's clears are applied here rather than to the vector, so the lookup
-      // runs from the registers in parallel with these compares.
+      // Last cycle's clears are applied here rather than to the vector, so that the
+      // lookup runs from the registers in parallel with these compares.
       assign late_cleared    = (|late_miss_match) | (|(late_kill_valid & late_match));
       assign cleared         = (|miss_match) | (|(kill_dst_valid & dst_match));
       assign source_ready[s] = ~cand_op[c][VALID]
@@ -338,7 +338,7 @@ module isq_port
     assign cand_reads[c] = source_reads[0] | source_reads[1];
   end
 
-  // ---- select ------------------------------------------------------------------------------
+  // ---- select ----------------------------------------------------------------
   logic [NUM_CAND-1:0] pick;
   logic [NUM_CAND-1:0] select;
   logic                replay_left;
@@ -356,9 +356,9 @@ module isq_port
   assign primary_left = cand_valid[CAND_PRIMARY] & ~select[CAND_PRIMARY]
                       & ~(select[CAND_LANE] & lane2_same);
 
-  // ---- candidates left for each pass pattern -----------------------------------------------
-  // cand_pass is the last input to settle, so the head target is formed for each of its eight
-  // values and picked by it at the register.
+  // ---- candidates left by pass pattern ---------------------------------------
+  // cand_pass is the last input to settle, so the head target is formed for each of its
+  // eight values and picked by it at the register.
   localparam int PASS_CASES = 1 << NUM_CAND;
 
   logic [PASS_CASES-1:0] case_replay_left;
@@ -379,7 +379,7 @@ module isq_port
     end
   end
 
-  // ---- issue register ------------------------------------------------------------------------
+  // ---- issue register --------------------------------------------------------
   logic [OP_W-1:0]    pick_op;
   logic [OP_W-1:0]    selected_op;
   logic               issue_wheel;
@@ -387,15 +387,14 @@ module isq_port
   logic               issue_load;
   logic               issue_clk;
 
-  // The registers below load the priority pick whether or not any candidate passes, as a
-  // chain of 2-to-1 selects with the lane last, so the primary op's pass reaches none of
-  // them.
+  // The registers below load the priority pick whether or not a candidate passes, as a
+  // chain of 2-to-1 selects with the lane last, so that the primary op's pass reaches
+  // none of them.
   assign pick_op = pick[CAND_LANE] ? cand_op[CAND_LANE] :
                    pick[CAND_REPLAY] ? cand_op[CAND_REPLAY] : cand_op[CAND_PRIMARY];
 
   // Two copies of the valid flag clear iss_op, one per half, so that the pin's own flop
-  // keeps a small load. Every copy and iss_valid carry keep, because synthesis otherwise
-  // merges them.
+  // keeps a small load. Every copy and iss_valid carry keep, or synthesis merges them.
   logic [1:0] op_valid;
 
   (* keep *)
@@ -428,9 +427,9 @@ module isq_port
   );
 
   // The register fields, which fan out to the history compares, and the completion start
-  // have copies of their own, so the pin register drives little beyond the pin. keep stops
-  // synthesis from merging the copies. Every reader of these registers, here and in the
-  // miss and ready units, qualifies them with iss_valid or with the history valid bits.
+  // have copies of their own, so that the pin register drives little beyond the pin, and
+  // keep stops synthesis from merging them. Every reader of these registers, here and in
+  // the miss and ready units, qualifies them with iss_valid or the history valid bits.
   logic [F_PAYLOAD_LO-1:F_DST_LO]     entry_fields;
   logic                               start_dst_valid;
 
@@ -456,10 +455,10 @@ module isq_port
     start_dst_valid <= pick_op[F_DST_V];
   end
 
-  // ---- completion start fields, picked behind the register ---------------------------------
+  // ---- completion start fields -----------------------------------------------
   // start_dst and start_class cross the die to the ready unit. Each candidate's fields and
-  // a one-hot pick are held, and the pick is made after the flops, so the crossing starts
-  // just after cand_pass rather than at the end of the select tree.
+  // a one-hot pick are held and the pick is made after the flops, so that the crossing
+  // starts just after cand_pass rather than at the end of the select tree.
   logic [NUM_CAND-1:0][PREG_W-1:0]  dst_held;
   logic [NUM_CAND-1:0][CLASS_W-1:0] class_held;
   logic [NUM_CAND-1:0]              field_pick;
@@ -489,9 +488,9 @@ module isq_port
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
   end
 
-  // ---- sources of the issued op against the history -------------------------------------
-  // Entry e of this cycle is entry e+1 of the next, where the kill reads these bits. They are
-  // valid only with the entries they name.
+  // ---- issued sources against the history ------------------------------------
+  // Entry e of this cycle is entry e+1 of the next, where the kill reads these bits. They
+  // are valid only with the entries they name.
   always_ff @(posedge clk) begin
     for (int f = 1; f < KILL_WINDOW; f++) begin
       for (int q = 0; q < NUM_PORTS; q++) begin
@@ -502,8 +501,9 @@ module isq_port
     end
   end
 
-  // ---- completion start ----------------------------------------------------------------------
-  // Started a cycle after the select, so the count is loaded as the selection would have left it.
+  // ---- completion start ------------------------------------------------------
+  // The start comes a cycle after the select, so the count is loaded as the select would
+  // have left it.
   logic [LAT_W-1:0] issue_latency;
 
   assign issue_latency = class_latency(entry_fields[F_LAT_LO +: CLASS_W], cfg_latency);
@@ -511,7 +511,7 @@ module isq_port
   assign start_valid   = iss_valid & start_dst_valid;
   assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
 
-  // The start's destination against the miss pins, as the match cycle will see it.
+  // Start destination against the miss pins, as the match cycle will see it
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_pin
     logic [NUM_CAND-1:0] dst_hit;
 
@@ -524,8 +524,8 @@ module isq_port
     end
   end
 
-  // ---- history -----------------------------------------------------------------------------
-  // Entry 0 is the issue register.
+  // ---- history ---------------------------------------------------------------
+  // Entry 0 is the issue register
   logic [LAST:1]                   older_valid;
   logic [LAST:1]                   older_killed;
   logic [LAST:1][OP_W-1:0]         older_op;
@@ -585,8 +585,8 @@ module isq_port
     assign older_row[e]   = row;
   end
 
-  // ---- replay queue offers -----------------------------------------------------------------
-  // Up to two enter, in the order replay row op, primary row op, killed ops oldest first.
+  // ---- replay queue offers ---------------------------------------------------
+  // Up to two enter, in the order replay row op, primary row op, killed ops oldest first
   logic [QUEUE_COUNT_W-1:0] queue_count;
   logic [1:0]               room;
   logic [LAST:0]            kill_first;
@@ -639,9 +639,9 @@ module isq_port
                      + 2'(enter_kill_first) + 2'(enter_kill_second);
   assign evt_replay_count = enter_count;
 
-  // ---- row state events --------------------------------------------------------------------
-  // The rows of the killed entries are gathered before the queue decides which of them enter,
-  // so that decision only gates the last AND-OR.
+  // ---- row state events ------------------------------------------------------
+  // The rows of the killed entries are gathered before the queue decides which of them
+  // enter, so that the decision gates only the last AND-OR.
   logic [WHEEL_DEPTH-1:0] primary_history_unhold;
   logic [WHEEL_DEPTH-1:0] primary_history_free;
   logic [WHEEL_DEPTH-1:0] replay_history_unhold;
@@ -703,13 +703,12 @@ module isq_port
   assign replay_unhold  = replay_history_unhold;
   assign replay_free    = (enter_replay ? row_now_onehot : '0) | replay_history_free;
 
-  // ---- primary free rows -------------------------------------------------------------------
-  // Rows freed by queue entries are known late in the cycle, and at most two enter, so the
-  // three possible sums are formed early and one is picked.
+  // ---- primary free rows -----------------------------------------------------
+  // Rows freed by queue entries are known late in the cycle. Every possible sum is formed
+  // early from the register and one is picked by AND-OR, so that synthesis does not share
+  // an adder behind the late select.
   logic [FREE_W-1:0] free_rows;
 
-  // Every possible sum is formed from the register and one is picked by AND-OR, so that
-  // synthesis does not share an adder behind the late select.
   localparam int FREE_STEPS = 5;
 
   logic [FREE_STEPS-1:0]             free_pick;
@@ -780,10 +779,10 @@ module isq_port
 
   assign wheel_short = free_rows < FREE_W'(WHEEL_FREE_MIN);
 
-  // ---- replay queue ------------------------------------------------------------------------
-  // The ops that enter in cycle x are written into their slots at the end of cycle x+1, from
-  // registered copies, to keep the select off the slot registers. Until then the head and the
-  // entry behind it are read through the staged writes.
+  // ---- replay queue ----------------------------------------------------------
+  // The ops that enter in cycle x are written into their slots at the end of cycle x+1 from
+  // registered copies, to keep the select off the slot registers. Until then the head and
+  // the entry behind it are read through the staged writes.
   logic [QUEUE_PTR_W-1:0]                   queue_head;
   logic [QUEUE_DEPTH-1:0][OP_W-1:0]         queue_op;
   logic [QUEUE_DEPTH-1:0][TIME_W-1:0]       queue_ready;
@@ -838,7 +837,7 @@ module isq_port
 
   assign head_next_slot = queue_head + 1'b1;
 
-  // ---- staged writes ----------------------------------------------------------------------
+  // ---- staged writes ---------------------------------------------------------
   logic [1:0]               staged_count;
   logic [QUEUE_PTR_W-1:0]   staged_tail;
   logic                     staged_first_replay;
@@ -872,7 +871,7 @@ module isq_port
   end
 
   // The head lookup needs only whether the staged tail is at the head or just behind it.
-  // Both are compared a cycle early, against the head for either value of head_leave, so
+  // Both are compared a cycle early against the head for either value of head_leave, so
   // that the lookup starts from flops rather than from the tail's pointer compare.
   logic [QUEUE_PTR_W-1:0] head_after_next;
   logic                   tail_at_head;
@@ -905,7 +904,7 @@ module isq_port
     row_primary_op <= primary_op;
   end
 
-  // The oldest entry leaves the history, so a copy is kept for a kill in its last cycle.
+  // A copy of the oldest entry is kept for a kill in its last cycle in the history.
   isq_icg u_gone_gate (
     .clk         (clk),
     .enable      (history_valid[LAST]),
@@ -975,7 +974,7 @@ module isq_port
     assign queue_ready[s] = ready;
   end
 
-  // ---- head and the entry behind it, through the staged writes ------------------------------
+  // ---- head and the entry behind it ------------------------------------------
   logic [TIME_W-1:0]      head_ready;
   logic [TIME_W-1:0]      behind_ready;
 
@@ -999,7 +998,7 @@ module isq_port
   end
 
   // A swap enters one op as the head leaves, so the count moves by the other entries and
-  // the head found a row. At most two enter, and every possible count is formed early.
+  // by a head that found a row. At most two enter, and every possible count is formed early.
   logic [QUEUE_COUNT_W-1:0] count_less;
   logic [QUEUE_COUNT_W-1:0] count_one;
   logic [QUEUE_COUNT_W-1:0] count_two;
@@ -1016,7 +1015,7 @@ module isq_port
                                   | ((replay_left | primary_left) & kill_one) | kill_two);
   assign count_up     = count_up_two ? 2'd2 : {1'b0, count_up_one};
 
-  // Steps -1 to +2, one-hot.
+  // Steps -1 to +2, one-hot
   assign count_pick[0] = replay_found & (count_up == 2'd0);
   assign count_pick[1] = (~replay_found & (count_up == 2'd0)) | (replay_found & (count_up == 2'd1));
   assign count_pick[2] = (~replay_found & (count_up == 2'd1)) | (replay_found & (count_up == 2'd2));
@@ -1038,8 +1037,9 @@ module isq_port
 
   assign queue_over_hwm = queue_count > QUEUE_COUNT_W'(cfg_high_water);
 
-  // ---- head target for the next cycle ------------------------------------------------------
-  // Worked out a cycle ahead for each possible next head, so the search starts from a register.
+  // ---- head target for the next cycle ----------------------------------------
+  // Worked out a cycle ahead for every possible next head, so that the search starts from a
+  // register.
   logic [ROW_W-1:0] stay_target;
   logic [ROW_W-1:0] second_target;
   logic [ROW_W-1:0] retry_target;

@@ -5,7 +5,7 @@
 module isq_ready
   import isq_pkg::*;
 #(
-  // Kept so that every back-end unit takes the same parameter set.
+  // Unused, kept so that every back-end unit takes the same parameters
   /* verilator lint_off UNUSEDPARAM */
   parameter int WHEEL_DEPTH = 48
   /* verilator lint_on UNUSEDPARAM */
@@ -15,7 +15,7 @@ module isq_ready
   input  logic [TIME_W-1:0]                      now,
   input  logic [7:0][LAT_W-1:0]                  cfg_latency,
 
-  // ---- clears ------------------------------------------------------------------------
+  // ---- clears ----------------------------------------------------------------
   input  logic [NUM_SLOTS-1:0]                   dst_clear_valid,
   input  logic [NUM_SLOTS-1:0][PREG_W-1:0]       dst_clear_preg,
   input  logic [NUM_LANES-1:0]                   miss_clear_valid,
@@ -26,13 +26,13 @@ module isq_ready
   input  logic [NUM_HIST-1:0][PREG_W-1:0]        history_dst,
   input  logic [NUM_HIST-1:0]                    kill_dst_valid,
 
-  // ---- completion starts from the issue registers -------------------------------------
+  // ---- completion starts -----------------------------------------------------
   input  logic [NUM_PORTS-1:0]                   start_valid,
   input  logic [NUM_PORTS-1:0][PREG_W-1:0]       start_dst,
   input  logic [NUM_PORTS-1:0][CLASS_W-1:0]      start_class,
   input  logic [NUM_PORTS-1:0][NUM_LANES-1:0]    start_pin_hit,
 
-  // ---- state ---------------------------------------------------------------------------
+  // ---- state -----------------------------------------------------------------
   output logic [NUM_PREGS-1:0]                   ready_vec,
   output logic [NUM_PREGS-1:0]                   ready_held,
   output logic [NUM_HIST-1:0]                    late_kill_valid,
@@ -41,7 +41,7 @@ module isq_ready
   output logic [NUM_LANES-1:0][PREG_W-1:0]       late_miss_preg,
   output logic [NUM_LANES-1:0]                   miss_producer_killed,
 
-  // ---- pending miss times ------------------------------------------------------------------
+  // ---- pending miss times ----------------------------------------------------
   input  logic [MISS_SLOTS-1:0]                  pend_write,
   output logic [MISS_SLOTS-1:0]                  pend_valid,
   output logic [MISS_SLOTS-1:0][PREG_W-1:0]      pend_preg,
@@ -50,15 +50,14 @@ module isq_ready
   output logic [NUM_BANKS-1:0][MISS_SLOTS-1:0]   pend_waiting,
   output logic [MISS_SLOTS-1:0][PREG_W-1:0]      pend_table_preg,
 
-  // ---- deferred kill registers for the dispatch lookup ------------------------------------
+  // ---- deferred kills for dispatch -------------------------------------------
   output logic [NUM_HIST-1:0][PREG_W-1:0]        late_kill_dst
 );
 
-
-  // ---- miss registers, local copy --------------------------------------------------------
-  // The same pins as the miss unit's registers, for the entry match and load below only, so
-  // that they stay off the fan-out of miss_clear_preg across the ports. The copy is held
-  // inverted so that synthesis does not merge it with the miss unit's registers.
+  // ---- local miss registers --------------------------------------------------
+  // The miss pins are registered again here, for the entry match and load only, to keep
+  // them off the fan-out of miss_clear_preg across the ports. The copy is held inverted
+  // so that synthesis does not merge it with the miss unit's registers.
   logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg_n;
   logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg;
 
@@ -68,7 +67,7 @@ module isq_ready
 
   assign lane_preg = ~lane_preg_n;
 
-  // ---- pending miss times: match, removal and maturity -----------------------------------
+  // ---- pending entry match and removal ---------------------------------------
   logic [MISS_SLOTS-1:0]                 mature;
   logic [MISS_SLOTS-1:0]                 due_next;
   logic [MISS_SLOTS-1:0]                 remove;
@@ -92,13 +91,13 @@ module isq_ready
       assign kill_same[k] = kill_dst_valid[k] & (pend_preg[i] == history_dst[k]);
     end
 
-    // A set in the cycle before the due cycle.
+    // Matures in the cycle before the due cycle
     assign mature[i] = pend_valid[i] & due_next[i];
     assign remove[i] = (|miss_same) | (|dst_same) | (|kill_same) | mature[i];
   end
 
-  // ---- pending miss times: entry of new misses -------------------------------------------
-  // A miss rewrites its register's entry, or takes the lowest free one. Lane 1 is the newer.
+  // ---- new miss entries ------------------------------------------------------
+  // A miss rewrites its register's entry or takes the lowest free one. Lane 1 is the newer.
   logic                  write_first;
   logic                  write_second;
   logic [MISS_SLOTS-1:0] first_free;
@@ -129,10 +128,10 @@ module isq_ready
   assign new_first    = write_first & ~(|same_miss[0]);
   assign slot_second  = (|same_miss[1]) ? same_miss[1] : (new_first ? second_free : first_free);
 
-  // Entry loads by lane. A valid entry loads only on a rewrite by its own lane. The two
-  // lowest free entries load whichever lane would take them, whether or not it writes, to
-  // keep the match on the miss registers off the enables. An entry loaded that way stays
-  // invalid, and every reader of the entry qualifies it with pend_valid.
+  // A valid entry loads only on a rewrite by its own lane. The two lowest free entries load
+  // the lane that would take them whether or not it writes, to keep the match on the miss
+  // registers off the enables. An entry loaded that way stays invalid, and every reader of
+  // an entry qualifies it with pend_valid.
   logic [MISS_SLOTS-1:0] take_first;
   logic [MISS_SLOTS-1:0] take_second;
 
@@ -140,11 +139,11 @@ module isq_ready
   assign take_second = (write_second ? same_miss[1] : '0) | second_free
                      | (new_first ? '0 : first_free);
 
-  // ---- due compare, a cycle ahead ------------------------------------------------------
-  // Each entry's due cycle is compared with now + 2 as it is written or held, to keep the
-  // cycle counter's carry off the ready vector. The flag is read only with pend_valid, which
-  // is low for the cycle after a reset. now + 2 has a register of its own that follows the
-  // cycle counter, so the compares start from flops rather than from an adder.
+  // ---- due compare a cycle ahead ---------------------------------------------
+  // The due cycle of each entry is compared with now + 2 as it is written or held, to keep
+  // the cycle counter's carry off the ready vector. now + 2 has a register of its own, so
+  // that the compares start from flops. The flag needs no reset, because it is read only
+  // with pend_valid, which is low for the cycle after a reset.
   logic [TIME_W-1:0]    now_ahead;
   logic [NUM_LANES-1:0] lane_due_next;
 
@@ -200,7 +199,7 @@ module isq_ready
   end
 
   // Bit 2 picks the table half. It is kept twice, so that the table's write pick starts
-  // from a flop that none of the matches on pend_preg loads. Copy 0 is the bit of pend_preg.
+  // from a flop that no match on pend_preg loads. Copy 0 is the bit of pend_preg.
   logic [1:0][MISS_SLOTS-1:0] pend_half;
 
   for (genvar c = 0; c < 2; c++) begin : g_half_copy
@@ -221,9 +220,9 @@ module isq_ready
     assign pend_table_preg[i] = {pend_entry[i][7:3], pend_half[1][i], pend_entry[i][1:0]};
   end
 
-  // A kill of the missed register's producer in the same cycle is the newer
-  // event, so the new time is dropped. The entry is still chosen as if it
-  // were kept, which decides where the other lane's time goes.
+  // A kill of the missed register's producer in the same cycle is the newer event and
+  // drops the new time. The entry is still chosen as if the time were kept, which decides
+  // where the other lane's time goes.
   logic [NUM_LANES-1:0] lane_killed;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_killed
@@ -250,9 +249,9 @@ module isq_ready
     end
   end
 
-  // ---- waiting entries by bank ---------------------------------------------------------
-  // Valid, unwritten entries sorted by the bank of their register, kept as registers so
-  // that the table's write pick starts from flops.
+  // ---- waiting entries by bank -----------------------------------------------
+  // Valid unwritten entries are sorted by bank into registers, so that the table's write
+  // pick starts from flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -269,11 +268,11 @@ module isq_ready
     end
   end
 
-  // ---- deferred events --------------------------------------------------------------
-  // Miss, cancel and kill clears of the match cycle and the completion starts of the select
+  // ---- deferred events -------------------------------------------------------
+  // Miss, cancel and kill clears of the match cycle and completion starts of the select
   // cycle reach the per-register state one cycle late, to keep the kill chain and the select
-  // off the 256 registers. The state registers then hold the values before these events, and
-  // every reader sees them with the events applied (the effective state below).
+  // off the 256 registers. Every reader applies these events to the state registers (the
+  // effective state below).
   logic [NUM_SLOTS-1:0]              late_dst_valid;
   logic [NUM_SLOTS-1:0][PREG_W-1:0]  late_dst_preg;
 
@@ -290,7 +289,7 @@ module isq_ready
   end
 
   // Kills are kept twice. Copy 0 serves the ports and the dispatch lookup, and copy 1 the
-  // per-register decode and the miss flag, so that neither load sits on the other's path.
+  // per-register decode and the miss flag, so that neither load is on the other's path.
   logic [1:0][NUM_HIST-1:0]             kill_copy_valid;
   logic [1:0][NUM_HIST-1:0][PREG_W-1:0] kill_copy_preg;
   logic [NUM_HIST-1:0][PREG_W-1:0]      late_kill_preg;
@@ -315,9 +314,9 @@ module isq_ready
     assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];
   end
 
-  // ---- completion starts ------------------------------------------------------------------
-  // Count and count-is-one flag of each class, from the configuration alone, so that the
-  // issue registers only pick them.
+  // ---- completion starts -----------------------------------------------------
+  // The count and count-is-one flag of each class come from the configuration alone, so
+  // that the issue registers only pick them.
   logic [7:0][COUNT_W-1:0] class_count;
   logic [7:0]              class_one;
 
@@ -334,16 +333,15 @@ module isq_ready
     assign start_load_count[p] = class_count[start_class[p]];
   end
 
-  // ---- producer-killed flag of the miss registers ------------------------------------------
+  // ---- producer-killed flag at the miss --------------------------------------
   logic [NUM_PREGS-1:0] producer_killed;
   logic [NUM_PREGS-1:0] killed_held;
 
-  // Looked up against the flags and the history of the match cycle. The pin's low nibble
-  // picks one flag of each group in cycle m, and its high nibble, held one-hot, picks the
-  // group in the match cycle. This keeps the full lookup off the late pins and leaves an
-  // AND-OR of registers ahead of the kill. The group flags are taken before the renames of
-  // cycle m, so that the dispatch clears stay off them. A rename of the pin's register in
-  // cycle m is matched against the pin on its own and applied in the match cycle.
+  // The flag is looked up against the flags and the history of the match cycle. The pin's
+  // low nibble picks one flag of each group in cycle m, and its high nibble, held one-hot,
+  // picks the group in the match cycle. This keeps the full lookup off the late pins. The
+  // group flags are taken before the renames of cycle m, to keep the dispatch clears off
+  // them, and a rename of the pin's register in cycle m is matched on its own.
   logic [NUM_PREGS-1:0] killed_next;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_flag
@@ -386,7 +384,7 @@ module isq_ready
                                    | (pin_flag & ~pin_renamed & ~(|late_started));
   end
 
-  // ---- register events, predecoded by nibble ---------------------------------------------
+  // ---- register events, predecoded by nibble ---------------------------------
   localparam int NUM_LATE = NUM_HIST + NUM_LANES;
 
   logic [NUM_LATE-1:0][NIBBLES-1:0]   late_high;
@@ -402,7 +400,7 @@ module isq_ready
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_high;
   logic [MISS_SLOTS-1:0][NIBBLES-1:0] mature_low;
 
-  // Kills first, so that entries 0 to NUM_HIST-1 also set the killed flag.
+  // Kills come first, so that entries 0 to NUM_HIST-1 also set the killed flag.
   for (genvar k = 0; k < NUM_HIST; k++) begin : g_kill_decode
     assign late_high[k] = kill_copy_valid[1][k] ? nibble_onehot(kill_copy_preg[1][k][7:4]) : '0;
     assign late_low[k]  = nibble_onehot(kill_copy_preg[1][k][3:0]);
@@ -423,8 +421,8 @@ module isq_ready
     assign renamed_low[s]  = nibble_onehot(late_dst_preg[s][3:0]);
   end
 
-  // The class flag and count bits are folded into the high nibble, so that they reach
-  // 16 gates each rather than 256.
+  // The class flag and count bits are folded into the high nibble, so that each reaches
+  // 16 gates rather than 256.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_start_decode
     logic [NIBBLES-1:0] start_high;
 
@@ -443,7 +441,7 @@ module isq_ready
     assign mature_low[i]  = nibble_onehot(pend_preg[i][3:0]);
   end
 
-  // ---- per-register state ------------------------------------------------------------------
+  // ---- per-register state ----------------------------------------------------
   // A clear beats a set and a completion start in the same cycle. The countdown register
   // holds the count before its decrement, which is taken as it is read, to keep the
   // subtract off the start merge.
@@ -512,7 +510,7 @@ module isq_ready
     // cleared in the select cycle, so it is blocked here like a late clear.
     assign blocked = late_cleared | late_renamed;
 
-    // Effective state: the registers with last cycle's clears and starts applied.
+    // Effective state, with last cycle's clears and starts applied
     assign ready_vec[r]       = ready_held[r] & ~late_cleared;
     assign held_count         = (countdown[r] == '0) ? '0 : countdown[r] - 1'b1;
     assign count              = blocked ? '0 : loaded ? start_load : held_count;

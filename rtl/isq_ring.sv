@@ -104,11 +104,11 @@ module isq_ring
   assign in_answer = ring_in_data[FL_ANSWER];
   assign in_hop    = ring_in_data[FL_HOP_LO +: HOP_W];
   assign node_idle = ~request & ~acknowledge_synced;
-  // A hop 0 flit that meets a busy node is not taken, so it goes on with its
-  // hop count wrapped to 127.
+  // A hop 0 flit that meets a busy node is not taken and goes on with its hop
+  // count wrapped to 127.
   assign take      = ring_in_valid & ~in_answer & (in_hop == '0) & node_idle;
 
-  // A flit passing through owns the output, so a ready answer waits a cycle.
+  // A ready answer waits a cycle while a flit passing through owns the output.
   assign send = request & acknowledge_synced & ~ring_in_valid;
 
   // ---- held flit -------------------------------------------------------------
@@ -181,10 +181,10 @@ module isq_ring
   assign handshake_reset = ~ring_rst_core_synced;
 
   // ---- register port arming --------------------------------------------------
-  // A core reset without the ring reset closes the register port until the
-  // ring reset is applied, so that a ring node that was never reset cannot
-  // write the configuration or the counters. The ring reset wins, so that
-  // both resets released together leave the port open.
+  // A core reset without the ring reset closes the register port until the ring
+  // reset is applied, so that a ring node that was never reset cannot write the
+  // configuration or the counters. The ring reset wins, so that both resets
+  // released together leave the port open.
   logic port_armed;
 
   always_ff @(posedge clk) begin
@@ -201,13 +201,13 @@ module isq_ring
     .q   (request_synced)
   );
 
-  // The acknowledge trails the synchronised request by one cycle, so it also
-  // serves as the edge detector.
+  // The acknowledge trails the synchronised request by one cycle and also serves
+  // as the edge detector.
   assign access = request_synced & ~acknowledge & ~handshake_reset;
 
   // ---- register selects ------------------------------------------------------
-  // The held flit is stable while the request is open, and every use below is
-  // qualified by access or by the answer load on access.
+  // The held flit crosses unsynchronised. It is stable while the request is open,
+  // and every use below is qualified by access or by the answer load on access.
   logic [ADDR_W-1:0]       latency_offset;
   logic [ADDR_W-1:0]       counter_offset;
   logic                    latency_hit;
@@ -241,7 +241,7 @@ module isq_ring
   assign read_hit = latency_hit | retry_select | high_water_select | enable_select | counter_hit;
 
   // A write while the core is in reset needs no block, because every target
-  // register loads its reset value ahead of the write data then.
+  // register then loads its reset value ahead of the write data.
   assign write_access = access & held_write & port_armed;
 
   // ---- read multiplexer ------------------------------------------------------
@@ -274,10 +274,10 @@ module isq_ring
     end
   end
 
-  // The answer register is left out of the ring reset on purpose. The core
-  // side enters reset a few clk cycles after the pin falls, but the node only
-  // a few ring_clk cycles after, so an acknowledge already on its way would
-  // carry a cleared answer out as a wrong one.
+  // The answer register is left out of the ring reset on purpose. The core side
+  // enters reset a few clk cycles after the pin falls and the node only a few
+  // ring_clk cycles after, so an acknowledge already on its way would carry a
+  // cleared answer out as a wrong one.
   always_ff @(posedge clk) begin
     if (access) begin
       answer_error <= core_reset | ~port_armed | ~read_hit;
@@ -365,8 +365,8 @@ module isq_ring
   // ============================================================================
 
   // ---- event counts ----------------------------------------------------------
-  // Some events come late from the select and match logic, so every event
-  // count is registered and added one cycle later, straight from a flop.
+  // Every event count is registered and added one cycle later, straight from a
+  // flop, because some events come late from the select and match logic.
   logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] event_count;
   logic [NUM_COUNTERS-1:0][INCREMENT_W-1:0] event_count_q;
 
@@ -408,7 +408,7 @@ module isq_ring
   end
 
   // ---- counter bank ----------------------------------------------------------
-  // Reset loads zero through the write path, so the bank shares one set of
+  // Reset loads zero through the write path, so that the bank shares one set of
   // reset gates instead of one a counter.
   logic                    counter_clk;
   logic [DATA_W-1:0]       load_data;

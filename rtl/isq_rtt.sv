@@ -36,12 +36,11 @@ module isq_rtt
   localparam int HALF_W = 23;
   localparam int WORD_W = 2 * HALF_W;
 
-  // ---- write selection per bank ------------------------------------------------
-  // Slot b's destination goes to bank b. A bank whose S5 slot writes nothing
-  // takes its lowest unwritten pending miss time instead, except in the first
-  // cycle of a hold, whose first reads would miss the write that its S1 compare
-  // already counts as done. The hold and the S5 slot gate only the enable, so the
-  // pick starts straight from the pending list.
+  // ---- write selection per bank ----------------------------------------------
+  // A bank whose S5 slot writes nothing takes its lowest unwritten pending miss time
+  // instead, except in the first cycle of a hold. The first reads of the held group
+  // would miss that write, which its S1 compare already counts as done. The hold and
+  // the S5 slot gate only the enable, so that the pick starts from the pending list.
   logic                 hold_first;
   logic [NUM_SLOTS-1:0] s5_write;
 
@@ -49,10 +48,8 @@ module isq_rtt
   assign s5_write   = s5_valid & s5_dst_valid;
 
   // ---- pending miss-time pick ------------------------------------------------
-  // The lowest waiting entry of each bank is picked in two levels of four, first within
-  // each group of four entries and then among the groups. Each level is a one-hot AND-OR
-  // select. The one-hot form of the whole pick is built apart and goes only to the written
-  // flags.
+  // The lowest waiting entry of each bank is picked in two levels of four AND-OR
+  // selects. The one-hot form of the whole pick is built apart, for the written flags.
   localparam int GROUP      = 4;
   localparam int NUM_GROUPS = MISS_SLOTS / GROUP;
   localparam int FIELD_W    = 5 + 1 + TIME_W;
@@ -104,7 +101,7 @@ module isq_rtt
     assign pend_time[b]  = picked[TIME_W-1:0];
   end
 
-  // Entries below e that wait for the same bank, as a prefix OR.
+  // Entries below e waiting for the same bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       pend_below[b][0] = 1'b0;
@@ -125,12 +122,11 @@ module isq_rtt
   end
 
   // ---- S5 write registers per copy -------------------------------------------
-  // Each copy keeps its own S5 enable, word and half, loaded from the S4 stage.
-  // They make every copy's port select distinct, so synthesis keeps one select
-  // per copy and no write net spans more than one macro. The half is held once
-  // for each quarter of the mask, in that quarter's polarity, to give every
-  // quarter its own driver. With one driver, placement reaches the 46 mask pins
-  // along the macro edge through a long buffer chain.
+  // Each copy keeps its own S5 enable, word and half, so that synthesis keeps one
+  // write select per copy and no write net spans two macros. The half is held once
+  // for each quarter of the mask, in that quarter's polarity. With a single driver,
+  // placement reaches the 46 mask pins along the macro edge through a long buffer
+  // chain.
   localparam int MASK_PARTS = 4;
   localparam int HALF_PARTS = MASK_PARTS / 2;
   localparam int PART_W     = (HALF_W + HALF_PARTS - 1) / HALF_PARTS;
@@ -156,7 +152,7 @@ module isq_rtt
     end
   end
 
-  // ---- table macros ------------------------------------------------------------
+  // ---- table macros ----------------------------------------------------------
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0][WORD_W-1:0] read_data;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
@@ -171,7 +167,7 @@ module isq_rtt
       assign write_addr = s5_copy_write[b][c] ? s5_copy_word[b][c] : pend_word[b];
       assign write_time = s5_copy_write[b][c] ? s5_time[b] : pend_time[b];
 
-      // Parts 0 and 1 cover the low half, parts 2 and 3 the high half.
+      // Parts 0 and 1 cover the low half, parts 2 and 3 the high half
       for (genvar m = 0; m < MASK_PARTS; m++) begin : g_part
         assign mask_level[m] = s5_copy_write[b][c] ? s5_copy_mask[b][c][m]
                              : ((m >= HALF_PARTS) ? pend_half[b] : ~pend_half[b]);
@@ -194,9 +190,9 @@ module isq_rtt
     end
   end
 
-  // ---- half select per copy ---------------------------------------------------
-  // Every read of a copy serves one source, so the half is chosen at the copy.
-  // The half follows the copy's last read, as the macro output does.
+  // ---- half select per copy --------------------------------------------------
+  // The half is chosen at the copy, because every read of a copy serves one source.
+  // It follows the copy's last read, as the macro output does.
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0]               word_half;
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0][TIME_W-1:0]   copy_time;
 
@@ -222,7 +218,7 @@ module isq_rtt
     end
   end
 
-  // ---- capture of first-cycle reads --------------------------------------------
+  // ---- capture of first-cycle reads ------------------------------------------
   logic                                capture_clk;
   logic [NUM_COPIES-1:0][TIME_W-1:0]   capture_time;
   logic [NUM_COPIES-1:0][TIME_W-1:0]   captured;
@@ -247,8 +243,9 @@ module isq_rtt
     captured <= capture_time;
   end
 
-  // ---- S2 read steering --------------------------------------------------------
-  // A source that reads nothing gets 0, so the delay stage can OR in its own times.
+  // ---- S2 read steering ------------------------------------------------------
+  // A source that reads nothing gets 0, so that the delay stage can OR in its own
+  // times.
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
       table_time[q] = '0;

@@ -10,14 +10,14 @@ module isq_wheel
   input  logic                           clk,
   input  logic                           core_reset,
 
-  // ---- row read, address two cycles ahead of select ---------------------------
+  // ---- row read, address two cycles ahead of select --------------------------
   input  logic [$clog2(WHEEL_DEPTH)-1:0] read_row,
   output logic [OP_W-1:0]                read_op,
 
   input  logic [WHEEL_DEPTH-1:0]         select_row,
   output logic                           select_waiting,
 
-  // ---- insert ------------------------------------------------------------------
+  // ---- insert ----------------------------------------------------------------
   input  logic                           insert_valid,
   input  logic [WHEEL_DEPTH-1:0]         insert_mask,
   input  logic [WHEEL_DEPTH-1:0]         insert_exclude,
@@ -25,11 +25,11 @@ module isq_wheel
   output logic                           insert_found,
   output logic [$clog2(WHEEL_DEPTH)-1:0] insert_row,
 
-  // Write of insert_op into a WAITING row when the search finds nothing.
+  // An overwrite puts insert_op into a WAITING row when the search finds nothing.
   input  logic                           overwrite_valid,
   input  logic [$clog2(WHEEL_DEPTH)-1:0] overwrite_row,
 
-  // ---- row state events ----------------------------------------------------------
+  // ---- row state events ------------------------------------------------------
   input  logic [WHEEL_DEPTH-1:0]         hold_rows,
   input  logic [WHEEL_DEPTH-1:0]         unhold_rows,
   input  logic [WHEEL_DEPTH-1:0]         free_rows
@@ -38,16 +38,16 @@ module isq_wheel
   localparam int ROW_W = $clog2(WHEEL_DEPTH);
   localparam int SPAN  = 1 << ROW_W;
 
-  // ---- row states ----------------------------------------------------------------
-  // FREE is !occupied, WAITING is occupied & !held, HELD is occupied & held.
+  // ---- row states ------------------------------------------------------------
+  // FREE is !occupied, WAITING is occupied & !held and HELD is occupied & held.
   logic [WHEEL_DEPTH-1:0] occupied;
   logic [WHEEL_DEPTH-1:0] held;
 
   assign select_waiting = |(select_row & occupied & ~held);
 
-  // ---- free-slot search ----------------------------------------------------------
-  // The rows ahead of the target and all free rows are encoded side by side, and the
-  // row number is picked last, so the OR over the ahead rows stays off the encoders.
+  // ---- free-slot search ------------------------------------------------------
+  // The rows ahead of the target and all free rows are encoded side by side and the
+  // row number is picked last, to keep the OR over the ahead rows off the encoders.
   logic [WHEEL_DEPTH-1:0] free;
   logic [WHEEL_DEPTH-1:0] ahead;
   logic [ROW_W-1:0]       ahead_row;
@@ -57,7 +57,7 @@ module isq_wheel
   assign free  = ~occupied & ~insert_exclude;
   assign ahead = free & insert_mask;
 
-  // Lowest set row, 0 when none.
+  // Lowest set row, 0 when none
   function automatic logic [ROW_W-1:0] first_row(input logic [WHEEL_DEPTH-1:0] rows);
     logic [SPAN-1:0]            any;
     logic [SPAN-1:0][ROW_W-1:0] index;
@@ -84,7 +84,7 @@ module isq_wheel
     assign taken[r] = insert_found & (insert_row == ROW_W'(r));
   end
 
-  // ---- state update ----------------------------------------------------------------
+  // ---- state update ----------------------------------------------------------
   always_ff @(posedge clk) begin
     if (core_reset) begin
       occupied <= '0;
@@ -95,9 +95,9 @@ module isq_wheel
     end
   end
 
-  // ---- row storage -----------------------------------------------------------------
-  // The address matters only with a write, so the search result reaches it ungated and
-  // only an overwrite without an insert takes the other row.
+  // ---- row storage -----------------------------------------------------------
+  // The search result reaches the write address ungated, because the address matters
+  // only with a write. Only an overwrite without an insert takes the other row.
   logic [OP_W-1:0] ram_op;
 
   isq_wheel_ram #(
@@ -112,11 +112,11 @@ module isq_wheel
     .write_data (insert_op)
   );
 
-  // ---- prefetched row op -----------------------------------------------------------
-  // The row is read a cycle early and held in flops. The macro gives old data on a
+  // ---- prefetched row op -----------------------------------------------------
+  // The row is read a cycle early and held in flops. The macro returns old data on a
   // same-word write, so a write to the row in its read cycle is taken from a copy of
-  // the write. The row is outside the search in the cycle after.
-  // An insert took the row when it was free and is now occupied, which keeps the row
+  // the write data instead. The row is outside the search in the cycle after.
+  // An insert took the row if it was free and is now occupied, which keeps the row
   // compare off the end of the search.
   logic [WHEEL_DEPTH-1:0] read_row_onehot;
   logic [ROW_W-1:0]       read_row_last;

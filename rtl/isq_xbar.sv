@@ -49,7 +49,7 @@ module isq_xbar
   localparam int ROW_W  = $clog2(WHEEL_DEPTH);
   localparam int GROUPS = (WHEEL_DEPTH + 7) / 8;
 
-  // ---- slot to port maps -------------------------------------------------------
+  // ---- slot to port maps -----------------------------------------------------
   logic [NUM_PORTS-1:0][NUM_SLOTS-1:0] s1_to_port;
   logic [NUM_PORTS-1:0][NUM_SLOTS-1:0] s3_to_port;
   logic [NUM_PORTS-1:0]                s2_port_valid;
@@ -67,10 +67,10 @@ module isq_xbar
     end
   end
 
-  // ---- S4: group and column by slot --------------------------------------------
-  // Each slot's predecoded group and column is held at the end of S3 and crosses
-  // to its port in S4, so the S3 path from the delay stage ends at these flops and
-  // not behind the port select and a fan-out tree to one flop per row.
+  // ---- S4 group and column by slot -------------------------------------------
+  // The predecoded group and column of each slot are held at the end of S3 and cross
+  // to the port in S4, so that the S3 path from the delay stage ends at these flops
+  // and not behind the port select and a fan-out tree to one flop per row.
   logic                             s4_slot_clk;
   logic [NUM_SLOTS-1:0][GROUPS-1:0] s4_slot_group;
   logic [NUM_SLOTS-1:0][7:0]        s4_slot_column;
@@ -87,10 +87,8 @@ module isq_xbar
     s4_slot_column <= s3_mask_column;
   end
 
-  // ---- op pipeline by port -----------------------------------------------------
-  // Ops cross to their ports on leaving S1. Target and lane cross at the end of
-  // S3, so those ins_* outputs are registers in S4. The mask is decoded in S4
-  // from the slot flops above.
+  // ---- op pipeline by port ---------------------------------------------------
+  // Ops cross to their ports on leaving S1, and target and lane at the end of S3.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic            s2_clk;
     logic            s3_clk;
@@ -165,10 +163,10 @@ module isq_xbar
       s4_lane    <= s3_port_lane;
     end
 
-    // Port select and thermometer decode in S4, where the wheel search has the
-    // slack for them. The slot flops load with every valid group, so after an
-    // idle S4 the mask of a port can differ from the one it last took. The row
-    // found from it is used only for a valid insert, and then both loads are fresh.
+    // Port select and thermometer decode sit in S4, where the wheel search has the
+    // slack for them. After an idle S4 the mask of a port can differ from the one it
+    // last took, because the slot flops load with every valid group. The row found
+    // from it is used only for a valid insert, and then both loads are fresh.
     always_comb begin
       s4_group  = '0;
       s4_column = '0;
@@ -200,9 +198,9 @@ module isq_xbar
     end
   end
 
-  // ---- S4: row taken and E + L -------------------------------------------------
-  // Besides E+L, S5 gets the upper bits of E+L plus one and the row bits of E+L
-  // less the row of E, which is the next value of s5_e_row.
+  // ---- S4 row taken and E + L ------------------------------------------------
+  // S5 also gets the upper bits of E+L plus one, and the row bits of E+L less the
+  // row of E, which is the next value of s5_e_row.
   localparam int HIGH_W  = TIME_W - ROW_W;
   localparam int LOW_W   = ROW_W + 2;
   localparam int AHEAD_W = TERM_W + 1;
@@ -240,13 +238,12 @@ module isq_xbar
     end
   end
 
-  // ---- S5: destination times ---------------------------------------------------
-  // A lane op is selected in E. Any other op is selected in the cycle of its
-  // row, which lies 0 to D-3 cycles after E. The time does not wait for the row
-  // offset from E: it takes the port's row, a turn of the wheel when that row
-  // lies below the row of E, and the row bits of E+L less the row of E. The
-  // time adds only to the row bits of E+L, and the carry picks the upper bits
-  // of E+L or of E+L plus one.
+  // ---- S5 destination times --------------------------------------------------
+  // A lane op is selected in E, and any other op in the cycle of its row, 0 to D-3
+  // cycles after E. The time does not wait for the row offset from E. It adds the
+  // port's row, a turn of the wheel when that row lies below the row of E, and the
+  // row bits of E+L less the row of E. The carry of that sum picks the upper bits of
+  // E+L or of E+L plus one.
   logic [NUM_PORTS-1:0]               row_wrap;
   logic [NUM_SLOTS-1:0][AHEAD_W-1:0]  reach_less;
 
@@ -254,10 +251,9 @@ module isq_xbar
     assign row_wrap[p] = s5_row[p] < s5_e_row;
   end
 
-  // Row offset from E, for the delay stage. It is formed in S4 from the row
-  // taken and the S4 row of E, which are the next s5_row and s5_e_row, so the
-  // late producer term in S3 and the bypass term in S5 start from a flop and
-  // not from a subtract.
+  // The row offset from E, for the delay stage, is formed in S4 from the row taken
+  // and the S4 row of E, which are the next s5_row and s5_e_row. The late producer
+  // term in S3 and the bypass term in S5 then start from a flop, not a subtract.
   always_ff @(posedge clk) begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -301,9 +297,8 @@ module isq_xbar
       s5_time[i] = {low_sum[ROW_W] ? s5_e_high_next[i] : s5_e_latency[i][TIME_W-1:ROW_W],
                     low_sum[ROW_W-1:0]};
 
-      // Cycles from the select to E+L less 3: the row's offset from E (0 on
-      // the lane) plus L-3. The row less the row of E, with a turn when it
-      // wraps, is the offset, so the term adds one flop to a constant.
+      // Cycles from the select to E+L less 3, which is the row's offset from E (0
+      // on the lane) plus L-3. The term adds one flop, the offset, to a constant.
       reach_less[i] = s5_reach_base[i] + AHEAD_W'(offset);
 
       s5_bypass_term[i] = $signed(reach_less[i]) > 0 ? TERM_W'(reach_less[i]) : '0;

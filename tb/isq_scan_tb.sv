@@ -111,7 +111,7 @@ module isq_scan_tb;
       scan_in     = pattern[t];
     end
 
-    // ---- measured length and parity ------------------------------------------
+    // ---- measured length and parity --------------------------------------------
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured = -1;
       parity   = -1;

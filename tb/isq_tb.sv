@@ -125,7 +125,7 @@ module isq_tb;
     .scan_out       (scan_out)
   );
 
-  // ---- cycle counts and reset pins at each edge ---------------------------------
+  // ---- cycle counts and reset pins at each edge ------------------------------
   int         cyc;
   int         rcyc;
   logic [7:0] rst_seen;
@@ -184,7 +184,7 @@ module isq_tb;
   bit          tag_lost  [TAGS];
   int          wait_count;
 
-  // register readiness: ready from this cycle on, as far as the pins prove it
+  // cycle from which each register is ready, as far as the pins prove it
   int ready_from [256];
   int dst_tag    [256];
   int dst_gen    [256];
@@ -401,7 +401,7 @@ module isq_tb;
       finish_run();
     end
 
-    // reset acted: outputs cleared, view restarted
+    // reset acted, outputs cleared and view restarted
     if (!rst_seen[2]) begin
       if (disp_ready) fail("reset", "disp_ready is 1 while the core is in reset");
       for (int p = 0; p < 4; p++)
@@ -480,7 +480,7 @@ module isq_tb;
           end
         end
 
-    // each kill has a cause: a recent miss or cancel, or a killed producer
+    // each kill needs a recent miss or cancel, or a killed producer
     for (int k = 0; k < kp.size(); k++) begin
       logic [63:0] op;
       bit          cause;
@@ -1559,7 +1559,7 @@ module isq_tb;
     if (vec_mismatch > 0) $display("vector mismatches: %0d", vec_mismatch);
   endtask
 
-  // ---- ring: registers, routes, counters ---------------------------------------
+  // ---- ring registers, routes and counters -----------------------------------
   task automatic run_ring();
     logic [49:0] out;
     bit          ok;
@@ -1667,11 +1667,10 @@ module isq_tb;
 
   // Read the retry delay with rst_n low for four cycles, starting a number of
   // clk cycles after the flit is presented, or before it when negative. The
-  // answer is judged against the cycles in which the core side could have
-  // performed the access: not before two clk edges after the node took the
-  // flit, and not after the node saw the acknowledge. From the first reset
-  // cycle on the port is closed, so only an access that surely came before the
-  // reset may return the old value, and none may return the reset value.
+  // access can fall from two clk edges after the node took the flit up to the
+  // cycle in which the node saw the acknowledge. The port is closed from the
+  // first reset cycle on, so only an access that surely came before the reset
+  // may return the old value, and none may return the reset value.
   task automatic swept_read(input int offset, input logic [31:0] old_value);
     logic [49:0] flit;
     logic [49:0] answer;
@@ -1783,10 +1782,10 @@ module isq_tb;
     if (!ready_seen) fail("ring reset", "the ring reset disturbed the core");
     quiesce();
 
-    // core reset in each clk cycle around a ring transfer, traffic running.
+    // core reset in each clk cycle around a ring transfer, with traffic.
     // Each round opens the port with a ring reset and reads the retry delay
-    // in the first ring cycle out: the write after the last round's core
-    // reset must not have landed.
+    // in the first ring cycle out, where the write after the last round's
+    // core reset must not have landed.
     sweep_error  = 0;
     sweep_before = 0;
     sweep_after  = 0;
@@ -1848,7 +1847,7 @@ module isq_tb;
     drain_and_check(1'b1);
   endtask
 
-  // ---- both resets from an arbitrary state -------------------------------------
+  // ---- both resets from an arbitrary state -----------------------------------
   task automatic run_reset_both();
     watchdog_cycles = 60000;
     seq_rst      = 1'b1;

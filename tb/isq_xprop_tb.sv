@@ -149,7 +149,7 @@ module isq_xprop_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if ($isunknown(iss_valid[p])) report_failure(K_VALID + p, OP_W'(iss_valid[p]), 1);
         if ($isunknown(kill[p])) report_failure(K_KILL + p, OP_W'(kill[p]), KILL_WINDOW);
-        // An idle issue port must show op 0 (interface 3.2).
+        // An idle issue port must show op 0.
         if (iss_valid[p] === 1'b0 && iss_op[p] !== '0) report_failure(K_IDLE_OP + p, iss_op[p], OP_W);
       end
     end
@@ -308,9 +308,9 @@ module isq_xprop_tb;
     idle_dispatch();
   endtask
 
-  // A load's miss follows two cycles after it is on its issue pins, within
-  // the window of interface 4.3. The other load takes a cancel on lane 1 and
-  // its time four cycles later.
+  // A load's miss follows two cycles after the load is on its issue pins, well
+  // before the t + L + 3 limit. The other load takes a cancel on lane 1 and its
+  // time four cycles later.
   always @(negedge clk) begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (miss_valid[lane] === 1'b1) idle_miss(lane);
@@ -419,7 +419,7 @@ module isq_xprop_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // power-up: every register is X, control inputs known, data X
+    // power-up with every register X, control inputs known and data X
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     scan_en    = 1'b0;
