@@ -111,11 +111,11 @@ odb::dbRegion_destroy $region
 # without routability inflation, which only raised the target density here.
 #
 # The ready vector's per-register event decode is the densest wiring of the
-# block, and detailed routing left most of its violations there. Its cells,
-# the combinational fan-in of the ready unit's registers to four levels,
-# stand in this second pass on the next wider master of their function (same
-# pins), so that the placer gives them more room; the masters are put back
-# after it, and the room stays as white space for the router.
+# block, and detailed routing left most of its violations there. Where its
+# cells (the combinational fan-in of the ready unit's registers to four
+# levels) make up most of a bin after the first pass, a placement blockage
+# caps the bin's density for the second pass, which starts from the first
+# pass's positions. The blockages go after it.
 set ready_regs {}
 foreach inst [$block getInsts] {
   if {[string match "u_ready.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -148,54 +148,52 @@ for {set level 0} {$level < 4} {incr level} {
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock] || [$inst isFixed]} continue
       if {[dict exists $ready_cone $inst] || [dict exists $cone $inst]} continue
-      dict set ready_cone $inst [$master getName]
+      dict set ready_cone $inst 1
       lappend next {*}[signal_inputs $inst]
     }
   }
   set frontier $next
 }
 
-# wider(master) gives the narrowest master of the same function and pins
-# that is wider, or "" where there is none
-set db [ord::get_db]
-set by_function [dict create]
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(.*)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]} {
-      dict lappend by_function $base$suffix $master
-    }
+# Cell area a bin, all cells and the cone's
+set bin_size [expr {round($ready_bin * $dbu)}]
+set all_area  [dict create]
+set cone_bins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}] \
+               [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {![dict exists $all_area $key]} { dict set all_area $key 0.0 }
+  dict set all_area $key [expr {[dict get $all_area $key] + $area}]
+  if {[dict exists $ready_cone $inst]} {
+    if {![dict exists $cone_bins $key]} { dict set cone_bins $key 0.0 }
+    dict set cone_bins $key [expr {[dict get $cone_bins $key] + $area}]
   }
-}
-proc pin_names {master} { lsort [lmap mterm [$master getMTerms] {$mterm getName}] }
-proc wider {master} {
-  global by_function
-  if {![regexp {^(.*)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base suffix]} { return "" }
-  set best ""
-  foreach other [dict get $by_function $base$suffix] {
-    if {[$other getWidth] <= [$master getWidth]} continue
-    if {[pin_names $other] ne [pin_names $master]} continue
-    if {$best eq "" || [$other getWidth] < [$best getWidth]} { set best $other }
-  }
-  return $best
 }
 
-set widened 0
-dict for {inst name} $ready_cone {
-  set other [wider [$inst getMaster]]
-  if {$other ne ""} {
-    $inst swapMaster $other
-    incr widened
-  }
+set blockages {}
+dict for {key area} $cone_bins {
+  if {$area < $ready_share * [dict get $all_area $key]} continue
+  lassign $key column row
+  set left   [expr {max([$core xMin], $column * $bin_size)}]
+  set bottom [expr {max([$core yMin], $row * $bin_size)}]
+  set right  [expr {min([$core xMax], ($column + 1) * $bin_size)}]
+  set top    [expr {min([$core yMax], ($row + 1) * $bin_size)}]
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  $blockage setMaxDensity [expr {100.0 * $ready_density}]
+  lappend blockages $blockage
 }
-puts [format "ready cone: %d registers, %d cells, %d on a wider master" \
-  [llength $ready_regs] [dict size $ready_cone] $widened]
+puts [format "ready cone: %d registers, %d cells, %d of %d bins capped at %.0f%%" \
+  [llength $ready_regs] [dict size $ready_cone] [llength $blockages] [dict size $all_area] \
+  [expr {100.0 * $ready_density}]]
 
 dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
-global_placement -density $place_density
+global_placement -density $place_density -skip_initial_place
 dict for {inst flag} $cone { $inst setPlacementStatus PLACED }
-dict for {inst name} $ready_cone {
-  if {[[$inst getMaster] getName] ne $name} { $inst swapMaster [$db findMaster $name] }
-}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 connect_supplies
 
 estimate_parasitics -placement

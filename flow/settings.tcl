@@ -68,6 +68,9 @@ set south_layer      M5
 set north_layer      M5
 set west_layer       M4
 set place_density    0.60
+set ready_bin        10.0
+set ready_share      0.40
+set ready_density    0.75
 set repair_passes    10
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -1,27 +1,38 @@
 # ============================================================================
-# route_probe.tcl : global and first detailed route of a placed database
+# route_probe.tcl : global route and first router passes of a probe
 # ============================================================================
-# Routes ISQ_PROBE_ODB globally with the flow's layer adjustments and then in
-# detail up to the router's iteration ISQ_PROBE_LAST_ITERATION (0 is the
-# first). The usage table, the router's violation report and a summary go to
-# ISQ_PROBE_OUT. It saves no database and is not a flow stage.
+# ISQ_PROBE_STAGE grt routes ISQ_PROBE_ODB globally with the flow's layer
+# adjustments and saves 5_1_grt.odb in ISQ_PROBE_OUT. Stage drt opens that
+# database and runs the detailed router up to iteration
+# ISQ_PROBE_LAST_ITERATION (0 is the first). Usage, the router's violation
+# report and a summary go to ISQ_PROBE_OUT. It is not a flow stage.
 source $::env(ISQ_ROOT)/flow/settings.tcl
-set odb            $::env(ISQ_PROBE_ODB)
-set report_dir     $::env(ISQ_PROBE_OUT)
-set last_iteration $::env(ISQ_PROBE_LAST_ITERATION)
-if {![file exists $odb]} { error "route_probe: missing $odb" }
+set stage      $::env(ISQ_PROBE_STAGE)
+set report_dir $::env(ISQ_PROBE_OUT)
 file mkdir $report_dir
-open_stage $odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
-source $flow_dir/grt_layers.tcl
 
 # ---- global route ----------------------------------------------------------
-tee -file $report_dir/grt_route.txt [list global_route -congestion_iterations 30 \
-  -allow_congestion -verbose -congestion_report_file $report_dir/grt_congestion.rpt]
-report_wire_length -global_route -summary
+if {$stage eq "grt"} {
+  set odb $::env(ISQ_PROBE_ODB)
+  if {![file exists $odb]} { error "route_probe: missing $odb" }
+  open_stage $odb
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  source $flow_dir/grt_layers.tcl
+  tee -file $report_dir/grt_route.txt [list global_route -congestion_iterations 30 \
+    -allow_congestion -verbose -congestion_report_file $report_dir/grt_congestion.rpt]
+  report_wire_length -global_route -summary
+  write_db $report_dir/5_1_grt.odb
+  puts "route_probe: global route saved"
+  exit
+}
 
 # ---- detailed route --------------------------------------------------------
-detailed_route -output_drc $report_dir/drt.rpt -droute_end_iter $last_iteration -verbose 1
+if {$stage ne "drt"} { error "route_probe: stage $stage is neither grt nor drt" }
+set last_iteration $::env(ISQ_PROBE_LAST_ITERATION)
+open_stage $report_dir/5_1_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $report_dir/drt.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $last_iteration -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set file [open $report_dir/summary.txt w]
 puts $file [format "%-24s %12d" last_iteration $last_iteration]
