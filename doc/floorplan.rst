@@ -137,6 +137,36 @@ wheels each port has its issue logic, which holds the row states, the occupancy 
 the free-slot search, the issue check, select, the issue register, the history, the
 replay queue and the lane. The issue logic lies above the port's own issue pins.
 
+3.1 Pin Channels
+----------------
+
+Every signal leaves a channel through its south mouth, so a channel is sized from
+the distinct nets on the pins that face it and the vertical tracks across its
+width. The counts on the resized database of the freeze netlist (after the
+buffering of resizing, so a shared write bit may count once a buffer) are given
+in the following table.
+An 18 um channel has 500 M3, 375 M5 and 281 M7 tracks, about 1,110 once the
+straps are taken off, and M5 and M7 over a table column add about 140 between
+the dense macro straps.
+
+==============================  ======  ========  ================  ==============
+Channel                         Pins    Nets      Share of 1,110    Width for 60%
+==============================  ======  ========  ================  ==============
+table, banks 0 and 1            1,200   981       88%               about 26 um
+table, banks 2 and 3            1,200   894       81%               about 24 um
+wheels, ports 0 and 1           824     554       50%               18 um
+wheels, ports 2 and 3           824     553       50%               18 um
+==============================  ======  ========  ================  ==============
+
+The table channels run near full at their mouths, which matches the stripes of
+router violations below them. The wheel channels have room. Each bank column's
+own nets number 447 to 491, so unmirrored columns with a channel each would need
+about 13 um a channel for the same share. A trial of unmirrored, shorter columns
+with 10 um table channels and 8 um wheel channels (run probe-443c911) placed
+the whole table band as one unplaceable block and lengthened the global route
+by 5.4%, with an overflow of 126, so the channels stay at 18 um until a wider
+table channel has been tried.
+
 4 Pins
 ======
 

@@ -27,7 +27,10 @@ global-placement stage of 2b20744, routed globally before resizing with 0.25
 held back on every layer; place-2be04ae's placement gave 9,544 there. (8) probe-head and probe-widen are the route probes of run
 route-60d6313 on resized databases (slacks after resizing), global route
 with the flow's adjustments, then the router's iteration 0; probe-head's
-iteration 0 is from the same probe on the earlier machine.
+iteration 0 is from the same probe on the earlier machine. (9) The route probes
+of run probe-443c911 on the frozen netlist (slacks after resizing), with the
+flow's global route on four threads and the router's iteration 0 on eight;
+columns-48 is the density flow with unmirrored, shorter macro columns.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -59,6 +62,9 @@ route-60d6313   60d6313   placement    -35.2      -50           +561.3          
 route-60d6313   60d6313   tree         -141.1     -109,647      -               -49.5      -           -            21,413 (53.3% of core)
 probe-head      60d6313   glob. route  -454.9     -336,370      -               -          7 (8)       153,824 (8)  -
 probe-widen     e8a8169   glob. route  -450.2     -370,519      -               -          0 (8)       129,062 (8)  -
+swap-48         443c911   glob. route  -580.2     -619,268      -               -          0 (9)       -            -
+density-48      f62a686   glob. route  -547.6     -601,718      -               -          1 (9)       115,269 (9)  -
+columns-48      f62a686   glob. route  -415.3     -379,747      -               -          126 (9)     -            -
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Function Runs
@@ -97,3 +103,7 @@ route-60d6313.rst, and the rtl check before and after scan stitching in
 signoff-rtl-1283a23.rst.
 The RTL freeze at a wheel depth of 48, with the bench, coverage, mutants and
 four-state results on it, is recorded in freeze-48.rst.
+The route probes of the frozen netlist, which chose the density caps over the
+wider-master swap and rejected the unmirrored macro columns, are recorded in
+probe-443c911.rst. The summary that the project carried before the freeze, with
+the CI runs up to then, is in history.rst.
