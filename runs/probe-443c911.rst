@@ -71,8 +71,18 @@ Cut spacing        -        -        -        -        -        -       4,541
 Half of the violations are on M2, and end-of-line keep-out on M2 alone is 29% of
 them.
 
-The router's iterations 1 and 2 on the same database were still running when
-this record was written.
+The router's iterations 1 and 2 on the same database left 48,981 (-57.5%, 64
+minutes) and 51,668 (+5.5%, 60 minutes), peak 27.4 GB. The depth-64 rebuild had
+fallen 22% in its iteration 1 (282,940 to 219,233) and risen in its iteration 2,
+so the first iteration converges much better now and the second still does not.
+After iteration 2 the violations lie in the south band along the pin edge (y 0
+to 60 um, under the dispatch, miss and ready logic in the west and centre and the
+ports' issue logic in the east), with the stripes under the table channels much
+fainter (map below; the map script read 35,500 boxes of the report). The
+probe's script file was rewritten while this run was reading it, so the run ended
+with a Tcl error after writing its report and summary.
+
+.. image:: img/probe-density-drt2-443c911.png
 
 The columns variant was carried on into placement repair to see its timing:
 after 70 minutes its repair had reached -47.4 ps (TNS -6.1 ns) when it was
@@ -94,13 +104,20 @@ nets against about 1,110 tracks), which the wide variant was to test; it has to
 be run again with the fence's divergence dealt with.
 
 Iteration 0 still leaves far more violations than a route that converges, and
-half of them are on M2, where end-of-line keep-out dominates.
+half of them are on M2, where end-of-line keep-out dominates. Iteration 1 halves
+the count, but iteration 2 does not, so a full route is not started yet. The
+south band along the pin edge is now the region to work on.
 
 4 Not Run
 =========
 
 - The router on the swap, columns and wide variants.
-- The router's iterations past those given above, on any variant.
+- The router's iterations past iteration 2, on any variant.
+- The wide variant was run again with the fence enlarged by the extra channel
+  area (after resizing -560.2 ps, 47 of 468 bins capped); its global route was
+  still running when this record was written.
 - Timing after placement repair, the tree and routing for the chosen flow: the
   flow of f62a686 was started from an empty folder on eight threads at 18:44 and
-  had not passed placement when this record was written.
+  had not passed placement repair when this record was written. Its global
+  placement and resizing on eight threads gave the same figures as the density
+  probe on four (-710.7 and -547.6 ps, 53 of 467 bins).

@@ -38,7 +38,7 @@ repeated here.
 | Die area | at most 49,068 um² | 47,786 um² (266.544 x 179.280 um) | `probe-443c911` floorplan | met |
 | Utilization at floorplan | 48% | 48.0% | `probe-443c911` floorplan | met |
 | Global-route overflow | 0 | 1 (M6) on the resized placement of the flow, 0 with the earlier wider-master swap | `probe-443c911` | missed by 1, before the tree |
-| Detailed routing | no violation | 115,269 after the router's iteration 0 on the resized placement | `probe-443c911` | missed |
+| Detailed routing | no violation | 115,269, 48,981 and 51,668 after the router's iterations 0, 1 and 2 on the resized placement | `probe-443c911` | missed |
 | Setup and hold, placed, after the tree, routed | WNS >= 0 | not yet run on the frozen RTL | - | open |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not yet run on the frozen RTL | - | open |
 | DRC, LVS, antennas | clean | not yet run on the frozen RTL | - | open |
@@ -69,9 +69,10 @@ Closed:
 Open:
 - Detailed routing does not converge. On the frozen netlist the router leaves
   115,269 violations after its iteration 0, half on M2 (end-of-line keep-out
-  above all); the table's pin channels run near full at their mouths (isq
-  Floorplan, Clocking and Budgets, section 3.1). A wider table channel is the next
-  trial (`probe-443c911`).
+  above all), 48,981 after iteration 1 and 51,668 after iteration 2, gathered in
+  the south band along the pin edge; the table's pin channels run near full at
+  their mouths (isq Floorplan, Clocking and Budgets, section 3.1), and a wider
+  table channel had not finished its global route (`probe-443c911`).
 - Every stage after placement on the frozen RTL: placement repair, the tree,
   routing, the ECO stage and the sign-off run. The flow of f62a686 was started
   from an empty folder on eight threads and had not finished placement when these
