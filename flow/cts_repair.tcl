@@ -23,6 +23,12 @@ report_worst_slack -min -digits 1
 # next 120 gained nothing in sixteen. The last-gasp phase after it made no
 # move in 80 tries at five seconds each, and is skipped.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -skip_last_gasp -verbose
+
+# ---- pin access ------------------------------------------------------------
+# Every cell keeps one empty site on its left from here on. Abutting cells
+# left the router's M2 access with end-of-line and short violations (39% of
+# neighbours abutted after the tree). The move costs at most 2.2 um.
+set_placement_padding -global -left 1 -right 0
 connect_supplies
 detailed_placement
 

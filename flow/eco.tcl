@@ -92,6 +92,7 @@ if {$repair_setup || $repair_hold} {
     lappend actions "setup repair"
   }
   connect_supplies
+  set_placement_padding -global -left 1 -right 0
   detailed_placement
 
   # Nets of new, resized or moved cells lose their wires, so that the
