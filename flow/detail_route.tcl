@@ -11,16 +11,13 @@ set drc_report $out_dir/reports/5_2_route_drc.rpt
 # The layer range goes through set_routing_layers: detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router stops after its iteration 3, the fourth. Its own limit of 64
-# suits a route that converges, and this one does not yet: on bccac1d's
-# netlist, after a global route with no overflow, it left 282,940
-# violations after iteration 0, 219,233 after iteration 1 and 232,345 after
-# iteration 2, about 37 minutes each on eight threads (run rebuild-54d7344),
-# so 64 would take some 40 hours. The first pass (route-cf75042) was cut
-# after two iterations and left 177,624. The routing and DRC checks stay
-# open until the route converges.
-set route_iterations 3
-detailed_route -output_drc $drc_report \
+# The router stops after its iteration 2, the third, as in the route probes,
+# so that each figure compares with theirs. The density placement left
+# 115,269, 48,981 and 51,668 violations after iterations 0 to 2, about an
+# hour each on eight threads (run probe-443c911). Its own limit of 64 suits
+# a route that converges. The routing and DRC checks stay open until then.
+set route_iterations 2
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
