@@ -11,6 +11,12 @@ planned design failed or could not be built. A second review of the plan followe
 and its cases are numbered R2-1 to R2-5. Every fix is now part of the specification
 or of the floorplan document (isq Floorplan, Clocking and Budgets).
 
+The floorplan and power grid at the frozen outline had a review of their own
+before the full detailed route, on the same terms, with the requirements, the
+floorplan document and the flow scripts. Its cases are numbered FR-1 to FR-11
+in section 3, and figures in them were measured on the tree database of the
+flow of commit f62a686 (placement repair and tree on eight threads).
+
 2 Findings
 ==========
 
@@ -234,3 +240,122 @@ is named. The status of a row changes when its runs have passed.
      - bench run ``review`` case 5. A short run does not reach the 2^19 wrap itself.
      - passes for the ready-bit rule (bench ``review`` case 5). The 2^19 wrap
        itself is not reached in a run.
+
+3 Floorplan and Grid Findings
+=============================
+
+The findings of the floorplan and grid review are listed in the following table.
+Section numbers in the fix column refer to the floorplan document. A row whose
+fix is not yet built says so in its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - FR-1
+     - The ready unit has no region. Its event-decode cone (2,667 registers, 23,444
+       cells, 3,399 um2, 16% of the cell area) lies 82% below y = 60 um, where it
+       makes up 36% of the cell area and the router's violations stay.
+     - serious
+     - A region for the cone between the table and the port logic (y 60 to 110 um,
+       about 5,700 um2), so that the pin band keeps the port buffers and the first
+       registers.
+     - global placement: cone under 10% of the cell area below y = 60 um; router
+       iterations 0 and 2: violations below y = 60 um
+     - open, not built
+   * - FR-2
+     - The bins with the most pins lie along the pin edge at a low cell density:
+       19 to 22 pins/um2 at 52 to 56%, against 13.9 over the core, so about 1.0 um
+       of M2 a pin against 1.6. AO32x1, AO221x1 and AOI221x1 give 51 to 80% of the
+       pins of the four worst. The only density cap acts on cell area.
+     - serious
+     - The five- and six-input AO and OA gates are barred from synthesis and
+       repair (they also held 66% of the M2 violations after the router's
+       iteration 2). The second global placement caps at 45% every bin with 13 or
+       more input pins per um2 after the first pass.
+     - global placement: pins per bin; router iteration 0: M2 end-of-line and
+       short counts below y = 60 um against run probe-443c911
+     - built on a branch of commit a833f0b; no figures yet
+   * - FR-3
+     - The wheels do not stand over their ports' issue pins. Flush with the east
+       edge, their pin edges lie 17 to 39 um east of the centres of their pin
+       groups, and 220 of the 232 loads of port 0's primary (95%) lie behind its pin
+       edge, 29.7 um away on average.
+     - moderate
+     - Each wheel pair's channel is centred on the boundary between its two ports'
+       issue pin groups (wheels at x 159.5, 185.9, 209.4 and 235.8 um).
+     - floorplan and global placement: loads behind each wheel's pin edge; global
+       route: wire of the wheel read data
+     - built on a branch of commit d8bb142; no figures yet
+   * - FR-4
+     - Section 3.1 sizes the table channels by their south mouths, but 497 of the
+       980 nets of the bank 0/1 channel have a load beside the columns and only 84
+       leave south. With the global route's M3 hold-back of 0.40 the mouth holds
+       about 910 tracks, so 88% becomes 108%.
+     - moderate
+     - Size the channels by the cut across the columns as well, and move the table
+       unit's control out of the ring corner before any change of width.
+     - global route: M6 over banks 0 and 3, M3, M5 and M7 at each mouth
+     - open; the wider-channel trial is dropped
+   * - FR-5
+     - The design has one tie cell a polarity. The tie-high net reaches 522 pins on
+       all eight wheels and the tie-low net 106 pins on every table macro, across
+       the channels.
+     - moderate
+     - repair_tie_fanout before global placement, a tie cell a load (521 and 113
+       on the netlist of 443c911).
+     - global placement: largest tie fan-out and length
+     - built on a branch of commit d8bb142; no figures yet
+   * - FR-6
+     - The grid's 28,490 via stacks from M2 to M5 block about 5% of M3 and cut 33%
+       of the M4 tracks every 5.4 um, while the global route holds back 15% of M4.
+     - moderate
+     - Match the M4 hold-back to the grid, or halve the stacks with a wider M5
+       pitch and an IR check.
+     - router iteration 0: M3, M4, V3 and V4 violations near grid vias
+     - open, not built
+   * - FR-7
+     - No VDD strap on M7 to M9 runs east of x = 243 um below y = 116 um, so the
+       port 3 strip is fed from one side through 21.3 um of M6 (3.9 times the drop
+       of a span fed from both ends). At the north edge only VSS runs inside the
+       last M8 pair, against section 5.
+     - moderate
+     - Offsets that put a whole VDD and VSS pair inside every edge.
+     - IR check: worst drop at x > 243 um
+     - open, not built
+   * - FR-8
+     - Padding of one site after the tree raises the bins over 75% from 3 to 26
+       (densest 85%, one capped ready bin at 79%) and moves the balanced clock
+       buffers.
+     - moderate
+     - Pad in global placement and build the tree on the padded placement, if the
+       router shows that padding helps at all.
+     - router iteration 0 with and without padding
+     - open; the padded route of commit c650b3a gives the first figure
+   * - FR-9
+     - 38 of the 617 south pins lie on M5 tracks under a core strap. Section 4 gives
+       the pin pitch of an earlier width.
+     - minor
+     - Leave strap tracks out of the pin spread; correct section 4.
+     - floorplan: no pin on a strap track
+     - open, not built
+   * - FR-10
+     - The register files are clocked 30 ps ahead of the flop mean, which the budget
+       table of section 8.1 leaves out.
+     - minor
+     - State the lead in the budget table.
+     - tree: macro arrival against the flop mean
+     - open
+   * - FR-11
+     - The tree script estimates the clock on M5 and above, while the settings and
+       section 6 give M4 to M7.
+     - minor
+     - One layer range for the tree and its estimate.
+     - global route: clock wire by layer
+     - open, not built
