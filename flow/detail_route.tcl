@@ -11,12 +11,12 @@ set drc_report $out_dir/reports/5_2_route_drc.rpt
 # The layer range goes through set_routing_layers: detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router stops after its iteration 2, the third, as in the route probes,
-# so that each figure compares with theirs. The density placement left
-# 115,269, 48,981 and 51,668 violations after iterations 0 to 2, about an
-# hour each on eight threads (run probe-443c911). Its own limit of 64 suits
-# a route that converges. The routing and DRC checks stay open until then.
-set route_iterations 2
+# The router stops after its iteration 1, the second, so that each figure
+# compares with the route probes'. The density placement left 115,269 and
+# 48,981 violations after iterations 0 and 1, about an hour each on eight
+# threads (run probe-443c911). Its own limit of 64 suits a route that
+# converges. The routing and DRC checks stay open until then.
+set route_iterations 1
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
