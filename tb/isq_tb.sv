@@ -1345,6 +1345,23 @@ module isq_tb;
     wait_ready(50);
   endtask
 
+  // Both resets low at one instant, ring_rst_n released after its minimum time
+  // and rst_n a number of clk cycles later. The core reset then ends after the
+  // ring reset and leaves the register port closed. Returns once the node is
+  // out of reset and disp_ready has risen again.
+  task automatic reset_ring_first(input int gap);
+    ring_step();
+    seq_rst      = 1'b0;
+    seq_ring_rst = 1'b0;
+    port_open    = 1'b0;
+    repeat (4) ring_step();
+    seq_ring_rst = 1'b1;
+    wait_clk(gap);
+    seq_rst = 1'b1;
+    repeat (2) ring_step();
+    wait_ready(50);
+  endtask
+
   task automatic traffic(input int cycles, input int rate, input bit conflicts, input bit misses);
     gen_rate      = rate;
     gen_conflicts = conflicts;
@@ -1842,6 +1859,26 @@ module isq_tb;
     reg_write(REG_RETRY, 32'h0d);
     reg_check(REG_RETRY);
     wait_ready(50);
+
+    // ring reset released first, so the port stays closed until the next one.
+    // A gap of one clk cycle leaves a single core reset cycle with the
+    // synchronised ring reset high.
+    for (int gap = 1; gap <= 16; gap *= 4) begin
+      reset_ring_first(gap);
+      reg_write(REG_RETRY, 32'h1a);
+      reg_write(REG_HIGH_WATER, 32'h3);
+      reg_write(REG_LATENCY0 + 5, 32'h9);
+      reg_check(REG_RETRY);
+      traffic(60, 90, 1'b0, 1'b0);
+      quiesce();
+      reg_check(REG_HIGH_WATER);
+      reset_ring_alone();
+      reg_check(REG_RETRY);
+      reg_check(REG_HIGH_WATER);
+      reg_check(REG_LATENCY0 + 5);
+      reg_write(REG_RETRY, 32'h1a);
+      reg_check(REG_RETRY);
+    end
     traffic(100, 90, 1'b0, 1'b0);
     quiesce();
     drain_and_check(1'b1);
