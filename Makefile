@@ -21,7 +21,13 @@ FLOW      := $(ROOT)/flow
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on the
 # command line. DFFHQx4 has no scan twin. ICG* only stops the mapper from
 # choosing gates; the ICGx1 cells that the RTL instantiates stay.
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The five- and six-input AO and OA gates have short input pins one track
+# apart, which the router cannot reach on M2. They were 7% of the cell area
+# and held 66% of the M2 violations left after the router's iteration 2
+# (run probe-443c911), so the mapper does without them.
+PIN_BOUND := AO221x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA33x*_ASAP7* \
+             AO222x*_ASAP7* OA222x*_ASAP7* AOI221x1_ASAP7*
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(PIN_BOUND)
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
@@ -47,7 +53,13 @@ STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
 FORCE:
 
 # ---- synthesis (ORFS) ------------------------------------------------------
-$(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk FORCE
+# The dont-use list is an input of synthesis, so it is kept in a file that
+# the stamp reads, rewritten only when the list changes.
+$(OUT)/1_synth_dont_use.txt: FORCE
+	@mkdir -p $(OUT)
+	@echo '$(DONT_USE)' | cmp -s - $@ || echo '$(DONT_USE)' > $@
+
+$(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk $(OUT)/1_synth_dont_use.txt FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
 # ORFS's own targets resynthesise whenever the SDC changes. The do- targets

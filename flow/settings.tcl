@@ -72,7 +72,8 @@ set ready_bin        10.0
 set ready_share      0.40
 set ready_density    0.75
 set repair_passes    10
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* AO221x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7*
+                      OA33x*_ASAP7* AO222x*_ASAP7* OA222x*_ASAP7* AOI221x1_ASAP7*}
 set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set sdc_func         $flow_dir/isq_func.sdc
 set sdc_shift        $flow_dir/isq_shift.sdc
