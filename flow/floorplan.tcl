@@ -53,101 +53,6 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
-# ---- macros ----------------------------------------------------------------
-# Macros are found by master and by the generate indices in their names. The
-# register files have every signal pin on the left edge, so each pair of
-# columns faces a shared channel: the west column is mirrored (MY), the east
-# one is not, and the pairs stand back to back.
-proc find_macros {master pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set name [$inst getName]
-    if {[regexp $pattern $name -> major minor]} {
-      lappend found [list $major $minor $inst]
-    }
-  }
-  return $found
-}
-
-proc place_at {inst x y orient} {
-  $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
-  $inst setPlacementStatus FIRM
-}
-
-set table [find_macros fakeregfile_32x46 {u_rtt.*g_bank\\?\[(\d+)\\?\].*g_copy\\?\[(\d+)\\?\]}]
-set wheel [find_macros fakeregfile_64x64 {g_port\\?\[(\d+)\\?\].*u_(primary|replay)}]
-if {[llength $table] != 16 || [llength $wheel] != 8} {
-  error "floorplan: found [llength $table] table and [llength $wheel] wheel macros, expected 16 and 8"
-}
-
-# Table: four bank columns of four copies, west of centre, flush with the
-# north edge, with the ring node in the corner to their west.
-set table_w 6.08
-set table_h 16.8
-set table_x0 [snap [expr {$x0 + $ring_corner * $core_width}] 0.054 ceil]
-set column_x {}
-lappend column_x $table_x0
-lappend column_x [snap [expr {[lindex $column_x 0] + $table_w + $macro_channel}] 0.054 ceil]
-lappend column_x [snap [expr {[lindex $column_x 1] + $table_w}] 0.054 ceil]
-lappend column_x [snap [expr {[lindex $column_x 2] + $table_w + $macro_channel}] 0.054 ceil]
-foreach entry $table {
-  lassign $entry bank copy inst
-  set y [snap [expr {$y1 - ($copy + 1) * $table_h}] 0.048 floor]
-  place_at $inst [lindex $column_x $bank] $y [expr {$bank % 2 ? "R0" : "MY"}]
-}
-set table_bottom [snap [expr {$y1 - 4 * $table_h}] 0.048 floor]
-set channels [list [list [expr {[lindex $column_x 0] + $table_w}] [lindex $column_x 1] $table_bottom] \
-                   [list [expr {[lindex $column_x 2] + $table_w}] [lindex $column_x 3] $table_bottom]]
-
-# Wheels: one column a port, port 0 west to port 3 east, flush with the north
-# and east edges; the primary above the replay.
-set wheel_w 8.36
-set wheel_h 28.0
-set port_x(3) [snap [expr {$x1 - $wheel_w}] 0.054 floor]
-set port_x(2) [snap [expr {$port_x(3) - $macro_channel - $wheel_w}] 0.054 floor]
-set port_x(1) [snap [expr {$port_x(2) - $wheel_w}] 0.054 floor]
-set port_x(0) [snap [expr {$port_x(1) - $macro_channel - $wheel_w}] 0.054 floor]
-set wheel_y(primary) [snap [expr {$y1 - $wheel_h}] 0.048 floor]
-set wheel_y(replay)  [snap [expr {$wheel_y(primary) - $wheel_h}] 0.048 floor]
-foreach entry $wheel {
-  lassign $entry port kind inst
-  place_at $inst $port_x($port) $wheel_y($kind) [expr {$port % 2 ? "R0" : "MY"}]
-}
-set wheel_bottom $wheel_y(replay)
-lappend channels [list [expr {$port_x(0) + $wheel_w}] $port_x(1) $wheel_bottom] \
-                 [list [expr {$port_x(2) + $wheel_w}] $port_x(3) $wheel_bottom]
-
-# The blocks must fit beside each other inside the core.
-set macros {}
-foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
-set core [$block getCoreArea]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "floorplan: [$inst getName] lies outside the core"
-  }
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set side [$other getBBox]
-    if {[$box xMin] < [$side xMax] && [$side xMin] < [$box xMax] &&
-        [$box yMin] < [$side yMax] && [$side yMin] < [$box yMax]} {
-      error "floorplan: [$inst getName] overlaps [$other getName]"
-    }
-  }
-}
-
-# Soft blockages keep the placer's logic out of the pin channels and leave
-# them to the wiring and to buffers that repair adds later.
-foreach channel $channels {
-  lassign $channel left right bottom
-  set blockage [odb::dbBlockage_create $block [um [expr {$left + $macro_halo}]] [um $bottom] \
-                  [um [expr {$right - $macro_halo}]] [um $y1]]
-  $blockage setSoft
-}
-
 # ---- pins ------------------------------------------------------------------
 # South: the whole edge, in file order west to east. West: the upper two
 # thirds of the edge beside the ring node, south to north. North: centred.
@@ -196,6 +101,114 @@ spread $on_edge(south) $south_layer south $x0 $x1
 spread $on_edge(west)  $west_layer  west  [expr {$y0 + $core_height / 3.0}] $y1
 set centre [expr {$die_x / 2.0}]
 spread $on_edge(north) $north_layer north [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+
+# ---- macros ----------------------------------------------------------------
+# Macros are found by master and by the generate indices in their names. The
+# register files have every signal pin on the left edge, so each pair of
+# columns faces a shared channel: the west column is mirrored (MY), the east
+# one is not, and the pairs stand back to back.
+proc find_macros {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set name [$inst getName]
+    if {[regexp $pattern $name -> major minor]} {
+      lappend found [list $major $minor $inst]
+    }
+  }
+  return $found
+}
+
+proc place_at {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+set table [find_macros fakeregfile_32x46 {u_rtt.*g_bank\\?\[(\d+)\\?\].*g_copy\\?\[(\d+)\\?\]}]
+set wheel [find_macros fakeregfile_64x64 {g_port\\?\[(\d+)\\?\].*u_(primary|replay)}]
+if {[llength $table] != 16 || [llength $wheel] != 8} {
+  error "floorplan: found [llength $table] table and [llength $wheel] wheel macros, expected 16 and 8"
+}
+
+# Table: four bank columns of four copies, west of centre, flush with the
+# north edge, with the ring node in the corner to their west.
+set table_w 6.08
+set table_h 16.8
+set table_x0 [snap [expr {$x0 + $ring_corner * $core_width}] 0.054 ceil]
+set column_x {}
+lappend column_x $table_x0
+lappend column_x [snap [expr {[lindex $column_x 0] + $table_w + $macro_channel}] 0.054 ceil]
+lappend column_x [snap [expr {[lindex $column_x 1] + $table_w}] 0.054 ceil]
+lappend column_x [snap [expr {[lindex $column_x 2] + $table_w + $macro_channel}] 0.054 ceil]
+foreach entry $table {
+  lassign $entry bank copy inst
+  set y [snap [expr {$y1 - ($copy + 1) * $table_h}] 0.048 floor]
+  place_at $inst [lindex $column_x $bank] $y [expr {$bank % 2 ? "R0" : "MY"}]
+}
+set table_bottom [snap [expr {$y1 - 4 * $table_h}] 0.048 floor]
+set channels [list [list [expr {[lindex $column_x 0] + $table_w}] [lindex $column_x 1] $table_bottom] \
+                   [list [expr {[lindex $column_x 2] + $table_w}] [lindex $column_x 3] $table_bottom]]
+
+# Wheels: one column a port, flush with the north edge, the primary above
+# the replay. Each pair's channel is centred on the boundary between the two
+# ports' issue pin groups, so that every wheel stands over its own pins. With
+# the wheels flush with the east edge instead, 95% of port 0's loads lay
+# behind its primary's pin edge, 30 um away on average.
+proc pin_span {pattern} {
+  set xs {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend xs [[$bterm getBBox] xMin] }
+  }
+  if {![llength $xs]} { error "floorplan: no pins match $pattern" }
+  return [list [expr {[tcl::mathfunc::min {*}$xs] / double($::dbu)}] \
+               [expr {[tcl::mathfunc::max {*}$xs] / double($::dbu)}]]
+}
+set wheel_w 8.36
+set wheel_h 28.0
+foreach {west east} {0 1 2 3} {
+  set middle [expr {([lindex [pin_span "iss_p${west}_*"] 1] + [lindex [pin_span "iss_p${east}_*"] 0]) / 2.0}]
+  set port_x($west) [snap [expr {$middle - $macro_channel / 2.0 - $wheel_w}] 0.054 floor]
+  set port_x($east) [snap [expr {$middle + $macro_channel / 2.0}] 0.054 ceil]
+}
+set wheel_y(primary) [snap [expr {$y1 - $wheel_h}] 0.048 floor]
+set wheel_y(replay)  [snap [expr {$wheel_y(primary) - $wheel_h}] 0.048 floor]
+foreach entry $wheel {
+  lassign $entry port kind inst
+  place_at $inst $port_x($port) $wheel_y($kind) [expr {$port % 2 ? "R0" : "MY"}]
+}
+set wheel_bottom $wheel_y(replay)
+lappend channels [list [expr {$port_x(0) + $wheel_w}] $port_x(1) $wheel_bottom] \
+                 [list [expr {$port_x(2) + $wheel_w}] $port_x(3) $wheel_bottom]
+
+# The blocks must fit beside each other inside the core.
+set macros {}
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set side [$other getBBox]
+    if {[$box xMin] < [$side xMax] && [$side xMin] < [$box xMax] &&
+        [$box yMin] < [$side yMax] && [$side yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Soft blockages keep the placer's logic out of the pin channels and leave
+# them to the wiring and to buffers that repair adds later.
+foreach channel $channels {
+  lassign $channel left right bottom
+  set blockage [odb::dbBlockage_create $block [um [expr {$left + $macro_halo}]] [um $bottom] \
+                  [um [expr {$right - $macro_halo}]] [um $y1]]
+  $blockage setSoft
+}
 
 # ---- taps ------------------------------------------------------------------
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
