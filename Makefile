@@ -34,7 +34,7 @@ STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
         check-constraints check-layout check-targets check-place checks demo-bad-checks \
-        cts route final clean-flow
+        cts route final clean-flow rehash-stamps
 
 all: place report image check-place
 
@@ -324,3 +324,8 @@ ci-flow: global-place checks demo-bad-checks
 
 clean-flow:
 	rm -rf $(OUT)
+
+# Run once on a build folder after the stamp hash changes: a dry run of every
+# stage, with each existing stamp rewritten by the new hash and its date kept.
+rehash-stamps:
+	$(SUBMAKE) -n gds report image image-final STAMP="$(ROOT)/scripts/stamp.sh --rehash" > /dev/null

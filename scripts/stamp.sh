@@ -4,13 +4,17 @@
 # ============================================================================
 set -euo pipefail
 
+# --rehash rewrites an existing stamp by the current hash and keeps its
+# date. It is run once on a build folder after the hash itself changes, and
+# only while the inputs are those that the build was made from.
 dry_run=0
-if [[ ${1-} == --dry-run ]]; then
-  dry_run=1
-  shift
-fi
+rehash=0
+case ${1-} in
+  --dry-run) dry_run=1; shift ;;
+  --rehash)  rehash=1; shift ;;
+esac
 if (( $# < 2 )); then
-  echo "usage: stamp.sh [--dry-run] STAMP FILE..." >&2
+  echo "usage: stamp.sh [--dry-run | --rehash] STAMP FILE..." >&2
   exit 2
 fi
 stamp=$1
@@ -20,7 +24,7 @@ shift
 # the stamp is left as it is. In a real run a missing input is an error.
 for file in "$@"; do
   if [[ ! -f $file ]]; then
-    if (( dry_run )); then exit 0; fi
+    if (( dry_run || rehash )); then exit 0; fi
     echo "stamp.sh: missing input $file" >&2
     exit 1
   fi
@@ -28,9 +32,26 @@ done
 
 # ---- hash ------------------------------------------------------------------
 # File names stay out of the hash, so a checkout or build folder at another
-# path does not count as a change.
-hash=$(sha256sum -- "$@" | cut -d ' ' -f 1 | sha256sum | cut -d ' ' -f 1)
+# path does not count as a change. Comment lines and blank lines of scripts
+# and sources stay out too, so that an edit of comments reruns no stage.
+content_hash() {
+  case $1 in
+    *.tcl|*.sdc|*.mk|*.py|*.sh|*.txt) { grep -v -E '^[[:space:]]*(#|$)' -- "$1" || true; } ;;
+    *.sv|*.v)                         { grep -v -E '^[[:space:]]*(//|$)' -- "$1" || true; } ;;
+    *)                                cat -- "$1" ;;
+  esac | sha256sum | cut -d ' ' -f 1
+}
+hash=$(for file in "$@"; do content_hash "$file"; done | sha256sum | cut -d ' ' -f 1)
 if [[ -f $stamp && $(< "$stamp") == "$hash" ]]; then
+  exit 0
+fi
+if (( rehash )); then
+  if [[ -f $stamp ]]; then
+    printf '%s\n' "$hash" > "$stamp.tmp"
+    touch -r "$stamp" "$stamp.tmp"
+    mv -f "$stamp.tmp" "$stamp"
+    echo "stamp.sh: rehashed $(basename "$stamp")"
+  fi
   exit 0
 fi
 
