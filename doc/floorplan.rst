@@ -100,109 +100,184 @@ Unit                Generic gates    Contents
 3 Regions
 =========
 
-The regions are given in the following table, with their extents at the plan's
-estimate of 170 x 113 um. Coordinates are in um from the south-west corner of the
-core, and the extents scale with the outline.
+The floorplan step fixes the macros and their channels, and the miss logic is
+fenced during the first global placement pass. The other regions are where the
+placer puts the logic between the pins and the macros. The regions are given in
+the following table. Coordinates are in um from the south-west corner of the die,
+and the core runs from 2.160 to 264.384 in x and from 2.160 to 177.120 in y. The
+macro, channel and pin positions were measured on the floorplan database of the
+current script.
 
-=================  ===================  =================================================
-Region             Extent (x, y)        Contents
-=================  ===================  =================================================
-Ring               0-20, 46-113         ring node, core side of the handshake,
-                                        configuration registers, debug counters
-Ready-time table   20-81, 46-113        16 table macros, half select, table write
-                                        fan-out
-Dispatch band      0-77, 0-16           D0 input registers, bank count, ``disp_ready``
-Miss and kill      77-100, 0-16         miss input registers, pending miss list, ready
-                                        vector, history match, kill registers
-Centre             20-100, 16-46, and   S1 copy assignment, table addresses and
-                   81-100 up to 113     compares, S2 relative times, S3 bypass,
-                                        maximum, clamp, lane decision and row
-                                        predecode, S4 crossbar, lane stages
-Port columns       100-170, 0-113       wheel macros in the north, issue logic below
-=================  ===================  =================================================
+=================  ===================  ==================  ================  ====================================
+Region             x                    y                   Set by            Contents
+=================  ===================  ==================  ================  ====================================
+Ring               2.160 to 33.642      beside the west     placer            ring node, core side of the
+                                        pins                                  handshake, configuration registers,
+                                                                              debug counters
+Ready-time table   33.642 to 93.992     109.920 to 177.120  fixed macros      16 table macros
+Table channels     39.722 to 57.726,    109.920 to 177.120  soft blockages    read addresses, read data, write
+                   69.908 to 87.912                                           buses and their repeaters
+Dispatch band      above the dispatch   from the south      placer            D0 input registers, bank count,
+                   pins                 edge                                  ``disp_ready``
+Miss and kill      about 86.5 to 178.9  2.160 to about      fence in the      fan-out of the miss pins up to the
+                   (fence)              48.6 (fence)        first pass,       miss input registers, pending miss
+                                                            then placer       list, history match, kill registers
+Centre             93.992 to 159.462,   up to the north     placer            S1 copy assignment, table addresses
+                   and under the table  edge beside the                       and compares, S2 relative times, S3
+                                        table                                 bypass, maximum, clamp, lane
+                                                                              decision and row predecode, S4
+                                                                              crossbar, lane stages
+Port columns       above the issue      up to the north     fixed wheels,     wheel macros in the north, issue
+                   pins of each port    edge                placer below      logic below
+Wheel channels     167.822 to 185.868,  121.056 to 177.120  soft blockages    wheel write and read buses and
+                   217.718 to 235.764                                         their repeaters
+=================  ===================  ==================  ================  ====================================
 
-The table is four bank columns of four copies, each column 6.08 x 67.2 um and flush
-with the north edge. The first column starts at 12% of the width, which leaves the
-north-west corner to the ring. The columns form two mirrored pairs whose pin edges
-face an 18 um channel, one channel for banks 0 and 1 and one for banks 2 and 3. The
-channels carry the read addresses, the read data and the write buses, and soft
-blockages keep the placer's logic out of them so that they are left to wiring and
-repeaters.
+The table is four bank columns of four copies, each copy 6.08 x 16.8 um, so a
+column is 6.08 x 67.2 um. The columns stand flush with the north edge. The first
+starts at 12% of the core width, which leaves the north-west corner to the ring.
+Banks 0 and 2 are mirrored (MY) and banks 1 and 3 are not, so the columns form two
+pairs whose pin edges face an 18 um channel, and banks 1 and 2 stand back to back.
+The positions are snapped to 0.054 um in x, which makes the table channels
+18.004 um wide. A soft blockage 2 um in from the macros on each side keeps the
+placer's logic out of every channel and leaves it to the wiring and to the buffers
+that repair adds.
 
 Each port has a column with its primary wheel macro above its replay wheel macro,
-56 um together, flush with the north edge. Port 3 is flush with the east edge, and
-the ports run from 0 in the west to 3 in the east. Ports 0 and 1, and ports 2 and 3,
-are mirrored pairs around an 18 um channel in the same way as the table. Below the
-wheels each port has its issue logic, which holds the row states, the occupancy map,
-the free-slot search, the issue check, select, the issue register, the history, the
-replay queue and the lane. The issue logic lies above the port's own issue pins.
+56 um together and flush with the north edge. Each pair's channel is centred on
+the boundary between the issue pin groups of its two ports (x = 176.845 um between
+ports 0 and 1, 226.741 um between ports 2 and 3), so every wheel stands over its
+own issue pins (section 4). Ports 0 and 2 are mirrored (MY, pins facing east) and
+ports 1 and 3 are not. After the snap to 0.054 um the wheel channels are 18.046 um
+wide. The wheel positions are given in the following table.
+
+=====  ===========  ==================  ==================  ==================
+Port   Orientation  x                   Primary y           Replay y
+=====  ===========  ==================  ==================  ==================
+0      MY           159.462 to 167.822  149.088 to 177.088  121.056 to 149.056
+1      R0           185.868 to 194.228  149.088 to 177.088  121.056 to 149.056
+2      MY           209.358 to 217.718  149.088 to 177.088  121.056 to 149.056
+3      R0           235.764 to 244.124  149.088 to 177.088  121.056 to 149.056
+=====  ===========  ==================  ==================  ==================
+
+Port 3 leaves 20.26 um of the core free to its east. The wheels were first placed
+flush with the east edge, where 95% of the loads of port 0's primary wheel lay
+behind its pin edge, 30 um away on average. Below the wheels each port has its
+issue logic, which holds the row states, the occupancy map, the free-slot search,
+the issue check, select, the issue register, the history, the replay queue and
+the lane.
+
+The ready unit has no region of its own, and this is an open point. Its event
+decode cone is 16% of the cell area and lies 82% below y = 60 um, in the band
+along the pin edge where the router left most of its violations (run
+probe-443c911).
 
 3.1 Pin Channels
 ----------------
 
-Every signal leaves a channel through its south mouth, so a channel is sized from
-the distinct nets on the pins that face it and the vertical tracks across its
-width. The counts on the resized database of the freeze netlist (after the
-buffering of resizing, so a shared write bit may count once a buffer) are given
-in the following table.
-An 18 um channel has 500 M3, 375 M5 and 281 M7 tracks, about 1,110 once the
-straps are taken off, and M5 and M7 over a table column add about 140 between
-the dense macro straps.
+A channel carries the nets of the macro pins that face it. The counts on the
+resized database of the frozen netlist (after the buffering of resizing, so a
+shared write bit may count once a buffer) are given in the following table. An
+18 um channel has 500 M3, 375 M5 and 281 M7 tracks, about 1,110 once the straps
+are taken off. The global route holds back 40% of M3, which leaves about 910. M5
+and M7 over a table column add about 140 between the dense macro straps.
 
-==============================  ======  ========  ================  ==============
-Channel                         Pins    Nets      Share of 1,110    Width for 60%
-==============================  ======  ========  ================  ==============
-table, banks 0 and 1            1,200   981       88%               about 26 um
-table, banks 2 and 3            1,200   894       81%               about 24 um
-wheels, ports 0 and 1           824     554       50%               18 um
-wheels, ports 2 and 3           824     553       50%               18 um
-==============================  ======  ========  ================  ==============
+==============================  ======  ========  ================  ================
+Channel                         Pins    Nets      Share of 1,110    Share of 910
+==============================  ======  ========  ================  ================
+table, banks 0 and 1            1,200   981       88%               108%
+table, banks 2 and 3            1,200   894       81%               98%
+wheels, ports 0 and 1           824     554       50%               61%
+wheels, ports 2 and 3           824     553       50%               61%
+==============================  ======  ========  ================  ================
 
-The table channels run near full at their mouths, which matches the stripes of
-router violations below them. The wheel channels have room. Each bank column's
-own nets number 447 to 491, so unmirrored columns with a channel each would need
-about 13 um a channel for the same share. A trial of unmirrored, shorter columns
-with 10 um table channels and 8 um wheel channels (run probe-443c911) placed
-the whole table band as one unplaceable block and lengthened the global route
-by 5.4%, with an overflow of 126, so the channels stay at 18 um until a wider
-table channel has been tried.
+If every net left through the south mouth, the bank 0 and 1 channel would be over
+its capacity and the bank 2 and 3 channel at it. Many of the nets do not leave
+that way. In the bank 0 and 1 channel 497 nets have a load beside the columns,
+north of the table bottom and outside the channel, and only 84 leave to the south.
+In the bank 2 and 3 channel the figures are 292 and 134. These nets must cross a
+column on M6, the only horizontal signal layer above the macros' blockage, or go
+round the south end of the table. A channel therefore cannot be sized from its
+south mouth alone, and the trial of 26 um table channels (run probe-443c911) is
+dropped until the cut across the columns has been counted. The wheel channels have
+room.
+
+The same run placed unmirrored, shorter columns with 10 um table channels and 8 um
+wheel channels. The table band became one block of macros and blocked channels,
+and the global route grew by 5.4% with an overflow of 126. That variant was not
+taken, and the channels stay at 18 um.
+
+3.2 Placement
+-------------
+
+Global placement aims at a density of 60% and runs in two passes. The first
+spreads the cells with the miss cone fenced. The second places every other cell
+again over the whole core, starting from the first pass's positions, with the
+miss cone held where the fence put it. For the second pass a placement blockage caps the density
+of the 10 um bins given in the following table, and the caps are removed after it.
+
+==========  ============================================================  =====
+Bin         Condition after the first pass                                Cap
+==========  ============================================================  =====
+ready       the ready unit's fan-in cone (four levels before its           75%
+            registers) makes up 40% or more of the cell area
+pin-dense   13 or more signal input pins per um²                          45%
+==========  ============================================================  =====
+
+A bin that meets both conditions takes the lower cap.
+
+Every tie load gets a tie cell of its own before global placement. Synthesis
+leaves one tie cell of each polarity, and without this step the tie-high cell drove
+522 wheel pins and the tie-low cell 106 table pins, across the channels.
+
+Synthesis and repair do without the five- and six-input AO and OA gates (AO221,
+AO32, AO33, OA33, AO222, OA222 and AOI221x1). Their input pins are short and stand
+one M1 track apart, and these masters held 66% of the router's M2 violations after
+its iteration 2 on the density placement (run probe-443c911).
+
+From the repair after the clock tree on, every cell keeps one empty site on its
+left, and the legalisation of the ECO keeps it too. Abutting cells left the
+router's M2 pin access with end-of-line and short violations.
 
 4 Pins
 ======
 
-The pin counts are given in the following table. The south edge carries 617 pins
-on W, which is 617 / W pins a micrometre on average. The floorplan step places the
-pins of each edge a whole number of tracks apart, the largest number that fits,
-and centres the group in its span.
+The signal pins are placed on three edges, as given in the following table. The
+pins of an edge are placed a whole number of tracks apart, the largest number that
+fits in the edge's span, and the group is centred in that span. Positions are the
+pin centres in um, in die coordinates.
 
-=====  =====  ====  ======================  =============  ======================
-Edge   Layer  Pins  Span at 170 x 113 um    Pitch          Average over the edge
-=====  =====  ====  ======================  =============  ======================
-south  M5     617   whole core width        5 tracks,      3.63 pins/um
-                                            0.24 um
-west   M4     122   upper two thirds        12 tracks,     1.08 pins/um
-                                            0.576 um
-north  M5     2     4 um at the middle
-=====  =====  ====  ======================  =============  ======================
+=====  =====  ====  ====================  ====================  =======================
+Edge   Layer  Pins  Span                  Pitch                 Pin centres
+=====  =====  ====  ====================  ====================  =======================
+south  M5     617   core width            8 tracks, 0.384 um    x = 14.988 to 251.532
+west   M4     122   upper two thirds of   19 tracks, 0.912 um   y = 63.612 to 173.964
+                    the core height
+north  M5     2     4 um at the middle    41 tracks, 1.968 um   x = 132.300 and 134.268
+=====  =====  ====  ====================  ====================  =======================
 
 The order of the pins is fixed by the pin-order file (isq Interface Specification,
-section 2.3). At W = 170 um the south pins run from x = 11.1 um to x = 158.9 um,
-and the groups fall at the positions in the following table.
+section 2.3). The south groups fall at the positions in the following table.
 
-============================  ==========  ================
-Pin group                     Positions   x at W = 170
-============================  ==========  ================
-dispatch and ``disp_ready``   0 to 276    11.1 to 77.3
-miss                          277 to 336  77.6 to 91.7
-kill                          337 to 356  92.0 to 96.5
-issue port 0                  357 to 421  96.8 to 112.1
-issue port 1                  422 to 486  112.4 to 127.7
-issue port 2                  487 to 551  128.0 to 143.3
-issue port 3                  552 to 616  143.6 to 158.9
-============================  ==========  ================
+============================  ==========  ====================
+Pin group                     Positions   x
+============================  ==========  ====================
+dispatch and ``disp_ready``   0 to 276    14.988 to 120.972
+miss                          277 to 336  121.356 to 144.012
+kill                          337 to 356  144.396 to 151.692
+issue port 0                  357 to 421  152.076 to 176.652
+issue port 1                  422 to 486  177.036 to 201.612
+issue port 2                  487 to 551  201.996 to 226.572
+issue port 3                  552 to 616  226.956 to 251.532
+============================  ==========  ====================
 
-The west pins run from y = 40.7 um to y = 110.4 um, beside the ring region, with
-the ring pins in the lower 60 um of that span and the scan pins above them.
+The west pins lie beside the ring region. The ring pins run from y = 63.612 um to
+157.548 um, and the scan and test pins lie above them up to 173.964 um.
+
+The spread does not yet skip the tracks of the core M5 straps, which is a known
+weakness. Of the 617 south pins, 17 lie on tracks under a strap and 21 on tracks
+at or inside the 0.072 um spacing that M5 requires beside a strap, 38 in all. The
+wires of these pins cannot run straight north into the core.
 
 5 Power Grid
 ============
@@ -344,16 +419,21 @@ slow corner:
 - macro read 240 ps (218 ps in the typical-only view, plus its 10% derate),
 - macro setup 55 ps (50 ps plus the same derate).
 
-The allowance for each path type is given in the following table.
+The allowance for each path type is given in the following table. The clock tree
+aims the register files' clock pins 30 ps ahead of the mean of the flops, which
+gives hold at the macro inputs and setup from their outputs. A flop-to-macro path
+therefore has about 30 ps less time and a macro-to-flop path about 30 ps more, as
+the last column shows.
 
-===================  ======  =======  ================  =====================
-Path                 Launch  Capture  1141 - launch -   Logic and wire
-                                      capture           (divided by 1.05)
-===================  ======  =======  ================  =====================
-flop to flop         84      20       1,037             988 ps
-flop to macro        84      55       1,002             954 ps
-macro to flop        240     20       881               839 ps
-===================  ======  =======  ================  =====================
+===================  ======  =======  ================  ===============  ===============
+Path                 Launch  Capture  1141 - launch -   Logic and wire   With macros
+                                      capture           (divided by      30 ps early
+                                                        1.05)
+===================  ======  =======  ================  ===============  ===============
+flop to flop         84      20       1,037             988 ps           988 ps
+flop to macro        84      55       1,002             954 ps           926 ps
+macro to flop        240     20       881               839 ps           868 ps
+===================  ======  =======  ================  ===============  ===============
 
 8.2 Port budgets
 ----------------
