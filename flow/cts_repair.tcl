@@ -17,12 +17,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- setup -----------------------------------------------------------------
-# The netlist still misses setup by some 300 ps at 4,000 endpoints. Repair
-# works on the worst tenth of them in one pass: on this netlist the first
-# 350 moves took the worst slack from -419 to -275 ps in four minutes, and the
-# next 120 gained nothing in sixteen. The last-gasp phase after it made no
-# move in 80 tries at five seconds each, and is skipped.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -skip_last_gasp -verbose
+# Repair works on the worst tenth of the failing endpoints in one pass, and
+# stops after 60 iterations. An iteration takes about 23 s with the tree
+# propagated: on the frozen netlist the first 41 took the worst slack from
+# -220.6 to -128.2 ps and the next 60 gained 3 ps. The last-gasp phase made
+# no move in 80 tries at five seconds each, and is skipped.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -max_iterations 60 \
+  -skip_last_gasp -verbose
 
 # ---- pin access ------------------------------------------------------------
 # Every cell keeps one empty site on its left from here on. Abutting cells
