@@ -162,11 +162,10 @@ for {set level 0} {$level < 4} {incr level} {
   set frontier $next
 }
 
-# Cell area and signal pins a bin, all cells and the cone's
+# Cell area a bin, all cells and the cone's
 set bin_size  [expr {round($ready_bin * $dbu)}]
 set all_area  [dict create]
 set cone_bins [dict create]
-set bin_pins  [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$inst isPlaced]} continue
@@ -174,7 +173,6 @@ foreach inst [$block getInsts] {
   set key [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}] \
                [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  dict incr bin_pins $key [llength [signal_inputs $inst]]
   if {![dict exists $all_area $key]} { dict set all_area $key 0.0 }
   dict set all_area $key [expr {[dict get $all_area $key] + $area}]
   if {[dict exists $ready_cone $inst]} {
@@ -183,20 +181,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bins dense in input pins are capped too, whatever their cell area. The
-# densest lay along the pin edge, where the router's violations stay, at a
-# cell density of only 52 to 56%.
-set pin_limit   13.0
-set pin_density 0.45
 set caps [dict create]
 dict for {key area} $cone_bins {
   if {$area >= $ready_share * [dict get $all_area $key]} { dict set caps $key $ready_density }
-}
-set pin_capped 0
-dict for {key pins} $bin_pins {
-  if {$pins < $pin_limit * $ready_bin * $ready_bin} continue
-  incr pin_capped
-  if {![dict exists $caps $key] || [dict get $caps $key] > $pin_density} { dict set caps $key $pin_density }
 }
 
 set blockages {}
@@ -210,9 +197,9 @@ dict for {key density} $caps {
   $blockage setMaxDensity [expr {100.0 * $density}]
   lappend blockages $blockage
 }
-puts [format "ready cone: %d registers, %d cells; %d of %d bins capped, %d of them for %.0f input pins/um2 or more" \
+puts [format "ready cone: %d registers, %d cells, %d of %d bins capped at %.0f%%" \
   [llength $ready_regs] [dict size $ready_cone] [llength $blockages] [dict size $all_area] \
-  $pin_capped $pin_limit]
+  [expr {100.0 * $ready_density}]]
 
 dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
 global_placement -density $place_density -skip_initial_place
