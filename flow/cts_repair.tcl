@@ -41,12 +41,14 @@ detailed_placement
 # meanwhile, so that the stitched shift paths (QN to the next SI) are
 # repaired too. On 824f697's netlist the first 2,200 delay cells took hold
 # TNS from -64 to -6.5 ns, and the next 2,400 gained 0.3 ns, with the worst
-# on inputs that have no setup room at SS. Buffers are capped at 2% of the
-# instances, about 3,300. Repair stops at the cap with RSZ-0060, which is
-# reported and lets the stage go on; any other error stops it.
+# on inputs that have no setup room at SS. On the frozen netlist the first
+# 2,000 iterations took it from -67.8 to -5.1 ns, and the next 2,300 gained
+# 0.2 ns in another 40 minutes. Buffers are capped at 1.4% of the instances,
+# about 2,300. Repair stops at the cap with RSZ-0060, which is reported and
+# lets the stage go on; any other error stops it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 1.4 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
