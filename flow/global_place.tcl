@@ -13,6 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # netlist after ten minutes.
 buffer_ports
 
+# ---- tie cells -------------------------------------------------------------
+# Synthesis leaves one tie cell a polarity. The tie-high net reached all
+# eight wheels (522 pins) and the tie-low net every table macro (106), across
+# the macro channels, so every load gets a tie cell of its own.
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+
 # ---- miss pin region -------------------------------------------------------
 # The miss inputs arrive 640 ps into the cycle. Their fan-out cone, up to and
 # including the first registers, is held in a fence beside their pins on the
@@ -156,7 +163,7 @@ for {set level 0} {$level < 4} {incr level} {
 }
 
 # Cell area a bin, all cells and the cone's
-set bin_size [expr {round($ready_bin * $dbu)}]
+set bin_size  [expr {round($ready_bin * $dbu)}]
 set all_area  [dict create]
 set cone_bins [dict create]
 foreach inst [$block getInsts] {
@@ -174,16 +181,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-set blockages {}
+set caps [dict create]
 dict for {key area} $cone_bins {
-  if {$area < $ready_share * [dict get $all_area $key]} continue
+  if {$area >= $ready_share * [dict get $all_area $key]} { dict set caps $key $ready_density }
+}
+
+set blockages {}
+dict for {key density} $caps {
   lassign $key column row
   set left   [expr {max([$core xMin], $column * $bin_size)}]
   set bottom [expr {max([$core yMin], $row * $bin_size)}]
   set right  [expr {min([$core xMax], ($column + 1) * $bin_size)}]
   set top    [expr {min([$core yMax], ($row + 1) * $bin_size)}]
   set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
-  $blockage setMaxDensity [expr {100.0 * $ready_density}]
+  $blockage setMaxDensity [expr {100.0 * $density}]
   lappend blockages $blockage
 }
 puts [format "ready cone: %d registers, %d cells, %d of %d bins capped at %.0f%%" \
