@@ -1,19 +1,13 @@
 # ============================================================================
 # clock_balance.tcl : gated branches and register files moved on the tree
 # ============================================================================
-# The tree builder gives each clock gate a tree of its own and hangs the gate
-# on the free tree wherever it lands, so gated registers were clocked 365 to
-# 533 ps at SS against 440 to 529 for the free ones (route-32735d9). Each gate,
-# each register-file clock buffer and each flop leaf buffer far from the mean
-# is moved here to the free-tree net whose arrival, plus the wire to it, brings
-# its registers nearest the free registers' mean. No cell is added.
 
 # ---- tree walks ------------------------------------------------------------
 proc balance_is_buffer {inst} {
   return [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]
 }
 
-# free_tree_nets(net) lists net and every net below it through buffers.
+# Free-tree nets below a net
 proc free_tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -26,8 +20,7 @@ proc free_tree_nets {net} {
   return $nets
 }
 
-# register_clock_pins(net) lists the register and register-file clock pins
-# below net through buffers, gates not included.
+# Register clock pins, gates excluded
 proc register_clock_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -60,19 +53,17 @@ proc mean_arrival {pins} {
 }
 
 # ---- balance ---------------------------------------------------------------
-# balance_branches(root, wire_ps_per_um, max_distance, macro_lead, report)
-# moves every clock gate, register-file buffer and flop leaf buffer fed from
-# the free tree of root, to a net at most max_distance um away. The target is
-# the free registers' mean unless given. The register files aim macro_lead ps
-# ahead of it, which gives hold at their inputs and setup from their outputs.
-# A gate or register file within 10 ps of its aim stays, a leaf buffer within
-# 25 ps, and a branch moves only where that gains 5 ps. Returns the target.
+# Clock gates, register-file buffers and far flop leaf buffers move to the
+# free-tree net that brings their registers nearest the target, by default the
+# free registers' mean. The tree builder hangs each gate wherever it lands,
+# and gated registers were clocked 365 to 533 ps at SS against 440 to 529 ps
+# for the free ones (route-32735d9).
 proc balance_branches {root wire_ps_per_um max_distance macro_lead report {target {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
 
-  # free nets with their drivers' arrival and place
+  # Free nets, arrival and place
   set free [free_tree_nets $root]
   set candidates {}
   foreach net $free {
@@ -85,7 +76,7 @@ proc balance_branches {root wire_ps_per_um max_distance macro_lead report {targe
     lappend candidates [list $net $arrival $x $y]
   }
 
-  # target: the free registers' mean
+  # Target arrival
   set free_pins {}
   foreach net $free {
     foreach iterm [$net getITerms] {
@@ -97,7 +88,7 @@ proc balance_branches {root wire_ps_per_um max_distance macro_lead report {targe
   }
   if {$target eq ""} { set target [mean_arrival $free_pins] }
 
-  # branches: clock gates and register-file buffers on free nets
+  # Branches to move
   set branches {}
   foreach net $free {
     foreach iterm [$net getITerms] {

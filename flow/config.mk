@@ -1,9 +1,6 @@
 # ============================================================================
-# config.mk : ORFS synthesis settings for isq on asap7
+# config.mk : ORFS synthesis settings for isq on ASAP7
 # ============================================================================
-# Read by $(FLOW_HOME)/Makefile through DESIGN_CONFIG. The root Makefile
-# passes ISQ_ROOT, ISQ_RTL_FILES and the dont-use list, which the platform
-# would otherwise overwrite.
 
 export PLATFORM         = asap7
 export DESIGN_NAME      = isq
@@ -12,7 +9,7 @@ export DESIGN_NICKNAME  = isq
 # ---- sources ---------------------------------------------------------------
 export VERILOG_FILES    = $(ISQ_RTL_FILES)
 export SDC_FILE         = $(ISQ_ROOT)/flow/isq_func.sdc
-# slang reads the package functions that Yosys's own reader rejects.
+# The slang front end reads the package functions that Yosys rejects.
 export SYNTH_HDL_FRONTEND = slang
 
 # ---- macros ----------------------------------------------------------------
@@ -23,13 +20,14 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
 export GDS_ALLOW_EMPTY  = fake.*
 
 # ---- corner and cells ------------------------------------------------------
-# Synthesis maps at the slow corner. LVT comes first, so flops and clock
-# buffers are LVT and SLVT is left for the critical gates.
+# LVT is listed first, so flops and clock buffers map to LVT and SLVT is
+# left for the critical gates. The dont-use list comes from the root
+# Makefile, because the platform would overwrite one set here.
 export CORNER           = WC
 export ASAP7_USE_VT     = LVT SLVT
 
 # ---- mapping ---------------------------------------------------------------
-# The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.
+# The stock adder map (FAx1, HAxp5) is left out for its slow carry chains.
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1176

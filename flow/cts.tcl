@@ -13,9 +13,9 @@ set dbu   [$block getDbUnitsPerMicron]
 file mkdir $out_dir/reports
 
 # ---- register files off the tree -------------------------------------------
-# The tree builder would give the register files a macro tree of their own,
-# clocked well apart from the flops. Their clock pins are taken off here and
-# hung on leaf nets of the register tree afterwards.
+# The register-file clock pins are taken off clk until the register tree is
+# built, because the tree builder would give them a macro tree clocked well
+# apart from the flops.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -31,18 +31,16 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] register file clock pins taken off clk"
 
 # ---- trees -----------------------------------------------------------------
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
-# above, so it is estimated on M5. The non-default rules stay off: with them
-# repair after the tree can stop on ODB-0445.
+# Clock wires are estimated on M5, where the tree runs, in place of the
+# platform's 51 ohm/um. Non-default rules stay off, because with them repair
+# after the tree can stop on ODB-0445.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # ---- register files on the tree --------------------------------------------
-# leaf_nets(net) lists the flop leaf nets below a clock net, each with the
-# net that feeds its buffer and the buffer's location. Gated branches are
-# skipped: the register files run on the free clock.
+# Free-clock flop leaf nets
 proc leaf_nets {net} {
   set found {}
   set flops 0
@@ -65,10 +63,9 @@ proc leaf_nets {net} {
   return $found
 }
 
-# Each register file gets a leaf buffer of its own beside its clock pins,
-# fed from the net that feeds the nearest flop leaf buffer, so that it is
-# clocked with the flops one buffer down. Joined straight to a leaf net, the
-# far wheels were clocked 200 ps after the flops at the slow corner.
+# Each register file gets a leaf buffer of its own, fed like the nearest flop
+# leaf buffer, so it is clocked with the flops. Joined straight to a leaf net,
+# the far wheels were clocked 200 ps after the flops at SS.
 set leaves [leaf_nets [[$block findBTerm clk] getNet]]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_nets [dict create]
@@ -110,10 +107,9 @@ foreach line $placed { puts $file $line }
 close $file
 
 # ---- branches balanced -----------------------------------------------------
-# Three passes, since each move shifts the loads upstream. The target stays
-# at the first pass's mean. A move is judged at 0.4 ps of wire a micron and
-# may reach 40 um. The register files aim 30 ps early, for hold at their
-# inputs.
+# Three passes aim at the first pass's mean, since each move shifts the loads
+# upstream. Moves reach 40 um at 0.4 ps of wire a micron, and the register
+# files aim 30 ps early for hold at their inputs.
 source $flow_dir/clock_balance.tcl
 set clock_root [[$block findBTerm clk] getNet]
 set clock_target {}
@@ -124,8 +120,7 @@ connect_supplies
 detailed_placement
 
 # ---- repair ----------------------------------------------------------------
-# Electrical repair only. Timing repair follows in cts_repair.tcl, with the
-# port budgets on the tree given as numbers.
+# Electrical repair only
 estimate_parasitics -placement
 clock_summary $out_dir/reports/4_cts_clocks_before_repair.txt
 repair_design
@@ -135,8 +130,8 @@ optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# The SDC measures port budgets from the registers' mean clock arrival once
-# the tree is built, so it is read again for the figures.
+# The SDC is read again for the figures, because with the tree built it
+# measures port budgets from the registers' mean clock arrival.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -17,34 +17,32 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- setup -----------------------------------------------------------------
-# The netlist still misses setup by some 300 ps at 4,000 endpoints. Repair
-# works on the worst tenth of them in one pass: on this netlist the first
-# 350 moves took the worst slack from -419 to -275 ps in four minutes, and the
-# next 120 gained nothing in sixteen. The last-gasp phase after it made no
-# move in 80 tries at five seconds each, and is skipped.
+# One pass over the worst tenth of some 4,000 endpoints failing by about
+# 300 ps, without last gasp. The first 350 moves took the worst slack from
+# -419 to -275 ps in four minutes, the next 120 gained nothing in sixteen,
+# and last gasp made no move in 80 tries at five seconds each.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -skip_last_gasp -verbose
 
 # ---- pin access ------------------------------------------------------------
-# Every cell keeps one empty site on its left from here on. Abutting cells
-# left the router's M2 access with end-of-line and short violations (39% of
-# neighbours abutted after the tree). The move costs at most 2.2 um.
+# Every cell keeps one empty site on its left from here on, for at most
+# 2.2 um of movement. Abutting cells (39% of neighbours after the tree) left
+# the router's M2 access with end-of-line and short violations.
 set_placement_padding -global -left 1 -right 0
 connect_supplies
 detailed_placement
 
 # ---- hold ------------------------------------------------------------------
-# Hold is repaired at every corner with 10 ps to spare, input ports included.
-# Their minimum budgets hold the mean arrival at FF, which is exact at FF and
-# 150 ps early at SS. The pessimism at SS adds buffers only where setup has
-# room, since repair may not break setup. The scan ports are freed
-# meanwhile, so that the stitched shift paths (QN to the next SI) are
-# repaired too. On 824f697's netlist the first 2,200 delay cells took hold
-# TNS from -64 to -6.5 ns, and the next 2,400 gained 0.3 ns, with the worst
-# on inputs that have no setup room at SS. Buffers are capped at 2% of the
-# instances, about 3,300. Repair stops at the cap with RSZ-0060, which is
-# reported and lets the stage go on; any other error stops it.
+# Hold is repaired at both corners with 10 ps to spare, input ports included.
+# Their budgets, exact at FF, are 150 ps early at SS, which costs buffers only
+# where setup has room.
 estimate_parasitics -placement
+# The scan ports are freed so that the stitched shift paths (QN to the next
+# SI) are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+# Buffers are capped at 2% of the instances (about 3,300), where repair stops
+# with RSZ-0060. On 824f697's netlist the first 2,200 delay cells took hold
+# TNS from -64 to -6.5 ns and the next 2,400 gained 0.3 ns, the worst on
+# inputs without setup room at SS.
 if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"

@@ -8,14 +8,14 @@ file mkdir $out_dir/reports
 
 # ---- route -----------------------------------------------------------------
 set drc_report $out_dir/reports/5_2_route_drc.rpt
-# The layer range goes through set_routing_layers: detailed_route's own
+# The layer range is set by set_routing_layers, because detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router stops after its iteration 2, the third, as in the route probes,
-# so that each figure compares with theirs. The density placement left
-# 115,269, 48,981 and 51,668 violations after iterations 0 to 2, about an
-# hour each on eight threads (run probe-443c911). Its own limit of 64 suits
-# a route that converges. The routing and DRC checks stay open until then.
+# The router stops after iteration 2, as in the route probes, so that the
+# figures compare, and the routing and DRC checks stay open until a route
+# converges. The density placement left 115,269, 48,981 and 51,668
+# violations after iterations 0 to 2, about an hour each on eight threads
+# (run probe-443c911).
 set route_iterations 2
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
   -droute_end_iter $route_iterations -verbose 1

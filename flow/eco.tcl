@@ -12,8 +12,8 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
-# load_extracted(spef) extracts the routed wires and reads the result for
-# each corner in turn; one read for both left fast-corner hold a few ps off.
+# Each corner reads the SPEF on its own, because one read for both left
+# fast-corner hold a few ps off.
 proc load_extracted {spef} {
   global rules
   extract_parasitics -ext_model_file $rules
@@ -21,7 +21,7 @@ proc load_extracted {spef} {
   foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
 
-# worst(side) is the worst slack over both corners, in ps.
+# Worst slack of both corners
 proc worst {side} {
   set slacks {}
   foreach scene {ss ff} { lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]] }
@@ -29,9 +29,8 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# The port budgets are read as numbers on the tree, as for the repair in
-# cts_repair.tcl, and hold is judged the way it is repaired, with the scan
-# ports free.
+# Hold is judged as it is repaired, with the port budgets as numbers and the
+# scan ports free.
 proc hold_scan_free {script} {
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   set result [uplevel 1 $script]
@@ -44,15 +43,15 @@ set setup_before [worst max]
 set hold_before [hold_scan_free { worst min }]
 puts "eco: setup $setup_before ps, hold $hold_before ps before repair"
 
-# Setup is only taken on when it misses by a little; the misses of the
-# current RTL are far beyond what an ECO on routed wires can mend.
+# Setup is repaired only when it misses by under 100 ps, because the misses
+# of the current RTL are beyond what an ECO on routed wires can mend.
 set setup_limit -100
 set hold_margin 10
 set repair_setup [expr {$setup_before < 0 && $setup_before > $setup_limit}]
 set actions {}
 
-# An ECO round reroutes every net that it touches, so it takes on no more
-# than a few hundred hold endpoints.
+# Hold repair takes on at most 300 failing endpoints, because a round
+# reroutes every net that it touches.
 set hold_limit 300
 set hold_ends [hold_scan_free {
   llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]
@@ -61,8 +60,8 @@ set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
 if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $hold_limit failing endpoints" }
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
 
-# An ECO reruns the detailed router over every violation that is left, so
-# on a route that did not converge it would cost as much as the route itself.
+# No round runs on a route with over 1,000 violations, because the router
+# would rework every one of them at the cost of the route itself.
 set drc_limit 1000
 set summary [open $out_dir/reports/5_2_route_summary.txt]
 if {![regexp {drc_violations\s+(\d+)} [read $summary] -> route_violations]} { error "eco: no violation count in 5_2_route_summary.txt" }
@@ -95,8 +94,8 @@ if {$repair_setup || $repair_hold} {
   set_placement_padding -global -left 1 -right 0
   detailed_placement
 
-  # Nets of new, resized or moved cells lose their wires, so that the
-  # incremental global route and the detailed router take them again.
+  # Nets of new, resized or moved cells lose their wires so that both routers
+  # take them again.
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -123,14 +122,13 @@ if {$repair_setup || $repair_hold} {
   connect_supplies
   check_placement -verbose
 
-  # The extraction below drops the router's patches, so the database is
-  # written first.
+  # The database is saved before extraction, which drops the router's patches.
   save_stage 5_4_eco
 } else {
   lappend actions "nothing to repair"
   file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
-  # A copy keeps the source's date, which is older than the stage's stamp,
-  # so make would take the stage for out of date and run it again.
+  # The copy is dated now, because the source's older date would make the
+  # stage look out of date to make.
   file mtime $out_dir/5_4_eco.odb [clock seconds]
   puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
 }

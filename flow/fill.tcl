@@ -4,9 +4,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 open_stage $out_dir/5_2_route.odb
 
-# Fillers only: decap cells placed after routing can break spacing to the
-# wires already there. Gaps beside SLVT cells take the SLVT fillers, since
-# the placer matches the implant.
+# Fillers only, because decaps placed after routing can break spacing to the
+# wires already there. The SLVT fillers serve the gaps beside SLVT cells,
+# since the placer matches the implant.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose

@@ -10,8 +10,7 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
 # ---- views -----------------------------------------------------------------
-# Written before extraction, which drops the router's patches. The netlist
-# leaves out supplies and the cells without function (taps, fillers).
+# Views are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $out_dir/6_final.def
 set physical {}
@@ -22,8 +21,7 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells $physical $out_dir/6_final.v
 
 # ---- scan chains -------------------------------------------------------------
-# The chains are traced again on the final netlist and must match the file
-# that the stitch wrote, flop for flop.
+# Chains against the stitch file
 set chain_clocks {clk clk clk clk clk clk clk ring_clk}
 write_scan_chains $out_dir/reports/6_final_scan_chains.txt $chain_clocks
 proc chain_lines {path} {

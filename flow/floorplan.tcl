@@ -19,9 +19,8 @@ proc snap {value grid {mode round}} {
 }
 
 # ---- core size -------------------------------------------------------------
-# The outline was set at the RTL freeze (wheel depth 48) from that synthesis
-# at 48% and 3:2, and stays fixed. A later netlist must still start within a
-# point of 48% in it.
+# The outline is fixed at the RTL freeze (wheel depth 48), sized at 48% and
+# 3:2. A later netlist must start within one point of 48%.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -54,10 +53,9 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
 # ---- macros ----------------------------------------------------------------
-# Macros are found by master and by the generate indices in their names. The
-# register files have every signal pin on the left edge, so each pair of
-# columns faces a shared channel: the west column is mirrored (MY), the east
-# one is not, and the pairs stand back to back.
+# Each pair of macro columns faces a shared pin channel, with the west column
+# mirrored (MY), because the register files have every signal pin on the
+# left edge.
 proc find_macros {master pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -82,8 +80,7 @@ if {[llength $table] != 16 || [llength $wheel] != 8} {
   error "floorplan: found [llength $table] table and [llength $wheel] wheel macros, expected 16 and 8"
 }
 
-# Table: four bank columns of four copies, west of centre, flush with the
-# north edge, with the ring node in the corner to their west.
+# Table banks, four by four
 set table_w 6.08
 set table_h 16.8
 set table_x0 [snap [expr {$x0 + $ring_corner * $core_width}] 0.054 ceil]
@@ -101,8 +98,7 @@ set table_bottom [snap [expr {$y1 - 4 * $table_h}] 0.048 floor]
 set channels [list [list [expr {[lindex $column_x 0] + $table_w}] [lindex $column_x 1] $table_bottom] \
                    [list [expr {[lindex $column_x 2] + $table_w}] [lindex $column_x 3] $table_bottom]]
 
-# Wheels: one column a port, port 0 west to port 3 east, flush with the north
-# and east edges; the primary above the replay.
+# Wheels, one column a port
 set wheel_w 8.36
 set wheel_h 28.0
 set port_x(3) [snap [expr {$x1 - $wheel_w}] 0.054 floor]
@@ -119,7 +115,7 @@ set wheel_bottom $wheel_y(replay)
 lappend channels [list [expr {$port_x(0) + $wheel_w}] $port_x(1) $wheel_bottom] \
                  [list [expr {$port_x(2) + $wheel_w}] $port_x(3) $wheel_bottom]
 
-# The blocks must fit beside each other inside the core.
+# Macro legality
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
 set core [$block getCoreArea]
@@ -139,8 +135,8 @@ foreach inst $macros {
   }
 }
 
-# Soft blockages keep the placer's logic out of the pin channels and leave
-# them to the wiring and to buffers that repair adds later.
+# Soft blockages keep logic out of the pin channels and leave them to the
+# wiring and to the buffers that repair adds later.
 foreach channel $channels {
   lassign $channel left right bottom
   set blockage [odb::dbBlockage_create $block [um [expr {$left + $macro_halo}]] [um $bottom] \
@@ -149,8 +145,7 @@ foreach channel $channels {
 }
 
 # ---- pins ------------------------------------------------------------------
-# South: the whole edge, in file order west to east. West: the upper two
-# thirds of the edge beside the ring node, south to north. North: centred.
+# The west pins take the upper two thirds of the edge, beside the ring node.
 set pins [read_pin_order $flow_dir/pin_order.txt]
 foreach edge {south west north east} { set on_edge($edge) {} }
 foreach pin $pins {
@@ -164,8 +159,7 @@ if {$listed != [llength [$block getBTerms]]} {
   error "pin_order: lists $listed pins, isq has [llength [$block getBTerms]]"
 }
 
-# spread(names, layer, side, from, to) puts pins on tracks evenly between two
-# coordinates along one edge
+# Even spread on tracks
 proc spread {names layer side from to} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set grid [$::block findTrackGrid $tech_layer]

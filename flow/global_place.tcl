@@ -8,15 +8,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- buffers ---------------------------------------------------------------
-# Every switching port gets a buffer of its own. The synthesis buffers stay:
-# without them repair_design had not finished the fan-out trees of this
-# netlist after ten minutes.
+# The synthesis buffers are kept, because without them repair_design had not
+# finished the fan-out trees of this netlist after ten minutes.
 buffer_ports
 
 # ---- miss pin region -------------------------------------------------------
-# The miss inputs arrive 640 ps into the cycle. Their fan-out cone, up to and
-# including the first registers, is held in a fence beside their pins on the
-# south edge while the cells are spread. Clock gates stay out of the group.
+# The fan-out cone of the miss inputs, up to the first registers, is fenced
+# beside their south pins while the cells spread, because the miss inputs
+# arrive 640 ps into the cycle.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set miss_ports {}
@@ -52,13 +51,10 @@ while {[llength $nets]} {
   }
 }
 
-# The placer charges the area of every macro against a region, wherever the
-# macro stands (GPL-0017). A fence sized for the cone alone showed a negative
-# utilization and diverged (GPL-0305), so the macro area is added to it. The
-# cone is still packed at the target density, in the part of the fence nearest
-# its loads. Note that other cells stay out of the whole fence, which raises
-# the density elsewhere (GPL-0302). The fence is twice as wide as it is high,
-# which keeps its far corners closest to the pins for its area.
+# The macro area is added to the fence, because the placer charges every
+# macro against a region (GPL-0017) and a fence sized for the cone alone
+# diverged (GPL-0305). Twice as wide as high, it keeps its far corners near
+# the pins.
 set region_density 0.50
 set cone_area  0.0
 set macro_area 0.0
@@ -94,28 +90,19 @@ puts [format "miss pin region: %d cells, %.1f um2, fence %.2f %.2f %.2f %.2f um"
   [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
 
 # ---- placement -------------------------------------------------------------
-# Not timing driven: at 140,000 cells the placer's own repair loop ran for
-# over ten minutes an iteration. Repair follows in place.tcl instead.
+# Not timing driven, because at 140,000 cells the placer's own repair loop
+# took over ten minutes an iteration.
 global_placement -density $place_density -routability_driven
 
-# The fence goes before repair: repair buffers join no group, and legalising
-# would push every buffer on a miss net out of the fence.
+# The fence goes before repair, because repair buffers join no group and
+# legalisation would push them out of it.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
 # ---- spreading over the fence ----------------------------------------------
-# The fence keeps every other cell out of its 4,262 um2, of which the cone
-# takes under 700, and the placer packed the rest of the core to 0.80 in
-# places, where detailed routing did not converge. So the cone is held where
-# the fence put it, and the other cells are placed again over the whole core,
-# without routability inflation, which only raised the target density here.
-#
-# The ready vector's per-register event decode is the densest wiring of the
-# block, and detailed routing left most of its violations there. Where its
-# cells (the combinational fan-in of the ready unit's registers to four
-# levels) make up most of a bin after the first pass, a placement blockage
-# caps the bin's density for the second pass, which starts from the first
-# pass's positions. The blockages go after it.
+# Bins where the ready unit's fan-in cone (four levels) makes up most of the
+# cells are capped for the second pass, because its per-register event
+# decode left most of the detailed-route violations.
 set ready_regs {}
 foreach inst [$block getInsts] {
   if {[string match "u_ready.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -124,7 +111,6 @@ foreach inst [$block getInsts] {
 }
 if {[llength $ready_regs] == 0} { error "global_place: no registers of u_ready" }
 
-# signal_inputs(inst) lists the signal nets on an instance's inputs
 proc signal_inputs {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -136,6 +122,7 @@ proc signal_inputs {inst} {
   return $nets
 }
 
+# Fan-in cone, four levels
 set ready_cone [dict create]
 set frontier {}
 foreach reg $ready_regs { lappend frontier {*}[signal_inputs $reg] }
@@ -155,7 +142,7 @@ for {set level 0} {$level < 4} {incr level} {
   set frontier $next
 }
 
-# Cell area a bin, all cells and the cone's
+# Cell area by bin
 set bin_size [expr {round($ready_bin * $dbu)}]
 set all_area  [dict create]
 set cone_bins [dict create]
@@ -190,6 +177,10 @@ puts [format "ready cone: %d registers, %d cells, %d of %d bins capped at %.0f%%
   [llength $ready_regs] [dict size $ready_cone] [llength $blockages] [dict size $all_area] \
   [expr {100.0 * $ready_density}]]
 
+# The other cells are placed again over the whole core with the cone held,
+# because the fence (4,262 um2, under 700 for the cone) packed the rest to
+# 0.80 where detailed routing did not converge (GPL-0302). Routability
+# inflation stays off, since here it only raised the target density.
 dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
 global_placement -density $place_density -skip_initial_place
 dict for {inst flag} $cone { $inst setPlacementStatus PLACED }

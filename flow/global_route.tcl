@@ -14,16 +14,13 @@ file mkdir $out_dir/reports
 source $flow_dir/grt_layers.tcl
 
 # ---- route -----------------------------------------------------------------
-# Congestion is allowed to finish the run, so that the report is written.
-# The overflow is judged below and stops the flow before detailed routing.
-# Timing is repaired after the tree (cts_repair.tcl) and in the ECO stage,
-# not on the global route.
+# Congestion is allowed so that the run finishes and writes its report. The
+# overflow is judged below.
 set route_log $out_dir/reports/5_1_grt_route.txt
 tee -file $route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/5_1_grt_congestion.rpt]
 
-# route_overflow(path) reads the total overflow from the router's last usage
-# table in a log.
+# Total overflow from the log
 proc route_overflow {path} {
   set file [open $path]
   set text [read $file]
@@ -35,8 +32,8 @@ proc route_overflow {path} {
   if {$overflow eq ""} { error "global_route: no usage table in $path" }
   return $overflow
 }
-# A congested route is kept under another name for inspection and stops the
-# flow, so detailed routing never starts on it.
+# A congested route is saved under another name for inspection and stops the
+# flow before detailed routing.
 set overflow [route_overflow $route_log]
 puts "global_route: total overflow $overflow"
 if {$overflow > 0} {
@@ -45,8 +42,8 @@ if {$overflow > 0} {
 }
 
 # ---- antennas --------------------------------------------------------------
-# The ASAP7 technology LEF states no antenna rules, so the check is expected
-# to find nothing; it runs so that a kit with rules would be caught.
+# The check is kept so that antenna rules would be caught, although the ASAP7
+# technology LEF states none and nothing is expected.
 set antenna_nets [check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]
 if {$antenna_nets > 0} {
   repair_antennas -iterations 3

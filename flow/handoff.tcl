@@ -11,8 +11,7 @@ set supply_layer M9
 set obstructions {M1 M2 M3 M4 M5 M6 M7}
 file mkdir $handoff_dir
 
-# A trial on another design's database brings its own SDCs, pin order,
-# supply layer and obstructed layers in a file of settings.
+# A trial on another design's database overrides these settings from a file.
 if {[info exists ::env(ISQ_HANDOFF_SETTINGS)]} { source $::env(ISQ_HANDOFF_SETTINGS) }
 
 # ---- helpers ---------------------------------------------------------------
@@ -34,8 +33,8 @@ proc write_text {path text} {
   close $file
 }
 
-# The register files keep their own library names, since no other corner
-# is loaded beside this one.
+# The register files keep their own library names, since this session loads
+# one corner only.
 proc read_corner {corner} {
   global corner_libs macro_libs platform
   source $platform/liberty_suppressions.tcl
@@ -43,8 +42,8 @@ proc read_corner {corner} {
   foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
 }
 
-# Timing views read this folder's SPEF of their corner. A database
-# without routing, such as the tree's, can be tried on placement estimates.
+# A database without routing, such as the tree's, can be tried on placement
+# estimates instead of the SPEF.
 proc load_parasitics {corner} {
   global parasitics handoff_dir platform
   source $platform/setRC.tcl
@@ -66,7 +65,7 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $lef
   check_written $lef
 
-  # abstract read back
+  # Abstract read back
   set die [$block getDieArea]
   set width  [expr {double([$die dx]) / $dbu}]
   set height [expr {double([$die dy]) / $dbu}]
@@ -106,7 +105,7 @@ if {$view eq "lef"} {
     if {$layer ni $obstructed} { lappend failures "no obstruction on $layer" }
   }
 
-  # pin edges and order
+  # Pin edges and order
   set layer_of [dict create south $south_layer north $north_layer west $west_layer east $west_layer]
   set planned [read_pin_order $pin_order]
   foreach edge {south west north east} { set found($edge) {} }
@@ -146,8 +145,6 @@ if {$view eq "lef"} {
 }
 
 # ---- netlist ---------------------------------------------------------------
-# Supplies and the cells without function (taps, fillers) are left out, as
-# in the final stage's netlist.
 if {$view eq "netlist"} {
   read_db $odb
   set physical {}
@@ -173,9 +170,8 @@ if {$view eq "netlist"} {
 }
 
 # ---- parasitics --------------------------------------------------------------
-# The kit's extraction rules hold a single process corner, so SS, TT and FF
-# share one extraction. Each corner still gets its own file, which is what
-# integration reads.
+# SS, TT and FF share one extraction, because the kit's rules hold a single
+# process corner. Each corner still gets its own file for integration.
 if {$view eq "spef"} {
   read_corner ss
   read_db $odb
@@ -205,10 +201,9 @@ if {$view eq "spef"} {
 }
 
 # ---- constraints -------------------------------------------------------------
-# Integration gets each mode's SDC as OpenSTA writes it back, with the mean
-# arrival's reference pins resolved on this layout and without the sourced
-# helper file. Only the slow corner is loaded. With the fast one as well, the
-# register-file derates would also name the build's renamed fast copies.
+# Each mode's SDC is written back by OpenSTA, with the reference pins
+# resolved on this layout and no sourced helper file. Only the slow corner is
+# loaded, or the register-file derates would also name the fast copies.
 if {$view eq "sdc"} {
   set mode $::env(ISQ_HANDOFF_MODE)
   set sdc  [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
@@ -234,10 +229,9 @@ if {$view eq "sdc"} {
 }
 
 # ---- timing model ------------------------------------------------------------
-# Each corner has a session of its own, because with both loaded the fast
-# model takes the slow corner's clock-to-output. The driving cell on the
-# clock ports would go into every arc, so the model is written from a copy
-# of the SDC without it.
+# Each corner gets its own session, because with both loaded the fast model
+# takes the slow corner's clock-to-output. The model is written from a copy of
+# the SDC without set_driving_cell, which would go into every arc.
 if {$view eq "liberty"} {
   set corner $::env(ISQ_HANDOFF_CORNER)
   read_corner $corner
@@ -262,8 +256,8 @@ if {$view eq "liberty"} {
   write_timing_model -scene $corner -library_name $library -cell_name $top $model
   check_written $model
 
-  # The writer leaves out set_timing_derate, the register files' 10% with
-  # the rest, so an arc through a macro holds its typical delay.
+  # A note heads the model, because the writer leaves out set_timing_derate
+  # and an arc through a register file keeps its typical delay.
   set source [dict get [dict create extracted "the routed and extracted block" \
                                     placement "placement estimates"] $parasitics]
   set note [join [list \

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.py : PNG of a stage from the boxes that image.tcl writes
+# image.py : PNG of a stage from image.tcl's boxes
 # ============================================================================
 import sys
 

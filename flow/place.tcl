@@ -8,18 +8,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Setup only: hold waits for the clock tree, where it is real.
+# Setup only, because hold is real only after the clock tree.
 repair_timing -setup -skip_last_gasp -max_passes $repair_passes
 connect_supplies
 detailed_placement
 optimize_mirroring
 
-# A second round on the legal placement, this time with the last-gasp phase.
-# The first stops at its pass limit with about 250 endpoints still failing
-# (-70.8 ps at SS on the RTL of bccac1d in the clean rebuild); a second round
-# on that database took it to -17.8 ps, TNS -30 ps, in eight minutes on four
-# threads, with 295 cells resized and 38 buffers added (a probe on the
-# placement of run rebuild-54d7344).
+# A second round adds the last-gasp phase, because the first stops at its
+# pass limit with about 250 endpoints failing (-70.8 ps at SS, RTL of
+# bccac1d). On the placement of run rebuild-54d7344 it reached -17.8 ps, TNS
+# -30 ps, in eight minutes on four threads, with 295 cells resized and 38
+# buffers added.
 repair_timing -setup -max_passes $repair_passes
 connect_supplies
 detailed_placement

@@ -68,8 +68,8 @@ puts $report [format "%-24s %10.1f ps" "hold_wns_ff_ideal" [sta::time_sta_ui [st
 puts $report [format "%-24s %10d" "unconstrained_endpoints" $unconstrained]
 
 # ---- worst endpoints -------------------------------------------------------
-# Each path group gives its own list, so the groups are merged by slack. Pins
-# are counted from launch to capture, two a stage.
+# The path groups are merged by slack, since each returns its own list. A
+# stage counts two pins, launch to capture.
 set rows {}
 foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set path [$end path]
@@ -85,7 +85,7 @@ foreach row [lrange $rows 0 9] {
   puts $report [format "%8.1f %6d  %-60s %s" {*}$row]
 }
 
-# The same paths with bus bits folded, one line for each pair of registers.
+# Register pairs, bits folded
 puts $report ""
 puts $report "worst register pairs, bits folded"
 puts $report [format "%8s %6s  %-60s %s" slack_ps stages startpoint endpoint]
@@ -102,7 +102,7 @@ foreach row $rows {
 }
 close $report
 
-# Full paths, stage by stage, go beside the summary.
+# Full paths
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $out_dir/reports/${stage}_${mode}_paths.rpt
 puts "report: $out_dir/reports/${stage}_$mode.rpt"

@@ -3,9 +3,7 @@
 # ============================================================================
 
 # ---- tracing ---------------------------------------------------------------
-# scan_next(net) follows a net through buffers, inverters and the scan_out
-# gates to the next scan input or output port. It returns a list of
-# {kind object inversions} with kind si (a scan flop) or port (a block pin).
+# Next link of a chain
 proc scan_next {net inversions} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -33,8 +31,7 @@ proc scan_next {net inversions} {
   return $found
 }
 
-# trace_scan_chain(index) walks scan_in[index] to scan_out[index] and returns
-# {flops inversions}, where flops holds {name inversions_at_SI} in shift order.
+# One chain, scan_in to scan_out
 proc trace_scan_chain {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -61,8 +58,7 @@ proc trace_scan_chain {index} {
 }
 
 # ---- chain file --------------------------------------------------------------
-# write_scan_chains(path, clocks) traces every chain and writes the file read
-# by the shift simulation. clocks gives the clock name of each chain.
+# Chain file for simulation
 proc write_scan_chains {path clocks} {
   set file [open $path w]
   puts $file "# Scan chains of isq, traced from scan_in\[i\] to scan_out\[i\] in the netlist."

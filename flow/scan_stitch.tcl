@@ -13,8 +13,8 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
 
 # ---- clock of each flop ----------------------------------------------------
-# Each register is found from its clock port through clock gates, buffers and
-# inverters, so a chain never mixes clocks whatever the instance names say.
+# Registers are traced from their clock port, not found by name, so that a
+# chain never mixes clocks.
 proc clocked_flops {net {branch free}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -61,10 +61,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---- order by location -------------------------------------------------------
-# Each chain takes a horizontal slab of equal flop count and runs through it
-# in a serpentine of bands about 3.2 um high, an even number of them, so that
-# it starts and ends on the west side next to the scan pins. With the flop
-# density here that height gives the shortest mean hop.
+# Each chain runs a serpentine through its own slab in an even number of
+# bands, so it starts and ends beside the west scan pins. Bands of 3.24 um
+# give the shortest mean hop at this flop density.
 set band_height 3.24
 
 proc centre {inst} {
@@ -94,10 +93,8 @@ proc serpentine {insts} {
   return $order
 }
 
-# Flops behind one clock gate sit on one branch of the tree, and a hop
-# between branches carries their skew into a hold check. Each chain
-# therefore visits its slab one branch at a time, the branches in serpentine
-# order of their centres.
+# Each chain visits its slab one clock-gate branch at a time, because a hop
+# between branches carries their skew into a hold check.
 proc branch_serpentine {insts} {
   global branch_of
   set groups [dict create]
@@ -121,7 +118,7 @@ proc branch_serpentine {insts} {
   return $order
 }
 
-# group_serpentine(points) orders {name x y} entries in four bands.
+# Branch order, four bands
 proc group_serpentine {points} {
   set points [lsort -integer -index 2 $points]
   set count [llength $points]
@@ -134,6 +131,7 @@ proc group_serpentine {points} {
   return $order
 }
 
+# Core slabs, ring chain last
 set core_chains 7
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $flops_of clk] { list $inst [lindex [centre $inst] 1] }]]
 set total [llength $core_flops]
@@ -147,8 +145,6 @@ lappend chains [branch_serpentine [dict get $flops_of ring_clk]]
 set chain_clocks [concat [lrepeat $core_chains clk] ring_clk]
 
 # ---- port cells --------------------------------------------------------------
-# place_near(inst, x, y) drops a new cell at a point in microns for the
-# legaliser to settle.
 proc place_near {inst x y} {
   global dbu
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -163,8 +159,8 @@ proc pin_y {name} {
 
 set west [expr {[$core xMin] / double($dbu) + 1.0}]
 
-# scan_en reaches every scan flop and clock gate. Its port buffer lets
-# repair_design build the tree under it.
+# A port buffer on scan_en lets repair_design build the tree to every scan
+# flop and clock gate.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_enable_tree [odb::dbNet_create $block scan_en_buffered]
 set loads [$scan_enable getITerms]
@@ -184,9 +180,9 @@ set buffer [odb::dbInst_create $block $buffer_master test_mode_buffer]
 place_near $buffer $west [pin_y test_mode]
 
 # ---- stitch ------------------------------------------------------------------
-# scan_out is tied low in the RTL: its port buffer leaves the tie net and
-# takes the chain's last QN through a gate on test_mode instead, so the
-# output stays constant in the functional mode.
+# Each scan_out port buffer leaves the RTL's tie-low net and takes the
+# chain's last QN through an AND with test_mode, so the output stays constant
+# in functional mode.
 set index 0
 foreach chain $chains {
   set in_net [odb::dbNet_create $block scan_in_${index}_buffered]
@@ -230,8 +226,8 @@ foreach chain $chains {
 connect_supplies
 
 # ---- repair ----------------------------------------------------------------
-# The functional SDC holds the scan ports constant, which would hide the new
-# nets from repair_design. The case analysis is lifted for this session.
+# The case analysis on the scan ports is lifted for this repair, because the
+# functional SDC would hide the new nets from repair_design.
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_dont_use $dont_use_cells

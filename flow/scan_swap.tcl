@@ -9,10 +9,9 @@ set db    [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ---- synchronisers ---------------------------------------------------------
-# Both stages of each isq_sync2 stay plain: a scan mux would give the chain a
-# second fan-in, and the crossing check allows only one. The first stage keeps
-# its RTL name (stage1); the second is found as the flop it feeds, through
-# the inverter that a QN-only flop needs.
+# Both stages of each isq_sync2 stay plain, because a scan mux would give the
+# synchroniser a second fan-in, which the crossing check forbids. The second
+# stage is found through the inverter after the first stage's QN.
 proc flop_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -36,9 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---- swap ------------------------------------------------------------------
-# SDFH has the same D, CLK and QN as DFFHQN. SE joins scan_en. Until the
-# chains are stitched after placement, each SI takes its own flop's QN, so
-# shift timing sees one short hop a flop and no pin is left floating.
+# Until the chains are stitched after placement, each SI takes its own flop's
+# QN, so no pin floats and shift timing sees one short hop a flop.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {

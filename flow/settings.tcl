@@ -16,8 +16,7 @@ set macro_lefs [list $platform/lef/fakeregfile_32x46.lef \
 set macro_libs [list $platform/lib/NLDM/fakeregfile_32x46.lib \
                      $platform/lib/NLDM/fakeregfile_64x64.lib]
 
-# Slow and fast corners, LVT then SLVT. The register files have only a
-# typical view, which serves both corners (the SDC derates it).
+# Corner libraries, LVT then SLVT
 set corner_libs [dict create]
 foreach {corner tag} {ss SS ff FF} {
   set libs {}
@@ -30,8 +29,8 @@ foreach {corner tag} {ss SS ff FF} {
   dict set corner_libs $corner $libs
 }
 
-# OpenSTA keeps one library of a name, so the fast corner reads a copy of
-# each register-file view renamed under the build folder.
+# The fast corner reads renamed copies of the register-file views, because
+# OpenSTA keeps only one library of a name.
 proc macro_views {corner} {
   global macro_libs out_dir
   if {$corner eq "ss"} { return $macro_libs }
@@ -78,11 +77,9 @@ set sdc_func         $flow_dir/isq_func.sdc
 set sdc_shift        $flow_dir/isq_shift.sdc
 
 # ---- helpers ---------------------------------------------------------------
-# The register files want about 50 ps of hold on every input at every
-# corner, and the input ports' minimum budgets ask for more. With BUFx2 alone
-# hold repair put in 7,903 buffers after the tree (route-cf75042). The delay
-# cells give more delay a cell, but the dont-use list bars them with the
-# other *xp* cells, so only hold repair is given them.
+# Hold repair may use the HB delay cells, which the dont-use list bars with
+# the other *xp* cells. With BUFx2 alone it put in 7,903 buffers after the
+# tree (route-cf75042).
 proc hold_repair {args} {
   global hold_cells
   set cells [get_lib_cells $hold_cells]
@@ -109,13 +106,13 @@ proc open_stage {odb} {
   read_libs
   read_db $odb
   source $platform/setRC.tcl
-  # M8 and M9 carry only the grid; give them the extraction rules' resistance.
+  # M8 and M9 carry only the grid and take the extraction rules' resistance.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Global connection rules do not travel with the database, so every stage
-# that adds cells states them again.
+# Every stage that adds cells states the supply connections again, because
+# global connection rules are not saved with the database.
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -128,7 +125,7 @@ proc save_stage {name} {
   puts "saved $out_dir/$name.odb"
 }
 
-# One {edge port} pair a bit, in file order, buses expanded LSB first.
+# Pin order file, buses LSB first
 proc read_pin_order {path} {
   set pins {}
   set file [open $path]
@@ -153,10 +150,9 @@ proc read_pin_order {path} {
   return $pins
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift every register behind a clock gate would go untimed. The flow's own
-# shift analysis releases SE at the gates; sign-off times those registers
-# without this.
+# The flow's shift analysis releases SE at the clock gates, because OpenSTA
+# passes no clock edge through an ICG whose SE is held at 1. Sign-off times
+# those registers without this.
 proc release_clock_gates {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,9 +1,8 @@
 # ============================================================================
-# stage_summary.tcl : stage reports and hold repair after the tree
+# stage_summary.tcl : stage summary and clock latency reports
 # ============================================================================
 
-# write_summary(stage, lines) writes reports/<stage>_summary.txt from the
-# loaded design and timing, followed by any extra lines of the stage's own.
+# Stage summary report
 proc write_summary {stage {lines {}}} {
   global out_dir
   set block [ord::get_db_block]
@@ -62,8 +61,7 @@ proc write_summary {stage {lines {}}} {
   puts "summary: $out_dir/reports/${stage}_summary.txt"
 }
 
-# clock_summary(path) writes skew and insertion delay of each clock, at each
-# corner, over the registers' clock pins (register files and gates left out).
+# Register clock latency by corner
 proc clock_summary {path} {
   set file [open $path w]
   puts $file [format "%-10s %-6s %10s %10s %10s %10s %8s" clock corner min_ps mean_ps max_ps spread_ps sinks]

@@ -2,18 +2,8 @@
 # tree_budgets.tcl : port budgets on the built tree as plain numbers
 # ============================================================================
 
-# The SDC measures port budgets from a reference pin at the registers' mean
-# clock arrival. With such a pin on every port, each timing update in repair
-# re-searched the whole clock network, and one update took over five
-# minutes. For repair the same budgets are given as numbers: the mean arrival
-# at SS is added to every -max input delay and taken from every -max output
-# delay, and the mean at FF likewise for -min. Port checks at the other
-# corner are then slightly off, so every figure that is reported comes from
-# the SDC as written.
-
 # ---- delay parser ----------------------------------------------------------
-# shifted_delay(kind, arguments) repeats one set_input_delay or
-# set_output_delay with the mean arrival of its clock applied.
+# One delay command, shifted
 proc shifted_delay {kind arguments} {
   set flags {}
   set positional {}
@@ -46,9 +36,12 @@ proc shifted_delay {kind arguments} {
 }
 
 # ---- budgets ---------------------------------------------------------------
-# read_sdc_on_tree(sdc) reads the SDC with ideal port budgets, measures the
-# mean arrivals with the clocks propagated, then reads it again with the
-# budgets shifted. It returns the means.
+# Repair reads the port budgets as plain numbers, the mean clock arrival at SS
+# shifting each -max delay and at FF each -min. With the SDC's reference pin
+# on every port, one timing update re-searched the clock network for over
+# five minutes.
+# Port checks at the other corner are then slightly off, so every reported
+# figure comes from the SDC as written.
 proc read_sdc_on_tree {sdc} {
   set ::clock_tree_built 0
   read_sdc $sdc
