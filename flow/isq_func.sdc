@@ -14,11 +14,12 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ---- mode --------------------------------------------------------------------
-# Functional mode: test_mode is low, so the scan outputs stay quiet.
+# test_mode is held low so that the scan outputs stay quiet.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan_en is low, so the scan multiplexers pass D and the clock gates follow their enables.
+# scan_en is held low so that the scan muxes pass D and the clock gates follow
+# their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the chain inputs are held and feed only scan multiplexers that pass D.
+# The chain inputs are held, since they feed only scan muxes that pass D.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ---- drivers and loads -------------------------------------------------------
@@ -30,7 +31,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-# The register files have only a typical view, so their delays get 10% each way.
+# 10% each way on the register files, which have only a typical view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
@@ -69,19 +70,22 @@ set_output_delay {*}$ring_edge -min 0    $ring_out
 # the pin a startpoint, and the bound below replaces the clock check.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
-# rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+# The rst_n wire to its synchroniser is bounded, as the pin is asynchronous.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchroniser makes hold on rst_n meaningless.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+# The ring_rst_n wire to its synchroniser is bounded, as the pin is
+# asynchronous.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchroniser makes hold on ring_rst_n meaningless.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- ring handshake (ring_clk <-> clk) ---------------------------------------
-# ring_clk to clk: the request enters through isq_sync2 and the held flit waits for it, so one core period bounds both.
+# One core period bounds the ring request through isq_sync2 and the held flit
+# that waits for it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# clk to ring_clk: the acknowledge enters through isq_sync2 and the answer waits for it, so one core period bounds both.
+# One core period bounds the core acknowledge through isq_sync2 and the
+# answer that waits for it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are unrelated, so hold across the handshake has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -13,9 +13,10 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ---- mode --------------------------------------------------------------------
-# Shift mode: test_mode is high, so the scan outputs follow the chains.
+# test_mode is held high so that the scan outputs follow the chains.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan_en is high, so the scan multiplexers pass SI and every clock gate is open.
+# scan_en is held high so that the scan muxes pass SI and every clock gate is
+# open.
 set_case_analysis 1 [get_ports scan_en]
 
 # ---- drivers and loads -------------------------------------------------------
@@ -27,15 +28,15 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-# The register files have only a typical view, so their delays get 10% each way.
+# 10% each way on the register files, which have only a typical view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # ---- core ports (clk) --------------------------------------------------------
 set port_budget [expr {0.4 * $shift_period}]
 set core_edge [at_mean_arrival clk]
-# Chains 0 to 6 shift on clk and chain 7 on ring_clk, so each scan port is
-# timed against the clock of its own chain.
+# Each scan port is timed against the clock of its own chain (chains 0 to 6
+# on clk, chain 7 on ring_clk).
 set core_in [get_ports {disp_s*_valid disp_s*_op[*] miss_l*_valid miss_l*_cancel miss_l*_preg[*] \
                         miss_l*_time[*] scan_en test_mode scan_in[0] scan_in[1] scan_in[2] \
                         scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -60,19 +61,22 @@ set_output_delay {*}$ring_edge -min 0            $ring_out
 # the pin a startpoint, and the bound below replaces the clock check.
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
-# rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+# The rst_n wire to its synchroniser is bounded, as the pin is asynchronous.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchroniser makes hold on rst_n meaningless.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous at the pin: bound the wire to its synchroniser.
+# The ring_rst_n wire to its synchroniser is bounded, as the pin is
+# asynchronous.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchroniser makes hold on ring_rst_n meaningless.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- ring handshake (ring_clk <-> clk) ---------------------------------------
-# ring_clk to clk: the request enters through isq_sync2 and the held flit waits for it, so one core period bounds both.
+# One core period bounds the ring request through isq_sync2 and the held flit
+# that waits for it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# clk to ring_clk: the acknowledge enters through isq_sync2 and the answer waits for it, so one core period bounds both.
+# One core period bounds the core acknowledge through isq_sync2 and the
+# answer that waits for it.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are unrelated, so hold across the handshake has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
