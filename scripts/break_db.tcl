@@ -16,16 +16,16 @@ $first setPlacementStatus PLACED
 
 switch $kind {
   macro_overlap {
-    # the first macro onto the second
+    # First macro onto the second
     $first setLocation [[$second getBBox] xMin] [[$second getBBox] yMin]
   }
   macro_outside {
-    # half the first macro past the west edge of the core
+    # Half past the west core edge
     set core [$block getCoreArea]
     $first setLocation [expr {[$core xMin] - [[$first getBBox] getDX] / 2}] [[$first getBBox] yMin]
   }
   macro_off_grid {
-    # one database unit off the site and track grid
+    # One unit off the grid
     set box [$first getBBox]
     $first setLocation [expr {[$box xMin] + 1}] [expr {[$box yMin] + 1}]
   }
@@ -33,7 +33,7 @@ switch $kind {
     [$first findITerm VDD] disconnect
   }
   pin_swap {
-    # the first two south ports of pin_order.txt trade places
+    # First two south pins swapped
     set a [lindex [[$block findBTerm disp_s0_valid] getBPins] 0]
     set b [lindex [[$block findBTerm {disp_s0_op[0]}] getBPins] 0]
     set box_a [lindex [$a getBoxes] 0]

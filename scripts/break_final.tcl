@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set db    [ord::get_db]
 
-# add_wire(net, layer) draws one straight wire of the net on the layer
+# Straight wire on a layer
 proc add_wire {net layer} {
   global tech
   set wire [odb::dbWire_create $net]
@@ -23,7 +23,7 @@ proc add_wire {net layer} {
 
 switch $kind {
   slvt_swap {
-    # every cell that has an SLVT twin takes it
+    # Cells to their SLVT twins
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
       if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} continue
@@ -32,7 +32,7 @@ switch $kind {
     }
   }
   pin_layer {
-    # rst_n moves from M5 to M6 in place
+    # rst_n pin moved to M6
     set bpin [lindex [[$block findBTerm rst_n] getBPins] 0]
     set box [lindex [$bpin getBoxes] 0]
     set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

@@ -1,11 +1,11 @@
 # ============================================================================
-# bus_slack.tcl : worst slack of each wide bus on the routed block
+# bus_slack.tcl : worst setup and hold slack of each wide bus
 # ============================================================================
 source $::env(ISQ_ROOT)/flow/settings.tcl
 set odb  $::env(ISQ_BUS_ODB)
 set spef $::env(ISQ_BUS_SPEF)
 set report_path $::env(ISQ_BUS_REPORT)
-# ISQ_BUS_SPEF=placement estimates the wires, for an unrouted database.
+# ISQ_BUS_SPEF=placement estimates the wires of an unrouted database.
 foreach file [list $odb $spef] {
   if {$file ne "placement" && ![file exists $file]} { error "bus_slack: missing $file" }
 }
@@ -21,7 +21,7 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 # ---- buses -----------------------------------------------------------------
-# Each bus is a pair of point sets: -from and -to arguments of report_checks.
+# Bus name and path points
 set table_macros [get_cells -hierarchical *u_rtt.g_bank*u_macro]
 set wheel_macros [get_cells -hierarchical *u_port*u_macro]
 if {![llength $table_macros] || ![llength $wheel_macros]} { error "bus_slack: macros not found" }

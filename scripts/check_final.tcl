@@ -14,7 +14,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set name  [file tail $odb]
 
-# verdict(item, failures, detail) prints one verdict line
+# One verdict line
 proc verdict {item failures {detail ""}} {
   global name
   if {[llength $failures]} {
@@ -30,7 +30,7 @@ proc area_of {master} {
 }
 
 # ---- SLVT share ------------------------------------------------------------
-# Taps, fillers and decaps have no threshold voltage that matters here.
+# Taps, fillers and decaps skipped
 set limit_slvt 0.35
 set count [dict create L 0 SL 0 other 0]
 set area  [dict create L 0.0 SL 0.0 other 0.0]
@@ -69,8 +69,8 @@ if {!$cells} {
 verdict slvt_share $failures [format "%.1f%% by count, %.1f%% by area" [expr {100 * $share}] [expr {100 * $area_share}]]
 
 # ---- utilization -----------------------------------------------------------
-# The outline is W x H = 3:2 around (A + M) / 0.48, with M the LEF area of the
-# 24 register files. The floorplan database, when given, fixes A and the core.
+# The core is 3:2 around (A + M) / 0.48, with M the LEF area of the 24
+# register files. A floorplan database, when given, fixes A and the core.
 set macro_lef_area 3506.9
 set core [$block getCoreArea]
 set core_width  [expr {double([$core dx]) / $dbu}]
@@ -114,8 +114,7 @@ if {[info exists ::env(ISQ_CHECK_FLOORPLAN)]} {
 verdict utilization $failures [format "%.1f%%" [expr {100 * $utilization}]]
 
 # ---- pins ------------------------------------------------------------------
-# Every signal port has one shape on its edge and layer, in file order: west
-# to east on the south and north, south to north on the west.
+# Port shapes, edges and order
 set die [$block getDieArea]
 set layer_of [dict create south $south_layer north $north_layer west $west_layer]
 set failures {}
@@ -170,7 +169,7 @@ foreach bterm [$block getBTerms] {
 verdict pins $failures "[llength $pins] ports, [join [lmap {layer count} $pin_layers {format "%d on %s" $count $layer}] {, }]"
 
 # ---- routing layers --------------------------------------------------------
-# Only a routed database has signal wires. Vias count by their top layer.
+# Routed databases only. A via counts on its top layer.
 if {$scope eq "routed"} {
   set top_level [[$tech findLayer M7] getRoutingLevel]
   set failures {}
@@ -212,8 +211,7 @@ if {[info exists ::env(ISQ_CHECK_CLOCKS)] && !$::env(ISQ_CHECK_CLOCKS)} {
   exit
 }
 
-# The tree is judged on propagated clocks. A clock port that still drives
-# the sinks directly has no tree.
+# Parasitics and propagated clocks
 if {[info exists ::env(ISQ_CHECK_SPEF)]} {
   foreach corner {ss ff} { read_spef -corner $corner $::env(ISQ_CHECK_SPEF) }
   set parasitics "extracted, [file tail $::env(ISQ_CHECK_SPEF)]"
@@ -231,6 +229,7 @@ set released [expr {$mode eq "shift" ? [release_clock_gates] : 0}]
 set_propagated_clock [all_clocks]
 puts "clocks: mode $mode, [file tail $sdc], $parasitics, SE released at $released clock gates"
 
+# Clock ports driving sinks directly
 set failures {}
 set direct_limit 16
 foreach clock {clk ring_clk} {

@@ -64,9 +64,8 @@ foreach inst [$block getInsts] {
 if {$floating} { lappend failures "$floating supply pins not on their net" }
 
 # ---- cells -----------------------------------------------------------------
-# Before legalisation only the fixed cells (macros, taps) can be judged, so
-# the movable ones, whose supply nets are checked above, are dropped from
-# this session's copy first.
+# Before legalisation only the fixed cells can be judged, so the movable ones
+# are dropped from this session's copy once their supplies are checked.
 set placed 0
 if {$scope eq "fixed"} {
   foreach inst [$block getInsts] {
@@ -79,7 +78,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed }
 }
 
-# check_power_grid judges the shapes, so it too waits for legal rows.
+# check_power_grid judges the shapes, so it also waits for legal rows.
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failures "check_power_grid $net: $message"

@@ -11,7 +11,7 @@ proc open_block {path} {
   return [[$db getChip] getBlock]
 }
 
-# Boxes are {xmin ymin xmax ymax} lists.
+# Box helpers
 proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -45,9 +45,7 @@ if {abs($aspect / $core_aspect - 1) > 0.02} {
 }
 
 # ---- pins ------------------------------------------------------------------
-# Every port is listed, sits on its edge and layer, and the ports of an edge
-# follow the file: west to east on the south and north, south to north on
-# the west.
+# Port list, edges and order
 set block [open_block $::env(ISQ_CHECK_ODB)]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
@@ -94,8 +92,7 @@ foreach pin $pins {
 if {$misplaced} { fail "$misplaced ports off their edge or layer" }
 
 # ---- macros ----------------------------------------------------------------
-# No rotation, so the pin edge stays upright, and that edge faces an open
-# channel at least as wide as planned. No row comes within the halo.
+# Orientation, pin channel and halo
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# demo_bad_checks.sh : show that each flow check fails on a broken input
+# demo_bad_checks.sh : show each flow check failing on broken input
 # ============================================================================
 set -uo pipefail
 
@@ -9,14 +9,13 @@ root=${ISQ_ROOT:?}
 demo=$out/demo
 mkdir -p "$demo"
 
-# Logs and reports of the broken runs stay apart from the real ones.
+# Broken runs kept apart
 export ISQ_OUT=$demo
 floorplan=$out/2_floorplan.odb
 placed=$out/3_1_global_place.odb
 unexpected=0
 
-# expect_failure(name, expected text, check arguments...) runs one check and
-# wants it to fail with the expected text in its verdict
+# Check that must fail
 expect_failure() {
   local name=$1 expected=$2
   shift 2
@@ -32,6 +31,7 @@ expect_failure() {
   fi
 }
 
+# Broken copy of a database
 break_db() {
   ISQ_BREAK=$1 ISQ_BREAK_IN=$2 ISQ_BREAK_OUT=$3 \
     openroad -no_init -no_splash -exit "$root/scripts/break_db.tcl" > "$demo/break_$1.log" 2>&1 ||
@@ -39,12 +39,12 @@ break_db() {
 }
 
 # ---- constraints -----------------------------------------------------------
-# a name that matches nothing
+# Unmatched name
 cp "$root/flow/isq_func.sdc" "$demo/unmatched.sdc"
 echo 'set_output_delay {*}$core_edge -max 530 [get_ports kill_p9*]' >> "$demo/unmatched.sdc"
 expect_failure unmatched_name "the SDC warns" constraints "$placed" func "$demo/unmatched.sdc"
 
-# kill outputs left without an output delay
+# Kill outputs without delay
 grep -v 'kill_out' "$root/flow/isq_func.sdc" > "$demo/unconstrained.sdc"
 expect_failure unconstrained_endpoint "check_setup reports problems" constraints "$placed" func "$demo/unconstrained.sdc"
 

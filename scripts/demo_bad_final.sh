@@ -14,8 +14,7 @@ mkdir -p "$demo"
 export ISQ_OUT=$demo
 unexpected=0
 
-# expect(name, expected text, command...) runs one check and wants it to
-# fail with the expected text in its output
+# Command that must fail
 expect() {
   local name=$1 expected=$2
   shift 2
@@ -31,6 +30,7 @@ expect() {
   fi
 }
 
+# Broken copy of a database
 break_db() {
   ISQ_BREAK=$1 ISQ_BREAK_IN=$2 ISQ_BREAK_OUT=$3 \
     openroad -no_init -no_splash -exit -threads 4 "$root/scripts/break_final.tcl" > "$demo/break_$1.log" 2>&1 ||
@@ -38,7 +38,7 @@ break_db() {
 }
 
 # ---- four-state simulation -------------------------------------------------
-# disp_ready keeps its power-up X through the reset
+# disp_ready left without reset
 broken=$demo/rtl_no_ready_reset
 rm -rf "$broken"
 mkdir -p "$broken"
@@ -54,8 +54,7 @@ expect xprop_missing_bench "missing input" \
   env ISQ_XPROP_BENCH="$demo/no_such_tb.sv" "$root/scripts/xprop_sim.sh"
 
 # ---- scan shift --------------------------------------------------------------
-# A netlist of the block's ports with eight short chains, chain i of i + 3
-# flops and chain 7 on ring_clk, and its chain file.
+# Small netlists and chain files
 python3 - "$demo" <<'EOF'
 import sys
 
@@ -171,7 +170,7 @@ expect final_missing "missing input" \
 expect final_no_tree "no clock tree" \
   "$root/scripts/run_final_check.sh" "$placed" func cts
 
-# A clock-path transition limit that no tree meets.
+# Clock slew limit that no tree meets
 if [[ -n $tree ]]; then
   cp "$root/flow/isq_func.sdc" "$demo/tight_clock_slew.sdc"
   echo 'set_max_transition 1 -clock_path [all_clocks]' >> "$demo/tight_clock_slew.sdc"

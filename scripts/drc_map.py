@@ -47,8 +47,7 @@ for x, y in points:
     counts[row, column] += 1
 
 # ---- picture -----------------------------------------------------------------
-# White for none, through yellow to dark red at the 99th percentile; macro
-# outlines in blue.
+# Heat map and macro outlines
 scale = 8
 top = max(1.0, np.percentile(counts[counts > 0], 99))
 level = np.clip(counts / top, 0, 1)

@@ -1,11 +1,6 @@
 # ============================================================================
-# grt_probe.tcl : global route of a placed database, to judge a placement
+# grt_probe.tcl : trial global route to judge a placement
 # ============================================================================
-# Routes ISQ_PROBE_ODB with the layer adjustments of global_route.tcl and a
-# bounded number of congestion iterations (ISQ_PROBE_ITERATIONS), and writes
-# the usage table and the congestion markers to ISQ_PROBE_OUT. It saves no
-# database and is not a flow stage: a placement is judged by its overflow
-# before the tree and the repairs are spent on it.
 source $::env(ISQ_ROOT)/flow/settings.tcl
 set odb        $::env(ISQ_PROBE_ODB)
 set report_dir $::env(ISQ_PROBE_OUT)

@@ -25,8 +25,7 @@ rm -rf "$handoff"
 mkdir -p "$handoff" "$logs"
 
 # ---- one view ----------------------------------------------------------------
-# view(label, view, setting, files...) runs one openroad session and wants
-# every listed file non-empty afterwards.
+# One view and its files
 view() {
   local label=$1 name=$2 setting=$3
   shift 3

@@ -1,11 +1,6 @@
 # ============================================================================
 # route_probe.tcl : global route and first router passes of a probe
 # ============================================================================
-# ISQ_PROBE_STAGE grt routes ISQ_PROBE_ODB globally with the flow's layer
-# adjustments and saves 5_1_grt.odb in ISQ_PROBE_OUT. Stage drt opens that
-# database and runs the detailed router up to iteration
-# ISQ_PROBE_LAST_ITERATION (0 is the first). Usage, the router's violation
-# report and a summary go to ISQ_PROBE_OUT. It is not a flow stage.
 source $::env(ISQ_ROOT)/flow/settings.tcl
 set stage      $::env(ISQ_PROBE_STAGE)
 set report_dir $::env(ISQ_PROBE_OUT)
@@ -28,6 +23,7 @@ if {$stage eq "grt"} {
 
 # ---- detailed route --------------------------------------------------------
 if {$stage ne "drt"} { error "route_probe: stage $stage is neither grt nor drt" }
+# ISQ_PROBE_LAST_ITERATION counts from 0.
 set last_iteration $::env(ISQ_PROBE_LAST_ITERATION)
 open_stage $report_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers

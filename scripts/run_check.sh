@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_check.sh : run one flow check in openroad and judge its log
+# run_check.sh : run one flow check and judge its log
 # ============================================================================
 set -uo pipefail
 
@@ -30,7 +30,7 @@ log="$out/logs/check_$label.log"
 openroad -no_init -no_splash -exit -threads "$threads" "$root/scripts/check_$kind.tcl" > "$log" 2>&1
 status=$?
 
-# A crash, an error or a missing verdict fails the check.
+# Judge the log
 verdict=$(grep -E '^CHECK (PASS|FAIL)' "$log")
 failed=0
 if [[ $status -ne 0 ]]; then

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# scan_shift_sim.sh : shift a pattern through every scan chain of a netlist
+# scan_shift_sim.sh : shift a pattern through every scan chain
 # ============================================================================
 set -uo pipefail
 
@@ -20,8 +20,7 @@ for file in "$netlist" "$chains" "$root/tb/isq_scan_tb.sv" "$root"/models/*.v; d
 done
 
 # ---- chain file ------------------------------------------------------------
-# Every line must parse, the figures must agree with the flop lines, and each
-# listed flop must be a scan flop of the netlist.
+# Parse and cross-check
 python3 - "$chains" "$netlist" > "$out/chains.args" 2> "$out/chains.err" <<'EOF'
 import re, sys
 
@@ -79,9 +78,9 @@ if [[ $? -ne 0 ]]; then
 fi
 
 # ---- cell models -----------------------------------------------------------
-# The kit ships RVT models only. Run-time copies are renamed to the L and SL
-# cells, with each primitive kept once. ICGx1 comes from models/, because the
-# netlist's clock gates must behave as in the RTL simulation.
+# The kit ships RVT models only, so copies are renamed to the L and SL cells.
+# ICGx1 comes from models/ so that the clock gates behave as in the RTL
+# simulation.
 python3 - "$kit" "$out/cells.v" <<'EOF' || { echo "CHECK FAIL $label: cannot build the cell models"; exit 1; }
 import glob, re, sys
 

@@ -16,8 +16,8 @@ fi
 stamp=$1
 shift
 
-# An earlier stage that make -n only pretends to build has no file yet, so
-# the stamp is left as it is. In a real run a missing input is an error.
+# Under make -n an earlier stage may have no file yet, so the stamp is left
+# as it is.
 for file in "$@"; do
   if [[ ! -f $file ]]; then
     if (( dry_run )); then exit 0; fi
@@ -36,7 +36,7 @@ fi
 
 # ---- write -----------------------------------------------------------------
 # A new stamp takes the date of its newest input, so outputs built before
-# the stamps existed are judged by date once instead of all being redone.
+# the stamps existed are not all redone.
 mkdir -p "$(dirname "$stamp")"
 printf '%s\n' "$hash" > "$stamp.tmp"
 if [[ -f $stamp ]]; then

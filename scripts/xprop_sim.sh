@@ -41,11 +41,10 @@ if [[ ${#packages[@]} -eq 0 ]]; then
 fi
 
 # ---- elaboration -----------------------------------------------------------
-# Icarus cannot parse parts of the RTL, so Yosys reads it with the slang
-# options of synthesis and writes it back as plain Verilog after proc. The
-# simulated model is therefore Yosys's behavioural rewrite of the RTL, one
-# module per instance, and not the source text itself. Expressions are kept,
-# so a multiplexer stays a ?: and merges its inputs on an X select.
+# Yosys reads the RTL with the slang options of synthesis and writes it back
+# after proc, because Icarus cannot parse parts of it. The model is therefore
+# Yosys's behavioural rewrite, where a multiplexer stays a ?: and merges its
+# inputs on an X select.
 blackboxes=()
 for name in $(sed -n -E 's/^[[:space:]]*module[[:space:]]+([A-Za-z_][A-Za-z0-9_$]*).*/\1/p' "${models[@]}"); do
   blackboxes+=(--blackboxed-module "$name")
@@ -92,7 +91,7 @@ for reset in $scenarios; do
   verdict=$(grep -E "^XPROP (PASS|FAIL) reset=$reset" "$log")
   summary=$(grep -E "^XPROP reset=$reset:" "$log")
 
-  # traffic figures behind a pass
+  # Traffic behind a pass
   flow=""
   pattern='([0-9]+) clk samples, ([0-9]+) ring_clk samples, ([0-9]+) ops dispatched, ([0-9]+) issues, ([0-9]+) kill bits, ([0-9]+) ring answers'
   if [[ $summary =~ $pattern ]]; then
