@@ -18,9 +18,9 @@ ORFS_WORK := $(OUT)/orfs
 ORFS_RES  := $(ORFS_WORK)/results/asap7/isq/base
 FLOW      := $(ROOT)/flow
 
-# The platform overwrites DONT_USE_CELLS, so the whole list goes on the
-# command line. DFFHQx4 has no scan twin. ICG* only stops the mapper from
-# choosing gates; the ICGx1 cells that the RTL instantiates stay.
+# The whole dont-use list goes on the command line, because the platform
+# overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin, and ICG* only keeps the
+# mapper from choosing gates, so the ICGx1 cells of the RTL stay.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -33,12 +33,10 @@ STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
 all: place report image check-place
 
 # ---- content stamps --------------------------------------------------------
-# The checkout comes back with new dates while the build folder keeps its
-# own, so every stage depends on a stamp of its inputs instead of the inputs.
-# stamp.sh rewrites a stamp only when their contents change. The stamp rules
-# run on every invocation, and their + runs them under make -n as well, so a
-# dry run compares the true stamps. Note that make -n lists a later stage
-# only once the database before it has really changed.
+# Every stage depends on a content stamp of its inputs, because a checkout
+# gets new dates while the build folder keeps its own. The stamp rules run on
+# every call, under make -n too (+), so a dry run lists a later stage only
+# once the database before it has really changed.
 STAMPS  := $(OUT)/stamps
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
@@ -50,10 +48,9 @@ FORCE:
 $(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-# ORFS's own targets resynthesise whenever the SDC changes. The do- targets
-# run unconditionally, and this rule decides from the RTL and config.mk.
-# Source-line attributes are dropped, so that a comment in the RTL or another
-# checkout path leaves the netlist, and every later stage, unchanged.
+# The do- targets are called because ORFS's own targets resynthesise on any
+# SDC change. Source-line attributes are dropped so that an RTL comment or a
+# checkout path leaves the netlist and every later stage unchanged.
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -67,7 +64,7 @@ $(OUT)/1_synth.v: $(STAMPS)/1_synth
 synth: $(OUT)/1_synth.v
 
 # ---- own stages (openroad) -------------------------------------------------
-# stage(script, log) runs one openroad stage with the shared settings
+# One openroad stage
 define stage
 	mkdir -p $(LOGS)
 	$(STAGE_ENV) $(OPENROAD) $(FLOW)/$(1) 2>&1 | tee $(LOGS)/$(2).log
@@ -116,8 +113,8 @@ place:        $(OUT)/3_3_place.odb
 # ---- reports ---------------------------------------------------------------
 REPORTS := $(OUT)/reports
 
-# Stamps made by pattern rules must not count as intermediate files, which
-# make deletes and treats differently when missing (needs make 4.4).
+# Stamps made by pattern rules must not count as intermediate, because make
+# deletes those and treats them differently when missing (needs make 4.4).
 .NOTINTERMEDIATE: $(STAMPS)/report_% $(STAMPS)/image_%
 
 $(STAMPS)/report_%: $(OUT)/3_3_place.odb $(FLOW)/report.tcl $(FLOW)/settings.tcl \
@@ -196,7 +193,7 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(STAMPS)/6_final
 
 # ---- stream out ------------------------------------------------------------
 # The technology file names its LEFs relative to the DEF's folder, so a copy
-# is made for this build folder. The register files have no GDS and stay as
+# is made for this build folder. The register files have no GDS and stay
 # empty cells.
 PYTHON_EXE ?= python3
 KIT        := $(FLOW_HOME)/platforms/asap7
@@ -257,14 +254,13 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 	  $(OUT) $(OUT)/3_3_place.odb $(OUT)/2_floorplan.odb $(OUT)/4_cts.odb
 
 # ---- sign-off ----------------------------------------------------------------
-# Every stage to GDS, the sign-off command in full, then the project's own
-# checks and the hand-off views. Each part runs even when an earlier one
-# fails, and any failure fails the target. The sign-off run writes its
-# figures to runs/signoff.csv. It takes hours and stays out of CI.
-# Make runs a recipe line that names $$(MAKE) even under -n, so the sub-makes
-# go through SUBMAKE, and a dry run does not start the sign-off run.
+# Sub-makes go through SUBMAKE, because make runs a line that names $(MAKE)
+# even under -n, and a dry run must not start the sign-off run.
 SUBMAKE = $(MAKE) --no-print-directory
 
+# Each part runs even when an earlier one fails, and any failure fails the
+# target. The run takes hours, stays out of CI and writes its figures to
+# runs/signoff.csv.
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
@@ -273,9 +269,7 @@ signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	exit $$status
 
 # ---- hand-off ----------------------------------------------------------------
-# The views that chip integration reads, written again from the final
-# database on every call into $(OUT)/handoff. Each view is checked once its
-# writer has run, and a missing or empty one fails the target.
+# Integration views, rewritten every call
 HANDOFF := $(OUT)/handoff
 
 .PHONY: handoff
@@ -304,7 +298,7 @@ check-place: $(OUT)/3_3_place.odb
 
 checks: check-constraints check-layout check-targets
 
-# Each check is fed one broken input and must fail on it.
+# Checks on broken inputs
 demo-bad-checks: $(OUT)/3_1_global_place.odb
 	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_checks.sh $(OUT)
 
