@@ -17,37 +17,33 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- setup -----------------------------------------------------------------
-# Repair works on the worst tenth of the failing endpoints in one pass, and
-# stops after 60 iterations. An iteration takes about 23 s with the tree
-# propagated: on the frozen netlist the first 41 took the worst slack from
-# -220.6 to -128.2 ps and the next 60 gained 3 ps. The last-gasp phase made
-# no move in 80 tries at five seconds each, and is skipped.
+# One pass over the worst tenth of the failing endpoints, stopped after 60
+# iterations of about 23 s each, without last gasp. On the frozen netlist
+# the first 41 took the worst slack from -220.6 to -128.2 ps and the next 60
+# gained 3 ps, and last gasp made no move in 80 tries at five seconds each.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -max_iterations 60 \
   -skip_last_gasp -verbose
 
 # ---- pin access ------------------------------------------------------------
-# Every cell keeps one empty site on its left from here on. Abutting cells
-# left the router's M2 access with end-of-line and short violations (39% of
-# neighbours abutted after the tree). The move costs at most 2.2 um.
+# Every cell keeps one empty site on its left from here on, for at most
+# 2.2 um of movement. Abutting cells (39% of neighbours after the tree) left
+# the router's M2 access with end-of-line and short violations.
 set_placement_padding -global -left 1 -right 0
 connect_supplies
 detailed_placement
 
 # ---- hold ------------------------------------------------------------------
-# Hold is repaired at every corner with 10 ps to spare, input ports included.
-# Their minimum budgets hold the mean arrival at FF, which is exact at FF and
-# 150 ps early at SS. The pessimism at SS adds buffers only where setup has
-# room, since repair may not break setup. The scan ports are freed
-# meanwhile, so that the stitched shift paths (QN to the next SI) are
-# repaired too. On 824f697's netlist the first 2,200 delay cells took hold
-# TNS from -64 to -6.5 ns, and the next 2,400 gained 0.3 ns, with the worst
-# on inputs that have no setup room at SS. On the frozen netlist the first
-# 2,000 iterations took it from -67.8 to -5.1 ns, and the next 2,300 gained
-# 0.2 ns in another 40 minutes. Buffers are capped at 1.4% of the instances,
-# about 2,300. Repair stops at the cap with RSZ-0060, which is reported and
-# lets the stage go on; any other error stops it.
+# Hold is repaired at both corners with 10 ps to spare, input ports included.
+# Their budgets, exact at FF, are 150 ps early at SS, which costs buffers only
+# where setup has room.
 estimate_parasitics -placement
+# The scan ports are freed so that the stitched shift paths (QN to the next
+# SI) are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+# Buffers are capped at 1.4% of the instances (about 2,300), where repair
+# stops with RSZ-0060. On the frozen netlist the first 2,000 iterations took
+# hold TNS from -67.8 to -5.1 ns and the next 2,300 gained 0.2 ns in another
+# 40 minutes, the worst on inputs without setup room at SS.
 if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 1.4 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
