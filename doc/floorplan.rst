@@ -213,18 +213,17 @@ taken, and the channels stay at 18 um.
 Global placement aims at a density of 60% and runs in two passes. The first
 spreads the cells with the miss cone fenced. The second places every other cell
 again over the whole core, starting from the first pass's positions, with the
-miss cone held where the fence put it. For the second pass a placement blockage caps the density
-of the 10 um bins given in the following table, and the caps are removed after it.
+miss cone held where the fence put it. For the second pass a placement blockage
+caps at 75% every 10 um bin in which the ready unit's fan-in cone (four levels
+before its registers) makes up 40% or more of the cell area, and the caps are
+removed after it.
 
-==========  ============================================================  =====
-Bin         Condition after the first pass                                Cap
-==========  ============================================================  =====
-ready       the ready unit's fan-in cone (four levels before its           75%
-            registers) makes up 40% or more of the cell area
-pin-dense   13 or more signal input pins per um²                          45%
-==========  ============================================================  =====
-
-A bin that meets both conditions takes the lower cap.
+A second cap of 45% on bins with 13 or more input pins per um² was tried and
+taken out again, because it raised the pin density that it was to lower. The
+cells pushed out of a capped bin packed to the 60% target around it, above the
+52 to 56% of the pin-dense bins. The worst bin rose from 17.3 to 17.8 input pins
+per um² and the bins at 13 or more from 70 to 99 (resized placements, counted
+by scripts/bin_pins.tcl).
 
 Every tie load gets a tie cell of its own before global placement. Synthesis
 leaves one tie cell of each polarity, and without this step the tie-high cell drove
@@ -236,8 +235,10 @@ one M1 track apart, and these masters held 66% of the router's M2 violations aft
 its iteration 2 on the density placement (run probe-443c911).
 
 From the repair after the clock tree on, every cell keeps one empty site on its
-left, and the legalisation of the ECO keeps it too. Abutting cells left the
-router's M2 pin access with end-of-line and short violations.
+left, and the legalisation of the ECO keeps it too. Before it, 39% of
+neighbouring cells abutted. Its effect on the router is not yet measured, and
+the M2 violations of the density probe did not follow abutments (5.8% of them lay
+within 0.1 um of one, against 21.1% of random points in cells).
 
 4 Pins
 ======
