@@ -221,9 +221,10 @@ removed after it.
 A second cap of 45% on bins with 13 or more input pins per um² was tried and
 taken out again, because it raised the pin density that it was to lower. The
 cells pushed out of a capped bin packed to the 60% target around it, above the
-52 to 56% of the pin-dense bins. The worst bin rose from 17.3 to 17.8 input pins
-per um² and the bins at 13 or more from 70 to 99 (resized placements, counted
-by scripts/bin_pins.tcl).
+52 to 56% of the pin-dense bins. The density probe without the cap had its worst
+bin at 17.3 input pins per um² and 70 bins at 13 or more after resizing. With the
+cap, the same netlist had 20.1 and 114 before resizing, and the netlist without
+the five- and six-input gates 17.8 and 99 after it (scripts/bin_pins.tcl).
 
 Every tie load gets a tie cell of its own before global placement. Synthesis
 leaves one tie cell of each polarity, and without this step the tie-high cell drove
