@@ -277,11 +277,13 @@ fix is not yet built says so in its status.
      - serious
      - The five- and six-input AO and OA gates are barred from synthesis and
        repair (they also held 66% of the M2 violations after the router's
-       iteration 2). The second global placement caps at 45% every bin with 13 or
-       more input pins per um2 after the first pass.
+       iteration 2). A 45% cap on every bin with 13 or more input pins per um2
+       after the first placement pass was tried and taken out (b28abfe), since it
+       raised the pin density.
      - global placement: pins per bin; router iteration 0: M2 end-of-line and
        short counts below y = 60 um against run probe-443c911
-     - built on a branch of commit a833f0b; no figures yet
+     - barred gates built (a833f0b); the cap failed its test (worst bin 17.8
+       input pins per um2 and 99 bins at 13 or more, against 17.3 and 70)
    * - FR-3
      - The wheels do not stand over their ports' issue pins. Flush with the east
        edge, their pin edges lie 17 to 39 um east of the centres of their pin
