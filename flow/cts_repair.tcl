@@ -40,11 +40,11 @@ estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-# Buffers are capped at 1.4% of the instances (about 2,300), where repair
-# stops with RSZ-0060. On the frozen netlist the first 2,000 iterations took
-# hold TNS from -67.8 to -5.1 ns and the next 2,300 gained 0.2 ns in another
-# 40 minutes, the worst on inputs without setup room at SS.
-if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 1.4 -verbose} message]} {
+# Buffers are capped at 2% of the instances (about 3,300), where repair stops
+# with RSZ-0060. On the frozen netlist the repair held hold TNS near -5 ns
+# from iteration 2,000 to 5,200 and then fixed the miss inputs, ending at
+# -2.2 ps after 5,510 iterations and 95 minutes, within the cap.
+if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
