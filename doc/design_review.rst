@@ -294,7 +294,9 @@ fix is not yet built says so in its status.
        issue pin groups (wheels at x 159.5, 185.9, 209.4 and 235.8 um).
      - floorplan and global placement: loads behind each wheel's pin edge; global
        route: wire of the wheel read data
-     - built on a branch of commit d8bb142; no figures yet
+     - built (d8bb142); the new build's global route is 3.5% shorter than the
+       density probe's (run probe-b28abfe), with the barred gates changed too,
+       so this row's share is not known
    * - FR-4
      - Section 3.1 sizes the table channels by their south mouths, but 497 of the
        980 nets of the bank 0/1 channel have a load beside the columns and only 84
@@ -313,7 +315,9 @@ fix is not yet built says so in its status.
      - repair_tie_fanout before global placement, a tie cell a load (521 and 113
        on the netlist of 443c911).
      - global placement: largest tie fan-out and length
-     - built on a branch of commit d8bb142; no figures yet
+     - built (d8bb142); the new build's global route is 3.5% shorter than the
+       density probe's (run probe-b28abfe), with the barred gates changed too,
+       so this row's share is not known
    * - FR-6
      - The grid's 28,490 via stacks from M2 to M5 block about 5% of M3 and cut 33%
        of the M4 tracks every 5.4 um, while the global route holds back 15% of M4.
@@ -339,7 +343,8 @@ fix is not yet built says so in its status.
      - Pad in global placement and build the tree on the padded placement, if the
        router shows that padding helps at all.
      - router iteration 0 with and without padding
-     - open; the padded route of commit c650b3a gives the first figure
+     - open; the padded build of c650b3a was routed globally only (run
+       probe-b28abfe), so the router's figure is not taken
    * - FR-9
      - 38 of the 617 south pins lie on M5 tracks under a core strap. Section 4 gives
        the pin pitch of an earlier width.

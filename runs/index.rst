@@ -31,6 +31,11 @@ iteration 0 is from the same probe on the earlier machine. (9) The route probes
 of run probe-443c911 on the frozen netlist (slacks after resizing), with the
 flow's global route on four threads and the router's iteration 0 on eight;
 columns-48 is the density flow with unmirrored, shorter macro columns.
+(10) Run probe-b28abfe. padded-48 is the density flow's tree with one empty
+site left of every cell in its repair (c650b3a); hold at FF. gates-48 is the
+netlist without the five- and six-input AO and OA gates, placed by the flow
+of b28abfe and routed by the probe on its resized database (slacks after
+resizing).
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -65,6 +70,9 @@ probe-widen     e8a8169   glob. route  -450.2     -370,519      -               
 swap-48         443c911   glob. route  -580.2     -619,268      -               -          0 (9)       -            -
 density-48      f62a686   glob. route  -547.6     -601,718      -               -          1 (9)       115,269 (9)  -
 columns-48      f62a686   glob. route  -415.3     -379,747      -               -          126 (9)     -            -
+padded-48       c650b3a   tree repair  -138.8     -79,074       -               -12.9      -           -            21,500 (54.9% of core)
+padded-48       c650b3a   glob. route  -723.5     -956,679      -               -58.4      0 (10)      -            21,500 (54.9% of core)
+gates-48        b28abfe   glob. route  -627.1     -706,852      -               -          0 (10)      87,405 (10)   -
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Function Runs
@@ -82,6 +90,10 @@ coverage                    a04a214   pass (3 of 3 items, 75 s)
 mutants                     a04a214   pass (2 of 2 items, 276 s), 10 survivors
 early (placed, place-0536)  442d950   partial: lock, placement, constrained,
                                       exceptions and sdc pass
+design, bench, coverage,     6cbbded   pass; bench 16 of 16 with the ring-reset-first case
+mutants                               of ``reset_ring``, gops 3.401, latencies 7 and 2;
+                                      mutants 2 of 2 items (1,379 s), survivors 95
+                                      and 105 as before
 ==========================  ========  ================================================
 
 The survivors of the first draw are listed in the record of the mutant run

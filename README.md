@@ -11,13 +11,14 @@ with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 **The block is not signed off.** Detailed routing does not yet converge, so the
 routed checks are open (see below).
 
-![placed layout](runs/img/probe-density-443c911.png)
+![placed layout](runs/img/probe-b28abfe-place.png)
 
-Resized placement of the frozen RTL (run `probe-443c911`, density variant, the
-flow of f62a686). The 16 table macros stand in four bank columns in the
-north-west and the 8 wheel macros in four port columns in the north-east (dark),
-with pin channels between the columns kept free of cells (hatched). Light blue
-cells are logic, orange registers, red clock gates.
+Placement after repair of the frozen RTL without the five- and six-input AO and
+OA gates (run `probe-b28abfe`, the flow of b28abfe). The 16 table macros stand in
+four bank columns in the north-west and the 8 wheel macros in four port columns
+over their ports' issue pins (dark), with pin channels between the columns kept
+free of cells (hatched). Light blue cells are logic, orange registers, red clock
+gates.
 
 ## Targets and measured results
 
@@ -34,16 +35,16 @@ repeated here.
 | Line and branch coverage | >= 90% | 99.7% of lines (1,181 of 1,185), 99.4% of branches (331 of 333) | `freeze-48` | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 95 and 105 in `isq_ready` cannot be seen at the pins | `freeze-48` | met |
 | Four-state reset simulation | no control output unknown after reset | both resets, `rst_n` alone and `ring_rst_n` alone pass | `freeze-48` | met |
-| Synthesised cells | at most 300,000 (planned 150,000) | 149,483 (15,449 registers) | `freeze-48` | met |
+| Synthesised cells | at most 300,000 (planned 150,000) | 153,943 without the five- and six-input AO and OA gates (149,483 with them, `freeze-48`) | `probe-b28abfe` | met |
 | Die area | at most 49,068 um² | 47,786 um² (266.544 x 179.280 um) | `probe-443c911` floorplan | met |
-| Utilization at floorplan | 48% | 48.0% | `probe-443c911` floorplan | met |
-| Global-route overflow | 0 | 1 (M6) on the resized placement of the flow, 0 with the earlier wider-master swap | `probe-443c911` | missed by 1, before the tree |
-| Detailed routing | no violation | 115,269, 48,981 and 51,668 after the router's iterations 0, 1 and 2 on the resized placement | `probe-443c911` | missed |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | not yet run on the frozen RTL | - | open |
+| Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | met |
+| Global-route overflow | 0 | 0 on the resized placement of the new netlist (2,275.1 mm), and 0 after the tree and its repair on the padded build (2,568.2 mm) | `probe-b28abfe` | met, before the router |
+| Detailed routing | no violation | 87,405 after the router's iteration 0 and 33,842 after iteration 1 on the resized placement of the new netlist (115,269 and 48,981 with the barred gates, `probe-443c911`) | `probe-b28abfe` | missed |
+| Setup and hold, placed, after the tree, routed | WNS >= 0 | after the tree and its repair (padded build, flow estimate): setup -138.8 ps at SS, hold +8.0 ps at SS and -12.9 ps at FF; -723.5 ps setup at the global route; not routed | `probe-b28abfe` | missed |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not yet run on the frozen RTL | - | open |
 | DRC, LVS, antennas | clean | not yet run on the frozen RTL | - | open |
 | IR drop | at most 3% a rail | not yet run on the frozen RTL (the grid is unchanged; 2.88% on VDD in `signoff-rebuild-54d7344` at depth 64) | - | open |
-| CI time | aim 20 minutes | 69.7 minutes on 46cbddd, before the flow ran beside the function steps (7a828b2); not yet timed since | runs/history.rst | missed |
+| CI time | aim 20 minutes | 54.1 minutes at the landing of e0a6d1e, with the flow beside the function steps; synthesis alone takes 21 minutes, 17.5 of them in ABC | landing CI | missed |
 
 The sign-off command has not been run in full on the frozen RTL. Its last full
 run (`signoff-rebuild-54d7344`, depth 64, SIGNOFF FAIL) is recorded in
@@ -65,26 +66,32 @@ Closed:
   project's own stages, checks (each seen to fail on a broken input) and the
   `make handoff` views (tested end to end on a small routed design of the
   platform, and without SPEF on this block after the tree).
+- The cause of most of the router's M2 violations: seven five- and six-input AO
+  and OA masters, 7% of the cell area, held 66% of them (scripts/drc_masters.py).
+  Synthesis and repair now do without them (`probe-b28abfe`).
+- The floorplan and grid review (isq Design Review Record, section 3): tie cells
+  a load, and the wheel columns over their ports' issue pins, are built.
+- Stage stamps ignore comment and blank lines, so a comment edit reruns no stage.
 
 Open:
-- Detailed routing does not converge. On the frozen netlist the router leaves
-  115,269 violations after its iteration 0, half on M2 (end-of-line keep-out
-  above all), 48,981 after iteration 1 and 51,668 after iteration 2, gathered in
-  the south band along the pin edge; the table's pin channels run near full at
-  their mouths (isq Floorplan, Clocking and Budgets, section 3.1), and a wider
-  table channel had not finished its global route (`probe-443c911`).
-- Every stage after placement on the frozen RTL: placement repair, the tree,
-  routing, the ECO stage and the sign-off run. The flow of f62a686 was started
-  from an empty folder on eight threads and had not finished placement when these
-  figures were written.
+- Detailed routing does not converge. Without the five- and six-input AO and OA gates the router leaves 87,405 violations after its iteration 0 and 33,842 after iteration 1 (24% and 31% fewer than before), now led by four-input gates (AO22x1, OA22x2, OA211x2) and end-of-line keep-out on M2 and M4, gathered in one region west of the centre below the table (`probe-b28abfe`). No full detailed route has been started.
+- The padded build (one empty site left of every cell after the tree) is routed
+  globally only; the effect of the padding on the router is not measured.
+- The new netlist's stages after the tree (its repair, global route and router),
+  the ECO stage and the sign-off run on the frozen RTL.
+- Timing after the tree on the padded build: setup -138.8 ps at SS (miss inputs),
+  hold -12.9 ps at FF (port 2 history), and -723.5 ps at the global route, where
+  long nets from the ready unit's lane flags into port 2 load their drivers.
 - Hold repair reads the input ports' minimum budgets from the FF mean clock
-  arrival at both corners (about 150 ps pessimistic at SS); a session with one SDC
-  a corner stopped with an assertion in estimate_parasitics.
+  arrival at both corners (about 150 ps pessimistic at SS). One mode a corner in
+  OpenSTA was tried and left the SS scene unconstrained.
+- Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
+  and north edges), FR-9, FR-10 and FR-11 are not built.
 - The review rows DR-10, DR-11 and DR-13 are shown placed only, on the RTL before
   the freeze.
 - The two unreached branches (`below_zero` in `isq_delay`) and the two mutant
   survivors, which cannot be seen at the pins.
-- CI has not been timed since its flow step was moved beside the function steps.
+- CI takes 54 minutes against the aim of 20.
 
 ## RTL freeze and outline
 
@@ -95,9 +102,14 @@ Commit 4870c73 changed only comments; its synthesis gives a netlist identical
 to 443c911's. The depth is 48 because no depth in the allowed 48 to 128 comes near
 the requirements' 50,000 cells, and 48 comes nearest (149,483 cells against
 152,897 at 64). The outline was derived once from that synthesis (18,504 um² of
-cells and 3,507 um² of macros at 48%, 3:2; doc/floorplan.rst section 2.2) and is
+cells and 3,507 um² of macros at 48%, 3:2; isq Floorplan, Clocking and Budgets,
+section 2.2) and is
 fixed in the flow's settings: a core of 262.224 x 174.960 um and a die of 266.544
 x 179.280 um.
+
+Synthesis without the five- and six-input AO and OA gates (b28abfe) gives
+153,943 cells and 18,857 um² of cells, which start at 48.7% in the fixed
+outline, within the one point that the floorplan allows.
 
 ## Tools
 
@@ -140,5 +152,6 @@ count, and the figures above name theirs.
 | runs/ | table of runs, run records and the history before the freeze |
 
 Figures on this page come from commits 443c911 (RTL, bench, coverage, mutants,
-synthesis) and f62a686 (flow of the probes); the page was written at the commit
-that added run probe-443c911.
+the synthesis with all gates), b28abfe (the new netlist's flow and its route
+probe) and c650b3a with the stages of f62a686 (the padded build); the page was
+written at the commit that added run probe-b28abfe.
