@@ -9,6 +9,8 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 THREADS   ?= 4
+# Last router iteration (0 is the first); empty routes to the end.
+ROUTE_END_ITER ?=
 RTL_FILES ?= $(shell python3 $(ROOT)/scripts/rtl_files.py)
 RTL_PATHS := $(abspath $(RTL_FILES))
 
@@ -28,7 +30,7 @@ PIN_BOUND := AO221x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA33x*_ASAP7* \
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(PIN_BOUND)
 
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS)
+STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
         check-constraints check-layout check-targets check-place checks demo-bad-checks \

@@ -11,19 +11,22 @@ set drc_report $out_dir/reports/5_2_route_drc.rpt
 # The layer range is set by set_routing_layers, because detailed_route's own
 # -bottom_routing_layer now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router stops after iteration 1, as in the route probes, so that the
-# figures compare, and the routing and DRC checks stay open until a route
-# converges. The density placement left 115,269 and 48,981 violations after
-# iterations 0 and 1, about an hour each on eight threads (run
-# probe-443c911).
-set route_iterations 1
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
-  -droute_end_iter $route_iterations -verbose 1
+# The router runs until no violation is left, or up to iteration
+# ISQ_ROUTE_END_ITER (0 is the first) where that is set. At 87,405 and
+# 33,842 violations after iterations 0 and 1, each took about 40 minutes
+# on twelve threads (run probe-b28abfe), so a capped run is the only one
+# that ends within a session.
+set end_args {}
+if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
+  set end_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 {*}$end_args -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ---- record ----------------------------------------------------------------
 set antenna_nets [check_antennas -report_file $out_dir/reports/5_2_route_antennas.txt]
 set file [open $out_dir/reports/5_2_route_summary.txt w]
+puts $file [format "%-24s %12s" end_iteration [expr {$end_args eq "" ? "none" : [lindex $end_args 1]}]]
 puts $file [format "%-24s %12d" drc_violations $violations]
 puts $file [format "%-24s %12d" antenna_nets $antenna_nets]
 close $file

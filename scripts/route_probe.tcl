@@ -34,4 +34,5 @@ set file [open $report_dir/summary.txt w]
 puts $file [format "%-24s %12d" last_iteration $last_iteration]
 puts $file [format "%-24s %12d" drc_violations $violations]
 close $file
+write_db $report_dir/5_2_route.odb
 puts "route_probe: $violations violations after iteration $last_iteration"
