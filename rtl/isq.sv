@@ -77,7 +77,7 @@ module isq
     end
   end
 
-  // The scan chains are stitched in the layout, and the outputs stay low until then.
+  // scan_out is tied low here, because the chains are stitched in the layout.
   assign scan_out = '0;
 
   // ---- boundary between units ------------------------------------------------

@@ -48,8 +48,7 @@ module isq_delay
   localparam int DELAY_W    = $clog2(MAXD + 1);
   localparam int COPIES     = 4;
 
-  // The delay of slot j is the maximum over the sources of slots 0 to j, each plus
-  // the latency sum of its path to j. Leaf j*(j+1)+q is source q seen from slot j.
+  // Leaf of source q seen from slot j
   function automatic int leaf_index(input int consumer, input int source);
     return consumer * (consumer + 1) + source;
   endfunction
@@ -67,8 +66,8 @@ module isq_delay
   endfunction
 
   // ---- row of the earliest select cycle --------------------------------------
-  // The counter holds the row of now+3, which is E of the group in S3, so it resets
-  // to 3.
+  // The counter resets to 3, because it holds the row of now+3, which is E of the
+  // group in S3.
   logic [ROW_W-1:0] e_row_s3;
   logic [ROW_W-1:0] e_row_s4;
 
@@ -90,7 +89,7 @@ module isq_delay
   assign s4_e_row = e_row_s4;
 
   // ---- S2 earliest select cycle ----------------------------------------------
-  // The upper bits of E+128 are kept as well, for the range check.
+  // Upper bits of E+128 for the range check
   logic [TIME_W-1:0] e_time_s2;
   logic [HIGH_W-1:0] e_high_next_s2;
   logic [HIGH_W-1:0] e_high_next;
@@ -103,10 +102,9 @@ module isq_delay
   end
 
   // ---- S2 source times -------------------------------------------------------
-  // t-E lies in 0 to 127 when the upper bits of t equal those of E, or those of E+128
-  // after a borrow from the low bits, which is quicker than the full subtract. Past
-  // is bit 19 of t-E. The table data comes late in S2, so only the parts of both
-  // checks are formed here, each on its own compare, and S3 joins them.
+  // The range and past checks of t-E are split into compares that S3 joins, because
+  // the table data comes late in S2. t-E lies in 0 to 127 when the upper bits of t
+  // equal those of E, or of E+128 after a borrow from the low bits.
   logic [NUM_SOURCES-1:0][TIME_W-1:0]   source_time;
   logic [NUM_SOURCES-1:0]               borrow;
   logic [NUM_SOURCES-1:0]               high_below;
@@ -128,8 +126,7 @@ module isq_delay
   end
 
   // ---- S2 bypass bases -------------------------------------------------------
-  // A producer that was in S6 at the compare is in S7 now, and its term is one less
-  // than the one it had in S6, at least 0.
+  // S7 terms from the S6 terms
   logic [NUM_SLOTS-1:0][TERM_W-1:0]     s7_bypass_term;
 
   always_ff @(posedge clk) begin
@@ -142,6 +139,7 @@ module isq_delay
     end
   end
 
+  // Bypass base by producer stage
   logic [NUM_SLOTS-1:0]                 lane_s4;
   logic [NUM_SOURCES-1:0][TERM_W-1:0]   base;
   logic [NUM_SOURCES-1:0]               late_s1;
@@ -177,8 +175,7 @@ module isq_delay
         base[q] = '0;
       end
 
-      // The delay of a producer in S2 at the compare, and the row of one in S3 off
-      // the lane, are known only in this S3.
+      // Producers resolved only in S3
       late_s1[q] = s2_src_flight[q][0];
       late_s2[q] = s2_src_flight[q][1] & ~producer_lane;
 
@@ -186,12 +183,10 @@ module isq_delay
   end
 
   // ---- S2 leaf terms ---------------------------------------------------------
-  // An early leaf holds its term. A late leaf holds L+P, added in S3 to the
-  // producer's target row, and the constant added to its delay (L-1+P for a
-  // producer in S4) or its row offset from E (L-2+P for a producer in S5). The
-  // in-range sum t-E+P comes from the low byte alone. A timed leaf holds the
-  // in-range sum and P, and S3 replaces the sum by P or the saturated term when
-  // the source is out of range.
+  // A late leaf holds L+P for the producer's target row and L-1+P or L-2+P for its
+  // delay (S4) or row offset (S5). A timed leaf holds t-E+P, from the low byte
+  // alone, and P, and S3 replaces the sum by P or the saturated term when t is out
+  // of range.
   logic [NUM_LEAVES-1:0]                     leaf_late;
   logic [NUM_LEAVES-1:0]                     leaf_timed;
   logic [NUM_LEAVES-1:0][VALUE_W-1:0]        leaf_value;
@@ -276,10 +271,9 @@ module isq_delay
     s3_leaf_reach <= leaf_reach;
   end
 
-  // Both selects are held twice, once for the producer's delay or offset and once
-  // for its row, so that each copy drives one field and the late term sees half the
-  // load. The sources shared with earlier slots hold a third copy for the last
-  // slot's own producer select. The keep attribute stops synthesis from merging them.
+  // Each select has a keep copy for the delay or offset and one for the row, so
+  // that the late term sees half the load. The sources shared with earlier slots
+  // have a third copy for the last slot.
   (* keep *)
   always_ff @(posedge s3_clk) begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -295,12 +289,9 @@ module isq_delay
   end
 
   // ---- S3 late producers -----------------------------------------------------
-  // A producer in S4 gives its delay and target row, and one in S5 its row and that
-  // row's offset from its E. The last slot, which has the widest maximum, takes the
-  // term of every source from its own select, so that the shared selects do not
-  // carry its load. Copies 0 and 1 of the delay feed the shared selects and copies 2
-  // and 3 those of the last slot. The copies hold only the low DELAY_W bits, because
-  // the delay never exceeds MAXD.
+  // The last slot, which has the widest maximum, takes its shared sources from its
+  // own selects on delay copies 2 and 3, to keep its load off the other slots. The
+  // copies hold only DELAY_W bits, because the delay never exceeds MAXD.
   logic [COPIES-1:0][NUM_SLOTS-1:0][DELAY_W-1:0] delay_s4;     // [copy][slot]
   logic [NUM_SLOTS-1:0][ROW_W-1:0]               target_s4;
   logic [NUM_SOURCES-1:0][REL_W-1:0]             producer;
@@ -336,8 +327,7 @@ module isq_delay
   end
 
   // ---- S3 leaf terms and target rows -----------------------------------------
-  // Each leaf forms its clamped term and target row beside the compares. A late
-  // leaf's row is the producer's row plus L+P, so it needs no add of its term.
+  // A late leaf's row is the producer's row plus L+P, which needs no add of its term.
   logic [ROW_W-1:0]                   max_row;
   logic [NUM_LEAVES-1:0][TERM_W-1:0]  term;
   logic [NUM_LEAVES-1:0][REL_W-1:0]   clamped;
@@ -370,9 +360,9 @@ module isq_delay
     logic [ROW_W+1:0]     row_sum;
     for (int j = 0; j < NUM_SLOTS; j++) begin
       for (int q = 0; q < 2 * (j + 1); q++) begin
-        // A late value lies in -2 to 62 and the producer term in 0 to 63, so
-        // the sum fits in eight bits and is negative only for a term of 0 or 1.
-        // The sign is decoded from those cases to keep it off the carry chain.
+        // The sign of the late sum is decoded, to keep it off the carry chain. A
+        // late value lies in -2 to 62 and the term in 0 to 63, so the sum is
+        // negative only for a term of 0 or 1.
         if (j == NUM_SLOTS - 1 && q < NUM_SHARED) begin
           late_term = producer_last[q];
         end else begin
@@ -382,8 +372,8 @@ module isq_delay
         below_zero = s3_leaf_late[leaf_index(j, q)] & s3_leaf_value[leaf_index(j, q)][TERM_W]
                    & (late_term < REL_W'(2))
                    & ~(late_term[0] & s3_leaf_value[leaf_index(j, q)][0]);
-        // Above 127 the term saturates, and every saturated term clamps to
-        // MAXD, so the all-ones value serves.
+        // An out-of-range future term is all ones, because every saturated
+        // term clamps to MAXD.
         if (s3_leaf_timed[leaf_index(j, q)] && !in_range[q]) begin
           term[leaf_index(j, q)] = past[q] ? TERM_W'(s3_leaf_reach[leaf_index(j, q)]) : '1;
         end else if (!s3_leaf_late[leaf_index(j, q)]) begin
@@ -414,8 +404,7 @@ module isq_delay
           leaf_target[leaf_index(j, q)] = row_mod(row_sum);
         end
 
-        // Thermometer predecode. Row r is at or after the target when its group r/8
-        // is past the target's, or is equal and column r%8 is at or past it.
+        // Thermometer predecode by group r/8 and column r%8
         for (int g = 0; g < GROUPS; g++) begin
           leaf_group[leaf_index(j, q)][g] = (leaf_target[leaf_index(j, q)] >> 3) <= ROW_W'(g);
         end
@@ -427,7 +416,7 @@ module isq_delay
   end
 
   // ---- S3 flat maximum -------------------------------------------------------
-  // Every pair of terms is compared at once, and the first maximum wins.
+  // All pairs compared at once, first maximum wins
   logic [NUM_SLOTS-1:0][REL_W-1:0] delay;
 
   for (genvar j = 0; j < NUM_SLOTS; j++) begin : g_slot
@@ -472,10 +461,9 @@ module isq_delay
 
     assign s3_lane[j] = ~|term[FIRST +: COUNT];
 
-    // The target row is needed only as a producer row in the next S3. In the two
-    // wide slots the select is retimed past the register, to keep the first-maximum
-    // fan-out off the end of S3. The narrow slots meet timing with the plain
-    // register, which saves flops.
+    // In the two wide slots the target select is retimed past the register, to keep
+    // the first-maximum fan-out off the end of S3. target_s4 is read only as a
+    // producer row in the next S3.
     if (COUNT > 4) begin : g_late_select
       logic [COUNT-1:0]            first_max_s4;
       logic [COUNT-1:0][ROW_W-1:0] leaf_target_s4;
@@ -499,9 +487,8 @@ module isq_delay
   end
 
   // ---- S3 to S5 registers ----------------------------------------------------
-  // Each copy of the delay feeds three or four producer selects, so that the flop
-  // drives a light load at the start of the S3 loop. The keep attribute stops
-  // synthesis from merging the copies.
+  // Each keep copy of the delay feeds three or four producer selects, so that the
+  // flop drives a light load at the start of the S3 loop.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int k = 0; k < COPIES; k++) begin

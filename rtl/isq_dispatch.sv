@@ -82,9 +82,8 @@ module isq_dispatch
   assign transfer  = pin_valid & {NUM_SLOTS{disp_ready}};
 
   // ---- D0 bank count ---------------------------------------------------------
-  // Five or more counting sources in one bank are a conflict. Each half of four
-  // sources forms at-least-k flags in two levels, and a pair of flags whose k add
-  // up to five marks the bank, to keep the pin-to-register path shallow.
+  // Each half of four sources forms at-least-k flags, and a pair of flags whose k
+  // add up to five marks a conflict. This keeps the pin-to-register path shallow.
   logic [NUM_SOURCES-1:0]      pin_counting;
   logic [NUM_SOURCES-1:0][1:0] pin_bank;
   logic [NUM_BANKS-1:0]        bank_over;
@@ -100,7 +99,7 @@ module isq_dispatch
     assign pin_bank[q]     = pin_op[SLOT][SRC_LO +: 2];
   end
 
-  // At-least-k flags of four bits, bit k-1 for k = 1 to 4
+  // At-least-k flags of four bits
   function automatic logic [3:0] at_least(input logic [3:0] hit);
     logic [3:0] flags;
     flags[0] = |hit;
@@ -129,8 +128,8 @@ module isq_dispatch
     end
   end
 
-  // The sources are counted with disp_ready applied, which takes the AND off the end
-  // of this path. s1_bank_over matters only with s1_valid, which needs a transfer.
+  // disp_ready is applied to each source before the count, which keeps the AND off
+  // the end of this path. s1_bank_over is read only with s1_valid.
   assign bank_conflict = |bank_over;
 
   // ---- dispatch ready and stall events ---------------------------------------
@@ -155,8 +154,8 @@ module isq_dispatch
   end
 
   // ---- S1 registers ----------------------------------------------------------
-  // A group with a bank conflict stays for a second S1 cycle. Nothing can overwrite
-  // it, because disp_ready is low in its first S1 cycle.
+  // A group with a bank conflict stays a second S1 cycle. Nothing can overwrite it,
+  // because disp_ready is low in its first S1 cycle.
   logic [NUM_SLOTS-1:0]                s1_valid;
   logic [NUM_SLOTS-1:0][DISP_OP_W-1:0] s1_disp_op;
   logic [NUM_BANKS-1:0]                s1_bank_over;
@@ -186,16 +185,14 @@ module isq_dispatch
     end
   end
 
-  // s1_last is registered from the values that load s1_bank_over and s1_second, to keep
-  // the OR over the banks off the destination clears. A hold keeps the conflict and
-  // sets s1_second unless a reset clears it.
+  // s1_last is registered from the next values of s1_bank_over and s1_second, to
+  // keep the OR over the banks off the destination clears.
   always_ff @(posedge clk) begin
     s1_last <= s1_hold ? ~core_reset : ~bank_conflict;
   end
 
-  // The source fields have three more copies, for the pending miss compares, the
-  // late clear compares and the ready lookup, to split their fan-out from the rest
-  // of S1. The keep attribute stops synthesis from merging the copies.
+  // Three keep copies of the source fields serve the pending miss compares, the
+  // late clear compares and the ready lookup, to split their fan-out from S1.
   logic [NUM_SOURCES-1:0][PREG_W-1:0] pend_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] clear_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] lookup_src;
@@ -284,8 +281,7 @@ module isq_dispatch
   end
 
   // ---- S1 copy assignment ----------------------------------------------------
-  // rank counts the earlier counting sources in the same bank. Ranks 0 to 3 read
-  // in the first S1 cycle and ranks 4 to 7 in the second.
+  // Rank in the bank and read cycle
   logic [NUM_SOURCES-1:0][2:0] rank;
   logic [NUM_SOURCES-1:0]      read_now;
 
@@ -317,10 +313,9 @@ module isq_dispatch
   end
 
   // ---- S1 first-cycle capture ------------------------------------------------
-  // In the second cycle of a hold the conflicting bank's copies still show the
-  // first-cycle words, and the table captures them before the second reads land.
-  // capture_bank marks both cycles of a hold, so that the table can also hold back
-  // pending miss writes in the first.
+  // The table captures the conflicting bank's first-cycle words before the second
+  // reads land. capture_bank marks both hold cycles, so that the table can also
+  // hold back pending miss writes in the first.
   assign capture_en   = s1_second & (|s1_valid);
   assign capture_bank = s1_bank_over & {NUM_BANKS{|s1_valid}};
 
@@ -342,7 +337,7 @@ module isq_dispatch
   end
 
   // ---- S1 in-group latency sums ----------------------------------------------
-  // Longest sum over the in-group paths from producer k to consumer j
+  // Longest path sum, producer k to consumer j
   logic [NUM_PAIRS-1:0]            path_valid;
   logic [NUM_PAIRS-1:0][SUM_W-1:0] path_sum;
 
@@ -381,8 +376,8 @@ module isq_dispatch
   logic [NUM_SOURCES-1:0][LAT_W-1:0]        flight_src_latency;
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]    flight_src_port;
 
-  // Only the slot named by the source's bank can match in each group, because slot
-  // i's destination is in bank i.
+  // Each group is compared only in the slot of the source's bank, because slot i's
+  // destination is in bank i.
   always_comb begin
     logic [FLIGHT_DEPTH-1:0] hit;
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -408,7 +403,7 @@ module isq_dispatch
   // ---- S1 ready bits and miss times ------------------------------------------
   // The ready registers lag last cycle's kill and miss clears. Each source is
   // compared with those clears beside the lookup, to keep the clear decode of the
-  // 256 registers off this path.
+  // 256 registers off the path.
   logic [NUM_SOURCES-1:0]              ready_bit;
   logic [NUM_SOURCES-1:0]              late_clear;
   logic [NUM_SOURCES-1:0]              pending;
@@ -441,8 +436,7 @@ module isq_dispatch
   end
 
   // ---- S1 source class -------------------------------------------------------
-  // The first of these that applies gives the source its term: hint, in-group
-  // producer, in-flight producer, ready bit, pending miss time and table.
+  // Source class by priority
   logic [NUM_SOURCES-1:0]                          use_flight;
   logic [NUM_SOURCES-1:0]                          use_pend;
   logic [NUM_SOURCES-1:0]                          use_table;
@@ -458,7 +452,7 @@ module isq_dispatch
     assign use_pend[q]   = open & ~in_flight[q] & ~ready_bit[q] & pending[q];
     assign use_table[q]  = open & ~in_flight[q] & ~ready_bit[q] & ~pending[q];
 
-    // Ranks 0 to 3 of the conflicting bank were read in the first cycle of a hold.
+    // Read in the first hold cycle
     assign captured[q] = s1_bank_over[bank[q]] & ~rank[q][2];
 
     // The copy select is formed beside the class, so that use_table gates only the

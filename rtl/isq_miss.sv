@@ -61,7 +61,7 @@ module isq_miss
   localparam int MAX_DELAY = WHEEL_DEPTH - KILL_WINDOW - 3;
   localparam int LAST      = KILL_WINDOW - 1;
 
-  // Entry pairs, older entry f of any port behind entry e < f. Held pairs have e >= 1.
+  // Entry pairs e < f, held for e >= 1
   localparam int NUM_REACH  = KILL_WINDOW * (KILL_WINDOW - 1) / 2;
   localparam int FIRST_HELD = KILL_WINDOW - 1;
 
@@ -106,7 +106,7 @@ module isq_miss
   assign evt_cancel_count = 2'(acted[0] & lane_cancel[0]) + 2'(acted[1] & lane_cancel[1]);
 
   // ---- ready cycles ----------------------------------------------------------
-  // Killed ops wait for the latest due cycle of this cycle's misses, else the retry delay
+  // Kill ready cycle, latest due or retry
   logic [RETRY_W-1:0] retry_wait;
   logic [TIME_W-1:0]  retry_extra;
   logic               later_lane;
@@ -140,7 +140,7 @@ module isq_miss
   end
 
   // ---- source compares at the pins -------------------------------------------
-  // Entries 0 to LAST-1 of cycle m are entries 1 to LAST of the match cycle.
+  // Entries 1 to LAST of the match cycle
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src1_hit;
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src2_hit;
 
@@ -178,7 +178,7 @@ module isq_miss
       assign entry_src2[p][e]       = history_regs[p][e][HR_SRC2_LO +: PREG_W];
       assign entry_src2_valid[p][e] = history_regs[p][e][HR_SRC2_V];
 
-      // Entries 1 and up were compared at the pins a cycle ago, as entries 0 and up.
+      // Older entries from the pin compares
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
         if (e == 0) begin : g_issue
           assign src1_hit[l] = lane_preg[l] == entry_src1[p][e];
@@ -201,8 +201,8 @@ module isq_miss
   end
 
   // ---- dependences of the newest entries -------------------------------------
-  // depends[f][p][q] is set when entry 0 of port p reads the destination of entry f of port
-  // q. The port compared the sources in its select cycle, so only the valid bits are applied.
+  // depends[f][p][q] is set when entry 0 of port p reads entry f of port q. The ports
+  // compared the sources in their select cycles, so only the valid bits are applied here.
   logic [LAST:1][NUM_PORTS-1:0][NUM_PORTS-1:0] depends;
 
   for (genvar f = 1; f < KILL_WINDOW; f++) begin : g_depends
@@ -247,9 +247,9 @@ module isq_miss
   end
 
   // ---- kill ------------------------------------------------------------------
-  // Older entries are killed from held reach rows and registered source hits. Entry 0 is then
-  // killed through the entries it reads, which gives the same set as its reach row, so that
-  // the row itself is built only for the next cycle.
+  // Older entries are killed from held reach rows and registered source hits. Entry 0 is
+  // killed through the entries it reads, which gives the same set as its reach row, so
+  // that the row itself is built only for the next cycle.
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][KILL_WINDOW-1:0] lane_kill;
 
   always_comb begin
@@ -285,6 +285,7 @@ module isq_miss
     end
   end
 
+  // Kill outputs
   always_ff @(posedge clk) begin
     if (core_reset) begin
       kill_p0 <= '0;

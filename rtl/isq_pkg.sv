@@ -22,7 +22,7 @@ package isq_pkg;
   localparam int LAT_W       = 4;
   localparam int FLIT_W      = 50;
 
-  // The row in select and the row being read are kept out of the search.
+  // Wheel search limits
   localparam int WHEEL_GUARD     = 2;
   localparam int WHEEL_FREE_MIN  = 8;
 
@@ -57,14 +57,14 @@ package isq_pkg;
   localparam int         NUM_COUNTERS   = 17;
 
   // ---- front end -------------------------------------------------------------
-  // Source 2i+s is source s+1 of slot i, the order of the bank count.
+  // Source 2i+s is source s+1 of slot i
   localparam int NUM_SOURCES  = 2 * NUM_SLOTS;
   localparam int FLIGHT_DEPTH = 5;                              // groups in S2 to S6
   localparam int NUM_PAIRS    = NUM_SLOTS * (NUM_SLOTS - 1) / 2; // producer before consumer
   localparam int SUM_W        = 6;                              // in-group latency sum, up to 45
   localparam int TERM_W       = 8;                              // delay term before the clamp
 
-  // Producer k of consumer j, k < j, packed in consumer order.
+  // Producer and consumer pair index
   function automatic int pair_index(input int consumer, input int producer);
     return consumer * (consumer - 1) / 2 + producer;
   endfunction
@@ -87,6 +87,7 @@ package isq_pkg;
   localparam int CAND_REPLAY   = 1;
   localparam int CAND_PRIMARY  = 2;
 
+  // Queue widths and shortest delays
   localparam int QUEUE_PTR_W   = $clog2(QUEUE_DEPTH);
   localparam int QUEUE_COUNT_W = QUEUE_PTR_W + 1;
   localparam int COUNT_W       = LAT_W;
@@ -106,8 +107,8 @@ package isq_pkg;
     return onehot;
   endfunction
 
-  // Bit preg is picked by its low nibble in every group of 16 and then by the group.
-  // This form maps to about half the cells of a plain index.
+  // Each group of 16 is indexed by the low nibble before the group is picked,
+  // because this maps to about half the cells of a plain index.
   function automatic logic register_bit(input logic [NUM_PREGS-1:0] vector,
                                         input logic [PREG_W-1:0]    preg);
     logic [NIBBLES-1:0] low_select;

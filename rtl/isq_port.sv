@@ -77,7 +77,7 @@ module isq_port
     return (row == ROW_W'(WHEEL_DEPTH - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // Row (base + delay) mod D, for base < D and delay <= MAX_DELAY
+  // Row (base + delay) mod D
   function automatic logic [ROW_W-1:0] row_add(input logic [ROW_W-1:0] base,
                                                input logic [ROW_W-1:0] delay);
     logic [ROW_W:0] sum;
@@ -88,7 +88,7 @@ module isq_port
     return sum[ROW_W-1:0];
   endfunction
 
-  // Cycles from base to ready, 0 when past, clamped to MAX_DELAY
+  // Clamped cycles from base to ready
   function automatic logic [ROW_W-1:0] wait_delay(input logic [TIME_W-1:0] ready,
                                                   input logic [TIME_W-1:0] base);
     logic [TIME_W-1:0] difference;
@@ -132,7 +132,7 @@ module isq_port
   logic [WHEEL_DEPTH-1:0] row_next_onehot;
   logic [WHEEL_DEPTH-1:0] search_exclude;
 
-  // A ring of its own, to keep the decode off the free-slot search
+  // One-hot row of its own, to keep the decode off the free-slot search
   always_ff @(posedge clk) begin
     if (core_reset) begin
       row_now_onehot <= WHEEL_DEPTH'(1);
@@ -213,7 +213,7 @@ module isq_port
   );
 
   // ---- lane ------------------------------------------------------------------
-  // Stage 1 holds the op in S5 and stage 2 in its select cycle E.
+  // Stage 1 in S5, stage 2 in E
   logic                   lane_load;
   logic                   lane1_valid;
   logic [OP_W-1:0]        lane1_op;
@@ -257,7 +257,7 @@ module isq_port
     .gated_clk   (lane2_clk)
   );
 
-  // The wheel copy is the primary row op of E when its row is that of E.
+  // Wheel copy in the row of E
   always_ff @(posedge lane2_clk) begin
     lane2_op   <= lane1_op;
     lane2_row  <= lane1_row;
@@ -306,8 +306,8 @@ module isq_port
         assign dst_match[j] = history_dst[j] == preg;
       end
 
-      // Last cycle's entry e of a port is its entry e+1 now, so only the entry that
-      // left the history needs a compare of its own.
+      // Last cycle's entry e is entry e+1 now, so only the entry that left the
+      // history needs a compare of its own.
       for (genvar j = 0; j < NUM_HIST; j++) begin : g_late
         if (j % KILL_WINDOW == LAST) begin : g_gone
           assign late_match[j] = late_gone_dst[j / KILL_WINDOW] == preg;
@@ -316,6 +316,7 @@ module isq_port
         end
       end
 
+      // Miss and bypass matches
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_miss
         assign miss_match[l]      = miss_clear_valid[l] & (miss_clear_preg[l] == preg);
         assign late_miss_match[l] = late_miss_valid[l] & (late_miss_preg[l] == preg);
@@ -357,8 +358,8 @@ module isq_port
                       & ~(select[CAND_LANE] & lane2_same);
 
   // ---- candidates left by pass pattern ---------------------------------------
-  // cand_pass is the last input to settle, so the head target is formed for each of its
-  // eight values and picked by it at the register.
+  // The head target is formed for each of the eight values of cand_pass and picked at
+  // the register, because cand_pass settles last.
   localparam int PASS_CASES = 1 << NUM_CAND;
 
   logic [PASS_CASES-1:0] case_replay_left;
@@ -393,8 +394,8 @@ module isq_port
   assign pick_op = pick[CAND_LANE] ? cand_op[CAND_LANE] :
                    pick[CAND_REPLAY] ? cand_op[CAND_REPLAY] : cand_op[CAND_PRIMARY];
 
-  // Two copies of the valid flag clear iss_op, one per half, so that the pin's own flop
-  // keeps a small load. Every copy and iss_valid carry keep, or synthesis merges them.
+  // Two keep copies of the valid flag clear the halves of iss_op, so that the iss_valid
+  // flop keeps a small load.
   logic [1:0] op_valid;
 
   (* keep *)
@@ -426,10 +427,9 @@ module isq_port
     .gated_clk   (issue_clk)
   );
 
-  // The register fields, which fan out to the history compares, and the completion start
-  // have copies of their own, so that the pin register drives little beyond the pin, and
-  // keep stops synthesis from merging them. Every reader of these registers, here and in
-  // the miss and ready units, qualifies them with iss_valid or the history valid bits.
+  // The register fields and the start valid have keep copies of their own, so that the
+  // pin register drives little beyond the pin. Every reader, here and in the miss and
+  // ready units, qualifies them with iss_valid or the history valid bits.
   logic [F_PAYLOAD_LO-1:F_DST_LO]     entry_fields;
   logic                               start_dst_valid;
 
@@ -438,8 +438,8 @@ module isq_port
     selected_op <= pick_op;
   end
 
-  // iss_op is 0 while iss_valid is 0. The clear is applied behind the register, where the
-  // output path has room for it.
+  // The clear of iss_op while iss_valid is 0 sits behind the register, where the output
+  // path has room for it.
   localparam int OP_HALF = OP_W / 2;
 
   assign iss_op[OP_HALF-1:0]    = op_valid[0] ? selected_op[OP_HALF-1:0] : '0;
@@ -456,8 +456,8 @@ module isq_port
   end
 
   // ---- completion start fields -----------------------------------------------
-  // start_dst and start_class cross the die to the ready unit. Each candidate's fields and
-  // a one-hot pick are held and the pick is made after the flops, so that the crossing
+  // Each candidate's fields and a one-hot pick are registered and picked after the flops,
+  // because start_dst and start_class cross the die to the ready unit. The crossing then
   // starts just after cand_pass rather than at the end of the select tree.
   logic [NUM_CAND-1:0][PREG_W-1:0]  dst_held;
   logic [NUM_CAND-1:0][CLASS_W-1:0] class_held;
@@ -483,6 +483,7 @@ module isq_port
     end
   end
 
+  // Wheel and row of the issued op
   always_ff @(posedge issue_clk) begin
     issue_wheel <= select[CAND_REPLAY];
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
@@ -511,7 +512,7 @@ module isq_port
   assign start_valid   = iss_valid & start_dst_valid;
   assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
 
-  // Start destination against the miss pins, as the match cycle will see it
+  // Start destination against the miss pins
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_pin
     logic [NUM_CAND-1:0] dst_hit;
 
@@ -586,7 +587,7 @@ module isq_port
   end
 
   // ---- replay queue offers ---------------------------------------------------
-  // Up to two enter, in the order replay row op, primary row op, killed ops oldest first
+  // Two entries at most, row ops before kills
   logic [QUEUE_COUNT_W-1:0] queue_count;
   logic [1:0]               room;
   logic [LAST:0]            kill_first;
@@ -601,6 +602,7 @@ module isq_port
   assign room = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH))     ? 2'd0 :
                 (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd2;
 
+  // First and second kill, oldest first
   always_comb begin : b_kill_order
     logic older_one;
     logic older_two;
@@ -668,8 +670,8 @@ module isq_port
     end
   end
 
-  // Each wheel takes its own copy of the two kill entries, qualified by the wheel of the
-  // killed entry, so that each copy drives 64 rows rather than 128.
+  // Each wheel takes its own copy of the two kill entries, qualified by the killed entry's
+  // wheel, so that each copy drives the rows of one wheel only.
   logic       release_primary;
   logic       kill_first_primary;
   logic       kill_second_primary;
@@ -704,9 +706,9 @@ module isq_port
   assign replay_free    = (enter_replay ? row_now_onehot : '0) | replay_history_free;
 
   // ---- primary free rows -----------------------------------------------------
-  // Rows freed by queue entries are known late in the cycle. Every possible sum is formed
-  // early from the register and one is picked by AND-OR, so that synthesis does not share
-  // an adder behind the late select.
+  // Every possible count is formed early from the register and one is picked by AND-OR,
+  // because the rows freed by queue entries are known late. This stops synthesis from
+  // sharing an adder behind the late select.
   logic [FREE_W-1:0] free_rows;
 
   localparam int FREE_STEPS = 5;
@@ -715,8 +717,7 @@ module isq_port
   logic [FREE_STEPS-1:0][FREE_W-1:0] free_sum;
   logic [FREE_W-1:0]                 free_next;
 
-  // The rows entered, 0 to 2, are worked out for each way the two row ops can stay, and the
-  // step without them (release less insert) shifts the pick.
+  // Rows entered by row op outcome
   logic [3:0][2:0] case_entered;
   logic [2:0]      entered;
   logic [2:0]      free_base;
@@ -780,9 +781,9 @@ module isq_port
   assign wheel_short = free_rows < FREE_W'(WHEEL_FREE_MIN);
 
   // ---- replay queue ----------------------------------------------------------
-  // The ops that enter in cycle x are written into their slots at the end of cycle x+1 from
-  // registered copies, to keep the select off the slot registers. Until then the head and
-  // the entry behind it are read through the staged writes.
+  // The ops that enter in cycle x are written into their slots at the end of cycle x+1,
+  // from registered copies, to keep the select off the slot registers. Until then the head
+  // and the entry behind it are read through the staged writes.
   logic [QUEUE_PTR_W-1:0]                   queue_head;
   logic [QUEUE_DEPTH-1:0][OP_W-1:0]         queue_op;
   logic [QUEUE_DEPTH-1:0][TIME_W-1:0]       queue_ready;
@@ -807,11 +808,12 @@ module isq_port
     end
   end
 
-  // A full queue whose head finds no row trades places with the replay row op.
+  // Swap of a full queue's head
   assign queue_full = queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH);
   assign swap       = queue_full & ~replay_found & replay_left;
   assign head_leave = replay_found | swap;
 
+  // Ready cycles of the entries
   assign replay_ready  = cand_pass[CAND_REPLAY] ? pass_ready : retry_ready;
   assign primary_ready = cand_pass[CAND_PRIMARY] ? pass_ready : retry_ready;
 
@@ -831,6 +833,7 @@ module isq_port
     end
   end
 
+  // Tail and next head slot
   assign tail_first = queue_head + queue_count[QUEUE_PTR_W-1:0];
 
   logic [QUEUE_PTR_W-1:0] head_next_slot;
@@ -870,9 +873,8 @@ module isq_port
     staged_second_ready   <= second_ready;
   end
 
-  // The head lookup needs only whether the staged tail is at the head or just behind it.
-  // Both are compared a cycle early against the head for either value of head_leave, so
-  // that the lookup starts from flops rather than from the tail's pointer compare.
+  // Whether the staged tail is at the head or just behind it is registered a cycle early
+  // for either value of head_leave, so that the head lookup starts from flops.
   logic [QUEUE_PTR_W-1:0] head_after_next;
   logic                   tail_at_head;
   logic                   tail_behind_head;
@@ -892,6 +894,7 @@ module isq_port
     end
   end
 
+  // Row op copies
   isq_icg u_row_gate (
     .clk         (clk),
     .enable      (cand_valid[CAND_REPLAY] | cand_valid[CAND_PRIMARY]),
@@ -904,7 +907,7 @@ module isq_port
     row_primary_op <= primary_op;
   end
 
-  // A copy of the oldest entry is kept for a kill in its last cycle in the history.
+  // Copy of the oldest entry
   isq_icg u_gone_gate (
     .clk         (clk),
     .enable      (history_valid[LAST]),
@@ -916,7 +919,7 @@ module isq_port
     gone_op <= entry_op[LAST];
   end
 
-  // A killed entry e of the last cycle is entry e+1 now.
+  // Staged ops, killed entry e now at e+1
   logic [OP_W-1:0]   staged_first_op;
   logic [OP_W-1:0]   staged_second_op;
   logic              staged_first_valid;
@@ -939,7 +942,7 @@ module isq_port
   assign staged_second_valid = staged_count == 2'd2;
   assign staged_tail_second  = staged_tail + 1'b1;
 
-  // The two ops of a cycle go to adjacent slots, so slots of one parity share an input.
+  // One input per slot parity
   logic [1:0][OP_W-1:0]   parity_op;
   logic [1:0][TIME_W-1:0] parity_ready;
 
@@ -997,8 +1000,8 @@ module isq_port
     end
   end
 
-  // A swap enters one op as the head leaves, so the count moves by the other entries and
-  // by a head that found a row. At most two enter, and every possible count is formed early.
+  // Every possible count is formed early. A swap enters one op as the head leaves, so only
+  // the other entries and a head that found a row move the count.
   logic [QUEUE_COUNT_W-1:0] count_less;
   logic [QUEUE_COUNT_W-1:0] count_one;
   logic [QUEUE_COUNT_W-1:0] count_two;
@@ -1038,7 +1041,7 @@ module isq_port
   assign queue_over_hwm = queue_count > QUEUE_COUNT_W'(cfg_high_water);
 
   // ---- head target for the next cycle ----------------------------------------
-  // Worked out a cycle ahead for every possible next head, so that the search starts from a
+  // Formed a cycle ahead for every possible next head, so that the search starts from a
   // register.
   logic [ROW_W-1:0] stay_target;
   logic [ROW_W-1:0] second_target;

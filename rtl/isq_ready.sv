@@ -55,9 +55,9 @@ module isq_ready
 );
 
   // ---- local miss registers --------------------------------------------------
-  // The miss pins are registered again here, for the entry match and load only, to keep
-  // them off the fan-out of miss_clear_preg across the ports. The copy is held inverted
-  // so that synthesis does not merge it with the miss unit's registers.
+  // The miss pins are registered again for the entry match and load, to keep them off the
+  // fan-out of miss_clear_preg. The copy is held inverted so that synthesis does not
+  // merge it with the miss unit's registers.
   logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg_n;
   logic [NUM_LANES-1:0][PREG_W-1:0] lane_preg;
 
@@ -97,7 +97,7 @@ module isq_ready
   end
 
   // ---- new miss entries ------------------------------------------------------
-  // A miss rewrites its register's entry or takes the lowest free one. Lane 1 is the newer.
+  // Own entry or lowest free one, lane 1 newer
   logic                  write_first;
   logic                  write_second;
   logic [MISS_SLOTS-1:0] first_free;
@@ -128,10 +128,9 @@ module isq_ready
   assign new_first    = write_first & ~(|same_miss[0]);
   assign slot_second  = (|same_miss[1]) ? same_miss[1] : (new_first ? second_free : first_free);
 
-  // A valid entry loads only on a rewrite by its own lane. The two lowest free entries load
-  // the lane that would take them whether or not it writes, to keep the match on the miss
-  // registers off the enables. An entry loaded that way stays invalid, and every reader of
-  // an entry qualifies it with pend_valid.
+  // The two lowest free entries load the lane that would take them whether or not it
+  // writes, to keep the match on the miss registers off the enables. Such an entry stays
+  // invalid, and every reader qualifies an entry with pend_valid.
   logic [MISS_SLOTS-1:0] take_first;
   logic [MISS_SLOTS-1:0] take_second;
 
@@ -140,10 +139,9 @@ module isq_ready
                      | (new_first ? '0 : first_free);
 
   // ---- due compare a cycle ahead ---------------------------------------------
-  // The due cycle of each entry is compared with now + 2 as it is written or held, to keep
-  // the cycle counter's carry off the ready vector. now + 2 has a register of its own, so
-  // that the compares start from flops. The flag needs no reset, because it is read only
-  // with pend_valid, which is low for the cycle after a reset.
+  // Each due cycle is compared with a register of now + 2 as it is written or held, to keep
+  // the counter's carry off the ready vector. due_next needs no reset, because it is read
+  // only with pend_valid, which is low for the cycle after a reset.
   logic [TIME_W-1:0]    now_ahead;
   logic [NUM_LANES-1:0] lane_due_next;
 
@@ -185,7 +183,7 @@ module isq_ready
     end
   end
 
-  // A rewrite of a valid entry keeps its register, so only free entries load one.
+  // Register of a new entry
   logic [MISS_SLOTS-1:0][PREG_W-1:0] pend_entry;
 
   always_ff @(posedge clk) begin
@@ -198,7 +196,7 @@ module isq_ready
     end
   end
 
-  // Bit 2 picks the table half. It is kept twice, so that the table's write pick starts
+  // Bit 2, the table half, has a second keep copy, so that the table's write pick starts
   // from a flop that no match on pend_preg loads. Copy 0 is the bit of pend_preg.
   logic [1:0][MISS_SLOTS-1:0] pend_half;
 
@@ -235,6 +233,7 @@ module isq_ready
     assign lane_killed[l] = |same_kill;
   end
 
+  // Entry valid bits
   logic [MISS_SLOTS-1:0] valid_next;
 
   assign valid_next = (pend_valid & ~remove)
@@ -250,8 +249,6 @@ module isq_ready
   end
 
   // ---- waiting entries by bank -----------------------------------------------
-  // Valid unwritten entries are sorted by bank into registers, so that the table's write
-  // pick starts from flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < MISS_SLOTS; i++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -269,10 +266,9 @@ module isq_ready
   end
 
   // ---- deferred events -------------------------------------------------------
-  // Miss, cancel and kill clears of the match cycle and completion starts of the select
-  // cycle reach the per-register state one cycle late, to keep the kill chain and the select
-  // off the 256 registers. Every reader applies these events to the state registers (the
-  // effective state below).
+  // Match-cycle clears and select-cycle starts reach the per-register state a cycle late,
+  // to keep the kill chain and the select off the 256 registers. Every reader applies them
+  // on top of the state registers.
   logic [NUM_SLOTS-1:0]              late_dst_valid;
   logic [NUM_SLOTS-1:0][PREG_W-1:0]  late_dst_preg;
 
@@ -288,7 +284,7 @@ module isq_ready
     late_dst_preg  <= dst_clear_preg;
   end
 
-  // Kills are kept twice. Copy 0 serves the ports and the dispatch lookup, and copy 1 the
+  // Kills have two keep copies, 0 for the ports and the dispatch lookup and 1 for the
   // per-register decode and the miss flag, so that neither load is on the other's path.
   logic [1:0][NUM_HIST-1:0]             kill_copy_valid;
   logic [1:0][NUM_HIST-1:0][PREG_W-1:0] kill_copy_preg;
@@ -310,13 +306,13 @@ module isq_ready
   assign late_kill_preg  = kill_copy_preg[0];
   assign late_kill_dst   = late_kill_preg;
 
+  // Entries that left the history
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_gone
     assign late_gone_dst[p] = late_kill_preg[p * KILL_WINDOW + KILL_WINDOW - 1];
   end
 
   // ---- completion starts -----------------------------------------------------
-  // The count and count-is-one flag of each class come from the configuration alone, so
-  // that the issue registers only pick them.
+  // Count and count-is-one by class
   logic [7:0][COUNT_W-1:0] class_count;
   logic [7:0]              class_one;
 
@@ -337,11 +333,10 @@ module isq_ready
   logic [NUM_PREGS-1:0] producer_killed;
   logic [NUM_PREGS-1:0] killed_held;
 
-  // The flag is looked up against the flags and the history of the match cycle. The pin's
-  // low nibble picks one flag of each group in cycle m, and its high nibble, held one-hot,
-  // picks the group in the match cycle. This keeps the full lookup off the late pins. The
-  // group flags are taken before the renames of cycle m, to keep the dispatch clears off
-  // them, and a rename of the pin's register in cycle m is matched on its own.
+  // The pin's low nibble picks one flag of each group in cycle m and its registered high
+  // nibble picks the group in the match cycle, which keeps the full lookup off the late
+  // pins. The flags are taken before the renames of cycle m, to keep the dispatch clears
+  // off them, and a rename of the pin's register is matched on its own.
   logic [NUM_PREGS-1:0] killed_next;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_flag
@@ -375,7 +370,7 @@ module isq_ready
 
     assign pin_flag = |(pin_group & pin_high);
 
-    // Each port compared its start with the pins in the select cycle.
+    // Start hits from the select cycle
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
       assign late_started[p] = start_pin_hit[p][l];
     end
@@ -442,9 +437,8 @@ module isq_ready
   end
 
   // ---- per-register state ----------------------------------------------------
-  // A clear beats a set and a completion start in the same cycle. The countdown register
-  // holds the count before its decrement, which is taken as it is read, to keep the
-  // subtract off the start merge.
+  // The countdown register holds the count before its decrement, which is taken as it is
+  // read, to keep the subtract off the start merge.
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown;
   logic [NUM_PREGS-1:0][COUNT_W-1:0] countdown_next;
   logic [NUM_PREGS-1:0]              ready_next;
@@ -506,11 +500,11 @@ module isq_ready
 
     assign loaded = load_one | load_more;
 
-    // A start on a register renamed in the select cycle is void. That register's state was
-    // cleared in the select cycle, so it is blocked here like a late clear.
+    // A start on a register renamed in the select cycle is void and is blocked like a late
+    // clear.
     assign blocked = late_cleared | late_renamed;
 
-    // Effective state, with last cycle's clears and starts applied
+    // Effective state
     assign ready_vec[r]       = ready_held[r] & ~late_cleared;
     assign held_count         = (countdown[r] == '0) ? '0 : countdown[r] - 1'b1;
     assign count              = blocked ? '0 : loaded ? start_load : held_count;

@@ -66,9 +66,7 @@ module isq_ring
   localparam int ENABLE_STALL  = 3;
   localparam int ENABLE_MISS   = 4;
 
-  // ============================================================================
-  // Ring node (ring_clk)
-  // ============================================================================
+  // ==== ring node (ring_clk) ==================================================
 
   logic ring_rst_synced;
   logic node_reset;
@@ -104,8 +102,7 @@ module isq_ring
   assign in_answer = ring_in_data[FL_ANSWER];
   assign in_hop    = ring_in_data[FL_HOP_LO +: HOP_W];
   assign node_idle = ~request & ~acknowledge_synced;
-  // A hop 0 flit that meets a busy node is not taken and goes on with its hop
-  // count wrapped to 127.
+  // A hop 0 flit that meets a busy node goes on with its hop count wrapped to 127.
   assign take      = ring_in_valid & ~in_answer & (in_hop == '0) & node_idle;
 
   // A ready answer waits a cycle while a flit passing through owns the output.
@@ -163,9 +160,7 @@ module isq_ring
     end
   end
 
-  // ============================================================================
-  // Core side of the handshake (clk)
-  // ============================================================================
+  // ==== core side of the handshake (clk) ======================================
 
   logic ring_rst_core_synced;
   logic handshake_reset;
@@ -274,10 +269,10 @@ module isq_ring
     end
   end
 
-  // The answer register is left out of the ring reset on purpose. The core side
-  // enters reset a few clk cycles after the pin falls and the node only a few
-  // ring_clk cycles after, so an acknowledge already on its way would carry a
-  // cleared answer out as a wrong one.
+  // The answer register has no ring reset, because the core side enters reset a few
+  // clk cycles after the pin falls and the node only a few ring_clk cycles after. An
+  // acknowledge already on its way would otherwise carry a cleared answer out as a
+  // wrong one.
   always_ff @(posedge clk) begin
     if (access) begin
       answer_error <= core_reset | ~port_armed | ~read_hit;
@@ -285,9 +280,7 @@ module isq_ring
     end
   end
 
-  // ============================================================================
-  // Configuration registers (clk, one clock gate each)
-  // ============================================================================
+  // ==== configuration registers (clk, one clock gate each) ====================
 
   logic [NUM_CLASSES-1:0] latency_clk;
   logic                   retry_clk;
@@ -360,9 +353,7 @@ module isq_ring
     end
   end
 
-  // ============================================================================
-  // Debug counters (clk, one clock gate for the bank)
-  // ============================================================================
+  // ==== debug counters (clk, one clock gate for the bank) =====================
 
   // ---- event counts ----------------------------------------------------------
   // Every event count is registered and added one cycle later, straight from a

@@ -37,9 +37,8 @@ module isq_rtt
   localparam int WORD_W = 2 * HALF_W;
 
   // ---- write selection per bank ----------------------------------------------
-  // A bank whose S5 slot writes nothing takes its lowest unwritten pending miss time
-  // instead, except in the first cycle of a hold. The first reads of the held group
-  // would miss that write, which its S1 compare already counts as done. The hold and
+  // No miss time is written in the first cycle of a hold, because the held group's
+  // first reads would miss a write that its S1 compare counts as done. The hold and
   // the S5 slot gate only the enable, so that the pick starts from the pending list.
   logic                 hold_first;
   logic [NUM_SLOTS-1:0] s5_write;
@@ -48,8 +47,7 @@ module isq_rtt
   assign s5_write   = s5_valid & s5_dst_valid;
 
   // ---- pending miss-time pick ------------------------------------------------
-  // The lowest waiting entry of each bank is picked in two levels of four AND-OR
-  // selects. The one-hot form of the whole pick is built apart, for the written flags.
+  // Two-level pick of the lowest entry
   localparam int GROUP      = 4;
   localparam int NUM_GROUPS = MISS_SLOTS / GROUP;
   localparam int FIELD_W    = 5 + 1 + TIME_W;
@@ -122,11 +120,10 @@ module isq_rtt
   end
 
   // ---- S5 write registers per copy -------------------------------------------
-  // Each copy keeps its own S5 enable, word and half, so that synthesis keeps one
-  // write select per copy and no write net spans two macros. The half is held once
-  // for each quarter of the mask, in that quarter's polarity. With a single driver,
-  // placement reaches the 46 mask pins along the macro edge through a long buffer
-  // chain.
+  // Each copy has keep registers of its own for the S5 enable, word and half, so that
+  // no write net spans two macros. The half is held once for each quarter of the mask,
+  // in that quarter's polarity, because a single driver reaches the 46 mask pins only
+  // through a long buffer chain.
   localparam int MASK_PARTS = 4;
   localparam int HALF_PARTS = MASK_PARTS / 2;
   localparam int PART_W     = (HALF_W + HALF_PARTS - 1) / HALF_PARTS;
@@ -191,8 +188,7 @@ module isq_rtt
   end
 
   // ---- half select per copy --------------------------------------------------
-  // The half is chosen at the copy, because every read of a copy serves one source.
-  // It follows the copy's last read, as the macro output does.
+  // The half follows the copy's last read, as the macro output does.
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0]               word_half;
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0][TIME_W-1:0]   copy_time;
 

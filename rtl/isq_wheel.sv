@@ -25,7 +25,7 @@ module isq_wheel
   output logic                           insert_found,
   output logic [$clog2(WHEEL_DEPTH)-1:0] insert_row,
 
-  // An overwrite puts insert_op into a WAITING row when the search finds nothing.
+  // ---- overwrite of a WAITING row --------------------------------------------
   input  logic                           overwrite_valid,
   input  logic [$clog2(WHEEL_DEPTH)-1:0] overwrite_row,
 
@@ -39,15 +39,15 @@ module isq_wheel
   localparam int SPAN  = 1 << ROW_W;
 
   // ---- row states ------------------------------------------------------------
-  // FREE is !occupied, WAITING is occupied & !held and HELD is occupied & held.
+  // FREE, WAITING and HELD by occupied and held
   logic [WHEEL_DEPTH-1:0] occupied;
   logic [WHEEL_DEPTH-1:0] held;
 
   assign select_waiting = |(select_row & occupied & ~held);
 
   // ---- free-slot search ------------------------------------------------------
-  // The rows ahead of the target and all free rows are encoded side by side and the
-  // row number is picked last, to keep the OR over the ahead rows off the encoders.
+  // The rows ahead of the target and all free rows are encoded side by side, and the
+  // row number is picked last to keep the OR over the ahead rows off the encoders.
   logic [WHEEL_DEPTH-1:0] free;
   logic [WHEEL_DEPTH-1:0] ahead;
   logic [ROW_W-1:0]       ahead_row;
@@ -97,7 +97,7 @@ module isq_wheel
 
   // ---- row storage -----------------------------------------------------------
   // The search result reaches the write address ungated, because the address matters
-  // only with a write. Only an overwrite without an insert takes the other row.
+  // only with a write.
   logic [OP_W-1:0] ram_op;
 
   isq_wheel_ram #(
@@ -113,11 +113,10 @@ module isq_wheel
   );
 
   // ---- prefetched row op -----------------------------------------------------
-  // The row is read a cycle early and held in flops. The macro returns old data on a
-  // same-word write, so a write to the row in its read cycle is taken from a copy of
-  // the write data instead. The row is outside the search in the cycle after.
-  // An insert took the row if it was free and is now occupied, which keeps the row
-  // compare off the end of the search.
+  // A write to the row in its read cycle is taken from a copy of the write data,
+  // because the macro returns old data on a same-word write. An insert is seen as
+  // the row turning from free to occupied, which keeps the row compare off the end
+  // of the search.
   logic [WHEEL_DEPTH-1:0] read_row_onehot;
   logic [ROW_W-1:0]       read_row_last;
   logic                   read_row_free;

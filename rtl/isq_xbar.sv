@@ -68,9 +68,9 @@ module isq_xbar
   end
 
   // ---- S4 group and column by slot -------------------------------------------
-  // The predecoded group and column of each slot are held at the end of S3 and cross
-  // to the port in S4, so that the S3 path from the delay stage ends at these flops
-  // and not behind the port select and a fan-out tree to one flop per row.
+  // The predecoded group and column are registered by slot and cross to the port in
+  // S4, so that the S3 path from the delay stage ends at these flops rather than
+  // behind the port select and the fan-out to the rows.
   logic                             s4_slot_clk;
   logic [NUM_SLOTS-1:0][GROUPS-1:0] s4_slot_group;
   logic [NUM_SLOTS-1:0][7:0]        s4_slot_column;
@@ -88,7 +88,7 @@ module isq_xbar
   end
 
   // ---- op pipeline by port ---------------------------------------------------
-  // Ops cross to their ports on leaving S1, and target and lane at the end of S3.
+  // Ops cross after S1, targets after S3
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic            s2_clk;
     logic            s3_clk;
@@ -138,6 +138,7 @@ module isq_xbar
       s4_op <= s3_op;
     end
 
+    // S3 target and lane by port
     logic [ROW_W-1:0]       s3_port_target;
     logic                   s3_port_lane;
 
@@ -163,10 +164,9 @@ module isq_xbar
       s4_lane    <= s3_port_lane;
     end
 
-    // Port select and thermometer decode sit in S4, where the wheel search has the
-    // slack for them. After an idle S4 the mask of a port can differ from the one it
-    // last took, because the slot flops load with every valid group. The row found
-    // from it is used only for a valid insert, and then both loads are fresh.
+    // The port select and thermometer decode sit in S4, where the wheel search has
+    // slack. The mask can be stale after an idle S4, because the slot flops load with
+    // every valid group, but it is used only for a valid insert, when both are fresh.
     always_comb begin
       s4_group  = '0;
       s4_column = '0;
@@ -176,6 +176,7 @@ module isq_xbar
       end
     end
 
+    // Thermometer mask by row
     for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_row
       if (r < 8) begin : g_first
         assign s4_mask[r] = s4_group[0] & s4_column[r];
@@ -200,7 +201,7 @@ module isq_xbar
 
   // ---- S4 row taken and E + L ------------------------------------------------
   // S5 also gets the upper bits of E+L plus one, and the row bits of E+L less the
-  // row of E, which is the next value of s5_e_row.
+  // next s5_e_row.
   localparam int HIGH_W  = TIME_W - ROW_W;
   localparam int LOW_W   = ROW_W + 2;
   localparam int AHEAD_W = TERM_W + 1;
@@ -239,11 +240,9 @@ module isq_xbar
   end
 
   // ---- S5 destination times --------------------------------------------------
-  // A lane op is selected in E, and any other op in the cycle of its row, 0 to D-3
-  // cycles after E. The time does not wait for the row offset from E. It adds the
-  // port's row, a turn of the wheel when that row lies below the row of E, and the
-  // row bits of E+L less the row of E. The carry of that sum picks the upper bits of
-  // E+L or of E+L plus one.
+  // The time does not wait for the row offset from E. It adds the port's row, D when
+  // that row lies below the row of E, and the row bits of E+L less the row of E, and
+  // the carry picks the upper bits of E+L or of E+L plus one.
   logic [NUM_PORTS-1:0]               row_wrap;
   logic [NUM_SLOTS-1:0][AHEAD_W-1:0]  reach_less;
 
@@ -251,9 +250,8 @@ module isq_xbar
     assign row_wrap[p] = s5_row[p] < s5_e_row;
   end
 
-  // The row offset from E, for the delay stage, is formed in S4 from the row taken
-  // and the S4 row of E, which are the next s5_row and s5_e_row. The late producer
-  // term in S3 and the bypass term in S5 then start from a flop, not a subtract.
+  // The row offset from E is registered from the S4 row and the S4 row of E, so
+  // that the late producer term in S3 and the bypass term in S5 start from a flop.
   always_ff @(posedge clk) begin
     logic [ROW_W:0] ahead;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -282,7 +280,7 @@ module isq_xbar
         offset = offset | ((s5_port[i] == 2'(p)) ? s5_offset[p] : '0);
       end
 
-      // E+L low bits, less the row of E off the lane
+      // Low bits of E+L, less the row of E off the lane
       if (s5_lane[i]) begin
         row      = '0;
         wrap     = 1'b0;
@@ -297,14 +295,14 @@ module isq_xbar
       s5_time[i] = {low_sum[ROW_W] ? s5_e_high_next[i] : s5_e_latency[i][TIME_W-1:ROW_W],
                     low_sum[ROW_W-1:0]};
 
-      // Cycles from the select to E+L less 3, which is the row's offset from E (0
-      // on the lane) plus L-3. The term adds one flop, the offset, to a constant.
+      // Bypass term, row offset plus L-3
       reach_less[i] = s5_reach_base[i] + AHEAD_W'(offset);
 
       s5_bypass_term[i] = $signed(reach_less[i]) > 0 ? TERM_W'(reach_less[i]) : '0;
     end
   end
 
+  // S6 bypass term
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
       s6_bypass_term[i] <= $signed(reach_less[i]) > 1 ? TERM_W'(reach_less[i] - 1'b1) : '0;
