@@ -17,7 +17,7 @@ module isq_scan_tb;
   int cycles;
 
   // ---- clocks ----------------------------------------------------------------
-  // Both clocks run at the shift period of 10 ns.
+  // Both clocks at the shift period of 10 ns
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
@@ -111,7 +111,7 @@ module isq_scan_tb;
       scan_in     = pattern[t];
     end
 
-    // ---- measured length and parity --------------------------------------------
+    // ---- measured length and parity ------------------------------------------
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured = -1;
       parity   = -1;

@@ -28,7 +28,7 @@ module isq_tb;
   localparam int SWEEP_LEAD   = 8;
   localparam int MAX_DELAY    = 40;        // D - K - 3 at the wheel depth of 48
 
-  // register ranges of the bench's own traffic
+  // Register ranges of the bench's own traffic
   localparam int SRC_FIRST    = 128;
   localparam int SRC_COUNT    = 120;       // sources 128 to 247
   localparam int PROBE_REG    = 248;       // 248 to 251, read only by probe ops
@@ -168,9 +168,7 @@ module isq_tb;
     return (s == 0) ? op[F_HINT1] : op[F_HINT2];
   endfunction
 
-  // ============================================================================
-  // Bench view of the scheduler, built from the pins only
-  // ============================================================================
+  // ==== bench view of the scheduler, from the pins only =======================
   typedef enum logic [1:0] {TAG_FREE, TAG_WAIT, TAG_ISSUED} tag_state_e;
 
   tag_state_e  tag_state [TAGS];
@@ -184,7 +182,7 @@ module isq_tb;
   bit          tag_lost  [TAGS];
   int          wait_count;
 
-  // cycle from which each register is ready, as far as the pins prove it
+  // Register state proven at the pins
   int ready_from [256];
   int dst_tag    [256];
   int dst_gen    [256];
@@ -193,14 +191,14 @@ module isq_tb;
   int pend_end   [256];
   int pend_count;
 
-  // issue history per port, indexed by cycle
+  // Issue history by port and cycle
   bit          hist_valid [4][HIST];
   logic [63:0] hist_op    [4][HIST];
   int          hist_cycle [4][HIST];
   int          hist_gen   [4][HIST];
   int          hist_kill  [4][HIST];
 
-  // miss inputs per cycle
+  // Miss inputs by cycle
   bit          mh_valid  [HIST][2];
   bit          mh_cancel [HIST][2];
   int          mh_reg    [HIST][2];
@@ -208,7 +206,7 @@ module isq_tb;
   int          mh_cycle  [HIST];
   bit          mh_ok     [HIST];
 
-  // deadlines
+  // Deadlines
   int lat_tag[$];
   int lat_gen[$];
   int lat_bound[$];
@@ -216,7 +214,7 @@ module isq_tb;
   int pk_cycle[$];
   int pk_miss[$];
 
-  // core state seen at the pins
+  // Core state seen at the pins
   bit   armed;
   bit   ready_seen;
   int   rise_cycle;
@@ -227,7 +225,7 @@ module isq_tb;
   bit   scan_seen;
   logic [7:0] scan_first;
 
-  // configuration and counters as the bench expects them
+  // Expected configuration and counters
   logic [3:0]  cfg_lat [8];
   logic [5:0]  cfg_retry;
   logic [3:0]  cfg_hw;
@@ -237,14 +235,14 @@ module isq_tb;
   int          stall_other;
   int          kills_seen [4];
 
-  // a stored latency of 0 is used as 1
+  // Class latency, a stored 0 read as 1
   function automatic int latency_of(input logic [67:0] op);
     logic [3:0] value;
     value = cfg_lat[op[F_LAT_LO +: 3]];
     return (value == 0) ? 1 : int'(value);
   endfunction
 
-  // figures
+  // Figures
   int fig_issue_latency;
   int fig_kill_latency;
   int win_first;
@@ -326,7 +324,7 @@ module isq_tb;
     if (pend_end[r] != NEVER && at < pend_end[r]) pend_end[r] = at;
   endfunction
 
-  // Latest cycle from which every valid source is ready, NEVER if one is not.
+  // Latest ready cycle of the valid sources
   function automatic int op_ready_from(input logic [67:0] op);
     int worst;
     worst = 0;
@@ -336,9 +334,7 @@ module isq_tb;
     return worst;
   endfunction
 
-  // ============================================================================
-  // Vectors
-  // ============================================================================
+  // ==== vectors ===============================================================
   logic [619:0] vectors [MAX_LINES];
   int           num_lines;
   int           vec_mismatch;
@@ -382,11 +378,9 @@ module isq_tb;
     end
   endtask
 
-  // ============================================================================
-  // Cycle monitor, at the falling edge of clk
-  // ============================================================================
-  // A clock that starts at a random 1 makes an edge at time 0, before the
-  // bench state is cleared, so every clocked bench process skips time 0.
+  // ==== cycle monitor, falling edge of clk ====================================
+  // Every clocked bench process skips time 0, because a clock that starts at a
+  // random 1 makes an edge there before the bench state is cleared.
   always @(negedge clk) if ($realtime > 0) monitor_cycle();
 
   task automatic monitor_cycle();
@@ -401,7 +395,7 @@ module isq_tb;
       finish_run();
     end
 
-    // reset acted, outputs cleared and view restarted
+    // Core reset, outputs cleared
     if (!rst_seen[2]) begin
       if (disp_ready) fail("reset", "disp_ready is 1 while the core is in reset");
       for (int p = 0; p < 4; p++)
@@ -439,7 +433,7 @@ module isq_tb;
     monitor_dispatch(n);
     monitor_deadlines(n);
 
-    // pending miss times that have matured or were removed
+    // Matured or removed miss times
     if (pend_count > 0)
       for (int r = 0; r < 256; r++)
         if (pend_end[r] <= n) begin
@@ -447,7 +441,7 @@ module isq_tb;
           pend_count--;
         end
 
-    // stall cycles
+    // Stall cycles
     if (ready_seen && !disp_ready && cfg_en[3]) begin
       stall_total++;
       if (hold_cycle != n) stall_other++;
@@ -480,7 +474,7 @@ module isq_tb;
           end
         end
 
-    // each kill needs a recent miss or cancel, or a killed producer
+    // Cause of each kill
     for (int k = 0; k < kp.size(); k++) begin
       logic [63:0] op;
       bit          cause;
@@ -507,7 +501,7 @@ module isq_tb;
                                      kp[k], op, kc[k]));
     end
 
-    // killed ops go back in flight and clear their destinations
+    // Killed ops back in flight
     for (int k = 0; k < kp.size(); k++) begin
       logic [63:0] op;
       int          tag;
@@ -634,7 +628,7 @@ module isq_tb;
           else exp_ctr[15]++;
         end
 
-        // every op on the pins in the kill window that reads the register
+        // Readers of the register in the kill window
         if (acted)
           for (int p = 0; p < 4; p++)
             for (int i = n - KILL_WINDOW + 1; i <= n; i++) begin
@@ -697,8 +691,8 @@ module isq_tb;
       if (!disp_valid[i]) continue;
       op  = disp_op[i];
       tag = int'(op[F_ROB_LO +: 10]);
-      // the same op again in the next cycle means the stream held its group
-      // for a disp_ready of 0 that the design did not give
+      // The same op again in the next cycle means that the stream held its group
+      // for a disp_ready of 0 that the design did not give.
       if (tag_state[tag] == TAG_WAIT) begin
         if (tag_xfer[tag] == n - 1 && tag_op[tag] == op)
           fail("dispatch", $sformatf("slot %0d op %017h transferred in cycles %0d and %0d, disp_ready was 1 in both",
@@ -739,7 +733,7 @@ module isq_tb;
 
   // ---- deadlines -------------------------------------------------------------
   task automatic monitor_deadlines(input int n);
-    // ready ops issue seven cycles after the transfer, eight after a hold
+    // Latency bound, 7 cycles or 8 after a hold
     while (lat_bound.size() > 0 && lat_bound[0] <= n) begin
       int tag;
       int gen;
@@ -758,7 +752,7 @@ module isq_tb;
       end
     end
 
-    // predicted kills
+    // Predicted kills
     while (pk_miss.size() > 0 && pk_miss[0] + KILL_LIMIT <= n) begin
       int p;
       int i;
@@ -796,7 +790,7 @@ module isq_tb;
     end
   endtask
 
-  // Drain until nothing that can still issue is waiting, then judge.
+  // Drain, then judge the waiting ops
   task automatic drain_and_check(input bit strict);
     int start;
     int blocked;
@@ -827,9 +821,7 @@ module isq_tb;
                blocked);
   endtask
 
-  // ============================================================================
-  // Input drivers, 2 ps after the rising edge of clk
-  // ============================================================================
+  // ==== input drivers, 2 ps after the rising edge of clk ======================
   int               gen_mode;
   int               gen_rate;
   bit               gen_conflicts;
@@ -946,7 +938,7 @@ module isq_tb;
       gen_op[i]    = make_op(tag, port[i], dst);
       gen_valid[i] = 1'b1;
     end
-    // five unhinted sources in bank 0 force a hold
+    // Five unhinted bank 0 sources force a hold
     if (conflict) begin
       for (int k = 0; k < 5; k++) begin
         int i;
@@ -1019,9 +1011,7 @@ module isq_tb;
     end
   endtask
 
-  // ============================================================================
-  // Ring monitor and driver
-  // ============================================================================
+  // ==== ring monitor and driver ===============================================
   int          clk_at_ring_edge [64];
   bit          ring_armed;
   logic [49:0] ring_q[$];
@@ -1093,7 +1083,7 @@ module isq_tb;
     end
   endtask
 
-  // A flit that the node must pass on unchanged or with one hop less.
+  // Flit passed on unchanged or with one hop less
   task automatic ring_pass(input logic [49:0] flit, output logic [49:0] out, output bit ok);
     logic [49:0] want;
     int          sent;
@@ -1195,7 +1185,7 @@ module isq_tb;
     return exp_ctr[addr - REG_COUNTER0];
   endfunction
 
-  // the bench's copy follows every write the core side accepted
+  // Bench copy of each accepted write
   function automatic void reg_written(input logic [7:0] addr, input logic [31:0] data);
     logic [31:0] value;
     value = data & reg_mask(addr);
@@ -1282,9 +1272,7 @@ module isq_tb;
     end
   endtask
 
-  // ============================================================================
-  // Sequences
-  // ============================================================================
+  // ==== sequences =============================================================
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
     #0.001;
@@ -1346,9 +1334,8 @@ module isq_tb;
   endtask
 
   // Both resets low at one instant, ring_rst_n released after its minimum time
-  // and rst_n a number of clk cycles later. The core reset then ends after the
-  // ring reset and leaves the register port closed. Returns once the node is
-  // out of reset and disp_ready has risen again.
+  // and rst_n a number of clk cycles later, which leaves the register port
+  // closed. Returns once the node is out of reset and disp_ready has risen again.
   task automatic reset_ring_first(input int gap);
     ring_step();
     seq_rst      = 1'b0;
@@ -1379,7 +1366,7 @@ module isq_tb;
     if (wait_count > 0) drain_and_check(1'b1);
   endtask
 
-  // One op alone, killed by a miss while in the kill window, then issued again.
+  // Single op killed by a miss and issued again
   task automatic probe(input int port);
     int          tag;
     int          start;
@@ -1421,7 +1408,7 @@ module isq_tb;
     wait_clk(12);
   endtask
 
-  // One group in exactly the given cycle, which must be at least one cycle ahead.
+  // One group in a given later cycle
   task automatic send_fixed(input int at, input logic [3:0] valid, input logic [3:0][67:0] ops);
     if (gen_have || at <= cyc) begin
       fail("setup", $sformatf("fixed group for cycle %0d cannot be sent in cycle %0d", at, cyc));
@@ -1485,7 +1472,7 @@ module isq_tb;
     end
   endtask
 
-  // One miss or cancel on lane 0 in exactly the given cycle.
+  // Lane 0 miss or cancel in a given later cycle
   task automatic send_miss(input int at, input bit cancel, input int preg, input int time_value);
     if (at <= cyc) begin
       fail("setup", $sformatf("miss for cycle %0d cannot be sent in cycle %0d", at, cyc));
@@ -1585,7 +1572,7 @@ module isq_tb;
     wait_ready(50);
     ring_quiet(4, "after reset");
 
-    // reset values, then unmapped addresses
+    // Reset values, then unmapped addresses
     for (int a = 0; a <= 8'h0a; a++) reg_check(8'(a));
     counters_check();
     for (int a = 8'h0b; a <= 8'h0f; a++) reg_check(8'(a));
@@ -1597,7 +1584,7 @@ module isq_tb;
     reg_write(8'h21, 32'hdead_beef);
     reg_write(8'hff, 32'h0000_0001);
 
-    // foreign answers and flits for other nodes
+    // Foreign answers and flits for other nodes
     for (int k = 0; k < 4; k++) begin
       ring_pass(make_flit($urandom_range(0, 127), k[0], 1'b1, k[1], 8'($urandom), $urandom), out, ok);
       ring_quiet(2, "after a passed answer");
@@ -1609,11 +1596,11 @@ module isq_tb;
     ring_pass(make_flit(127, 1'b1, 1'b0, 1'b0, 8'h00, 32'hffff_ffff), out, ok);
     ring_quiet(2, "after a passed flit");
 
-    // a flit right behind an answer, read and write
+    // Flit right behind an answer, read and write
     ring_early_flit(1'b0);
     ring_early_flit(1'b1);
 
-    // configuration round trips, including values the scheduler reads differently
+    // Configuration round trips, with values read differently
     for (int round = 0; round < 2; round++)
       for (int a = 0; a <= 8'h0a; a++) begin
         reg_write(8'(a), (round == 0) ? $urandom : 32'h0);
@@ -1627,14 +1614,14 @@ module isq_tb;
     reg_write(REG_COUNT_EN, 32'h1f);
     for (int a = 0; a <= 8'h0a; a++) reg_check(8'(a));
 
-    // counters against the pins, all enabled
+    // Counters against the pins, all enabled
     traffic(400, 90, 1'b1, 1'b1);
     quiesce();
     for (int p = 0; p < 4; p++) probe(p);
     quiesce();
     counters_check();
 
-    // all counters stopped
+    // All counters stopped
     reg_write(REG_COUNT_EN, 32'h0);
     traffic(200, 90, 1'b1, 1'b1);
     quiesce();
@@ -1642,7 +1629,7 @@ module isq_tb;
     quiesce();
     counters_check();
 
-    // issues and kills only
+    // Issues and kills only
     reg_write(REG_COUNT_EN, 32'h05);
     traffic(200, 90, 1'b1, 1'b1);
     quiesce();
@@ -1650,7 +1637,7 @@ module isq_tb;
     quiesce();
     counters_check();
 
-    // written values, wrapping
+    // Written values, wrapping
     reg_write(REG_COUNT_EN, 32'h1f);
     reg_write(8'h10, 32'hffff_fff0);
     reg_write(8'h18, 32'hffff_ffff);
@@ -1662,11 +1649,11 @@ module isq_tb;
     quiesce();
     counters_check();
 
-    // table times past 2^14 cycles from reset
+    // Table times past 2^14 cycles from reset
     quiesce();
     table_time_bit14();
 
-    // retry delays below 3 and beyond the largest wheel delay
+    // Retry delays below 3 and beyond the largest wheel delay
     retry_rows(2);
     retry_rows(63);
     retry_rows(4);
@@ -1768,14 +1755,14 @@ module isq_tb;
     gen_mode = GEN_TRAFFIC;
     wait_clk(60);
 
-    // ring reset alone, minimum length, then an access in the first cycle out
+    // Ring reset alone, then an access in the first cycle out
     for (int round = 0; round < 2; round++) begin
       reset_ring_alone();
       reg_check(REG_RETRY);
       wait_clk(40);
     end
 
-    // ring reset with a flit held at several points of its transfer
+    // Ring reset with a flit held at several points
     for (int late = 1; late <= 5; late++) begin
       int sent;
       flit = make_flit(0, 1'b0, 1'b0, 1'b0, REG_HIGH_WATER, 32'h0);
@@ -1786,7 +1773,7 @@ module isq_tb;
       repeat (4) ring_step();
       seq_ring_rst = 1'b1;
       repeat (2) ring_step();
-      // an answer sent before the node went into reset must still be right
+      // An answer sent before the node went into reset must still be right.
       while (ring_q.size() > 0) begin
         out = ring_q.pop_front();
         at  = ring_q_at.pop_front();
@@ -1799,10 +1786,10 @@ module isq_tb;
     if (!ready_seen) fail("ring reset", "the ring reset disturbed the core");
     quiesce();
 
-    // core reset in each clk cycle around a ring transfer, with traffic.
-    // Each round opens the port with a ring reset and reads the retry delay
-    // in the first ring cycle out, where the write after the last round's
-    // core reset must not have landed.
+    // Core reset in each clk cycle around a ring transfer, with traffic. Each
+    // round opens the port with a ring reset and reads the retry delay in the
+    // first ring cycle out, where the write after the last round's core reset
+    // must not have landed.
     sweep_error  = 0;
     sweep_before = 0;
     sweep_after  = 0;
@@ -1823,8 +1810,7 @@ module isq_tb;
     if (sweep_before == 0) fail("ring reset", "no access in the sweep completed before the reset");
     if (sweep_closed == 0) fail("ring port", "no access in the sweep came after the core left reset");
 
-    // an access wholly inside a core reset, then the port stays closed while
-    // the scheduler runs, through a second core reset
+    // Access inside a core reset, then a closed port through a second one
     reset_ring_alone();
     reg_write(REG_RETRY, 32'h0b);
     wait_clk(20);
@@ -1851,7 +1837,7 @@ module isq_tb;
     reg_check(REG_LATENCY0 + 7);
     reg_check(REG_HIGH_WATER);
 
-    // both resets together reopen a closed port
+    // Both resets together reopen a closed port
     reset_core_alone();
     reg_write(REG_RETRY, 32'h0c);
     reset_both(8, 6);
@@ -1860,8 +1846,8 @@ module isq_tb;
     reg_check(REG_RETRY);
     wait_ready(50);
 
-    // ring reset released first, so the port stays closed until the next one.
-    // A gap of one clk cycle leaves a single core reset cycle with the
+    // With the ring reset released first the port stays closed until the next
+    // one. A gap of one clk cycle leaves a single core reset cycle with the
     // synchronised ring reset high.
     for (int gap = 1; gap <= 16; gap *= 4) begin
       reset_ring_first(gap);
@@ -1913,9 +1899,7 @@ module isq_tb;
     drain_and_check(1'b1);
   endtask
 
-  // ============================================================================
-  // Start and finish
-  // ============================================================================
+  // ==== start and finish ======================================================
   task automatic finish_run();
     if (test_name == "workload") begin
       if (win_ops == 0 || win_first == NEVER)

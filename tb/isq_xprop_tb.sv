@@ -102,7 +102,7 @@ module isq_xprop_tb;
   int    ring_samples = 0;
   int    unknown_count = 0;
 
-  // failure kinds, counted apart
+  // Failure kinds, counted apart
   localparam int K_READY   = 0;
   localparam int K_SCAN    = 1;
   localparam int K_VALID   = 2;
@@ -149,7 +149,7 @@ module isq_xprop_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if ($isunknown(iss_valid[p])) report_failure(K_VALID + p, OP_W'(iss_valid[p]), 1);
         if ($isunknown(kill[p])) report_failure(K_KILL + p, OP_W'(kill[p]), KILL_WINDOW);
-        // An idle issue port must show op 0.
+        // Idle issue port shows op 0
         if (iss_valid[p] === 1'b0 && iss_op[p] !== '0) report_failure(K_IDLE_OP + p, iss_op[p], OP_W);
       end
     end
@@ -186,7 +186,7 @@ module isq_xprop_tb;
     if (ring_out_valid === 1'b1) answer_count++;
   end
 
-  // A core reset drops every op in flight.
+  // A core reset drops every op in flight
   function automatic void forget_unissued();
     for (int tag = 0; tag < 1024; tag++) begin
       if (!issued[tag]) dispatched[tag] = 1'b0;
@@ -389,7 +389,7 @@ module isq_xprop_tb;
     check_ring = 1'b1;
   endtask
 
-  // Both pins fall together, and each rises after its own minimum.
+  // Both pins low together, each released after its own minimum
   task automatic pulse_both_resets();
     @(negedge clk);
     rst_n      = 1'b0;
@@ -419,7 +419,7 @@ module isq_xprop_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // power-up with every register X, control inputs known and data X
+    // Power-up, every register X, control inputs known, data X
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     scan_en    = 1'b0;
@@ -458,7 +458,7 @@ module isq_xprop_tb;
       join
       repeat (DRAIN_CYCLES) @(negedge clk);
 
-      // core reset alone in the middle of a burst
+      // Core reset alone in the middle of a burst
       fork
         dispatch_burst(GROUPS, 1'b0);
         begin
@@ -470,7 +470,7 @@ module isq_xprop_tb;
       dispatch_burst(4, 1'b0);
       repeat (DRAIN_CYCLES) @(negedge clk);
 
-      // ring reset alone while an access is held by the node
+      // Ring reset alone while the node holds an access
       fork
         ring_access(1'b0, REG_COUNTER0, 'x, 1'b0);
         begin
@@ -486,7 +486,7 @@ module isq_xprop_tb;
       $finish;
     end
 
-    // ---- verdict ---------------------------------------------------------------
+    // ---- verdict -------------------------------------------------------------
     if (check_core) begin
       for (int tag = 0; tag < 1024; tag++) begin
         if (dispatched[tag] && !issued[tag]) begin
