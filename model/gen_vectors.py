@@ -390,7 +390,7 @@ class Driver:
                 return None, 0
             value = self.rng.choice(pool)
         elif isinstance(spec, tuple) and spec[0] == "settled":
-            # written back and dispatched at least six cycles before now
+            # Written back and dispatched at least six cycles before now
             pool = self.ready_values(spec[1], settled_before=self.cycle - 6)
             if not pool:
                 return None, 0
@@ -421,7 +421,7 @@ class Driver:
         if len(set(ports)) != len(ports):
             raise GeneratorError("two ops of one group on one port")
 
-        # keep named producers' values alive while registers are found
+        # Keep named producers' values alive while registers are found
         pinned = []
         for op in ops:
             if op is None:
@@ -444,7 +444,7 @@ class Driver:
                         raise GeneratorError("register %d reused from slot %d"
                                              % (op.wants_dst.preg, slot))
                 elif op.wants_dst is not True:
-                    # a named register must be free now, or the case cannot be built
+                    # A named register must be free now, or the case cannot be built
                     if op.wants_dst & 3 != slot or not self.rename.available(slot, op.wants_dst):
                         raise GeneratorError("register %d not free for slot %d"
                                              % (op.wants_dst, slot))
@@ -492,7 +492,7 @@ class Driver:
             if not group.materialized and not self._materialize(group):
                 return None
             if all(op is None for op in group.ops):
-                # an empty group is one cycle with nothing presented
+                # An empty group is one cycle with nothing presented
                 self.groups.popleft()
                 return None
             return group
@@ -975,12 +975,12 @@ def test_chains(driver):
                       "chain link class %d after %d cycles selected %s, expected %d"
                       % (producer.cls, consumer.transfer - producer.transfer, consumer.selects, want))
 
-    # busy phase with every path at once, order checked at the end
+    # Busy phase with every path at once, order checked at the end
     for _ in range(900):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.7))
     driver.drain()
 
-    # diamonds in one group, where slot 3 reads slots 1 and 2, which both
+    # Diamonds in one group, where slot 3 reads slots 1 and 2, which both
     # read slot 0, and the path through slot 2 is shorter, equal or longer
     for left, right in ((3, 1), (2, 2), (0, 5)):
         top = driver.op(0, 4, [(("ready", None), "hint")])
@@ -1078,19 +1078,19 @@ def test_ports(driver):
     watch = PortWatch(driver, 0)
     driver.hooks.append(watch)
 
-    # lane ops against row ops on one port
+    # Lane ops against row ops on one port
     recent = deque(maxlen=5)
     for _ in range(500):
         driver.queue(builder=lambda d: port_pressure_group(d, recent))
     driver.drain()
     lost = stalls.lost
 
-    # on each port, a row op that lost to the lane is killed in its replay
+    # On each port, a row op that lost to the lane is killed in its replay
     # row while the op behind it in the history came from the primary wheel
     for port in range(NUM_PORTS):
         lost_then_killed(driver, port)
 
-    # then ready ops on ports 0 and 3 whose rows hold the waiting dependents
+    # Then ready ops on ports 0 and 3 whose rows hold the waiting dependents
     # of a long miss, until the primary wheel is short of rows and holds
     # dispatch
     for port in (0, 3):
@@ -1099,7 +1099,7 @@ def test_ports(driver):
         driver.expect(stalls.causes.get(CNT_STALL_ROWS, 0) > rows,
                       "port %d primary wheel never held dispatch" % port)
 
-    # full replay queue and the swap
+    # Full replay queue and the swap
     fill_replay(driver, loads=30, tail=(4,) * 10, push={})
     driver.drain(limit=2500)
     driver.expect(lost > 50, "too few ops lost a port conflict")
@@ -1234,7 +1234,7 @@ def miss_pending_slots(driver, rotation):
         ops = []
         for slot in range(NUM_SLOTS):
             k = NUM_SLOTS * group + (slot - rotation) % NUM_BANKS
-            # pins in P + group, miss in P + k, cancel in P + 18 + k / 2
+            # Pins in P + group, miss in P + k, cancel in P + 18 + k / 2
             # and its follow-up 13 cycles later
             policy = policy_fixed((k - group, "miss", time, None),
                                   (18 + k // 2 - group, "cancel", 0, (13, 10), False))
@@ -1283,7 +1283,7 @@ def miss_held_first_slots(driver, rotation):
         by_entry[index] = holder
     driver.expect(sorted(by_entry) == list(range(MISS_SLOTS - 1)), "holders not in entries 0 to 14")
 
-    # event j takes entry 15 - j in cycle start + 3j, its load is
+    # Event j takes entry 15 - j in cycle start + 3j, its load is
     # transferred ten cycles earlier, and the holder of its entry is
     # cancelled three cycles earlier, so the load unit sees the room
     start = driver.cycle + 12
@@ -1293,7 +1293,7 @@ def miss_held_first_slots(driver, rotation):
         entry = MISS_SLOTS - 1 - j
         bank = (entry + rotation) % NUM_BANKS
         t = start + spacing * j
-        # ports 0 and 1, away from the readers still waiting on ports 2 and 3
+        # Ports 0 and 1, away from the readers still waiting on ports 2 and 3
         load = driver.op(bank % 2, 3, [(("ready", None), "hint")], load=True,
                          policy=policy_fixed((2, "miss", time, None)))
         wide = (("settled", (bank + 2) % NUM_BANKS), "nohint")
@@ -1521,14 +1521,14 @@ def test_miss(driver):
     miss_two_lanes(driver, "cancel")
     driver.drain()
 
-    # every pending entry written from every bank, then cancelled, and
+    # Every pending entry written from every bank, then cancelled, and
     # every entry taken in the first S1 cycle of a held group
     for rotation in range(NUM_BANKS):
         miss_pending_slots(driver, rotation)
     for rotation in range(NUM_BANKS):
         miss_held_first_slots(driver, rotation)
 
-    # misses while every S5 slot writes, then with gaps
+    # Misses while every S5 slot writes, then with gaps
     driver.load_policy = policy_mix(hit=0.3, miss=0.5)
     for _ in range(150):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.6, loads=0.3, full=True))
@@ -1538,7 +1538,7 @@ def test_miss(driver):
     driver.expect(max(watch.waits) > 10, "no miss time waited for a free S5 slot")
     driver.load_policy = None
 
-    # four ops killed on a port whose queue is full, then more kills
+    # Four ops killed on a port whose queue is full, then more kills
     port = PortWatch(driver, 0)
     driver.hooks.append(port)
     fill_replay(driver, loads=30, tail=(4,) * 10, push={"fours": 1, "holds": 1})
@@ -1582,7 +1582,7 @@ class PortWatch:
         if kills:
             self.kill_events.append((cycle, kills, self.last_queue))
 
-        # slots of a full queue's head in cycles with no entry and no exit
+        # Slots of a full queue's head in cycles with no entry and no exit
         left = sum(1 for p, _, _ in events["head_inserts"] if p == self.port)
         left += sum(1 for p in events["swap"] if p == self.port)
         if self.last_queue == QUEUE_DEPTH and not left and not events["entered"][self.port]:
@@ -1763,7 +1763,7 @@ def fill_replay(driver, loads=36, per_load=2, tail=(), due_gap=650, fillers=True
         late = i % late_every == late_every - 1
 
         def cancel(driver, op, pins, count=count, late=late):
-            # the cancel and the update of B share one cycle, and follow-up
+            # The cancel and the update of B share one cycle, and follow-up
             # misses fall in the cycles between
             m = pins + count + 3
             if late:
@@ -1801,7 +1801,7 @@ def test_full(driver):
     watches = [PortWatch(driver, port) for port in (0, 1, 3)]
     driver.hooks.extend(watches)
 
-    # port 0 first, then ports 1 and 3 with the loads moved to port 0 and a
+    # Port 0 first, then ports 1 and 3 with the loads moved to port 0 and a
     # tail of four-op loads that leaves the full queue waiting on its head
     fills = ({"loads": 44, "ports": (0, 1, 2, 3), "push": {}},
              {"loads": 30, "tail": (4,) * 10, "ports": (1, 0, 2, 3), "push": {"holds": 6}},
@@ -1838,7 +1838,7 @@ def test_reset(driver):
             driver.queue(builder=lambda d: mixed_group(d, dependent=0.6, loads=0.3))
         driver.run(150)
 
-        # cancel a register read by an op in the history, so its kill
+        # Cancel a register read by an op in the history, so its kill
         # reaches the pins in the second cycle of rst_n low
         def history_reads():
             model = driver.model
@@ -1950,7 +1950,7 @@ def review_long_delay(driver):
     """Port 0 issues every cycle from consecutive rows while ops with the
     largest delay are inserted toward the rows just released behind it."""
     rng = driver.rng
-    # the first op of the stream has exactly the largest delay
+    # The first op of the stream has exactly the largest delay
     time = driver.model.max_delay + 14
     far = driver.op(2, 3, [(("ready", None), "hint")], load=True,
                     policy=policy_fixed((0, "miss", 260, None)))
@@ -2060,7 +2060,7 @@ def review_stale_table(driver):
     driver.run(10)
     driver.expect(reader.selects == [t + 6], "review 5: ready register not read as ready")
 
-    # a miss time of 2^19 + 8 reads as past, then a newer miss settles it
+    # A miss time of 2^19 + 8 reads as past, then a newer miss settles it
     load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
                      policy=policy_fixed((0, "cancel", 0, (1, (1 << 19) + 8))))
     driver.send([load])
@@ -2131,7 +2131,7 @@ def review_row_release(driver):
             waiter = driver.op(1, 0, [(slow, "nohint")])
             driver.send_at([waiter], c + 1)
         else:
-            # a lap later, an op whose target row is row 20
+            # A lap later, an op whose target row is row 20
             producer = driver.op(2, 7, [(("ready", None), "hint")])
             waiter = driver.op(1, 0, [(producer, "nohint")])
             delay = driver.model.latency(producer.cls)
@@ -2209,7 +2209,7 @@ def review_cancel_written_miss(driver):
         driver.send([None] + [driver.op(p, 3, [(("ready", None), "hint")], load=True,
                                         policy=policy_fixed((1, "miss", 70, None)))
                               for p in ports])
-    # the reader's delay stays within the largest wheel delay
+    # The reader's delay stays within the largest wheel delay
     time = driver.model.max_delay + 4
     load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
                      policy=policy_fixed((1, "miss", time, None), (6, "cancel", 0, (6, 10), False)))
@@ -2257,7 +2257,7 @@ def review_kill_rows(driver):
     walk = [(k * 5 + 188) % 256 for k in range(256)]
     for entry in range(KILL_WINDOW):
         for row in range(driver.depth):
-            # next register of the walk not yet killed and free now, never
+            # Next register of the walk not yet killed and free now, never
             # register 0, because a dst of 0 reads as none
             choices = [preg for preg in walk if preg not in covered and preg != 0
                        and driver.rename.available(preg & 3, preg)]
@@ -2378,7 +2378,7 @@ def review_lost_to_replay(driver):
         meeting.clear()
         meeting.update(cycle=E + 7, preg=value.preg)
 
-        # a six-cycle producer puts B in row E + 7
+        # A six-cycle producer puts B in row E + 7
         slow = driver.op((port + 2) % NUM_PORTS, 5, [hint])
         b = driver.op(port, 0, [(slow, "nohint")], dst=False)
         driver.send_at([slow, b], c + 1)
@@ -2423,7 +2423,7 @@ def review_waiting_pair(driver):
                      and all(e is None or e.written for e in driver.model.miss_entries),
                      what="holders")
 
-    # the reader's due lies 21 rows past its E, off the retry period of 4
+    # The reader's due lies 21 rows past its E, off the retry period of 4
     first = driver.op(0, 3, [hint], load=True, policy=policy_fixed((1, "miss", 300, None)))
     second = driver.op(0, 3, [hint], load=True, policy=policy_fixed((1, "miss", 33, None)))
     c = driver.send([None, first])

@@ -364,7 +364,7 @@ class IsqModel:
         ev["acted"] = acted
         named = {preg for _, _, preg, _ in acted}
 
-        # kills, oldest entries first so that a kill reaches later issues
+        # Kills, oldest entries first, so that a kill reaches later issues
         killed = []
         killed_dsts = set()
         for e in range(KILL_WINDOW - 1, -1, -1):
@@ -468,7 +468,7 @@ class IsqModel:
                     entry = self.history[p][e]
                     offers.append((entry.op, kill_ready, entry.wheel, entry.row, True))
 
-            # queue head into the replay wheel, or swap with the replay row op
+            # Queue head into the replay wheel, or swap with the replay row op
             queue = self.queue[p]
             room = QUEUE_DEPTH - len(queue)
             head_left = False
@@ -596,7 +596,7 @@ class IsqModel:
             self.set_schedule.setdefault(when, set()).add(op.dst)
             self.producer_killed[op.dst] = 0
 
-        # pending miss times, rewritten in place, lane 1 newest
+        # Pending miss times, rewritten in place, lane 1 newest
         for lane, cancel, preg, due in acted:
             index = None
             for i, entry in enumerate(new_entries):
@@ -730,7 +730,7 @@ class IsqModel:
         last = not group.held or not first
         group.s1_cycles += 1
 
-        # table reads, copy n of the bank or n - 4 in the second cycle
+        # Table reads, copy n of the bank or n - 4 in the second cycle
         numbers = [0] * NUM_BANKS
         for slot in group.slots:
             if slot is None:
@@ -752,7 +752,7 @@ class IsqModel:
         if not last:
             return set()
 
-        # compares and samples of the last S1 cycle
+        # Compares and samples of the last S1 cycle
         flight = [(1, self.s2), (2, self.s3), (3, self.s4), (4, self.s5), (5, self.s6)]
         dest_clears = set()
         for slot in group.slots:
