@@ -260,30 +260,30 @@ fix is not yet built says so in its status.
      - Status
    * - FR-1
      - The ready unit has no region. Its event-decode cone (2,667 registers, 23,444
-       cells, 3,399 um2, 16% of the cell area) lies 82% below y = 60 um, where it
+       cells, 3,399 um², 16% of the cell area) lies 82% below y = 60 um, where it
        makes up 36% of the cell area and the router's violations stay.
      - serious
      - A region for the cone between the table and the port logic (y 60 to 110 um,
-       about 5,700 um2), so that the pin band keeps the port buffers and the first
+       about 5,700 um²), so that the pin band keeps the port buffers and the first
        registers.
-     - global placement: cone under 10% of the cell area below y = 60 um; router
-       iterations 0 and 2: violations below y = 60 um
+     - cone under 10% of the cell area below y = 60 um at global placement, and
+       violations below y = 60 um at router iterations 0 and 2
      - open, not built
    * - FR-2
-     - The bins with the most pins lie along the pin edge at a low cell density:
-       19 to 22 pins/um2 at 52 to 56%, against 13.9 over the core, so about 1.0 um
-       of M2 a pin against 1.6. AO32x1, AO221x1 and AOI221x1 give 51 to 80% of the
-       pins of the four worst. The only density cap acts on cell area.
+     - The bins with the most pins lie along the pin edge at a low cell density,
+       with 19 to 22 pins/um² at 52 to 56% against 13.9 over the core, or about
+       1.0 um of M2 a pin against 1.6. AO32x1, AO221x1 and AOI221x1 give 51 to 80%
+       of the pins of the four worst. The only density cap acts on cell area.
      - serious
      - The five- and six-input AO and OA gates are barred from synthesis and
        repair (they also held 66% of the M2 violations after the router's
-       iteration 2). A 45% cap on every bin with 13 or more input pins per um2
-       after the first placement pass was tried and taken out (b28abfe), since it
-       raised the pin density.
-     - global placement: pins per bin; router iteration 0: M2 end-of-line and
-       short counts below y = 60 um against run probe-443c911
-     - barred gates built (a833f0b); the cap failed its test (worst bin 17.8
-       input pins per um2 and 99 bins at 13 or more, against 17.3 and 70)
+       iteration 2). A 45% cap on every bin with 13 or more input pins per um²
+       after the first placement pass was tried and taken out (b28abfe), because
+       it raised the pin density.
+     - pins per bin at global placement, and M2 end-of-line and short counts below
+       y = 60 um at router iteration 0 against run probe-443c911
+     - barred gates built (a833f0b). The cap failed its test (worst bin 17.8
+       input pins per um² and 99 bins at 13 or more, against 17.3 and 70).
    * - FR-3
      - The wheels do not stand over their ports' issue pins. Flush with the east
        edge, their pin edges lie 17 to 39 um east of the centres of their pin
@@ -292,11 +292,11 @@ fix is not yet built says so in its status.
      - moderate
      - Each wheel pair's channel is centred on the boundary between its two ports'
        issue pin groups (wheels at x 159.5, 185.9, 209.4 and 235.8 um).
-     - floorplan and global placement: loads behind each wheel's pin edge; global
-       route: wire of the wheel read data
-     - built (d8bb142); the new build's global route is 3.5% shorter than the
+     - loads behind each wheel's pin edge at floorplan and global placement, and
+       the wire of the wheel read data at global route
+     - built (d8bb142). The new build's global route is 3.5% shorter than the
        density probe's (run probe-b28abfe), with the barred gates changed too,
-       so this row's share is not known
+       so this row's share is not known.
    * - FR-4
      - Section 3.1 sizes the table channels by their south mouths, but 497 of the
        980 nets of the bank 0/1 channel have a load beside the columns and only 84
@@ -305,8 +305,8 @@ fix is not yet built says so in its status.
      - moderate
      - Size the channels by the cut across the columns as well, and move the table
        unit's control out of the ring corner before any change of width.
-     - global route: M6 over banks 0 and 3, M3, M5 and M7 at each mouth
-     - open; the wider-channel trial is dropped
+     - M6 over banks 0 and 3, and M3, M5 and M7 at each mouth, at global route
+     - open. The wider-channel trial is dropped.
    * - FR-5
      - The design has one tie cell a polarity. The tie-high net reaches 522 pins on
        all eight wheels and the tie-low net 106 pins on every table macro, across
@@ -314,17 +314,17 @@ fix is not yet built says so in its status.
      - moderate
      - repair_tie_fanout before global placement, a tie cell a load (521 and 113
        on the netlist of 443c911).
-     - global placement: largest tie fan-out and length
-     - built (d8bb142); the new build's global route is 3.5% shorter than the
+     - largest tie fan-out and length at global placement
+     - built (d8bb142). The new build's global route is 3.5% shorter than the
        density probe's (run probe-b28abfe), with the barred gates changed too,
-       so this row's share is not known
+       so this row's share is not known.
    * - FR-6
      - The grid's 28,490 via stacks from M2 to M5 block about 5% of M3 and cut 33%
        of the M4 tracks every 5.4 um, while the global route holds back 15% of M4.
      - moderate
      - Match the M4 hold-back to the grid, or halve the stacks with a wider M5
        pitch and an IR check.
-     - router iteration 0: M3, M4, V3 and V4 violations near grid vias
+     - M3, M4, V3 and V4 violations near grid vias at router iteration 0
      - open, not built
    * - FR-7
      - No VDD strap on M7 to M9 runs east of x = 243 um below y = 116 um, so the
@@ -333,7 +333,7 @@ fix is not yet built says so in its status.
        last M8 pair, against section 5.
      - moderate
      - Offsets that put a whole VDD and VSS pair inside every edge.
-     - IR check: worst drop at x > 243 um
+     - worst drop at x > 243 um in the IR check
      - open, not built
    * - FR-8
      - Padding of one site after the tree raises the bins over 75% from 3 to 26
@@ -343,26 +343,26 @@ fix is not yet built says so in its status.
      - Pad in global placement and build the tree on the padded placement, if the
        router shows that padding helps at all.
      - router iteration 0 with and without padding
-     - open; the padded build of c650b3a was routed globally only (run
-       probe-b28abfe), so the router's figure is not taken
+     - open. The padded build of c650b3a was routed globally only (run
+       probe-b28abfe), so the router's figure is not taken.
    * - FR-9
      - 38 of the 617 south pins lie on M5 tracks under a core strap. Section 4 gives
        the pin pitch of an earlier width.
      - minor
-     - Leave strap tracks out of the pin spread; correct section 4.
-     - floorplan: no pin on a strap track
+     - Leave strap tracks out of the pin spread, and correct section 4.
+     - no pin on a strap track at floorplan
      - open, not built
    * - FR-10
      - The register files are clocked 30 ps ahead of the flop mean, which the budget
        table of section 8.1 leaves out.
      - minor
      - State the lead in the budget table.
-     - tree: macro arrival against the flop mean
+     - macro arrival against the flop mean after the tree
      - open
    * - FR-11
      - The tree script estimates the clock on M5 and above, while the settings and
        section 6 give M4 to M7.
      - minor
      - One layer range for the tree and its estimate.
-     - global route: clock wire by layer
+     - clock wire by layer at global route
      - open, not built

@@ -48,12 +48,12 @@ in the ratio 3:2, the core area C and the sides are::
     W = sqrt(1.5 C)
     H = W / 1.5
 
-The values are given in the following table. The plan's estimate of about
-170 x 113 um corresponds to A of about 5,700 um², or 0.114 um² a cell for 50,000
-cells. The last column is the synthesis of the frozen RTL at a wheel depth of 48
-(section 2.3). The floorplan snaps the width to 0.432 um (sites and M4 and M5
-tracks) and the height to 2.16 um (rows and tracks), and adds a margin of 2.16 um
-on each side for the die.
+The floorplan snaps the width to 0.432 um (sites and M4 and M5 tracks) and the
+height to 2.16 um (rows and tracks), and adds a margin of 2.16 um on each side for
+the die. The plan's estimate of about 170 x 113 um corresponds to A of about
+5,700 um², or 0.114 um² a cell for 50,000 cells. The values are given in the
+following table, where the last column is the synthesis of the frozen RTL at a
+wheel depth of 48 (section 2.3).
 
 ==================  ===================  ==========================================
 Quantity            Plan estimate        Frozen RTL, ``WHEEL_DEPTH`` 48
@@ -70,16 +70,16 @@ The 52% left free at the start takes the scan flops, which are larger than the
 plain flops that synthesis maps, the repeaters of the long buses, the hold buffers
 and the clock tree.
 
-2.3 Size by Unit
+2.3 Size by unit
 ----------------
 
 The sizing rule sets ``WHEEL_DEPTH``, which may lie from 48 to 128, to the depth
 whose synthesis comes nearest the requirements' 50,000 cells. Every depth gives
 about three times that, so the depth is 48, the smallest. At 48 the block
 synthesises to 149,483 cells in the kit (15,449 registers), against 152,897 at
-64. The units' shares are given in the following table, from a generic Yosys
-synthesis of the same RTL with the hierarchy kept (``synth``, generic gates), which
-the flat synthesis of the flow does not report.
+64. The flat synthesis of the flow does not report the units' shares, so they are
+taken from a generic Yosys synthesis of the same RTL with the hierarchy kept
+(``synth``, generic gates). They are given in the following table.
 
 ==================  ===============  ===============================================
 Unit                Generic gates    Contents
@@ -102,11 +102,11 @@ Unit                Generic gates    Contents
 
 The floorplan step fixes the macros and their channels, and the miss logic is
 fenced during the first global placement pass. The other regions are where the
-placer puts the logic between the pins and the macros. The regions are given in
-the following table. Coordinates are in um from the south-west corner of the die,
-and the core runs from 2.160 to 264.384 in x and from 2.160 to 177.120 in y. The
-macro, channel and pin positions were measured on the floorplan database of the
-current script.
+placer puts the logic between the pins and the macros. Coordinates are in um from
+the south-west corner of the die, and the core runs from 2.160 to 264.384 in x and
+from 2.160 to 177.120 in y. The macro, channel and pin positions were measured on
+the floorplan database of the current script. The regions are given in the
+following table.
 
 =================  ===================  ==================  ================  ====================================
 Region             x                    y                   Set by            Contents
@@ -172,15 +172,15 @@ decode cone is 16% of the cell area and lies 82% below y = 60 um, in the band
 along the pin edge where the router left most of its violations (run
 probe-443c911).
 
-3.1 Pin Channels
+3.1 Pin channels
 ----------------
 
-A channel carries the nets of the macro pins that face it. The counts on the
-resized database of the frozen netlist (after the buffering of resizing, so a
-shared write bit may count once a buffer) are given in the following table. An
-18 um channel has 500 M3, 375 M5 and 281 M7 tracks, about 1,110 once the straps
-are taken off. The global route holds back 40% of M3, which leaves about 910. M5
-and M7 over a table column add about 140 between the dense macro straps.
+A channel carries the nets of the macro pins that face it. An 18 um channel has
+500 M3, 375 M5 and 281 M7 tracks, about 1,110 once the straps are taken off. The
+global route holds back 40% of M3, which leaves about 910. M5 and M7 over a table
+column add about 140 between the dense macro straps. The counts are taken on the
+resized database of the frozen netlist, after the buffering of resizing, so a
+shared write bit may count once a buffer. They are given in the following table.
 
 ==============================  ======  ========  ================  ================
 Channel                         Pins    Nets      Share of 1,110    Share of 910
@@ -305,15 +305,16 @@ The M7 straps are kept sparse over the logic because M7 is also the top signal
 layer. The macros block M1 to M4, so the cell rails stop at the macro halos and
 each macro takes its supply from the M5 straps above it (1.35 um pitch), which
 M7 straps at 2.7 um pitch join to M8. The macro grid's halo is 0.5 um, because
-each macro's grid clears the straps of its neighbour inside the halo, and the
-abutting columns lost the straps along their shared edges with 2 um. M8 runs at
-10.8 um pitch, with a VDD and a VSS strap inside both the north and the south
-edge of the core. The first routed design, with M7 and M8 at 21.6 um and no
-dense M7 over the macros, dropped 10.9% on VDD in the macro band
-(signoff-cf75042). The strap widths and pitches are checked
-against the static drop limit of 3% a rail at the first power analysis. The macro
-powers for that analysis are 1.5 mW for each wheel macro and 0.8 mW for each table
-macro, 24.8 mW in total.
+each macro's grid clears the straps of its neighbour inside the halo. With a
+halo of 2 um the abutting columns lost the straps along their shared edges. M8
+runs at 10.8 um pitch, with a VDD and a VSS strap inside both the north and the
+south edge of the core.
+
+The strap widths and pitches are checked against the static drop limit of 3% a
+rail at the first power analysis. The macro powers for that analysis are 1.5 mW
+for each wheel macro and 0.8 mW for each table macro, 24.8 mW in total. The first
+routed design, with M7 and M8 at 21.6 um and no dense M7 over the macros, dropped
+10.9% on VDD in the macro band (signoff-cf75042).
 
 6 Signal Layers
 ===============
@@ -510,13 +511,14 @@ are on M6 and M7, where they cost about a third less.
 9 Bus Plan
 ==========
 
-The wide buses are given in the following table. A station is the register or macro
-that bounds the bus at each end. The routed worst slack is setup at SS in ``func``
-(hold at FF in parentheses), in ps, from the clean rebuild to GDS (run
-rebuild-54d7344, RTL of bccac1d, scripts/bus_slack.tcl on the extracted final
-database). That route was stopped after four iterations with 168,229
-violations, so its shorts and detours make every figure pessimistic. The latency is the testbench's end-to-end figure for the
-path that the bus lies on; the testbench does not time a bus alone.
+A station is the register or macro that bounds a bus at each end. The routed
+worst slack, in ps, is setup at SS in ``func``, with hold at FF in parentheses. It
+was measured by scripts/bus_slack.tcl on the extracted final database of the clean
+rebuild to GDS (run rebuild-54d7344, RTL of bccac1d). That route was stopped after
+four iterations with 168,229 violations, so its shorts and detours make every
+figure pessimistic. The latency is the testbench's end-to-end figure for the path
+that the bus lies on, because the testbench does not time a bus alone. The wide
+buses are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +605,5 @@ path that the bus lies on; the testbench does not time a bus alone.
 The table read address carries five address bits and an enable for each of the 16
 copies. A table write carries the word address, the 20-bit time, the half and an
 enable for one bank. The data and mask are formed from these next to the column
-and fanned out to its four copies. A wheel write
-carries the 64-bit op, the 64-bit predecoded target row and the lane flag to each
-port column.
+and fanned out to its four copies. A wheel write carries the 64-bit op, the 64-bit
+predecoded target row and the lane flag to each port column.
