@@ -192,7 +192,8 @@ module isq_dispatch
   end
 
   // Three keep copies of the source fields serve the pending miss compares, the
-  // late clear compares and the ready lookup, to split their fan-out from S1.
+  // late clear compares and the ready lookup, to split their fan-out from the rest
+  // of S1.
   logic [NUM_SOURCES-1:0][PREG_W-1:0] pend_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] clear_src;
   logic [NUM_SOURCES-1:0][PREG_W-1:0] lookup_src;
