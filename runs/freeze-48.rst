@@ -6,7 +6,7 @@ Run freeze-48: RTL Freeze at Wheel Depth 48
 =======
 
 The RTL was set to ``WHEEL_DEPTH`` 48 and the register port rule after ``rst_n``
-alone was added (isq Functional Specification, section 2.2). The model, the
+alone was added (isq Countdown Issue Scheduler: Specification, section 2.2). The model, the
 vector generator and the bench were brought to depth 48 (largest wheel delay 40)
 and to the port rule, and the vectors were generated again. On the work tree of
 the freeze commit the following were run:
