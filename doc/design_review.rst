@@ -299,7 +299,7 @@ fix is not yet built says so in its status.
        so this row's share is not known.
    * - FR-4
      - Section 3.1 sizes the table channels by their south mouths, but 497 of the
-       980 nets of the bank 0/1 channel have a load beside the columns and only 84
+       981 nets of the bank 0/1 channel have a load beside the columns and only 84
        leave south. With the global route's M3 hold-back of 0.40 the mouth holds
        about 910 tracks, so 88% becomes 108%.
      - moderate
@@ -346,8 +346,9 @@ fix is not yet built says so in its status.
      - open. The padded build of c650b3a was routed globally only (run
        probe-b28abfe), so the router's figure is not taken.
    * - FR-9
-     - 38 of the 617 south pins lie on M5 tracks under a core strap. Section 4 gives
-       the pin pitch of an earlier width.
+     - 38 of the 617 south pins lie on M5 tracks under a core strap (17) or within
+       the spacing that M5 requires beside one (21). Section 4 gave the pin pitch of
+       an earlier width.
      - minor
      - Leave strap tracks out of the pin spread, and correct section 4.
      - no pin on a strap track at floorplan
@@ -358,7 +359,9 @@ fix is not yet built says so in its status.
      - minor
      - State the lead in the budget table.
      - macro arrival against the flop mean after the tree
-     - open
+     - stated in the floorplan document, section 8.1 (flop to macro 926 ps, macro
+       to flop 868 ps). The lead after the tree is not yet measured on the new
+       netlist.
    * - FR-11
      - The tree script estimates the clock on M5 and above, while the settings and
        section 6 give M4 to M7.
