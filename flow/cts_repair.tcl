@@ -17,12 +17,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- setup -----------------------------------------------------------------
-# One pass over the worst tenth of the failing endpoints, stopped after 60
-# iterations of about 23 s each, without last gasp. On the frozen netlist
-# the first 41 took the worst slack from -220.6 to -128.2 ps and the next 60
-# gained 3 ps, and last gasp made no move in 80 tries at five seconds each.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 1 -max_iterations 60 \
-  -skip_last_gasp -verbose
+# One pass over the worst 3% of the failing endpoints (about 60 of them),
+# without last gasp. On the frozen netlist the first 41 endpoints took the
+# worst slack from -220.6 to -128.2 ps and the next 60 gained 3 ps. An
+# iteration cap (-max_iterations) would end the same pass sooner, but this
+# release aborts in the resizer's journal when the cap is reached.
+repair_timing -setup -setup_margin 0 -repair_tns 3 -max_passes 1 -skip_last_gasp -verbose
 
 # ---- pin access ------------------------------------------------------------
 # Every cell keeps one empty site on its left from here on, for at most
