@@ -34,7 +34,7 @@ STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_EN
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
         check-constraints check-layout check-targets check-place checks demo-bad-checks \
-        cts route final clean-flow rehash-stamps
+        cts route route-resume final clean-flow rehash-stamps
 
 all: place report image check-place
 
@@ -182,6 +182,11 @@ $(STAMPS)/5_2_route: $(OUT)/5_1_grt.odb $(FLOW)/detail_route.tcl $(FLOW)/setting
 
 $(OUT)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call stage,detail_route.tcl,5_2_route)
+
+# A route capped by ROUTE_END_ITER goes on from its own database.
+route-resume: $(OUT)/5_2_route.odb
+	mkdir -p $(LOGS)
+	$(STAGE_ENV) ISQ_ROUTE_RESUME=1 $(OPENROAD) $(FLOW)/detail_route.tcl 2>&1 | tee -a $(LOGS)/5_2_route_resume.log
 
 $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)

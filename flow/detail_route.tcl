@@ -2,8 +2,15 @@
 # detail_route.tcl : detailed routing on the global route's guides
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
-open_stage $out_dir/5_1_grt.odb
-if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global route" }
+# A capped route is resumed from its own database (make route-resume). The
+# router keeps the wires that it finds and works on the violations left.
+set resume [expr {[info exists ::env(ISQ_ROUTE_RESUME)] && $::env(ISQ_ROUTE_RESUME) eq "1"}]
+if {$resume} {
+  open_stage $out_dir/5_2_route.odb
+} else {
+  open_stage $out_dir/5_1_grt.odb
+  if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global route" }
+}
 file mkdir $out_dir/reports
 
 # ---- route -----------------------------------------------------------------
