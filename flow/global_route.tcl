@@ -41,6 +41,31 @@ if {$overflow > 0} {
   error "global_route: overflow $overflow, see $out_dir/reports/5_1_grt_congestion.rpt"
 }
 
+# ---- repair on the route ---------------------------------------------------
+# Long nets read far worse on the global route than in the placement
+# estimate, so slew and capacitance are repaired again on the routed
+# parasitics, and the nets of new and moved cells are routed again. On the
+# padded build of c650b3a one 99 fF net had 763 ps of slew at its far end,
+# and the repair (1,854 buffers on 1,053 nets, 17 minutes) took the worst
+# setup slack from -723.5 to -357.6 ps after the new route. Setup
+# repair is left out here, since its first two endpoints took 18 minutes.
+source $flow_dir/tree_budgets.tcl
+estimate_parasitics -global_routing
+read_sdc_on_tree $sdc_func
+global_route -start_incremental
+repair_design
+set_placement_padding -global -left 1 -right 0
+connect_supplies
+detailed_placement
+set incremental_log $out_dir/reports/5_1_grt_incremental.txt
+tee -file $incremental_log {global_route -end_incremental -verbose}
+set overflow [route_overflow $incremental_log]
+puts "global_route: total overflow $overflow after the repair"
+if {$overflow > 0} {
+  save_stage 5_1_grt_congested
+  error "global_route: overflow $overflow after the repair"
+}
+
 # ---- antennas --------------------------------------------------------------
 # The check is kept so that antenna rules would be caught, although the ASAP7
 # technology LEF states none and nothing is expected.
