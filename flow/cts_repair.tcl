@@ -4,15 +4,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
 source $flow_dir/tree_budgets.tcl
-open_stage $out_dir/4_cts.odb
+open_stage_by_corner $out_dir/4_cts.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
 
 # ---- budgets ---------------------------------------------------------------
 estimate_parasitics -placement
-set means [read_sdc_on_tree $sdc_func]
-puts "cts_repair: mean clock arrivals $means"
+set arrivals [read_sdc_on_tree $sdc_func]
+puts "cts_repair: reference pin arrivals $arrivals"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -39,7 +39,7 @@ detailed_placement
 estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
 # Buffers are capped at 2% of the instances (about 3,300), where repair stops
 # with RSZ-0060. On the frozen netlist the repair held hold TNS near -5 ns
 # from iteration 2,000 to 5,200 and then fixed the miss inputs, ending at
@@ -48,7 +48,7 @@ if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+in_each_mode { set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}] }
 connect_supplies
 detailed_placement
 optimize_mirroring
@@ -58,7 +58,7 @@ check_placement -verbose
 # Figures come from the SDC as written, with its reference pins.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $sdc_func
+in_each_mode { read_sdc $sdc_func }
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

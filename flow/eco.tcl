@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
 source $flow_dir/tree_budgets.tcl
-open_stage $out_dir/5_3_fill.odb
+open_stage_by_corner $out_dir/5_3_fill.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
@@ -32,9 +32,9 @@ proc worst {side} {
 # Hold is judged as it is repaired, with the port budgets as numbers and the
 # scan ports free.
 proc hold_scan_free {script} {
-  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+  in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
   set result [uplevel 1 $script]
-  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+  in_each_mode { set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}] }
   return $result
 }
 load_extracted $out_dir/5_4_eco_before.spef
@@ -140,7 +140,7 @@ if {$violations ne ""} {
 }
 set hold_after [hold_scan_free { worst min }]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+in_each_mode { read_sdc $sdc_func }
 set setup_after [worst max]
 set lines [list "" \
   [format "%-24s %12.1f ps" setup_wns_before $setup_before] \

@@ -2,18 +2,74 @@
 # tree_budgets.tcl : port budgets on the built tree as plain numbers
 # ============================================================================
 
+# ---- corners as modes ------------------------------------------------------
+# OpenSTA keeps one SDC a mode, and every scene of a mode shares it. Each
+# corner is therefore a mode of its own, so that it can take its own budgets.
+proc read_libs_by_corner {} {
+  global corner_libs platform
+  source $platform/liberty_suppressions.tcl
+  set files [dict create]
+  dict for {corner libs} $corner_libs {
+    dict set files $corner [concat $libs [macro_views $corner]]
+    foreach lib [dict get $files $corner] { read_liberty $lib }
+  }
+  dict for {corner names} $files {
+    set_mode $corner
+    define_scene $corner -mode $corner -liberty $names
+  }
+}
+
+# The stage is opened as open_stage does it, with the libraries read by
+# read_libs_by_corner, so that the wire settings stay in one place.
+proc open_stage_by_corner {odb} {
+  rename ::read_libs ::tree_budgets_read_libs
+  proc ::read_libs {} { read_libs_by_corner }
+  try {
+    open_stage $odb
+  } finally {
+    rename ::read_libs {}
+    rename ::tree_budgets_read_libs ::read_libs
+  }
+}
+
+# Once scenes exist, set_mode leaves the command mode as it is (OpenROAD
+# 26Q2), so read_sdc -mode reads into the wrong mode. Commands reach a mode
+# through its scene instead.
+proc in_each_mode {script} {
+  foreach scene [sta::scenes] {
+    sta::set_cmd_scene $scene
+    uplevel 1 $script
+  }
+}
+
 # ---- delay parser ----------------------------------------------------------
-# One delay command, shifted
+# Clock arrival at a reference pin in the command scene, in ps. The timer
+# takes the late arrival for a -max delay and the early one for a -min delay,
+# at inputs and outputs alike, and no reconvergence credit.
+proc reference_arrival {pin clock side} {
+  set scene [sta::cmd_scene]
+  set name [sta::get_full_name $pin]
+  if {![dict exists $::tree_budget_pins $scene $name $side]} {
+    set arrivals [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side]
+    set key [list $clock $scene rise]
+    if {![dict exists $arrivals $key]} { error "tree_budgets: no $side arrival of $clock at $name in scene $scene" }
+    dict set ::tree_budget_pins $scene $name $side [sta::time_sta_ui [dict get $arrivals $key]]
+  }
+  return [dict get $::tree_budget_pins $scene $name $side]
+}
+
+# One delay command, its reference pin replaced by that pin's arrival
 proc shifted_delay {kind arguments} {
   set flags {}
   set positional {}
   set clock ""
+  set reference ""
   set sides {}
   for {set index 0} {$index < [llength $arguments]} {incr index} {
     set word [lindex $arguments $index]
     switch -- $word {
       -clock { set clock [lindex $arguments [incr index]]; lappend flags -clock $clock }
-      -reference_pin { error "tree_budgets: $kind with a reference pin" }
+      -reference_pin { set reference [lindex $arguments [incr index]] }
       -max - -min { lappend sides [string range $word 1 end] }
       default {
         if {[string match -* $word] && ![string is double -strict $word]} {
@@ -29,41 +85,37 @@ proc shifted_delay {kind arguments} {
   if {![llength $sides]} { set sides {max min} }
   foreach side $sides {
     set offset 0.0
-    if {[dict exists $::tree_budget_means $clock $side]} { set offset [dict get $::tree_budget_means $clock $side] }
+    if {$reference ne ""} { set offset [reference_arrival $reference $clock $side] }
     if {$kind eq "output"} { set offset [expr {-$offset}] }
     ::tree_budgets_base_$kind {*}$flags -$side [expr {$delay + $offset}] $objects
   }
 }
 
 # ---- budgets ---------------------------------------------------------------
-# Repair reads the port budgets as plain numbers, the mean clock arrival at SS
-# shifting each -max delay and at FF each -min. With the SDC's reference pin
-# on every port, one timing update re-searched the clock network for over
-# five minutes.
-# Port checks at the other corner are then slightly off, so every reported
-# figure comes from the SDC as written.
+# Repair reads the port budgets as plain numbers, each corner's mode shifted
+# by the clock arrival at the SDC's own reference pin at that corner. With the
+# reference pins kept, one timing update re-searched the clock network for
+# over five minutes.
 proc read_sdc_on_tree {sdc} {
-  set ::clock_tree_built 0
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  set ::tree_budget_means [dict create]
-  foreach clock {clk ring_clk} {
-    dict set ::tree_budget_means $clock max [mean_clock_arrival $clock ss]
-    dict set ::tree_budget_means $clock min [mean_clock_arrival $clock ff]
+  if {[llength [get_modes *]] != [llength [sta::scenes]]} {
+    error "tree_budgets: the corners share a mode; open the stage with open_stage_by_corner"
   }
-  unset_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  set ::tree_budget_pins [dict create]
   rename ::set_input_delay  ::tree_budgets_base_input
   rename ::set_output_delay ::tree_budgets_base_output
   proc ::set_input_delay  {args} { shifted_delay input $args }
   proc ::set_output_delay {args} { shifted_delay output $args }
   try {
-    read_sdc $sdc
+    in_each_mode {
+      read_sdc $sdc
+      set_propagated_clock [all_clocks]
+    }
   } finally {
     rename ::set_input_delay  {}
     rename ::set_output_delay {}
     rename ::tree_budgets_base_input  ::set_input_delay
     rename ::tree_budgets_base_output ::set_output_delay
   }
-  set_propagated_clock [all_clocks]
-  return $::tree_budget_means
+  return $::tree_budget_pins
 }
