@@ -34,8 +34,6 @@ detailed_placement
 
 # ---- hold ------------------------------------------------------------------
 # Hold is repaired at both corners with 10 ps to spare, input ports included.
-# Their budgets, exact at FF, are 150 ps early at SS, which costs buffers only
-# where setup has room.
 estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
@@ -55,10 +53,11 @@ optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# Figures come from the SDC as written, with its reference pins.
+# Figures come from the budgets read again on the repaired tree. The SDC as
+# written cannot be read into both modes, because the sign-off helper refuses
+# a reference pin on a port that the other mode's clock already holds.
 estimate_parasitics -placement
-set ::clock_tree_built 1
-in_each_mode { read_sdc $sdc_func }
+read_sdc_on_tree $sdc_func
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

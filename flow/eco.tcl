@@ -134,13 +134,12 @@ if {$repair_setup || $repair_hold} {
 }
 
 # ---- record ----------------------------------------------------------------
+# Both figures come from the repair's budgets, as in the repair after the tree.
 if {$violations ne ""} {
   load_extracted $out_dir/5_4_eco_after.spef
   read_sdc_on_tree $sdc_func
 }
 set hold_after [hold_scan_free { worst min }]
-set ::clock_tree_built 1
-in_each_mode { read_sdc $sdc_func }
 set setup_after [worst max]
 set lines [list "" \
   [format "%-24s %12.1f ps" setup_wns_before $setup_before] \
