@@ -38,10 +38,11 @@ estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
 in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
-# Buffers are capped at 2% of the instances (about 3,300), where repair stops
-# with RSZ-0060. On the frozen netlist the repair held hold TNS near -5 ns
-# from iteration 2,000 to 5,200 and then fixed the miss inputs, ending at
-# -2.2 ps after 5,510 iterations and 95 minutes, within the cap.
+# Buffers are capped at 2% of the instances (3,374 on the tree database),
+# where repair stops with RSZ-0060. Without the setup repair before it, the
+# repair on that database met hold at both corners with 3,368 buffers in 52
+# minutes (run budgets-0a0bf5a). Note that the cap is not firm. Under the old
+# budgets the repair's count restarted once, and it put in 3,906 buffers.
 if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"

@@ -93,9 +93,9 @@ proc shifted_delay {kind arguments} {
 
 # ---- budgets ---------------------------------------------------------------
 # Repair reads the port budgets as plain numbers, each corner's mode shifted
-# by the clock arrival at the SDC's own reference pin at that corner. With the
-# reference pins kept, one timing update re-searched the clock network for
-# over five minutes.
+# by the clock arrival at the SDC's own reference pin at that corner. The
+# reference pins stay out of the repair's timing graph, where one update once
+# re-searched the clock network for over five minutes (run route-c1ca55d).
 proc read_sdc_on_tree {sdc} {
   if {[llength [get_modes *]] != [llength [sta::scenes]]} {
     error "tree_budgets: the corners share a mode; open the stage with open_stage_by_corner"
