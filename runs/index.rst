@@ -118,4 +118,6 @@ four-state results on it, is recorded in freeze-48.rst.
 The route probes of the frozen netlist, which chose the density caps over the
 wider-master swap and rejected the unmirrored macro columns, are recorded in
 probe-443c911.rst. The summary that the project carried before the freeze, with
-the CI runs up to then, is in history.rst.
+the CI runs up to then, is in history.rst. The port budgets of the repair
+stages, read one mode a corner and compared with the SDC as written, are
+recorded in the record of run budgets-0a0bf5a.

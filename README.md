@@ -72,6 +72,10 @@ Closed:
 - The floorplan and grid review (isq Design Review Record, section 3): tie cells
   a load, and the wheel columns over their ports' issue pins, are built.
 - Stage stamps ignore comment and blank lines, so a comment edit reruns no stage.
+- The repair stages read each corner's own port budgets, in one OpenSTA mode a
+  corner, and match the SDC as written to within 0.5 ps on every port path.
+  Hold repair alone on the tree database then adds 3,368 buffers instead of
+  3,906 and keeps SS setup at -199.1 ps instead of -211.4 ps (`budgets-0a0bf5a`).
 
 Open:
 - Detailed routing does not converge. Without the five- and six-input AO and OA gates the router leaves 87,405 violations after its iteration 0 and 33,842 after iteration 1 (24% and 31% fewer than before), now led by four-input gates (AO22x1, OA22x2, OA211x2) and end-of-line keep-out on M2 and M4, gathered in one region west of the centre below the table (`probe-b28abfe`). No full detailed route has been started.
@@ -82,9 +86,9 @@ Open:
 - Timing after the tree on the padded build: setup -138.8 ps at SS (miss inputs),
   hold -12.9 ps at FF (port 2 history), and -723.5 ps at the global route, where
   long nets from the ready unit's lane flags into port 2 load their drivers.
-- Hold repair reads the input ports' minimum budgets from the FF mean clock
-  arrival at both corners (about 150 ps pessimistic at SS). One mode a corner in
-  OpenSTA was tried and left the SS scene unconstrained.
+- The repair after the tree and the ECO stage have not run end to end in the
+  corner modes. A shortened setup repair (three iterations) stopped on an
+  assertion in the resizer's journal with the old budgets too (`budgets-0a0bf5a`).
 - Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
   and north edges), FR-9, FR-10 and FR-11 are not built.
 - The review rows DR-10, DR-11 and DR-13 are shown placed only, on the RTL before
