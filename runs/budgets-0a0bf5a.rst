@@ -122,7 +122,13 @@ the SS mean (g_slot[4].op[59]), as sign-off does at SS. With both corners in
 one mode it picks the register nearest the mean at both (g_older[3].op[53]),
 whose SS arrivals are 0.43 ps later early and 0.25 ps earlier late. At FF the
 repair and the one-mode reading use the same pin, and every port path agrees
-to 0.01 ps. The FF pin that sign-off picks at FF alone was not timed.
+to 0.01 ps.
+
+Timed at FF alone, as sign-off times it, the helper picks other registers
+(g_older[1].op[44], and ring_out_data[44] for ring_clk). Against that reading
+the repair's FF port paths differ by up to 0.96 ps at setup and 0.80 ps at
+hold. FF hold WNS is -63.33 ps in both, hold TNS -26.32 ns against -26.15 ns,
+and 1,842 hold ends fail against 1,835.
 
 3.2 Update times
 ----------------
@@ -214,7 +220,9 @@ The following points were not checked or stay open:
 
 - The ECO stage was not run, so the SPEF read into scenes of their own modes
   is untried on a routed database.
-- The FF pin that sign-off picks at FF alone was not timed.
+- The repair takes the two-corner pin at FF, about 1 ps from sign-off's. It
+  could take the one-corner pin by reading FF while the SS clocks are ideal,
+  which was not tried.
 - Hold repair takes no bound from -max_iterations. The timing of ten repair
   moves that was planned ran the repair to its end instead (section 3.2).
 - The corner modes are read in the order ss, ff. Reading ff first would give
