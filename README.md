@@ -73,7 +73,7 @@ Closed:
   a load, and the wheel columns over their ports' issue pins, are built.
 - Stage stamps ignore comment and blank lines, so a comment edit reruns no stage.
 - The repair stages read each corner's own port budgets, in one OpenSTA mode a
-  corner, and match the SDC as written to within 0.5 ps on every port path.
+  corner, and match the SDC as written to within 1 ps on every port path.
   Hold repair alone on the tree database then adds 3,368 buffers instead of
   3,906 and keeps SS setup at -199.1 ps instead of -211.4 ps (`budgets-0a0bf5a`).
 
