@@ -4,15 +4,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
 source $flow_dir/tree_budgets.tcl
-open_stage $out_dir/4_cts.odb
+open_stage_by_corner $out_dir/4_cts.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
 
 # ---- budgets ---------------------------------------------------------------
 estimate_parasitics -placement
-set means [read_sdc_on_tree $sdc_func]
-puts "cts_repair: mean clock arrivals $means"
+set arrivals [read_sdc_on_tree $sdc_func]
+puts "cts_repair: reference pin arrivals $arrivals"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -34,31 +34,31 @@ detailed_placement
 
 # ---- hold ------------------------------------------------------------------
 # Hold is repaired at both corners with 10 ps to spare, input ports included.
-# Their budgets, exact at FF, are 150 ps early at SS, which costs buffers only
-# where setup has room.
 estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-# Buffers are capped at 2% of the instances (about 3,300), where repair stops
-# with RSZ-0060. On the frozen netlist the repair held hold TNS near -5 ns
-# from iteration 2,000 to 5,200 and then fixed the miss inputs, ending at
-# -2.2 ps after 5,510 iterations and 95 minutes, within the cap.
+in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
+# Buffers are capped at 2% of the instances (3,374 on the tree database),
+# where repair stops with RSZ-0060. Without the setup repair before it, the
+# repair on that database met hold at both corners with 3,368 buffers in 52
+# minutes (run budgets-0a0bf5a). Note that the cap is not firm. Under the old
+# budgets the repair's count restarted once, and it put in 3,906 buffers.
 if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
+in_each_mode { set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}] }
 connect_supplies
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# Figures come from the SDC as written, with its reference pins.
+# Figures come from the budgets read again on the repaired tree. The SDC as
+# written cannot be read into both modes, because the sign-off helper refuses
+# a reference pin on a port that the other mode's clock already holds.
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc_on_tree $sdc_func
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
