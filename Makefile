@@ -163,7 +163,7 @@ $(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/clock_balanc
 $(OUT)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,cts.tcl,4_cts)
 
-$(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl $(FLOW)/tree_budgets.tcl \
+$(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl \
                           $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -194,7 +194,7 @@ $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl F
 $(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(call stage,fill.tcl,5_3_fill)
 
-$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/tree_budgets.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -3,16 +3,18 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
-source $flow_dir/tree_budgets.tcl
-open_stage_by_corner $out_dir/4_cts.odb
+open_stage $out_dir/4_cts.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
 
 # ---- budgets ---------------------------------------------------------------
+# The SDC is read as written, so that each corner times the ports from its own
+# arrivals at the reference registers. With the reference pins a timing update
+# took 127 to 145 s, no longer than with plain numbers (run budgets-0a0bf5a).
 estimate_parasitics -placement
-set arrivals [read_sdc_on_tree $sdc_func]
-puts "cts_repair: reference pin arrivals $arrivals"
+set ::clock_tree_built 1
+read_sdc $sdc_func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -37,7 +39,7 @@ detailed_placement
 estimate_parasitics -placement
 # The scan ports are freed so that the stitched shift paths (QN to the next
 # SI) are repaired too.
-in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # Buffers are capped at 2% of the instances (3,374 on the tree database),
 # where repair stops with RSZ-0060. Without the setup repair before it, the
 # repair on that database met hold at both corners with 3,368 buffers in 52
@@ -47,18 +49,17 @@ if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
-in_each_mode { set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}] }
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 connect_supplies
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# Figures come from the budgets read again on the repaired tree. The SDC as
-# written cannot be read into both modes, because the sign-off helper refuses
-# a reference pin on a port that the other mode's clock already holds.
+# The SDC is read again, so that the reference registers follow the repaired
+# tree.
 estimate_parasitics -placement
-read_sdc_on_tree $sdc_func
+read_sdc $sdc_func
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

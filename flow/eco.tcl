@@ -3,8 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
-source $flow_dir/tree_budgets.tcl
-open_stage_by_corner $out_dir/5_3_fill.odb
+open_stage $out_dir/5_3_fill.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
@@ -29,16 +28,16 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# Hold is judged as it is repaired, with the port budgets as numbers and the
-# scan ports free.
+# Hold is judged as it is repaired, with the scan ports free.
 proc hold_scan_free {script} {
-  in_each_mode { unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}] }
+  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   set result [uplevel 1 $script]
-  in_each_mode { set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}] }
+  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
   return $result
 }
 load_extracted $out_dir/5_4_eco_before.spef
-read_sdc_on_tree $sdc_func
+set ::clock_tree_built 1
+read_sdc $sdc_func
 set setup_before [worst max]
 set hold_before [hold_scan_free { worst min }]
 puts "eco: setup $setup_before ps, hold $hold_before ps before repair"
@@ -134,10 +133,9 @@ if {$repair_setup || $repair_hold} {
 }
 
 # ---- record ----------------------------------------------------------------
-# Both figures come from the repair's budgets, as in the repair after the tree.
 if {$violations ne ""} {
   load_extracted $out_dir/5_4_eco_after.spef
-  read_sdc_on_tree $sdc_func
+  read_sdc $sdc_func
 }
 set hold_after [hold_scan_free { worst min }]
 set setup_after [worst max]

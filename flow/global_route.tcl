@@ -32,14 +32,11 @@ proc route_overflow {path} {
   if {$overflow eq ""} { error "global_route: no usage table in $path" }
   return $overflow
 }
-# A congested route is saved under another name for inspection and stops the
-# flow before detailed routing.
+# The overflow is judged after the repair's incremental route below. The
+# first route of the padded tree on the new netlist left 28 units in single
+# gcells beside the table's east edge after 30 congestion iterations.
 set overflow [route_overflow $route_log]
-puts "global_route: total overflow $overflow"
-if {$overflow > 0} {
-  save_stage 5_1_grt_congested
-  error "global_route: overflow $overflow, see $out_dir/reports/5_1_grt_congestion.rpt"
-}
+puts "global_route: total overflow $overflow before the repair"
 
 # ---- repair on the route ---------------------------------------------------
 # Long nets read far worse on the global route than in the placement
@@ -49,9 +46,9 @@ if {$overflow > 0} {
 # and the repair (1,854 buffers on 1,053 nets, 17 minutes) took the worst
 # setup slack from -723.5 to -357.6 ps after the new route. Setup
 # repair is left out here, since its first two endpoints took 18 minutes.
-source $flow_dir/tree_budgets.tcl
 estimate_parasitics -global_routing
-read_sdc_on_tree $sdc_func
+set ::clock_tree_built 1
+read_sdc $sdc_func
 global_route -start_incremental
 repair_design
 set_placement_padding -global -left 1 -right 0
@@ -59,11 +56,13 @@ connect_supplies
 detailed_placement
 set incremental_log $out_dir/reports/5_1_grt_incremental.txt
 tee -file $incremental_log {global_route -end_incremental -verbose}
+# A congested route is saved under another name for inspection and stops the
+# flow before detailed routing.
 set overflow [route_overflow $incremental_log]
 puts "global_route: total overflow $overflow after the repair"
 if {$overflow > 0} {
   save_stage 5_1_grt_congested
-  error "global_route: overflow $overflow after the repair"
+  error "global_route: overflow $overflow after the repair, see $incremental_log"
 }
 
 # ---- antennas --------------------------------------------------------------
