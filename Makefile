@@ -183,10 +183,13 @@ $(STAMPS)/5_2_route: $(OUT)/5_1_grt.odb $(FLOW)/detail_route.tcl $(FLOW)/setting
 $(OUT)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call stage,detail_route.tcl,5_2_route)
 
-# A route capped by ROUTE_END_ITER goes on from its own database.
+# A route capped by ROUTE_END_ITER goes on from its own database, with the
+# wires of ROUTE_FREE_NETS taken off first (scan_en).
+ROUTE_FREE_NETS ?= scan_en
 route-resume: $(OUT)/5_2_route.odb
 	mkdir -p $(LOGS)
-	$(STAGE_ENV) ISQ_ROUTE_RESUME=1 $(OPENROAD) $(FLOW)/detail_route.tcl 2>&1 | tee -a $(LOGS)/5_2_route_resume.log
+	$(STAGE_ENV) ISQ_ROUTE_RESUME=1 ISQ_ROUTE_FREE_NETS="$(ROUTE_FREE_NETS)" $(OPENROAD) $(FLOW)/detail_route.tcl 2>&1 \
+	  | tee -a $(LOGS)/5_2_route_resume.log
 
 $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)

@@ -7,6 +7,16 @@ source [file join [file dirname [info script]] settings.tcl]
 set resume [expr {[info exists ::env(ISQ_ROUTE_RESUME)] && $::env(ISQ_ROUTE_RESUME) eq "1"}]
 if {$resume} {
   open_stage $out_dir/5_2_route.odb
+  # The router stops with DRT-1231 on a pin that the kept wires leave without
+  # an access point (scan_en's SE pins did), so the nets named in
+  # ISQ_ROUTE_FREE_NETS lose their wires first.
+  set block [ord::get_db_block]
+  foreach name [expr {[info exists ::env(ISQ_ROUTE_FREE_NETS)] ? $::env(ISQ_ROUTE_FREE_NETS) : ""}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "detail_route: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 } else {
   open_stage $out_dir/5_1_grt.odb
   if {![grt::have_routes]} { error "detail_route: 5_1_grt.odb holds no global route" }
