@@ -35,7 +35,10 @@ columns-48 is the density flow with unmirrored, shorter macro columns.
 site left of every cell in its repair (c650b3a); hold at FF. gates-48 is the
 netlist without the five- and six-input AO and OA gates, placed by the flow
 of b28abfe and routed by the probe on its resized database (slacks after
-resizing).
+resizing). (11) Run route-445f5b3. conv-48 is the router run on
+to iteration 3 on the resized database of gates-48 (iterations 0 and 1 as
+there); the global route of the tree stopped at its overflow before its
+repair, so its slack was not taken.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -73,6 +76,9 @@ columns-48      f62a686   glob. route  -415.3     -379,747      -               
 padded-48       c650b3a   tree repair  -138.8     -79,074       -               -12.9      -           -            21,500 (54.9% of core)
 padded-48       c650b3a   glob. route  -723.5     -956,679      -               -58.4      0 (10)      -            21,500 (54.9% of core)
 gates-48        b28abfe   glob. route  -627.1     -706,852      -               -          0 (10)      87,405 (10)   -
+conv-48         b28abfe   glob. route  -          -             -               -          0 (11)      7,002 (11)    -
+route-445f5b3   445f5b3   tree repair  -137.3     -70,389       -               +7.1       -           -            21,734 (55.5% of core)
+route-445f5b3   445f5b3   glob. route  -          -             -               -          28 (11)     -            21,734 (55.5% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Function Runs
@@ -94,6 +100,10 @@ design, bench, coverage,     6cbbded   pass; bench 16 of 16 with the ring-reset-
 mutants                               of ``reset_ring``, gops 3.401, latencies 7 and 2;
                                       mutants 2 of 2 items (1,379 s), survivors 95
                                       and 105 as before
+design, bench, coverage,    a7741f3   pass after the comment-only style pass of rtl/,
+mutants                               tb/ and model/; bench 16 of 16, gops 3.401,
+                                      latencies 7 and 2; mutants 30 of 30 and 18 of
+                                      20 (1,042 s), survivors 95 and 105 as before
 ==========================  ========  ================================================
 
 The survivors of the first draw are listed in the record of the mutant run
@@ -120,4 +130,6 @@ wider-master swap and rejected the unmirrored macro columns, are recorded in
 probe-443c911.rst. The summary that the project carried before the freeze, with
 the CI runs up to then, is in history.rst. The port budgets of the repair
 stages, read one mode a corner and compared with the SDC as written, are
-recorded in the record of run budgets-0a0bf5a.
+recorded in the record of run budgets-0a0bf5a. The router run on past iteration 2, the
+repair after the tree and the global route of the new netlist, and the repair
+on the global route are recorded in route-445f5b3.rst.

@@ -8,13 +8,13 @@ operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
 with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64).
 
-**The block is not signed off.** Detailed routing does not yet converge, so the
+**The block is not signed off.** No full detailed route has been run yet, so the
 routed checks are open (see below).
 
-![placed layout](runs/img/probe-b28abfe-place.png)
+![placed layout](runs/img/route-445f5b3-tree.png)
 
-Placement after repair of the frozen RTL without the five- and six-input AO and
-OA gates (run `probe-b28abfe`, the flow of b28abfe). The 16 table macros stand in
+Placement after the clock tree and its repair, on the frozen RTL without the five-
+and six-input AO and OA gates (run `route-445f5b3`). The 16 table macros stand in
 four bank columns in the north-west and the 8 wheel macros in four port columns
 over their ports' issue pins (dark), with pin channels between the columns kept
 free of cells (hatched). Light blue cells are logic, orange registers, red clock
@@ -38,13 +38,13 @@ repeated here.
 | Synthesised cells | at most 300,000 (planned 150,000) | 153,943 without the five- and six-input AO and OA gates (149,483 with them, `freeze-48`) | `probe-b28abfe` | met |
 | Die area | at most 49,068 um² | 47,786 um² (266.544 x 179.280 um) | `probe-443c911` floorplan | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | met |
-| Global-route overflow | 0 | 0 on the resized placement of the new netlist (2,275.1 mm), and 0 after the tree and its repair on the padded build (2,568.2 mm) | `probe-b28abfe` | met, before the router |
-| Detailed routing | no violation | 87,405 after the router's iteration 0 and 33,842 after iteration 1 on the resized placement of the new netlist (115,269 and 48,981 with the barred gates, `probe-443c911`) | `probe-b28abfe` | missed |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | after the tree and its repair (padded build, flow estimate): setup -138.8 ps at SS, hold +8.0 ps at SS and -12.9 ps at FF; -723.5 ps setup at the global route; not routed | `probe-b28abfe` | missed |
+| Global-route overflow | 0 | 28 after the tree and its repair on the new netlist (single gcells at the table's east edge, 2,468 mm), before the route's own repair; 0 on the resized placement (`probe-b28abfe`) | `route-445f5b3` | missed |
+| Detailed routing | no violation | 87,405, 33,842, 35,600 and 7,002 after the router's iterations 0 to 3 on the resized placement of the new netlist; no full route run | `route-445f5b3` (conv-48) | open |
+| Setup and hold, placed, after the tree, routed | WNS >= 0 | after the tree and its repair on the new netlist (flow estimate, SDC as written): setup -137.3 ps at SS (miss inputs), hold +21.0 ps at SS and +7.1 ps at FF; on the padded build the global route read -723.5 ps, and -357.6 ps after its repair; not routed | `route-445f5b3` | missed |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not yet run on the frozen RTL | - | open |
 | DRC, LVS, antennas | clean | not yet run on the frozen RTL | - | open |
 | IR drop | at most 3% a rail | not yet run on the frozen RTL (the grid is unchanged; 2.88% on VDD in `signoff-rebuild-54d7344` at depth 64) | - | open |
-| CI time | aim 20 minutes | 54.1 minutes at the landing of e0a6d1e, with the flow beside the function steps; synthesis alone takes 21 minutes, 17.5 of them in ABC | landing CI | missed |
+| CI time | aim 20 minutes | 59.3 minutes at the landing of e240500, with the flow beside the function steps; synthesis takes 21 minutes (17.5 in ABC, one thread) and global placement 46 | landing CI | missed |
 
 The sign-off command has not been run in full on the frozen RTL. Its last full
 run (`signoff-rebuild-54d7344`, depth 64, SIGNOFF FAIL) is recorded in
@@ -72,30 +72,40 @@ Closed:
 - The floorplan and grid review (isq Design Review Record, section 3): tie cells
   a load, and the wheel columns over their ports' issue pins, are built.
 - Stage stamps ignore comment and blank lines, so a comment edit reruns no stage.
-- The repair stages read each corner's own port budgets, in one OpenSTA mode a
-  corner, and match the SDC as written to within 1 ps on every port path.
-  Hold repair alone on the tree database then adds 3,368 buffers instead of
-  3,906 and keeps SS setup at -199.1 ps instead of -211.4 ps (`budgets-0a0bf5a`).
+- The style pass of rtl/, tb/, model/ and doc/ changed comments and prose only;
+  the function run after it passes (bench 16 of 16, coverage, mutants 30 of 30
+  and 18 of 20 with survivors 95 and 105 as before; a7741f3).
+- The repair stages read the SDC as written, so each corner takes its port
+  budgets from its own arrivals at the reference registers. One OpenSTA mode a
+  corner matched it within 1 ps on every port path, and hold repair alone on the
+  tree database then added 3,368 buffers instead of 3,906 and kept SS setup at
+  -199.1 ps instead of -211.4 ps (`budgets-0a0bf5a`).
+- The router converges past its first three passes: on the resized placement of
+  the new netlist its iteration 3 left 7,002 of 35,600 violations in 20 minutes
+  (`route-445f5b3`).
+- The global route repairs slew and capacitance on its own parasitics (on the
+  padded build 1,854 buffers, worst setup -723.5 to -357.6 ps, overflow 0).
 
 Open:
-- Detailed routing does not converge. Without the five- and six-input AO and OA gates the router leaves 87,405 violations after its iteration 0 and 33,842 after iteration 1 (24% and 31% fewer than before), now led by four-input gates (AO22x1, OA22x2, OA211x2) and end-of-line keep-out on M2 and M4, gathered in one region west of the centre below the table (`probe-b28abfe`). No full detailed route has been started.
-- The padded build (one empty site left of every cell after the tree) is routed
-  globally only; the effect of the padding on the router is not measured.
-- The new netlist's stages after the tree (its repair, global route and router),
-  the ECO stage and the sign-off run on the frozen RTL.
-- Timing after the tree on the padded build: setup -138.8 ps at SS (miss inputs),
-  hold -12.9 ps at FF (port 2 history), and -723.5 ps at the global route, where
-  long nets from the ready unit's lane flags into port 2 load their drivers.
-- The repair after the tree and the ECO stage have not run end to end in the
-  corner modes. A shortened setup repair (three iterations) stopped on an
-  assertion in the resizer's journal with the old budgets too (`budgets-0a0bf5a`).
+- No full detailed route has been run. After iteration 3 the router's violations
+  gather in the ready unit's event logic west of the centre below the table
+  (x 70 to 115 um, y 45 to 60 um), which is dense in wiring at a cell
+  utilization of 52% (`route-445f5b3`). A capped route can be resumed
+  (`make route-resume`), but the resumed run reworks its first three passes
+  again (50 minutes; 7,002 saved, 7,321 after them, 4,742 after its iteration 3).
+- The tree's global route with the budgets of b24f7e7 and the route's repair has
+  not finished; the one before it stopped at an overflow of 28.
+- Setup after the tree misses by 137 ps at SS, led by the miss inputs, whose
+  trunks carried hold buffers for the old SS budgets.
+- The ECO stage, the final stage and the sign-off run on the frozen RTL.
+- The effect of the placement padding on the router is not measured alone.
 - Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
   and north edges), FR-9, FR-10 and FR-11 are not built.
 - The review rows DR-10, DR-11 and DR-13 are shown placed only, on the RTL before
   the freeze.
 - The two unreached branches (`below_zero` in `isq_delay`) and the two mutant
   survivors, which cannot be seen at the pins.
-- CI takes 54 minutes against the aim of 20.
+- CI takes 59 minutes against the aim of 20.
 
 ## RTL freeze and outline
 
@@ -131,6 +141,7 @@ pytest.
 | `signoff run signoff/isq.toml --only lock,design,bench` | the testbench on the RTL |
 | `make synth` / `make place` / `make report image` | the flow through placement into build/flow |
 | `make route gds image-final` | scan stitching, clock tree, routing, fill, ECO, final database and GDS |
+| `make route ROUTE_END_ITER=3`, `make route-resume` | a detailed route capped after router iteration 3, and its continuation from its own database |
 | `make handoff` | the integration views from the final database into build/flow/handoff |
 | `make ci-flow BUILD=build/ci/flow` | synthesis through global placement and the flow checks |
 | `make signoff` | every stage to GDS, `signoff run` in full, the own late checks and the hand-off views (hours) |
@@ -157,5 +168,7 @@ count, and the figures above name theirs.
 
 Figures on this page come from commits 443c911 (RTL, bench, coverage, mutants,
 the synthesis with all gates), b28abfe (the new netlist's flow and its route
-probe) and c650b3a with the stages of f62a686 (the padded build); the page was
-written at the commit that added run probe-b28abfe.
+probes), 445f5b3 (the tree repair and global route of the new netlist),
+c650b3a with the stages of f62a686 (the padded build) and 41c75b8 with the
+budget readings of budgets-0a0bf5a; the page was written at the commit that
+added run route-445f5b3.
