@@ -49,7 +49,8 @@ and its counts are given in the following table. It ran the steps of
 detailed_route to iteration 6) from a scratch script on the probe's database,
 which is outside the flow's build folder. Its own iterations 0 to 2
 took 50 minutes and brought the count back to about that of the saved route,
-and its iteration 3 then took a third off in 12 minutes.
+and its iterations 3 and 4 then took a third off each, in 12 and 11 minutes.
+The run went on to iteration 6 after this record was written.
 
 =================  ==========  ===========
 Resumed iteration  Violations  Time (min)
@@ -58,6 +59,7 @@ Resumed iteration  Violations  Time (min)
 1                  7,949       22
 2                  7,321       7
 3                  4,742       12
+4                  3,025       11
 =================  ==========  ===========
 
 The map after the resumed iteration 3 shows the same region, and stripes along

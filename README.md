@@ -92,7 +92,8 @@ Open:
   (x 70 to 115 um, y 45 to 60 um), which is dense in wiring at a cell
   utilization of 52% (`route-445f5b3`). A capped route can be resumed
   (`make route-resume`), but the resumed run reworks its first three passes
-  again (50 minutes; 7,002 saved, 7,321 after them, 4,742 after its iteration 3).
+  again (50 minutes; 7,002 saved, 7,321 after them, then 4,742 and 3,025 after its
+  iterations 3 and 4).
 - The tree's global route with the budgets of b24f7e7 and the route's repair has
   not finished; the one before it stopped at an overflow of 28.
 - Setup after the tree misses by 137 ps at SS, led by the miss inputs, whose
