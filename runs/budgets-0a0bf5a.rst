@@ -227,3 +227,14 @@ The following points were not checked or stay open:
   moves that was planned ran the repair to its end instead (section 3.2).
 - The corner modes are read in the order ss, ff. Reading ff first would give
   the one-corner pin at FF and the two-corner pin at SS.
+
+5 Use in the Flow
+=================
+
+The flow of b24f7e7 reads the SDC as written in the repair stages, in one mode
+for both corners, instead of the corner modes of this run. The corner modes
+matched it within 0.5 ps at SS and exactly at FF on every port path, and with
+the reference pins a timing update took no longer than with numbers, so the
+plain-number reading no longer had a reason. The corner-mode procedures stay
+in flow/tree_budgets.tcl for scripts/port_budgets.tcl, and no flow stage
+sources them.
