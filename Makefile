@@ -9,7 +9,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 THREADS   ?= 4
-# Last router iteration (0 is the first); empty routes to the end.
+# Last router iteration, counted from 0 (empty for no cap)
 ROUTE_END_ITER ?=
 RTL_FILES ?= $(shell python3 $(ROOT)/scripts/rtl_files.py)
 RTL_PATHS := $(abspath $(RTL_FILES))
@@ -20,11 +20,12 @@ ORFS_WORK := $(OUT)/orfs
 ORFS_RES  := $(ORFS_WORK)/results/asap7/isq/base
 FLOW      := $(ROOT)/flow
 
-# The whole dont-use list goes on the command line, because the platform
-# overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin, and ICG* only keeps the
-# mapper from choosing gates, so the ICGx1 cells of the RTL stay. The five-
-# and six-input AO and OA gates are left out because their short input pins,
-# one track apart, held 66% of the router's M2 violations (run probe-443c911).
+# The whole dont-use list is passed on the command line, because the platform
+# overwrites DONT_USE_CELLS. DFFHQx4 has no scan twin. ICG* only stops the
+# mapper from choosing clock gates, and the ICGx1 cells of the RTL stay. The
+# five- and six-input AO and OA gates are barred because their short input
+# pins, one track apart, held 66% of the router's M2 violations (run
+# probe-443c911).
 PIN_BOUND := AO221x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA33x*_ASAP7* \
              AO222x*_ASAP7* OA222x*_ASAP7* AOI221x1_ASAP7*
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(PIN_BOUND)
@@ -39,10 +40,10 @@ STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_EN
 all: place report image check-place
 
 # ---- content stamps --------------------------------------------------------
-# Every stage depends on a content stamp of its inputs, because a checkout
-# gets new dates while the build folder keeps its own. The stamp rules run on
-# every call, under make -n too (+), so a dry run lists a later stage only
-# once the database before it has really changed.
+# Each stage depends on a content stamp of its inputs, because a checkout
+# gets new file dates while the build folder keeps the old ones. The stamp
+# rules run on each call, under make -n too (+), and a dry run lists a later
+# stage only once the database before it has really changed.
 STAMPS  := $(OUT)/stamps
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
@@ -51,8 +52,7 @@ STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
 FORCE:
 
 # ---- synthesis (ORFS) ------------------------------------------------------
-# The dont-use list is an input of synthesis, so it is kept in a file that
-# the stamp reads, rewritten only when the list changes.
+# Dont-use list as a synthesis input
 $(OUT)/1_synth_dont_use.txt: FORCE
 	@mkdir -p $(OUT)
 	@echo '$(DONT_USE)' | cmp -s - $@ || echo '$(DONT_USE)' > $@
@@ -60,9 +60,9 @@ $(OUT)/1_synth_dont_use.txt: FORCE
 $(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk $(OUT)/1_synth_dont_use.txt FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-# The do- targets are called because ORFS's own targets resynthesise on any
-# SDC change. Source-line attributes are dropped so that an RTL comment or a
-# checkout path leaves the netlist and every later stage unchanged.
+# The ORFS do- targets are called, because the usual targets resynthesise on
+# any SDC change. Source-line attributes are dropped to keep the netlist, and
+# the stages after it, unchanged by an RTL comment or a checkout path.
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -75,7 +75,7 @@ $(OUT)/1_synth.v: $(STAMPS)/1_synth
 
 synth: $(OUT)/1_synth.v
 
-# ---- own stages (openroad) -------------------------------------------------
+# ---- floorplan and placement (openroad) ------------------------------------
 # One openroad stage
 define stage
 	mkdir -p $(LOGS)
@@ -125,8 +125,9 @@ place:        $(OUT)/3_3_place.odb
 # ---- reports ---------------------------------------------------------------
 REPORTS := $(OUT)/reports
 
-# Stamps made by pattern rules must not count as intermediate, because make
-# deletes those and treats them differently when missing (needs make 4.4).
+# Stamps made by pattern rules are marked as not intermediate, because make
+# deletes intermediate files and treats them differently when missing. This
+# requires make 4.4.
 .NOTINTERMEDIATE: $(STAMPS)/report_% $(STAMPS)/image_%
 
 $(STAMPS)/report_%: $(OUT)/3_3_place.odb $(FLOW)/report.tcl $(FLOW)/settings.tcl \
@@ -183,8 +184,7 @@ $(STAMPS)/5_2_route: $(OUT)/5_1_grt.odb $(FLOW)/detail_route.tcl $(FLOW)/setting
 $(OUT)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call stage,detail_route.tcl,5_2_route)
 
-# A route capped by ROUTE_END_ITER goes on from its own database, with the
-# wires of ROUTE_FREE_NETS taken off first (scan_en).
+# Resume of a capped route
 ROUTE_FREE_NETS ?= scan_en
 route-resume: $(OUT)/5_2_route.odb
 	mkdir -p $(LOGS)
@@ -212,9 +212,9 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(STAMPS)/6_final
 	$(call stage,final.tcl,6_final)
 
 # ---- stream out ------------------------------------------------------------
-# The technology file names its LEFs relative to the DEF's folder, so a copy
-# is made for this build folder. The register files have no GDS and stay
-# empty cells.
+# A copy of the technology file is made for this build folder, because it
+# names its LEFs relative to the DEF's folder. The register files have no GDS
+# and stay empty cells.
 PYTHON_EXE ?= python3
 KIT        := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS   := $(KIT)/lef/asap7_tech_1x_201209.lef \
@@ -273,13 +273,13 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_final.sh \
 	  $(OUT) $(OUT)/3_3_place.odb $(OUT)/2_floorplan.odb $(OUT)/4_cts.odb
 
-# ---- sign-off ----------------------------------------------------------------
+# ---- sign-off --------------------------------------------------------------
 # Sub-makes go through SUBMAKE, because make runs a line that names $(MAKE)
 # even under -n, and a dry run must not start the sign-off run.
 SUBMAKE = $(MAKE) --no-print-directory
 
-# Each part runs even when an earlier one fails, and any failure fails the
-# target. The run takes hours, stays out of CI and writes its figures to
+# Each part runs even after an earlier one fails, and any failure fails the
+# target. The run takes hours and is kept out of CI. Its figures go to
 # runs/signoff.csv.
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
@@ -288,7 +288,7 @@ signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	$(SUBMAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# ---- hand-off ----------------------------------------------------------------
+# ---- hand-off --------------------------------------------------------------
 # Integration views, rewritten every call
 HANDOFF := $(OUT)/handoff
 
@@ -327,7 +327,7 @@ ci-flow: global-place checks demo-bad-checks
 clean-flow:
 	rm -rf $(OUT)
 
-# Run once on a build folder after the stamp hash changes: a dry run of every
-# stage, with each existing stamp rewritten by the new hash and its date kept.
+# Run once on a build folder after the stamp hash changes. A dry run of all
+# stages rewrites each existing stamp by the new hash and keeps its date.
 rehash-stamps:
 	$(SUBMAKE) -n gds report image image-final STAMP="$(ROOT)/scripts/stamp.sh --rehash" > /dev/null

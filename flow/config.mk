@@ -20,14 +20,15 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
 export GDS_ALLOW_EMPTY  = fake.*
 
 # ---- corner and cells ------------------------------------------------------
-# LVT is listed first, so flops and clock buffers map to LVT and SLVT is
-# left for the critical gates. The dont-use list comes from the root
-# Makefile, because the platform would overwrite one set here.
+# LVT is listed first to map flops and clock buffers to LVT and leave SLVT
+# for the critical gates. The dont-use list is set in the top-level Makefile,
+# because the platform would overwrite a list set here.
 export CORNER           = WC
 export ASAP7_USE_VT     = LVT SLVT
 
 # ---- mapping ---------------------------------------------------------------
-# The stock adder map (FAx1, HAxp5) is left out for its slow carry chains.
+# The stock adder map (FAx1, HAxp5) is left out because of its slow carry
+# chains.
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1176

@@ -64,8 +64,8 @@ proc leaf_nets {net} {
 }
 
 # Each register file gets a leaf buffer of its own, fed like the nearest flop
-# leaf buffer, so it is clocked with the flops. Joined straight to a leaf net,
-# the far wheels were clocked 200 ps after the flops at SS.
+# leaf buffer, to clock it with the flops. Joined straight to a leaf net, the
+# far wheels were clocked 200 ps after the flops at SS.
 set leaves [leaf_nets [[$block findBTerm clk] getNet]]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_nets [dict create]
@@ -100,6 +100,7 @@ foreach iterm $macro_clocks {
   }
   $iterm connect [dict get $macro_nets $name]
 }
+# Register file clock record
 set file [open $out_dir/reports/4_cts_macro_clocks.txt w]
 puts $file "Register file clock pins (rclk, wclk) on a BUFx12 each, fed like the nearest flop leaf buffer"
 puts $file [format "%-58s %-22s %-28s %11s" instance buffer feed_net leaf_distance]
@@ -107,9 +108,9 @@ foreach line $placed { puts $file $line }
 close $file
 
 # ---- branches balanced -----------------------------------------------------
-# Three passes aim at the first pass's mean, since each move shifts the loads
-# upstream. Moves reach 40 um at 0.4 ps of wire a micron, and the register
-# files aim 30 ps early for hold at their inputs.
+# Three passes aim at the first pass's mean, because each move shifts the
+# loads upstream. Moves reach 40 um at 0.4 ps of wire a micron, and the
+# register files aim 30 ps early for hold at their inputs.
 source $flow_dir/clock_balance.tcl
 set clock_root [[$block findBTerm clk] getNet]
 set clock_target {}

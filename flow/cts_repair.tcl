@@ -9,9 +9,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
 
 # ---- budgets ---------------------------------------------------------------
-# The SDC is read as written, so that each corner times the ports from its own
-# arrivals at the reference registers. With the reference pins a timing update
-# took 127 to 145 s, no longer than with plain numbers (run budgets-0a0bf5a).
+# The SDC is read as written, to time the ports at each corner from that
+# corner's arrivals at the reference registers. With the reference pins a
+# timing update took 127 to 145 s, no longer than with plain numbers (run
+# budgets-0a0bf5a).
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -19,15 +20,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ---- setup -----------------------------------------------------------------
-# One pass over the worst 3% of the failing endpoints (about 60 of them),
+# One pass covers the worst 3% of the failing endpoints (about 60 of them),
 # without last gasp. On the frozen netlist the first 41 endpoints took the
 # worst slack from -220.6 to -128.2 ps and the next 60 gained 3 ps. An
-# iteration cap (-max_iterations) would end the same pass sooner, but this
+# iteration cap (-max_iterations) would end the pass sooner, but this
 # release aborts in the resizer's journal when the cap is reached.
 repair_timing -setup -setup_margin 0 -repair_tns 3 -max_passes 1 -skip_last_gasp -verbose
 
 # ---- pin access ------------------------------------------------------------
-# Every cell keeps one empty site on its left from here on, for at most
+# One empty site is kept on the left of each cell from here on, for at most
 # 2.2 um of movement. Abutting cells (39% of neighbours after the tree) left
 # the router's M2 access with end-of-line and short violations.
 set_placement_padding -global -left 1 -right 0
@@ -35,20 +36,20 @@ connect_supplies
 detailed_placement
 
 # ---- hold ------------------------------------------------------------------
-# Hold is repaired at both corners with 10 ps to spare, input ports included.
+# Hold at both corners, 10 ps margin
 estimate_parasitics -placement
-# The scan ports are freed so that the stitched shift paths (QN to the next
-# SI) are repaired too.
+# Scan ports freed for shift paths
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # Buffers are capped at 2% of the instances (3,374 on the tree database),
 # where repair stops with RSZ-0060. Without the setup repair before it, the
 # repair on that database met hold at both corners with 3,368 buffers in 52
 # minutes (run budgets-0a0bf5a). Note that the cap is not firm. Under the old
-# budgets the repair's count restarted once, and it put in 3,906 buffers.
+# budgets the repair's count restarted once, and it inserted 3,906 buffers.
 if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "cts_repair: hold repair stopped at the buffer cap"
 }
+# Scan ports held again
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 connect_supplies
 detailed_placement
@@ -56,8 +57,8 @@ optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# The SDC is read again, so that the reference registers follow the repaired
-# tree.
+# The SDC is read again, because the reference registers' arrivals change
+# with the repaired tree.
 estimate_parasitics -placement
 read_sdc $sdc_func
 report_worst_slack -max -digits 1

@@ -11,7 +11,7 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
-# Each corner reads the SPEF on its own, because one read for both left
+# The SPEF is read once for each corner, because one read for both left
 # fast-corner hold a few ps off.
 proc load_extracted {spef} {
   global rules
@@ -28,13 +28,15 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# Hold is judged as it is repaired, with the scan ports free.
+# Hold timed with the scan ports free
 proc hold_scan_free {script} {
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   set result [uplevel 1 $script]
   set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
   return $result
 }
+
+# Slack before repair
 load_extracted $out_dir/5_4_eco_before.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -50,7 +52,7 @@ set repair_setup [expr {$setup_before < 0 && $setup_before > $setup_limit}]
 set actions {}
 
 # Hold repair takes on at most 300 failing endpoints, because a round
-# reroutes every net that it touches.
+# reroutes each net that it touches.
 set hold_limit 300
 set hold_ends [hold_scan_free {
   llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]
@@ -60,7 +62,7 @@ if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
 
 # No round runs on a route with over 1,000 violations, because the router
-# would rework every one of them at the cost of the route itself.
+# would rework all of them at the cost of the route itself.
 set drc_limit 1000
 set summary [open $out_dir/reports/5_2_route_summary.txt]
 if {![regexp {drc_violations\s+(\d+)} [read $summary] -> route_violations]} { error "eco: no violation count in 5_2_route_summary.txt" }
@@ -93,8 +95,8 @@ if {$repair_setup || $repair_hold} {
   set_placement_padding -global -left 1 -right 0
   detailed_placement
 
-  # Nets of new, resized or moved cells lose their wires so that both routers
-  # take them again.
+  # Nets of new, resized or moved cells lose their wires, to be routed again
+  # by both routers.
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -126,8 +128,8 @@ if {$repair_setup || $repair_hold} {
 } else {
   lappend actions "nothing to repair"
   file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
-  # The copy is dated now, because the source's older date would make the
-  # stage look out of date to make.
+  # The copy is dated now, because the older date of the source would make
+  # the stage look out of date to make.
   file mtime $out_dir/5_4_eco.odb [clock seconds]
   puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
 }

@@ -6,11 +6,12 @@ open_stage $out_dir/5_2_route.odb
 
 # Fillers only, because decaps placed after routing can break spacing to the
 # wires already there. The SLVT fillers serve the gaps beside SLVT cells,
-# since the placer matches the implant.
+# because the placer matches the implant.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement -verbose
 
+# Filler count
 set block [ord::get_db_block]
 set fillers 0
 foreach inst [$block getInsts] {

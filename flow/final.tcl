@@ -10,7 +10,7 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
 # ---- views -----------------------------------------------------------------
-# Views are written before extraction, which drops the router's patches.
+# The views are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $out_dir/6_final.def
 set physical {}
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical $out_dir/6_final.v
 
-# ---- scan chains -------------------------------------------------------------
+# ---- scan chains -----------------------------------------------------------
 # Chains against the stitch file
 set chain_clocks {clk clk clk clk clk clk clk ring_clk}
 write_scan_chains $out_dir/reports/6_final_scan_chains.txt $chain_clocks
@@ -35,7 +35,7 @@ if {[chain_lines $out_dir/reports/6_final_scan_chains.txt] ne [chain_lines $out_
 }
 puts "final: scan chains match reports/scan_chains.txt"
 
-# ---- extracted timing --------------------------------------------------------
+# ---- extracted timing ------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 foreach corner {ss ff} { read_spef -corner $corner $out_dir/6_final.spef }

@@ -10,6 +10,7 @@ read_libs
 read_verilog $out_dir/1_synth.v
 link_design isq
 
+# Micron and grid rounding
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {round($value * $::dbu)}] }
@@ -19,8 +20,8 @@ proc snap {value grid {mode round}} {
 }
 
 # ---- core size -------------------------------------------------------------
-# The outline is fixed at the RTL freeze (wheel depth 48), sized at 48% and
-# 3:2. A later netlist must start within one point of 48%.
+# The outline was fixed for the frozen RTL (wheel depth 48) at 48% and 3:2.
+# A later netlist must start within one point of 48%.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,6 +39,7 @@ if {abs($start_utilization - $core_utilization) > 0.01} {
     [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
 }
 
+# Die and core
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]
@@ -53,7 +55,8 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
 # ---- pins ------------------------------------------------------------------
-# The west pins take the upper two thirds of the edge, beside the ring node.
+# The west pins are kept to the upper two thirds of the edge, beside the
+# ring node.
 set pins [read_pin_order $flow_dir/pin_order.txt]
 foreach edge {south west north east} { set on_edge($edge) {} }
 foreach pin $pins {
@@ -100,9 +103,9 @@ set centre [expr {$die_x / 2.0}]
 spread $on_edge(north) $north_layer north [expr {$centre - 2.0}] [expr {$centre + 2.0}]
 
 # ---- macros ----------------------------------------------------------------
-# Each pair of macro columns faces a shared pin channel, with the west column
-# mirrored (MY), because the register files have every signal pin on the
-# left edge.
+# The west column of each pair is mirrored (MY) to face the pair's shared
+# pin channel, because the register files have all signal pins on the left
+# edge.
 proc find_macros {master pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -146,9 +149,9 @@ set channels [list [list [expr {[lindex $column_x 0] + $table_w}] [lindex $colum
                    [list [expr {[lindex $column_x 2] + $table_w}] [lindex $column_x 3] $table_bottom]]
 
 # Wheels, one column a port. Each pair's channel is centred between the two
-# ports' issue pin groups, so that a wheel stands over its own pins. Flush
-# with the east edge, 95% of port 0's loads lay behind its primary's pin
-# edge, 30 um away on average.
+# ports' issue pin groups to place each wheel over its pins. Flush with the
+# east edge, 95% of port 0's loads lay behind its primary's pin edge, 30 um
+# away on average.
 proc pin_span {pattern} {
   set xs {}
   foreach bterm [$::block getBTerms] {
@@ -195,8 +198,7 @@ foreach inst $macros {
   }
 }
 
-# Soft blockages keep logic out of the pin channels and leave them to the
-# wiring and to the buffers that repair adds later.
+# Soft blockages in the pin channels
 foreach channel $channels {
   lassign $channel left right bottom
   set blockage [odb::dbBlockage_create $block [um [expr {$left + $macro_halo}]] [um $bottom] \

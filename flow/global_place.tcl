@@ -13,9 +13,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports
 
 # ---- tie cells -------------------------------------------------------------
-# Synthesis leaves one tie cell a polarity. The tie-high net reached all
-# eight wheels (522 pins) and the tie-low net every table macro (106), across
-# the macro channels, so every load gets a tie cell of its own.
+# Each tie load gets a tie cell of its own, because synthesis leaves one
+# cell a polarity. The tie-high net reached all eight wheels (522 pins) and
+# the tie-low net all table macros (106), across the macro channels.
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 
@@ -31,6 +31,7 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $miss_ports] == 0} { error "global_place: no miss_l* ports" }
 
+# Fan-out cone
 set cone  [dict create]
 set nets  {}
 set pin_x {}
@@ -58,10 +59,10 @@ while {[llength $nets]} {
   }
 }
 
-# The macro area is added to the fence, because the placer charges every
-# macro against a region (GPL-0017) and a fence sized for the cone alone
-# diverged (GPL-0305). Twice as wide as high, it keeps its far corners near
-# the pins.
+# The macro area is added to the fence, because the placer charges all
+# macros against a region (GPL-0017) and a fence sized for the cone alone
+# diverged (GPL-0305). The fence is twice as wide as high to keep its far
+# corners near the pins.
 set region_density 0.50
 set cone_area  0.0
 set macro_area 0.0
@@ -101,8 +102,8 @@ puts [format "miss pin region: %d cells, %.1f um2, fence %.2f %.2f %.2f %.2f um"
 # took over ten minutes an iteration.
 global_placement -density $place_density -routability_driven
 
-# The fence goes before repair, because repair buffers join no group and
-# legalisation would push them out of it.
+# The fence is removed before repair, because repair buffers join no group
+# and legalisation would push them out of it.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
@@ -168,6 +169,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Capped bins
 set caps [dict create]
 dict for {key area} $cone_bins {
   if {$area >= $ready_share * [dict get $all_area $key]} { dict set caps $key $ready_density }
@@ -190,8 +192,8 @@ puts [format "ready cone: %d registers, %d cells, %d of %d bins capped at %.0f%%
 
 # The other cells are placed again over the whole core with the cone held,
 # because the fence (4,262 um2, under 700 for the cone) packed the rest to
-# 0.80 where detailed routing did not converge (GPL-0302). Routability
-# inflation stays off, since here it only raised the target density.
+# 0.80, where detailed routing did not converge (GPL-0302). Routability
+# inflation stays off, because here it only raised the target density.
 dict for {inst flag} $cone { $inst setPlacementStatus FIRM }
 global_placement -density $place_density -skip_initial_place
 dict for {inst flag} $cone { $inst setPlacementStatus PLACED }

@@ -14,7 +14,7 @@ file mkdir $out_dir/reports
 source $flow_dir/grt_layers.tcl
 
 # ---- route -----------------------------------------------------------------
-# Congestion is allowed so that the run finishes and writes its report. The
+# Congestion is allowed to let the run finish and write its report. The
 # overflow is judged below.
 set route_log $out_dir/reports/5_1_grt_route.txt
 tee -file $route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
@@ -32,20 +32,20 @@ proc route_overflow {path} {
   if {$overflow eq ""} { error "global_route: no usage table in $path" }
   return $overflow
 }
-# The overflow is judged after the repair's incremental route below. The
-# first route of the padded tree on the new netlist left 28 units in single
-# gcells beside the table's east edge after 30 congestion iterations.
+# The overflow is judged after the incremental route of the repair below.
+# The first route of the padded tree on the new netlist left 28 units in
+# single gcells beside the table's east edge after 30 congestion iterations.
 set overflow [route_overflow $route_log]
 puts "global_route: total overflow $overflow before the repair"
 
 # ---- repair on the route ---------------------------------------------------
-# Long nets read far worse on the global route than in the placement
-# estimate, so slew and capacitance are repaired again on the routed
-# parasitics, and the nets of new and moved cells are routed again. On the
-# padded build of c650b3a one 99 fF net had 763 ps of slew at its far end,
-# and the repair (1,854 buffers on 1,053 nets, 17 minutes) took the worst
-# setup slack from -723.5 to -357.6 ps after the new route. Setup
-# repair is left out here, since its first two endpoints took 18 minutes.
+# Slew and capacitance are repaired again on the global route's parasitics,
+# and the nets of new and moved cells are routed again, because long nets
+# read far worse there than in the placement estimate. On the padded build of
+# c650b3a one 99 fF net had 763 ps of slew at its far end, and the repair
+# (1,854 buffers on 1,053 nets, 17 minutes) took the worst setup slack from
+# -723.5 to -357.6 ps after the new route. Setup repair is left out here,
+# because its first two endpoints took 18 minutes.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -56,8 +56,7 @@ connect_supplies
 detailed_placement
 set incremental_log $out_dir/reports/5_1_grt_incremental.txt
 tee -file $incremental_log {global_route -end_incremental -verbose}
-# A congested route is saved under another name for inspection and stops the
-# flow before detailed routing.
+# Stop on a congested route
 set overflow [route_overflow $incremental_log]
 puts "global_route: total overflow $overflow after the repair"
 if {$overflow > 0} {
@@ -66,8 +65,8 @@ if {$overflow > 0} {
 }
 
 # ---- antennas --------------------------------------------------------------
-# The check is kept so that antenna rules would be caught, although the ASAP7
-# technology LEF states none and nothing is expected.
+# The check is kept to catch antenna rules, although the ASAP7 technology
+# LEF states none and no violation is expected.
 set antenna_nets [check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]
 if {$antenna_nets > 0} {
   repair_antennas -iterations 3

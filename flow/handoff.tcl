@@ -14,7 +14,7 @@ file mkdir $handoff_dir
 # A trial on another design's database overrides these settings from a file.
 if {[info exists ::env(ISQ_HANDOFF_SETTINGS)]} { source $::env(ISQ_HANDOFF_SETTINGS) }
 
-# ---- helpers ---------------------------------------------------------------
+# ---- procedures ------------------------------------------------------------
 proc check_written {path} {
   if {![file exists $path] || [file size $path] == 0} { error "handoff: $path is missing or empty" }
   puts "handoff: wrote $path ([file size $path] bytes)"
@@ -33,7 +33,7 @@ proc write_text {path text} {
   close $file
 }
 
-# The register files keep their own library names, since this session loads
+# The register files keep their library names, because this session loads
 # one corner only.
 proc read_corner {corner} {
   global corner_libs macro_libs platform
@@ -56,7 +56,7 @@ proc load_parasitics {corner} {
   read_spef -corner $corner $spef
 }
 
-# ---- abstract ----------------------------------------------------------------
+# ---- abstract --------------------------------------------------------------
 if {$view eq "lef"} {
   read_db $odb
   set block [ord::get_db_block]
@@ -158,6 +158,7 @@ if {$view eq "netlist"} {
   write_verilog -remove_cells $physical $netlist
   check_written $netlist
 
+  # Netlist read back
   set text [read_text $netlist]
   set top [[ord::get_db_block] getName]
   set found [regexp -all -line {^\s*SDF\S+\s} $text]
@@ -169,7 +170,7 @@ if {$view eq "netlist"} {
   puts "handoff: netlist: $scan_flops scan flops"
 }
 
-# ---- parasitics --------------------------------------------------------------
+# ---- parasitics ------------------------------------------------------------
 # SS, TT and FF share one extraction, because the kit's rules hold a single
 # process corner. Each corner still gets its own file for integration.
 if {$view eq "spef"} {
@@ -182,6 +183,7 @@ if {$view eq "spef"} {
   }
   if {!$routed} { error "handoff: $odb has no routed signal net, nothing to extract" }
 
+  # Extraction and SPEF files
   source $platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
@@ -200,10 +202,11 @@ if {$view eq "spef"} {
   puts "handoff: spef: $routed routed nets"
 }
 
-# ---- constraints -------------------------------------------------------------
+# ---- constraints -----------------------------------------------------------
 # Each mode's SDC is written back by OpenSTA, with the reference pins
-# resolved on this layout and no sourced helper file. Only the slow corner is
-# loaded, or the register-file derates would also name the fast copies.
+# resolved on this layout and no sourced procedures. Only the slow corner is
+# loaded, because otherwise the register-file derates would also name the
+# fast copies.
 if {$view eq "sdc"} {
   set mode $::env(ISQ_HANDOFF_MODE)
   set sdc  [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
@@ -216,6 +219,7 @@ if {$view eq "sdc"} {
   write_sdc -no_timestamp -digits 3 $written_sdc
   check_written $written_sdc
 
+  # Written SDC read back
   set text [read_text $written_sdc]
   set clocks [lmap clock [all_clocks] {get_name $clock}]
   foreach clock $clocks {
@@ -228,16 +232,18 @@ if {$view eq "sdc"} {
   puts "handoff: sdc: $mode, clocks $clocks"
 }
 
-# ---- timing model ------------------------------------------------------------
-# Each corner gets its own session, because with both loaded the fast model
-# takes the slow corner's clock-to-output. The model is written from a copy of
-# the SDC without set_driving_cell, which would go into every arc.
+# ---- timing model ----------------------------------------------------------
+# Each corner is written in a session of its own, because with both loaded
+# the fast model takes the slow corner's clock-to-output. The model is
+# written from a copy of the SDC without set_driving_cell, which would go
+# into all arcs.
 if {$view eq "liberty"} {
   set corner $::env(ISQ_HANDOFF_CORNER)
   read_corner $corner
   read_db $odb
   load_parasitics $corner
 
+  # SDC without the driving cell
   file mkdir $out_dir/views
   set undriven $out_dir/views/isq_func_undriven.sdc
   set text [read_text $sdc_func]
@@ -250,6 +256,7 @@ if {$view eq "liberty"} {
   read_sdc $undriven
   set_propagated_clock [all_clocks]
 
+  # Model of this corner
   set library isq_$corner
   set model $handoff_dir/$library.lib
   set top [[ord::get_db_block] getName]
@@ -269,9 +276,9 @@ if {$view eq "liberty"} {
   puts "handoff: liberty: $corner"
 }
 
-# ---- timing model check ------------------------------------------------------
-# A fresh session reads both models back, because the writer's session
-# already holds a library of the model's name.
+# ---- timing model check ----------------------------------------------------
+# Both models are read back in a fresh session, because the writer's
+# session already holds a library of the model's name.
 if {$view eq "models"} {
   read_db $odb
   set block [ord::get_db_block]

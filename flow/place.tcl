@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Setup only, because hold is real only after the clock tree.
+# Setup repair without last gasp
 repair_timing -setup -skip_last_gasp -max_passes $repair_passes
 connect_supplies
 detailed_placement

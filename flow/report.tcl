@@ -10,6 +10,7 @@ set released [expr {$mode eq "shift" ? [release_clock_gates] : 0}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Report file
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 file mkdir $out_dir/reports
@@ -68,8 +69,8 @@ puts $report [format "%-24s %10.1f ps" "hold_wns_ff_ideal" [sta::time_sta_ui [st
 puts $report [format "%-24s %10d" "unconstrained_endpoints" $unconstrained]
 
 # ---- worst endpoints -------------------------------------------------------
-# The path groups are merged by slack, since each returns its own list. A
-# stage counts two pins, launch to capture.
+# The path groups are merged by slack, because each group returns a list of
+# its own. A stage counts two pins, launch to capture.
 set rows {}
 foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set path [$end path]

@@ -57,7 +57,7 @@ proc trace_scan_chain {index} {
   }
 }
 
-# ---- chain file --------------------------------------------------------------
+# ---- chain file ------------------------------------------------------------
 # Chain file for simulation
 proc write_scan_chains {path clocks} {
   set file [open $path w]

@@ -13,8 +13,8 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
 
 # ---- clock of each flop ----------------------------------------------------
-# Registers are traced from their clock port, not found by name, so that a
-# chain never mixes clocks.
+# Registers are traced from their clock port rather than found by name, to
+# keep each chain on one clock.
 proc clocked_flops {net {branch free}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -60,10 +60,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---- order by location -------------------------------------------------------
-# Each chain runs a serpentine through its own slab in an even number of
-# bands, so it starts and ends beside the west scan pins. Bands of 3.24 um
-# give the shortest mean hop at this flop density.
+# ---- order by location -----------------------------------------------------
+# Each chain runs a serpentine through its slab in an even number of bands
+# to start and end beside the west scan pins. Bands of 3.24 um give the
+# shortest mean hop at this flop density.
 set band_height 3.24
 
 proc centre {inst} {
@@ -144,7 +144,7 @@ for {set index 0} {$index < $core_chains} {incr index} {
 lappend chains [branch_serpentine [dict get $flops_of ring_clk]]
 set chain_clocks [concat [lrepeat $core_chains clk] ring_clk]
 
-# ---- port cells --------------------------------------------------------------
+# ---- port cells ------------------------------------------------------------
 proc place_near {inst x y} {
   global dbu
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -159,8 +159,8 @@ proc pin_y {name} {
 
 set west [expr {[$core xMin] / double($dbu) + 1.0}]
 
-# A port buffer on scan_en lets repair_design build the tree to every scan
-# flop and clock gate.
+# A port buffer on scan_en lets repair_design build the tree to all scan
+# flops and clock gates.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_enable_tree [odb::dbNet_create $block scan_en_buffered]
 set loads [$scan_enable getITerms]
@@ -173,15 +173,16 @@ set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer]
 [$buffer findITerm Y] connect $scan_enable_tree
 place_near $buffer $west [pin_y scan_en]
 
+# test_mode port buffer
 set test_mode_net [odb::dbNet_create $block test_mode_buffered]
 set buffer [odb::dbInst_create $block $buffer_master test_mode_buffer]
 [$buffer findITerm A] connect [[$block findBTerm test_mode] getNet]
 [$buffer findITerm Y] connect $test_mode_net
 place_near $buffer $west [pin_y test_mode]
 
-# ---- stitch ------------------------------------------------------------------
-# Each scan_out port buffer leaves the RTL's tie-low net and takes the
-# chain's last QN through an AND with test_mode, so the output stays constant
+# ---- stitch ----------------------------------------------------------------
+# Each scan_out port buffer is moved from the RTL's tie-low net to the
+# chain's last QN through an AND with test_mode, to hold the output constant
 # in functional mode.
 set index 0
 foreach chain $chains {
@@ -239,12 +240,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# ---- record ------------------------------------------------------------------
+# ---- record ----------------------------------------------------------------
 file mkdir $out_dir/reports
 set lengths [write_scan_chains $out_dir/reports/scan_chains.txt $chain_clocks]
 set expected [lmap chain $chains { llength $chain }]
 if {$lengths ne $expected} { error "scan_stitch: traced lengths $lengths, stitched $expected" }
 
+# Chain wire and branch changes
 set wire 0.0
 set crossings 0
 foreach chain $chains {
@@ -268,6 +270,7 @@ puts $report [format "%-19s %8d" "branch changes" $crossings]
 close $report
 puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop, $crossings branch changes"
 
+# Scan ports held again for the functional figures
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

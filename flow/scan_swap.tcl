@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---- swap ------------------------------------------------------------------
-# Until the chains are stitched after placement, each SI takes its own flop's
-# QN, so no pin floats and shift timing sees one short hop a flop.
+# Each SI takes its flop's QN until the chains are stitched after placement.
+# This leaves no pin floating and gives shift timing one short hop a flop.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 
+# ---- record ----------------------------------------------------------------
 set plain 0
 foreach inst [$block getInsts] {
   if {[regexp {^(DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} { incr plain }

@@ -77,10 +77,10 @@ set hold_cells       {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_
 set sdc_func         $flow_dir/isq_func.sdc
 set sdc_shift        $flow_dir/isq_shift.sdc
 
-# ---- helpers ---------------------------------------------------------------
-# Hold repair may use the HB delay cells, which the dont-use list bars with
-# the other *xp* cells. With BUFx2 alone it put in 7,903 buffers after the
-# tree (route-cf75042).
+# ---- procedures ------------------------------------------------------------
+# Hold repair is allowed the HB delay cells, which the dont-use list bars
+# with the other *xp* cells. With BUFx2 alone it inserted 7,903 buffers after
+# the tree (run route-cf75042).
 proc hold_repair {args} {
   global hold_cells
   set cells [get_lib_cells $hold_cells]
@@ -93,6 +93,7 @@ proc hold_repair {args} {
   }
 }
 
+# Libraries of both corners
 proc read_libs {} {
   global corner_libs platform
   source $platform/liberty_suppressions.tcl
@@ -102,6 +103,7 @@ proc read_libs {} {
   }
 }
 
+# Stage database and layer RC
 proc open_stage {odb} {
   global platform
   read_libs
@@ -112,14 +114,15 @@ proc open_stage {odb} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Every stage that adds cells states the supply connections again, because
-# global connection rules are not saved with the database.
+# Supply connections are stated again by each stage that adds cells,
+# because global connection rules are not saved with the database.
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect
 }
 
+# Stage database output
 proc save_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb

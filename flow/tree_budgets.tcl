@@ -3,8 +3,8 @@
 # ============================================================================
 
 # ---- corners as modes ------------------------------------------------------
-# OpenSTA keeps one SDC a mode, and every scene of a mode shares it. Each
-# corner is therefore a mode of its own, so that it can take its own budgets.
+# Each corner is made a mode of its own to take its own budgets, because
+# OpenSTA keeps one SDC a mode and the scenes of a mode share it.
 proc read_libs_by_corner {} {
   global corner_libs platform
   source $platform/liberty_suppressions.tcl
@@ -19,8 +19,8 @@ proc read_libs_by_corner {} {
   }
 }
 
-# The stage is opened as open_stage does it, with the libraries read by
-# read_libs_by_corner, so that the wire settings stay in one place.
+# The stage is opened by open_stage with read_libs swapped for
+# read_libs_by_corner, to keep the wire settings in one place.
 proc open_stage_by_corner {odb} {
   rename ::read_libs ::tree_budgets_read_libs
   proc ::read_libs {} { read_libs_by_corner }
@@ -32,9 +32,9 @@ proc open_stage_by_corner {odb} {
   }
 }
 
-# Once scenes exist, set_mode leaves the command mode as it is (OpenROAD
-# 26Q2), so read_sdc -mode reads into the wrong mode. Commands reach a mode
-# through its scene instead.
+# Commands reach a mode through its scene, because once scenes exist
+# set_mode leaves the command mode as it is (OpenROAD 26Q2) and read_sdc
+# -mode reads into the wrong mode.
 proc in_each_mode {script} {
   foreach scene [sta::scenes] {
     sta::set_cmd_scene $scene

@@ -7,7 +7,7 @@ set sdc  $::env(ISQ_CHECK_SDC)
 set mode $::env(ISQ_CHECK_MODE)
 open_stage $odb
 
-# The markers let run_check.sh fail the check on any warning while the SDC is
+# The markers let run_check.sh fail the check on a warning while the SDC is
 # read, such as a name that matches nothing.
 puts "SDC BEGIN $sdc"
 read_sdc $sdc

@@ -275,6 +275,7 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 verdict clock_tree_$mode $failures "skew and insertion delay above"
 
 # ---- clock-pin slew --------------------------------------------------------
+# Limit from the SDC
 set limits {}
 set file [open $sdc]
 foreach line [split [read $file] "\n"] {

@@ -64,8 +64,9 @@ foreach inst [$block getInsts] {
 if {$floating} { lappend failures "$floating supply pins not on their net" }
 
 # ---- cells -----------------------------------------------------------------
-# Before legalisation only the fixed cells can be judged, so the movable ones
-# are dropped from this session's copy once their supplies are checked.
+# The movable cells are dropped from this session's copy once their supplies
+# are checked, because only the fixed cells can be judged before
+# legalisation.
 set placed 0
 if {$scope eq "fixed"} {
   foreach inst [$block getInsts] {

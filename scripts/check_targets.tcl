@@ -1,5 +1,5 @@
 # ============================================================================
-# check_targets.tcl : floorplan, pins, macros and scan against the plan
+# check_targets.tcl : floorplan, pins, macros and scan against targets
 # ============================================================================
 source $::env(ISQ_ROOT)/flow/settings.tcl
 set failures {}
@@ -11,7 +11,7 @@ proc open_block {path} {
   return [[$db getChip] getBlock]
 }
 
-# Box helpers
+# Box geometry
 proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1

@@ -53,7 +53,7 @@ expect xprop_no_reset "CHECK FAIL xprop_both" \
 expect xprop_missing_bench "missing input" \
   env ISQ_XPROP_BENCH="$demo/no_such_tb.sv" "$root/scripts/xprop_sim.sh"
 
-# ---- scan shift --------------------------------------------------------------
+# ---- scan shift ------------------------------------------------------------
 # Small netlists and chain files
 python3 - "$demo" <<'EOF'
 import sys
@@ -143,7 +143,7 @@ expect scan_unparsed "does not parse" \
 expect scan_missing "missing input" \
   "$root/scripts/scan_shift_sim.sh" "$demo/no_such.v" "$demo/small_chains.txt"
 
-# ---- layout and targets ------------------------------------------------------
+# ---- layout and targets ----------------------------------------------------
 break_db slvt_swap "$placed" "$demo/slvt_swap.odb"
 expect final_slvt "SLVT share" \
   env ISQ_CHECK_CLOCKS=0 "$root/scripts/run_final_check.sh" "$demo/slvt_swap.odb" func cts
@@ -166,7 +166,7 @@ expect final_macro_removed "23 macros" \
 expect final_missing "missing input" \
   env ISQ_CHECK_CLOCKS=0 "$root/scripts/run_final_check.sh" "$demo/no_such.odb" func cts
 
-# The placed database has no tree, so its clock check must fail.
+# The placed database has no tree and must fail the clock check.
 expect final_no_tree "no clock tree" \
   "$root/scripts/run_final_check.sh" "$placed" func cts
 

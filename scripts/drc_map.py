@@ -24,7 +24,7 @@ with open(boxes_path) as boxes:
 if die is None:
     sys.exit(f"drc_map: no DIE line in {boxes_path}")
 
-# ---- violations --------------------------------------------------------------
+# ---- violations ------------------------------------------------------------
 # The router writes each violation's box as 'bbox = ( x1, y1 ) - ( x2, y2 )'.
 box_pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
 points = []
@@ -46,7 +46,7 @@ for x, y in points:
     row = min(rows - 1, max(0, int((y - die[1]) / bin_size)))
     counts[row, column] += 1
 
-# ---- picture -----------------------------------------------------------------
+# ---- picture ---------------------------------------------------------------
 # Heat map and macro outlines
 scale = 8
 top = max(1.0, np.percentile(counts[counts > 0], 99))

@@ -21,7 +21,7 @@ if len(sys.argv) not in (3, 4):
 database, report = sys.argv[1:3]
 layer = sys.argv[3] if len(sys.argv) == 4 else "M2"
 
-# ---- cell dump ---------------------------------------------------------------
+# ---- cell dump -------------------------------------------------------------
 with tempfile.TemporaryDirectory() as folder:
     dump = os.path.join(folder, "cells.txt")
     script = os.path.join(folder, "dump.tcl")
@@ -92,7 +92,7 @@ def near_abutment(x, y, distance):
     return index < len(edges) and edges[index] <= x + distance
 
 
-# ---- markers -----------------------------------------------------------------
+# ---- markers ---------------------------------------------------------------
 pattern = re.compile(r"violation type: (\S+)\n.*?\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
                      r"\(([\d.]+), ([\d.]+)\) on Layer (\S+)")
 with open(report) as file:
@@ -123,7 +123,7 @@ for _ in range(samples):
     key, cell = random.choice(cells)
     hits += near_abutment(random.randint(cell[0], cell[1]), random.randint(key[0], key[1] - 1), dbu // 10)
 
-# ---- table -------------------------------------------------------------------
+# ---- table -----------------------------------------------------------------
 cell_area = sum(area.values())
 print(f"{total} {layer} markers over cells, {outside} outside the rows")
 print(f"within 0.1 um of an abutment: {near / total:.3f} of markers, {hits / samples:.3f} of random points")

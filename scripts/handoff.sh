@@ -24,7 +24,7 @@ done
 rm -rf "$handoff"
 mkdir -p "$handoff" "$logs"
 
-# ---- one view ----------------------------------------------------------------
+# ---- one view --------------------------------------------------------------
 # One view and its files
 view() {
   local label=$1 name=$2 setting=$3
@@ -49,7 +49,7 @@ view() {
   echo "$label: $((SECONDS - start)) s"
 }
 
-# ---- views -------------------------------------------------------------------
+# ---- views -----------------------------------------------------------------
 for item in $views; do
   case $item in
     gds)

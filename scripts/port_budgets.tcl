@@ -5,9 +5,11 @@ source $::env(ISQ_ROOT)/flow/settings.tcl
 source $flow_dir/tree_budgets.tcl
 set odb    $::env(ISQ_BUDGET_ODB)
 set prefix $::env(ISQ_BUDGET_REPORT)
-# ISQ_BUDGET_READ=repair reads the budgets as the repair stages do, written
-# the SDC with its reference pins at both corners in one mode, and written_ss
-# or written_ff at that corner alone, as sign-off times it.
+# Budget readings (ISQ_BUDGET_READ):
+#   repair      as the repair stages read the budgets
+#   written     the SDC with its reference pins, both corners in one mode
+#   written_ss  the SDC at the slow corner alone, as sign-off times it
+#   written_ff  the SDC at the fast corner alone, as sign-off times it
 set reading $::env(ISQ_BUDGET_READ)
 if {$reading ni {repair written written_ss written_ff}} { error "port_budgets: bad ISQ_BUDGET_READ $reading" }
 
@@ -87,7 +89,7 @@ lap slack
 
 # ---- incremental updates ---------------------------------------------------
 # One input buffer is resized back and forth, as a repair move would, and the
-# worst hold slack updated after each move.
+# worst hold slack is updated after each move.
 set net [[[ord::get_db_block] findBTerm {disp_s0_op[0]}] getNet]
 set buffer [[[lindex [$net getITerms] 0] getInst] getName]
 foreach master {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} {

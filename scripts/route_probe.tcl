@@ -23,7 +23,7 @@ if {$stage eq "grt"} {
 
 # ---- detailed route --------------------------------------------------------
 if {$stage ne "drt"} { error "route_probe: stage $stage is neither grt nor drt" }
-# ISQ_PROBE_LAST_ITERATION counts from 0.
+# Last iteration, counted from 0
 set last_iteration $::env(ISQ_PROBE_LAST_ITERATION)
 open_stage $report_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers

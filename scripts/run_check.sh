@@ -30,7 +30,7 @@ log="$out/logs/check_$label.log"
 openroad -no_init -no_splash -exit -threads "$threads" "$root/scripts/check_$kind.tcl" > "$log" 2>&1
 status=$?
 
-# Judge the log
+# Log verdict
 verdict=$(grep -E '^CHECK (PASS|FAIL)' "$log")
 failed=0
 if [[ $status -ne 0 ]]; then

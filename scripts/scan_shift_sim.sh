@@ -78,9 +78,9 @@ if [[ $? -ne 0 ]]; then
 fi
 
 # ---- cell models -----------------------------------------------------------
-# The kit ships RVT models only, so copies are renamed to the L and SL cells.
-# ICGx1 comes from models/ so that the clock gates behave as in the RTL
-# simulation.
+# The RVT models are copied under the L and SL cell names, because the kit
+# ships no others. ICGx1 is taken from models/ to make the clock gates behave
+# as in the RTL simulation.
 python3 - "$kit" "$out/cells.v" <<'EOF' || { echo "CHECK FAIL $label: cannot build the cell models"; exit 1; }
 import glob, re, sys
 

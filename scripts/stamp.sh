@@ -20,8 +20,8 @@ fi
 stamp=$1
 shift
 
-# Under make -n an earlier stage may have no file yet, so the stamp is left
-# as it is.
+# The stamp is left as it is when an input is missing under make -n,
+# because an earlier stage may have no file yet.
 for file in "$@"; do
   if [[ ! -f $file ]]; then
     if (( dry_run || rehash )); then exit 0; fi
@@ -31,9 +31,9 @@ for file in "$@"; do
 done
 
 # ---- hash ------------------------------------------------------------------
-# File names stay out of the hash, so a checkout or build folder at another
-# path does not count as a change. Comment lines and blank lines of scripts
-# and sources stay out too, so that an edit of comments reruns no stage.
+# File names are kept out of the hash, because a checkout or build folder at
+# another path is not a change. Comment lines and blank lines of scripts and
+# sources are kept out too, to avoid rerunning a stage for a comment edit.
 content_hash() {
   case $1 in
     *.tcl|*.sdc|*.mk|*.py|*.sh|*.txt) { grep -v -E '^[[:space:]]*(#|$)' -- "$1" || true; } ;;
