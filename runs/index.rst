@@ -81,7 +81,47 @@ route-445f5b3   445f5b3   tree repair  -137.3     -70,389       -               
 route-445f5b3   445f5b3   glob. route  -          -             -               -          28 (11)     -            21,734 (55.5% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
-2 Function Runs
+2 Records
+=========
+
+The figures of the RTL before the freeze (``WHEEL_DEPTH`` 64, a larger outline)
+and the CI runs up to the freeze are given in the isq Run History Before the
+Freeze at Depth 48, and they are not repeated in the run table. The freeze
+itself, with the bench, coverage, mutant and four-state results at a wheel depth
+of 48, is described in the record of run freeze-48.
+
+The record of run signoff-cf75042 holds the full run of the sign-off command on
+the first GDS, and the record of run signoff-rebuild-54d7344 its full run on the
+GDS of the clean rebuild at depth 64. Both ended in SIGNOFF FAIL. The figures of
+the latter fill runs/signoff.csv, and signoff/pending still holds its rows. The
+command has not been run in full on the frozen RTL. The rtl check before and
+after scan stitching is described in the record of run signoff-rtl-1283a23.
+
+Three records hold the probes made before the freeze. The record of run
+probe-824f697 holds the global-route probe of two placements that decided the
+position of the table, and the record of run probe-2b20744 the probe that
+decided the second global placement over the miss fence. The record of run
+route-60d6313 holds the head flow rebuilt on a new machine, with the route
+probes that decided the widened ready cone.
+
+The work on the frozen netlist is described in four records. The record of run
+probe-443c911 holds the route probes that chose the density caps over the
+wider-master swap and rejected the unmirrored macro columns. The record of run
+probe-b28abfe holds the netlist without the five- and six-input AO and OA gates
+and the padded build. The record of run budgets-0a0bf5a holds the port budgets
+of the repair stages, read with one mode a corner and compared with the SDC as
+written. The record of run route-445f5b3 holds the router run past iteration 2,
+the repair after the tree and the global route of the new netlist, and the
+repair on the global route.
+
+The ten survivors of the first mutant draw are listed in the record of run
+mutants-a04a214. Commit c7943b0 added tests that catch all ten of them on their
+own RTL (30 of 30 and 20 of 20). The draw on the RTL of c1ca55d gives 29 of 30
+and 19 of 20. Its two survivors are a bit-14 table-time mutant, which needs more
+than 16,384 cycles of exact timing, and a lane valid bit behind the reset, which
+no legal reset shows at the pins.
+
+3 Function Runs
 ===============
 
 The sign-off command's function checks on the RTL are given in the following
@@ -106,30 +146,17 @@ mutants                               tb/ and model/; bench 16 of 16, gops 3.401
                                       20 (1,042 s), survivors 95 and 105 as before
 ==========================  ========  ================================================
 
-The survivors of the first draw are listed in the record of the mutant run
-(mutants-a04a214.rst). Commit c7943b0 added tests that catch all ten of them on
-their own RTL (30 of 30 and 20 of 20). The draw on the RTL of c1ca55d gives 29 of
-30 and 19 of 20; its two survivors are a bit-14 table-time mutant that needs more
-than 16,384 cycles of exact timing, and a lane valid bit behind the reset that no
-legal reset shows at the pins.
+4 RTL Freeze
+============
 
-The sign-off command's full run on the first GDS is recorded in
-signoff-cf75042.rst (SIGNOFF FAIL; runs/signoff.csv). Its run on the clean rebuild's
-GDS is recorded in signoff-rebuild-54d7344.rst (SIGNOFF FAIL; its figures
-now fill runs/signoff.csv). The global-route probe of
-two placements that decided the table's position is recorded in
-probe-824f697.rst, and the one that decided the second global placement over
-the miss fence in probe-2b20744.rst. The head flow rebuilt on a new machine,
-with the route probes that decided the widened ready cone, is recorded in
-route-60d6313.rst, and the rtl check before and after scan stitching in
-signoff-rtl-1283a23.rst.
-The RTL freeze at a wheel depth of 48, with the bench, coverage, mutants and
-four-state results on it, is recorded in freeze-48.rst.
-The route probes of the frozen netlist, which chose the density caps over the
-wider-master swap and rejected the unmirrored macro columns, are recorded in
-probe-443c911.rst. The summary that the project carried before the freeze, with
-the CI runs up to then, is in history.rst. The port budgets of the repair
-stages, read one mode a corner and compared with the SDC as written, are
-recorded in the record of run budgets-0a0bf5a. The router run on past iteration 2, the
-repair after the tree and the global route of the new netlist, and the repair
-on the global route are recorded in route-445f5b3.rst.
+The RTL is frozen at 443c911 with ``WHEEL_DEPTH`` 48. A later RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit
+message, and must keep every cycle at the pins identical (bench, model vectors
+and the comparison seeds). Commit 4870c73 changed only comments, and its
+synthesis gives a netlist identical to that of 443c911. The choice of depth and
+the outline derived from that synthesis are given in isq Floorplan, Clocking and
+Budgets, sections 2.2 and 2.3, and the outline is fixed in the flow's settings.
+
+Synthesis without the five- and six-input AO and OA gates (b28abfe) gives
+153,943 cells and 18,857 um² of cells. They start at 48.7% in the fixed outline,
+within the one point that the floorplan allows.
