@@ -9,7 +9,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 THREADS   ?= 4
-# Last router iteration, counted from 0 (empty for no cap)
+# Last router iteration, from 0
 ROUTE_END_ITER ?=
 RTL_FILES ?= $(shell python3 $(ROOT)/scripts/rtl_files.py)
 RTL_PATHS := $(abspath $(RTL_FILES))
@@ -52,7 +52,7 @@ STAMP   := $(ROOT)/scripts/stamp.sh $(if $(DRY_RUN),--dry-run)
 FORCE:
 
 # ---- synthesis (ORFS) ------------------------------------------------------
-# Dont-use list as a synthesis input
+# Dont-use list for synthesis
 $(OUT)/1_synth_dont_use.txt: FORCE
 	@mkdir -p $(OUT)
 	@echo '$(DONT_USE)' | cmp -s - $@ || echo '$(DONT_USE)' > $@
@@ -60,9 +60,9 @@ $(OUT)/1_synth_dont_use.txt: FORCE
 $(STAMPS)/1_synth: $(RTL_PATHS) $(FLOW)/config.mk $(OUT)/1_synth_dont_use.txt FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-# The ORFS do- targets are called, because the usual targets resynthesise on
-# any SDC change. Source-line attributes are dropped to keep the netlist, and
-# the stages after it, unchanged by an RTL comment or a checkout path.
+# ORFS do- targets, because the usual targets resynthesise on any SDC change.
+# Source-line attributes are dropped, so that an RTL comment or a checkout
+# path leaves the netlist and later stages unchanged.
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	mkdir -p $(LOGS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
@@ -278,9 +278,8 @@ demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 # even under -n, and a dry run must not start the sign-off run.
 SUBMAKE = $(MAKE) --no-print-directory
 
-# Each part runs even after an earlier one fails, and any failure fails the
-# target. The run takes hours and is kept out of CI. Its figures go to
-# runs/signoff.csv.
+# Every part runs even after an earlier failure, and any failure fails the
+# target. Hours long, kept out of CI; figures go to runs/signoff.csv.
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \

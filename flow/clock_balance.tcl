@@ -54,10 +54,10 @@ proc mean_arrival {pins} {
 
 # ---- balance ---------------------------------------------------------------
 # Clock gates, register-file buffers and far flop leaf buffers move to the
-# free-tree net that brings their registers nearest the target, by default the
-# free registers' mean. The tree builder hangs each gate wherever it lands,
-# and gated registers were clocked 365 to 533 ps at SS against 440 to 529 ps
-# for the free ones (route-32735d9).
+# free-tree net nearest the target, by default the free registers' mean. The
+# tree builder hangs each gate wherever it lands, and gated registers were
+# clocked 365 to 533 ps at SS against 440 to 529 ps for free ones
+# (route-32735d9).
 proc balance_branches {root wire_ps_per_um max_distance macro_lead report {target {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

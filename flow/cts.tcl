@@ -13,9 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 file mkdir $out_dir/reports
 
 # ---- register files off the tree -------------------------------------------
-# The register-file clock pins are taken off clk until the register tree is
-# built, because the tree builder would give them a macro tree clocked well
-# apart from the flops.
+# The register-file clock pins leave clk until their own tree is built,
+# because the tree builder would give them a macro tree far from the flops.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -63,9 +62,9 @@ proc leaf_nets {net} {
   return $found
 }
 
-# Each register file gets a leaf buffer of its own, fed like the nearest flop
-# leaf buffer, to clock it with the flops. Joined straight to a leaf net, the
-# far wheels were clocked 200 ps after the flops at SS.
+# Each register file gets its own leaf buffer, fed like the nearest flop
+# leaf buffer. Joined straight to a leaf net, the far wheels were clocked
+# 200 ps after the flops at SS.
 set leaves [leaf_nets [[$block findBTerm clk] getNet]]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_nets [dict create]
@@ -109,8 +108,8 @@ close $file
 
 # ---- branches balanced -----------------------------------------------------
 # Three passes aim at the first pass's mean, because each move shifts the
-# loads upstream. Moves reach 40 um at 0.4 ps of wire a micron, and the
-# register files aim 30 ps early for hold at their inputs.
+# loads upstream. Moves reach 40 um at 0.4 ps/um, and the register files
+# aim 30 ps early for hold at their inputs.
 source $flow_dir/clock_balance.tcl
 set clock_root [[$block findBTerm clk] getNet]
 set clock_target {}
@@ -131,8 +130,7 @@ optimize_mirroring
 check_placement -verbose
 
 # ---- record ----------------------------------------------------------------
-# The SDC is read again for the figures, because with the tree built it
-# measures port budgets from the registers' mean clock arrival.
+# SDC reread, budgets from tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func

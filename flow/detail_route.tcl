@@ -2,13 +2,13 @@
 # detail_route.tcl : detailed routing on the global route's guides
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
-# Resume of a capped route (make route-resume)
+# Resume of a capped route
 set resume [expr {[info exists ::env(ISQ_ROUTE_RESUME)] && $::env(ISQ_ROUTE_RESUME) eq "1"}]
 if {$resume} {
   open_stage $out_dir/5_2_route.odb
-  # The nets named in ISQ_ROUTE_FREE_NETS lose their wires first, because the
-  # router stops with DRT-1231 on a pin that the kept wires leave without an
-  # access point (as scan_en's SE pins were).
+  # The nets in ISQ_ROUTE_FREE_NETS lose their wires first, because the router
+  # stops with DRT-1231 on a pin that kept wires leave without an access point
+  # (as scan_en's SE pins were).
   set block [ord::get_db_block]
   foreach name [expr {[info exists ::env(ISQ_ROUTE_FREE_NETS)] ? $::env(ISQ_ROUTE_FREE_NETS) : ""}] {
     set net [$block findNet $name]
@@ -24,14 +24,12 @@ file mkdir $out_dir/reports
 
 # ---- route -----------------------------------------------------------------
 set drc_report $out_dir/reports/5_2_route_drc.rpt
-# The layer range is set by set_routing_layers, because the
-# -bottom_routing_layer option of detailed_route now stops with DRT-0509.
+# Layers are set by set_routing_layers, because -bottom_routing_layer of
+# detailed_route now stops with DRT-0509.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router runs until no violation is left, or up to iteration
-# ISQ_ROUTE_END_ITER (0 is the first) where that is set. The cap is needed
-# to end a run within a session, because at 87,405 and 33,842 violations
-# after iterations 0 and 1 each took about 40 minutes on twelve threads (run
-# probe-b28abfe).
+# Iterations are capped at ISQ_ROUTE_END_ITER (0 is the first) when set, to
+# end a run within a session: at 87,405 and 33,842 violations, iterations 0
+# and 1 took about 40 minutes each on twelve threads (run probe-b28abfe).
 set end_args {}
 if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
   set end_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]

@@ -11,8 +11,8 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 
-# The SPEF is read once for each corner, because one read for both left
-# fast-corner hold a few ps off.
+# One SPEF read per corner, because a single read for both left fast-corner
+# hold a few ps off.
 proc load_extracted {spef} {
   global rules
   extract_parasitics -ext_model_file $rules
@@ -28,7 +28,7 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# Hold timed with the scan ports free
+# Hold with scan ports free
 proc hold_scan_free {script} {
   unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
   set result [uplevel 1 $script]
@@ -95,8 +95,7 @@ if {$repair_setup || $repair_hold} {
   set_placement_padding -global -left 1 -right 0
   detailed_placement
 
-  # Nets of new, resized or moved cells lose their wires, to be routed again
-  # by both routers.
+  # Touched nets unrouted
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -128,8 +127,8 @@ if {$repair_setup || $repair_hold} {
 } else {
   lappend actions "nothing to repair"
   file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
-  # The copy is dated now, because the older date of the source would make
-  # the stage look out of date to make.
+  # Dated now, because the source's older date would make the stage look out
+  # of date to make.
   file mtime $out_dir/5_4_eco.odb [clock seconds]
   puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
 }

@@ -55,8 +55,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
 # ---- pins ------------------------------------------------------------------
-# The west pins are kept to the upper two thirds of the edge, beside the
-# ring node.
+# West pins stay in the upper two thirds of the edge, beside the ring node.
 set pins [read_pin_order $flow_dir/pin_order.txt]
 foreach edge {south west north east} { set on_edge($edge) {} }
 foreach pin $pins {
@@ -103,9 +102,8 @@ set centre [expr {$die_x / 2.0}]
 spread $on_edge(north) $north_layer north [expr {$centre - 2.0}] [expr {$centre + 2.0}]
 
 # ---- macros ----------------------------------------------------------------
-# The west column of each pair is mirrored (MY) to face the pair's shared
-# pin channel, because the register files have all signal pins on the left
-# edge.
+# The west column of each pair is mirrored (MY) to face the shared pin
+# channel, because the register files have all signal pins on the left edge.
 proc find_macros {master pattern} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -148,10 +146,9 @@ set table_bottom [snap [expr {$y1 - 4 * $table_h}] 0.048 floor]
 set channels [list [list [expr {[lindex $column_x 0] + $table_w}] [lindex $column_x 1] $table_bottom] \
                    [list [expr {[lindex $column_x 2] + $table_w}] [lindex $column_x 3] $table_bottom]]
 
-# Wheels, one column a port. Each pair's channel is centred between the two
-# ports' issue pin groups to place each wheel over its pins. Flush with the
-# east edge, 95% of port 0's loads lay behind its primary's pin edge, 30 um
-# away on average.
+# One wheel column a port, each pair's channel centred between the two ports'
+# issue pin groups. Flush with the east edge, 95% of port 0's loads lay
+# behind its primary's pin edge, 30 um away on average.
 proc pin_span {pattern} {
   set xs {}
   foreach bterm [$::block getBTerms] {
@@ -198,7 +195,7 @@ foreach inst $macros {
   }
 }
 
-# Soft blockages in the pin channels
+# Pin channel soft blockages
 foreach channel $channels {
   lassign $channel left right bottom
   set blockage [odb::dbBlockage_create $block [um [expr {$left + $macro_halo}]] [um $bottom] \

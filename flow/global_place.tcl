@@ -8,21 +8,21 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- buffers ---------------------------------------------------------------
-# The synthesis buffers are kept, because without them repair_design had not
-# finished the fan-out trees of this netlist after ten minutes.
+# Synthesis buffers are kept, because without them repair_design had not
+# finished this netlist's fan-out trees after ten minutes.
 buffer_ports
 
 # ---- tie cells -------------------------------------------------------------
-# Each tie load gets a tie cell of its own, because synthesis leaves one
-# cell a polarity. The tie-high net reached all eight wheels (522 pins) and
-# the tie-low net all table macros (106), across the macro channels.
+# One tie cell per load, because synthesis leaves one cell a polarity. The
+# tie-high net reached all eight wheels (522 pins) and the tie-low net all
+# table macros (106), across the macro channels.
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 
 # ---- miss pin region -------------------------------------------------------
-# The fan-out cone of the miss inputs, up to the first registers, is fenced
-# beside their south pins while the cells spread, because the miss inputs
-# arrive 640 ps into the cycle.
+# The miss inputs' fan-out cone, up to the first registers, is fenced beside
+# their south pins while the cells spread, because those inputs arrive 640 ps
+# into the cycle.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set miss_ports {}
@@ -98,19 +98,19 @@ puts [format "miss pin region: %d cells, %.1f um2, fence %.2f %.2f %.2f %.2f um"
   [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
 
 # ---- placement -------------------------------------------------------------
-# Not timing driven, because at 140,000 cells the placer's own repair loop
-# took over ten minutes an iteration.
+# Not timing driven, because at 140,000 cells the placer's repair loop took
+# over ten minutes an iteration.
 global_placement -density $place_density -routability_driven
 
-# The fence is removed before repair, because repair buffers join no group
-# and legalisation would push them out of it.
+# Fence removed before repair, because repair buffers join no group and
+# legalisation would push them out.
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
 # ---- spreading over the fence ----------------------------------------------
-# Bins where the ready unit's fan-in cone (four levels) makes up most of the
-# cells are capped for the second pass, because its per-register event
-# decode left most of the detailed-route violations.
+# Bins where the ready unit's four-level fan-in cone is most of the cells are
+# capped for the second pass, because its per-register event decode left
+# most of the detailed-route violations.
 set ready_regs {}
 foreach inst [$block getInsts] {
   if {[string match "u_ready.*" [$inst getName]] && [[$inst getMaster] isSequential]} {

@@ -14,8 +14,7 @@ file mkdir $out_dir/reports
 source $flow_dir/grt_layers.tcl
 
 # ---- route -----------------------------------------------------------------
-# Congestion is allowed to let the run finish and write its report. The
-# overflow is judged below.
+# Congestion allowed, judged below
 set route_log $out_dir/reports/5_1_grt_route.txt
 tee -file $route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/5_1_grt_congestion.rpt]
@@ -32,20 +31,19 @@ proc route_overflow {path} {
   if {$overflow eq ""} { error "global_route: no usage table in $path" }
   return $overflow
 }
-# The overflow is judged after the incremental route of the repair below.
-# The first route of the padded tree on the new netlist left 28 units in
-# single gcells beside the table's east edge after 30 congestion iterations.
+# Judged after the incremental route below. The first route of the padded
+# tree on the new netlist left 28 units in single gcells beside the table's
+# east edge after 30 congestion iterations.
 set overflow [route_overflow $route_log]
 puts "global_route: total overflow $overflow before the repair"
 
 # ---- repair on the route ---------------------------------------------------
-# Slew and capacitance are repaired again on the global route's parasitics,
-# and the nets of new and moved cells are routed again, because long nets
-# read far worse there than in the placement estimate. On the padded build of
-# c650b3a one 99 fF net had 763 ps of slew at its far end, and the repair
-# (1,854 buffers on 1,053 nets, 17 minutes) took the worst setup slack from
-# -723.5 to -357.6 ps after the new route. Setup repair is left out here,
-# because its first two endpoints took 18 minutes.
+# Slew and capacitance are repaired again on global-route parasitics, and
+# nets of new and moved cells rerouted, because long nets read far worse
+# than in the placement estimate. On the padded build of c650b3a one 99 fF
+# net had 763 ps of slew, and the repair (1,854 buffers on 1,053 nets, 17
+# minutes) took worst setup slack from -723.5 to -357.6 ps. Setup repair is
+# left out, because its first two endpoints took 18 minutes.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -65,8 +63,7 @@ if {$overflow > 0} {
 }
 
 # ---- antennas --------------------------------------------------------------
-# The check is kept to catch antenna rules, although the ASAP7 technology
-# LEF states none and no violation is expected.
+# Antenna check; ASAP7 states none
 set antenna_nets [check_antennas -report_file $out_dir/reports/5_1_grt_antennas.txt]
 if {$antenna_nets > 0} {
   repair_antennas -iterations 3

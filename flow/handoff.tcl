@@ -11,7 +11,7 @@ set supply_layer M9
 set obstructions {M1 M2 M3 M4 M5 M6 M7}
 file mkdir $handoff_dir
 
-# A trial on another design's database overrides these settings from a file.
+# Settings file of a trial
 if {[info exists ::env(ISQ_HANDOFF_SETTINGS)]} { source $::env(ISQ_HANDOFF_SETTINGS) }
 
 # ---- procedures ------------------------------------------------------------
@@ -33,8 +33,7 @@ proc write_text {path text} {
   close $file
 }
 
-# The register files keep their library names, because this session loads
-# one corner only.
+# One corner, library names kept
 proc read_corner {corner} {
   global corner_libs macro_libs platform
   source $platform/liberty_suppressions.tcl
@@ -42,8 +41,7 @@ proc read_corner {corner} {
   foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty -corner $corner $lib }
 }
 
-# A database without routing, such as the tree's, can be tried on placement
-# estimates instead of the SPEF.
+# Placement estimates without routing
 proc load_parasitics {corner} {
   global parasitics handoff_dir platform
   source $platform/setRC.tcl
@@ -171,7 +169,7 @@ if {$view eq "netlist"} {
 }
 
 # ---- parasitics ------------------------------------------------------------
-# SS, TT and FF share one extraction, because the kit's rules hold a single
+# One extraction for SS, TT and FF, because the kit's rules hold a single
 # process corner. Each corner still gets its own file for integration.
 if {$view eq "spef"} {
   read_corner ss
@@ -203,10 +201,9 @@ if {$view eq "spef"} {
 }
 
 # ---- constraints -----------------------------------------------------------
-# Each mode's SDC is written back by OpenSTA, with the reference pins
-# resolved on this layout and no sourced procedures. Only the slow corner is
-# loaded, because otherwise the register-file derates would also name the
-# fast copies.
+# OpenSTA writes each mode's SDC back with the reference pins resolved and
+# no sourced procedures. Only the slow corner is loaded, because otherwise
+# the register-file derates would also name the fast copies.
 if {$view eq "sdc"} {
   set mode $::env(ISQ_HANDOFF_MODE)
   set sdc  [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
@@ -233,10 +230,9 @@ if {$view eq "sdc"} {
 }
 
 # ---- timing model ----------------------------------------------------------
-# Each corner is written in a session of its own, because with both loaded
-# the fast model takes the slow corner's clock-to-output. The model is
-# written from a copy of the SDC without set_driving_cell, which would go
-# into all arcs.
+# One session per corner, because with both loaded the fast model takes the
+# slow corner's clock-to-output. set_driving_cell is dropped from the SDC
+# copy, because it would go into all arcs.
 if {$view eq "liberty"} {
   set corner $::env(ISQ_HANDOFF_CORNER)
   read_corner $corner
@@ -263,8 +259,8 @@ if {$view eq "liberty"} {
   write_timing_model -scene $corner -library_name $library -cell_name $top $model
   check_written $model
 
-  # A note heads the model, because the writer leaves out set_timing_derate
-  # and an arc through a register file keeps its typical delay.
+  # The writer leaves out set_timing_derate, so register-file arcs keep their
+  # typical delay; the model's header says so.
   set source [dict get [dict create extracted "the routed and extracted block" \
                                     placement "placement estimates"] $parasitics]
   set note [join [list \
@@ -277,8 +273,8 @@ if {$view eq "liberty"} {
 }
 
 # ---- timing model check ----------------------------------------------------
-# Both models are read back in a fresh session, because the writer's
-# session already holds a library of the model's name.
+# Fresh session, because the writer's session already holds a library of
+# the model's name.
 if {$view eq "models"} {
   read_db $odb
   set block [ord::get_db_block]

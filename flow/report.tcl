@@ -69,8 +69,8 @@ puts $report [format "%-24s %10.1f ps" "hold_wns_ff_ideal" [sta::time_sta_ui [st
 puts $report [format "%-24s %10d" "unconstrained_endpoints" $unconstrained]
 
 # ---- worst endpoints -------------------------------------------------------
-# The path groups are merged by slack, because each group returns a list of
-# its own. A stage counts two pins, launch to capture.
+# Each path group returns its own list, so the groups are merged by slack.
+# A stage counts two pins, launch to capture.
 set rows {}
 foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set path [$end path]

@@ -13,8 +13,7 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_L]
 
 # ---- clock of each flop ----------------------------------------------------
-# Registers are traced from their clock port rather than found by name, to
-# keep each chain on one clock.
+# Flops traced from clock ports
 proc clocked_flops {net {branch free}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -61,8 +60,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---- order by location -----------------------------------------------------
-# Each chain runs a serpentine through its slab in an even number of bands
-# to start and end beside the west scan pins. Bands of 3.24 um give the
+# Each chain runs a serpentine through its slab in an even number of bands,
+# to start and end beside the west scan pins. 3.24 um bands give the
 # shortest mean hop at this flop density.
 set band_height 3.24
 
@@ -93,8 +92,8 @@ proc serpentine {insts} {
   return $order
 }
 
-# Each chain visits its slab one clock-gate branch at a time, because a hop
-# between branches carries their skew into a hold check.
+# One clock-gate branch at a time, because a hop between branches carries
+# their skew into a hold check.
 proc branch_serpentine {insts} {
   global branch_of
   set groups [dict create]
@@ -159,8 +158,7 @@ proc pin_y {name} {
 
 set west [expr {[$core xMin] / double($dbu) + 1.0}]
 
-# A port buffer on scan_en lets repair_design build the tree to all scan
-# flops and clock gates.
+# scan_en port buffer for repair
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_enable_tree [odb::dbNet_create $block scan_en_buffered]
 set loads [$scan_enable getITerms]
@@ -181,9 +179,8 @@ set buffer [odb::dbInst_create $block $buffer_master test_mode_buffer]
 place_near $buffer $west [pin_y test_mode]
 
 # ---- stitch ----------------------------------------------------------------
-# Each scan_out port buffer is moved from the RTL's tie-low net to the
-# chain's last QN through an AND with test_mode, to hold the output constant
-# in functional mode.
+# Each scan_out port buffer moves from the RTL's tie-low net to the chain's
+# last QN through an AND with test_mode, to hold the output in functional mode.
 set index 0
 foreach chain $chains {
   set in_net [odb::dbNet_create $block scan_in_${index}_buffered]
@@ -227,8 +224,8 @@ foreach chain $chains {
 connect_supplies
 
 # ---- repair ----------------------------------------------------------------
-# The case analysis on the scan ports is lifted for this repair, because the
-# functional SDC would hide the new nets from repair_design.
+# Scan port case analysis lifted, because the functional SDC would hide the
+# new nets from repair_design.
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_dont_use $dont_use_cells
@@ -270,7 +267,7 @@ puts $report [format "%-19s %8d" "branch changes" $crossings]
 close $report
 puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop, $crossings branch changes"
 
-# Scan ports held again for the functional figures
+# Scan ports held again
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

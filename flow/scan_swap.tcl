@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # ---- swap ------------------------------------------------------------------
-# Each SI takes its flop's QN until the chains are stitched after placement.
-# This leaves no pin floating and gives shift timing one short hop a flop.
+# Each SI takes its own flop's QN until the chains are stitched, which leaves
+# no pin floating and gives shift timing one short hop a flop.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {

@@ -78,9 +78,9 @@ set sdc_func         $flow_dir/isq_func.sdc
 set sdc_shift        $flow_dir/isq_shift.sdc
 
 # ---- procedures ------------------------------------------------------------
-# Hold repair is allowed the HB delay cells, which the dont-use list bars
-# with the other *xp* cells. With BUFx2 alone it inserted 7,903 buffers after
-# the tree (run route-cf75042).
+# Hold repair may use the HB delay cells, which the dont-use list bars with
+# the other *xp* cells. With BUFx2 alone it inserted 7,903 buffers after the
+# tree (run route-cf75042).
 proc hold_repair {args} {
   global hold_cells
   set cells [get_lib_cells $hold_cells]
@@ -114,8 +114,8 @@ proc open_stage {odb} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Supply connections are stated again by each stage that adds cells,
-# because global connection rules are not saved with the database.
+# Restated by each stage that adds cells, because global connection rules are
+# not saved with the database.
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -129,7 +129,7 @@ proc save_stage {name} {
   puts "saved $out_dir/$name.odb"
 }
 
-# Pin order file, buses LSB first
+# Pin order, buses LSB first
 proc read_pin_order {path} {
   set pins {}
   set file [open $path]
@@ -154,7 +154,7 @@ proc read_pin_order {path} {
   return $pins
 }
 
-# The flow's shift analysis releases SE at the clock gates, because OpenSTA
+# SE is released at the clock gates for shift analysis, because OpenSTA
 # passes no clock edge through an ICG whose SE is held at 1. Sign-off times
 # those registers without this.
 proc release_clock_gates {} {

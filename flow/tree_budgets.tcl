@@ -3,8 +3,8 @@
 # ============================================================================
 
 # ---- corners as modes ------------------------------------------------------
-# Each corner is made a mode of its own to take its own budgets, because
-# OpenSTA keeps one SDC a mode and the scenes of a mode share it.
+# Each corner becomes a mode of its own, because OpenSTA keeps one SDC a
+# mode and the scenes of a mode share it.
 proc read_libs_by_corner {} {
   global corner_libs platform
   source $platform/liberty_suppressions.tcl
@@ -19,8 +19,7 @@ proc read_libs_by_corner {} {
   }
 }
 
-# The stage is opened by open_stage with read_libs swapped for
-# read_libs_by_corner, to keep the wire settings in one place.
+# open_stage, libraries by corner
 proc open_stage_by_corner {odb} {
   rename ::read_libs ::tree_budgets_read_libs
   proc ::read_libs {} { read_libs_by_corner }
@@ -43,9 +42,9 @@ proc in_each_mode {script} {
 }
 
 # ---- delay parser ----------------------------------------------------------
-# Clock arrival at a reference pin in the command scene, in ps. The timer
-# takes the late arrival for a -max delay and the early one for a -min delay,
-# at inputs and outputs alike, and no reconvergence credit.
+# Reference pin arrival in ps. The timer takes the late arrival for -max and
+# the early one for -min, at inputs and outputs alike, with no reconvergence
+# credit.
 proc reference_arrival {pin clock side} {
   set scene [sta::cmd_scene]
   set name [sta::get_full_name $pin]
@@ -58,7 +57,7 @@ proc reference_arrival {pin clock side} {
   return [dict get $::tree_budget_pins $scene $name $side]
 }
 
-# One delay command, its reference pin replaced by that pin's arrival
+# Reference pin to arrival
 proc shifted_delay {kind arguments} {
   set flags {}
   set positional {}
@@ -93,9 +92,9 @@ proc shifted_delay {kind arguments} {
 
 # ---- budgets ---------------------------------------------------------------
 # Repair reads the port budgets as plain numbers, each corner's mode shifted
-# by the clock arrival at the SDC's own reference pin at that corner. The
-# reference pins stay out of the repair's timing graph, where one update once
-# re-searched the clock network for over five minutes (run route-c1ca55d).
+# by the clock arrival at the reference pin. The reference pins stay out of
+# the repair's timing graph, where one update re-searched the clock network
+# for over five minutes (run route-c1ca55d).
 proc read_sdc_on_tree {sdc} {
   if {[llength [get_modes *]] != [llength [sta::scenes]]} {
     error "tree_budgets: the corners share a mode; open the stage with open_stage_by_corner"

@@ -20,7 +20,7 @@ switch $kind {
     $first setLocation [[$second getBBox] xMin] [[$second getBBox] yMin]
   }
   macro_outside {
-    # Half past the west core edge
+    # Past the west core edge
     set core [$block getCoreArea]
     $first setLocation [expr {[$core xMin] - [[$first getBBox] getDX] / 2}] [[$first getBBox] yMin]
   }

@@ -5,7 +5,7 @@ source $::env(ISQ_ROOT)/flow/settings.tcl
 set odb  $::env(ISQ_BUS_ODB)
 set spef $::env(ISQ_BUS_SPEF)
 set report_path $::env(ISQ_BUS_REPORT)
-# ISQ_BUS_SPEF=placement estimates the wires of an unrouted database.
+# ISQ_BUS_SPEF=placement when unrouted
 foreach file [list $odb $spef] {
   if {$file ne "placement" && ![file exists $file]} { error "bus_slack: missing $file" }
 }

@@ -7,8 +7,8 @@ set sdc  $::env(ISQ_CHECK_SDC)
 set mode $::env(ISQ_CHECK_MODE)
 open_stage $odb
 
-# The markers let run_check.sh fail the check on a warning while the SDC is
-# read, such as a name that matches nothing.
+# Markers let run_check.sh fail on any warning while the SDC is read, such
+# as a name that matches nothing.
 puts "SDC BEGIN $sdc"
 read_sdc $sdc
 puts "SDC END"
@@ -24,7 +24,7 @@ set file [open $setup_report]
 set setup_text [read $file]
 close $file
 
-# In shift, STA-1521 on the released SE pins is expected, because they
+# STA-1521 on the released SE pins is expected in shift, because they
 # disagree with test_mode on purpose.
 if {$mode eq "shift"} {
   set setup_text [regsub -all -line {^\[WARNING STA-1521\] .* on pin \S+/SE\.$} $setup_text ""]

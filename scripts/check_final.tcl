@@ -169,7 +169,7 @@ foreach bterm [$block getBTerms] {
 verdict pins $failures "[llength $pins] ports, [join [lmap {layer count} $pin_layers {format "%d on %s" $count $layer}] {, }]"
 
 # ---- routing layers --------------------------------------------------------
-# Routed databases only. A via counts on its top layer.
+# Vias counted on top layer
 if {$scope eq "routed"} {
   set top_level [[$tech findLayer M7] getRoutingLevel]
   set failures {}

@@ -11,7 +11,7 @@ set grid  [[ord::get_db_tech] getManufacturingGrid]
 set core  [$block getCoreArea]
 set failures {}
 
-# Macro pins sit on M4 tracks when the macro stands on the track pitch.
+# Macro pins on M4 tracks
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pin_pitch  [[[ord::get_db_tech] findLayer M4] getPitchY]
 
@@ -64,9 +64,8 @@ foreach inst [$block getInsts] {
 if {$floating} { lappend failures "$floating supply pins not on their net" }
 
 # ---- cells -----------------------------------------------------------------
-# The movable cells are dropped from this session's copy once their supplies
-# are checked, because only the fixed cells can be judged before
-# legalisation.
+# Movable cells are dropped from this copy once their supplies are checked,
+# because only fixed cells can be judged before legalisation.
 set placed 0
 if {$scope eq "fixed"} {
   foreach inst [$block getInsts] {
@@ -79,7 +78,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed }
 }
 
-# check_power_grid judges the shapes, so it also waits for legal rows.
+# Grid check after legal rows
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failures "check_power_grid $net: $message"

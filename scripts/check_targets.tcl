@@ -20,7 +20,7 @@ proc overlaps {a b} {
 }
 
 # ---- floorplan -------------------------------------------------------------
-# Utilization counts the synthesised cells and the macros, not the taps.
+# Utilization excludes taps
 set block [open_block $::env(ISQ_CHECK_FLOORPLAN)]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]

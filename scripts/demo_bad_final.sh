@@ -166,11 +166,11 @@ expect final_macro_removed "23 macros" \
 expect final_missing "missing input" \
   env ISQ_CHECK_CLOCKS=0 "$root/scripts/run_final_check.sh" "$demo/no_such.odb" func cts
 
-# The placed database has no tree and must fail the clock check.
+# Placed database, no tree
 expect final_no_tree "no clock tree" \
   "$root/scripts/run_final_check.sh" "$placed" func cts
 
-# Clock slew limit that no tree meets
+# Slew limit no tree meets
 if [[ -n $tree ]]; then
   cp "$root/flow/isq_func.sdc" "$demo/tight_clock_slew.sdc"
   echo 'set_max_transition 1 -clock_path [all_clocks]' >> "$demo/tight_clock_slew.sdc"

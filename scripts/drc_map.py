@@ -25,7 +25,7 @@ if die is None:
     sys.exit(f"drc_map: no DIE line in {boxes_path}")
 
 # ---- violations ------------------------------------------------------------
-# The router writes each violation's box as 'bbox = ( x1, y1 ) - ( x2, y2 )'.
+# Router box format: 'bbox = ( x1, y1 ) - ( x2, y2 )'
 box_pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
 points = []
 with open(report_path) as report:

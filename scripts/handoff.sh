@@ -10,7 +10,7 @@ handoff=$3
 root=${ISQ_ROOT:?}
 out=${ISQ_OUT:?}
 export ISQ_THREADS=${ISQ_THREADS:-4}
-# The SPEF goes ahead of the SDC and the timing model, which read it.
+# SPEF before SDC and model
 views=${ISQ_HANDOFF_VIEWS:-gds spef lef netlist sdc liberty}
 logs=$out/logs
 failed=()

@@ -88,8 +88,7 @@ close $ends
 lap slack
 
 # ---- incremental updates ---------------------------------------------------
-# One input buffer is resized back and forth, as a repair move would, and the
-# worst hold slack is updated after each move.
+# Repair-like resize of one buffer
 set net [[[ord::get_db_block] findBTerm {disp_s0_op[0]}] getNet]
 set buffer [[[lindex [$net getITerms] 0] getInst] getName]
 foreach master {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} {

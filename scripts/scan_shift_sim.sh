@@ -78,9 +78,8 @@ if [[ $? -ne 0 ]]; then
 fi
 
 # ---- cell models -----------------------------------------------------------
-# The RVT models are copied under the L and SL cell names, because the kit
-# ships no others. ICGx1 is taken from models/ to make the clock gates behave
-# as in the RTL simulation.
+# RVT models are copied under the L and SL cell names, because the kit ships
+# no others. ICGx1 comes from models/ to match the RTL simulation's clock gates.
 python3 - "$kit" "$out/cells.v" <<'EOF' || { echo "CHECK FAIL $label: cannot build the cell models"; exit 1; }
 import glob, re, sys
 

@@ -11,7 +11,7 @@ scenarios=${ISQ_XPROP_RESETS:-both core ring}
 mkdir -p "$out"
 
 # ---- sources ---------------------------------------------------------------
-# ISQ_RTL_DIR replaces the rtl folder as a whole, for broken copies in demos.
+# Whole rtl folder override
 rtl_dir=${ISQ_RTL_DIR:-}
 files=()
 for file in $(python3 "$root/scripts/rtl_files.py"); do
@@ -41,8 +41,8 @@ if [[ ${#packages[@]} -eq 0 ]]; then
 fi
 
 # ---- elaboration -----------------------------------------------------------
-# Yosys reads the RTL with the slang options of synthesis and writes it back
-# after proc, because Icarus cannot parse parts of it. The model is therefore
+# Yosys reads the RTL with the synthesis slang options and writes it back
+# after proc, because Icarus cannot parse parts of it. The model is then
 # Yosys's behavioural rewrite, where a multiplexer stays a ?: and merges its
 # inputs on an X select.
 blackboxes=()
@@ -69,7 +69,7 @@ if [[ $status -ne 0 || ! -s $model ]]; then
 fi
 
 # ---- compile ---------------------------------------------------------------
-# The package is read again for the testbench. Any message fails the check.
+# Package read again; any message fails the check.
 log=$out/compile.log
 iverilog -g2012 -o "$out/xprop.vvp" -s isq_xprop_tb "${packages[@]}" "$model" "${models[@]}" "$bench" > "$log" 2>&1
 status=$?
