@@ -103,7 +103,7 @@ module isq
   logic [1:0]                              evt_cancel_count;
 
   // ---- front end outputs -----------------------------------------------------
-  // ins_target has no reader in the back end.
+  // ins_target unread in back end
   logic [NUM_PORTS-1:0]                                  ins_valid;
   logic [NUM_PORTS-1:0][OP_W-1:0]                        ins_op;
   logic [NUM_PORTS-1:0][$clog2(WHEEL_DEPTH)-1:0]         ins_target;

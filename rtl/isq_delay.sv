@@ -48,7 +48,7 @@ module isq_delay
   localparam int DELAY_W    = $clog2(MAXD + 1);
   localparam int COPIES     = 4;
 
-  // Leaf of source q seen from slot j
+  // Source leaf by slot
   function automatic int leaf_index(input int consumer, input int source);
     return consumer * (consumer + 1) + source;
   endfunction
@@ -89,7 +89,7 @@ module isq_delay
   assign s4_e_row = e_row_s4;
 
   // ---- S2 earliest select cycle ----------------------------------------------
-  // Upper bits of E+128 for the range check
+  // Upper bits of E+128
   logic [TIME_W-1:0] e_time_s2;
   logic [HIGH_W-1:0] e_high_next_s2;
   logic [HIGH_W-1:0] e_high_next;
@@ -126,7 +126,7 @@ module isq_delay
   end
 
   // ---- S2 bypass bases -------------------------------------------------------
-  // S7 terms from the S6 terms
+  // S7 terms from S6
   logic [NUM_SLOTS-1:0][TERM_W-1:0]     s7_bypass_term;
 
   always_ff @(posedge clk) begin
@@ -327,7 +327,7 @@ module isq_delay
   end
 
   // ---- S3 leaf terms and target rows -----------------------------------------
-  // A late leaf's row is the producer's row plus L+P, which needs no add of its term.
+  // Late row: producer's plus L+P
   logic [ROW_W-1:0]                   max_row;
   logic [NUM_LEAVES-1:0][TERM_W-1:0]  term;
   logic [NUM_LEAVES-1:0][REL_W-1:0]   clamped;
@@ -337,7 +337,7 @@ module isq_delay
 
   assign max_row = row_mod((ROW_W + 2)'(e_row_s3) + (ROW_W + 2)'(MAXD));
 
-  // Range check of the timed sources
+  // Timed source range check
   logic [NUM_SOURCES-1:0] in_range;
   logic [NUM_SOURCES-1:0] past;
 
@@ -404,7 +404,7 @@ module isq_delay
           leaf_target[leaf_index(j, q)] = row_mod(row_sum);
         end
 
-        // Thermometer predecode by group r/8 and column r%8
+        // Predecode by r/8 and r%8
         for (int g = 0; g < GROUPS; g++) begin
           leaf_group[leaf_index(j, q)][g] = (leaf_target[leaf_index(j, q)] >> 3) <= ROW_W'(g);
         end
@@ -416,7 +416,7 @@ module isq_delay
   end
 
   // ---- S3 flat maximum -------------------------------------------------------
-  // All pairs compared at once, first maximum wins
+  // Pairwise compare, first maximum wins
   logic [NUM_SLOTS-1:0][REL_W-1:0] delay;
 
   for (genvar j = 0; j < NUM_SLOTS; j++) begin : g_slot

@@ -282,7 +282,7 @@ module isq_dispatch
   end
 
   // ---- S1 copy assignment ----------------------------------------------------
-  // Rank in the bank and read cycle
+  // Bank rank and read cycle
   logic [NUM_SOURCES-1:0][2:0] rank;
   logic [NUM_SOURCES-1:0]      read_now;
 
@@ -338,7 +338,7 @@ module isq_dispatch
   end
 
   // ---- S1 in-group latency sums ----------------------------------------------
-  // Longest path sum, producer k to consumer j
+  // Longest path sum by pair
   logic [NUM_PAIRS-1:0]            path_valid;
   logic [NUM_PAIRS-1:0][SUM_W-1:0] path_sum;
 
@@ -377,8 +377,7 @@ module isq_dispatch
   logic [NUM_SOURCES-1:0][LAT_W-1:0]        flight_src_latency;
   logic [NUM_SOURCES-1:0][NUM_PORTS-1:0]    flight_src_port;
 
-  // Each group is compared only in the slot of the source's bank, because slot i's
-  // destination is in bank i.
+  // Compare in source bank's slot
   always_comb begin
     logic [FLIGHT_DEPTH-1:0] hit;
     for (int q = 0; q < NUM_SOURCES; q++) begin
@@ -453,7 +452,7 @@ module isq_dispatch
     assign use_pend[q]   = open & ~in_flight[q] & ~ready_bit[q] & pending[q];
     assign use_table[q]  = open & ~in_flight[q] & ~ready_bit[q] & ~pending[q];
 
-    // Read in the first hold cycle
+    // First hold cycle reads
     assign captured[q] = s1_bank_over[bank[q]] & ~rank[q][2];
 
     // The copy select is formed beside the class, so that use_table gates only the

@@ -61,7 +61,7 @@ module isq_miss
   localparam int MAX_DELAY = WHEEL_DEPTH - KILL_WINDOW - 3;
   localparam int LAST      = KILL_WINDOW - 1;
 
-  // Entry pairs e < f, held for e >= 1
+  // Held entry pairs e<f
   localparam int NUM_REACH  = KILL_WINDOW * (KILL_WINDOW - 1) / 2;
   localparam int FIRST_HELD = KILL_WINDOW - 1;
 
@@ -106,7 +106,7 @@ module isq_miss
   assign evt_cancel_count = 2'(acted[0] & lane_cancel[0]) + 2'(acted[1] & lane_cancel[1]);
 
   // ---- ready cycles ----------------------------------------------------------
-  // Kill ready cycle, latest due or retry
+  // Kill ready: latest due, retry
   logic [RETRY_W-1:0] retry_wait;
   logic [TIME_W-1:0]  retry_extra;
   logic               later_lane;
@@ -124,7 +124,7 @@ module isq_miss
   assign kill_wait   = later_lane ? lane_wait[1] : lane_wait[0];
   assign kill_ready  = (|miss_time_valid) ? miss_due[later_lane] : retry_ready;
 
-  // The head of the next cycle counts from now + 3, which is miss_cycle + 4.
+  // Next head from now+3 (miss_cycle+4)
   assign kill_offset = kill_wait - TIME_W'(PASS_DELAY + 1);
 
   always_comb begin
@@ -140,7 +140,7 @@ module isq_miss
   end
 
   // ---- source compares at the pins -------------------------------------------
-  // Entries 1 to LAST of the match cycle
+  // Match-cycle entries 1 to LAST
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src1_hit;
   logic [NUM_LANES-1:0][NUM_PORTS-1:0][LAST-1:0] pin_src2_hit;
 
@@ -178,7 +178,7 @@ module isq_miss
       assign entry_src2[p][e]       = history_regs[p][e][HR_SRC2_LO +: PREG_W];
       assign entry_src2_valid[p][e] = history_regs[p][e][HR_SRC2_V];
 
-      // Older entries from the pin compares
+      // Older entries, pin compares
       for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
         if (e == 0) begin : g_issue
           assign src1_hit[l] = lane_preg[l] == entry_src1[p][e];

@@ -57,7 +57,7 @@ package isq_pkg;
   localparam int         NUM_COUNTERS   = 17;
 
   // ---- front end -------------------------------------------------------------
-  // Source 2i+s is source s+1 of slot i
+  // 2i+s: slot i, source s+1
   localparam int NUM_SOURCES  = 2 * NUM_SLOTS;
   localparam int FLIGHT_DEPTH = 5;                              // groups in S2 to S6
   localparam int NUM_PAIRS    = NUM_SLOTS * (NUM_SLOTS - 1) / 2; // producer before consumer

@@ -77,7 +77,7 @@ module isq_port
     return (row == ROW_W'(WHEEL_DEPTH - 1)) ? '0 : row + 1'b1;
   endfunction
 
-  // Row (base + delay) mod D
+  // (base + delay) mod D
   function automatic logic [ROW_W-1:0] row_add(input logic [ROW_W-1:0] base,
                                                input logic [ROW_W-1:0] delay);
     logic [ROW_W:0] sum;
@@ -88,7 +88,7 @@ module isq_port
     return sum[ROW_W-1:0];
   endfunction
 
-  // Clamped cycles from base to ready
+  // Clamped wait from base
   function automatic logic [ROW_W-1:0] wait_delay(input logic [TIME_W-1:0] ready,
                                                   input logic [TIME_W-1:0] base);
     logic [TIME_W-1:0] difference;
@@ -108,7 +108,7 @@ module isq_port
   endfunction
 
   // ---- row counters ----------------------------------------------------------
-  // Rows of cycles x, x+1, x+2 and x+3
+  // Rows of x to x+3
   logic [ROW_W-1:0] row_now;
   logic [ROW_W-1:0] row_next;
   logic [ROW_W-1:0] row_read;
@@ -155,7 +155,7 @@ module isq_port
   logic [OP_W-1:0]        replay_op;
   logic                   replay_waiting;
   logic                   replay_found;
-  // Only the primary insert row leaves the port.
+  // Only primary insert row leaves
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ROW_W-1:0]       replay_row;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -213,7 +213,7 @@ module isq_port
   );
 
   // ---- lane ------------------------------------------------------------------
-  // Stage 1 in S5, stage 2 in E
+  // Stages in S5 and E
   logic                   lane_load;
   logic                   lane1_valid;
   logic [OP_W-1:0]        lane1_op;
@@ -257,7 +257,7 @@ module isq_port
     .gated_clk   (lane2_clk)
   );
 
-  // Wheel copy in the row of E
+  // Wheel copy, row of E
   always_ff @(posedge lane2_clk) begin
     lane2_op   <= lane1_op;
     lane2_row  <= lane1_row;
@@ -352,7 +352,7 @@ module isq_port
   assign select[CAND_PRIMARY] = ~select[CAND_LANE] & ~select[CAND_REPLAY]
                               & cand_valid[CAND_PRIMARY] & cand_pass[CAND_PRIMARY];
 
-  // A lane op that issues takes its own wheel copy with it.
+  // Issued lane op takes its copy
   assign replay_left  = cand_valid[CAND_REPLAY] & ~select[CAND_REPLAY];
   assign primary_left = cand_valid[CAND_PRIMARY] & ~select[CAND_PRIMARY]
                       & ~(select[CAND_LANE] & lane2_same);
@@ -483,7 +483,7 @@ module isq_port
     end
   end
 
-  // Wheel and row of the issued op
+  // Issued op's wheel and row
   always_ff @(posedge issue_clk) begin
     issue_wheel <= select[CAND_REPLAY];
     issue_row   <= select[CAND_LANE] ? lane2_row : row_now;
@@ -512,7 +512,7 @@ module isq_port
   assign start_valid   = iss_valid & start_dst_valid;
   assign start_count   = (issue_latency <= LAT_W'(2)) ? COUNT_W'(1) : issue_latency - 1'b1;
 
-  // Start destination against the miss pins
+  // Start destination vs miss pins
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_pin
     logic [NUM_CAND-1:0] dst_hit;
 
@@ -526,7 +526,7 @@ module isq_port
   end
 
   // ---- history ---------------------------------------------------------------
-  // Entry 0 is the issue register
+  // Entry 0: issue register
   logic [LAST:1]                   older_valid;
   logic [LAST:1]                   older_killed;
   logic [LAST:1][OP_W-1:0]         older_op;
@@ -587,7 +587,7 @@ module isq_port
   end
 
   // ---- replay queue offers ---------------------------------------------------
-  // Two entries at most, row ops before kills
+  // Two entries, row ops first
   logic [QUEUE_COUNT_W-1:0] queue_count;
   logic [1:0]               room;
   logic [LAST:0]            kill_first;
@@ -602,7 +602,7 @@ module isq_port
   assign room = (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH))     ? 2'd0 :
                 (queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd2;
 
-  // First and second kill, oldest first
+  // First two kills, oldest first
   always_comb begin : b_kill_order
     logic older_one;
     logic older_two;
@@ -717,7 +717,7 @@ module isq_port
   logic [FREE_STEPS-1:0][FREE_W-1:0] free_sum;
   logic [FREE_W-1:0]                 free_next;
 
-  // Rows entered by row op outcome
+  // Rows entered by outcome
   logic [3:0][2:0] case_entered;
   logic [2:0]      entered;
   logic [2:0]      free_base;
@@ -799,7 +799,7 @@ module isq_port
 
   assign head_valid = queue_count != '0;
 
-  // An all-ones row number lies at or past every target.
+  // All-ones row: past every target
   for (genvar r = 0; r < WHEEL_DEPTH; r++) begin : g_replay_mask
     if (r == (1 << ROW_W) - 1) begin : g_always
       assign replay_mask[r] = 1'b1;
@@ -808,7 +808,7 @@ module isq_port
     end
   end
 
-  // Swap of a full queue's head
+  // Full queue head swap
   assign queue_full = queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH);
   assign swap       = queue_full & ~replay_found & replay_left;
   assign head_leave = replay_found | swap;
@@ -919,7 +919,7 @@ module isq_port
     gone_op <= entry_op[LAST];
   end
 
-  // Staged ops, killed entry e now at e+1
+  // Staged ops, entries shifted one
   logic [OP_W-1:0]   staged_first_op;
   logic [OP_W-1:0]   staged_second_op;
   logic              staged_first_valid;
@@ -1041,8 +1041,7 @@ module isq_port
   assign queue_over_hwm = queue_count > QUEUE_COUNT_W'(cfg_high_water);
 
   // ---- head target for the next cycle ----------------------------------------
-  // Formed a cycle ahead for every possible next head, so that the search starts from a
-  // register.
+  // Per-head targets, a cycle ahead
   logic [ROW_W-1:0] stay_target;
   logic [ROW_W-1:0] second_target;
   logic [ROW_W-1:0] retry_target;

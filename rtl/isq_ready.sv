@@ -5,7 +5,7 @@
 module isq_ready
   import isq_pkg::*;
 #(
-  // Unused, kept so that every back-end unit takes the same parameters
+  // Shared back-end parameter, unused
   /* verilator lint_off UNUSEDPARAM */
   parameter int WHEEL_DEPTH = 48
   /* verilator lint_on UNUSEDPARAM */
@@ -91,7 +91,7 @@ module isq_ready
       assign kill_same[k] = kill_dst_valid[k] & (pend_preg[i] == history_dst[k]);
     end
 
-    // Matures in the cycle before the due cycle
+    // Matures a cycle before due
     assign mature[i] = pend_valid[i] & due_next[i];
     assign remove[i] = (|miss_same) | (|dst_same) | (|kill_same) | mature[i];
   end
@@ -370,7 +370,7 @@ module isq_ready
 
     assign pin_flag = |(pin_group & pin_high);
 
-    // Start hits from the select cycle
+    // Select-cycle start hits
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
       assign late_started[p] = start_pin_hit[p][l];
     end
@@ -500,8 +500,7 @@ module isq_ready
 
     assign loaded = load_one | load_more;
 
-    // A start on a register renamed in the select cycle is void and is blocked like a late
-    // clear.
+    // Renamed starts blocked too
     assign blocked = late_cleared | late_renamed;
 
     // Effective state

@@ -102,10 +102,10 @@ module isq_ring
   assign in_answer = ring_in_data[FL_ANSWER];
   assign in_hop    = ring_in_data[FL_HOP_LO +: HOP_W];
   assign node_idle = ~request & ~acknowledge_synced;
-  // A hop 0 flit that meets a busy node goes on with its hop count wrapped to 127.
+  // Busy node: hop wraps to 127
   assign take      = ring_in_valid & ~in_answer & (in_hop == '0) & node_idle;
 
-  // A ready answer waits a cycle while a flit passing through owns the output.
+  // Pass-through flit has priority
   assign send = request & acknowledge_synced & ~ring_in_valid;
 
   // ---- held flit -------------------------------------------------------------
@@ -196,8 +196,7 @@ module isq_ring
     .q   (request_synced)
   );
 
-  // The acknowledge trails the synchronised request by one cycle and also serves
-  // as the edge detector.
+  // Acknowledge doubles as edge detector
   assign access = request_synced & ~acknowledge & ~handshake_reset;
 
   // ---- register selects ------------------------------------------------------

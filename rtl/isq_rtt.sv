@@ -47,7 +47,7 @@ module isq_rtt
   assign s5_write   = s5_valid & s5_dst_valid;
 
   // ---- pending miss-time pick ------------------------------------------------
-  // Two-level pick of the lowest entry
+  // Two-level lowest-entry pick
   localparam int GROUP      = 4;
   localparam int NUM_GROUPS = MISS_SLOTS / GROUP;
   localparam int FIELD_W    = 5 + 1 + TIME_W;
@@ -99,7 +99,7 @@ module isq_rtt
     assign pend_time[b]  = picked[TIME_W-1:0];
   end
 
-  // Entries below e waiting for the same bank
+  // Lower entries, same bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       pend_below[b][0] = 1'b0;
@@ -164,7 +164,7 @@ module isq_rtt
       assign write_addr = s5_copy_write[b][c] ? s5_copy_word[b][c] : pend_word[b];
       assign write_time = s5_copy_write[b][c] ? s5_time[b] : pend_time[b];
 
-      // Parts 0 and 1 cover the low half, parts 2 and 3 the high half
+      // Parts 0-1 low, 2-3 high
       for (genvar m = 0; m < MASK_PARTS; m++) begin : g_part
         assign mask_level[m] = s5_copy_write[b][c] ? s5_copy_mask[b][c][m]
                              : ((m >= HALF_PARTS) ? pend_half[b] : ~pend_half[b]);
@@ -188,7 +188,7 @@ module isq_rtt
   end
 
   // ---- half select per copy --------------------------------------------------
-  // The half follows the copy's last read, as the macro output does.
+  // Half follows the last read
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0]               word_half;
   logic [NUM_BANKS-1:0][NUM_COPIES-1:0][TIME_W-1:0]   copy_time;
 
@@ -240,8 +240,7 @@ module isq_rtt
   end
 
   // ---- S2 read steering ------------------------------------------------------
-  // A source that reads nothing gets 0, so that the delay stage can OR in its own
-  // times.
+  // Unread source gives zero
   always_comb begin
     for (int q = 0; q < NUM_SOURCES; q++) begin
       table_time[q] = '0;

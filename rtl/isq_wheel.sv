@@ -39,7 +39,7 @@ module isq_wheel
   localparam int SPAN  = 1 << ROW_W;
 
   // ---- row states ------------------------------------------------------------
-  // FREE, WAITING and HELD by occupied and held
+  // States from occupied and held
   logic [WHEEL_DEPTH-1:0] occupied;
   logic [WHEEL_DEPTH-1:0] held;
 
@@ -57,7 +57,7 @@ module isq_wheel
   assign free  = ~occupied & ~insert_exclude;
   assign ahead = free & insert_mask;
 
-  // Lowest set row, 0 when none
+  // Lowest set row or 0
   function automatic logic [ROW_W-1:0] first_row(input logic [WHEEL_DEPTH-1:0] rows);
     logic [SPAN-1:0]            any;
     logic [SPAN-1:0][ROW_W-1:0] index;

@@ -16,7 +16,7 @@ module isq_wheel_ram #(
   input  logic [63:0]              write_data
 );
 
-  // DEPTH lies in 48 to 128
+  // DEPTH from 48 to 128
   localparam int ADDR_W       = $clog2(DEPTH);
   localparam int MACRO_ADDR_W = (DEPTH <= 64) ? 6 : 7;
 

@@ -88,7 +88,7 @@ module isq_xbar
   end
 
   // ---- op pipeline by port ---------------------------------------------------
-  // Ops cross after S1, targets after S3
+  // Ops after S1, targets after S3
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic            s2_clk;
     logic            s3_clk;
@@ -138,7 +138,7 @@ module isq_xbar
       s4_op <= s3_op;
     end
 
-    // S3 target and lane by port
+    // S3 target, lane by port
     logic [ROW_W-1:0]       s3_port_target;
     logic                   s3_port_lane;
 
@@ -295,7 +295,7 @@ module isq_xbar
       s5_time[i] = {low_sum[ROW_W] ? s5_e_high_next[i] : s5_e_latency[i][TIME_W-1:ROW_W],
                     low_sum[ROW_W-1:0]};
 
-      // Bypass term, row offset plus L-3
+      // Bypass term: offset + L-3
       reach_less[i] = s5_reach_base[i] + AHEAD_W'(offset);
 
       s5_bypass_term[i] = $signed(reach_less[i]) > 0 ? TERM_W'(reach_less[i]) : '0;
