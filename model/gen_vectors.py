@@ -390,7 +390,7 @@ class Driver:
                 return None, 0
             value = self.rng.choice(pool)
         elif isinstance(spec, tuple) and spec[0] == "settled":
-            # Written back and dispatched at least six cycles before now
+            # Settled six cycles before now
             pool = self.ready_values(spec[1], settled_before=self.cycle - 6)
             if not pool:
                 return None, 0
@@ -421,7 +421,7 @@ class Driver:
         if len(set(ports)) != len(ports):
             raise GeneratorError("two ops of one group on one port")
 
-        # Keep named producers' values alive while registers are found
+        # Named producers kept alive
         pinned = []
         for op in ops:
             if op is None:
@@ -444,7 +444,7 @@ class Driver:
                         raise GeneratorError("register %d reused from slot %d"
                                              % (op.wants_dst.preg, slot))
                 elif op.wants_dst is not True:
-                    # A named register must be free now, or the case cannot be built
+                    # Named register must be free
                     if op.wants_dst & 3 != slot or not self.rename.available(slot, op.wants_dst):
                         raise GeneratorError("register %d not free for slot %d"
                                              % (op.wants_dst, slot))
@@ -492,7 +492,7 @@ class Driver:
             if not group.materialized and not self._materialize(group):
                 return None
             if all(op is None for op in group.ops):
-                # An empty group is one cycle with nothing presented
+                # Empty group: idle cycle
                 self.groups.popleft()
                 return None
             return group
@@ -975,13 +975,12 @@ def test_chains(driver):
                       "chain link class %d after %d cycles selected %s, expected %d"
                       % (producer.cls, consumer.transfer - producer.transfer, consumer.selects, want))
 
-    # Busy phase with every path at once, order checked at the end
+    # Busy phase, all paths
     for _ in range(900):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.7))
     driver.drain()
 
-    # Diamonds in one group, where slot 3 reads slots 1 and 2, which both
-    # read slot 0, and the path through slot 2 is shorter, equal or longer
+    # Diamond paths in one group
     for left, right in ((3, 1), (2, 2), (0, 5)):
         top = driver.op(0, 4, [(("ready", None), "hint")])
         a = driver.op(1, left, [(top, "nohint")])
@@ -1078,28 +1077,25 @@ def test_ports(driver):
     watch = PortWatch(driver, 0)
     driver.hooks.append(watch)
 
-    # Lane ops against row ops on one port
+    # Lane ops vs row ops
     recent = deque(maxlen=5)
     for _ in range(500):
         driver.queue(builder=lambda d: port_pressure_group(d, recent))
     driver.drain()
     lost = stalls.lost
 
-    # On each port, a row op that lost to the lane is killed in its replay
-    # row while the op behind it in the history came from the primary wheel
+    # Lost to lane, then killed
     for port in range(NUM_PORTS):
         lost_then_killed(driver, port)
 
-    # Then ready ops on ports 0 and 3 whose rows hold the waiting dependents
-    # of a long miss, until the primary wheel is short of rows and holds
-    # dispatch
+    # Primary wheel short of rows
     for port in (0, 3):
         rows = stalls.causes.get(CNT_STALL_ROWS, 0)
         short_rows(driver, port)
         driver.expect(stalls.causes.get(CNT_STALL_ROWS, 0) > rows,
                       "port %d primary wheel never held dispatch" % port)
 
-    # Full replay queue and the swap
+    # Full replay queue, swap
     fill_replay(driver, loads=30, tail=(4,) * 10, push={})
     driver.drain(limit=2500)
     driver.expect(lost > 50, "too few ops lost a port conflict")
@@ -1293,7 +1289,7 @@ def miss_held_first_slots(driver, rotation):
         entry = MISS_SLOTS - 1 - j
         bank = (entry + rotation) % NUM_BANKS
         t = start + spacing * j
-        # Ports 0 and 1, away from the readers still waiting on ports 2 and 3
+        # Ports 0-1, off the readers
         load = driver.op(bank % 2, 3, [(("ready", None), "hint")], load=True,
                          policy=policy_fixed((2, "miss", time, None)))
         wide = (("settled", (bank + 2) % NUM_BANKS), "nohint")
@@ -1521,14 +1517,13 @@ def test_miss(driver):
     miss_two_lanes(driver, "cancel")
     driver.drain()
 
-    # Every pending entry written from every bank, then cancelled, and
-    # every entry taken in the first S1 cycle of a held group
+    # Pending slots, then held-first slots
     for rotation in range(NUM_BANKS):
         miss_pending_slots(driver, rotation)
     for rotation in range(NUM_BANKS):
         miss_held_first_slots(driver, rotation)
 
-    # Misses while every S5 slot writes, then with gaps
+    # Misses under full S5 writes
     driver.load_policy = policy_mix(hit=0.3, miss=0.5)
     for _ in range(150):
         driver.queue(builder=lambda d: mixed_group(d, dependent=0.6, loads=0.3, full=True))
@@ -1538,7 +1533,7 @@ def test_miss(driver):
     driver.expect(max(watch.waits) > 10, "no miss time waited for a free S5 slot")
     driver.load_policy = None
 
-    # Four ops killed on a port whose queue is full, then more kills
+    # Kills on a full queue
     port = PortWatch(driver, 0)
     driver.hooks.append(port)
     fill_replay(driver, loads=30, tail=(4,) * 10, push={"fours": 1, "holds": 1})
@@ -1582,7 +1577,7 @@ class PortWatch:
         if kills:
             self.kill_events.append((cycle, kills, self.last_queue))
 
-        # Slots of a full queue's head in cycles with no entry and no exit
+        # Idle full queue head slots
         left = sum(1 for p, _, _ in events["head_inserts"] if p == self.port)
         left += sum(1 for p in events["swap"] if p == self.port)
         if self.last_queue == QUEUE_DEPTH and not left and not events["entered"][self.port]:
@@ -1801,8 +1796,7 @@ def test_full(driver):
     watches = [PortWatch(driver, port) for port in (0, 1, 3)]
     driver.hooks.extend(watches)
 
-    # Port 0 first, then ports 1 and 3 with the loads moved to port 0 and a
-    # tail of four-op loads that leaves the full queue waiting on its head
+    # Full queues, ports 0, 1, 3
     fills = ({"loads": 44, "ports": (0, 1, 2, 3), "push": {}},
              {"loads": 30, "tail": (4,) * 10, "ports": (1, 0, 2, 3), "push": {"holds": 6}},
              {"loads": 30, "tail": (4,) * 10, "ports": (3, 0, 2, 1), "push": {}})
@@ -1950,7 +1944,7 @@ def review_long_delay(driver):
     """Port 0 issues every cycle from consecutive rows while ops with the
     largest delay are inserted toward the rows just released behind it."""
     rng = driver.rng
-    # The first op of the stream has exactly the largest delay
+    # First op at largest delay
     time = driver.model.max_delay + 14
     far = driver.op(2, 3, [(("ready", None), "hint")], load=True,
                     policy=policy_fixed((0, "miss", 260, None)))
@@ -2131,7 +2125,7 @@ def review_row_release(driver):
             waiter = driver.op(1, 0, [(slow, "nohint")])
             driver.send_at([waiter], c + 1)
         else:
-            # A lap later, an op whose target row is row 20
+            # Lap later, target row 20
             producer = driver.op(2, 7, [(("ready", None), "hint")])
             waiter = driver.op(1, 0, [(producer, "nohint")])
             delay = driver.model.latency(producer.cls)
@@ -2209,7 +2203,7 @@ def review_cancel_written_miss(driver):
         driver.send([None] + [driver.op(p, 3, [(("ready", None), "hint")], load=True,
                                         policy=policy_fixed((1, "miss", 70, None)))
                               for p in ports])
-    # The reader's delay stays within the largest wheel delay
+    # Reader delay within wheel maximum
     time = driver.model.max_delay + 4
     load = driver.op(0, 3, [(("ready", None), "hint")], load=True,
                      policy=policy_fixed((1, "miss", time, None), (6, "cancel", 0, (6, 10), False)))
@@ -2378,7 +2372,7 @@ def review_lost_to_replay(driver):
         meeting.clear()
         meeting.update(cycle=E + 7, preg=value.preg)
 
-        # A six-cycle producer puts B in row E + 7
+        # Six-cycle producer: B at E+7
         slow = driver.op((port + 2) % NUM_PORTS, 5, [hint])
         b = driver.op(port, 0, [(slow, "nohint")], dst=False)
         driver.send_at([slow, b], c + 1)

@@ -364,7 +364,7 @@ class IsqModel:
         ev["acted"] = acted
         named = {preg for _, _, preg, _ in acted}
 
-        # Kills, oldest entries first, so that a kill reaches later issues
+        # Kills, oldest entries first
         killed = []
         killed_dsts = set()
         for e in range(KILL_WINDOW - 1, -1, -1):
@@ -468,7 +468,7 @@ class IsqModel:
                     entry = self.history[p][e]
                     offers.append((entry.op, kill_ready, entry.wheel, entry.row, True))
 
-            # Queue head into the replay wheel, or swap with the replay row op
+            # Queue head insert or swap
             queue = self.queue[p]
             room = QUEUE_DEPTH - len(queue)
             head_left = False
@@ -596,7 +596,7 @@ class IsqModel:
             self.set_schedule.setdefault(when, set()).add(op.dst)
             self.producer_killed[op.dst] = 0
 
-        # Pending miss times, rewritten in place, lane 1 newest
+        # Pending times, lane 1 newest
         for lane, cancel, preg, due in acted:
             index = None
             for i, entry in enumerate(new_entries):
@@ -752,7 +752,7 @@ class IsqModel:
         if not last:
             return set()
 
-        # Compares and samples of the last S1 cycle
+        # Last S1 cycle compares
         flight = [(1, self.s2), (2, self.s3), (3, self.s4), (4, self.s5), (5, self.s6)]
         dest_clears = set()
         for slot in group.slots:

@@ -96,7 +96,7 @@ def test_latency2_dependent_one_group_later():
 def test_bank_conflict_holds_one_cycle():
     bench = Bench()
     c = bench.cycle
-    # Five counting sources in bank 1, all ready after reset
+    # Five ready bank 1 sources
     group = {0: encode_op(rob=1, dst=0, src1=1, src2=5, port=0),
              1: encode_op(rob=2, dst=33, src1=9, src2=13, port=1),
              2: encode_op(rob=3, dst=2, src1=17, port=2)}
@@ -117,7 +117,7 @@ def test_bank_conflict_holds_one_cycle():
 def test_held_group_times_count_from_c_plus_7():
     bench = Bench()
     c = bench.cycle
-    # Held group with a latency-12 producer, read from the table later
+    # Held group, latency-12 producer
     group = {0: encode_op(rob=1, dst=0, src1=1, src2=5, cls=7, port=0),
              1: encode_op(rob=2, dst=33, src1=9, src2=13, port=1),
              2: encode_op(rob=3, dst=2, src1=17, port=2)}
@@ -146,12 +146,12 @@ def test_miss_kills_two_cycles_after_pins():
     bench = Bench()
     c = bench.cycle
     E = c + 6
-    # Load (latency 4) and its one-cycle dependent in one group
+    # Load and dependent, one group
     bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0),
                       1: encode_op(rob=2, dst=5, src1=4, cls=0, port=1)})
     while bench.cycle < E + 5:
         bench.step()
-    # Miss on the pins in E + 5, within t + L + 3 = E + 8
+    # Miss at E+5, limit E+8
     m = bench.cycle
     bench.step(misses=[(4, 20, 0)])
     bench.run(30)
@@ -160,7 +160,7 @@ def test_miss_kills_two_cycles_after_pins():
     assert bench.log[m + 1]["kill"] == [0, 0, 0, 0]
     assert bench.log[m + 2]["kill"] == [0, 1 << 1, 0, 0]
     assert bench.log[m + 3]["kill"] == [0, 0, 0, 0]
-    # Re-entered with the due cycle m + 20 as its ready cycle
+    # Re-entered, ready at m+20
     reissue = [cycle for cycle, _ in bench.issues(2) if cycle > E + 5]
     assert reissue and reissue[0] >= m + 20 + 1
 
@@ -174,7 +174,7 @@ def test_miss_time_relative_to_transfer():
     m = bench.cycle
     bench.step(misses=[(4, 25, 0)])
     bench.step()
-    # Dependent dispatched after the miss reads the pending time
+    # Later dependent reads pending time
     bench.step(group={1: encode_op(rob=2, dst=5, src1=4, cls=0, port=1)})
     bench.run(40)
     assert bench.issues(2) == [(m + 25 + 1, 1)]
@@ -186,7 +186,7 @@ def test_no_miss_write_in_held_first_cycle():
     bench.step(group={1: encode_op(rob=1, dst=5, cls=3, port=0)})
     while bench.cycle < c + 11:
         bench.step()
-    # Acted on in c + 12, the transfer cycle of a group held for bank 2
+    # Acted in c+12, held transfer
     bench.step(misses=[(5, 30, 0)])
     bench.step(group={0: encode_op(rob=2, src1=2, src2=6, port=0),
                       1: encode_op(rob=3, src1=10, src2=14, port=1),
@@ -331,7 +331,7 @@ def test_held_group_takes_s6_bypass():
         for port in range(4):
             if out["iss_valid"][port]:
                 pins.setdefault(out["iss_op"][port] & 0x3FF, cycle)
-    # Class 7 has a latency of 12
+    # Class 7 latency is 12
     assert pins[3] - pins[2] == 12
 
 
@@ -339,7 +339,7 @@ def test_kill_beats_maturing_miss_time():
     bench = Bench()
     c = bench.cycle
     E = c + 6
-    # Load A (latency 4) feeds load B, selected in E + 4 and on the pins in E + 5
+    # B selected E+4, pins E+5
     bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0),
                       1: encode_op(rob=2, dst=5, src1=4, cls=3, port=1)})
     while bench.cycle < E + 5:
@@ -378,7 +378,7 @@ def test_killed_flag_cleared_by_reissue():
     bench = Bench()
     c = bench.cycle
     E = c + 6
-    # A (latency 4) feeds load B (latency 12), killed in its issue register
+    # B killed in issue register
     bench.step(group={0: encode_op(rob=1, dst=4, cls=3, port=0),
                       1: encode_op(rob=2, dst=5, src1=4, cls=7, port=1)})
     while bench.cycle < E + 4:
@@ -395,7 +395,7 @@ def test_killed_flag_cleared_by_reissue():
     bench.step()
     assert [preg for _, _, preg, _ in bench.model.events["acted"]] == [5]
     assert [cycle for cycle, _ in bench.issues(2)] == [E + 5, E + 9]
-    # A reader dispatched now waits for the acted miss, due E + 28
+    # Reader waits for miss, E+28
     bench.step(group={2: encode_op(rob=3, src1=5, cls=0, port=2)})
     bench.run(40)
     assert bench.issues(3) == [(E + 8 + 20 + 1, 2)]

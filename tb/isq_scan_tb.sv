@@ -17,7 +17,7 @@ module isq_scan_tb;
   int cycles;
 
   // ---- clocks ----------------------------------------------------------------
-  // Both clocks at the shift period of 10 ns
+  // Both clocks at 10 ns
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 

@@ -28,7 +28,7 @@ module isq_tb;
   localparam int SWEEP_LEAD   = 8;
   localparam int MAX_DELAY    = 40;        // D - K - 3 at the wheel depth of 48
 
-  // Register ranges of the bench's own traffic
+  // Bench traffic register ranges
   localparam int SRC_FIRST    = 128;
   localparam int SRC_COUNT    = 120;       // sources 128 to 247
   localparam int PROBE_REG    = 248;       // 248 to 251, read only by probe ops
@@ -182,7 +182,7 @@ module isq_tb;
   bit          tag_lost  [TAGS];
   int          wait_count;
 
-  // Register state proven at the pins
+  // Register state seen at pins
   int ready_from [256];
   int dst_tag    [256];
   int dst_gen    [256];
@@ -191,7 +191,7 @@ module isq_tb;
   int pend_end   [256];
   int pend_count;
 
-  // Issue history by port and cycle
+  // Issue history by port, cycle
   bit          hist_valid [4][HIST];
   logic [63:0] hist_op    [4][HIST];
   int          hist_cycle [4][HIST];
@@ -214,7 +214,7 @@ module isq_tb;
   int pk_cycle[$];
   int pk_miss[$];
 
-  // Core state seen at the pins
+  // Core state at the pins
   bit   armed;
   bit   ready_seen;
   int   rise_cycle;
@@ -235,7 +235,7 @@ module isq_tb;
   int          stall_other;
   int          kills_seen [4];
 
-  // Class latency, a stored 0 read as 1
+  // Class latency, 0 as 1
   function automatic int latency_of(input logic [67:0] op);
     logic [3:0] value;
     value = cfg_lat[op[F_LAT_LO +: 3]];
@@ -324,7 +324,7 @@ module isq_tb;
     if (pend_end[r] != NEVER && at < pend_end[r]) pend_end[r] = at;
   endfunction
 
-  // Latest ready cycle of the valid sources
+  // Latest valid source ready cycle
   function automatic int op_ready_from(input logic [67:0] op);
     int worst;
     worst = 0;
@@ -413,7 +413,7 @@ module isq_tb;
     scan_seen  = 1'b1;
     scan_first = scan_out;
 
-    // disp_ready after reset and after a bank conflict
+    // disp_ready after reset, conflict
     if (rst_seen[2] && !rst_seen[3] && !disp_ready)
       fail("reset", "disp_ready did not rise in the second cycle out of reset");
     if (hold_cycle == n && disp_ready)
@@ -628,7 +628,7 @@ module isq_tb;
           else exp_ctr[15]++;
         end
 
-        // Readers of the register in the kill window
+        // Readers within the kill window
         if (acted)
           for (int p = 0; p < 4; p++)
             for (int i = n - KILL_WINDOW + 1; i <= n; i++) begin
@@ -733,7 +733,7 @@ module isq_tb;
 
   // ---- deadlines -------------------------------------------------------------
   task automatic monitor_deadlines(input int n);
-    // Latency bound, 7 cycles or 8 after a hold
+    // Latency bound 7 (8 held)
     while (lat_bound.size() > 0 && lat_bound[0] <= n) begin
       int tag;
       int gen;
@@ -772,8 +772,7 @@ module isq_tb;
   endtask
 
   // ---- lost ops --------------------------------------------------------------
-  // An op whose sources have all been ready for LOST_AFTER cycles must have
-  // issued. At the end of a run the wait is cut short.
+  // Ops ready LOST_AFTER cycles, unissued
   task automatic scan_lost(input int n, input bit at_end);
     if (wait_count == 0) return;
     for (int t = 0; t < TAGS; t++) begin
@@ -790,7 +789,7 @@ module isq_tb;
     end
   endtask
 
-  // Drain, then judge the waiting ops
+  // Drain, then judge waiting ops
   task automatic drain_and_check(input bit strict);
     int start;
     int blocked;
@@ -875,7 +874,7 @@ module isq_tb;
     return -1;
   endfunction
 
-  // A destination is free once its last writer has left the kill window.
+  // Free once writer leaves window
   function automatic int alloc_dst(input int slot);
     int base;
     base = $urandom_range(0, 30);
@@ -938,7 +937,7 @@ module isq_tb;
       gen_op[i]    = make_op(tag, port[i], dst);
       gen_valid[i] = 1'b1;
     end
-    // Five unhinted bank 0 sources force a hold
+    // Forced hold, five bank-0 sources
     if (conflict) begin
       for (int k = 0; k < 5; k++) begin
         int i;
@@ -1083,7 +1082,7 @@ module isq_tb;
     end
   endtask
 
-  // Flit passed on unchanged or with one hop less
+  // Pass-through flit check
   task automatic ring_pass(input logic [49:0] flit, output logic [49:0] out, output bit ok);
     logic [49:0] want;
     int          sent;
@@ -1185,7 +1184,7 @@ module isq_tb;
     return exp_ctr[addr - REG_COUNTER0];
   endfunction
 
-  // Bench copy of each accepted write
+  // Bench copy of writes
   function automatic void reg_written(input logic [7:0] addr, input logic [31:0] data);
     logic [31:0] value;
     value = data & reg_mask(addr);
@@ -1248,7 +1247,7 @@ module isq_tb;
       fail("ring register", $sformatf("address %02h reads %08h, expected %08h", addr, rdata, reg_expect(addr)));
   endtask
 
-  // The replay-queue and wheel stall counters are bounded by what the pins show.
+  // Stall counters bounded by pins
   task automatic counters_check();
     bit          error;
     logic [31:0] rdata;
@@ -1312,8 +1311,7 @@ module isq_tb;
     repeat (2) ring_step();
   endtask
 
-  // Ring reset alone for its minimum time. Returns in the first ring cycle in
-  // which the node is out of reset, with the register port open.
+  // Minimum ring reset, port open
   task automatic reset_ring_alone();
     ring_step();
     seq_ring_rst = 1'b0;
@@ -1323,8 +1321,7 @@ module isq_tb;
     repeat (2) ring_step();
   endtask
 
-  // Core reset alone for its minimum time, which closes the register port.
-  // Returns once disp_ready has risen again.
+  // Minimum core reset, port closed
   task automatic reset_core_alone();
     seq_rst   = 1'b0;
     port_open = 1'b0;
@@ -1333,9 +1330,7 @@ module isq_tb;
     wait_ready(50);
   endtask
 
-  // Both resets low at one instant, ring_rst_n released after its minimum time
-  // and rst_n a number of clk cycles later, which leaves the register port
-  // closed. Returns once the node is out of reset and disp_ready has risen again.
+  // Ring reset first, port closed
   task automatic reset_ring_first(input int gap);
     ring_step();
     seq_rst      = 1'b0;
@@ -1366,7 +1361,7 @@ module isq_tb;
     if (wait_count > 0) drain_and_check(1'b1);
   endtask
 
-  // Single op killed by a miss and issued again
+  // Op killed by miss, reissued
   task automatic probe(input int port);
     int          tag;
     int          start;
@@ -1408,7 +1403,7 @@ module isq_tb;
     wait_clk(12);
   endtask
 
-  // One group in a given later cycle
+  // One group at a cycle
   task automatic send_fixed(input int at, input logic [3:0] valid, input logic [3:0][67:0] ops);
     if (gen_have || at <= cyc) begin
       fail("setup", $sformatf("fixed group for cycle %0d cannot be sent in cycle %0d", at, cyc));
@@ -1449,7 +1444,7 @@ module isq_tb;
       latency = latency_of(producer);
       at      = cyc + 2;
       due     = at + 6 + latency;
-      // now is 1 in the cycle in which disp_ready first rose
+      // now 1 at disp_ready rise
       if (latency < 8 || ((due - rise_cycle + 1) & 32'h4000) == 0) begin
         fail("setup", $sformatf("table time case: latency %0d, due cycle %0d is now %0d, bit 14 clear",
                                 latency, due, due - rise_cycle + 1));
@@ -1472,7 +1467,7 @@ module isq_tb;
     end
   endtask
 
-  // Lane 0 miss or cancel in a given later cycle
+  // Lane 0 miss or cancel
   task automatic send_miss(input int at, input bit cancel, input int preg, input int time_value);
     if (at <= cyc) begin
       fail("setup", $sformatf("miss for cycle %0d cannot be sent in cycle %0d", at, cyc));
@@ -1584,7 +1579,7 @@ module isq_tb;
     reg_write(8'h21, 32'hdead_beef);
     reg_write(8'hff, 32'h0000_0001);
 
-    // Foreign answers and flits for other nodes
+    // Foreign answers, other nodes' flits
     for (int k = 0; k < 4; k++) begin
       ring_pass(make_flit($urandom_range(0, 127), k[0], 1'b1, k[1], 8'($urandom), $urandom), out, ok);
       ring_quiet(2, "after a passed answer");
@@ -1596,11 +1591,11 @@ module isq_tb;
     ring_pass(make_flit(127, 1'b1, 1'b0, 1'b0, 8'h00, 32'hffff_ffff), out, ok);
     ring_quiet(2, "after a passed flit");
 
-    // Flit right behind an answer, read and write
+    // Flit right behind an answer
     ring_early_flit(1'b0);
     ring_early_flit(1'b1);
 
-    // Configuration round trips, with values read differently
+    // Configuration round trips
     for (int round = 0; round < 2; round++)
       for (int a = 0; a <= 8'h0a; a++) begin
         reg_write(8'(a), (round == 0) ? $urandom : 32'h0);
@@ -1614,7 +1609,7 @@ module isq_tb;
     reg_write(REG_COUNT_EN, 32'h1f);
     for (int a = 0; a <= 8'h0a; a++) reg_check(8'(a));
 
-    // Counters against the pins, all enabled
+    // Counters vs pins, all enabled
     traffic(400, 90, 1'b1, 1'b1);
     quiesce();
     for (int p = 0; p < 4; p++) probe(p);
@@ -1649,11 +1644,11 @@ module isq_tb;
     quiesce();
     counters_check();
 
-    // Table times past 2^14 cycles from reset
+    // Table times past 2^14 cycles
     quiesce();
     table_time_bit14();
 
-    // Retry delays below 3 and beyond the largest wheel delay
+    // Retry delays out of range
     retry_rows(2);
     retry_rows(63);
     retry_rows(4);
@@ -1755,14 +1750,14 @@ module isq_tb;
     gen_mode = GEN_TRAFFIC;
     wait_clk(60);
 
-    // Ring reset alone, then an access in the first cycle out
+    // Ring reset, then immediate access
     for (int round = 0; round < 2; round++) begin
       reset_ring_alone();
       reg_check(REG_RETRY);
       wait_clk(40);
     end
 
-    // Ring reset with a flit held at several points
+    // Ring reset during held flit
     for (int late = 1; late <= 5; late++) begin
       int sent;
       flit = make_flit(0, 1'b0, 1'b0, 1'b0, REG_HIGH_WATER, 32'h0);
@@ -1773,7 +1768,7 @@ module isq_tb;
       repeat (4) ring_step();
       seq_ring_rst = 1'b1;
       repeat (2) ring_step();
-      // An answer sent before the node went into reset must still be right.
+      // Pre-reset answer still right
       while (ring_q.size() > 0) begin
         out = ring_q.pop_front();
         at  = ring_q_at.pop_front();
@@ -1810,7 +1805,7 @@ module isq_tb;
     if (sweep_before == 0) fail("ring reset", "no access in the sweep completed before the reset");
     if (sweep_closed == 0) fail("ring port", "no access in the sweep came after the core left reset");
 
-    // Access inside a core reset, then a closed port through a second one
+    // Core reset access, closed port
     reset_ring_alone();
     reg_write(REG_RETRY, 32'h0b);
     wait_clk(20);
@@ -1837,7 +1832,7 @@ module isq_tb;
     reg_check(REG_LATENCY0 + 7);
     reg_check(REG_HIGH_WATER);
 
-    // Both resets together reopen a closed port
+    // Both resets reopen the port
     reset_core_alone();
     reg_write(REG_RETRY, 32'h0c);
     reset_both(8, 6);

@@ -149,7 +149,7 @@ module isq_xprop_tb;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if ($isunknown(iss_valid[p])) report_failure(K_VALID + p, OP_W'(iss_valid[p]), 1);
         if ($isunknown(kill[p])) report_failure(K_KILL + p, OP_W'(kill[p]), KILL_WINDOW);
-        // Idle issue port shows op 0
+        // Idle issue port, op 0
         if (iss_valid[p] === 1'b0 && iss_op[p] !== '0) report_failure(K_IDLE_OP + p, iss_op[p], OP_W);
       end
     end
@@ -186,7 +186,7 @@ module isq_xprop_tb;
     if (ring_out_valid === 1'b1) answer_count++;
   end
 
-  // A core reset drops every op in flight
+  // Core reset drops all ops
   function automatic void forget_unissued();
     for (int tag = 0; tag < 1024; tag++) begin
       if (!issued[tag]) dispatched[tag] = 1'b0;
@@ -211,7 +211,7 @@ module isq_xprop_tb;
     ring_in_data  = 'x;
   endtask
 
-  // The payload is carried unchanged, so it is driven X in every valid op.
+  // Payload driven X when valid
   function automatic logic [DISP_OP_W-1:0] make_op(
       input int tag, input int dst, input bit dst_valid,
       input int src1, input bit src1_valid, input int src2, input bit src2_valid,
@@ -346,7 +346,7 @@ module isq_xprop_tb;
     end
   end
 
-  // A read request carries no data, so that field is X.
+  // Read request data driven X
   task automatic ring_access(input bit is_write, input logic [7:0] address, input logic [31:0] data,
                              input bit wait_answer);
     int answers_before;
@@ -370,8 +370,7 @@ module isq_xprop_tb;
   endtask
 
   // ---- resets ----------------------------------------------------------------
-  // Each reset is held for exactly its minimum low time, and its outputs are
-  // checked from then on.
+  // Reset held its minimum time
   task automatic pulse_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
@@ -389,7 +388,7 @@ module isq_xprop_tb;
     check_ring = 1'b1;
   endtask
 
-  // Both pins low together, each released after its own minimum
+  // Both resets, own minimums
   task automatic pulse_both_resets();
     @(negedge clk);
     rst_n      = 1'b0;
@@ -419,7 +418,7 @@ module isq_xprop_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // Power-up, every register X, control inputs known, data X
+    // Power-up, registers and data X
     rst_n      = 1'b1;
     ring_rst_n = 1'b1;
     scan_en    = 1'b0;
@@ -458,7 +457,7 @@ module isq_xprop_tb;
       join
       repeat (DRAIN_CYCLES) @(negedge clk);
 
-      // Core reset alone in the middle of a burst
+      // Core reset mid-burst
       fork
         dispatch_burst(GROUPS, 1'b0);
         begin
@@ -470,7 +469,7 @@ module isq_xprop_tb;
       dispatch_burst(4, 1'b0);
       repeat (DRAIN_CYCLES) @(negedge clk);
 
-      // Ring reset alone while the node holds an access
+      // Ring reset during an access
       fork
         ring_access(1'b0, REG_COUNTER0, 'x, 1'b0);
         begin
