@@ -1,7 +1,7 @@
 # ============================================================================
 # bin_pins.tcl : input pins and cell area per 10 um bin
 # ============================================================================
-# Usage: ISQ_BIN_ODB=database openroad -exit scripts/bin_pins.tcl
+# Usage: ISQ_BIN_ODB=database [ISQ_BIN_OUT=list] openroad -exit scripts/bin_pins.tcl
 if {![info exists ::env(ISQ_BIN_ODB)]} { error "bin_pins: set ISQ_BIN_ODB to a placed database" }
 read_db $::env(ISQ_BIN_ODB)
 set block [ord::get_db_block]
@@ -44,3 +44,12 @@ set south {}
 foreach row $rows { if {[lindex [lindex $row 0] 1] < 6} { lappend south [lindex $row 1] } }
 puts [format "south band below y = 60 um: %d bins, mean %.2f pins/um2" [llength $south] \
   [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$south]] / [llength $south]}]]
+
+# ---- bin list --------------------------------------------------------------
+if {[info exists ::env(ISQ_BIN_OUT)]} {
+  set file [open $::env(ISQ_BIN_OUT) w]
+  dict for {key count} $pins {
+    puts $file [format "%d %d %.2f %.1f" {*}$key [expr {$count / 100.0}] [dict get $area $key]]
+  }
+  close $file
+}
