@@ -65,6 +65,7 @@ lay after the first pass, were simply left behind by it.
 ==========================
 
 The flow's caps are kept unchanged. The variants were stopped after resizing,
-so none of them was routed. A placement that spreads pin-dense logic would
-need density weighted by pins, which the global placer does not offer, or
-padding of pin-dense masters during global placement, which was not tried.
+so none of them was routed. The global placer already adds area for pin
+density by its own rule (GPL-0035, 2,191 um2 on this netlist), and that did
+not spread the cluster either. Padding of pin-dense masters during global
+placement was not tried.
