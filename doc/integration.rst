@@ -46,26 +46,29 @@ script. Times are in ps and capacitances in fF.
 3 Outline and Pins
 ==================
 
-The outline is given in the following table.
+The outline is given in the following table. It is fixed by the flow's
+settings and was read from the floorplan of run rebuild-8ae5c69.
 
-=====================  ====================
+=====================  ===================================
 Quantity               Value
-=====================  ====================
-Die (width x height)   from the final run
-Core (width x height)  from the final run
-=====================  ====================
+=====================  ===================================
+Die (width x height)   266.544 x 179.280 um (47,786 um2)
+Core (width x height)  262.224 x 174.960 um, 2.16 um inset
+=====================  ===================================
 
-The signal pins lie on three edges, as given in the following table. The east edge
-has no pins. Each edge's pins are spread a whole number of routing tracks apart
+The signal pins lie on three edges, as given in the following table (pin
+centres, read from the same floorplan). The east edge has no pins. Each edge's pins are spread a whole number of routing tracks apart
 and centred in their span.
 
 =====  =====  ====  ===============  ========================================  ==================
 Edge   Layer  Pins  Order            Ports                                     Pitch
 =====  =====  ====  ===============  ========================================  ==================
-south  M5     617   west to east     dispatch, ``disp_ready``, miss, kill,     from the final run
-                                     issue
-west   M4     122   south to north   ring, ``scan_en``, ``test_mode``, scan    from the final run
-north  M5     2     west to east     ``clk``, ``rst_n``, at the middle         from the final run
+south  M5     617   west to east     dispatch, ``disp_ready``, miss, kill,     0.384 um, x 14.988
+                                     issue                                     to 251.532 um
+west   M4     122   south to north   ring, ``scan_en``, ``test_mode``, scan    0.912 um, y 63.612
+                                                                               to 173.964 um
+north  M5     2     west to east     ``clk``, ``rst_n``, at the middle         1.968 um, x 132.300
+                                                                               to 134.268 um
 =====  =====  ====  ===============  ========================================  ==================
 
 The order along each edge is fixed by the pin-order file and is given position by

@@ -7,66 +7,89 @@ set -uo pipefail
 out=$1
 root=${ISQ_ROOT:?}
 demo=$out/demo
+rm -rf "$demo"
 mkdir -p "$demo"
-
-# Broken runs kept apart
-export ISQ_OUT=$demo
 floorplan=$out/2_floorplan.odb
 placed=$out/3_1_global_place.odb
-unexpected=0
 
 # Check that must fail
+# Each case runs in a folder of its own and writes its verdict there, because
+# the cases run side by side and the checks write logs and library copies
+# under ISQ_OUT.
 expect_failure() {
   local name=$1 expected=$2
   shift 2
-  local output
-  output=$("$root/scripts/run_check.sh" "$@" 2>&1)
-  local status=$?
+  local output status
+  output=$(ISQ_OUT=$demo/$name "$root/scripts/run_check.sh" "$@" 2>&1)
+  status=$?
   if [[ $status -ne 0 ]] && grep -q -- "$expected" <<< "$output"; then
     echo "demo $name: failed as it should: $(grep -m1 -- "$expected" <<< "$output")"
   else
     echo "demo $name: NOT caught (status $status)"
     echo "$output" | sed 's/^/    /'
-    unexpected=1
+    touch "$demo/$name/missed"
   fi
 }
 
 # Broken copy of a database
 break_db() {
-  ISQ_BREAK=$1 ISQ_BREAK_IN=$2 ISQ_BREAK_OUT=$3 \
-    openroad -no_init -no_splash -exit "$root/scripts/break_db.tcl" > "$demo/break_$1.log" 2>&1 ||
-    { echo "demo: could not build the broken database $1"; exit 1; }
+  local folder=$demo/$1
+  ISQ_OUT=$folder ISQ_BREAK=$2 ISQ_BREAK_IN=$3 ISQ_BREAK_OUT=$folder/$2.odb \
+    openroad -no_init -no_splash -exit "$root/scripts/break_db.tcl" > "$folder/break.log" 2>&1
+}
+
+# One case: an optional broken database, then the check
+run_case() {
+  local name=$1 broken=$2 source=$3
+  shift 3
+  mkdir -p "$demo/$name"
+  if [[ $broken != - ]] && ! break_db "$name" "$broken" "$source"; then
+    echo "demo $name: could not build the broken database $broken"
+    touch "$demo/$name/missed"
+    return
+  fi
+  expect_failure "$name" "$@" > "$demo/$name/verdict.txt"
 }
 
 # ---- constraints -----------------------------------------------------------
-# Unmatched name
-cp "$root/flow/isq_func.sdc" "$demo/unmatched.sdc"
-echo 'set_output_delay {*}$core_edge -max 530 [get_ports kill_p9*]' >> "$demo/unmatched.sdc"
-expect_failure unmatched_name "the SDC warns" constraints "$placed" func "$demo/unmatched.sdc"
+mkdir -p "$demo/sdc"
+cp "$root/flow/isq_func.sdc" "$demo/sdc/unmatched.sdc"
+echo 'set_output_delay {*}$core_edge -max 530 [get_ports kill_p9*]' >> "$demo/sdc/unmatched.sdc"
+grep -v 'kill_out' "$root/flow/isq_func.sdc" > "$demo/sdc/unconstrained.sdc"
 
-# Kill outputs without delay
-grep -v 'kill_out' "$root/flow/isq_func.sdc" > "$demo/unconstrained.sdc"
-expect_failure unconstrained_endpoint "check_setup reports problems" constraints "$placed" func "$demo/unconstrained.sdc"
+cases=(unmatched_name unconstrained_endpoint macro_overlap macro_outside macro_off_grid
+       supply_open pin_order missing_database)
+run_case unmatched_name - - "the SDC warns" constraints "$placed" func "$demo/sdc/unmatched.sdc" &
+run_case unconstrained_endpoint - - "check_setup reports problems" \
+  constraints "$placed" func "$demo/sdc/unconstrained.sdc" &
 
 # ---- layout ----------------------------------------------------------------
-break_db macro_overlap "$floorplan" "$demo/macro_overlap.odb"
-expect_failure macro_overlap "overlaps" layout "$demo/macro_overlap.odb" fixed
-
-break_db macro_outside "$floorplan" "$demo/macro_outside.odb"
-expect_failure macro_outside "outside the core" layout "$demo/macro_outside.odb" fixed
-
-break_db macro_off_grid "$floorplan" "$demo/macro_off_grid.odb"
-expect_failure macro_off_grid "off the" layout "$demo/macro_off_grid.odb" fixed
-
-break_db supply_open "$floorplan" "$demo/supply_open.odb"
-expect_failure supply_open "supply pins not on their net" layout "$demo/supply_open.odb" fixed
+run_case macro_overlap macro_overlap "$floorplan" "overlaps" \
+  layout "$demo/macro_overlap/macro_overlap.odb" fixed &
+run_case macro_outside macro_outside "$floorplan" "outside the core" \
+  layout "$demo/macro_outside/macro_outside.odb" fixed &
+run_case macro_off_grid macro_off_grid "$floorplan" "off the" \
+  layout "$demo/macro_off_grid/macro_off_grid.odb" fixed &
+run_case supply_open supply_open "$floorplan" "supply pins not on their net" \
+  layout "$demo/supply_open/supply_open.odb" fixed &
 
 # ---- targets ---------------------------------------------------------------
-break_db pin_swap "$placed" "$demo/pin_swap.odb"
-expect_failure pin_order "comes before" targets "$floorplan" "$demo/pin_swap.odb"
+run_case pin_order pin_swap "$placed" "comes before" \
+  targets "$floorplan" "$demo/pin_order/pin_swap.odb" &
+run_case missing_database - - "CHECK FAIL" layout "$demo/no_such.odb" fixed &
+wait
 
-expect_failure missing_database "CHECK FAIL" layout "$demo/no_such.odb" fixed
-
+# ---- verdict ---------------------------------------------------------------
+unexpected=0
+for name in "${cases[@]}"; do
+  if [[ -f $demo/$name/verdict.txt ]]; then
+    cat "$demo/$name/verdict.txt"
+  else
+    echo "demo $name: no verdict"
+    unexpected=1
+  fi
+  if [[ -f $demo/$name/missed ]]; then unexpected=1; fi
+done
 if [[ $unexpected -ne 0 ]]; then
   echo "demo: a check passed a broken input"
   exit 1
