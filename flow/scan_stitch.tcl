@@ -181,7 +181,19 @@ place_near $buffer $west [pin_y test_mode]
 # ---- stitch ----------------------------------------------------------------
 # Each scan_out port buffer moves from the RTL's tie-low net to the chain's
 # last QN through an AND with test_mode, to hold the output in functional mode.
-set index 0
+# A hop longer than scan_hop_limit is driven by a buffer beside its source
+# flop, because the long wire on the functional QN net cost the worst setup
+# path 135.7 ps of clock-to-output (an 87 um hop, 17.3 fF, run rebuild-8ae5c69).
+proc hop_length {from to} {
+  global dbu
+  lassign [centre $from] x0 y0
+  lassign [centre $to] x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+}
+
+set scan_hop_limit 10.0
+set hop_buffers    0
+set index          0
 foreach chain $chains {
   set in_net [odb::dbNet_create $block scan_in_${index}_buffered]
   set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
@@ -190,11 +202,24 @@ foreach chain $chains {
   place_near $buffer $west [pin_y "scan_in\[$index\]"]
 
   set previous $in_net
+  set previous_flop NULL
   foreach flop $chain {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
-    $scan_input connect $previous
+    if {$previous_flop ne "NULL" && [hop_length $previous_flop $flop] > $scan_hop_limit} {
+      set hop_net    [odb::dbNet_create $block scan_hop_$hop_buffers]
+      set hop_buffer [odb::dbInst_create $block $buffer_master scan_hop_buffer_$hop_buffers]
+      [$hop_buffer findITerm A] connect $previous
+      [$hop_buffer findITerm Y] connect $hop_net
+      lassign [centre $previous_flop] x y
+      place_near $hop_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+      $scan_input connect $hop_net
+      incr hop_buffers
+    } else {
+      $scan_input connect $previous
+    }
     set previous [[$flop findITerm QN] getNet]
+    set previous_flop $flop
   }
 
   set out_driver NULL
@@ -264,8 +289,10 @@ foreach length $lengths {
 puts $report [format "%-19s %8d" "scan flops" [::tcl::mathop::+ {*}$lengths]]
 puts $report [format "%-19s %8.0f um" "flop to flop wire" $wire]
 puts $report [format "%-19s %8d" "branch changes" $crossings]
+puts $report [format "%-19s %8d" "hop buffers" $hop_buffers]
 close $report
-puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop, $crossings branch changes"
+puts "scan_stitch: chains $lengths, [format %.0f $wire] um flop to flop, $crossings branch changes,\
+  $hop_buffers hops over $scan_hop_limit um buffered"
 
 # Scan ports held again
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
