@@ -47,7 +47,7 @@ script. Times are in ps and capacitances in fF.
 ==================
 
 The outline is given in the following table. It is fixed by the flow's
-settings and was read from the floorplan of run rebuild-8ae5c69.
+settings and was read from the floorplan of run rebuild-ebf93b1.
 
 =====================  ===================================
 Quantity               Value

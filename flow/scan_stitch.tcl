@@ -183,7 +183,7 @@ place_near $buffer $west [pin_y test_mode]
 # last QN through an AND with test_mode, to hold the output in functional mode.
 # A hop longer than scan_hop_limit is driven by a buffer beside its source
 # flop, because the long wire on the functional QN net cost the worst setup
-# path 135.7 ps of clock-to-output (an 87 um hop, 17.3 fF, run rebuild-8ae5c69).
+# path 135.7 ps of clock-to-output (an 87 um hop, 17.3 fF, run rebuild-ebf93b1).
 proc hop_length {from to} {
   global dbu
   lassign [centre $from] x0 y0
