@@ -34,7 +34,7 @@ OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
-        check-constraints check-layout check-targets check-place checks demo-bad-checks \
+        check-constraints check-layout check-layout-floorplan check-layout-placed check-targets check-place checks demo-bad-checks \
         cts route route-resume final clean-flow rehash-stamps
 
 all: place report image check-place
@@ -304,8 +304,12 @@ check-constraints: $(OUT)/3_1_global_place.odb
 	$(CHECK) constraints $(OUT)/3_1_global_place.odb func $(FLOW)/isq_func.sdc
 	$(CHECK) constraints $(OUT)/3_1_global_place.odb shift $(FLOW)/isq_shift.sdc
 
-check-layout: $(OUT)/3_1_global_place.odb
+check-layout: check-layout-floorplan check-layout-placed
+
+check-layout-floorplan: $(OUT)/3_1_global_place.odb
 	$(CHECK) layout $(OUT)/2_floorplan.odb fixed
+
+check-layout-placed: $(OUT)/3_1_global_place.odb
 	$(CHECK) layout $(OUT)/3_1_global_place.odb fixed
 
 check-targets: $(OUT)/3_1_global_place.odb

@@ -144,6 +144,11 @@ design, bench, coverage,    a7741f3   pass after the comment-only style pass of 
 mutants                               tb/ and model/; bench 16 of 16, gops 3.401,
                                       latencies 7 and 2; mutants 30 of 30 and 18 of
                                       20 (1,042 s), survivors 95 and 105 as before
+design, bench, coverage,    8ae5c69   pass after the second comment-only pass of rtl/,
+mutants                               tb/ and model/; bench 16 of 16, gops 3.401,
+                                      latencies 7 and 2; lines 99.7% and branches
+                                      99.4%; mutants 30 of 30 and 18 of 20 (723 s,
+                                      four jobs), survivors 95 and 105 as before
 ==========================  ========  ================================================
 
 4 RTL Freeze
