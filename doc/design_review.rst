@@ -124,7 +124,9 @@ is named. The status of a row changes when its runs have passed.
      - passes placed (place-2be04ae, RTL of bccac1d), with the table return into
        the S3 leaf values at +5.9 ps and the S5 row offset into delay_s4 at
        +2.4 ps, at SS with placement parasitics, against -259 ps on cf75042's
-       placement. Not yet shown after the tree and routing.
+       placement. After the tree's repair (rebuild-ebf93b1) the S3 leaf
+       values miss by 48.4 ps and the S4 delays pass by 19.0 ps. Not yet
+       shown routed.
    * - DR-11
      - The in-flight bypass needed the row that a producer one group ahead took in the
        same cycle.
@@ -136,7 +138,9 @@ is named. The status of a row changes when its runs have passed.
      - bench passes (RTL of bccac1d, commit 9715cbf). Placed, the S5 row
        offset into the slot group passes by 3.6 ps and into the S6 bypass
        term by 498 ps (place-2be04ae), against -198 ps from the S5 rows on
-       32735d9 (place-32735d9). Not yet shown after the tree and routing.
+       32735d9 (place-32735d9). After the tree's repair (rebuild-ebf93b1)
+       the slot group passes by 2.4 ps and the S7 bypass terms by
+       746.4 ps. Not yet shown routed.
    * - DR-12
      - The eight-cycle latency limit had no spare cycle for the bank hold and the miss
        updates.
@@ -155,8 +159,10 @@ is named. The status of a row changes when its runs have passed.
      - flow run, placed timing at SS on the free-slot loop paths
      - passes placed (place-2be04ae), with the S3 loop into delay_s4 at
        +2.4 ps and into the slot group and column flops at +3.6 and +8.5 ps,
-       and the wheel macro inputs at +3.4 ps, against -140 ps on 32735d9. Not
-       yet shown after the tree and routing.
+       and the wheel macro inputs at +3.4 ps, against -140 ps on 32735d9.
+       After the tree's repair (rebuild-ebf93b1) the S4 delays pass by
+       19.0 ps, the slot group by 2.4 ps and the slot column by 20.3 ps.
+       The wheel macro inputs were not timed there. Not yet shown routed.
    * - DR-14
      - The ring flit named 48 bits on 49-bit ports and had no mark for an answer.
      - minor

@@ -38,7 +38,11 @@ of b28abfe and routed by the probe on its resized database (slacks after
 resizing). (11) Run route-445f5b3. conv-48 is the router run on
 to iteration 3 on the resized database of gates-48 (iterations 0 and 1 as
 there); the global route of the tree stopped at its overflow before its
-repair, so its slack was not taken.
+repair, so its slack was not taken. (12) place-8ae5c69 is the flow's
+placement of the variants run; its three stronger density caps were stopped
+after resizing (-655.7, -657.5 and -720.0 ps). rebuild is run rebuild-ebf93b1,
+hold at FF (+17.2 ps at SS). rebuild-probe is its router probe on the resized
+placement, violations after iteration 13.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -79,6 +83,9 @@ gates-48        b28abfe   glob. route  -627.1     -706,852      -               
 conv-48         b28abfe   glob. route  -          -             -               -          0 (11)      7,002 (11)    -
 route-445f5b3   445f5b3   tree repair  -137.3     -70,389       -               +7.1       -           -            21,734 (55.5% of core)
 route-445f5b3   445f5b3   glob. route  -          -             -               -          28 (11)     -            21,734 (55.5% of core)
+place-8ae5c69   8ae5c69   resize       -627.1     -706,852      -               -          -           -            - (12)
+rebuild         ebf93b1   tree repair  -112.3     -40,847       -               -1.8       -           -            21,750 (55.5% of core)
+rebuild-probe   ebf93b1   glob. route  -          -             -               -          0 (12)      839 (12)     -
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records
@@ -113,6 +120,13 @@ of the repair stages, read with one mode a corner and compared with the SDC as
 written. The record of run route-445f5b3 holds the router run past iteration 2,
 the repair after the tree and the global route of the new netlist, and the
 repair on the global route.
+
+The record of run place-8ae5c69 holds three stronger density caps over the
+ready cone and the pin-dense bins, all rejected after resizing. The record of
+run rebuild-ebf93b1 holds the rebuild on a new machine with the scan hops
+buffered, its repair after the tree and global route, the router probe that
+ran to iteration 13 on the resized placement, the CI times and the review
+paths after the tree.
 
 The ten survivors of the first mutant draw are listed in the record of run
 mutants-a04a214. Commit c7943b0 added tests that catch all ten of them on their

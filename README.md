@@ -12,10 +12,10 @@ frozen at 443c911 with `WHEEL_DEPTH` 48.
 **The block is not signed off.** No full detailed route has been run, so the
 routed checks are open.
 
-![placed layout](runs/img/route-445f5b3-tree.png)
+![placed layout](runs/img/rebuild-ebf93b1-tree.png)
 
-Placement after the clock tree and its repair, on the netlist without the five-
-and six-input AO and OA gates (run `route-445f5b3`).
+Placement after the clock tree and its repair, with the long scan hops buffered
+(run `rebuild-ebf93b1`).
 
 ## Targets and measured results
 
@@ -34,13 +34,13 @@ and commit of that figure and its status, and the runs are listed in
 | Synthesised cells | at most 300,000 (planned 150,000) | 153,943 without the five- and six-input AO and OA gates (149,483 with them) | `probe-b28abfe` (`freeze-48`) | b28abfe (443c911) | met |
 | Die area | at most 49,068 um² | 47,786 um² (266.544 x 179.280 um) | `probe-443c911` floorplan | 443c911 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
-| Global-route overflow | 0 | 28 after tree repair, before the route's own repair (single gcells at the table's east edge, 2,468 mm of wire), 0 on the resized placement | `route-445f5b3` (`probe-b28abfe`) | 445f5b3 (b28abfe) | missed |
-| Detailed routing | no violation | 87,405, 33,842, 35,600 and 7,002 after router iterations 0 to 3, no full route | `route-445f5b3` (conv-48) | b28abfe | open |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -137.3 ps at SS (miss inputs), hold +21.0 ps at SS and +7.1 ps at FF, padded build -723.5 ps at global route and -357.6 ps after its repair, not routed | `route-445f5b3` | 445f5b3 (padded build c650b3a) | missed |
+| Global-route overflow | 0 | 30 after tree repair, before the route's own repair (M6 15, M4 11, 2,476 mm of wire), its repair's incremental route not ended; 0 on the resized placement | `rebuild-ebf93b1` | ebf93b1 | open |
+| Detailed routing | no violation | 839 after router iteration 13 on the resized placement (87,405 after iteration 0, 7,002 after iteration 3, passes of 15 minutes and more from iteration 13), no route of the tree's database | `rebuild-ebf93b1` probe | ebf93b1 | open |
+| Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -112.3 ps at SS (miss inputs and logic depth), hold +17.2 ps at SS and -1.8 ps at FF on one endpoint, not yet timed on the global route, not routed | `rebuild-ebf93b1` | ebf93b1 | missed |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not run on the frozen RTL | - | - | open |
 | DRC, LVS, antennas | clean | not run on the frozen RTL | - | - | open |
 | IR drop | at most 3% a rail | not run on the frozen RTL (grid unchanged, 2.88% on VDD at depth 64 in `signoff-rebuild-54d7344`) | - | - | open |
-| CI time | aim 20 minutes | 59.3 minutes with the flow beside the function steps (synthesis 21 minutes, 17.5 of them in ABC on one thread, global placement 46) | landing CI | e240500 | missed |
+| CI time | aim 20 minutes | 27.4 minutes from a clean clone with an empty HOME (synthesis 13.3, global placement 8, checks 5.3 side by side), 37.2 before the checks ran side by side | `rebuild-ebf93b1`, section 5 | e474890 | missed |
 
 ## What is closed and what is open
 
@@ -73,33 +73,54 @@ Closed:
   corner matched it within 1 ps on every port path, and hold repair alone on the
   tree database then added 3,368 buffers instead of 3,906 and kept SS setup at
   -199.1 ps instead of -211.4 ps (`budgets-0a0bf5a`).
-- The router converges past its first three passes. Its iteration 3 left 7,002
-  of 35,600 violations in 20 minutes (`route-445f5b3`).
+- The router's count falls on the resized placement: 87,405 violations after
+  iteration 0, 7,002 after iteration 3 and 839 after iteration 13, in 2.6 h on
+  eight threads (`rebuild-ebf93b1`, section 4).
+- Scan hops over 10 um are driven by a buffer beside their source flop (893
+  buffers). Setup after the tree is -110.5 ps instead of -199.1 ps
+  (`rebuild-ebf93b1`, section 2).
+- Three stronger density caps over the ready cone and the pin-dense bins each
+  raised the densest bins, so the flow's caps stay (`place-8ae5c69`).
+- A second comment pass over flow/, scripts/, rtl/, tb/ and model/ changed no
+  stage stamp. The function run after it passes (bench 16 of 16, coverage,
+  mutants 30 of 30 and 18 of 20 with survivors 95 and 105 as before, 8ae5c69).
+- CI runs the flow checks, the broken-input demos and the early sign-off run
+  side by side after global placement.
 - The global route repairs slew and capacitance on its own parasitics (padded
   build 1,854 buffers, worst setup -723.5 to -357.6 ps, overflow 0).
 
 Open:
-- No full detailed route has been run. After iteration 3 the violations gather
-  in the ready unit's event logic west of the centre below the table (x 70 to
-  115 um, y 45 to 60 um), dense in wiring at a cell utilization of 52%
-  (`route-445f5b3`).
+- No detailed route of the tree's database has been run. On the resized
+  placement the router's passes grow to 15 minutes and more from iteration 13,
+  with 839 violations left, so a full route does not fit in a session's six
+  hours after a rebuild (`rebuild-ebf93b1`, section 4).   After iteration 3 on the resized placement the violations gather in the
+  ready unit's event logic west of the centre below the table (x 70 to 115 um,
+  y 45 to 60 um), dense in wiring at a cell utilization of 52% (`route-445f5b3`).
+- A rebuild from synthesis to the global route takes about 5 h on this machine
+  (the placement's repair 79 minutes, the repair after the tree 45 and the
+  global route with its repair over 1.7 hours), so a lost build folder costs a session
+  its detailed route.
 - A capped route can be resumed (`make route-resume`), but the resumed run
   reworks its first three passes (50 minutes, 7,002 saved, 7,321 after them, then
   4,742 and 3,025 after its iterations 3 and 4).
-- The tree's global route with the budgets of b24f7e7 and the route's repair has
-  not finished. The one before it stopped at an overflow of 28.
-- Setup after the tree misses by 137 ps at SS, led by the miss inputs, whose
-  trunks carried hold buffers for the old SS budgets.
+- The global route of the tree's database left an overflow of 30 before its
+  repair (M6 15, M4 11). Its repair inserted 1,970 buffers, and the incremental
+  route had not ended when this was written (`rebuild-ebf93b1`, section 7).
+- Setup after the tree's repair misses by 112.3 ps at SS. The miss inputs' worst
+  path carries a 130.8 ps delay cell that hold repair put on the input's trunk,
+  and the other two families are 33 levels of logic across the ports.
 - The ECO stage, the final stage and the sign-off run have not been run on the
   frozen RTL.
 - The effect of the placement padding on the router is not measured alone.
 - Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
   and north edges), FR-9, FR-10 and FR-11 are not built.
-- Review rows DR-10, DR-11 and DR-13 are shown placed only, on the RTL before the
-  freeze.
+- Review rows DR-10, DR-11 and DR-13 are shown after the tree, not routed. After
+  the tree's repair the S3 leaf values miss by 48.4 ps (DR-10), and the other
+  groups pass (`rebuild-ebf93b1`, section 6).
 - The two unreached branches (`below_zero` in `isq_delay`) remain, and so do the
   two mutant survivors, which cannot be seen at the pins.
-- CI takes 59 minutes against the aim of 20.
+- CI takes 27.4 minutes against the aim of 20. Synthesis (13.3 minutes, ABC on
+  one thread) and global placement (8) are most of it.
 
 ## Tools
 
@@ -143,6 +164,9 @@ count, and the figures above name theirs.
 
 The figures come from commits 443c911 (RTL, bench, coverage, mutants, the
 synthesis with all gates), b28abfe (the new netlist's flow and its route probes),
-445f5b3 (the tree repair and global route of the new netlist), c650b3a with the
+8ae5c69 (the function run after the second comment pass and the placement
+variants), ebf93b1 (the rebuild, its tree, tree repair, global route and router
+probe), e474890 (CI time), 445f5b3 (the resumed route), c650b3a with the
 stages of f62a686 (the padded build) and 41c75b8 with the budget readings of
-budgets-0a0bf5a.
+budgets-0a0bf5a. This page was last updated at the commit that adds the record
+of run rebuild-ebf93b1.
