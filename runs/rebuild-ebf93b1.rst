@@ -140,7 +140,8 @@ minutes for iteration 13). At about 12% and 15 minutes or more a pass, the
 last 839 violations would take many hours more, so a full route on this
 placement does not fit in one session's six hours after a rebuild. The probe
 was stopped after iteration 13 to free its memory (20 GB, 26.7 GB at its peak)
-for the route of the tree's database.
+for the route of the tree's database, which could not start before the end
+of this run because the tree's global route had not ended.
 
 5 CI Time
 =========
