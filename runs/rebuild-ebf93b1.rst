@@ -211,8 +211,9 @@ own report below, for 2,476 mm of wire.
 
 Its repair on the route's parasitics found 1,039 slew and 33 capacitance
 misses and inserted 1,970 buffers on 1,043 nets (1.7% more area). The
-incremental route of the 63,873 nets that this touched had run for more than
-20 minutes, and had not ended, when this section was written. The stage
+incremental route of the 63,873 nets that this touched had run for about 55
+minutes, and had not ended, when the run was stopped with the session, so no
+database of the global route was saved. The stage
 judges the overflow after that route.
 
 8 Open

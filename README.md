@@ -105,7 +105,8 @@ Open:
   4,742 and 3,025 after its iterations 3 and 4).
 - The global route of the tree's database left an overflow of 30 before its
   repair (M6 15, M4 11). Its repair inserted 1,970 buffers, and the incremental
-  route had not ended when this was written (`rebuild-ebf93b1`, section 7).
+  route had not ended after 55 minutes, when the run was stopped, so no global
+  route database was saved (`rebuild-ebf93b1`, section 7).
 - Setup after the tree's repair misses by 112.3 ps at SS. The miss inputs' worst
   path carries a 130.8 ps delay cell that hold repair put on the input's trunk,
   and the other two families are 33 levels of logic across the ports.
