@@ -81,6 +81,12 @@ module isq_dispatch
   assign pin_op    = {disp_s3_op, disp_s2_op, disp_s1_op, disp_s0_op};
   assign transfer  = pin_valid & {NUM_SLOTS{disp_ready}};
 
+  // disp_ready is the registered ready gated by core_reset, so that it is 0 in
+  // every cycle of a core reset, the first included. Both are flops.
+  logic ready_q;
+
+  assign disp_ready = ready_q & ~core_reset;
+
   // ---- D0 bank count ---------------------------------------------------------
   // Each half of four sources forms at-least-k flags, and a pair of flags whose k
   // add up to five marks a conflict. This keeps the pin-to-register path shallow.
@@ -141,12 +147,12 @@ module isq_dispatch
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      disp_ready      <= 1'b0;
+      ready_q         <= 1'b0;
       evt_stall_bank  <= 1'b0;
       evt_stall_queue <= 1'b0;
       evt_stall_wheel <= 1'b0;
     end else begin
-      disp_ready      <= ~bank_conflict & ~stall_queue & ~stall_wheel;
+      ready_q         <= ~bank_conflict & ~stall_queue & ~stall_wheel;
       evt_stall_bank  <= bank_conflict;
       evt_stall_queue <= stall_queue;
       evt_stall_wheel <= stall_wheel;

@@ -178,14 +178,22 @@ module isq_ring
   // ---- register port arming --------------------------------------------------
   // A core reset without the ring reset closes the register port until the ring
   // reset is applied, so that a ring node that was never reset cannot write the
-  // configuration or the counters. The ring reset wins, so that both resets
-  // released together leave the port open.
-  logic port_armed;
+  // configuration or the counters. The ring reset wins, and a core reset closes
+  // the port only in a cycle after two cycles without the synchronised ring
+  // reset. Both synchronisers may thus take a common release up to two clk
+  // edges apart (one from metastability, one from the pin delays, each bounded
+  // to one period) and the port stays open.
+  logic       port_armed;
+  logic [1:0] ring_reset_seen;
+
+  always_ff @(posedge clk) begin
+    ring_reset_seen <= {ring_reset_seen[0], handshake_reset};
+  end
 
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       port_armed <= 1'b1;
-    end else if (core_reset) begin
+    end else if (core_reset & ~|ring_reset_seen) begin
       port_armed <= 1'b0;
     end
   end

@@ -38,14 +38,14 @@ break_db() {
 }
 
 # ---- four-state simulation -------------------------------------------------
-# disp_ready left without reset
+# Ready register left without reset
 broken=$demo/rtl_no_ready_reset
 rm -rf "$broken"
 mkdir -p "$broken"
 cp "$root"/rtl/*.sv "$broken"/
-sed -i 's/disp_ready      <= 1'"'"'b0;/disp_ready      <= disp_ready;/' "$broken/isq_dispatch.sv"
+sed -i 's/ready_q         <= 1'"'"'b0;/ready_q         <= ready_q;/' "$broken/isq_dispatch.sv"
 if cmp -s "$root/rtl/isq_dispatch.sv" "$broken/isq_dispatch.sv"; then
-  echo "demo: the disp_ready reset line was not found"
+  echo "demo: the ready register reset line was not found"
   unexpected=1
 fi
 expect xprop_no_reset "CHECK FAIL xprop_both" \
