@@ -34,7 +34,7 @@ OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
-        check-constraints check-layout check-layout-floorplan check-layout-placed check-targets check-place checks demo-bad-checks \
+        check-constraints check-cts-repair check-layout check-layout-floorplan check-layout-placed check-targets check-place checks demo-bad-checks \
         cts route route-resume final clean-flow rehash-stamps
 
 all: place report image check-place
@@ -164,7 +164,7 @@ $(STAMPS)/4_cts: $(OUT)/3_4_scan_stitch.odb $(FLOW)/cts.tcl $(FLOW)/clock_balanc
 $(OUT)/4_cts.odb: $(STAMPS)/4_cts
 	$(call stage,cts.tcl,4_cts)
 
-$(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl \
+$(STAMPS)/4_1_cts_repair: $(OUT)/4_cts.odb $(FLOW)/cts_repair.tcl $(FLOW)/scan_hold.tcl \
                           $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -197,7 +197,7 @@ $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl F
 $(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(call stage,fill.tcl,5_3_fill)
 
-$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -265,9 +265,13 @@ check-cts: $(OUT)/4_cts.odb
 	$(FINAL_CHECK) $(OUT)/4_cts.odb func cts $(OUT)/2_floorplan.odb
 	$(FINAL_CHECK) $(OUT)/4_cts.odb shift cts
 
+# Shift hold at the scan ports from the hold-repaired tree on
+check-cts-repair: $(OUT)/4_1_cts_repair.odb
+	ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/4_1_cts_repair.odb shift cts
+
 check-final: $(OUT)/6_final.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
-	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
+	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
 
 demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_final.sh \

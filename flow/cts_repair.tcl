@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
+source $flow_dir/scan_hold.tcl
 open_stage $out_dir/4_cts.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,21 +35,19 @@ connect_supplies
 detailed_placement
 
 # ---- hold ------------------------------------------------------------------
-# Hold at both corners
+# Hold at both corners, scan paths included
 estimate_parasitics -placement
-# Scan ports freed
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # Buffers are capped at 2% of the instances (3,374 here), where repair stops
 # with RSZ-0060. Without the setup repair before it, hold was met at both
 # corners with 3,368 buffers in 52 minutes (run budgets-0a0bf5a). The cap is
 # not firm: under the old budgets the count restarted once, and 3,906
 # buffers went in.
-if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
-  if {![string match *RSZ-0060* $message]} { error $message }
-  puts "cts_repair: hold repair stopped at the buffer cap"
+scan_paths_timed {
+  if {[catch {hold_repair -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "cts_repair: hold repair stopped at the buffer cap"
+  }
 }
-# Scan ports held again
-set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
 connect_supplies
 detailed_placement
 optimize_mirroring

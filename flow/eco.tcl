@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
+source $flow_dir/scan_hold.tcl
 open_stage $out_dir/5_3_fill.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -28,20 +29,12 @@ proc worst {side} {
 }
 
 # ---- judge -----------------------------------------------------------------
-# Hold with scan ports free
-proc hold_scan_free {script} {
-  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-  set result [uplevel 1 $script]
-  set_case_analysis 0 [get_ports {scan_en test_mode scan_in[*]}]
-  return $result
-}
-
 # Slack before repair
 load_extracted $out_dir/5_4_eco_before.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set setup_before [worst max]
-set hold_before [hold_scan_free { worst min }]
+set hold_before [scan_paths_timed { worst min }]
 puts "eco: setup $setup_before ps, hold $hold_before ps before repair"
 
 # Setup is repaired only when it misses by under 100 ps, because the misses
@@ -54,7 +47,7 @@ set actions {}
 # Hold repair takes on at most 300 failing endpoints, because a round
 # reroutes each net that it touches.
 set hold_limit 300
-set hold_ends [hold_scan_free {
+set hold_ends [scan_paths_timed {
   llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]
 }]
 set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
@@ -84,7 +77,7 @@ if {$repair_setup || $repair_hold} {
   remove_fillers
   global_route -start_incremental
   if {$repair_hold} {
-    hold_scan_free { hold_repair -hold_margin $hold_margin -max_buffer_percent 5 }
+    scan_paths_timed { hold_repair -hold_margin $hold_margin -max_buffer_percent 5 }
     lappend actions "hold repair, margin $hold_margin ps"
   }
   if {$repair_setup} {
@@ -138,7 +131,7 @@ if {$violations ne ""} {
   load_extracted $out_dir/5_4_eco_after.spef
   read_sdc $sdc_func
 }
-set hold_after [hold_scan_free { worst min }]
+set hold_after [scan_paths_timed { worst min }]
 set setup_after [worst max]
 set lines [list "" \
   [format "%-24s %12.1f ps" setup_wns_before $setup_before] \

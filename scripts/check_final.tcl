@@ -1,5 +1,5 @@
 # ============================================================================
-# check_final.tcl : SLVT share, utilization, clock tree, pins and layers
+# check_final.tcl : SLVT share, utilization, clocks, pins, layers, scan hold
 # ============================================================================
 source $::env(ISQ_ROOT)/flow/settings.tcl
 set odb   $::env(ISQ_CHECK_ODB)
@@ -298,4 +298,30 @@ if {![llength $limits]} {
     }
   }
   verdict clock_slew_$mode $failures "limit $limits ps"
+}
+
+# ---- scan port hold --------------------------------------------------------
+# Shift mode only, on request. Paths from scan_in and to scan_out at both
+# corners, with the shift SDC's earliest change of 0 ps at each port.
+if {$mode eq "shift" && [info exists ::env(ISQ_CHECK_SCAN_HOLD)] && $::env(ISQ_CHECK_SCAN_HOLD)} {
+  set failures {}
+  set scan_in  [get_ports {scan_in[*]}]
+  set scan_out [get_ports {scan_out[*]}]
+  foreach corner {ss ff} {
+    foreach {side ends} [list from $scan_in to $scan_out] {
+      set paths [find_timing_paths -path_delay min -$side $ends -scenes $corner \
+                   -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        lappend failures "no hold path $side the scan ports at $corner"
+        continue
+      }
+      set worst [sta::time_sta_ui [[lindex $paths 0] slack]]
+      set failing [llength [lsearch -all -inline -not [lmap path $paths { expr {[$path slack] < 0} }] 0]]
+      set endpoint [get_full_name [[lindex $paths 0] pin]]
+      puts [format "scan_hold: %-2s %-4s %3d paths, worst %7.1f ps at %s, %d failing" \
+        $corner $side [llength $paths] $worst $endpoint $failing]
+      if {$worst < 0} { lappend failures [format "hold %.1f ps %s the scan ports at %s (%s)" $worst $side $corner $endpoint] }
+    }
+  }
+  verdict scan_port_hold $failures "shift hold at scan_in and scan_out, SS and FF"
 }

@@ -22,6 +22,7 @@ log=$out/logs/check_$label.log
 expected="slvt_share utilization pins"
 [[ $scope == routed ]] && expected+=" routing"
 [[ ${ISQ_CHECK_CLOCKS:-1} == 1 ]] && expected+=" clock_tree_$mode"
+[[ $mode == shift && ${ISQ_CHECK_SCAN_HOLD:-0} == 1 ]] && expected+=" scan_port_hold"
 
 for file in "$odb" "${ISQ_CHECK_FLOORPLAN:-$odb}" "${ISQ_CHECK_SDC:-$odb}"; do
   if [[ ! -f $file ]]; then
@@ -51,7 +52,7 @@ for item in $expected; do
     failed=1
   fi
 done
-grep -E '^(slvt|utilization|clocks|note|slew|routing|pins):' "$log"
+grep -E '^(slvt|utilization|clocks|note|slew|routing|pins|scan_hold):' "$log"
 grep -E '^CHECK (PASS|FAIL)' "$log"
 grep -q '^CHECK FAIL' "$log" && failed=1
 echo "$label: $((SECONDS - start)) s"
