@@ -234,7 +234,7 @@ is named. The status of a row changes when its runs have passed.
      - The two-entry miss update buffer overflowed under full dispatch.
      - serious
      - Pending miss times are held in a 16-entry list that S1 compares. The table
-       write waits for a free S5 slot and is dropped once the time matures, so the
+       write waits for a free S5 slot and is dropped after the time matures, so the
        dispatch load cannot overflow the list (5.3).
      - bench run ``review`` case 4, and bench run ``miss``
      - passes (bench ``review`` case 4 and ``miss``, commit a04a214)

@@ -400,9 +400,11 @@ one core period with the clock latency ignored. Hold is not checked on these pat
 7.4 Scan
 --------
 
-Every flop is on one of eight scan chains, seven on ``clk`` and one on ``ring_clk``.
-The flow swaps the flops for SDFH scan flops after the floorplan and stitches the
-chains by location. No chain ends on the first stage of a synchroniser.
+Every flop is on one of eight scan chains, seven on ``clk`` and one on ``ring_clk``,
+except the two stages of each of the five synchronisers in section 7.3. These ten
+stages stay plain flops, because a scan multiplexer would give a synchroniser a
+second fan-in. The flow swaps the other flops for SDFH scan flops after the
+floorplan and stitches the chains by location.
 
 8 Timing Budgets
 ================
@@ -451,7 +453,8 @@ Port            Budget  Inside  Less flop  Logic and   Inside the block
 ==============  ======  ======  =========  ==========  ==========================
 ``disp_*`` in   470     671     651        620         D0 input registers, bank
                                                        count to ``disp_ready``
-``disp_ready``  470     671     587        559         ``disp_ready`` register
+``disp_ready``  470     671     587        559         ready register and the
+                                                       ``core_reset`` gate
 ``miss_*`` in   640     501     481        458         miss input registers
 ``kill_p*``     530     611     527        502         kill registers
 ``iss_p*``      590     551     467        445         issue registers
@@ -460,8 +463,10 @@ Port            Budget  Inside  Less flop  Logic and   Inside the block
 ==============  ======  ======  =========  ==========  ==========================
 
 All values are in ps. The column "less flop" takes off the 20 ps setup for an input
-and the 84 ps clock-to-output for an output. Only the dispatch inputs have logic
-after the pins in the same cycle. It is the bank count, which gathers the source
+and the 84 ps clock-to-output for an output. ``disp_ready`` is the ready register
+ANDed with the complement of ``core_reset``, both flops, so one gate lies between
+the flops and the pin. Only the dispatch inputs have logic after the pins in the
+same cycle. It is the bank count, which gathers the source
 fields from the whole 76 um of the dispatch pins.
 
 8.3 Long wires and repeaters
@@ -535,7 +540,7 @@ buses are given in the following table.
    * - Dispatch
      - 276 in, 1 out
      - pins to the D0 input registers, and through the bank count to the
-       ``disp_ready`` register
+       ready register behind ``disp_ready``
      - up to 70 um
      - M4/M5
      - 50 um

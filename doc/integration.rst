@@ -246,11 +246,15 @@ Reset           Minimum low time
 
 The low times are counted in clock cycles, so both clocks run while a reset is
 low. At power-up both resets are held low together for their minimum low times,
-and ``ring_rst_n`` does not rise before ``rst_n``. The register port is then open.
-After ``rst_n`` alone, at power-up or later, the scheduler runs normally, but every
-ring access is answered with the error bit until ``ring_rst_n`` has been applied
-(isq Interface Specification, section 6.2). ``ring_rst_n`` alone may be applied at
-any time.
+and ``ring_rst_n`` rises no earlier than ``rst_n``, which leaves the register port
+open. A ``ring_rst_n`` that rises at least 5 ``clk`` cycles before ``rst_n`` leaves
+the port closed, and a smaller lead may leave it either way. Each reset pin reaches
+its synchroniser in ``clk`` within one period (the bound above) and a synchroniser
+may resolve one edge late, so the two synchronisers can take a common release up to
+two edges apart, which the port tolerates. After ``rst_n`` alone, at power-up or
+later, the scheduler runs normally, but every ring access is answered with the
+error bit until ``ring_rst_n`` has been applied (isq Interface Specification,
+section 6.2). ``ring_rst_n`` alone may be applied at any time.
 
 The register files are not cleared by either reset. Their old contents are never
 used.
@@ -258,9 +262,10 @@ used.
 9 Scan
 ======
 
-Every flop of the block is on one of the eight chains in the following table. The
-flops are SDFH scan flops, which have only an inverted output, so each flop inverts
-the data that it shifts. Whether a whole chain inverts is given with its length.
+Every flop of the block but the ten synchroniser stages given below is on one of
+the eight chains in the following table. The flops on the chains are SDFH scan
+flops, which have only an inverted output, so each flop inverts the data that it
+shifts. Whether a whole chain inverts is given with its length.
 
 =======  ==========  ==============  ===============  ==================  ==================
 Chain    Clock       Scan in         Scan out         Length              Inverts
@@ -274,9 +279,32 @@ In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 ``scan_en``. ``scan_out`` is gated by ``test_mode`` and stays constant while it is
 0. In the ``func`` mode ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
-No chain ends on the first stage of a synchroniser. The order of the flops in each
-chain is in the final run's chain report, which the flow checks against the final
-netlist.
+The order of the flops in each chain is in the final run's chain report, which the
+flow checks against the final netlist.
+
+Both stages of each of the five synchronisers are plain flops and lie on no chain,
+because a scan multiplexer would give a synchroniser a second fan-in. The ten flops
+are given by instance path in the following table.
+
+===============================  ==========================================  ========
+Synchroniser                     Flops                                       Clock
+===============================  ==========================================  ========
+``rst_n``, core reset            ``u_rst_sync.stage1``,                      clk
+                                 ``u_rst_sync.stage2``
+``ring_rst_n``, node reset       ``u_ring.u_node_reset_sync.stage1``,        ring_clk
+                                 ``u_ring.u_node_reset_sync.stage2``
+``ring_rst_n``, handshake reset  ``u_ring.u_handshake_reset_sync.stage1``,   clk
+                                 ``u_ring.u_handshake_reset_sync.stage2``
+request                          ``u_ring.u_request_sync.stage1``,           clk
+                                 ``u_ring.u_request_sync.stage2``
+acknowledge                      ``u_ring.u_acknowledge_sync.stage1``,       ring_clk
+                                 ``u_ring.u_acknowledge_sync.stage2``
+===============================  ==========================================  ========
+
+These flops are not loaded by the shift, and each keeps sampling its own input. In
+capture, ``core_reset`` therefore follows the level of the ``rst_n`` pin two
+``clk`` edges earlier, and the node and handshake resets follow ``ring_rst_n`` in
+the same way on their own clocks.
 
 10 Macros
 =========
@@ -298,6 +326,13 @@ Sizes are in um. The register files have a typical timing view only, which serve
 both corners with a 10% derate each way in the block's constraints. They have no
 layout, so they are empty cells in the block's GDS and the chip's merge supplies
 their layout or accepts them empty.
+
+The block relies on the register files' behaviour at their pins, which the layout
+supplied at the merge must keep. A read and a masked write of one word at one edge
+return the word as stored before the edge. A write changes only the bits whose mask
+bit is 1. The read data holds its value through a cycle in which the read is not
+enabled, because a group held for a bank conflict reads some sources in its first
+S1 cycle alone.
 
 11 Power
 ========

@@ -335,12 +335,14 @@ and a slot may be empty while a later one is valid. The block does not look at t
 slots in a cycle in which ``disp_ready`` is 0, so rename may change or withdraw an
 op that has not been transferred.
 
-``disp_ready`` comes from a register and is 0 in cycle x + 1 when, in cycle x, the
-core is in reset, the group transferred has a bank conflict, some port's replay
-queue holds more ops than the high-water mark, or some port's primary wheel has
-fewer than eight free rows (the specification, section 10). A group has a bank
-conflict when more than four of its sources with valid bit 1 and hint 0 are in one
-bank (``preg[1:0]``). Such a group is taken, and only the next cycle is lost.
+``disp_ready`` is 0 in every cycle in which the core is in reset, the first
+included, so no group is transferred in a reset cycle. Otherwise it comes from a
+register and is 0 in cycle x + 1 when, in cycle x, the core is in reset, the group
+transferred has a bank conflict, some port's replay queue holds more ops than the
+high-water mark, or some port's primary wheel has fewer than eight free rows (the
+specification, section 10). A group has a bank conflict when more than four of its
+sources with valid bit 1 and hint 0 are in one bank (``preg[1:0]``). Such a group is
+taken, and only the next cycle is lost.
 
 An op whose operands are ready is on its issue pins seven cycles after its transfer,
 or eight when its group had a bank conflict.
@@ -388,10 +390,18 @@ The load unit must keep the rules in the following table.
 
    * - Rule
      - When it is broken
-   * - A load's miss or cancel is presented no later than cycle t + L + 3, where t is
-       the cycle in which the load was on its issue pins and L is its latency.
+   * - The first miss or cancel for an issue of a load is presented no later than
+       cycle t + L + 3, where t is the cycle in which the load was on its issue pins
+       and L is its latency.
      - Dependents that issued may have left the kill window, and their wrong results
        are not killed.
+   * - A newer miss, or a cancel, for a register whose last miss gave due cycle u is
+       presented no later than cycle u + 4.
+     - Dependents selected from cycle u may have left the kill window, and their
+       wrong results are not killed.
+   * - A miss or cancel for an issue of a load that was killed is presented no later
+       than the cycle after the kill is on ``kill_p{p}``.
+     - It may be taken for the load's next issue.
    * - At most 16 registers have a pending miss time at once. A register counts from
        its match cycle until the cycle before its due cycle, unless a cancel, a
        destination clear or a kill of its producer removes it earlier.
@@ -401,7 +411,7 @@ The load unit must keep the rules in the following table.
        reset.
      - The report may be ignored or acted on.
    * - A cancel is followed by a miss with a time for the same register once the time
-       is known.
+       is known. That miss has no bound in time.
      - The register stays not ready until it is dispatched again as a destination.
 
 4.4 Kill
@@ -426,11 +436,14 @@ answer bit 0, hop count 0            taken and held while the core side performs
 answer bit 0, hop count above 0      passed in the next cycle with its hop count less one
 ===================================  ==========================================================
 
-The node answers a taken flit a few ``ring_clk`` cycles later, after the handshake
-with the core side. The answer carries the answer bit, the read data in the data
-field for a read, its own data for a write, and the error bit when the core side
-reported one. Only one flit may circulate at a time, so the ring master sends the
-next flit only after the answer to the last one has come back.
+The node answers a taken flit after the handshake with the core side. With both
+clocks at their ``func`` periods, a flit taken in ``ring_clk`` cycle n is answered
+on ``ring_out_data`` in cycle n + 4. A flit with hop count 0 that arrives in cycle
+n + 5 is still passed on with hop count 127, and from cycle n + 6 the node takes a
+new flit. The answer carries the answer bit, the read data in the data field for a
+read, its own data for a write, and the error bit when the core side reported one.
+Only one flit may circulate at a time, so the ring master sends the next flit only
+after the answer to the last one has come back.
 
 5 Concurrent Requests
 =====================
@@ -456,7 +469,7 @@ defines it.
        cycle
      - The dispatch write is performed. The miss time waits for a cycle in which the
        bank's S5 slot writes nothing, lowest entry first, and S1 compares it with the
-       sources meanwhile. It is never written once it has matured.
+       sources meanwhile. It is not written after the cycle in which it matures.
      - 5.2, 5.3, 6.1
    * - Two misses or cancels for one register in one cycle
      - Lane 1 is the newer event, so its miss time or cancel stands.
@@ -554,8 +567,9 @@ applied synchronously.
      - The ring node, through a synchroniser in ``ring_clk``, and the core side of the
        handshake (request synchroniser and acknowledge), through a second
        synchroniser in ``clk``. The answer register is held data and is not
-       cleared. A flit held by the node is lost and is not answered. The register
-       port opens.
+       cleared. A flit that the node still holds in its first reset cycle is lost
+       and is not answered, and its access may or may not have been performed. The
+       register port opens.
      - The scheduler, the configuration registers and the counters.
    * - Both
      - Everything listed above.
@@ -580,12 +594,13 @@ Reset           Minimum low time
 ==============  ==================================================
 
 At power-up both resets should be low together for their minimum low times, with
-``ring_rst_n`` not rising before ``rst_n``. The register port is then open. After
-``rst_n`` alone, at power-up or later, the scheduler runs and its outputs are
-known whatever the ring node holds. The register port then answers every access
-with the error bit until ``ring_rst_n`` has been applied, so that a ring node that
-was never reset cannot write a register. ``ring_rst_n`` alone may be used at any
-time.
+``ring_rst_n`` rising no earlier than ``rst_n``, which leaves the register port
+open. If ``ring_rst_n`` rises at least 5 ``clk`` cycles before ``rst_n``, the port
+is left closed, and with less lead it may be left either way. After ``rst_n``
+alone, at power-up or later, the scheduler runs and its outputs are known whatever
+the ring node holds. The register port then answers every access with the error bit
+until ``ring_rst_n`` has been applied, so that a ring node that was never reset
+cannot write a register. ``ring_rst_n`` alone may be used at any time.
 
 If ``rst_n`` is low at the rising edge of ``clk`` that ends cycle a, the core is in
 reset from cycle a + 2. If it is high at the edge that ends cycle b, the core leaves
@@ -611,11 +626,17 @@ ring access to core   answered normally from the first cycle out of core reset i
 6.3 Behaviour during reset
 --------------------------
 
-While the core is in reset, ``disp_ready`` is 0, ``iss_p{p}_valid`` and every bit of
-``kill_p{p}`` are 0, and the miss inputs are ignored. A ring access that reaches the
-core side while the core is in reset is answered with the error bit set, a read
-returns 0 and a write changes nothing. While the ring node is in reset,
-``ring_in_valid`` is ignored and ``ring_out_valid`` is 0.
+While the core is in reset, ``disp_ready`` is 0 from the first reset cycle on, so
+rename keeps a group that it presents in that cycle. ``iss_p{p}_valid`` and every
+bit of ``kill_p{p}`` are 0 from the second cycle of reset. In the first they carry
+the op selected and the kills matched in the cycle before. The miss inputs are
+ignored. A ring access that reaches the core side while the core is in reset is
+answered with the error bit set, a read returns 0 and a write changes nothing.
+
+While the ring node is in reset, ``ring_in_valid`` is ignored. ``ring_out_valid``
+is 0 from the second ``ring_clk`` cycle of the node reset. In the first it may carry
+the flit passed or answered in the cycle before, so the answer to a held flit that
+leaves in that cycle reaches the ring.
 
 7 Register Map
 ==============

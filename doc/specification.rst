@@ -93,21 +93,24 @@ because every register is ready after reset and every wheel row is free. The rin
 node and the core side of the ring handshake keep running, and while the core is
 in reset the core side answers each request itself with the error flag.
 
-``rst_n`` alone also closes the register port. Each core reset cycle closes it
-unless the synchronised ``ring_rst_n`` is low in the same cycle, and every cycle in
-which the synchronised ``ring_rst_n`` is low opens it. While the port is closed,
-every request is answered with the error flag and no register is written, so that
-a ring node that was never reset cannot change the configuration. The port is
-therefore open after both resets applied together with ``ring_rst_n`` not rising
-before ``rst_n``, and closed after a core reset that ends after the ring reset,
-until ``ring_rst_n`` is applied again.
+``rst_n`` alone also closes the register port. Every cycle in which the
+synchronised ``ring_rst_n`` is low opens the port. A core reset cycle closes it
+only when the synchronised ``ring_rst_n`` is high in that cycle and in the two
+cycles before it. While the port is closed, every request is answered with the
+error flag and no register is written, so that a ring node that was never reset
+cannot change the configuration. After both resets, the port is left open when
+``ring_rst_n`` rises no earlier than ``rst_n``. When ``ring_rst_n`` rises at least
+5 ``clk`` cycles before ``rst_n``, the port is left closed until ``ring_rst_n`` is
+applied again. In between it may be left either way.
 
 ``ring_rst_n`` alone clears the ring node, through its synchroniser in
 ``ring_clk``, and the core side of the handshake (its request synchroniser and
 acknowledge), through a second synchroniser in ``clk``, and opens the register
 port. The answer register is held data and is not cleared, because the core side
 enters reset before the node and a cleared answer could otherwise leave as a valid
-one. The scheduler keeps running. A flit held by the node is lost.
+one. The scheduler keeps running. A flit that the node still holds in its first
+reset cycle is lost and is not answered. Its access may or may not have been
+performed.
 
 The minimum low times are given in the following table. Each is set by the slower
 clock of what the reset clears, and covers two synchroniser stages, one cycle to
@@ -121,13 +124,19 @@ ring_rst_n    ring node and core side of the handshake          4 cycles of ring
                                                                 and of clk
 ============  ================================================  ===================
 
-From the second cycle of reset on, ``disp_ready`` is 0 and no issue or kill output
-is valid, because these outputs are registers loaded in the first. Miss inputs are
-ignored in every reset cycle. A group transferred in the first reset cycle is
-dropped with the rest of the state. ``disp_ready`` rises in the cycle after the
-first cycle out of reset. The load unit must not present a miss before
-``disp_ready`` has risen once after a reset. While the ring node is in reset,
-``ring_in_valid`` is ignored and ``ring_out_valid`` is 0.
+``disp_ready`` is 0 in every cycle in which the core is in reset, the first
+included. A group presented in the first reset cycle is therefore not transferred,
+and rename keeps it. The issue and kill outputs are registers. In the first reset
+cycle they carry the op selected and the kills matched in the cycle before, and
+from the second cycle of reset ``iss_p{p}_valid`` and ``kill_p{p}`` are 0. Miss
+inputs are ignored in every reset cycle. ``disp_ready`` rises in the cycle after
+the first cycle out of reset. The load unit must not present a miss before
+``disp_ready`` has risen once after a reset.
+
+While the ring node is in reset, ``ring_in_valid`` is ignored. ``ring_out_valid``
+is a register and is 0 from the second ``ring_clk`` cycle of the node reset. In the
+first it may carry the flit passed or answered in the cycle before, so that a held
+flit whose answer leaves in that cycle is answered.
 
 3 Pipeline
 ==========
@@ -219,10 +228,12 @@ time is ``T = S + L``, where L is the latency of the op's class and S is:
 
 When bank b's S5 slot writes nothing, the pending miss time of lowest index whose
 register is in bank b and that is not yet written is written into bank b instead,
-with time equal to its due cycle, and is then marked written. This is the only
-write of a miss time to the table. No pending miss time is written in a cycle in
-which a group spends the first of two S1 cycles, because that group's first reads
-would miss it while its S1 compare already sees it as written.
+with time equal to its due cycle, and is then marked written. The entry is picked
+from the pending entries as they stand at the start of the cycle, so an entry that
+matures or is removed in that cycle is still written. This is the only write of a
+miss time to the table. No pending miss time is written in a cycle in which a group
+spends the first of two S1 cycles, because that group's first reads would miss it
+while its S1 compare already sees it as written.
 
 5.3 Pending miss times
 ----------------------
@@ -363,6 +374,10 @@ x+3, or failed, and gets a ready cycle of x plus the retry delay (a configuratio
 register, read as 3 when below 3). A lane op that is not selected does nothing
 more. Its wheel copy stays WAITING and is checked in its row.
 
+A lane op that passes is selected ahead of both row ops. A row op whose operands
+are ready can therefore wait for as long as its port has a passing lane op in every
+cycle, and the block sets no bound on that wait.
+
 8.3 Replay queue
 ----------------
 
@@ -458,9 +473,9 @@ number, on any port). Each killed entry then acts as follows.
   ``kill_p{p}[e]`` in cycle y names the op that was on ``iss_p{p}`` in cycle y-1-e.
 - It clears its destination's ready bit (also for the issue check of cycle x), voids
   its pending sets and pending miss time, and sets its producer-killed flag.
-- It offers its op to the replay queue (8.3) with a ready cycle equal to the latest
-  due cycle of the misses acted on in cycle x, or x plus the retry delay when only
-  cancels were acted on.
+- It offers its op to the replay queue (8.3) with a ready cycle equal to the due
+  cycle of the miss with the larger time T among those acted on in cycle x, or x
+  plus the retry delay when only cancels were acted on.
 
 Kills leave on the pins two cycles after the miss input, within the limit of four.
 When a kill and a miss name one register in one cycle, the kill is the newer event.
@@ -470,8 +485,9 @@ flag set.
 10 Dispatch Ready
 =================
 
-``disp_ready`` is a register. It is 1 in cycle x+1 unless one of these holds in
-cycle x:
+``disp_ready`` is 0 in every cycle in which the core is in reset. In every other
+cycle it is the value of a register, which is 1 in cycle x+1 unless one of these
+holds in cycle x:
 
 - the core is in reset,
 - a group transferred in cycle x has a bank conflict (4.2),
@@ -563,7 +579,9 @@ A stall cycle counts under each cause that holds in it.
 =======
 
 Every flop is on one of eight scan chains, seven on ``clk`` and one on ``ring_clk``,
-with no chain ending on a synchroniser's first stage. The flow swaps flops for SDFH
-scan flops and stitches the chains by location. Clock gates are ICGx1 cells behind
-``isq_icg``, with the test enable tied to ``scan_en``. ``scan_out`` is gated by
-``test_mode``, so it is constant in ``func``.
+except the two stages of each of the five synchronisers (for ``rst_n``, and in the
+ring node for the node reset, the handshake reset, the request and the
+acknowledge). These ten stages are plain flops and are on no chain. The flow swaps
+the other flops for SDFH scan flops and stitches the chains by location. Clock
+gates are ICGx1 cells behind ``isq_icg``, with the test enable tied to ``scan_en``.
+``scan_out`` is gated by ``test_mode``, so it is constant in ``func``.
