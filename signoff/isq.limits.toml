@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 300000                         # planned 150,000 after trial synthesis; ceiling at twice the estimate
+cells = 150000                         # planned size after trial synthesis; sign-off bars 1.5 times it
 
 [limits]
 ir_drop_pct = 3                        # static drop per rail
@@ -89,7 +89,7 @@ figure = "bench_kill_latency"          # worst miss-in to kill-out, cycles
 max = 4
 
 # Outline: 3:2 at 48% starting utilization, fixed at RTL freeze. Ceiling at
-# the frozen die of 270.432 x 181.440 um.
+# the frozen die of 266.544 x 179.280 um (47,786.0 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 49068
+max = 47786.1

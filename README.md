@@ -31,8 +31,8 @@ and commit of that figure and its status, and the runs are listed in
 | Line and branch coverage | >= 90% | 99.7% of lines (1,181 of 1,185), 99.4% of branches (331 of 333) | `freeze-48` | 443c911 | met |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 95 and 105 in `isq_ready` cannot be seen at the pins) | `freeze-48` | 443c911 | met |
 | Four-state reset simulation | no control output unknown after reset | pass with both resets, `rst_n` alone and `ring_rst_n` alone | `freeze-48` | 443c911 | met |
-| Synthesised cells | at most 300,000 (planned 150,000) | 153,943 without the five- and six-input AO and OA gates (149,483 with them) | `probe-b28abfe` (`freeze-48`) | b28abfe (443c911) | met |
-| Die area | at most 49,068 um² | 47,786 um² (266.544 x 179.280 um) | `probe-443c911` floorplan | 443c911 | met |
+| Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 155,006 | `rebuild-f8e9bd6` | 8c806a9 | met |
+| Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-f8e9bd6` floorplan | f8e9bd6 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
 | Global-route overflow | 0 | 30 after tree repair, before the route's own repair (M6 15, M4 11, 2,476 mm of wire), its repair's incremental route not ended; 0 on the resized placement | `rebuild-ebf93b1` | ebf93b1 | open |
 | Detailed routing | no violation | 839 after router iteration 13 on the resized placement (87,405 after iteration 0, 7,002 after iteration 3, passes of 15 minutes and more from iteration 13), no route of the tree's database | `rebuild-ebf93b1` probe | ebf93b1 | open |
