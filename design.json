@@ -42,8 +42,8 @@
       "+test=random",
       "+test=review",
       "+test=ring",
-      "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_ring,reset_skew",
+      "+test=reset_both,reset_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2474,7 +2474,7 @@ def main():
                         help="wheel depth (default %d)" % WHEEL_DEPTH)
     parser.add_argument("--out", default=CASES, help="output folder (default tests/cases)")
     parser.add_argument("--masked-reset", action="store_true",
-                        help="outputs in the first cycle of core reset read 0")
+                        help="issue and kill outputs in the first cycle of core reset read 0")
     args = parser.parse_args()
     names = [t[0] for t in TESTS]
     for name in args.tests:

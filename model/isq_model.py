@@ -253,10 +253,11 @@ class IsqModel:
 
     # ---- outputs -----------------------------------------------------------
     def outputs(self):
-        # The output registers clear at the end of the first cycle in reset.
-        # In that cycle they are masked by core_reset, or with mask_in_reset
-        # off they still show the cycle before.
-        if self.sync2 == 0 and self.mask_in_reset:
+        # disp_ready is masked by core_reset in every reset cycle. The issue and
+        # kill registers clear at the end of the first cycle in reset, so in
+        # that cycle they still show the cycle before unless mask_in_reset is on.
+        in_reset = self.sync2 == 0
+        if in_reset and self.mask_in_reset:
             return {"disp_ready": 0, "iss_valid": [0] * NUM_PORTS,
                     "iss_op": [0] * NUM_PORTS, "kill": [0] * NUM_PORTS}
         iss_valid = []
@@ -265,7 +266,7 @@ class IsqModel:
             entry = self.history[p][0]
             iss_valid.append(1 if entry else 0)
             iss_op.append(entry.op.bits if entry else 0)
-        return {"disp_ready": self.disp_ready, "iss_valid": iss_valid,
+        return {"disp_ready": 0 if in_reset else self.disp_ready, "iss_valid": iss_valid,
                 "iss_op": iss_op, "kill": list(self.kill_out)}
 
     # ---- rows, times and lookups -------------------------------------------

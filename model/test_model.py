@@ -302,11 +302,12 @@ def test_reset_mid_traffic():
     for _ in range(4):
         bench.step(rst_n=0)
     bench.run(6)
-    # rst_n is low in c+1 to c+4 and the core in reset in c+3 to c+6. The
-    # output registers still show c+2 in c+3 and are clear from c+4, the op
-    # selected in c+6 never reaches the pins, and disp_ready rises in c+8.
+    # rst_n is low in c+1 to c+4 and the core in reset in c+3 to c+6.
+    # disp_ready is 0 from c+3, the issue registers still show c+2 in c+3 and
+    # are clear from c+4, the op selected in c+6 never reaches the pins, and
+    # disp_ready rises in c+8.
     assert bench.log[c + 2]["disp_ready"] == 1
-    assert bench.log[c + 3]["disp_ready"] == 1
+    assert bench.log[c + 3]["disp_ready"] == 0
     assert bench.log[c + 4]["disp_ready"] == 0
     assert all(bench.log[k]["iss_valid"] == [0, 0, 0, 0] for k in range(c + 3, c + 11))
     assert bench.log[c + 7]["disp_ready"] == 0

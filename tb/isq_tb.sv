@@ -395,6 +395,10 @@ module isq_tb;
       finish_run();
     end
 
+    // Core reset from its first cycle
+    if (!rst_seen[1] && rst_seen[2] && disp_ready)
+      fail("reset", "disp_ready is 1 in the first cycle of a core reset");
+
     // Core reset, outputs cleared
     if (!rst_seen[2]) begin
       if (disp_ready) fail("reset", "disp_ready is 1 while the core is in reset");
@@ -1841,10 +1845,9 @@ module isq_tb;
     reg_check(REG_RETRY);
     wait_ready(50);
 
-    // With the ring reset released first the port stays closed until the next
-    // one. A gap of one clk cycle leaves a single core reset cycle with the
-    // synchronised ring reset high.
-    for (int gap = 1; gap <= 16; gap *= 4) begin
+    // With the ring reset released four or more clk cycles first the port
+    // stays closed until the next one.
+    for (int gap = 4; gap <= 16; gap *= 4) begin
       reset_ring_first(gap);
       reg_write(REG_RETRY, 32'h1a);
       reg_write(REG_HIGH_WATER, 32'h3);
@@ -1890,6 +1893,215 @@ module isq_tb;
         for (int a = 0; a < 4; a++) reg_check(8'(REG_COUNTER0 + a));
         reg_check(8'h1c);
       end
+    end
+    drain_and_check(1'b1);
+  endtask
+
+  // ---- dispatch held across a core reset -------------------------------------
+  // Rename presents the group from cycle a + 2, the first cycle of the core
+  // reset, and holds it until disp_ready takes it. rst_n is low at the edges
+  // ending cycles a to a + low - 1, so the core is in reset in cycles a + 2 to
+  // a + low + 1 and disp_ready may first be 1 in cycle a + low + 3. With busy
+  // set, groups are also taken in cycles a and a + 1 and lost to the reset.
+  task automatic reset_under_group(input int low, input bit busy, input int rotate);
+    logic [3:0][67:0] ops;
+    logic [3:0][67:0] early;
+    int               port [4];
+    int               a;
+    int               first_ready;
+    int               taken;
+
+    for (int i = 0; i < 4; i++) begin
+      port[i]          = (i + rotate) % 4;
+      ops[i]           = make_op(GEN_TAGS + 4 + i, port[i], PROBE_DST + i);
+      ops[i][F_SRC1_V] = 1'b1;
+      ops[i][F_SRC2_V] = 1'b1;
+    end
+
+    // Cycle a
+    quiesce();
+    wait_clk(1);
+    a           = cyc;
+    first_ready = a + low + 3;
+    if (disp_ready !== 1'b1)
+      fail("setup", $sformatf("disp_ready is %b in cycle %0d, before rst_n falls", disp_ready, a));
+    if (busy) begin
+      for (int i = 0; i < 4; i++) early[i] = make_op(8 * rotate + i, port[3 - i], 4 * (20 + rotate) + i);
+      fixed_valid = 4'b1111;
+      fixed_op    = early;
+      fixed_cycle = a;
+    end
+    seq_rst = 1'b0;
+    fork
+      begin
+        wait_clk(low);
+        seq_rst = 1'b1;
+      end
+    join_none
+
+    // Cycle a + 1
+    wait_clk(1);
+    if (disp_ready !== 1'b1)
+      fail("setup", $sformatf("disp_ready is %b in cycle %0d, the last before the core reset", disp_ready, a + 1));
+    if (busy) begin
+      for (int i = 0; i < 4; i++) early[i] = make_op(8 * rotate + 4 + i, port[(i + 1) % 4], 4 * (24 + rotate) + i);
+      fixed_op    = early;
+      fixed_cycle = a + 1;
+    end
+
+    // Held group from cycle a + 2
+    wait_clk(1);
+    taken = NEVER;
+    while (taken == NEVER && cyc <= first_ready + 4) begin
+      fixed_valid = 4'b1111;
+      fixed_op    = ops;
+      fixed_cycle = cyc;
+      @(negedge clk);
+      if (disp_ready) taken = cyc;
+      if (disp_ready && cyc == a + 2)
+        fail("reset", $sformatf("disp_ready is 1 in cycle %0d, the first cycle of the core reset (rst_n low from the edge ending cycle %0d)",
+                                cyc, a));
+      else if (disp_ready && cyc <= a + low + 1)
+        fail("reset", $sformatf("disp_ready is 1 in cycle %0d, core reset cycle %0d of %0d", cyc, cyc - a - 1, low));
+      else if (disp_ready && cyc < first_ready)
+        fail("reset", $sformatf("disp_ready is 1 in cycle %0d, the first cycle out of the core reset", cyc));
+      wait_clk(1);
+    end
+
+    // Group taken after the reset, all four issued
+    if (taken == NEVER)
+      fail("reset", $sformatf("held group not taken by cycle %0d, disp_ready expected in %0d", first_ready + 4, first_ready));
+    else if (taken != first_ready)
+      fail("reset", $sformatf("held group taken in cycle %0d, expected %0d, the second cycle out of the core reset (%0d cycles low)",
+                              taken, first_ready, low));
+    wait_clk(12);
+    for (int i = 0; i < 4; i++) begin
+      int tag;
+      tag = GEN_TAGS + 4 + i;
+      if (tag_state[tag] != TAG_ISSUED || tag_xfer[tag] != first_ready || tag_first[tag] != first_ready + 7)
+        fail("reset", $sformatf("slot %0d op for port %0d: %s, expected transfer in cycle %0d and issue in %0d",
+                                i, port[i],
+                                (tag_state[tag] == TAG_FREE) ? "never transferred after the reset" :
+                                (tag_first[tag] == NEVER) ? $sformatf("transferred in cycle %0d, not issued", tag_xfer[tag]) :
+                                $sformatf("transferred in cycle %0d, issued in %0d", tag_xfer[tag], tag_first[tag]),
+                                first_ready, first_ready + 7));
+    end
+    $display("core reset of %0d cycles from cycle %0d, %0d groups just before: held group taken in cycle %0d",
+             low, a + 2, busy ? 2 : 0, taken);
+  endtask
+
+  task automatic run_reset_ready();
+    watchdog_cycles = cyc + 20000;
+    reset_both(8, 6);
+    wait_ready(50);
+    reset_under_group(4, 1'b0, 0);
+    reset_under_group(4, 1'b1, 1);
+    reset_under_group(9, 1'b0, 2);
+    reset_under_group(6, 1'b1, 3);
+    quiesce();
+    drain_and_check(1'b1);
+  endtask
+
+  // ---- both resets released clk edges apart ----------------------------------
+  // Both resets low together for five ring_clk cycles. Counting clk edges from
+  // the next one as edge 0, ring_rst_n rises 3 ps before edge 3 and rst_n 1 ps
+  // after edge lead + 2, so the handshake synchroniser takes the rise lead
+  // edges before the rst_n synchroniser (after it for a negative lead).
+  task automatic reset_skewed(input int lead);
+    int ring_edge;
+    int core_edge;
+    bit done;
+
+    ring_step();
+    seq_rst      = 1'b0;
+    seq_ring_rst = 1'b0;
+    port_open    = lead <= 2;
+    ring_edge    = NEVER;
+    core_edge    = NEVER;
+    done         = 1'b0;
+    fork
+      begin
+        int edges;
+        edges = 0;
+        while (!done) begin
+          @(posedge clk);
+          edges++;
+          if (ring_edge == NEVER && ring_rst_n === 1'b1) ring_edge = edges;
+          if (core_edge == NEVER && rst_n === 1'b1) core_edge = edges;
+        end
+      end
+    join_none
+    repeat (5) ring_step();
+
+    wait_clk(1);
+    fork
+      begin
+        #(3 * period_ns - 0.004);
+        seq_ring_rst = 1'b1;
+      end
+      begin
+        #((lead + 2) * period_ns);
+        seq_rst = 1'b1;
+      end
+    join
+    wait_clk(2);
+    done = 1'b1;
+    if (core_edge - ring_edge != lead)
+      fail("setup", $sformatf("rst_n taken %0d clk edges after ring_rst_n, expected %0d", core_edge - ring_edge, lead));
+    repeat (3) ring_step();
+    wait_ready(50);
+  endtask
+
+  // Read, write and read back the retry delay
+  task automatic skewed_access(input int lead, input logic [31:0] value);
+    bit          error;
+    logic [31:0] rdata;
+    bit          ok;
+    string       skew;
+    skew = $sformatf("ring_rst_n taken %0d clk edges before rst_n", lead);
+
+    ring_access(next_route(), 1'b0, REG_RETRY, 32'h0, 1'b0, error, rdata, ok);
+    if (ok && port_open && (error || rdata != 32'd4))
+      fail("ring port", $sformatf("read of address %02h after both resets, %s: error %0d data %08h, expected error 0 data 00000004",
+                                  REG_RETRY, skew, error, rdata));
+    if (ok && !port_open && (!error || rdata != 0))
+      fail("ring port", $sformatf("read of address %02h after both resets, %s: error %0d data %08h, expected error 1 data 0",
+                                  REG_RETRY, skew, error, rdata));
+
+    ring_access(next_route(), 1'b1, REG_RETRY, value, 1'b1, error, rdata, ok);
+    if (ok && error == port_open)
+      fail("ring port", $sformatf("write to address %02h after both resets, %s: error %0d, expected %0d",
+                                  REG_RETRY, skew, error, !port_open));
+    if (ok && !error) reg_written(REG_RETRY, value);
+
+    ring_access(next_route(), 1'b0, REG_RETRY, 32'h0, 1'b0, error, rdata, ok);
+    if (ok && port_open && (error || rdata != value))
+      fail("ring port", $sformatf("read back of address %02h after both resets, %s: error %0d data %08h, expected error 0 data %08h",
+                                  REG_RETRY, skew, error, rdata, value));
+    if (ok && !port_open && !error)
+      fail("ring port", $sformatf("read back of address %02h after both resets, %s: error 0 data %08h, expected the error bit",
+                                  REG_RETRY, skew, rdata));
+  endtask
+
+  task automatic run_reset_skew();
+    // Each closed round is followed by one that must reopen the port
+    int lead [7] = '{-1, 1, 6, 2, 0, 6, 1};
+    watchdog_cycles = cyc + 30000;
+    foreach (lead[k]) begin
+      reset_skewed(lead[k]);
+      skewed_access(lead[k], 32'(8'h20 + k));
+      $display("both resets, ring_rst_n taken %0d clk edges before rst_n: register port open %0d",
+               lead[k], port_open);
+
+      // Closed port, write lost
+      if (!port_open) begin
+        reset_ring_alone();
+        reg_check(REG_RETRY);
+        reset_core_alone();
+        reg_check(REG_RETRY);
+      end
+      traffic(60, 80, 1'b0, 1'b0);
+      quiesce();
     end
     drain_and_check(1'b1);
   endtask
@@ -1981,15 +2193,32 @@ module isq_tb;
     test_name = "";
     void'($value$plusargs("test=%s", test_name));
     $display("isq_tb: test %s, clk period %.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload", "bank", "chains", "ports", "miss", "full", "reset", "random", "review":
-        run_vectors(test_name);
-      "ring":       run_ring();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      default:      fail("setup", $sformatf("unknown test '%s'", test_name));
-    endcase
+    begin
+      int start;
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == ",") begin
+          run_test(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+    end
     finish_run();
   end
+
+  // Sequence tests may follow one another in a run, with commas between their
+  // names. A vector test starts from cycle 0, so it runs first or alone.
+  task automatic run_test(input string name);
+    case (name)
+      "workload", "bank", "chains", "ports", "miss", "full", "reset", "random", "review":
+        if (cyc >= 0) fail("setup", $sformatf("vector test '%s' after another test", name));
+        else run_vectors(name);
+      "ring":        run_ring();
+      "reset_ring":  run_reset_ring();
+      "reset_both":  run_reset_both();
+      "reset_ready": run_reset_ready();
+      "reset_skew":  run_reset_skew();
+      default:       fail("setup", $sformatf("unknown test '%s'", name));
+    endcase
+  endtask
 
 endmodule
