@@ -42,7 +42,10 @@ repair, so its slack was not taken. (12) place-8ae5c69 is the flow's
 placement of the variants run; its three stronger density caps were stopped
 after resizing (-655.7, -657.5 and -720.0 ps). rebuild is run rebuild-ebf93b1,
 hold at FF (+17.2 ps at SS). rebuild-probe is its router probe on the resized
-placement, violations after iteration 13.
+placement, violations after iteration 13. (13) rebuild is run rebuild-858b982
+on eight threads, with the reset mends and the scan-port hold repair, hold at
+FF (+15.9 ps at SS). rebuild-probe is its router probe on the resized
+placement, violations after iteration 1, stopped for lack of memory.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -86,6 +89,8 @@ route-445f5b3   445f5b3   glob. route  -          -             -               
 place-8ae5c69   8ae5c69   resize       -627.1     -706,852      -               -          -           -            - (12)
 rebuild         ebf93b1   tree repair  -112.3     -40,847       -               -1.8       -           -            21,750 (55.5% of core)
 rebuild-probe   ebf93b1   glob. route  -          -             -               -          0 (12)      839 (12)     -
+rebuild         858b982   tree repair  -86.7      -41,429       -               -5.0       -           -            21,856 (55.7% of core)
+rebuild-probe   858b982   glob. route  -          -             -               -          0 (13)      31,694 (13)  -
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records
@@ -126,7 +131,9 @@ ready cone and the pin-dense bins, all rejected after resizing. The record of
 run rebuild-ebf93b1 holds the rebuild on a new machine with the scan hops
 buffered, its repair after the tree and global route, the router probe that
 ran to iteration 13 on the resized placement, the CI times and the review
-paths after the tree.
+paths after the tree. The record of run rebuild-858b982 holds the build of
+the reset mends, with their bench tests, the scan-port hold repair and its
+check, and the repair after the tree.
 
 The ten survivors of the first mutant draw are listed in the record of run
 mutants-a04a214. Commit c7943b0 added tests that catch all ten of them on their

@@ -6,16 +6,18 @@ table, parks the op in a timing wheel at that cycle, and issues up to one op a
 cycle on each of four issue ports. Ops that lose a port conflict or find an
 operand not ready go round through a replay wheel, and dependents of a missed
 load are killed and re-entered. The block is one flat level in ASAP7 at 850 MHz
-with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64). The RTL is
-frozen at 443c911 with `WHEEL_DEPTH` 48.
+with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64). The RTL was
+frozen at 443c911 with `WHEEL_DEPTH` 48, and two reset mends followed at
+8c806a9.
 
-**The block is not signed off.** No full detailed route has been run, so the
-routed checks are open.
+**The block is not signed off.** No full detailed route has been run, and the
+sign-off command has not been run on the mended RTL, so the routed checks are
+open.
 
-![placed layout](runs/img/rebuild-ebf93b1-tree.png)
+![placed layout](runs/img/rebuild-858b982-tree.png)
 
-Placement after the clock tree and its repair, with the long scan hops buffered
-(run `rebuild-ebf93b1`).
+Placement after the clock tree and its repair, on the mended RTL (run
+`rebuild-858b982`).
 
 ## Targets and measured results
 
@@ -25,22 +27,23 @@ and commit of that figure and its status, and the runs are listed in
 
 | Target | Limit | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | `freeze-48`, bench `workload` | 443c911 | met |
-| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | `freeze-48` | 443c911 | met |
-| Miss-in to kill-out | <= 4 cycles | 2 | `freeze-48`, bench `miss` | 443c911 | met |
-| Line and branch coverage | >= 90% | 99.7% of lines (1,181 of 1,185), 99.4% of branches (331 of 333) | `freeze-48` | 443c911 | met |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 95 and 105 in `isq_ready` cannot be seen at the pins) | `freeze-48` | 443c911 | met |
-| Four-state reset simulation | no control output unknown after reset | pass with both resets, `rst_n` alone and `ring_rst_n` alone | `freeze-48` | 443c911 | met |
-| Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 155,006 | `rebuild-f8e9bd6` | 8c806a9 | met |
-| Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-f8e9bd6` floorplan | f8e9bd6 | met |
+| Throughput | >= 3.4 G ops/s | 3.401 (4 ops a cycle at 1.176 ns) | `rebuild-858b982` section 2, bench `workload` | 1bceb58 | met |
+| Dispatch-in to issue-out, ready operands | <= 8 cycles | 7 (8 after a bank-conflict hold) | `rebuild-858b982` section 2 | 1bceb58 | met |
+| Miss-in to kill-out | <= 4 cycles | 2 | `rebuild-858b982` section 2, bench `miss` | 1bceb58 | met |
+| Line and branch coverage | >= 90% | 99.7% of lines (1,183 of 1,187), 99.4% of branches (331 of 333) | `rebuild-858b982` section 2 | 1bceb58 | met |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 (survivors 95 and 105 in `isq_ready` cannot be seen at the pins) | `rebuild-858b982` section 2 | 1bceb58 | met |
+| Four-state reset simulation | no control output unknown after reset | pass with both resets, `rst_n` alone and `ring_rst_n` alone | `rebuild-858b982` section 2 | 8c806a9 | met |
+| Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 154,980 (sign-off size check) | `rebuild-858b982` | 8c806a9 | met |
+| Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-858b982` floorplan | 858b982 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
-| Global-route overflow | 0 | 30 after tree repair, before the route's own repair (M6 15, M4 11, 2,476 mm of wire), its repair's incremental route not ended; 0 on the resized placement | `rebuild-ebf93b1` | ebf93b1 | open |
+| Global-route overflow | 0 | 0 after the congestion iterations, before the route's own repair (1,549 buffers on 813 nets); the incremental route after the repair not ended at this writing | `rebuild-858b982` | 858b982 | open |
 | Detailed routing | no violation | 839 after router iteration 13 on the resized placement (87,405 after iteration 0, 7,002 after iteration 3, passes of 15 minutes and more from iteration 13), no route of the tree's database | `rebuild-ebf93b1` probe | ebf93b1 | open |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -112.3 ps at SS (miss inputs and logic depth), hold +17.2 ps at SS and -1.8 ps at FF on one endpoint, not yet timed on the global route, not routed | `rebuild-ebf93b1` | ebf93b1 | missed |
+| Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -86.7 ps at SS (TNS -41.4 ns, logic depth and macro inputs), hold +15.9 ps at SS and -5.0 ps at FF (five endpoints), not yet timed on the global route, not routed | `rebuild-858b982` | 858b982 | missed |
+| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; not routed | `rebuild-858b982` section 3 | 858b982 | open |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not run on the frozen RTL | - | - | open |
 | DRC, LVS, antennas | clean | not run on the frozen RTL | - | - | open |
 | IR drop | at most 3% a rail | not run on the frozen RTL (grid unchanged, 2.88% on VDD at depth 64 in `signoff-rebuild-54d7344`) | - | - | open |
-| CI time | aim 20 minutes | 27.4 minutes from a clean clone with an empty HOME (synthesis 13.3, global placement 8, checks 5.3 side by side), 37.2 before the checks ran side by side | `rebuild-ebf93b1`, section 5 | e474890 | missed |
+| CI time | aim 20 minutes | 20.4 minutes from a clean clone with an empty HOME, beside a global route and a router probe (27.4 on e474890) | `rebuild-858b982`, section 5 | 1bceb58 | missed |
 
 ## What is closed and what is open
 
@@ -88,30 +91,40 @@ Closed:
   side by side after global placement.
 - The global route repairs slew and capacitance on its own parasitics (padded
   build 1,854 buffers, worst setup -723.5 to -357.6 ps, overflow 0).
+- `disp_ready` is 0 in every core reset cycle, and the register port stays open
+  when the two reset synchronisers take a common release up to two `clk` edges
+  apart (8c806a9). The bench tests `reset_ready` and `reset_skew` fail on the
+  RTL before these mends and pass after them (`rebuild-858b982`, section 2).
+- Hold repair times the scan ports with the shift SDC's earliest change, and
+  the late checks' `scan_port_hold` item fails on the tree's database (-2.4 ps
+  at SS) and passes after the repair (`rebuild-858b982`, section 3).
+- The locked limits are copied again: at most 225,000 synthesised cells and the
+  frozen die of 47,786 um², both met.
 
 Open:
-- No detailed route of the tree's database has been run. On the resized
-  placement the router's passes grow to 15 minutes and more from iteration 13,
-  with 839 violations left, so a full route does not fit in a session's six
-  hours after a rebuild (`rebuild-ebf93b1`, section 4).   After iteration 3 on the resized placement the violations gather in the
-  ready unit's event logic west of the centre below the table (x 70 to 115 um,
-  y 45 to 60 um), dense in wiring at a cell utilization of 52% (`route-445f5b3`).
-- A rebuild from synthesis to the global route takes about 5 h on this machine
-  (the placement's repair 79 minutes, the repair after the tree 45 and the
-  global route with its repair over 1.7 hours), so a lost build folder costs a session
-  its detailed route.
+- The sign-off command has not been run on the mended RTL, and no ECO, final
+  stage or detailed route of the tree's database has run on it. signoff/pending
+  still holds the rows of the run on the RTL before the freeze
+  (`signoff-rebuild-54d7344`), each covering a whole check; narrowing them to
+  their failing items needs a sign-off run of this build.
+- The global route of `rebuild-858b982` left no overflow before its repair (1,549
+  buffers on 813 nets). Its incremental reroute of 60,953 nets runs on one thread
+  for over 45 minutes, as it did in `rebuild-ebf93b1`, which leaves too little of
+  a session for the router after a rebuild.
+- On the resized placement the router's passes grow to 15 minutes and more from
+  iteration 13, with 839 violations left, so a full route does not fit in a
+  session's six hours after a rebuild (`rebuild-ebf93b1`, section 4). After
+  iteration 3 the violations gather in the ready unit's event logic west of the
+  centre below the table (x 70 to 115 um, y 45 to 60 um), dense in wiring at a
+  cell utilization of 52% (`route-445f5b3`).
 - A capped route can be resumed (`make route-resume`), but the resumed run
   reworks its first three passes (50 minutes, 7,002 saved, 7,321 after them, then
   4,742 and 3,025 after its iterations 3 and 4).
-- The global route of the tree's database left an overflow of 30 before its
-  repair (M6 15, M4 11). Its repair inserted 1,970 buffers, and the incremental
-  route had not ended after 55 minutes, when the run was stopped, so no global
-  route database was saved (`rebuild-ebf93b1`, section 7).
-- Setup after the tree's repair misses by 112.3 ps at SS. The miss inputs' worst
-  path carries a 130.8 ps delay cell that hold repair put on the input's trunk,
-  and the other two families are 33 levels of logic across the ports.
-- The ECO stage, the final stage and the sign-off run have not been run on the
-  frozen RTL.
+- Setup after the tree's repair misses by 86.7 ps at SS (`rebuild-858b982`). The
+  worst families are logic depth (33 levels from port 3's older ops), the S5 row
+  into the table's bank 0 write, and the dispatch inputs into the ready register,
+  whose transfer gate is an x1 NAND with 225 ps of slew. Shift hold at the scan
+  ports is not yet timed on a routed database.
 - The effect of the placement padding on the router is not measured alone.
 - Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
   and north edges), FR-9, FR-10 and FR-11 are not built.
@@ -120,8 +133,8 @@ Open:
   groups pass (`rebuild-ebf93b1`, section 6).
 - The two unreached branches (`below_zero` in `isq_delay`) remain, and so do the
   two mutant survivors, which cannot be seen at the pins.
-- CI takes 27.4 minutes against the aim of 20. Synthesis (13.3 minutes, ABC on
-  one thread) and global placement (8) are most of it.
+- CI took 20.4 minutes in its last local run against the aim of 20. Synthesis
+  (ABC on one thread) and global placement are most of it.
 
 ## Tools
 
@@ -137,6 +150,7 @@ Verilog, KLayout, ImageMagick and Python 3 with pytest.
 | `python3 model/gen_vectors.py` | regenerates tests/cases/*.vec |
 | `signoff run signoff/isq.toml --only lock,design,bench` | the testbench on the RTL |
 | `make synth` / `make place` / `make report image` | the flow through placement into build/flow |
+| `make check-cts-repair` | the late checks in shift mode, scan-port hold included, on the repaired tree |
 | `make route gds image-final` | scan stitching, clock tree, routing, fill, ECO, final database and GDS |
 | `make route ROUTE_END_ITER=3`, `make route-resume` | a detailed route capped after router iteration 3, and its continuation from its own database |
 | `make handoff` | the integration views from the final database into build/flow/handoff |
@@ -163,11 +177,12 @@ count, and the figures above name theirs.
 | doc/ | specification, interface, floorplan and budgets, design review, integration |
 | runs/ | table of runs, run records and the history before the freeze |
 
-The figures come from commits 443c911 (RTL, bench, coverage, mutants, the
-synthesis with all gates), b28abfe (the new netlist's flow and its route probes),
-8ae5c69 (the function run after the second comment pass and the placement
-variants), ebf93b1 (the rebuild, its tree, tree repair, global route and router
-probe), e474890 (CI time), 445f5b3 (the resumed route), c650b3a with the
-stages of f62a686 (the padded build) and 41c75b8 with the budget readings of
-budgets-0a0bf5a. This page was last updated at the commit that adds the record
-of run rebuild-ebf93b1.
+The figures come from commits 8c806a9 with the flow of 858b982 (the mended RTL's
+synthesis, tree, repair after the tree, scan-port hold and global route), 1bceb58
+(bench, coverage, mutants and CI time on the mended RTL), 443c911 (the synthesis
+with all gates), b28abfe (the new netlist's flow and its route probes), 8ae5c69
+(the placement variants), ebf93b1 (the router probe to iteration 13, the review
+paths and the global route of that build), 445f5b3 (the resumed route),
+c650b3a with the stages of f62a686 (the padded build) and 41c75b8 with the
+budget readings of budgets-0a0bf5a. This page was last updated at the commit
+that adds the record of run rebuild-858b982.
