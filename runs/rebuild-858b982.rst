@@ -126,3 +126,39 @@ A router run and a CI run do not fit together in this machine's 47 GB.
 
 That CI run, on 1bceb58 with an empty HOME, passed its six steps in 1,224 s
 (20.4 minutes), beside the flow's global route and the probe.
+
+6 Global Route
+==============
+
+The global route of the repaired tree (eight threads) ended its 30 congestion
+iterations after 48 minutes with no overflow, for 2,438 mm of wire. Its usage
+by layer is given in the following table.
+
+=====  ========  ==========
+Layer  Usage     Overflow
+=====  ========  ==========
+M2     63.2%     0
+M3     61.8%     0
+M4     57.2%     0
+M5     45.6%     0
+M6     50.9%     0
+M7     20.0%     0
+=====  ========  ==========
+
+The repair on the route's parasitics found 814 slew and 22 capacitance misses
+and inserted 1,549 buffers on 813 nets (240 cells resized), and the detailed
+placement after it moved cells by 8.6 um at most. The incremental route then
+rerouted 60,953 nets. It runs on one thread, and samples of its stack show
+FastRoute's maze routing inside the incremental update, called again after
+each pass (six passes by 04:00). It had not ended after more than two hours,
+when this record was written, so no 5_1_grt.odb exists and no detailed route
+of this build has started. The same phase of run rebuild-ebf93b1 was stopped
+unfinished after 55 minutes.
+
+To judge whether a full route after the repair ends sooner, a probe runs the
+stage's script from the repaired tree with two lines changed: the repair runs
+without ``global_route -start_incremental``, and ``global_route
+-end_incremental`` is replaced by a second full route of 30 congestion
+iterations. No flow change has been decided, so this copy is not in the
+repository. Its first route repeats the stage's figures, and its second route
+had not ended when this record was written.

@@ -36,7 +36,7 @@ and commit of that figure and its status, and the runs are listed in
 | Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 154,980 (sign-off size check) | `rebuild-858b982` | 8c806a9 | met |
 | Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-858b982` floorplan | 858b982 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
-| Global-route overflow | 0 | 0 after the congestion iterations, before the route's own repair (1,549 buffers on 813 nets); the incremental route after the repair not ended at this writing | `rebuild-858b982` | 858b982 | open |
+| Global-route overflow | 0 | 0 after the congestion iterations (2,438 mm of wire), before the route's own repair (1,549 buffers on 813 nets); the incremental route after the repair had not ended after more than two hours on one thread | `rebuild-858b982` section 6 | 858b982 | open |
 | Detailed routing | no violation | 839 after router iteration 13 on the resized placement (87,405 after iteration 0, 7,002 after iteration 3, passes of 15 minutes and more from iteration 13), no route of the tree's database | `rebuild-ebf93b1` probe | ebf93b1 | open |
 | Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -86.7 ps at SS (TNS -41.4 ns, logic depth and macro inputs), hold +15.9 ps at SS and -5.0 ps at FF (five endpoints), not yet timed on the global route, not routed | `rebuild-858b982` | 858b982 | missed |
 | Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; not routed | `rebuild-858b982` section 3 | 858b982 | open |
@@ -108,9 +108,11 @@ Open:
   (`signoff-rebuild-54d7344`), each covering a whole check; narrowing them to
   their failing items needs a sign-off run of this build.
 - The global route of `rebuild-858b982` left no overflow before its repair (1,549
-  buffers on 813 nets). Its incremental reroute of 60,953 nets runs on one thread
-  for over 45 minutes, as it did in `rebuild-ebf93b1`, which leaves too little of
-  a session for the router after a rebuild.
+  buffers on 813 nets). Its incremental reroute of 60,953 nets, on one thread in
+  FastRoute's maze routing pass after pass, had not ended after more than two
+  hours, so no global-route database of this build exists and no detailed route
+  has started. A probe with a second full route in place of the incremental one
+  is running (`rebuild-858b982`, section 6).
 - On the resized placement the router's passes grow to 15 minutes and more from
   iteration 13, with 839 violations left, so a full route does not fit in a
   session's six hours after a rebuild (`rebuild-ebf93b1`, section 4). After
