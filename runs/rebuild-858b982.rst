@@ -160,5 +160,12 @@ stage's script from the repaired tree with two lines changed: the repair runs
 without ``global_route -start_incremental``, and ``global_route
 -end_incremental`` is replaced by a second full route of 30 congestion
 iterations. No flow change has been decided, so this copy is not in the
-repository. Its first route repeats the stage's figures, and its second route
-had not ended when this record was written.
+repository. Its first route repeats the stage's figures (2,438,289 um, no
+overflow). Its repair then ran far slower than the stage's: without the
+incremental mode, the estimate of each new repeater's wire reroutes the dirty
+nets through FastRoute (the stack shows the incremental update called from
+the wire estimate inside the repair), and the repair had not finished its
+first iteration after 40 minutes, against about 20 minutes for the whole
+repair in the stage. The probe was stopped there, so a second full route was
+not measured. A variant worth a probe keeps the incremental mode for the
+repair and replaces only the incremental route at its end.

@@ -111,8 +111,9 @@ Open:
   buffers on 813 nets). Its incremental reroute of 60,953 nets, on one thread in
   FastRoute's maze routing pass after pass, had not ended after more than two
   hours, so no global-route database of this build exists and no detailed route
-  has started. A probe with a second full route in place of the incremental one
-  is running (`rebuild-858b982`, section 6).
+  has started. A probe that left the repair out of the incremental mode, to
+  route fully after it, made the repair itself far slower and was stopped
+  (`rebuild-858b982`, section 6).
 - On the resized placement the router's passes grow to 15 minutes and more from
   iteration 13, with 839 violations left, so a full route does not fit in a
   session's six hours after a rebuild (`rebuild-ebf93b1`, section 4). After
