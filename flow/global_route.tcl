@@ -44,22 +44,60 @@ puts "global_route: total overflow $overflow before the repair"
 # net had 763 ps of slew, and the repair (1,854 buffers on 1,053 nets, 17
 # minutes) took worst setup slack from -723.5 to -357.6 ps. Setup repair is
 # left out, because its first two endpoints took 18 minutes.
+#
+# Only new and resized cells are legalised: every cell that was placed before
+# the repair and kept its master is LOCKED for detailed_placement and PLACED
+# again after it. Without the lock, legalising 1,549 new buffers moved cells
+# all over the core, and the incremental route had 60,953 dirty nets
+# (run rebuild-858b982).
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
 global_route -start_incremental
 repair_design
 set_placement_padding -global -left 1 -right 0
 connect_supplies
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "global_route: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+# The incremental route keeps the first route's congestion settings: with the
+# defaults (50 iterations, congestion not allowed) it reroutes the nets that
+# cross each congested gcell again, up to 30 times, and the reroute of
+# 60,953 nets ran for more than three hours on one thread in
+# rebuild-858b982. The overflow is judged below.
 set incremental_log $out_dir/reports/5_1_grt_incremental.txt
-tee -file $incremental_log {global_route -end_incremental -verbose}
-# Stop on a congested route
+tee -file $incremental_log {global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose}
 set overflow [route_overflow $incremental_log]
-puts "global_route: total overflow $overflow after the repair"
+puts "global_route: total overflow $overflow after the incremental route"
+# A congested incremental route is followed by a full route of the repaired
+# placement, which is judged in turn.
+if {$overflow > 0} {
+  set full_log $out_dir/reports/5_1_grt_full.txt
+  tee -file $full_log [list global_route -congestion_iterations 30 -allow_congestion -verbose]
+  set overflow [route_overflow $full_log]
+  puts "global_route: total overflow $overflow after the full route"
+}
+# Stop on a congested route
 if {$overflow > 0} {
   save_stage 5_1_grt_congested
-  error "global_route: overflow $overflow after the repair, see $incremental_log"
+  error "global_route: overflow $overflow after the repair"
 }
 
 # ---- antennas --------------------------------------------------------------
