@@ -77,23 +77,22 @@ foreach inst [$block getInsts] {
 puts "global_route: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-# The incremental route keeps the first route's congestion settings: with the
-# defaults (50 iterations, congestion not allowed) it reroutes the nets that
-# cross each congested gcell again, up to 30 times, and the reroute of
-# 60,953 nets ran for more than three hours on one thread in
-# rebuild-858b982. The overflow is judged below.
+# The incremental route reroutes the dirty nets with the first route's 30
+# congestion iterations; while overflow is left, FastRoute adds the nets that
+# cross the congested gcells to them and routes again, up to 30 times, and
+# stops with GRT-0232 if overflow is still left. That loop ran for more than
+# three hours on the 60,953 dirty nets of rebuild-858b982. With 2,193 dirty
+# nets, one pass with congestion allowed left an overflow of 2 (one gcell on
+# M4, one on M6), and a full route of the repaired placement after it left 11
+# (run route-2d413c8), so the loop is kept and no full route follows.
 set incremental_log $out_dir/reports/5_1_grt_incremental.txt
-tee -file $incremental_log {global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose}
+if {[catch {tee -file $incremental_log {global_route -end_incremental -congestion_iterations 30 -verbose}} message]} {
+  puts "global_route: the incremental route stopped: $message"
+  save_stage 5_1_grt_congested
+  error "global_route: the incremental route left overflow after the repair, see $incremental_log"
+}
 set overflow [route_overflow $incremental_log]
 puts "global_route: total overflow $overflow after the incremental route"
-# A congested incremental route is followed by a full route of the repaired
-# placement, which is judged in turn.
-if {$overflow > 0} {
-  set full_log $out_dir/reports/5_1_grt_full.txt
-  tee -file $full_log [list global_route -congestion_iterations 30 -allow_congestion -verbose]
-  set overflow [route_overflow $full_log]
-  puts "global_route: total overflow $overflow after the full route"
-}
 # Stop on a congested route
 if {$overflow > 0} {
   save_stage 5_1_grt_congested
