@@ -45,7 +45,8 @@ hold at FF (+17.2 ps at SS). rebuild-probe is its router probe on the resized
 placement, violations after iteration 13. (13) rebuild is run rebuild-858b982
 on eight threads, with the reset mends and the scan-port hold repair, hold at
 FF (+15.9 ps at SS). rebuild-probe is its router probe on the resized
-placement, violations after iteration 1, stopped for lack of memory.
+placement, violations after iteration 1, stopped for lack of memory. (14) route is run route-8a3409b on the tree database of rebuild-858b982,
+hold at FF, router capped after iteration 6.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -91,6 +92,8 @@ rebuild         ebf93b1   tree repair  -112.3     -40,847       -               
 rebuild-probe   ebf93b1   glob. route  -          -             -               -          0 (12)      839 (12)     -
 rebuild         858b982   tree repair  -86.7      -41,429       -               -5.0       -           -            21,856 (55.7% of core)
 rebuild-probe   858b982   glob. route  -          -             -               -          0 (13)      31,694 (13)  -
+route           8a3409b   glob. route  -246.4     -216,284      -               -128.0     0           -            22,173 (56.4% of core)
+route           8a3409b   routed (14)  -418.7     -571,507      -               -131.2     0           2,054 (14)   22,173 (56.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records

@@ -10,14 +10,14 @@ with 24 SRAM macros (16 fakeregfile_32x46, 8 fakeregfile_64x64). The RTL was
 frozen at 443c911 with `WHEEL_DEPTH` 48, and two reset mends followed at
 8c806a9.
 
-**The block is not signed off.** No full detailed route has been run, and the
-sign-off command has not been run on the mended RTL, so the routed checks are
-open.
+**The block is not signed off.** The final database and GDS of run
+`route-8a3409b` (8a3409b) come from a detailed route capped after iteration 6
+with 2,054 violations, and the sign-off command has not been run on them, so
+the routed checks are open.
 
-![placed layout](runs/img/rebuild-858b982-tree.png)
+![final layout](runs/img/route-8a3409b-final.png)
 
-Placement after the clock tree and its repair, on the mended RTL (run
-`rebuild-858b982`).
+Final database of the capped route, on the mended RTL (run `route-8a3409b`).
 
 ## Targets and measured results
 
@@ -36,10 +36,10 @@ and commit of that figure and its status, and the runs are listed in
 | Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 154,980 (sign-off size check) | `rebuild-858b982` | 8c806a9 | met |
 | Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-858b982` floorplan | 858b982 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
-| Global-route overflow | 0 | 0 after the congestion iterations (2,438 mm of wire), before the route's own repair (1,549 buffers on 813 nets); the incremental route after the repair had not ended after more than two hours on one thread | `rebuild-858b982` section 6 | 858b982 | open |
-| Detailed routing | no violation | 839 after router iteration 13 on the resized placement (87,405 after iteration 0, 7,002 after iteration 3, passes of 15 minutes and more from iteration 13), no route of the tree's database | `rebuild-ebf93b1` probe | ebf93b1 | open |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | after tree repair (flow estimate, SDC as written) setup -86.7 ps at SS (TNS -41.4 ns, logic depth and macro inputs), hold +15.9 ps at SS and -5.0 ps at FF (five endpoints), not yet timed on the global route, not routed | `rebuild-858b982` | 858b982 | missed |
-| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; not routed | `rebuild-858b982` section 3 | 858b982 | open |
+| Global-route overflow | 0 | 0 after the route's repair and its incremental route (2,441 mm) | `route-8a3409b` section 2 | 8a3409b | met |
+| Detailed routing | no violation | 2,054 after router iteration 6 of the final database (93,315 after iteration 0), route capped and not converged | `route-8a3409b` section 3 | 8a3409b | open |
+| Setup and hold, placed, after the tree, routed | WNS >= 0 | routed and extracted (flow report): setup -418.7 ps at SS (TNS -571.5 ns), hold -95.5 ps at SS and -131.2 ps at FF (macro inputs behind a detoured macro clock net); -86.7 ps setup after the tree | `route-8a3409b` section 4 | 8a3409b | missed |
+| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; the check on the routed database has not ended | `rebuild-858b982` section 3 | 858b982 | open |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not run on the frozen RTL | - | - | open |
 | DRC, LVS, antennas | clean | not run on the frozen RTL | - | - | open |
 | IR drop | at most 3% a rail | not run on the frozen RTL (grid unchanged, 2.88% on VDD at depth 64 in `signoff-rebuild-54d7344`) | - | - | open |
@@ -102,18 +102,19 @@ Closed:
   frozen die of 47,786 um², both met.
 
 Open:
-- The sign-off command has not been run on the mended RTL, and no ECO, final
-  stage or detailed route of the tree's database has run on it. signoff/pending
+- The sign-off command has not been run on the mended RTL's GDS (its
+  function checks pass on 2d413c8: lock, design, size, bench 16 of 16,
+  coverage, mutants). signoff/pending
   still holds the rows of the run on the RTL before the freeze
   (`signoff-rebuild-54d7344`), each covering a whole check; narrowing them to
   their failing items needs a sign-off run of this build.
-- The global route of `rebuild-858b982` left no overflow before its repair (1,549
-  buffers on 813 nets). Its incremental reroute of 60,953 nets, on one thread in
-  FastRoute's maze routing pass after pass, had not ended after more than two
-  hours, so no global-route database of this build exists and no detailed route
-  has started. A probe that left the repair out of the incremental mode, to
-  route fully after it, made the repair itself far slower and was stopped
-  (`rebuild-858b982`, section 6).
+- The global route of the tree's database now ends with no overflow
+  (`route-8a3409b`, section 2), but the router was capped after iteration 6
+  with 2,054 violations, so DRC, LVS and routing stay open.
+- Hold on the routed database misses by 131.2 ps at FF at the ready-time
+  table's macro inputs: a macro clock net of the tree (delaynet_28_clk) is
+  routed round the macros with about 100 ps of wire delay, which placement
+  parasitics did not show (`route-8a3409b`, section 2). Not mended.
 - On the resized placement the router's passes grow to 15 minutes and more from
   iteration 13, with 839 violations left, so a full route does not fit in a
   session's six hours after a rebuild (`rebuild-ebf93b1`, section 4). After
