@@ -181,12 +181,13 @@ count, and the figures above name theirs.
 | doc/ | specification, interface, floorplan and budgets, design review, integration |
 | runs/ | table of runs, run records and the history before the freeze |
 
-The figures come from commits 8c806a9 with the flow of 858b982 (the mended RTL's
-synthesis, tree, repair after the tree, scan-port hold and global route), 1bceb58
+The figures come from commits 8a3409b (the global route, capped detailed route
+and final database of run route-8a3409b), 8c806a9 with the flow of 858b982 (the
+mended RTL's synthesis, tree, repair after the tree and scan-port hold), 1bceb58
 (bench, coverage, mutants and CI time on the mended RTL), 443c911 (the synthesis
 with all gates), b28abfe (the new netlist's flow and its route probes), 8ae5c69
 (the placement variants), ebf93b1 (the router probe to iteration 13, the review
 paths and the global route of that build), 445f5b3 (the resumed route),
 c650b3a with the stages of f62a686 (the padded build) and 41c75b8 with the
 budget readings of budgets-0a0bf5a. This page was last updated at the commit
-that adds the record of run rebuild-858b982.
+that adds the record of run route-8a3409b.
