@@ -76,6 +76,14 @@ u_dispatch.s2_capture_sel) and hold -95.5 ps at SS and -131.2 ps at FF
 (the macro input path of section 2). Utilization is 56.4% with 682,216
 fill cells.
 
+The late check of the final database in shift mode (scripts/run_final_check.sh
+with the scan-port hold item, four threads, 238 s) fails its scan_port_hold
+item: hold from the scan ports is -68.5 ps at SS and -54.0 ps at FF, both into
+u_dispatch.g_input[0].op[6] (SI pin), on extracted parasitics, where the
+repaired tree on placement parasitics gave +16.5 and +10.4 ps. The ECO stage,
+which repairs these paths, made no round (above). The check's lines are in
+check_final_shift.txt. The func-mode late check was not run.
+
 5 Not Run
 =========
 
@@ -83,7 +91,4 @@ fill cells.
   signoff/pending still holds the rows of signoff-rebuild-54d7344, each
   covering a whole check. A run of slack, clocks and electrical was started
   on this database and had not ended.
-- The late checks on the routed database (check-final, with the scan-port
-  hold item) had not ended when this record was written, so the routed shift
-  hold at the scan ports is not known.
 - The picture of the final layout is runs/img/route-8a3409b-final.png.

@@ -39,7 +39,7 @@ and commit of that figure and its status, and the runs are listed in
 | Global-route overflow | 0 | 0 after the route's repair and its incremental route (2,441 mm) | `route-8a3409b` section 2 | 8a3409b | met |
 | Detailed routing | no violation | 2,054 after router iteration 6 of the final database (93,315 after iteration 0), route capped and not converged | `route-8a3409b` section 3 | 8a3409b | open |
 | Setup and hold, placed, after the tree, routed | WNS >= 0 | routed and extracted (flow report): setup -418.7 ps at SS (TNS -571.5 ns), hold -95.5 ps at SS and -131.2 ps at FF (macro inputs behind a detoured macro clock net); -86.7 ps setup after the tree | `route-8a3409b` section 4 | 8a3409b | missed |
-| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; the check on the routed database has not ended | `rebuild-858b982` section 3 | 858b982 | open |
+| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; routed and extracted: -68.5 ps at SS and -54.0 ps at FF into `u_dispatch.g_input[0].op[6]` (the ECO made no round) | `route-8a3409b` section 4 | 8a3409b | missed |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | not run on the frozen RTL | - | - | open |
 | DRC, LVS, antennas | clean | not run on the frozen RTL | - | - | open |
 | IR drop | at most 3% a rail | not run on the frozen RTL (grid unchanged, 2.88% on VDD at depth 64 in `signoff-rebuild-54d7344`) | - | - | open |
