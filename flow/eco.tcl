@@ -44,27 +44,25 @@ set hold_margin 10
 set repair_setup [expr {$setup_before < 0 && $setup_before > $setup_limit}]
 set actions {}
 
-# Hold repair takes on at most 300 failing endpoints, because a round
-# reroutes each net that it touches.
-set hold_limit 300
-set hold_ends [scan_paths_timed {
-  llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count [expr {$hold_limit + 1}] -endpoint_path_count 1]
-}]
-set repair_hold [expr {$hold_before < 0 && $hold_ends <= $hold_limit}]
-if {$hold_before < 0 && !$repair_hold} { lappend actions "hold left: more than $hold_limit failing endpoints" }
+# Hold is repaired whenever it misses, with the scan paths timed, and the
+# buffers are bounded by the repair's own cap. An earlier cap of 300 failing
+# endpoints left the routed database of route-8a3409b unrepaired (530
+# endpoints at FF behind a late macro clock, and the scan ports at -68.5 ps
+# SS and -54.0 ps FF in shift).
+set repair_hold [expr {$hold_before < 0}]
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
 
-# No round runs on a route with over 1,000 violations, because the router
-# would rework all of them at the cost of the route itself.
-set drc_limit 1000
+# A round also runs on a route that still has violations: its router pass
+# takes up the route's own violations with the new nets, as a resumed route
+# would. Its iterations are capped at ISQ_ROUTE_END_ITER when set.
+set route_args [list -droute_end_iter 64]
+if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
+  set route_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]
+}
 set summary [open $out_dir/reports/5_2_route_summary.txt]
 if {![regexp {drc_violations\s+(\d+)} [read $summary] -> route_violations]} { error "eco: no violation count in 5_2_route_summary.txt" }
 close $summary
-if {$route_violations > $drc_limit && ($repair_setup || $repair_hold)} {
-  lappend actions "no round: $route_violations routing violations, more than $drc_limit"
-  set repair_setup 0
-  set repair_hold 0
-}
+puts "eco: $route_violations routing violations before the round"
 
 # ---- repair round ----------------------------------------------------------
 set violations ""
@@ -77,7 +75,12 @@ if {$repair_setup || $repair_hold} {
   remove_fillers
   global_route -start_incremental
   if {$repair_hold} {
-    scan_paths_timed { hold_repair -hold_margin $hold_margin -max_buffer_percent 5 }
+    scan_paths_timed {
+      if {[catch {hold_repair -hold_margin $hold_margin -max_buffer_percent 5 -verbose} message]} {
+        if {![string match *RSZ-0060* $message]} { error $message }
+        lappend actions "hold repair stopped at the buffer cap"
+      }
+    }
     lappend actions "hold repair, margin $hold_margin ps"
   }
   if {$repair_setup} {
@@ -85,8 +88,22 @@ if {$repair_setup || $repair_hold} {
     lappend actions "setup repair"
   }
   connect_supplies
+  # Only new and resized cells are legalised: every other cell is LOCKED for
+  # detailed_placement and PLACED again after it, so that the padding moves
+  # no routed cell.
   set_placement_padding -global -left 1 -right 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalisation"
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # Touched nets unrouted
   set touched [dict create]
@@ -102,6 +119,13 @@ if {$repair_setup || $repair_hold} {
       dict set touched [$net getName] $net
     }
   }
+  # scan_en loses its wires too, because a resumed route stopped with
+  # DRT-1231 at SE pins that its kept wires left without an access point.
+  foreach name {scan_en} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    dict set touched $name $net
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -109,7 +133,7 @@ if {$repair_setup || $repair_hold} {
   lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
   global_route -end_incremental
 
-  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -drc_report_iter_step 1 {*}$route_args -verbose 1
   set violations [drt::detailed_route_num_drvs]
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   connect_supplies
