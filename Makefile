@@ -201,8 +201,15 @@ $(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/scan_hold.tcl $(F
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(OUT)/5_4_eco.odb: $(STAMPS)/5_4_eco
-	$(call stage,eco.tcl,5_4_eco)
+$(OUT)/5_4_eco_repair.odb: $(STAMPS)/5_4_eco
+	$(call stage,eco.tcl,5_4_eco_repair)
+
+$(STAMPS)/5_4_eco_route: $(OUT)/5_4_eco_repair.odb $(FLOW)/eco_route.tcl $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl \
+                         $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/5_4_eco.odb: $(STAMPS)/5_4_eco_route
+	$(call stage,eco_route.tcl,5_4_eco)
 
 $(STAMPS)/6_final: $(OUT)/5_4_eco.odb $(FLOW)/final.tcl $(FLOW)/scan_chains.tcl $(FLOW)/stage_summary.tcl \
                    $(FLOW)/settings.tcl $(FLOW)/isq_func.sdc $(FLOW)/isq_shift.sdc FORCE

@@ -1,6 +1,10 @@
 # ============================================================================
 # eco.tcl : timing repair on the routed database at extracted parasitics
 # ============================================================================
+# The round's repair, legalisation and incremental global route; the
+# detailed route and the record follow in eco_route.tcl, in a process of its
+# own, because the extracted parasitics of both corners and the router
+# together took the process to 37 GB and out of memory on this machine.
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
 source $flow_dir/scan_hold.tcl
@@ -53,19 +57,14 @@ set repair_hold [expr {$hold_before < 0}]
 if {!$repair_setup && $setup_before < 0} { lappend actions "setup left: worse than $setup_limit ps" }
 
 # A round also runs on a route that still has violations: its router pass
-# takes up the route's own violations with the new nets, as a resumed route
-# would. Its iterations are capped at ISQ_ROUTE_END_ITER when set.
-set route_args [list -droute_end_iter 64]
-if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
-  set route_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]
-}
+# (eco_route.tcl) takes up the route's own violations with the new nets, as a
+# resumed route would.
 set summary [open $out_dir/reports/5_2_route_summary.txt]
 if {![regexp {drc_violations\s+(\d+)} [read $summary] -> route_violations]} { error "eco: no violation count in 5_2_route_summary.txt" }
 close $summary
 puts "eco: $route_violations routing violations before the round"
 
 # ---- repair round ----------------------------------------------------------
-set violations ""
 if {$repair_setup || $repair_hold} {
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -133,36 +132,21 @@ if {$repair_setup || $repair_hold} {
   lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
   global_route -end_incremental
 
-  detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -drc_report_iter_step 1 {*}$route_args -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  connect_supplies
-  check_placement -verbose
-
-  # The database is saved before extraction, which drops the router's patches.
-  save_stage 5_4_eco
+  save_stage 5_4_eco_repair
 } else {
   lappend actions "nothing to repair"
-  file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco.odb
+  file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco_repair.odb
   # Dated now, because the source's older date would make the stage look out
   # of date to make.
-  file mtime $out_dir/5_4_eco.odb [clock seconds]
-  puts "saved $out_dir/5_4_eco.odb, a copy of 5_3_fill.odb"
+  file mtime $out_dir/5_4_eco_repair.odb [clock seconds]
+  puts "saved $out_dir/5_4_eco_repair.odb, a copy of 5_3_fill.odb"
 }
 
-# ---- record ----------------------------------------------------------------
-if {$violations ne ""} {
-  load_extracted $out_dir/5_4_eco_after.spef
-  read_sdc $sdc_func
-}
-set hold_after [scan_paths_timed { worst min }]
-set setup_after [worst max]
-set lines [list "" \
-  [format "%-24s %12.1f ps" setup_wns_before $setup_before] \
-  [format "%-24s %12.1f ps" hold_wns_repaired_before $hold_before] \
-  [format "%-24s %12.1f ps" setup_wns_after $setup_after] \
-  [format "%-24s %12.1f ps" hold_wns_repaired_after $hold_after] \
-  [format "%-24s %12s" drc_violations [expr {$violations eq "" ? "unchanged" : $violations}]] ""]
-foreach action $actions { lappend lines "eco: $action" }
-write_summary 5_4_eco $lines
-foreach action $actions { puts "eco: $action" }
+# ---- hand-over -------------------------------------------------------------
+# Read by eco_route.tcl
+set file [open $out_dir/reports/5_4_eco_repair.tcl w]
+puts $file [list set eco_round [expr {$repair_setup || $repair_hold}]]
+puts $file [list set setup_before $setup_before]
+puts $file [list set hold_before $hold_before]
+puts $file [list set actions $actions]
+close $file
