@@ -107,9 +107,11 @@ of 48, is described in the record of run freeze-48.
 
 The record of run signoff-cf75042 holds the full run of the sign-off command on
 the first GDS, and the record of run signoff-rebuild-54d7344 its full run on the
-GDS of the clean rebuild at depth 64. Both ended in SIGNOFF FAIL. The figures of
-the latter fill runs/signoff.csv, and signoff/pending still holds its rows. The
-command has not been run in full on the frozen RTL. The rtl check before and
+GDS of the clean rebuild at depth 64. Both ended in SIGNOFF FAIL. The record
+of run signoff-8a3409b holds the full run on the GDS of run route-8a3409b,
+the mended RTL at depth 48 (SIGNOFF FAIL: ir fails, six checks open); its
+figures fill runs/signoff.csv, and signoff/pending holds one row for each of
+its failing items. The rtl check before and
 after scan stitching is described in the record of run signoff-rtl-1283a23.
 
 Three records hold the probes made before the freeze. The record of run

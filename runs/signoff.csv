@@ -3,16 +3,16 @@ isq,bench_cycles,2038
 isq,bench_gops,3.401
 isq,bench_issue_latency,7
 isq,bench_kill_latency,2
-isq,cell_area_um2,22142.9
-isq,core_area_um2,47133.8
-isq,die_area_um2,49067.2
-isq,excepted_endpoints,2704
+isq,cell_area_um2,22172.8
+isq,core_area_um2,45878.7
+isq,die_area_um2,47786
+isq,excepted_endpoints,2700
 isq,exceptions,21
-isq,hold_slack_ns,-0.082297
+isq,hold_slack_ns,-0.131167
 isq,max_delays_ns,1.176
 isq,period_ns,1.176
-isq,power_mw,206.887
-isq,setup_slack_ns,-3.35684
-isq,synth_cells,152873
-isq,timed_endpoints,67906
-isq,wire_length_um,2.21684e+06
+isq,power_mw,204.882
+isq,setup_slack_ns,-0.418699
+isq,synth_cells,154982
+isq,timed_endpoints,66594
+isq,wire_length_um,2.07212e+06

@@ -12,8 +12,10 @@ frozen at 443c911 with `WHEEL_DEPTH` 48, and two reset mends followed at
 
 **The block is not signed off.** The final database and GDS of run
 `route-8a3409b` (8a3409b) come from a detailed route capped after iteration 6
-with 2,054 violations, and the sign-off command has not been run on them, so
-the routed checks are open.
+with 2,054 violations. The sign-off command's full run on them
+(`signoff-8a3409b`) ended in SIGNOFF FAIL: 21 checks pass, IR drop fails
+(3.04% on VDD against 3%), and routing, DRC, LVS, slack, clocks and
+electrical are open, with one row for each failing item in signoff/pending.
 
 ![final layout](runs/img/route-8a3409b-final.png)
 
@@ -40,9 +42,9 @@ and commit of that figure and its status, and the runs are listed in
 | Detailed routing | no violation | 2,054 after router iteration 6 of the final database (93,315 after iteration 0), route capped and not converged | `route-8a3409b` section 3 | 8a3409b | open |
 | Setup and hold, placed, after the tree, routed | WNS >= 0 | routed and extracted (flow report): setup -418.7 ps at SS (TNS -571.5 ns), hold -95.5 ps at SS and -131.2 ps at FF (macro inputs behind a detoured macro clock net); -86.7 ps setup after the tree | `route-8a3409b` section 4 | 8a3409b | missed |
 | Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; routed and extracted: -68.5 ps at SS and -54.0 ps at FF into `u_dispatch.g_input[0].op[6]` (the ECO made no round) | `route-8a3409b` section 4 | 8a3409b | missed |
-| Slew, capacitance, fanout, clock slew, port budgets | the specification's | not run on the frozen RTL | - | - | open |
-| DRC, LVS, antennas | clean | not run on the frozen RTL | - | - | open |
-| IR drop | at most 3% a rail | not run on the frozen RTL (grid unchanged, 2.88% on VDD at depth 64 in `signoff-rebuild-54d7344`) | - | - | open |
+| Slew, capacitance, fanout, clock slew, port budgets | the specification's | slew over 320 ps at 3,463 pins at SS (worst 704.3 ps), capacitance over at 4 pins (34.6 fF against 23.04), clock slew 229.6 ps at TT against 60, port-register skew 79.1 ps at SS against 58.8; port buffers pass | `signoff-8a3409b` | 8a3409b | missed |
+| DRC, LVS, antennas | clean | DRC deck 3 markers on 98 of 486 windows; 96 shorts traced in the GDS; the router's rule check 2,053 markers; ASAP7 has no antenna rules | `signoff-8a3409b` | 8a3409b | open |
+| IR drop | at most 3% a rail | 3.04% on VDD (21.3 mV at bank 2's north register file), 2.29% on VSS | `signoff-8a3409b` | 8a3409b | missed |
 | CI time | aim 20 minutes | 20.4 minutes from a clean clone with an empty HOME, beside a global route and a router probe (27.4 on e474890) | `rebuild-858b982`, section 5 | 1bceb58 | missed |
 
 ## What is closed and what is open
@@ -102,12 +104,15 @@ Closed:
   frozen die of 47,786 um², both met.
 
 Open:
-- The sign-off command has not been run on the mended RTL's GDS (its
-  function checks pass on 2d413c8: lock, design, size, bench 16 of 16,
-  coverage, mutants). signoff/pending
-  still holds the rows of the run on the RTL before the freeze
-  (`signoff-rebuild-54d7344`), each covering a whole check; narrowing them to
-  their failing items needs a sign-off run of this build.
+- The sign-off command's run on the GDS of `route-8a3409b`
+  (`signoff-8a3409b`) fails: IR drop on VDD is 3.04% against 3%, at the north
+  row of register files, on the grid that gave 2.88% before the freeze. The
+  function checks pass in it. signoff/pending holds one row for each failing
+  item of that run; the run has not been repeated with those rows.
+- Three items of that run failed that passed before the freeze: the port
+  registers' clock skew (the dispatch input registers up to 79 ps after the
+  mean), a clock slew of 229.6 ps on a gated leaf net of port 3, and the IR
+  drop. Their routed causes are not traced.
 - The global route of the tree's database now ends with no overflow
   (`route-8a3409b`, section 2), but the router was capped after iteration 6
   with 2,054 violations, so DRC, LVS and routing stay open.
