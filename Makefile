@@ -197,7 +197,13 @@ $(STAMPS)/5_3_fill: $(OUT)/5_2_route.odb $(FLOW)/fill.tcl $(FLOW)/settings.tcl F
 $(OUT)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(call stage,fill.tcl,5_3_fill)
 
-$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(FLOW)/eco.tcl $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/5_4_eco_spef: $(OUT)/5_3_fill.odb $(FLOW)/eco_extract.tcl $(FLOW)/settings.tcl FORCE
+	@+$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(OUT)/5_4_eco_before.spef: $(STAMPS)/5_4_eco_spef
+	$(call stage,eco_extract.tcl,5_4_eco_spef)
+
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(OUT)/5_4_eco_before.spef $(FLOW)/eco.tcl $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 

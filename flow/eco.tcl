@@ -14,14 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $out_dir/reports
 
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
-
-# One SPEF read per corner, because a single read for both left fast-corner
-# hold a few ps off.
+# The parasitics come from eco_extract.tcl, run in a process of its own,
+# because extraction rewrites the routed wires of the database it runs on:
+# routed after an in-process extraction, the round's first router pass
+# counted 11.5 million violations and crashed.
 proc load_extracted {spef} {
-  global rules
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  if {![file exists $spef]} { error "eco: no $spef from the extraction stage" }
   foreach corner {ss ff} { read_spef -corner $corner $spef }
 }
 
