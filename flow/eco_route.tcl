@@ -25,6 +25,23 @@ proc worst {side} {
 set violations ""
 if {$eco_round} {
   if {![grt::have_routes]} { error "eco_route: 5_4_eco_repair.odb holds no global route" }
+  # Every net into a scan enable pin loses its wires, because the router
+  # stopped with DRT-1231 at u_dispatch.s2_table_sel[38]/SE, on a net that
+  # the round had not touched, whose kept wires leave the pin no access point.
+  set block [ord::get_db_block]
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+        break
+      }
+    }
+  }
+  puts "eco_route: $freed nets into scan enable pins unrouted"
+  lappend actions "$freed nets into scan enable pins rerouted"
   set route_args [list -droute_end_iter 64]
   if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
     set route_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]
