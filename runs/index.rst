@@ -46,7 +46,9 @@ placement, violations after iteration 13. (13) rebuild is run rebuild-858b982
 on eight threads, with the reset mends and the scan-port hold repair, hold at
 FF (+15.9 ps at SS). rebuild-probe is its router probe on the resized
 placement, violations after iteration 1, stopped for lack of memory. (14) route is run route-8a3409b on the tree database of rebuild-858b982,
-hold at FF, router capped after iteration 6.
+hold at FF, router capped after iteration 6. (15) eco is run eco-4f4b5af,
+the ECO round on route-8a3409b's filled database: hold repair with the scan
+paths timed, router capped after its iteration 12; hold at FF.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -94,6 +96,7 @@ rebuild         858b982   tree repair  -86.7      -41,429       -               
 rebuild-probe   858b982   glob. route  -          -             -               -          0 (13)      31,694 (13)  -
 route           8a3409b   glob. route  -246.4     -216,284      -               -128.0     0           -            22,173 (56.4% of core)
 route           8a3409b   routed (14)  -418.7     -571,507      -               -131.2     0           2,054 (14)   22,173 (56.4% of core)
+eco             4f4b5af   routed (15)  -418.5     -578,409      -               +5.1       -           683 (15)     22,310 (56.7% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records
@@ -111,7 +114,9 @@ GDS of the clean rebuild at depth 64. Both ended in SIGNOFF FAIL. The record
 of run signoff-8a3409b holds the full run on the GDS of run route-8a3409b,
 the mended RTL at depth 48 (SIGNOFF FAIL: ir fails, six checks open); its
 figures fill runs/signoff.csv, and signoff/pending holds one row for each of
-its failing items. The rtl check before and
+its failing items. The record of run eco-4f4b5af holds the ECO round that
+repaired hold on the routed database of route-8a3409b, with the four
+attempts that failed before it. The rtl check before and
 after scan stitching is described in the record of run signoff-rtl-1283a23.
 
 Three records hold the probes made before the freeze. The record of run
