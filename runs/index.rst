@@ -113,10 +113,11 @@ the first GDS, and the record of run signoff-rebuild-54d7344 its full run on the
 GDS of the clean rebuild at depth 64. Both ended in SIGNOFF FAIL. The record
 of run signoff-8a3409b holds the full run on the GDS of run route-8a3409b,
 the mended RTL at depth 48 (SIGNOFF FAIL: ir fails, six checks open); its
-figures fill runs/signoff.csv, and signoff/pending holds one row for each of
-its failing items. The record of run eco-4f4b5af holds the ECO round that
+figures fill runs/signoff.csv. The record of run eco-4f4b5af holds the ECO round that
 repaired hold on the routed database of route-8a3409b, with the four
-attempts that failed before it. The rtl check before and
+attempts that failed before it. The record of run signoff-eco-4f4b5af holds the
+sign-off command's runs on that layout, whose failing items now fill
+signoff/pending. The rtl check before and
 after scan stitching is described in the record of run signoff-rtl-1283a23.
 
 Three records hold the probes made before the freeze. The record of run

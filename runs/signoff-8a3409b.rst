@@ -15,10 +15,11 @@ item, is in runs/excerpts/signoff-8a3409b/signoff_run.txt.
 
 The verdict was SIGNOFF FAIL: 21 checks pass, ir fails, and routing, drc,
 lvs, slack, clocks and electrical are open under the earlier rows, which
-each covered a whole check. signoff/pending has since been rewritten with
-one row a failing item of this run, with its figure and cause, so that a
-new miss on any item that passes here comes out as FAIL. The run has not been
-repeated with the new rows.
+each covered a whole check. signoff/pending was then rewritten with one row
+a failing item of this run, with its figure and cause, so that a new miss on
+any item that passes here comes out as FAIL; the runs of
+signoff-eco-4f4b5af judged the ECO's layout against those rows, and the
+rows now hold that run's items.
 
 2 Results
 =========

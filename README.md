@@ -11,15 +11,18 @@ frozen at 443c911 with `WHEEL_DEPTH` 48, and two reset mends followed at
 8c806a9.
 
 **The block is not signed off.** The final database and GDS of run
-`route-8a3409b` (8a3409b) come from a detailed route capped after iteration 6
-with 2,054 violations. The sign-off command's full run on them
-(`signoff-8a3409b`) ended in SIGNOFF FAIL: 21 checks pass, IR drop fails
-(3.04% on VDD against 3%), and routing, DRC, LVS, slack, clocks and
-electrical are open, with one row for each failing item in signoff/pending.
+`eco-4f4b5af` come from the route of `route-8a3409b` and an ECO round that
+repaired hold on the routed database, with the router capped after the
+round's iteration 12 (683 violations). The sign-off command's run on them
+(`signoff-eco-4f4b5af`, every layout, timing and logic check) passes hold in
+both modes at every corner, and DRC on its sampled windows; setup at SS and
+TT, IR drop (3.04% on VDD against 3%), routing and LVS shorts, clock skew
+and slew, and electrical slew and capacitance fail, each with a row in signoff/pending. Its full run on the
+layout before the ECO (`signoff-8a3409b`) passed every function check.
 
-![final layout](runs/img/route-8a3409b-final.png)
+![final layout](runs/img/eco-4f4b5af-final.png)
 
-Final database of the capped route, on the mended RTL (run `route-8a3409b`).
+Final database after the ECO round, on the mended RTL (run `eco-4f4b5af`): logic blue, registers orange, clock gates red, register files dark.
 
 ## Targets and measured results
 
@@ -39,12 +42,13 @@ and commit of that figure and its status, and the runs are listed in
 | Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-858b982` floorplan | 858b982 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
 | Global-route overflow | 0 | 0 after the route's repair and its incremental route (2,441 mm) | `route-8a3409b` section 2 | 8a3409b | met |
-| Detailed routing | no violation | 2,054 after router iteration 6 of the final database (93,315 after iteration 0), route capped and not converged | `route-8a3409b` section 3 | 8a3409b | open |
-| Setup and hold, placed, after the tree, routed | WNS >= 0 | routed and extracted (flow report): setup -418.7 ps at SS (TNS -571.5 ns), hold -95.5 ps at SS and -131.2 ps at FF (macro inputs behind a detoured macro clock net); -86.7 ps setup after the tree | `route-8a3409b` section 4 | 8a3409b | missed |
-| Shift hold at the scan ports | >= 0 at SS and FF | after tree repair (flow estimate): +16.5 ps at SS and +10.4 ps at FF from `scan_in`, +99.3 and +49.3 ps to `scan_out`; routed and extracted: -68.5 ps at SS and -54.0 ps at FF into `u_dispatch.g_input[0].op[6]` (the ECO made no round) | `route-8a3409b` section 4 | 8a3409b | missed |
-| Slew, capacitance, fanout, clock slew, port budgets | the specification's | slew over 320 ps at 3,463 pins at SS (worst 704.3 ps), capacitance over at 4 pins (34.6 fF against 23.04), clock slew 229.6 ps at TT against 60, port-register skew 79.1 ps at SS against 58.8; port buffers pass | `signoff-8a3409b` | 8a3409b | missed |
-| DRC, LVS, antennas | clean | DRC deck 3 markers on 98 of 486 windows; 96 shorts traced in the GDS; the router's rule check 2,053 markers; ASAP7 has no antenna rules | `signoff-8a3409b` | 8a3409b | open |
-| IR drop | at most 3% a rail | 3.04% on VDD (21.3 mV at bank 2's north register file), 2.29% on VSS | `signoff-8a3409b` | 8a3409b | missed |
+| Detailed routing | no violation | 683 after the ECO round's router iteration 12 (2,054 after iteration 6 of the first route), capped and not converged | `eco-4f4b5af` section 3 | 4f4b5af | open |
+| Setup, routed | WNS >= 0 | sign-off: -418.5 ps at SS (4,199 endpoints, TNS -578.1 ns), -49.6 ps at TT, met at FF and in shift; -86.7 ps after the tree | `signoff-eco-4f4b5af` | 4f4b5af | missed |
+| Hold, routed | WNS >= 0 at every corner | sign-off: met in both modes at SS, TT and FF (worst +5.1 ps); flow report +23.9 ps at SS, +5.1 ps at FF | `signoff-eco-4f4b5af`, `eco-4f4b5af` section 3 | 4f4b5af | met |
+| Shift hold at the scan ports | >= 0 at SS and FF | routed and extracted, late check `scan_port_hold`: +16.4 ps at SS and +6.2 ps at FF from `scan_in`, +133.0 and +66.5 ps to `scan_out` | `eco-4f4b5af` section 3 | 4f4b5af | met |
+| Slew, capacitance, fanout, clock slew, port budgets | the specification's | slew over 320 ps at 3,519 pins at SS (worst 698.8 ps), capacitance over at 4 pins (35.0 fF against 23.04), clock slew 229.7 ps at TT against 60, port-register skew 79.7 ps at SS against 58.8; port buffers pass | `signoff-eco-4f4b5af` | 4f4b5af | missed |
+| DRC, LVS, antennas | clean | DRC deck clean on its 98 of 486 windows; 74 shorts traced in the GDS; the router's rule check 690 markers and 145 shorts; ASAP7 has no antenna rules | `signoff-eco-4f4b5af` | 4f4b5af | open |
+| IR drop | at most 3% a rail | 3.04% on VDD (21.3 mV at bank 2's north register file), 2.29% on VSS | `signoff-eco-4f4b5af` | 4f4b5af | missed |
 | CI time | aim 20 minutes | 20.4 minutes from a clean clone with an empty HOME, beside a global route and a router probe (27.4 on e474890) | `rebuild-858b982`, section 5 | 1bceb58 | missed |
 
 ## What is closed and what is open
@@ -102,24 +106,37 @@ Closed:
   at SS) and passes after the repair (`rebuild-858b982`, section 3).
 - The locked limits are copied again: at most 225,000 synthesised cells and the
   frozen die of 47,786 um², both met.
+- The ECO round repairs hold on the routed database whenever it misses, with
+  the scan ports timed by the shift SDC's earliest change, reading the SPEF of
+  an extraction stage of its own. On the route of `route-8a3409b` it met hold
+  in sign-off in both modes at SS, TT and FF, and the late check's
+  `scan_port_hold` item on the routed database (`eco-4f4b5af`,
+  `signoff-eco-4f4b5af`).
+- signoff/pending has one row for each failing item of the sign-off run,
+  with its figure and cause; a row under which nothing fails is removed.
 
 Open:
-- The sign-off command's run on the GDS of `route-8a3409b`
-  (`signoff-8a3409b`) fails: IR drop on VDD is 3.04% against 3%, at the north
-  row of register files, on the grid that gave 2.88% before the freeze. The
-  function checks pass in it. signoff/pending holds one row for each failing
-  item of that run; the run has not been repeated with those rows.
-- Three items of that run failed that passed before the freeze: the port
-  registers' clock skew (the dispatch input registers up to 79 ps after the
-  mean), a clock slew of 229.6 ps on a gated leaf net of port 3, and the IR
-  drop. Their routed causes are not traced.
-- The global route of the tree's database now ends with no overflow
-  (`route-8a3409b`, section 2), but the router was capped after iteration 6
-  with 2,054 violations, so DRC, LVS and routing stay open.
-- Hold on the routed database misses by 131.2 ps at FF at the ready-time
-  table's macro inputs: a macro clock net of the tree (delaynet_28_clk) is
-  routed round the macros with about 100 ps of wire delay, which placement
-  parasitics did not show (`route-8a3409b`, section 2). Not mended.
+- Sign-off on the layout of `eco-4f4b5af` (`signoff-eco-4f4b5af`) fails:
+  setup misses at SS and TT, and IR drop on VDD is 3.04% against 3% at the
+  north row of register files, on the grid that gave 2.88% before the
+  freeze. That run left out the function checks (they pass on the same RTL
+  in `signoff-8a3409b`), and its goals check stopped with an error because
+  the bench was not in it. Its routing check, run on its own, finds 690
+  markers of the router's rules and 145 shorts.
+- Three items failed in `signoff-8a3409b` that passed before the freeze, and
+  still fail after the ECO: the port registers' clock skew (the dispatch
+  input registers up to 80 ps after the mean), a clock slew of 229.7 ps on a
+  gated leaf net of port 3, and the IR drop. Their routed causes are not
+  traced.
+- The router stopped at the ECO round's cap with 683 violations (74 shorts
+  in the GDS), so LVS and routing stay open.
+- Hold on the routed database is met by the ECO's hold repair, not at its
+  cause: a macro clock net of the tree (delaynet_28_clk) is routed round the
+  macros with about 100 ps of wire delay, which placement parasitics did not
+  show (`route-8a3409b`, section 2), and the tree stage is unchanged.
+- The ECO round needs a machine to itself: its router peaked at 31.5 GB on
+  14 threads, and was killed for memory twice beside a sign-off run
+  (`eco-4f4b5af`, section 2).
 - On the resized placement the router's passes grow to 15 minutes and more from
   iteration 13, with 839 violations left, so a full route does not fit in a
   session's six hours after a rebuild (`rebuild-ebf93b1`, section 4). After
@@ -132,8 +149,7 @@ Open:
 - Setup after the tree's repair misses by 86.7 ps at SS (`rebuild-858b982`). The
   worst families are logic depth (33 levels from port 3's older ops), the S5 row
   into the table's bank 0 write, and the dispatch inputs into the ready register,
-  whose transfer gate is an x1 NAND with 225 ps of slew. Shift hold at the scan
-  ports is not yet timed on a routed database.
+  whose transfer gate is an x1 NAND with 225 ps of slew.
 - The effect of the placement padding on the router is not measured alone.
 - Review rows FR-1 (ready unit region), FR-4, FR-6, FR-7 (VDD straps at the east
   and north edges), FR-9, FR-10 and FR-11 are not built.
@@ -186,8 +202,10 @@ count, and the figures above name theirs.
 | doc/ | specification, interface, floorplan and budgets, design review, integration |
 | runs/ | table of runs, run records and the history before the freeze |
 
-The figures come from commits 8a3409b (the global route, capped detailed route
-and final database of run route-8a3409b), 8c806a9 with the flow of 858b982 (the
+The figures come from commits 4f4b5af (the ECO round, final database and GDS
+of run eco-4f4b5af and its sign-off run signoff-eco-4f4b5af), 8a3409b (the
+global route and capped detailed route of run route-8a3409b, and the full
+sign-off run signoff-8a3409b on its GDS), 8c806a9 with the flow of 858b982 (the
 mended RTL's synthesis, tree, repair after the tree and scan-port hold), 1bceb58
 (bench, coverage, mutants and CI time on the mended RTL), 443c911 (the synthesis
 with all gates), b28abfe (the new netlist's flow and its route probes), 8ae5c69
@@ -195,4 +213,4 @@ with all gates), b28abfe (the new netlist's flow and its route probes), 8ae5c69
 paths and the global route of that build), 445f5b3 (the resumed route),
 c650b3a with the stages of f62a686 (the padded build) and 41c75b8 with the
 budget readings of budgets-0a0bf5a. This page was last updated at the commit
-that adds the record of run route-8a3409b.
+that adds the record of run signoff-eco-4f4b5af.
