@@ -123,6 +123,9 @@ Open:
   in `signoff-8a3409b`), and its goals check stopped with an error because
   the bench was not in it. Its routing check, run on its own, finds 690
   markers of the router's rules and 145 shorts.
+- The rows of signoff/pending were written from those runs' failing items,
+  and no sign-off run has been made with them since, so the command has not
+  yet confirmed that each row matches an item that fails.
 - Three items failed in `signoff-8a3409b` that passed before the freeze, and
   still fail after the ECO: the port registers' clock skew (the dispatch
   input registers up to 80 ps after the mean), a clock slew of 229.7 ps on a
