@@ -247,7 +247,7 @@ $(OUT)/6_final.gds: $(STAMPS)/6_gds
 	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 .PHONY: scan-stitch cts-repair grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
-        check-cts check-final demo-bad-final signoff
+        check-cts check-grt check-final demo-bad-final signoff
 scan-stitch: $(OUT)/3_4_scan_stitch.odb
 cts:         $(OUT)/4_cts.odb
 cts-repair:  $(OUT)/4_1_cts_repair.odb
@@ -282,6 +282,10 @@ check-cts: $(OUT)/4_cts.odb
 check-cts-repair: $(OUT)/4_1_cts_repair.odb
 	ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/4_1_cts_repair.odb shift cts
 
+# Overflow left by the global route after its repair; the stage goes on past it
+check-grt: $(OUT)/5_1_grt.odb
+	$(ROOT)/scripts/check_grt.sh $(REPORTS)/5_1_grt_summary.txt
+
 check-final: $(OUT)/6_final.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
@@ -300,7 +304,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
-	$(SUBMAKE) check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) -k check-grt check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(SUBMAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 

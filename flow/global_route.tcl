@@ -78,25 +78,30 @@ puts "global_route: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 # The incremental route reroutes the dirty nets with the first route's 30
-# congestion iterations; while overflow is left, FastRoute adds the nets that
+# congestion iterations. While overflow is left, FastRoute adds the nets that
 # cross the congested gcells to them and routes again, up to 30 times, and
-# stops with GRT-0232 if overflow is still left. That loop ran for more than
-# three hours on the 60,953 dirty nets of rebuild-858b982. With 2,193 dirty
-# nets, one pass with congestion allowed left an overflow of 2 (one gcell on
-# M4, one on M6), and a full route of the repaired placement after it left 11
-# (run route-2d413c8), so the loop is kept and no full route follows.
+# then stops with an error (GRT-0116, or GRT-0232 when the congestion is
+# high) before it writes the routes to the database. The routes it holds are
+# then written by an incremental route with no dirty nets and congestion
+# allowed, which prints the usage table again. Overflow left after that is
+# recorded in the stage summary as a miss and does not stop the flow: the
+# late check global_route_overflow fails on it, and the detailed route runs
+# on these guides.
 set incremental_log $out_dir/reports/5_1_grt_incremental.txt
+set written_log $out_dir/reports/5_1_grt_written.txt
+file delete -force $written_log
+set overflow_log $incremental_log
 if {[catch {tee -file $incremental_log {global_route -end_incremental -congestion_iterations 30 -verbose}} message]} {
-  puts "global_route: the incremental route stopped: $message"
-  save_stage 5_1_grt_congested
-  error "global_route: the incremental route left overflow after the repair, see $incremental_log"
+  puts "global_route: the incremental route stopped with $message, overflow left"
+  global_route -start_incremental
+  tee -file $written_log {global_route -end_incremental -allow_congestion -verbose}
+  set overflow_log $written_log
 }
-set overflow [route_overflow $incremental_log]
+if {![grt::have_routes]} { error "global_route: no global route in the database after the incremental route" }
+set overflow [route_overflow $overflow_log]
 puts "global_route: total overflow $overflow after the incremental route"
-# Stop on a congested route
 if {$overflow > 0} {
-  save_stage 5_1_grt_congested
-  error "global_route: overflow $overflow after the repair"
+  puts "global_route: MISS overflow $overflow after the repair, against 0 (usage table in $overflow_log)"
 }
 
 # ---- antennas --------------------------------------------------------------

@@ -79,8 +79,40 @@ run_case pin_order pin_swap "$placed" "comes before" \
 run_case missing_database - - "CHECK FAIL" layout "$demo/no_such.odb" fixed &
 wait
 
+# ---- global-route overflow -------------------------------------------------
+# Stage summaries written here; the check reads only the overflow line.
+grt=$demo/global_route
+mkdir -p "$grt"
+printf 'isq 5_1_grt\n\noverflow                            9\n' > "$grt/overflow.txt"
+printf 'isq 5_1_grt\n\nantenna_nets                        0\n' > "$grt/no_figure.txt"
+printf 'isq 5_1_grt\n\noverflow                           n/a\n' > "$grt/unparsed.txt"
+printf 'isq 5_1_grt\n\noverflow                            0\n' > "$grt/clean.txt"
+grt_case() {
+  local name=$1 expected=$2 input=$3 output status
+  output=$("$root/scripts/check_grt.sh" "$input" 2>&1)
+  status=$?
+  if [[ $status -ne 0 ]] && grep -q -- "$expected" <<< "$output"; then
+    echo "demo grt_$name: failed as it should: $output"
+  else
+    echo "demo grt_$name: NOT caught (status $status): $output"
+    unexpected_grt=1
+  fi
+}
+unexpected_grt=0
+grt_case overflow "overflow 9 after the repair" "$grt/overflow.txt"
+grt_case no_figure "no single overflow figure" "$grt/no_figure.txt"
+grt_case unparsed "no single overflow figure" "$grt/unparsed.txt"
+grt_case missing "missing input" "$grt/no_such.txt"
+# The clean summary must pass, or the cases above show nothing
+if "$root/scripts/check_grt.sh" "$grt/clean.txt"; then
+  echo "demo grt_clean: passed as it should"
+else
+  echo "demo grt_clean: a clean summary failed"
+  unexpected_grt=1
+fi
+
 # ---- verdict ---------------------------------------------------------------
-unexpected=0
+unexpected=$unexpected_grt
 for name in "${cases[@]}"; do
   if [[ -f $demo/$name/verdict.txt ]]; then
     cat "$demo/$name/verdict.txt"
