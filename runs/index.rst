@@ -48,7 +48,10 @@ FF (+15.9 ps at SS). rebuild-probe is its router probe on the resized
 placement, violations after iteration 1, stopped for lack of memory. (14) route is run route-8a3409b on the tree database of rebuild-858b982,
 hold at FF, router capped after iteration 6. (15) eco is run eco-4f4b5af,
 the ECO round on route-8a3409b's filled database: hold repair with the scan
-paths timed, router capped after its iteration 12; hold at FF.
+paths timed, router capped after its iteration 12; hold at FF. (16) grt is
+run grt-80f4b10, a clean rebuild on four threads with the global-route stage
+of 80f4b10, which goes on past overflow; hold at FF, overflow after the
+route's repair (2 on eight threads with the stage of 4d86b52, which stopped).
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -97,6 +100,7 @@ rebuild-probe   858b982   glob. route  -          -             -               
 route           8a3409b   glob. route  -246.4     -216,284      -               -128.0     0           -            22,173 (56.4% of core)
 route           8a3409b   routed (14)  -418.7     -571,507      -               -131.2     0           2,054 (14)   22,173 (56.4% of core)
 eco             4f4b5af   routed (15)  -418.5     -578,409      -               +5.1       -           683 (15)     22,310 (56.7% of core)
+grt             80f4b10   glob. route  -359.7     -240,279      -               -93.7      9 (16)      -            22,170 (56.4% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records
@@ -117,7 +121,9 @@ figures fill runs/signoff.csv. The record of run eco-4f4b5af holds the ECO round
 repaired hold on the routed database of route-8a3409b, with the four
 attempts that failed before it. The record of run signoff-eco-4f4b5af holds the
 sign-off command's runs on that layout, whose failing items now fill
-signoff/pending. The rtl check before and
+signoff/pending. The record of run grt-80f4b10 holds the clean
+rebuild to the global route that repeated the stage's stop on overflow, and
+the stage that records the overflow and goes on. The rtl check before and
 after scan stitching is described in the record of run signoff-rtl-1283a23.
 
 Three records hold the probes made before the freeze. The record of run

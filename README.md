@@ -20,6 +20,12 @@ TT, IR drop (3.04% on VDD against 3%), routing and LVS shorts, clock skew
 and slew, and electrical slew and capacitance fail, each with a row in signoff/pending. Its full run on the
 layout before the ECO (`signoff-8a3409b`) passed every function check.
 
+A clean rebuild on this machine (`grt-80f4b10`) leaves a global-route overflow
+of 9 after the route's repair at four threads, the Makefile's default; the
+global-route stage records it and goes on, and the late check
+`global_route_overflow`, which `make signoff` runs, fails on it. No stage after
+the global route of that rebuild has run yet.
+
 ![final layout](runs/img/eco-4f4b5af-final.png)
 
 Final database after the ECO round, on the mended RTL (run `eco-4f4b5af`): logic blue, registers orange, clock gates red, register files dark.
@@ -41,7 +47,7 @@ and commit of that figure and its status, and the runs are listed in
 | Synthesised cells | at most 225,000 (1.5 times the planned 150,000) | 154,980 (sign-off size check) | `rebuild-858b982` | 8c806a9 | met |
 | Die area | at most the frozen 47,786 um² | 47,786 um² (266.544 x 179.280 um) | `rebuild-858b982` floorplan | 858b982 | met |
 | Utilization at floorplan | 48% | 48.7% (48.0% with the barred gates) | `probe-b28abfe` floorplan | b28abfe | met |
-| Global-route overflow | 0 | 0 after the route's repair and its incremental route (2,441 mm) | `route-8a3409b` section 2 | 8a3409b | met |
+| Global-route overflow | 0 | clean rebuild: 9 after the route's repair at four threads (2,448 mm), 2 at eight threads; 0 in `route-8a3409b`, not repeated on this machine | `grt-80f4b10` sections 2 and 3 | 80f4b10 | missed |
 | Detailed routing | no violation | 683 after the ECO round's router iteration 12 (2,054 after iteration 6 of the first route), capped and not converged | `eco-4f4b5af` section 3 | 4f4b5af | open |
 | Setup, routed | WNS >= 0 | sign-off: -418.5 ps at SS (4,199 endpoints, TNS -578.1 ns), -49.6 ps at TT, met at FF and in shift; -86.7 ps after the tree | `signoff-eco-4f4b5af` | 4f4b5af | missed |
 | Hold, routed | WNS >= 0 at every corner | sign-off: met in both modes at SS, TT and FF (worst +5.1 ps); flow report +23.9 ps at SS, +5.1 ps at FF | `signoff-eco-4f4b5af`, `eco-4f4b5af` section 3 | 4f4b5af | met |
@@ -112,10 +118,26 @@ Closed:
   in sign-off in both modes at SS, TT and FF, and the late check's
   `scan_port_hold` item on the routed database (`eco-4f4b5af`,
   `signoff-eco-4f4b5af`).
+- The global-route stage goes on when overflow is left after its repair: it
+  writes FastRoute's routes, records the overflow in its summary, and the late
+  check `global_route_overflow` (`make check-grt`, run by `make signoff`) fails
+  on it. The check is seen to fail on an overflow, a missing figure, an
+  unparsed figure and a missing summary (`make demo-bad-checks`, in CI), and
+  it fails on the clean rebuild of `grt-80f4b10`.
 - signoff/pending has one row for each failing item of the sign-off run,
   with its figure and cause; a row under which nothing fails is removed.
 
 Open:
+- On a clean rebuild the global route leaves overflow after its repair: 9 at
+  four threads and 2 at eight (`grt-80f4b10`). The first route's congested
+  gcells lie in one gcell column at x 94 um near the south edge, which holds an
+  M5 and an M9 power strap among the dispatch input pins; the incremental
+  route prints no gcell list, so where its overflow lies is not known. The
+  overflow of 0 in `route-8a3409b` does not repeat on this machine from a tree
+  database with the same figures, and the cause is not found.
+- `make signoff` has not been run to its end from a clean checkout: the
+  rebuild of `grt-80f4b10` stops after the global route, and at four threads
+  the uncapped detailed route takes longer than a session.
 - Sign-off on the layout of `eco-4f4b5af` (`signoff-eco-4f4b5af`) fails:
   setup misses at SS and TT, and IR drop on VDD is 3.04% against 3% at the
   north row of register files, on the grid that gave 2.88% before the
@@ -178,6 +200,7 @@ Verilog, KLayout, ImageMagick and Python 3 with pytest.
 | `python3 model/gen_vectors.py` | regenerates tests/cases/*.vec |
 | `signoff run signoff/isq.toml --only lock,design,bench` | the testbench on the RTL |
 | `make synth` / `make place` / `make report image` | the flow through placement into build/flow |
+| `make check-grt` | the global route's overflow after its repair, from the stage summary |
 | `make check-cts-repair` | the late checks in shift mode, scan-port hold included, on the repaired tree |
 | `make route gds image-final` | scan stitching, clock tree, routing, fill, ECO, final database and GDS |
 | `make route ROUTE_END_ITER=3`, `make route-resume` | a detailed route capped after router iteration 3, and its continuation from its own database |
@@ -186,8 +209,11 @@ Verilog, KLayout, ImageMagick and Python 3 with pytest.
 | `make signoff` | every stage to GDS, `signoff run` in full, the own late checks and the hand-off views (hours) |
 | `bash .ci/run` | everything CI runs |
 
-Pass `THREADS=8` to the flow targets: results repeat exactly at a fixed thread
-count, and the figures above name theirs.
+Pass `THREADS=8` to the flow targets, and name the thread count with a figure.
+On this machine a stage repeats its result at a fixed thread count (the
+four-thread global route of `grt-80f4b10` gave the same route twice), but the
+first global route of `route-8a3409b` did not repeat in `grt-80f4b10` from a
+tree database with the same figures.
 
 ## Layout of the repository
 
@@ -205,7 +231,8 @@ count, and the figures above name theirs.
 | doc/ | specification, interface, floorplan and budgets, design review, integration |
 | runs/ | table of runs, run records and the history before the freeze |
 
-The figures come from commits 4f4b5af (the ECO round, final database and GDS
+The figures come from commits 80f4b10 (the clean rebuild to the global route
+of run grt-80f4b10), 4f4b5af (the ECO round, final database and GDS
 of run eco-4f4b5af and its sign-off run signoff-eco-4f4b5af), 8a3409b (the
 global route and capped detailed route of run route-8a3409b, and the full
 sign-off run signoff-8a3409b on its GDS), 8c806a9 with the flow of 858b982 (the
@@ -216,4 +243,4 @@ with all gates), b28abfe (the new netlist's flow and its route probes), 8ae5c69
 paths and the global route of that build), 445f5b3 (the resumed route),
 c650b3a with the stages of f62a686 (the padded build) and 41c75b8 with the
 budget readings of budgets-0a0bf5a. This page was last updated at the commit
-that adds the record of run signoff-eco-4f4b5af.
+that adds the record of run grt-80f4b10.
