@@ -96,7 +96,18 @@ at SS and -93.7 ps at FF, as expected before the ECO round's hold repair.
 9, on one without the figure, on one whose figure does not parse and on a
 missing summary, and passing a summary with overflow 0.
 
-4 Not Run
+4 Router Probe
+==============
+
+To see the next stage take these guides, a copy of the build folder ran
+``make route THREADS=14 ROUTE_END_ITER=0`` (the router's iteration 0 only,
+nothing beside it). The detailed route read 5_1_grt.odb with its overflow of
+9, ran iteration 0 in 16 minutes at a peak of 28.0 GB and saved its
+database, with 96,502 violations, against 93,315 after iteration 0 in run
+route-8a3409b (fourteen threads there too). The probe's database is not used
+further.
+
+5 Not Run
 =========
 
 No stage after the global route of this build ran in full, so there is no

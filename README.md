@@ -23,8 +23,9 @@ layout before the ECO (`signoff-8a3409b`) passed every function check.
 A clean rebuild on this machine (`grt-80f4b10`) leaves a global-route overflow
 of 9 after the route's repair at four threads, the Makefile's default; the
 global-route stage records it and goes on, and the late check
-`global_route_overflow`, which `make signoff` runs, fails on it. No stage after
-the global route of that rebuild has run yet.
+`global_route_overflow`, which `make signoff` runs, fails on it. After the
+global route of that rebuild only a router probe has run (iteration 0 on these
+guides, 96,502 violations).
 
 ![final layout](runs/img/eco-4f4b5af-final.png)
 
@@ -136,8 +137,9 @@ Open:
   overflow of 0 in `route-8a3409b` does not repeat on this machine from a tree
   database with the same figures, and the cause is not found.
 - `make signoff` has not been run to its end from a clean checkout: the
-  rebuild of `grt-80f4b10` stops after the global route, and at four threads
-  the uncapped detailed route takes longer than a session.
+  rebuild of `grt-80f4b10` was taken to the global route, with a router probe
+  of iteration 0 after it, and at four threads the uncapped detailed route
+  takes longer than a session.
 - Sign-off on the layout of `eco-4f4b5af` (`signoff-eco-4f4b5af`) fails:
   setup misses at SS and TT, and IR drop on VDD is 3.04% against 3% at the
   north row of register files, on the grid that gave 2.88% before the
