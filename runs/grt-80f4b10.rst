@@ -114,3 +114,8 @@ No stage after the global route of this build ran in full, so there is no
 routed database, GDS or sign-off run of it. ``make signoff`` from a clean
 checkout at four threads runs the detailed route without a cap (up to its 64
 iterations), which takes longer than a session on this machine.
+
+The ECO round's incremental route (flow/eco.tcl) still stops on GRT-0116.
+In a new process FastRoute's incremental route counts only the demand of the
+dirty nets (seen with the platform's small design), so the overflow kept here
+is not expected to reach it, but the round has not run on this rebuild.
