@@ -8,9 +8,15 @@ SHELL       := /bin/bash
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
+# Threads up to the global route, and from the detailed route on. Results
+# repeat exactly at a fixed thread count, and the global route's overflow
+# differs between four and eight threads.
 THREADS   ?= 4
-# Last router iteration, from 0
-ROUTE_END_ITER ?=
+ROUTE_THREADS ?= 14
+# Last router iteration, from 0, of the detailed route and of the ECO round's
+# route; empty runs the router to its own end (64 iterations in the round)
+ROUTE_END_ITER ?= 6
+ECO_ROUTE_END_ITER ?= 12
 RTL_FILES ?= $(shell python3 $(ROOT)/scripts/rtl_files.py)
 RTL_PATHS := $(abspath $(RTL_FILES))
 
@@ -30,8 +36,9 @@ PIN_BOUND := AO221x*_ASAP7* AO32x*_ASAP7* AO33x*_ASAP7* OA33x*_ASAP7* \
              AO222x*_ASAP7* OA222x*_ASAP7* AOI221x1_ASAP7*
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* $(PIN_BOUND)
 
-OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
-STAGE_ENV := ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_END_ITER=$(ROUTE_END_ITER)
+OPENROAD   = openroad -no_init -no_splash -exit -threads $(THREADS)
+STAGE_ENV  = ISQ_ROOT=$(ROOT) ISQ_OUT=$(OUT) ISQ_THREADS=$(THREADS) ISQ_ROUTE_END_ITER=$(ROUTE_END_ITER) \
+             ISQ_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)
 
 .PHONY: all synth floorplan scan global-place resize place report image ci-flow \
         check-constraints check-cts-repair check-layout check-layout-floorplan check-layout-placed check-targets check-place checks demo-bad-checks \
@@ -203,7 +210,8 @@ $(STAMPS)/5_4_eco_spef: $(OUT)/5_3_fill.odb $(FLOW)/eco_extract.tcl $(FLOW)/sett
 $(OUT)/5_4_eco_before.spef: $(STAMPS)/5_4_eco_spef
 	$(call stage,eco_extract.tcl,5_4_eco_spef)
 
-$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(OUT)/5_4_eco_before.spef $(FLOW)/eco.tcl $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
+$(STAMPS)/5_4_eco: $(OUT)/5_3_fill.odb $(OUT)/5_4_eco_before.spef $(FLOW)/eco.tcl $(FLOW)/grt_incremental.tcl \
+                   $(FLOW)/scan_hold.tcl $(FLOW)/stage_summary.tcl $(FLOW)/settings.tcl \
                    $(FLOW)/isq_func.sdc FORCE
 	@+$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -223,6 +231,14 @@ $(STAMPS)/6_final: $(OUT)/5_4_eco.odb $(FLOW)/final.tcl $(FLOW)/scan_chains.tcl 
 
 $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def &: $(STAMPS)/6_final
 	$(call stage,final.tcl,6_final)
+
+# From the detailed route on, stages run on ROUTE_THREADS. The setting is
+# private, so that a stage before the route that is rebuilt on the way keeps
+# THREADS.
+LATE_TARGETS := $(OUT)/5_2_route.odb route-resume $(OUT)/5_3_fill.odb $(OUT)/5_4_eco_before.spef \
+                $(OUT)/5_4_eco_repair.odb $(OUT)/5_4_eco.odb $(OUT)/6_final.odb $(OUT)/6_final.v \
+                $(OUT)/6_final.def signoff
+$(LATE_TARGETS): private THREADS = $(ROUTE_THREADS)
 
 # ---- stream out ------------------------------------------------------------
 # A copy of the technology file is made for this build folder, because it
@@ -247,7 +263,7 @@ $(OUT)/6_final.gds: $(STAMPS)/6_gds
 	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 .PHONY: scan-stitch cts-repair grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
-        check-cts check-grt check-final demo-bad-final signoff
+        check-cts check-grt check-eco-grt check-final demo-bad-final signoff
 scan-stitch: $(OUT)/3_4_scan_stitch.odb
 cts:         $(OUT)/4_cts.odb
 cts-repair:  $(OUT)/4_1_cts_repair.odb
@@ -286,6 +302,10 @@ check-cts-repair: $(OUT)/4_1_cts_repair.odb
 check-grt: $(OUT)/5_1_grt.odb
 	$(ROOT)/scripts/check_grt.sh $(REPORTS)/5_1_grt_summary.txt
 
+# Overflow of the guides that the ECO round's router took
+check-eco-grt: $(OUT)/5_4_eco.odb
+	$(ROOT)/scripts/check_grt.sh $(REPORTS)/5_4_eco_summary.txt
+
 check-final: $(OUT)/6_final.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
@@ -304,7 +324,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 signoff: $(OUT)/6_final.gds $(OUT)/6_final.v
 	status=0; \
 	signoff run signoff/isq.toml -D build=$(BUILD) -j $(THREADS) --record || status=1; \
-	$(SUBMAKE) -k check-grt check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(SUBMAKE) -k check-grt check-eco-grt check-final check-scan check-xprop BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(SUBMAKE) handoff BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	exit $$status
 

@@ -8,6 +8,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_summary.tcl
 source $flow_dir/scan_hold.tcl
+source $flow_dir/grt_incremental.tcl
 open_stage $out_dir/5_3_fill.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -128,11 +129,18 @@ if {$repair_setup || $repair_hold} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   lappend actions "$changed cells new or changed, [dict size $touched] nets rerouted"
-  global_route -end_incremental
+  # Overflow left is recorded in the stage summary by eco_route.tcl, and the
+  # late check global_route_overflow fails on it.
+  set overflow [end_incremental_route $out_dir/reports/5_4_eco_grt.txt $out_dir/reports/5_4_eco_grt_written.txt]
+  lappend actions "incremental global route: overflow $overflow"
 
   save_stage 5_4_eco_repair
 } else {
   lappend actions "nothing to repair"
+  # The guides are those of the global-route stage, and so is their overflow.
+  set file [open $out_dir/reports/5_1_grt_summary.txt]
+  if {![regexp -line {^overflow\s+(\d+)\s*$} [read $file] -> overflow]} { error "eco: no overflow figure in 5_1_grt_summary.txt" }
+  close $file
   file copy -force $out_dir/5_3_fill.odb $out_dir/5_4_eco_repair.odb
   # Dated now, because the source's older date would make the stage look out
   # of date to make.
@@ -146,5 +154,6 @@ set file [open $out_dir/reports/5_4_eco_repair.tcl w]
 puts $file [list set eco_round [expr {$repair_setup || $repair_hold}]]
 puts $file [list set setup_before $setup_before]
 puts $file [list set hold_before $hold_before]
+puts $file [list set overflow $overflow]
 puts $file [list set actions $actions]
 close $file

@@ -20,7 +20,7 @@ proc worst {side} {
 }
 
 # ---- route -----------------------------------------------------------------
-# The router's iterations are capped at ISQ_ROUTE_END_ITER when set, to end a
+# The router's iterations are capped at ISQ_ECO_ROUTE_END_ITER when set, to end a
 # run within a session.
 set violations ""
 if {$eco_round} {
@@ -43,8 +43,8 @@ if {$eco_round} {
   puts "eco_route: $freed nets into scan enable pins unrouted"
   lappend actions "$freed nets into scan enable pins rerouted"
   set route_args [list -droute_end_iter 64]
-  if {[info exists ::env(ISQ_ROUTE_END_ITER)] && $::env(ISQ_ROUTE_END_ITER) ne ""} {
-    set route_args [list -droute_end_iter $::env(ISQ_ROUTE_END_ITER)]
+  if {[info exists ::env(ISQ_ECO_ROUTE_END_ITER)] && $::env(ISQ_ECO_ROUTE_END_ITER) ne ""} {
+    set route_args [list -droute_end_iter $::env(ISQ_ECO_ROUTE_END_ITER)]
   }
   detailed_route -output_drc $out_dir/reports/5_4_eco_drc.rpt -drc_report_iter_step 1 {*}$route_args -verbose 1
   set violations [drt::detailed_route_num_drvs]
@@ -74,7 +74,8 @@ set lines [list "" \
   [format "%-24s %12.1f ps" hold_wns_repaired_before $hold_before] \
   [format "%-24s %12.1f ps" setup_wns_after $setup_after] \
   [format "%-24s %12.1f ps" hold_wns_repaired_after $hold_after] \
-  [format "%-24s %12s" drc_violations [expr {$violations eq "" ? "unchanged" : $violations}]] ""]
+  [format "%-24s %12s" drc_violations [expr {$violations eq "" ? "unchanged" : $violations}]] \
+  [format "%-24s %12s" overflow $overflow] ""]
 foreach action $actions { lappend lines "eco: $action" }
 write_summary 5_4_eco $lines
 foreach action $actions { puts "eco: $action" }

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# check_grt.sh : global-route overflow after the route's repair
+# check_grt.sh : global-route overflow after a repair
 # ============================================================================
-# Reads the overflow line of the global-route stage summary. The stage goes on
-# when overflow is left, so this check is where it fails.
+# Reads the overflow line of a stage summary (the global route, or the ECO
+# round's incremental route). The stage goes on when overflow is left, so
+# this check is where it fails.
 set -uo pipefail
 
-summary=${1:?usage: check_grt.sh 5_1_grt_summary.txt}
+summary=${1:?usage: check_grt.sh STAGE_summary.txt}
 label=global_route_overflow
 
 if [[ ! -f $summary ]]; then
