@@ -263,7 +263,7 @@ $(OUT)/6_final.gds: $(STAMPS)/6_gds
 	  -rd tech_file=$(OUT)/views/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 .PHONY: scan-stitch cts-repair grt fill eco gds image-final check-xprop check-scan-stitch check-scan \
-        check-cts check-grt check-eco-grt check-final demo-bad-final signoff
+        check-cts check-grt check-eco-grt check-final demo-bad-final demo-eco-grt signoff
 scan-stitch: $(OUT)/3_4_scan_stitch.odb
 cts:         $(OUT)/4_cts.odb
 cts-repair:  $(OUT)/4_1_cts_repair.odb
@@ -309,6 +309,12 @@ check-eco-grt: $(OUT)/5_4_eco.odb
 check-final: $(OUT)/6_final.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
 	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
+
+# The ECO round on a copy of the routed build, with an incremental route that
+# ends congested (test input scripts/eco_congested.tcl), before and after its
+# guard; needs a routed build, so it is kept out of CI
+demo-eco-grt: $(OUT)/5_3_fill.odb $(OUT)/5_4_eco_before.spef
+	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_eco_grt.sh $(OUT)
 
 demo-bad-final: $(OUT)/3_3_place.odb $(OUT)/4_cts.odb
 	ISQ_ROOT=$(ROOT) ISQ_THREADS=$(THREADS) $(ROOT)/scripts/demo_bad_final.sh \
