@@ -42,7 +42,7 @@ run() {
 # ---- before ----------------------------------------------------------------
 old_flow=$demo/flow_$before_commit
 mkdir -p "$old_flow"
-cp "$root"/flow/*.tcl "$old_flow/"
+cp "$root"/flow/* "$old_flow/"
 if ! git -C "$root" show "$before_commit:flow/eco.tcl" > "$old_flow/eco.tcl"; then
   echo "DEMO FAIL eco_grt: no flow/eco.tcl at $before_commit"
   exit 1
