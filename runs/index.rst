@@ -52,6 +52,9 @@ paths timed, router capped after its iteration 12; hold at FF. (16) grt is
 run grt-80f4b10, a clean rebuild on four threads with the global-route stage
 of 80f4b10, which goes on past overflow; hold at FF, overflow after the
 route's repair (2 on eight threads with the stage of 4d86b52, which stopped).
+(17) clean is run clean-01ac646, make signoff from a clean checkout at the
+Makefile's defaults: extracted final database after the ECO round (router
+capped after its iteration 12), hold at FF, overflow of the global route.
 
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 Run             Commit    Stage        WNS func   TNS func      WNS shift       Hold       Overflow    DRC          Cell area (um2)
@@ -101,6 +104,7 @@ route           8a3409b   glob. route  -246.4     -216,284      -               
 route           8a3409b   routed (14)  -418.7     -571,507      -               -131.2     0           2,054 (14)   22,173 (56.4% of core)
 eco             4f4b5af   routed (15)  -418.5     -578,409      -               +5.1       -           683 (15)     22,310 (56.7% of core)
 grt             80f4b10   glob. route  -359.7     -240,279      -               -93.7      9 (16)      -            22,170 (56.4% of core)
+clean           01ac646   routed (17)  -711.1     -824,649      -               -76.5      9 (17)      645 (17)     22,346 (56.8% of core)
 ==============  ========  ===========  =========  ============  ==============  =========  ==========  ===========  ======================
 
 2 Records
@@ -123,7 +127,9 @@ attempts that failed before it. The record of run signoff-eco-4f4b5af holds the
 sign-off command's runs on that layout, whose failing items now fill
 signoff/pending. The record of run grt-80f4b10 holds the clean
 rebuild to the global route that repeated the stage's stop on overflow, and
-the stage that records the overflow and goes on. The rtl check before and
+the stage that records the overflow and goes on. The record of run
+clean-01ac646 holds make signoff from a clean checkout to its end, whose
+figures fill runs/signoff.csv, signoff/pending and the README. The rtl check before and
 after scan stitching is described in the record of run signoff-rtl-1283a23.
 
 Three records hold the probes made before the freeze. The record of run
