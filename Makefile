@@ -306,9 +306,12 @@ check-grt: $(OUT)/5_1_grt.odb
 check-eco-grt: $(OUT)/5_4_eco.odb
 	$(ROOT)/scripts/check_grt.sh $(REPORTS)/5_4_eco_summary.txt
 
+# Both modes run even when the first fails, and either failure fails the target
 check-final: $(OUT)/6_final.odb
-	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb
-	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed
+	status=0; \
+	ISQ_CHECK_SPEF=$(OUT)/6_final.spef $(FINAL_CHECK) $(OUT)/6_final.odb func routed $(OUT)/2_floorplan.odb || status=1; \
+	ISQ_CHECK_SPEF=$(OUT)/6_final.spef ISQ_CHECK_SCAN_HOLD=1 $(FINAL_CHECK) $(OUT)/6_final.odb shift routed || status=1; \
+	exit $$status
 
 # The ECO round on a copy of the routed build, with an incremental route that
 # ends congested (test input scripts/eco_congested.tcl), before and after its

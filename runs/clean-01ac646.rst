@@ -141,8 +141,13 @@ runs/excerpts/clean-01ac646/signoff_failing_items.txt.
 - check-final fails on its func line: ``utilization 6_final.odb: core area
   45878.7 um2 is not within 1% of the planned 46762.9 um2``; slvt_share,
   pins, routing and clock_tree_func pass. The target's shift line, with the
-  scan-port hold item, did not run, since the recipe stops at its first
-  failing line.
+  scan-port hold item, did not run, since the recipe stopped at its first
+  failing line. Commit CHECKFIX runs both lines and fails the target on
+  either; ``make check-final`` with it on this run's final database
+  (fourteen threads) repeats the func line's failure and then runs the
+  shift line, whose items all pass: scan_port_hold from scan_in +39.1 ps at
+  SS and +15.4 ps at FF (u_dispatch.g_input[1].op[10]/SI), to scan_out
+  +124.9 and +66.7 ps (runs/excerpts/clean-01ac646/check_final_both_modes.txt).
 - check-scan passes (8 chains, shift 532 s), and the three four-state reset
   runs of check-xprop pass.
 - make handoff passes: GDS, SPEF of three corners, LEF, netlist, SDC of both
