@@ -142,7 +142,7 @@ runs/excerpts/clean-01ac646/signoff_failing_items.txt.
   45878.7 um2 is not within 1% of the planned 46762.9 um2``; slvt_share,
   pins, routing and clock_tree_func pass. The target's shift line, with the
   scan-port hold item, did not run, since the recipe stopped at its first
-  failing line. Commit CHECKFIX runs both lines and fails the target on
+  failing line. Commit 14bb834 runs both lines and fails the target on
   either; ``make check-final`` with it on this run's final database
   (fourteen threads) repeats the func line's failure and then runs the
   shift line, whose items all pass: scan_port_hold from scan_in +39.1 ps at

@@ -6,9 +6,9 @@
 # scripts/eco_congested.tcl as test input: once as it stood at commit BEFORE,
 # whose plain end of the incremental route stops the stage on GRT-0116 or
 # GRT-0232, and once as it stands, which must go on, save 5_4_eco_repair.odb
-# and hand on the overflow for the late check global_route_overflow. Each
-# outcome that differs from this fails the demo. Needs a routed build, so it
-# is kept out of CI.
+# and hand on the overflow for the late check global_route_overflow. The two
+# runs go side by side. Each outcome that differs from this fails the demo.
+# Needs a routed build, so it is kept out of CI.
 set -uo pipefail
 
 out=${1:?usage: demo_eco_grt.sh BUILD_FLOW_DIR [BEFORE_COMMIT]}
@@ -47,7 +47,9 @@ if ! git -C "$root" show "$before_commit:flow/eco.tcl" > "$old_flow/eco.tcl"; th
   echo "DEMO FAIL eco_grt: no flow/eco.tcl at $before_commit"
   exit 1
 fi
-run before "$old_flow"
+run before "$old_flow" &
+run after "$root/flow" &
+wait
 status=$(< "$demo/before/status")
 if [[ $status -ne 0 ]] && grep -q -E 'GRT-0116|GRT-0232' "$demo/before/eco.log" \
    && [[ ! -e $demo/before/5_4_eco_repair.odb ]]; then
@@ -58,7 +60,6 @@ else
 fi
 
 # ---- after -----------------------------------------------------------------
-run after "$root/flow"
 status=$(< "$demo/after/status")
 handover=$demo/after/reports/5_4_eco_repair.tcl
 overflow=$( [[ -f $handover ]] && sed -n -E 's/^set overflow ([0-9]+)$/\1/p' "$handover")

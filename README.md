@@ -46,7 +46,7 @@ and commit of that figure and its status, and the runs are listed in
 | Detailed routing | no violation | 645 after the ECO round's router iteration 12 (1,995 after iteration 6 of the first route), capped and not converged | `clean-01ac646` section 2 | 01ac646 | open |
 | Setup, routed | WNS >= 0 | -711.1 ps at SS (4,474 endpoints, TNS -825 ns), -324.6 ps at TT, -101.1 ps at FF; met in shift | `clean-01ac646` | 01ac646 | missed |
 | Hold, routed | WNS >= 0 at every corner | -76.5 ps at FF, -48.6 ps at TT, -8.4 ps at SS, in both modes (5 endpoints at FF) | `clean-01ac646` | 01ac646 | missed |
-| Shift hold at the scan ports | >= 0 at SS and FF | routed and extracted, late check `scan_port_hold`: +39.1 ps at SS and +15.4 ps at FF from `scan_in`, +124.9 and +66.7 ps to `scan_out` | `clean-01ac646` section 4 | CHECKFIX | met |
+| Shift hold at the scan ports | >= 0 at SS and FF | routed and extracted, late check `scan_port_hold`: +39.1 ps at SS and +15.4 ps at FF from `scan_in`, +124.9 and +66.7 ps to `scan_out` | `clean-01ac646` section 4 | 14bb834 | met |
 | Slew, capacitance, fanout, clock slew, port budgets | the specification's | slew over 320 ps at 3,534 pins at SS (worst 1.40 ns), capacitance over at up to 9 pins (53.9 fF against 23.04), clock slew 232.2 ps at TT against 60, port-register skew 70.5 ps at SS against 58.8; port buffers pass | `clean-01ac646` sign-off | 01ac646 | missed |
 | DRC, LVS, antennas | clean | DRC deck: no failing item (258 rules); LVS: 67 shorts traced in the GDS; the router's rule check 645 markers and 133 shorts; ASAP7 has no antenna rules | `clean-01ac646` sign-off | 01ac646 | missed |
 | IR drop | at most 3% a rail | 3.04% on VDD (21.3 mV at bank 2's north register file) | `clean-01ac646` sign-off | 01ac646 | missed |
