@@ -169,26 +169,24 @@ is therefore the overflow of the rerouted nets alone; the guides' overflow
 of 9 is judged by ``make check-grt``.
 
 ``make demo-eco-grt`` (scripts/demo_eco_grt.sh) runs the round on copies of
-this run's 5_3_fill.odb and SPEF with a test input,
-scripts/eco_congested.tcl, that blocks M2 to M7 over the signal pins of the
-register file u_rtt.g_bank[0].g_copy[1] (the worst hold endpoint,
-wmask_in[27]) just before the round's -start_incremental, so that the
-incremental route ends congested. Two earlier forms of the test input did not
-make congestion: a whole-design global route in the round's process routes
-no net of a routed database (0 nets), and obstructions made after
--start_incremental are not seen by the grid.
+this run's 5_3_fill.odb and SPEF, the round of 9297baf and the round as it
+stands side by side (four threads each, nothing else running after the
+check-final rerun of section 4), with a test input, scripts/eco_congested.tcl:
+just before the round's -start_incremental, every signal net of the copy
+(169,267) loses its wires and the whole design is routed globally as the
+global-route stage routes it, so that the incremental route runs on a grid
+that holds every net's demand. That route left overflow 8; the round's
+timing still comes from this run's SPEF. The demo passes
+(runs/excerpts/clean-01ac646/demo_eco_grt*.txt)::
 
-The demo ran beside the ECO route and the sign-off run (two threads, at
-lowest priority for the memory killer) and fails::
+  DEMO PASS eco_grt before (9297baf): the stage stops, exit 1, GRT-0116
+  DEMO PASS eco_grt after: the stage goes on past GRT-0116, saves 5_4_eco_repair.odb and hands on overflow 6
 
-  DEMO FAIL eco_grt before (9297baf): exit 0, the stage did not stop on GRT-0116 or GRT-0232
-  DEMO FAIL eco_grt after: exit 0, overflow '0', 5_4_eco_repair.odb saved
-
-With the register file's pins blocked, the round's incremental route
-rerouted 2,850 nets with overflow 0, so neither round met congestion: the
-ECO round of 9297baf did not stop, and the guard was not reached. A fourth
-form, M2 to M7 blocked over the whole die, did not end within 400 s on one
-thread for 780 rerouted nets in a probe on 5_1_grt.odb, and was not run as a
-demo. The guard of the ECO round is therefore not yet shown failing before
-and passing after on this design; the same code in the global-route stage
-went on past GRT-0116 with overflow 9 in run grt-80f4b10.
+Three earlier forms of the test input made no congestion and the demo
+failed with them: a whole-design global route in the round's process
+without unrouting routes no net of a routed database (0 nets); obstructions
+made after -start_incremental are not seen by the grid; and M2 to M7 blocked
+over the signal pins of register file u_rtt.g_bank[0].g_copy[1] left the
+incremental route (2,850 nets) at overflow 0, in both rounds. M2 to M7
+blocked over the whole die did not end within 400 s on one thread in a
+probe on 5_1_grt.odb and was not run as a demo.

@@ -79,8 +79,9 @@ Closed:
   the late checks `check-grt` and `check-eco-grt` (item
   `global_route_overflow`) fail on it. `make demo-bad-checks` (in CI) shows
   the check failing on bad summaries; `make demo-eco-grt` shows the ECO
-  round of 9297baf stopping on a congested incremental route and the round
-  as it stands going on (`clean-01ac646` section 5).
+  round of 9297baf stopping with GRT-0116 on an incremental route made to end
+  congested, and the round as it stands going on with overflow 6
+  (`clean-01ac646` section 5).
 - Seven five- and six-input AO and OA masters, whose short pins held 66% of
   the router's M2 violations, are barred from synthesis and repair.
 - Stage stamps hash the content of a stage's inputs, without comment and blank
@@ -120,12 +121,6 @@ Open:
   grid that holds no other route, so its overflow figure (0 here) counts the
   rerouted nets alone, and `check-eco-grt` cannot see congestion with the
   kept routes.
-- The guard of the ECO round's incremental route is not seen at work on this
-  design: `make demo-eco-grt` fails, since its test input (M2 to M7 blocked
-  over one register file's signal pins) leaves the incremental route with no
-  overflow, and the ECO round of 9297baf did not stop on it either
-  (`clean-01ac646` section 5). The same code in the global-route stage went
-  on past GRT-0116 with overflow 9 (`grt-80f4b10`).
 - The router is capped: 645 violations after the ECO round's iteration 12.
   The router's rule check in sign-off finds 645 markers and 133 shorts, 638
   of them in the ready unit's event logic below the table (x 60 to 100 um,
