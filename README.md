@@ -191,5 +191,7 @@ thread counts with a figure.
 The figures come from commit 01ac646 (run clean-01ac646: `make signoff` from
 a clean checkout, its stages up to the global route built at four threads from
 a clean checkout of 4d86b52 with the global-route stage of 80f4b10, all with
-the same inputs), and the CI time from 4f47903. This page was last updated
+the same inputs), the scan-port hold of the shift check from 14bb834 on that
+run's final database, the ECO guard demo from 26d4156, and the CI time from
+4f47903. This page was last updated
 at the commit that adds the record of run clean-01ac646.
