@@ -141,6 +141,9 @@ Open:
 - The two unreached branches (`below_zero` in `isq_delay`) remain, and so do
   the two mutant survivors, which cannot be seen at the pins.
 - CI took 21.8 minutes against the aim of 20, beside the sign-off run.
+- Since run `clean-01ac646`, `make signoff` has not been run end to end again:
+  only `make check-final` ran with the mend of 14bb834, on that run's final
+  database; CI last ran on 4f47903.
 
 ## Tools
 
